@@ -1,0 +1,479 @@
+Wildspitze-MLSE interface
+=========================
+
+This document gives every port of ``mlse_top`` and of the lane partition
+``mlse_lane``, the register map, and the outcome wherever two requests can
+meet on one address or resource. Function and timing are in the
+specification (doc/specification.rst).
+
+Ports of mlse_top
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 964.5 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - fabric reset, low active
+   * - ``smp_data``
+     - in
+     - 288
+     - ``clk``
+     - 48 samples, ``smp_data[6i+5:6i]`` is symbol ``i`` of the word
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - word valid; every cycle in 50G, every other cycle in 25G
+   * - ``mac_frame_sync``
+     - in
+     - 1
+     - ``clk``
+     - high with the first valid word of a frame
+   * - ``mac_bwm_valid``
+     - in
+     - 1
+     - ``clk``
+     - map entry valid
+   * - ``mac_bwm_ready``
+     - out
+     - 1
+     - ``clk``
+     - map entry accepted when high together with ``mac_bwm_valid``
+   * - ``mac_bwm_data``
+     - in
+     - 53
+     - ``clk``
+     - map entry: [7:0] ONU, [9:8] profile, [32:10] start symbol, [52:33]
+       payload length
+   * - ``mac_dec_valid``
+     - out
+     - 1
+     - ``clk``
+     - decided word valid
+   * - ``mac_dec_data``
+     - out
+     - 48
+     - ``clk``
+     - decided data bits, bit 0 first
+   * - ``mac_dec_count``
+     - out
+     - 6
+     - ``clk``
+     - number of valid bits, 0 to 48
+   * - ``mac_dec_first``
+     - out
+     - 1
+     - ``clk``
+     - first word of a burst
+   * - ``mac_dec_last``
+     - out
+     - 1
+     - ``clk``
+     - last word of a burst
+   * - ``mac_dec_onu``
+     - out
+     - 8
+     - ``clk``
+     - ONU of the burst
+   * - ``mac_dec_status``
+     - out
+     - 2
+     - ``clk``
+     - 0 good, 1 bits from a lost window, 2 delimiter missed, 3 map entry
+       rejected
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - size; only word (2) is accepted
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - burst type; every beat is taken as a single transfer
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - protection; not used
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - bus ready
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - slave ready
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - error response
+   * - ``vdd_sw_req``
+     - out
+     - 1
+     - ``clk``
+     - request for the switched rail, from a register
+   * - ``vdd_sw_good``
+     - in
+     - 1
+     - async
+     - power good of the switched rail
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode: bypasses the reset synchronizers, holds the rail and clamp
+       registers
+   * - ``scan_in``
+     - in
+     - 19
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 19
+     -
+     - scan chain outputs
+
+Scan chains 0 to 15 run through the lanes (lane ``i`` has chains ``2i`` and
+``2i+1``), chains 16 and 17 through the top's ``clk`` logic and chain 18
+through its ``hclk`` logic. Chains 8 to 15 belong to the switched lanes and
+can be left out in 25G mode.
+
+Ports of mlse_lane
+------------------
+
+Every input is registered at the lane's edge and every output leaves a lane
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - lane clock, from the lane's root clock gate
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, low active, from the power controller
+   * - ``smp_valid``
+     - in
+     - 1
+     - sample word valid
+   * - ``smp_data``
+     - in
+     - 288
+     - sample word
+   * - ``win_valid``
+     - in
+     - 1
+     - window command with this word
+   * - ``win_len``
+     - in
+     - 10
+     - window length ``D``, 1 to 512
+   * - ``win_off``
+     - in
+     - 6
+     - offset ``o`` of the window's first sample in this word
+   * - ``win_onu``
+     - in
+     - 8
+     - ONU of the window
+   * - ``coef_default``
+     - in
+     - 128
+     - default coefficient word for the store fill
+   * - ``coef_req``
+     - in
+     - 1
+     - indirect access request, one cycle
+   * - ``coef_write``
+     - in
+     - 1
+     - write (1) or read (0)
+   * - ``coef_onu``
+     - in
+     - 8
+     - row
+   * - ``coef_half``
+     - in
+     - 1
+     - 0 for SRAM A (row bits 63:0), 1 for SRAM B (row bits 127:64)
+   * - ``coef_wdata``
+     - in
+     - 64
+     - write data
+   * - ``coef_ack``
+     - out
+     - 1
+     - access done, one cycle
+   * - ``coef_rdata``
+     - out
+     - 64
+     - read data, valid with ``coef_ack``
+   * - ``dec_rd``
+     - in
+     - 1
+     - read the next decision entry
+   * - ``dec_first``
+     - in
+     - 1
+     - the entry read is a window's first; return its head bit
+   * - ``dec_data``
+     - out
+     - 64
+     - decision entry, two cycles after ``dec_rd``
+   * - ``dec_head``
+     - out
+     - 1
+     - head bit of the window, with its first entry
+   * - ``stat_ready``
+     - out
+     - 1
+     - out of reset and store filled
+   * - ``stat_done``
+     - out
+     - 1
+     - one cycle for each completed window, in window order
+   * - ``stat_busy``
+     - out
+     - 1
+     - a window, fill or access is in progress
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - scan inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - scan outputs, tied low in the RTL and stitched in the layout
+
+Register map
+------------
+
+All registers are 32 bits at word addresses. Reads of unused bits return 0.
+An access to an address that is not listed gets an error response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D4C5345
+     - design identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``MODE_REQ`` (1 requests 50G); [1] ``CLEAR`` (write 1 clears the
+       sticky status bits, reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 
+     - [0] ``MODE`` (1 is 50G), [1] ``SEQ_BUSY``, [2] ``SEQ_ERROR``, [3]
+       ``RAIL_LOST``, [4] ``MAP_REJECT``, [5] ``DELIM_MISS``, [6]
+       ``WINDOW_LOST``, [15:8] ``LANE_READY``, [16] synchronized
+       ``vdd_sw_good``, [17] ``vdd_sw_req``
+   * - 0x00C
+     - ``SEQ_SETTLE``
+     - RW
+     - 64
+     - [15:0] settle cycles after power good
+   * - 0x010
+     - ``SEQ_RESET``
+     - RW
+     - 8
+     - [7:0] lane reset cycles; values below 4 count as 4
+   * - 0x014
+     - ``SEQ_TIMEOUT``
+     - RW
+     - 4096
+     - [19:0] timeout of every sequence wait, in cycles
+   * - 0x018
+     - ``SLICE_THRESHOLD``
+     - RW
+     - 8
+     - [5:0] slicer threshold of the delimiter search
+   * - 0x020 + 4p
+     - ``PROFILE_PATTERN[p]``
+     - RW
+     - 0
+     - delimiter of profile ``p`` (0 to 3), bit 0 first on the line
+   * - 0x030
+     - ``PROFILE_TOL``
+     - RW
+     - 0
+     - [4p+3:4p] error tolerance of profile ``p``
+   * - 0x040
+     - ``COEF_CTRL``
+     - RW
+     - 0
+     - [7:0] ONU, [10:8] lane, [11] half, [12] write; a write performs the
+       access
+   * - 0x044
+     - ``COEF_WDATA0``
+     - RW
+     - 0
+     - write data, bits 31:0 of the half-row
+   * - 0x048
+     - ``COEF_WDATA1``
+     - RW
+     - 0
+     - write data, bits 63:32
+   * - 0x04C
+     - ``COEF_RDATA0``
+     - RO
+     - 0
+     - read data of the last read, bits 31:0
+   * - 0x050
+     - ``COEF_RDATA1``
+     - RO
+     - 0
+     - read data, bits 63:32
+   * - 0x060 + 4w
+     - ``COEF_DEFAULT[w]``
+     - RW
+     - see below
+     - default coefficient word, bits ``32w+31 : 32w``
+   * - 0x080
+     - ``CNT_BURSTS``
+     - RO
+     - 0
+     - [15:0] bursts delivered, saturating
+   * - 0x084
+     - ``CNT_DELIM_MISS``
+     - RO
+     - 0
+     - [15:0] missed delimiters, saturating
+   * - 0x088
+     - ``CNT_REJECT``
+     - RO
+     - 0
+     - [15:0] rejected map entries, saturating
+   * - 0x08C
+     - ``CNT_LOST``
+     - RO
+     - 0
+     - [15:0] lost windows, saturating
+
+The reset value of ``COEF_DEFAULT`` holds the centre tap at 1.0 (1024 in tap
+``M``), the other taps at 0, the gain at 1.0 (32) and the levels -32, 0, 0 and
+32. Every register keeps its value through a fabric reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a coefficient access and a set swap on one SRAM
+     - the swap goes first; the access takes the next SRAM cycle that no swap
+       uses, at most two cycles later
+   * - a coefficient access to an ONU whose set is live
+     - the access addresses the SRAM row only; a read returns the row from
+       before the set was loaded, a write is overwritten when the set is
+       written back
+   * - a coefficient access to a lane that is isolated, in reset or filling
+     - error response at once, nothing changes
+   * - a map entry and a core reset
+     - no entry is accepted in the cycle in which ``rst_n`` is low, since
+       ``mac_bwm_ready`` falls with it; accepted entries are lost
+   * - a map entry that breaks a rule
+     - rejected with a status word in order; the previous entry for the next
+       check stays the last good one
+   * - a mode request during a sequence
+     - waits until the sequence ends, then starts
+   * - a mode request and traffic
+     - the map closes at once; accepted bursts finish before the sequence
+   * - an AHB access and a core reset
+     - error response from the first cycle of the reset until the core is out
+       of reset; a write in flight may or may not take effect
+   * - an AHB access and a fabric reset
+     - the access is dropped; the core performs it at most once
+   * - ``COEF_CTRL`` written during an access still in progress
+     - cannot happen, the bus is held until the access ends
+   * - two windows for one lane
+     - at least three cycles apart at the lane, by the readiness rule
+   * - ``vdd_sw_good`` falling during the 50G entry sequence
+     - the wait for power good or the settle time times out, or the loss is
+       handled as a rail loss once lanes 4 to 7 are in use

@@ -1,0 +1,615 @@
+Wildspitze-MLSE specification
+=============================
+
+Wildspitze-MLSE is the upstream duobinary maximum-likelihood sequence
+estimation (MLSE) receiver of one 50G PON OLT port. It takes 48 six-bit samples
+a cycle from the ADC deserializer on the core clock ``clk`` (1.0368 GHz, period
+964.5 ps) and delivers 48 decided bits a cycle to the MAC (24 in 25G mode). It
+is built in ASAP7 as a top of shared logic, ``mlse_top``, holding eight copies
+of one hardened lane partition, ``mlse_lane`` (instances ``u_lane_0`` to
+``u_lane_7``). Lanes 4 to 7 sit on the board-switched rail ``VDD_SW`` and are
+isolated, gated and unpowered in 25G mode.
+
+The ports and registers are specified in the interface document
+(doc/interface.rst), the power intent in ``constraints/mlse_top.upf`` and the
+integration rules in the integration notes (doc/integration.rst). This document
+fixes the function, the timing that the reference model and the testbench rely
+on, and the main sizes and margins.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Signal model
+------------
+
+Each ONU precodes its data bits before transmission, ``b(k) = d(k) xor
+b(k-1)``, and sends the line symbols ``b`` as NRZ. The channel and the
+feed-forward equalizer shape the received signal to the duobinary target 1+D,
+so that an equalized sample has one of four nominal levels, one for each pair
+``(b(k-1), b(k))``: low for 00, middle for 01 and 10, high for 11. The
+two-state Viterbi detector decides the line symbols ``b``; the merge recovers
+the data as ``d(k) = b(k) xor b(k-1)``. A middle level therefore carries a data
+one and an outer level a data zero, which the delimiter search uses directly on
+the raw samples.
+
+A symbol index counts symbols from the start of the 125 us frame. In 50G mode
+a frame holds 6,220,800 symbols (129,600 words), in 25G mode 3,110,400
+(64,800 words). Sample word ``m`` of a frame carries symbols ``48m`` to
+``48m+47``; bit field ``smp_data[6i+5:6i]`` is symbol ``48m+i``, a two's
+complement number.
+
+Sample timing
+~~~~~~~~~~~~~
+
+While the port is up, the deserializer delivers a valid word in every cycle in
+50G mode and in every other cycle in 25G mode (``smp_valid`` alternates). The
+lane schedule below relies on this fixed rate. ``mac_frame_sync`` is high
+together with the first valid word of a frame.
+
+Data flow
+---------
+
+Samples are registered at the west edge (the west register). The delimiter
+search reads the west register. A delay of five cycles (the search latency of
+three cycles plus two words in 50G) follows, so that the first window of a
+burst still finds the words before its payload when the search result is
+known. The distributor sits at the end of the delay. It cuts each payload into
+lane windows, gives each window to a lane and sends the sample word and the
+window command east through one column register per lane column. Column ``c``
+(0 to 3, west to east) drives lane ``c`` below the spine and lane ``c+4``
+above it. Each lane captures the words of its own windows, equalizes and
+detects them, and holds the decisions until the merge at the east end reads
+them. The merge reads windows in the order in which they were given out,
+undoes the precoding and sends 48-bit words to the MAC.
+
+Pipeline latencies between the top and a lane are fixed and equal for all
+lanes in one column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency
+   * - distributor output register to lane input register, column ``c``
+     - ``c + 2`` cycles
+   * - lane output register to the top logic (one return register in the spine)
+     - 1 cycle
+   * - merge read request register to lane input register
+     - 2 cycles
+   * - merge read request to decision data usable in the merge
+     - 4 cycles
+
+Bandwidth map and scheduler
+---------------------------
+
+The MAC sends one map entry for each burst over ``mac_bwm_valid`` and
+``mac_bwm_ready``. An entry holds the ONU (8 bits), the burst profile (2 bits),
+the start symbol (23 bits), which is the nominal index of the first delimiter
+symbol, and the payload length in symbols (20 bits, 1 to 1,048,575). The
+payload starts right after the 32-symbol delimiter.
+
+The scheduler keeps the frame symbol count from the valid words at the port
+(reset to 0 by ``mac_frame_sync``) and a queue of four accepted entries. Each
+entry is checked on acceptance against the last entry that was accepted
+without a fault in the same frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - condition
+   * - length
+     - length is at least 1
+   * - gap
+     - start is at least the previous start plus the previous length plus 128
+   * - lead
+     - start minus 8 is more than the frame symbol count at acceptance plus 96
+
+The gap rule keeps nominal payloads at least 128 symbols apart. An entry that
+breaks a rule is not decoded. It is counted (``CNT_REJECT``), sets
+``STATUS.MAP_REJECT`` and takes its place in the output order as one status
+word (count 0, first and last set, status 3). It does not become the previous
+entry for the next check.
+
+``mac_bwm_ready`` is high when the queue has room, the core is out of reset
+and the power controller is in a steady mode. It is gated by the output of the
+core reset synchronizer, which is asserted asynchronously, so it falls in the
+cycle in which ``rst_n`` falls and no entry is accepted at the reset edge.
+
+Delimiter search
+----------------
+
+Each profile ``p`` has a 32-bit pattern (``PROFILE_PATTERN[p]``, bit 0 first
+on the line) and an error tolerance (``PROFILE_TOL``). The search slices every
+raw sample to a data bit, one when ``|x| < SLICE_THRESHOLD`` and zero
+otherwise. For the word in the west register, the search checks every
+delimiter position ``p`` whose last symbol lies in that word, 48 positions from
+``48m - 31`` to ``48m + 16``, using the word before it. A position matches when
+the number of differing bits is at most the tolerance. Only positions from
+``start - 8`` to ``start + 8`` of the head entry count, and the lowest matching
+position wins. The payload then starts at ``p + 32``.
+
+The search window of an entry opens with the first word that holds a counted
+position and closes with the last one. If no position matches, the entry is
+counted (``CNT_DELIM_MISS``), sets ``STATUS.DELIM_MISS`` and takes its place
+in the output order as one status word (count 0, first and last set, status
+2). The result is registered three cycles after the word was in the west
+register, and the distributor uses it in that cycle.
+
+The delimiter search is clock-gated outside search windows. The west
+register, the delay and the column registers run from two words before a
+search window opens until the last word of the burst's last window has passed
+the last column register.
+
+Windows and sub-windows
+-----------------------
+
+A payload of ``P`` symbols is cut into ``ceil(P/512)`` windows. Window ``k``
+decides payload symbols ``512k`` to ``512k + D - 1`` with ``D = min(512, P -
+512k)``.
+
+A window of ``D`` symbols is split into four sub-windows of length ``L =
+ceil(D/4)``. Sub-window ``r`` (0 to 3) decides window positions ``rL`` to
+``rL + Lr - 1`` with ``Lr = min(L, max(0, D - rL))``; it is active when ``Lr >
+0``. Each active sub-window runs on its own detector (detector ``r``) over
+``Nr = Lr + W + W'`` trellis steps, with a warm-up of ``W = 12`` symbols
+before and a tail of ``W' = 12`` symbols after, or 13 where ``Lr`` is odd so
+that ``Nr`` is even. A full window gives four sub-windows of 128 symbols and
+152 steps, 76 cycles.
+
+The equalizer has ``TAPS`` taps (``T``, 3 to 7, set to 5) with the centre tap
+``M = floor((T-1)/2)``. The equalized sample at position ``k`` uses raw
+samples ``k - M`` to ``k + T - 1 - M``.
+
+Window geometry
+~~~~~~~~~~~~~~~
+
+The first sample that a window needs is at window position ``-W - M``. Its
+frame symbol index is ``Q = payload start + 512k - W - M``. The window
+command travels with the word that holds ``Q`` (word 0 of the window), and
+carries the offset ``o = Q mod 48``. Counting samples from the first sample of
+word 0 (the stream index), sub-window ``r`` needs stream indices ``o + rL`` to
+``o + rL + Lr + W + W' + T - 2``. Its first and last words are
+
+* ``fw(r) = floor((o + rL) / 48)``
+* ``lw(r) = floor((o + rL + Lr + W + W' + T - 2) / 48)``
+
+and the window spans ``n = lw(last active r) + 1`` words, at most 13.
+
+Lane readiness and assignment
+-----------------------------
+
+The distributor gives each window to the next lane in rotation that can accept
+it: it tries the lanes after the one that took the previous window, in
+increasing order with wrap-around (lanes 0 to 7 in 50G, 0 to 3 in 25G), and
+the first that passes every condition below takes the window. After a core
+reset the rotation starts at lane 0.
+
+The distributor decides from its own copy of each lane's schedule, which
+follows the lane timing below exactly, so no status round trip limits the
+rate. For a window assigned in cycle ``t`` (command in the distributor output
+register) to lane ``i`` in column ``c``, the command arrives in cycle ``ta = t
++ c + 2``, word ``j`` of the window arrives in cycle ``a(j) = ta + j * q``,
+with ``q = 1`` in 50G and ``q = 2`` in 25G. Lane ``i`` can accept it when all
+of these hold:
+
+1. The lane is usable: powered, out of reset, its store filled, its clamps
+   released, and it belongs to the current mode.
+2. At least three cycles have passed since its previous command arrived,
+   ``ta >= ta(previous) + 3``.
+3. Every detector of the second newest window of the lane has finished,
+   ``E(r) <= ta`` for that window.
+4. For every active detector ``r`` of the newest window ``w``, the new window
+   overwrites the first word of that sub-window's samples only after the
+   detector is done: with ``j(r) = fw(r) + 13 - n(w)``, either ``j(r) >= n``
+   of the new window or ``a(j(r)) >= E(r)`` of window ``w``.
+5. The decision buffer has room for the window's entries.
+6. A coefficient set holds the window's ONU, or a set is free at ``ta + 1``.
+
+A window that no lane can accept is not assigned. It keeps its place in the
+output order with an error mark, the merge emits ``D`` placeholder bits for it
+with status 1, and ``CNT_LOST`` counts it. A window is also unassigned when
+the order queue (32 entries) is full.
+
+The rule follows the slots of the sample buffer, which a lane fills in
+rotation: condition 4 holds a new word back from every slot that a detector
+of the newest window still has to read, and condition 3 does the same for the
+slots of the window before it. Including the command latency ``c + 2`` and the
+word rate in the prediction is what lets a lane take its next full window
+before its detectors finish (issue found in review, see the review table).
+
+Lane timing
+-----------
+
+All lane cycles are counted at the lane's input register.
+
+Sample buffer
+  13 word slots. Word ``j`` of a window is written at the end of cycle
+  ``a(j)`` into slot ``(base + j) mod 13``. The next window's ``base`` is
+  ``(base + n) mod 13``. After a lane reset ``base`` is 0.
+
+Detector start
+  Detector ``r`` of a window starts in cycle ``s(r) = max(a(lw(r)) + 1, F(r),
+  G, a(0) + 4)``, where ``F(r)`` is the cycle in which detector ``r``
+  finished its previous sub-window and ``G`` is the cycle after the previous
+  window's first sub-window finished (the cycle in which its coefficient
+  result is in the set).
+
+Detector run
+  In cycle ``s(r) + p`` the detector reads the samples of pair ``p`` (pipeline
+  stage S0), for ``p = 0`` to ``Nr/2 - 1``. It is free again in cycle ``E(r) =
+  s(r) + Nr/2``, when the next sub-window may start.
+
+Decisions
+  The decisions of detector ``r`` are in the decision buffer from cycle ``E(r)
+  + 8``. A window is complete when all its active detectors' decisions are in.
+  ``stat_done`` is high for one cycle in the lane output register in the cycle
+  after completion, and never in the same cycle as, or before, the previous
+  window's.
+
+Coefficient set load
+  The set for the window is chosen when the command arrives (see Coefficient
+  store). If it must be loaded, the old contents are written back in cycle
+  ``a(0) + 1``, the new row is read in ``a(0) + 2`` and the set holds it at the
+  end of ``a(0) + 3``.
+
+The distributor copies this schedule. A lane checks with an assertion that no
+word overwrites a slot that one of its detectors still has to read.
+
+Detector datapath
+-----------------
+
+Each detector processes two trellis steps (one pair) a cycle in a six-stage
+pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - read ``T + 1`` raw samples for the pair from the sample buffer
+   * - S1
+     - equalizer products and sum, with the taps in force in this cycle
+   * - S2
+     - gain and saturation, giving the equalized samples ``y``
+   * - S3
+     - branch metrics, with the levels in force in this cycle
+   * - S4
+     - two-step branch sums
+   * - S5
+     - add-compare-select; decisions registered at the end of the cycle
+
+Equalizer
+~~~~~~~~~
+
+Taps ``c(i)`` are 12-bit two's complement with 10 fractional bits. The gain
+``g`` is 6-bit unsigned with 5 fractional bits. For each symbol ``k``::
+
+   z  = sum over i = 0 .. T-1 of (c(i) >>> 3) * x(k + i - M)     (18 bits)
+   z1 = z >>> 6                                                  (12 bits)
+   y  = sat9((z1 * g) >>> 5)
+
+``>>>`` is an arithmetic shift (rounding toward minus infinity) and ``sat9``
+clips to -256 .. 255. ``y`` has one fractional bit relative to the raw
+sample.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The four levels ``lambda(j)``, ``j = 2 b(k-1) + b(k)``, are 9-bit two's
+complement in the units of ``y``. The metric of level ``j`` for symbol ``k``
+is ``bm(j) = min(|y(k) - lambda(j)|, 63)``, with the difference taken in 10
+bits. For a pair (symbols ``k`` and ``k+1``) and a path ``(s, m, e)`` through
+states ``b(k-1) = s``, ``b(k) = m`` and ``b(k+1) = e``, the two-step sum is
+``B(s, m, e) = bm_k(2s + m) + bm_k+1(2m + e)``.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+The two state metrics are 9-bit unsigned and wrap. ``a`` is less than ``b``
+when ``(a - b) mod 512 >= 256``; the spread of the metrics stays below 256, so
+no normalization is needed. Both start at 0. For each end state ``e`` the new
+metric is the least of ``M(s) + B(s, m, e)`` over the candidates ``(s, m)`` in
+the order (0,0), (0,1), (1,0), (1,1); a later candidate replaces an earlier
+one only when it is strictly less.
+
+The tentative decision of a pair is the end state ``e*`` with the smaller new
+metric (state 0 on a tie), with the ``(s, m)`` that won it. It gives the level
+indices ``j1 = 2s + m`` for symbol ``k`` and ``j2 = 2m + e*`` for symbol
+``k+1``.
+
+After the last pair the final state is the one with the smaller metric (state
+0 on a tie), and the detector traces its survivor path back. It delivers the
+line symbols ``b`` of its ``Lr`` decided positions, and detector 0 also the
+symbol at position -1 (the last warm-up symbol, the head bit).
+
+Sign-error LMS
+~~~~~~~~~~~~~~
+
+For each pair the LMS uses the signs ``sigma1 = sign(y(k) - lambda(j1))`` and
+``sigma2 = sign(y(k+1) - lambda(j2))``, each -1, 0 or +1, with the levels that
+the branch metrics of that pair used. The update of pair ``q`` is
+
+* every tap but the centre tap: ``c(i) = sat12(c(i) - sigma1 * x(k + i - M) -
+  sigma2 * x(k + 1 + i - M))``;
+* ``lambda(j1) = sat9(lambda(j1) + sigma1)``, then ``lambda(j2) =
+  sat9(lambda(j2) + sigma2)``.
+
+The centre tap and the gain are not adapted.
+
+Loop latency
+  A tentative decision leaves the add-compare-select in the cycle after S5.
+  The updated taps and levels are used by the equalizer (S1) and the branch
+  metrics (S3) from the eighth cycle after that. The LMS loop latency is
+  therefore 8 cycles, against a limit of 9, and it is fixed: the step sizes
+  assume it. An assertion in the lane checks it.
+
+In pair terms, pair ``p`` is equalized with the taps after the updates of
+pairs 0 to ``p - 13``, and its branch metrics use the levels after the updates
+of pairs 0 to ``p - 11``.
+
+Coefficients of a window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each detector adapts a working copy of the taps and levels, loaded from the
+window's coefficient set when it starts. The window's result is the working
+copy of detector 0 with the updates of all its pairs except the last 13; it
+replaces the set's contents when detector 0 finishes (cycle ``E(0)``), and the
+next window of the lane starts from it. The result of the other detectors is
+not kept. So the coefficients with which a window starts are those that the
+previous window of the same ONU in the same lane left, whatever the timing.
+
+Coefficient store
+-----------------
+
+Each lane keeps 256 rows of 128 bits, one for each ONU, in two 256 x 64 SRAMs
+(``fakeram_256x64``). SRAM A holds bits 63 to 0 of a row and SRAM B bits 127
+to 64.
+
+.. list-table:: coefficient word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``12i+11 : 12i``, i = 0 .. 6
+     - tap ``i`` (taps beyond ``T - 1`` are stored and unused)
+   * - 89 : 84
+     - gain
+   * - ``90+9j+8 : 90+9j``, j = 0 .. 3
+     - level ``j``
+   * - 127 : 126
+     - zero
+
+Two coefficient sets hold the live rows. When a command arrives, the window
+uses the set that holds its ONU. Otherwise it takes a free set, the one
+without a row first (set 0 before set 1), else the one assigned least
+recently. A set is free when every window that uses it has started all its
+detectors and the first one's result is in. A taken set that holds a row is
+written back to that row before the new row is read. The SRAM read data are
+captured only in the cycle after a read, because the SRAM drives unknown data
+in any other cycle.
+
+After any lane reset the store writes ``COEF_DEFAULT`` into every row of both
+SRAMs (256 cycles), both sets are emptied, and the lane reports ready
+(``stat_ready``) only then.
+
+Indirect access
+~~~~~~~~~~~~~~~
+
+Software reads and writes one half-row (64 bits) at a time through the
+``COEF_*`` registers. The access uses the SRAM in the first cycle that the swap
+does not use; a swap takes two SRAM cycles at most once every three cycles, so
+an access waits at most two cycles in the lane. An access always addresses
+the SRAM row. A set that holds the ONU is not changed, and a live set is
+written back over the row when it is replaced. A read of a live ONU therefore
+returns the values from before its set was loaded, and a write to a live ONU
+is lost when the set is written back. Software writes an ONU's coefficients
+while the map holds no burst for it.
+
+An access to a lane that is isolated, in reset or filling is answered at once
+with an error response and changes nothing.
+
+Decision buffer
+---------------
+
+Each lane holds 16 entries of 64 bits, used as a ring in window order. A
+window stores sub-window ``r`` at window bit ``r * S``, where the stride ``S``
+is 16, 32, 64 or 128 for ``L`` up to 16, 32, 64 or 128. It takes
+``ceil(R * S / 64)`` entries, with ``R`` its number of active sub-windows, so
+a full window takes 8 entries and a window of up to 64 symbols one. The entries
+are reserved when the window is assigned and freed when the merge asks for
+them, so the distributor keeps the count itself.
+
+The head bit of each window is kept beside its entries and returned with the
+window's first entry.
+
+Merge
+-----
+
+The merge takes the order queue one record at a time. A status record (missed
+delimiter, rejected entry) becomes one word of count 0. For an assigned window
+it waits until the lane's ``stat_done`` for that window has been seen, then
+asks for one entry a cycle. It asks only while its output buffer (256 bits)
+has room for every entry asked and not yet returned. It extracts the decided
+bits of each entry, undoes the precoding and packs 48-bit words. For an
+unassigned or lost window it adds ``D`` zero bits marked lost.
+
+Precoding undo
+  ``d(k) = b(k) xor b(k-1)``. For the first window of a burst ``b(-1)`` is the
+  window's head bit, which is the decision for the last delimiter symbol, since
+  the ONU's precoder runs on through the delimiter into the payload. Later
+  windows continue from the last bit of the window before. After a lost window
+  the next window starts from its own head bit.
+
+Output words
+  A word holds at most 48 bits of one burst, bit 0 first. Every word but the
+  last of a burst is full. The first word has ``mac_dec_first``, the last
+  ``mac_dec_last``. ``mac_dec_status`` is 1 if any bit of the word comes from a
+  lost window, 0 otherwise. A word leaves when 48 bits are ready or the burst's
+  remaining bits are all in. The MAC takes every word; there is no back
+  pressure.
+
+When ``vdd_sw_good`` falls in 50G mode, every window that is assigned to lanes
+4 to 7 and not yet read is treated as lost, and the distributor's copies of
+those lanes are cleared.
+
+Throughput
+----------
+
+A window of ``D`` symbols keeps a detector busy for ``ceil(D/4)/2 + 12``
+cycles, so a lane costs about ``D/8 + 12`` cycles for it. Against the
+densest legal map, a payload of ``P`` symbols in ``n`` windows followed by the
+minimum gap of 128 symbols needs ``48 (P/8 + 12n) / (P + 128)`` lanes in 50G:
+5.7 at ``P = 512``, 6.6 at ``P = 513`` and 7.1 for long bursts, against 8. In
+25G a window arrives every 21.3 cycles at most and needs 3.6 of 4 lanes.
+
+With the readiness rule above, a lane takes its next full window 79 to 82
+cycles after the previous one in 50G and 81 to 85 cycles in 25G (offsets 0 to
+47), against 85.3 cycles that the rate allows for eight and four lanes. The
+testbench proves this with payloads of ``512k + 1`` symbols and of long bursts
+at the minimum gap, in both modes.
+
+The throughput figure counts decided payload bits against the payload's own
+cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
+``payload symbols / 24`` in 25G. A design that keeps up gives exactly 48 (24).
+
+Power and modes
+---------------
+
+The port starts in 25G mode after a core reset: the power controller runs the
+start sequence of lanes 0 to 3 (clocks on in reset for ``SEQ_RESET`` cycles,
+reset released, store fill) and opens the map when they are ready. Lanes 4 to
+7 stay clamped, gated and in reset, and ``vdd_sw_req`` stays low.
+
+A mode request (``CTRL.MODE_REQ``) closes the map: ``mac_bwm_ready`` falls,
+the accepted entries finish and their words leave, and then the sequence runs.
+A request that arrives during a sequence waits for it to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - steps
+   * - enter 50G
+     - raise ``vdd_sw_req``; wait for the synchronized ``vdd_sw_good``; wait
+       ``SEQ_SETTLE`` cycles; run the clocks of lanes 4 to 7 in reset for
+       ``SEQ_RESET`` cycles; release the clamps, still in reset; release reset;
+       wait until all four report ``stat_ready``; set ``STATUS.MODE`` and let
+       the distributor use them
+   * - enter 25G
+     - clamp lanes 4 to 7, gate their clocks, assert their resets, drop
+       ``vdd_sw_req``, clear ``STATUS.MODE``
+
+Every wait has the timeout ``SEQ_TIMEOUT``. A timeout ends the sequence with
+``STATUS.SEQ_ERROR``, returns lanes 4 to 7 to clamped, gated, reset and
+unpowered, and leaves the port in 25G mode.
+
+The clamps are released while the lanes are still in reset, because the
+ready status itself passes through a clamp. The distributor does not use the
+lanes until they report ready.
+
+If the synchronized ``vdd_sw_good`` falls in 50G mode, the controller clamps,
+gates and resets lanes 4 to 7 at once, drops ``vdd_sw_req`` and sets
+``STATUS.RAIL_LOST``. The merge closes their outstanding windows as lost.
+The port stays in 50G mode on lanes 0 to 3, so most windows are lost and
+marked, until software requests a mode.
+
+Scan and the rail
+  The registers of ``vdd_sw_req`` and of the isolation enables are not scan
+  flip-flops and hold their value while ``test_mode`` is high. Software sets
+  the mode before raising ``test_mode``, so a shift never switches the rail or
+  a clamp.
+
+Clock gating
+  Each lane's clock gate enable is registered beside the gate and computed a
+  cycle early. It is high while the lane has a window in flight or unread,
+  a coefficient access, a reset sequence or a store fill, and during scan
+  (``SE`` from ``scan_en``). At idle every lane is gated at its root.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - clears the core: map queue, search, distributor, merge, registers and
+       power controller; lanes 0 to 3 restart, lanes 4 to 7 return to
+       unpowered. ``mac_bwm_ready`` falls at once. The bridge answers every
+       AHB access with an error until the core is out of reset. Words in
+       flight are lost without status.
+   * - ``hresetn``
+     - ``hclk``
+     - 4 ``hclk`` cycles
+     - clears the AHB bridge. The core keeps its configuration and traffic
+       runs on. An access in flight is dropped: the core performs it at most
+       once and the bus sees no response for it.
+   * - lane ``rst_n``
+     - ``clk``
+     - ``SEQ_RESET`` cycles (at least 4)
+     - driven by the power controller; clears the lane's control, empties its
+       sets and starts the store fill
+
+Both port resets are asserted asynchronously and released through a
+two-flop reset synchronizer in each clock domain that they clear, so a pulse
+of any length is seen in both domains and the minimum lengths cover the
+release. ``test_mode`` bypasses the synchronizers. Datapath registers carry no
+reset; control registers use a synchronous reset.
+
+AHB access
+----------
+
+The bridge is an AHB-Lite slave on ``hclk`` that takes single 32-bit accesses
+(``HSIZE`` word). A request passes to the core by a toggle handshake through
+``mlse_sync``, with the address and data held stable while it crosses, and the
+core's answer returns the same way. A transfer takes about four ``hclk``
+cycles of wait states plus the register's own wait. Another size, an
+unmapped address or a core in reset gives the two-cycle error response.
+
+Numbers the testbench checks
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - decided bits a cycle, densest legal 50G map
+     - 48
+   * - decided bits a cycle, 25G
+     - 24
+   * - LMS loop latency
+     - 8 cycles
+   * - store fill after a lane reset
+     - 256 cycles
+   * - coefficient access wait in a busy lane
+     - at most 2 core cycles in the lane
+   * - wait states of a coefficient access, lane to bus
+     - at most 24 ``hclk`` cycles
+   * - ``mac_bwm_ready`` after ``rst_n`` falls
+     - low in the same cycle
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - lane
+     - about 26,000 cells at ``TAPS = 5`` (planned), 2 SRAMs, 95 x 95 um at
+       54% utilization
+   * - top
+     - about 15,000 cells
+   * - spine
+     - the 289-bit broadcast and eight 64-bit decision buses on M2, M4 and M6,
+       about 40 um tall
