@@ -158,7 +158,7 @@ before and a tail of ``W' = 12`` symbols after, or 13 where ``Lr`` is odd so
 that ``Nr`` is even. A full window gives four sub-windows of 128 symbols and
 152 steps, 76 cycles.
 
-The equalizer has ``TAPS`` taps (``T``, 3 to 7, set to 5) with the centre tap
+The equalizer has ``TAPS`` taps (``T``, 3 to 7, set to 3) with the centre tap
 ``M = floor((T-1)/2)``. The equalized sample at position ``k`` uses raw
 samples ``k - M`` to ``k + T - 1 - M``.
 
@@ -200,22 +200,31 @@ of these hold:
    ``ta >= ta(previous) + 3``.
 3. Every detector of the second newest window of the lane has finished,
    ``E(r) <= ta`` for that window.
-4. For every active detector ``r`` of the newest window ``w``, the new window
-   overwrites the first word of that sub-window's samples only after the
-   detector is done: with ``j(r) = fw(r) + 13 - n(w)``, either ``j(r) >= n``
-   of the new window or ``a(j(r)) >= E(r)`` of window ``w``.
+4. For every active detector ``r`` of the newest window ``w``, no word of
+   the new window overwrites a slot that the detector still reads. With
+   ``j0(r) = fw(r) + 13 - n(w)`` and ``j1(r) = max(fw(r), lw(r) - 1) + 13 -
+   n(w)``, the new words that land in the sub-window's slots and in its last
+   two slots:
+
+   * either ``j1(r) >= n`` of the new window or ``a(j1(r)) >= E(r)``, and
+   * either ``j0(r) >= n`` of the new window or ``a(j0(r)) >= E(r) - 20``.
 5. The decision buffer has room for the window's entries.
 6. A coefficient set holds the window's ONU, or a set is free at ``ta + 1``.
 
 A window that no lane can accept is not assigned. It keeps its place in the
 output order with an error mark, the merge emits ``D`` placeholder bits for it
-with status 1, and ``CNT_LOST`` counts it. A window is also unassigned when
-the order queue (32 entries) is full.
+with status 1, and ``CNT_LOST`` counts it. The order queue holds 32 records;
+if it is full, a window is dropped without a record, counted in ``CNT_LOST``
+and the burst's words are short. On a legal map the queue holds well under
+32 records, since a record leaves once its window has been read.
 
 The rule follows the slots of the sample buffer, which a lane fills in
-rotation: condition 4 holds a new word back from every slot that a detector
-of the newest window still has to read, and condition 3 does the same for the
-slots of the window before it. Including the command latency ``c + 2`` and the
+rotation. A detector reads its slots in order at two samples a cycle, so it
+leaves every slot but its last two at least 20 cycles before it finishes
+(``(49 - T) / 2`` cycles, rounded down, for ``T`` up to 7), and its last two
+slots when it finishes. Condition 4 therefore holds a new word back from every
+slot that a detector of the newest window still has to read, and condition 3
+does the same for the slots of the window before it. Including the command latency ``c + 2`` and the
 word rate in the prediction is what lets a lane take its next full window
 before its detectors finish (issue found in review, see the review table).
 
@@ -358,8 +367,9 @@ window's coefficient set when it starts. The window's result is the working
 copy of detector 0 with the updates of all its pairs except the last 13; it
 replaces the set's contents when detector 0 finishes (cycle ``E(0)``), and the
 next window of the lane starts from it. The result of the other detectors is
-not kept. So the coefficients with which a window starts are those that the
-previous window of the same ONU in the same lane left, whatever the timing.
+not kept. A detector loads the set as it stands in its own start cycle, so a
+detector that starts after detector 0 of its own window has finished starts
+from that window's result.
 
 Coefficient store
 -----------------
@@ -414,11 +424,14 @@ with an error response and changes nothing.
 Decision buffer
 ---------------
 
-Each lane holds 16 entries of 64 bits, used as a ring in window order. A
+Each lane holds 24 entries of 64 bits, used as a ring in window order. A
 window stores sub-window ``r`` at window bit ``r * S``, where the stride ``S``
 is 16, 32, 64 or 128 for ``L`` up to 16, 32, 64 or 128. It takes
 ``ceil(R * S / 64)`` entries, with ``R`` its number of active sub-windows, so
-a full window takes 8 entries and a window of up to 64 symbols one. The entries
+a full window takes 8 entries and a window of up to 64 symbols one. The ring
+holds three full windows, or two and the one-symbol window that a payload of
+``512k + 1`` symbols leaves between them, which a lane can hold at once while
+the merge reads in order. The entries
 are reserved when the window is assigned and freed when the merge asks for
 them, so the distributor keeps the count itself.
 
@@ -465,9 +478,9 @@ minimum gap of 128 symbols needs ``48 (P/8 + 12n) / (P + 128)`` lanes in 50G:
 5.7 at ``P = 512``, 6.6 at ``P = 513`` and 7.1 for long bursts, against 8. In
 25G a window arrives every 21.3 cycles at most and needs 3.6 of 4 lanes.
 
-With the readiness rule above, a lane takes its next full window 79 to 82
-cycles after the previous one in 50G and 81 to 85 cycles in 25G (offsets 0 to
-47), against 85.3 cycles that the rate allows for eight and four lanes. The
+With the readiness rule above, a lane takes its next full window 77 to 79
+cycles after the previous one in both modes (offsets 0 and 47), against 85.3
+cycles that the rate allows for eight and four lanes. The
 testbench proves this with payloads of ``512k + 1`` symbols and of long bursts
 at the minimum gap, in both modes.
 
@@ -606,8 +619,9 @@ Sizes
    * - item
      - size
    * - lane
-     - about 26,000 cells at ``TAPS = 5`` (planned), 2 SRAMs, 95 x 95 um at
-       54% utilization
+     - about 26,000 cells planned; ``TAPS`` is 3, the value that comes
+       nearest (see the synthesis record in runs/); 2 SRAMs; sized to 54%
+       utilization
    * - top
      - about 15,000 cells
    * - spine
