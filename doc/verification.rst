@@ -1,0 +1,231 @@
+Wildspitze-MLSE verification
+============================
+
+The top level is verified by a self-checking testbench of ``mlse_top`` that
+drives the ports as the ADC deserializer, the MAC, the board load switch and
+software would, and compares every word at ``mac_dec_*`` with a reference
+model. The model is written from the specification and the interface
+document alone. It observes the ports in every core cycle and never looks
+inside the DUT.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/mlse_model_pkg.sv``
+     - reference model and scoreboard
+   * - ``tb/mlse_tb_pkg.sv``
+     - ONU precoder, channel, quantizer, map builder, AHB-Lite master, MAC
+       and deserializer drivers, board load switch, monitors
+   * - ``tb/mlse_top_if.sv``
+     - the ports of ``mlse_top`` as one interface
+   * - ``tb/mlse_top_tb.sv``
+     - main bench, top ``mlse_top_tb``, twelve runs
+   * - ``tb/mlse_top_extra_tb.sv``
+     - extra bench, top ``mlse_top_extra_tb``, four runs
+   * - ``tb/fakeram_256x64.sv``
+     - behavioural model of the SRAM macro
+   * - ``tests/bench.sh``
+     - builds both benches in Verilator and runs each run
+
+A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. The bench reads ``+period_ns`` for the core clock, drives
+``hclk`` at 2.5 ns with an offset of 0.377 ns, and stops any run that passes
+20,000 core cycles (``+watchdog_cycles``). ``+seed`` changes the stimulus and
+``+verbose`` prints the model's map entries, window assignments and the
+bench's steps.
+
+Each ONU has its own channel (amplitude 7 to 9 LSB per NRZ level, a
+precursor and a second postcursor below one LSB) and the receiver adds noise
+of 1 LSB standard deviation from a seeded generator, so every lane adapts.
+Preambles are 40 symbols of data zero, and the four profiles use delimiters
+that differ from any shift by a zero preamble in at least 15 bits. The
+tolerance is 3 in every profile.
+
+Reference model
+---------------
+
+The model keeps the sample stream of the frame and takes every map entry
+that is accepted by ``mac_bwm_valid`` and ``mac_bwm_ready``. It applies the
+scheduler rules, the delimiter search, the window cut and geometry, and the
+distributor's readiness rule with its own copy of every lane's schedule. For
+each assigned window it runs the four detectors in pair terms (equalizer,
+gain, saturation, branch metrics, modulo add-compare-select, traceback, head
+bit) with the sign-error LMS of the specification, and it keeps each lane's
+coefficient sets and SRAM rows, so that the coefficients of every window and
+every indirect read are predicted. The merge is modelled by its output:
+precoding undo, lost windows as zero bits, and packing into words.
+
+Output words are compared in order, field by field, but not at an exact
+cycle. Register reads are compared with the values written, counters and
+the sticky status bits with the model's own counts when the port is quiet,
+and indirect reads with the predicted SRAM row.
+
+After a loss of ``vdd_sw_good`` the instant at which the DUT stops using
+lanes 4 to 7 is open. The bursts then in flight, and those accepted in the
+next 64 cycles, are checked by properties only: the bit count, first, last
+and ONU of every word, status 0 or 1, bits equal to the sent data in a good
+word and equal to the sent data or zero in a word marked lost. That run uses
+a clean channel without noise, so every decided bit equals the sent bit.
+Later bursts are compared exactly again.
+
+Readings of the specification
+-----------------------------
+
+The model takes these readings where the documents leave a choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - reading
+   * - ``G`` in the detector start
+     - ``E(0) + 1`` of the previous window of the lane, any ONU
+   * - a detector that starts after ``E(0)`` of its own window
+     - it loads the set, which then holds its own window's result
+   * - set free at a cycle ``X``
+     - every detector of the last window using the set has ``s(r) <= X``,
+       and ``E(0) + 1 <= X``
+   * - rotation after a change from 50G to 25G
+     - the lanes after the last taker in increasing order, lanes 4 to 7
+       skipped, so lane 0 follows any of lanes 4 to 7
+   * - frame symbol count at acceptance
+     - 48 times the valid words of the frame up to and including the
+       acceptance cycle; tests keep four words of margin on the lead rule
+   * - status word of a rejected entry or a missed delimiter
+     - in the order of the map entries, after the words of the bursts before
+       it
+   * - data bits of a status word
+     - not compared
+   * - ``CNT_BURSTS``
+     - bursts whose last word has left, status words not counted
+   * - ``CNT_LOST`` after a rail loss
+     - between the windows the model loses and that number plus the windows
+       seen lost in property-checked words
+   * - STATUS bits 2 to 6
+     - sticky until ``CTRL.CLEAR``
+   * - COEF_DEFAULT of lanes 0 to 3
+     - the reset value, since their store fills right after the core reset;
+       lanes 4 to 7 fill with the value at the 50G request
+
+The decision-buffer release (condition 5 of the readiness rule) depends on
+the cycle at which the merge asks for an entry, which the specification does
+not fix to the cycle. The model judges the condition twice, with the merge
+asking from the cycle after it sees ``stat_done`` and freeing each entry as it
+asks, and with a merge that starts four cycles later and keeps to 48 bits a
+cycle. It follows the first and prints ``MODEL NOTE`` with the window when
+the two differ. A mismatch in such a window is marked as a lane choice that
+the release timing decides.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - what it does and checks
+     - covers
+   * - ``workload``
+     - main
+     - 36 back-to-back 50G bursts at the minimum gap, 4,096 symbols and
+       512k + 1 symbols, three ONUs in turn; exact words; indirect reads of
+       adapted rows afterwards; prints ``decided_bits_per_cycle`` and
+       ``cycles``
+     - DR-01, DR-02, DR-04, DR-12, activity for power
+   * - ``rate25``
+     - main
+     - 25G bursts of 4,096 and 513 symbols at the minimum gap; prints
+       ``decided_bits_per_cycle_25g``
+     - DR-02, DR-12
+   * - ``idle``
+     - main
+     - port up in 50G, four frames of noise and no entries; no word, counters
+       at 0
+     - idle power run
+   * - ``modes``
+     - main
+     - 25G traffic, 50G request with an access to lane 5 during its start
+       (error), 50G traffic, 25G request with bursts in flight and the map
+       held closed, 25G traffic
+     - DR-07, DR-08, DR-09
+   * - ``resets``
+     - main
+     - ``rst_n`` alone in 50G traffic with a map entry and a read waiting in
+       the first cycle after it, then ``hresetn`` alone during 25G traffic
+       with a read in flight and one in the first cycle after it; registers
+       kept
+     - DR-10, the reset table of the specification
+   * - ``crossing``
+     - main
+     - ``hresetn``, ``rst_n`` and both at their minimum length in each of ten
+       ``hclk`` cycles of a register write, after random idle time; the first
+       access after the reset, the written register is old or new, then
+       traffic
+     - reset lengths, the AHB crossing
+   * - ``map``
+     - main
+     - delimiter errors at the tolerance and beyond it, length 0, a gap of
+       127 and of exactly 128, a late entry, a new frame, profile 2, and a
+       core reset at, before and after the acceptance edge of an entry
+     - scheduler rules, DR-10
+   * - ``offsets``
+     - main
+     - payload starts at all 48 offsets of a word, delimiters 1 to 8 symbols
+       off their nominal start, one-symbol last windows followed by a new ONU
+       at the minimum gap, the four cases of last delimiter symbol and first
+       data bit
+     - DR-01, DR-03
+   * - ``coefficients``
+     - main
+     - reads and writes of rows in all eight busy lanes, at most 24 wait
+       states, a burst decoded with the written row, lane 5 in 25G answered
+       with an error
+     - DR-05, DR-08
+   * - ``rail``
+     - main
+     - ``vdd_sw_good`` lost in 50G traffic, 50G bursts on lanes 0 to 3 with
+       lost windows marked and later windows in their places, 25G traffic,
+       a 50G request on a rail that never comes good (timeout, SEQ_ERROR)
+     - DR-06
+   * - ``capacity``
+     - main
+     - 512-symbol payloads each followed by 24 payloads of 16 symbols at the
+       minimum gap, 50G
+     - decision buffer and order queue
+   * - ``scan``
+     - main
+     - ``test_mode`` and ``scan_en`` toggled in 50G; ``vdd_sw_req`` steady,
+       STATUS mode, request and lane-ready bits unchanged
+     - scan and the rail
+   * - ``odd50``, ``odd25``
+     - extra
+     - payloads of 512k + 1 symbols (k = 1, 2, 3), two ONUs in turn, at the
+       minimum gap; fails if any window is lost
+     - DR-02
+   * - ``long25``
+     - extra
+     - 4,096-symbol bursts of two ONUs in turn at the minimum gap in 25G; fails
+       if any window is lost
+     - DR-01
+   * - ``capacity25``
+     - extra
+     - the ``capacity`` run in 25G with 16 short payloads after each long one
+     - decision buffer
+
+Not covered
+-----------
+
+A burst inside the store fill after a lane start cannot be made at the
+ports, because the map is closed during every start sequence. A window
+without a ready lane is covered by the rail run instead. The exact cycle of
+a rail loss, of a mode sequence and of output words is not checked. The LMS
+loop latency is checked only through its effect on the decided bits and on
+the adapted rows. Scan shift, the four-state run and the power-off behaviour
+of lanes 4 to 7 are covered by their own simulations, not by this bench.
+Back pressure at ``mac_dec_*`` does not exist and is not tested.

@@ -1,0 +1,1554 @@
+package mlse_model_pkg;
+
+  // design constants
+  localparam int TAPS = 5;
+  localparam int CENTRE = (TAPS - 1) / 2;
+  localparam int WARMUP = 12;
+  localparam int WINDOW = 512;
+  localparam int SLOTS = 13;
+  localparam int LANES = 8;
+  localparam int SETS = 2;
+  localparam int DECISION_ENTRIES = 16;
+  localparam int ORDER_DEPTH = 32;
+  localparam int DELIMITER = 32;
+  localparam int GAP_MIN = 128;
+  localparam int LEAD_MIN = 96;
+  localparam int SEARCH_SPAN = 8;
+  localparam int NEVER = -1000000000;
+
+  // register map
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_STATUS = 12'h008;
+  localparam bit [11:0] REG_SEQ_SETTLE = 12'h00C;
+  localparam bit [11:0] REG_SEQ_RESET = 12'h010;
+  localparam bit [11:0] REG_SEQ_TIMEOUT = 12'h014;
+  localparam bit [11:0] REG_SLICE_THRESHOLD = 12'h018;
+  localparam bit [11:0] REG_PROFILE_PATTERN = 12'h020;
+  localparam bit [11:0] REG_PROFILE_TOL = 12'h030;
+  localparam bit [11:0] REG_COEF_CTRL = 12'h040;
+  localparam bit [11:0] REG_COEF_WDATA0 = 12'h044;
+  localparam bit [11:0] REG_COEF_WDATA1 = 12'h048;
+  localparam bit [11:0] REG_COEF_RDATA0 = 12'h04C;
+  localparam bit [11:0] REG_COEF_RDATA1 = 12'h050;
+  localparam bit [11:0] REG_COEF_DEFAULT = 12'h060;
+  localparam bit [11:0] REG_CNT_BURSTS = 12'h080;
+  localparam bit [11:0] REG_CNT_DELIM_MISS = 12'h084;
+  localparam bit [11:0] REG_CNT_REJECT = 12'h088;
+  localparam bit [11:0] REG_CNT_LOST = 12'h08C;
+  localparam bit [31:0] ID_VALUE = 32'h4D4C5345;
+
+  // status bits
+  localparam int ST_MODE = 0;
+  localparam int ST_SEQ_BUSY = 1;
+  localparam int ST_SEQ_ERROR = 2;
+  localparam int ST_RAIL_LOST = 3;
+  localparam int ST_MAP_REJECT = 4;
+  localparam int ST_DELIM_MISS = 5;
+  localparam int ST_WINDOW_LOST = 6;
+  localparam int ST_VDD_SW_GOOD = 16;
+  localparam int ST_VDD_SW_REQ = 17;
+
+  // output status codes
+  localparam int STATUS_GOOD = 0;
+  localparam int STATUS_LOST = 1;
+  localparam int STATUS_MISS = 2;
+  localparam int STATUS_REJECT = 3;
+
+  typedef struct packed {
+    bit [47:0] data;
+    bit [5:0] count;
+    bit first;
+    bit last;
+    bit [7:0] onu;
+    bit [1:0] status;
+  } dec_word_t;
+
+  typedef class burst_c;
+  typedef class window_c;
+
+  // arithmetic
+  function automatic int clip(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int sign_of(int value);
+    if (value > 0)
+      return 1;
+    if (value < 0)
+      return -1;
+    return 0;
+  endfunction
+
+  function automatic int magnitude(int value);
+    return value < 0 ? -value : value;
+  endfunction
+
+  function automatic bit metric_less(int a, int b);
+    return ((a - b) & 511) >= 256;
+  endfunction
+
+  // Two string literals in a conditional are padded to one length in Verilator, so messages pick with this
+  function automatic string choose(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  // coefficient word fields
+  function automatic int row_tap(bit [127:0] row, int i);
+    bit [11:0] field;
+    field = row[12*i +: 12];
+    return int'($signed(field));
+  endfunction
+
+  function automatic int row_gain(bit [127:0] row);
+    return int'(row[89:84]);
+  endfunction
+
+  function automatic int row_level(bit [127:0] row, int j);
+    bit [8:0] field;
+    field = row[90 + 9*j +: 9];
+    return int'($signed(field));
+  endfunction
+
+  function automatic bit [127:0] coef_row(int taps[7], int gain, int levels[4]);
+    bit [127:0] row;
+    row = '0;
+    for (int i = 0; i < 7; i++)
+      row[12*i +: 12] = 12'(taps[i]);
+    row[89:84] = 6'(gain);
+    for (int j = 0; j < 4; j++)
+      row[90 + 9*j +: 9] = 9'(levels[j]);
+    return row;
+  endfunction
+
+  function automatic bit [127:0] coef_reset_value();
+    int taps[7];
+    int levels[4];
+    foreach (taps[i])
+      taps[i] = 0;
+    taps[CENTRE] = 1024;
+    levels[0] = -32;
+    levels[1] = 0;
+    levels[2] = 0;
+    levels[3] = 32;
+    return coef_row(taps, 32, levels);
+  endfunction
+
+  function automatic string coef_text(bit [127:0] row);
+    string text;
+    text = "taps";
+    for (int i = 0; i < TAPS; i++)
+      text = {text, $sformatf(" %0d", row_tap(row, i))};
+    text = {text, $sformatf(" gain %0d levels", row_gain(row))};
+    for (int j = 0; j < 4; j++)
+      text = {text, $sformatf(" %0d", row_level(row, j))};
+    return text;
+  endfunction
+
+  // one two-state detector over one sub-window, in pair terms
+  function automatic void run_detector(input int samples[], input int steps, input bit [127:0] coef,
+                                       output bit line[], output bit [127:0] result);
+    int pairs;
+    int tap_history[];
+    int level_history[];
+    byte survivor[];
+    int metric[2];
+    int next_metric[2];
+    int gain;
+    int y[2];
+    int branch[2][4];
+    int tap_index;
+    int level_index;
+    int end_state;
+    int best;
+    int winner;
+    int s;
+    int m;
+    int j1;
+    int j2;
+    int sigma1;
+    int sigma2;
+    int z;
+    int taps[7];
+    int levels[4];
+
+    pairs = steps / 2;
+    tap_history = new[(pairs + 1) * TAPS];
+    level_history = new[(pairs + 1) * 4];
+    survivor = new[2 * pairs];
+    gain = row_gain(coef);
+    for (int i = 0; i < TAPS; i++)
+      tap_history[i] = row_tap(coef, i);
+    for (int j = 0; j < 4; j++)
+      level_history[j] = row_level(coef, j);
+    metric[0] = 0;
+    metric[1] = 0;
+
+    for (int p = 0; p < pairs; p++) begin
+      tap_index = p >= 13 ? p - 12 : 0;
+      level_index = p >= 11 ? p - 10 : 0;
+
+      // equalizer, gain and branch metrics
+      for (int u = 0; u < 2; u++) begin
+        z = 0;
+        for (int i = 0; i < TAPS; i++)
+          z += (tap_history[tap_index*TAPS + i] >>> 3) * samples[2*p + u + i];
+        z = z >>> 6;
+        y[u] = clip((z * gain) >>> 5, -256, 255);
+        for (int j = 0; j < 4; j++) begin
+          branch[u][j] = magnitude(y[u] - level_history[level_index*4 + j]);
+          if (branch[u][j] > 63)
+            branch[u][j] = 63;
+        end
+      end
+
+      // add-compare-select
+      for (int e = 0; e < 2; e++) begin
+        best = 0;
+        winner = 0;
+        for (int c = 0; c < 4; c++) begin
+          int candidate;
+          s = c >> 1;
+          m = c & 1;
+          candidate = (metric[s] + branch[0][2*s + m] + branch[1][2*m + e]) & 511;
+          if (c == 0 || metric_less(candidate, best)) begin
+            best = candidate;
+            winner = c;
+          end
+        end
+        next_metric[e] = best;
+        survivor[2*p + e] = byte'(winner);
+      end
+      end_state = metric_less(next_metric[1], next_metric[0]) ? 1 : 0;
+      s = survivor[2*p + end_state] >> 1;
+      m = survivor[2*p + end_state] & 1;
+      j1 = 2*s + m;
+      j2 = 2*m + end_state;
+      metric[0] = next_metric[0];
+      metric[1] = next_metric[1];
+
+      // sign-error update of the working copy
+      sigma1 = sign_of(y[0] - level_history[level_index*4 + j1]);
+      sigma2 = sign_of(y[1] - level_history[level_index*4 + j2]);
+      for (int i = 0; i < TAPS; i++) begin
+        int tap;
+        tap = tap_history[p*TAPS + i];
+        if (i != CENTRE)
+          tap = clip(tap - sigma1 * samples[2*p + i] - sigma2 * samples[2*p + 1 + i], -2048, 2047);
+        tap_history[(p + 1)*TAPS + i] = tap;
+      end
+      for (int j = 0; j < 4; j++)
+        level_history[(p + 1)*4 + j] = level_history[p*4 + j];
+      level_history[(p + 1)*4 + j1] = clip(level_history[(p + 1)*4 + j1] + sigma1, -256, 255);
+      level_history[(p + 1)*4 + j2] = clip(level_history[(p + 1)*4 + j2] + sigma2, -256, 255);
+    end
+
+    // traceback from the better final state
+    line = new[steps];
+    end_state = metric_less(metric[1], metric[0]) ? 1 : 0;
+    for (int p = pairs - 1; p >= 0; p--) begin
+      s = survivor[2*p + end_state] >> 1;
+      m = survivor[2*p + end_state] & 1;
+      line[2*p + 1] = bit'(end_state);
+      line[2*p] = bit'(m);
+      end_state = s;
+    end
+
+    // result without the last 13 pairs
+    for (int i = 0; i < 7; i++)
+      taps[i] = row_tap(coef, i);
+    for (int i = 0; i < TAPS; i++)
+      taps[i] = tap_history[(pairs - 13)*TAPS + i];
+    for (int j = 0; j < 4; j++)
+      levels[j] = level_history[(pairs - 13)*4 + j];
+    result = coef_row(taps, gain, levels);
+    result[127:126] = coef[127:126];
+  endfunction
+
+  class window_c;
+    burst_c burst;
+    int index;
+    int length;
+    int sub_length;
+    int sub_len[4];
+    int steps[4];
+    bit active[4];
+    int offset;
+    int frame_word;
+    int word0;
+    int words;
+    int first_word[4];
+    int last_word[4];
+    int entries;
+    bit mode50;
+    bit [7:0] onu;
+
+    bit assigned;
+    bit lost;
+    int lane;
+    int t;
+    int ta;
+    int start[4];
+    int finish[4];
+    int done;
+    int merge_optimistic;
+    int merge_pessimistic;
+    bit doubtful;
+    int set_index;
+    window_c set_previous;
+    int load_cycle;
+
+    bit computed;
+    bit line[];
+    bit head;
+    bit [127:0] result;
+    bit [127:0] start_coef[4];
+
+    function new(burst_c owner, int k);
+      int tail;
+      int stride;
+      int active_count;
+      burst = owner;
+      index = k;
+      onu = owner.onu;
+      mode50 = owner.mode50;
+      length = owner.length - WINDOW * k;
+      if (length > WINDOW)
+        length = WINDOW;
+      sub_length = (length + 3) / 4;
+      active_count = 0;
+      words = 0;
+      offset = (owner.payload_start + WINDOW * k - WARMUP - CENTRE) % 48;
+      frame_word = (owner.payload_start + WINDOW * k - WARMUP - CENTRE) / 48;
+      word0 = owner.frame_base + frame_word;
+      for (int r = 0; r < 4; r++) begin
+        sub_len[r] = length - r * sub_length;
+        if (sub_len[r] < 0)
+          sub_len[r] = 0;
+        if (sub_len[r] > sub_length)
+          sub_len[r] = sub_length;
+        active[r] = sub_len[r] > 0;
+        tail = (sub_len[r] % 2) ? WARMUP + 1 : WARMUP;
+        steps[r] = sub_len[r] + WARMUP + tail;
+        first_word[r] = (offset + r * sub_length) / 48;
+        last_word[r] = (offset + r * sub_length + sub_len[r] + WARMUP + tail + TAPS - 2) / 48;
+        if (active[r]) begin
+          active_count++;
+          words = last_word[r] + 1;
+        end
+      end
+      stride = sub_length <= 16 ? 16 : sub_length <= 32 ? 32 : sub_length <= 64 ? 64 : 128;
+      entries = (active_count * stride + 63) / 64;
+      lane = -1;
+      set_index = -1;
+      load_cycle = NEVER;
+    endfunction
+
+    function int last_finish();
+      int value;
+      value = NEVER;
+      for (int r = 0; r < 4; r++)
+        if (active[r] && finish[r] > value)
+          value = finish[r];
+      return value;
+    endfunction
+
+    function int last_start();
+      int value;
+      value = NEVER;
+      for (int r = 0; r < 4; r++)
+        if (active[r] && start[r] > value)
+          value = start[r];
+      return value;
+    endfunction
+
+    function string describe();
+      return $sformatf("window %0d of onu %0d start %0d (D %0d, o %0d, n %0d, lane %0d, t %0d)",
+                       index, onu, burst.start, length, offset, words, lost ? -1 : lane, t);
+    endfunction
+  endclass
+
+  class burst_c;
+    int kind;
+    bit [7:0] onu;
+    int profile;
+    int start;
+    int length;
+    int entry_number;
+    int accept_cycle;
+    int frame_base;
+    bit mode50;
+    bit searched;
+    int payload_start;
+    window_c windows[$];
+    int windows_computed;
+    bit loose;
+    bit measured;
+    bit reference[$];
+    bit has_reference;
+
+    bit bits[$];
+    bit lost_bits[$];
+    bit previous_line;
+    bit previous_valid;
+    int emitted;
+    int words_seen;
+    int decided_seen;
+
+    function new();
+      kind = 0;
+      windows_computed = 0;
+      emitted = 0;
+      words_seen = 0;
+      decided_seen = 0;
+      has_reference = 0;
+    endfunction
+
+    function bit finished();
+      if (kind != 0)
+        return words_seen > 0;
+      return searched && emitted >= length;
+    endfunction
+
+    function string describe();
+      return $sformatf("burst %0d onu %0d start %0d length %0d", entry_number, onu, start, length);
+    endfunction
+  endclass
+
+  class reference_c;
+    bit data[$];
+  endclass
+
+  class row_event_c;
+    int cycle;
+    bit [1:0] halves;
+    bit [127:0] value;
+    window_c source;
+    bit software;
+  endclass
+
+  class lane_c;
+    int number;
+    bit usable;
+    window_c newest;
+    window_c second;
+    int detector_free[4];
+    int coef_ready;
+    int done_last;
+    window_c holding[$];
+    int set_onu[SETS];
+    bit set_row[SETS];
+    int set_assigned[SETS];
+    window_c set_last[SETS];
+    bit [127:0] fill_value;
+    int fill_cycle;
+    row_event_c events[256][$];
+    function new(int n);
+      number = n;
+      usable = 0;
+      clear_schedule();
+    endfunction
+
+    function void clear_schedule();
+      newest = null;
+      second = null;
+      for (int r = 0; r < 4; r++)
+        detector_free[r] = NEVER;
+      coef_ready = NEVER;
+      done_last = NEVER;
+      holding.delete();
+      for (int s = 0; s < SETS; s++) begin
+        set_onu[s] = -1;
+        set_row[s] = 0;
+        set_assigned[s] = NEVER;
+        set_last[s] = null;
+      end
+    endfunction
+
+    function void fill(bit [127:0] value, int cycle);
+      clear_schedule();
+      fill_value = value;
+      fill_cycle = cycle;
+      for (int onu = 0; onu < 256; onu++)
+        events[onu].delete();
+    endfunction
+
+    function bit set_free(int s, int cycle);
+      window_c w;
+      w = set_last[s];
+      if (w == null)
+        return 1;
+      return w.last_start() <= cycle && w.finish[0] + 1 <= cycle;
+    endfunction
+  endclass
+
+  class mlse_model;
+    int cycle;
+    int errors;
+    int notes;
+    int max_messages;
+    bit quiet;
+    bit verbose;
+
+    // registers seen at the port
+    bit [31:0] shadow[bit [11:0]];
+    bit [31:0] shadow_alternative[bit [11:0]];
+    bit [5:0] slice_threshold;
+    bit [31:0] pattern[4];
+    bit [15:0] tolerance;
+    bit [127:0] coef_default;
+    bit [63:0] coef_wdata;
+    bit [63:0] coef_rdata;
+    bit coef_rdata_known;
+    bit mode50;
+    bit upper_on;
+    bit entry_pending;
+    bit exit_pending;
+    bit [6:0] sticky;
+
+    // counters
+    int count_bursts;
+    int count_miss;
+    int count_reject;
+    int count_lost;
+    int count_lost_loose;
+    bit counters_loose;
+
+    // sample stream
+    bit [287:0] stream[$];
+    int stream_cycle[$];
+    int frame_base;
+    bit last_vdd_sw_good;
+    bit in_reset;
+
+    // scheduler and windows
+    int accepted;
+    bit previous_valid;
+    int previous_start;
+    int previous_length;
+    burst_c search_queue[$];
+    burst_c order[$];
+    burst_c history[$];
+    window_c assign_queue[$];
+    window_c compute_queue[$];
+    lane_c lanes[LANES];
+    int last_lane;
+    int merge_optimistic_end;
+    real merge_pessimistic_pace;
+    int condition5_doubts;
+    int late_starts;
+    int order_doubts;
+    int coef_doubts;
+    reference_c reference_queue[$];
+    int loose_until;
+
+    // comparison
+    dec_word_t dut_words[$];
+    int dut_word_cycles[$];
+    int decided_bits[2];
+    int payload_symbols[2];
+    int words_compared;
+    int bit_errors;
+    int windows_assigned;
+    int windows_lost;
+    int lane_windows[LANES];
+
+    function new();
+      for (int i = 0; i < LANES; i++)
+        lanes[i] = new(i);
+      errors = 0;
+      notes = 0;
+      max_messages = 30;
+      cycle = 0;
+      quiet = 0;
+      counters_loose = 0;
+      decided_bits[0] = 0;
+      decided_bits[1] = 0;
+      payload_symbols[0] = 0;
+      payload_symbols[1] = 0;
+      words_compared = 0;
+      bit_errors = 0;
+      windows_assigned = 0;
+      windows_lost = 0;
+      condition5_doubts = 0;
+      late_starts = 0;
+      order_doubts = 0;
+      coef_doubts = 0;
+      foreach (lane_windows[i])
+        lane_windows[i] = 0;
+      stream.delete();
+      stream_cycle.delete();
+      last_vdd_sw_good = 0;
+      core_reset();
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= max_messages)
+        $display("CHECK FAIL cycle %0d: %s", cycle, text);
+    endfunction
+
+    function void note(string text);
+      notes++;
+      if (notes <= max_messages)
+        $display("MODEL NOTE cycle %0d: %s", cycle, text);
+    endfunction
+
+    // core reset
+    function void core_reset();
+      for (int i = 0; i < LANES; i++) begin
+        lanes[i].clear_schedule();
+        lanes[i].usable = i < 4;
+        if (i < 4)
+          lanes[i].fill(coef_reset_value(), cycle);
+      end
+      shadow.delete();
+      shadow[REG_ID] = ID_VALUE;
+      shadow[REG_CTRL] = 0;
+      shadow[REG_SEQ_SETTLE] = 64;
+      shadow[REG_SEQ_RESET] = 8;
+      shadow[REG_SEQ_TIMEOUT] = 4096;
+      shadow[REG_SLICE_THRESHOLD] = 8;
+      for (int p = 0; p < 4; p++)
+        shadow[REG_PROFILE_PATTERN + 4*p] = 0;
+      shadow[REG_PROFILE_TOL] = 0;
+      shadow[REG_COEF_CTRL] = 0;
+      shadow[REG_COEF_WDATA0] = 0;
+      shadow[REG_COEF_WDATA1] = 0;
+      shadow[REG_COEF_RDATA0] = 0;
+      shadow[REG_COEF_RDATA1] = 0;
+      coef_default = coef_reset_value();
+      for (int w = 0; w < 4; w++)
+        shadow[REG_COEF_DEFAULT + 4*w] = coef_default[32*w +: 32];
+      slice_threshold = 8;
+      foreach (pattern[p])
+        pattern[p] = 0;
+      tolerance = 0;
+      coef_wdata = 0;
+      coef_rdata = 0;
+      coef_rdata_known = 1;
+      mode50 = 0;
+      upper_on = 0;
+      entry_pending = 0;
+      exit_pending = 0;
+      sticky = 0;
+      count_bursts = 0;
+      count_miss = 0;
+      count_reject = 0;
+      count_lost = 0;
+      count_lost_loose = 0;
+      counters_loose = 0;
+      frame_base = stream.size();
+      accepted = 0;
+      previous_valid = 0;
+      search_queue.delete();
+      order.delete();
+      history.delete();
+      assign_queue.delete();
+      compute_queue.delete();
+      reference_queue.delete();
+      loose_until = NEVER;
+      last_lane = LANES - 1;
+      merge_optimistic_end = NEVER;
+      merge_pessimistic_pace = -1.0e9;
+    endfunction
+
+    // one core clock edge as seen at the ports
+    function void clock(bit rst_n, bit reset_seen, bit smp_valid, bit [287:0] smp_data, bit frame_sync,
+                        bit bwm_valid, bit bwm_ready, bit [52:0] bwm_data,
+                        bit dec_valid, dec_word_t dec, bit vdd_sw_good, bit vdd_sw_req);
+      cycle++;
+      if (dec_valid) begin
+        if (in_reset)
+          fail("mac_dec_valid high while the core is in reset");
+        dut_words.push_back(dec);
+        dut_word_cycles.push_back(cycle);
+        match();
+      end
+
+      if (!rst_n || reset_seen) begin
+        if (!in_reset)
+          drop_in_flight();
+        in_reset = !rst_n;
+        core_reset();
+        if (bwm_valid && bwm_ready && !rst_n)
+          fail("map entry accepted while rst_n is low");
+      end else
+        in_reset = 0;
+
+      if (smp_valid) begin
+        stream.push_back(smp_data);
+        stream_cycle.push_back(cycle);
+        if (frame_sync) begin
+          frame_base = stream.size() - 1;
+          previous_valid = 0;
+        end
+      end
+
+      if (bwm_valid && bwm_ready && rst_n && !reset_seen)
+        accept(bwm_data);
+
+      if (!vdd_sw_good && last_vdd_sw_good && vdd_sw_req && mode50 && upper_on)
+        rail_lost();
+      last_vdd_sw_good = vdd_sw_good;
+
+      progress();
+    endfunction
+
+    function void drop_in_flight();
+      match();
+      while (dut_words.size() > 0) begin
+        fail($sformatf("word before reset matches no record: count %0d onu %0d status %0d first %0b last %0b",
+                       dut_words[0].count, dut_words[0].onu, dut_words[0].status, dut_words[0].first,
+                       dut_words[0].last));
+        void'(dut_words.pop_front());
+        void'(dut_word_cycles.pop_front());
+      end
+    endfunction
+
+    // bandwidth map
+    function void accept(bit [52:0] data);
+      burst_c b;
+      int count;
+      bit good;
+      b = new();
+      b.onu = data[7:0];
+      b.profile = data[9:8];
+      b.start = data[32:10];
+      b.length = data[52:33];
+      b.entry_number = accepted;
+      b.accept_cycle = cycle;
+      b.frame_base = frame_base;
+      b.mode50 = mode50;
+      b.measured = 1;
+      accepted++;
+      if (reference_queue.size() > 0) begin
+        reference_c sent;
+        sent = reference_queue.pop_front();
+        b.reference = sent.data;
+        b.has_reference = 1;
+      end
+      b.loose = cycle < loose_until;
+      count = 48 * (stream.size() - frame_base);
+      good = b.length >= 1;
+      if (good && previous_valid && b.start < previous_start + previous_length + GAP_MIN)
+        good = 0;
+      if (good && !(b.start - SEARCH_SPAN > count + LEAD_MIN))
+        good = 0;
+      if (verbose)
+        $display("MODEL cycle %0d: entry %0d onu %0d start %0d length %0d at count %0d%s", cycle, b.entry_number,
+                 b.onu, b.start, b.length, count, choose(good, "", " rejected"));
+      if (!good) begin
+        b.kind = STATUS_REJECT;
+        count_reject++;
+        sticky[ST_MAP_REJECT] = 1;
+      end else begin
+        previous_valid = 1;
+        previous_start = b.start;
+        previous_length = b.length;
+        search_queue.push_back(b);
+      end
+      order.push_back(b);
+      history.push_back(b);
+      if (b.kind != 0)
+        time_status();
+    endfunction
+
+    function int symbol(burst_c b, int frame_symbol);
+      int index;
+      bit [5:0] raw;
+      index = 48 * b.frame_base + frame_symbol;
+      raw = stream[index / 48][6*(index % 48) +: 6];
+      return int'($signed(raw));
+    endfunction
+
+    // delimiter search of the head entry
+    function bit search();
+      burst_c b;
+      int last_word;
+      int found;
+      b = search_queue[0];
+      last_word = b.frame_base + (b.start + SEARCH_SPAN + DELIMITER - 1) / 48;
+      if (last_word >= stream.size())
+        return 0;
+      found = NEVER;
+      for (int p = b.start - SEARCH_SPAN; p <= b.start + SEARCH_SPAN && found == NEVER; p++) begin
+        int differ;
+        differ = 0;
+        if (p < 0)
+          continue;
+        for (int i = 0; i < DELIMITER; i++) begin
+          int x;
+          bit sliced;
+          x = symbol(b, p + i);
+          sliced = magnitude(x) < int'(slice_threshold);
+          if (sliced != pattern[b.profile][i])
+            differ++;
+        end
+        if (differ <= int'(tolerance[4*b.profile +: 4]))
+          found = p;
+      end
+      void'(search_queue.pop_front());
+      b.searched = 1;
+      if (found == NEVER) begin
+        b.kind = STATUS_MISS;
+        count_miss++;
+        sticky[ST_DELIM_MISS] = 1;
+        time_status();
+        return 1;
+      end
+      b.payload_start = found + DELIMITER;
+      for (int k = 0; k * WINDOW < b.length; k++) begin
+        window_c w;
+        w = new(b, k);
+        b.windows.push_back(w);
+        assign_queue.push_back(w);
+      end
+      return 1;
+    endfunction
+
+    // distributor
+    function bit lane_ready(lane_c lane, window_c w, int t, bit pessimistic, output string reason);
+      int ta;
+      int q;
+      int held;
+      ta = t + (lane.number % 4) + 2;
+      q = w.mode50 ? 1 : 2;
+      reason = "";
+      if (!lane.usable || (!w.mode50 && lane.number >= 4)) begin
+        reason = "not usable";
+        return 0;
+      end
+      if (lane.newest != null && ta < lane.newest.ta + 3) begin
+        reason = "command spacing";
+        return 0;
+      end
+      if (lane.second != null && lane.second.last_finish() > ta) begin
+        reason = "second newest window running";
+        return 0;
+      end
+      if (lane.newest != null)
+        for (int r = 0; r < 4; r++)
+          if (lane.newest.active[r]) begin
+            int j;
+            j = lane.newest.first_word[r] + SLOTS - lane.newest.words;
+            if (j < w.words && ta + j * q < lane.newest.finish[r]) begin
+              reason = $sformatf("slot of detector %0d", r);
+              return 0;
+            end
+          end
+      held = 0;
+      foreach (lane.holding[h])
+        held += entries_held(lane.holding[h], t, pessimistic);
+      if (held + w.entries > DECISION_ENTRIES) begin
+        reason = "decision buffer";
+        return 0;
+      end
+      for (int s = 0; s < SETS; s++)
+        if (lane.set_row[s] && lane.set_onu[s] == w.onu)
+          return 1;
+      for (int s = 0; s < SETS; s++)
+        if (lane.set_free(s, ta + 1))
+          return 1;
+      reason = "no free set";
+      return 0;
+    endfunction
+
+    function void distribute(window_c w);
+      int t;
+      int chosen;
+      int lanes_in_mode;
+      string reason;
+      string reasons;
+      t = stream_cycle[w.word0];
+      w.t = t;
+      chosen = -1;
+      reasons = "";
+      lanes_in_mode = w.mode50 ? LANES : 4;
+      for (int i = 1; i <= LANES && chosen < 0; i++) begin
+        int candidate;
+        bit ready;
+        bit ready_pessimistic;
+        string other;
+        candidate = (last_lane + i) % LANES;
+        if (candidate >= lanes_in_mode)
+          continue;
+        ready = lane_ready(lanes[candidate], w, t, 0, reason);
+        ready_pessimistic = lane_ready(lanes[candidate], w, t, 1, other);
+        if (ready != ready_pessimistic) begin
+          condition5_doubts++;
+          note($sformatf("decision buffer freed decides lane %0d for %s", candidate, w.describe()));
+        end
+        if (ready)
+          chosen = candidate;
+        else
+          reasons = {reasons, $sformatf(" %0d:%s", candidate, reason)};
+      end
+      if (order_occupancy(t) >= ORDER_DEPTH - 1) begin
+        order_doubts++;
+        note($sformatf("order queue may be full for %s", w.describe()));
+      end
+      if (chosen < 0) begin
+        w.lost = 1;
+        w.assigned = 0;
+        count_lost++;
+        windows_lost++;
+        sticky[ST_WINDOW_LOST] = 1;
+        if (!w.burst.loose)
+          note($sformatf("no lane for %s:%s", w.describe(), reasons));
+        if (verbose)
+          foreach (lanes[i])
+            if (lanes[i].newest != null)
+              $display("MODEL   lane %0d newest t %0d ta %0d n %0d E %0d %0d %0d %0d%s", i, lanes[i].newest.t,
+                       lanes[i].newest.ta, lanes[i].newest.words, lanes[i].newest.finish[0],
+                       lanes[i].newest.finish[1], lanes[i].newest.finish[2], lanes[i].newest.finish[3],
+                       lanes[i].second == null ? "" : $sformatf(", second t %0d ends %0d", lanes[i].second.t,
+                                                                lanes[i].second.last_finish()));
+      end else
+        schedule(lanes[chosen], w);
+      compute_queue.push_back(w);
+      time_window(w);
+    endfunction
+
+    function void schedule(lane_c lane, window_c w);
+      int q;
+      int set;
+      int complete;
+      q = w.mode50 ? 1 : 2;
+      w.assigned = 1;
+      w.lane = lane.number;
+      w.ta = w.t + (lane.number % 4) + 2;
+      last_lane = lane.number;
+      windows_assigned++;
+      lane_windows[lane.number]++;
+
+      // coefficient set
+      set = -1;
+      for (int s = 0; s < SETS; s++)
+        if (lane.set_row[s] && lane.set_onu[s] == w.onu)
+          set = s;
+      if (set >= 0)
+        w.set_previous = lane.set_last[set];
+      else begin
+        for (int s = 0; s < SETS && set < 0; s++)
+          if (!lane.set_row[s] && lane.set_free(s, w.ta + 1))
+            set = s;
+        if (set < 0)
+          for (int s = 0; s < SETS; s++)
+            if (lane.set_free(s, w.ta + 1) && (set < 0 || lane.set_assigned[s] < lane.set_assigned[set]))
+              set = s;
+        if (lane.set_row[set]) begin
+          row_event_c event_;
+          event_ = new();
+          event_.cycle = w.ta + 1;
+          event_.halves = 2'b11;
+          event_.source = lane.set_last[set];
+          event_.software = 0;
+          lane.events[lane.set_onu[set]].push_back(event_);
+        end
+        w.set_previous = null;
+        w.load_cycle = w.ta + 2;
+        lane.set_onu[set] = w.onu;
+        lane.set_row[set] = 1;
+      end
+      w.set_index = set;
+      if (verbose)
+        $display("MODEL cycle %0d: %s set %0d", cycle, w.describe(), set);
+      lane.set_last[set] = w;
+      lane.set_assigned[set] = w.t;
+
+      // detector starts and ends
+      for (int r = 0; r < 4; r++)
+        if (w.active[r]) begin
+          int s_r;
+          s_r = w.ta + w.last_word[r] * q + 1;
+          if (lane.detector_free[r] > s_r)
+            s_r = lane.detector_free[r];
+          if (lane.coef_ready > s_r)
+            s_r = lane.coef_ready;
+          if (w.ta + 4 > s_r)
+            s_r = w.ta + 4;
+          w.start[r] = s_r;
+          w.finish[r] = s_r + w.steps[r] / 2;
+          lane.detector_free[r] = w.finish[r];
+        end
+      lane.coef_ready = w.finish[0] + 1;
+      complete = w.last_finish() + 8;
+      w.done = complete + 1;
+      if (lane.done_last + 1 > w.done)
+        w.done = lane.done_last + 1;
+      lane.done_last = w.done;
+
+      lane.second = lane.newest;
+      lane.newest = w;
+      while (lane.holding.size() > 0 && lane.holding[0].merge_pessimistic < w.t - 1000)
+        void'(lane.holding.pop_front());
+      lane.holding.push_back(w);
+    endfunction
+
+    // Merge pace, only used to judge whether the decision buffer or the order queue limits.
+    // The optimistic merge asks one entry a cycle from the cycle after it sees stat_done and
+    // frees each entry as it asks. The pessimistic one starts four cycles later, keeps to the
+    // output rate of 48 bits a cycle and frees the window's entries at its end.
+    function void time_window(window_c w);
+      if (w.lost) begin
+        w.merge_optimistic = merge_optimistic_end + 1;
+        merge_optimistic_end = w.merge_optimistic;
+        merge_pessimistic_pace += real'(w.length) / 48.0;
+      end else begin
+        w.merge_optimistic = w.done + 2;
+        if (merge_optimistic_end + 1 > w.merge_optimistic)
+          w.merge_optimistic = merge_optimistic_end + 1;
+        merge_optimistic_end = w.merge_optimistic + w.entries - 1;
+        if (real'(w.done + 6) > merge_pessimistic_pace)
+          merge_pessimistic_pace = real'(w.done + 6);
+        merge_pessimistic_pace += real'(w.length) / 48.0;
+      end
+      if (w.index == w.burst.windows.size() - 1)
+        merge_pessimistic_pace += 1.0;
+      w.merge_pessimistic = int'(merge_pessimistic_pace) + 2;
+    endfunction
+
+    function int entries_held(window_c w, int t, bit pessimistic);
+      int asked;
+      if (pessimistic)
+        return w.merge_pessimistic >= t ? w.entries : 0;
+      asked = t - w.merge_optimistic + 1;
+      if (asked < 0)
+        asked = 0;
+      if (asked > w.entries)
+        asked = w.entries;
+      return w.entries - asked;
+    endfunction
+
+    function void time_status();
+      merge_optimistic_end += 1;
+      merge_pessimistic_pace += 2.0;
+    endfunction
+
+    function int order_occupancy(int t);
+      int held;
+      held = 0;
+      foreach (order[i])
+        foreach (order[i].windows[k])
+          if ((order[i].windows[k].assigned || order[i].windows[k].lost) &&
+              order[i].windows[k].merge_pessimistic >= t)
+            held++;
+      return held;
+    endfunction
+
+    // coefficient rows
+    function bit [127:0] row_value(lane_c lane, int onu, int at, bit by_software, output bit known,
+                                   output bit doubtful);
+      bit [127:0] value;
+      row_event_c list[$];
+      value = lane.fill_value;
+      known = 1;
+      doubtful = 0;
+      list = lane.events[onu];
+      for (int i = 1; i < list.size(); i++)
+        for (int j = i; j > 0 && list[j - 1].cycle > list[j].cycle; j--) begin
+          row_event_c swap;
+          swap = list[j];
+          list[j] = list[j - 1];
+          list[j - 1] = swap;
+        end
+      foreach (list[e]) begin
+        if (list[e].software != by_software && magnitude(list[e].cycle - at) < 64)
+          doubtful = 1;
+        if (list[e].cycle > at)
+          continue;
+        if (list[e].software) begin
+          if (list[e].halves[0])
+            value[63:0] = list[e].value[63:0];
+          if (list[e].halves[1])
+            value[127:64] = list[e].value[127:64];
+        end else if (list[e].source != null && list[e].source.computed)
+          value = list[e].source.result;
+        else
+          known = 0;
+      end
+      return value;
+    endfunction
+
+    function void compute(window_c w);
+      lane_c lane;
+      bit [127:0] base;
+      bit known;
+      bit doubtful;
+      w.line = new[w.length];
+      w.computed = 1;
+      if (w.lost)
+        return;
+      lane = lanes[w.lane];
+      if (w.set_previous != null)
+        base = w.set_previous.result;
+      else begin
+        base = row_value(lane, w.onu, w.load_cycle, 0, known, doubtful);
+        if (!known)
+          note($sformatf("coefficient row of onu %0d lane %0d not resolved for %s", w.onu, w.lane, w.describe()));
+        if (doubtful && !w.burst.loose) begin
+          coef_doubts++;
+          note($sformatf("coefficient access close to the load of %s", w.describe()));
+        end
+      end
+      for (int r = 0; r < 4; r++)
+        if (w.active[r]) begin
+          int samples[];
+          bit line[];
+          bit [127:0] result;
+          int base_symbol;
+          int count;
+          if (r > 0 && w.start[r] >= w.finish[0] + 1) begin
+            w.start_coef[r] = w.result;
+            late_starts++;
+          end else
+            w.start_coef[r] = base;
+          count = w.steps[r] + TAPS - 1;
+          samples = new[count];
+          base_symbol = 48 * w.word0 + w.offset + r * w.sub_length;
+          for (int i = 0; i < count; i++) begin
+            bit [5:0] raw;
+            raw = stream[(base_symbol + i) / 48][6*((base_symbol + i) % 48) +: 6];
+            samples[i] = int'($signed(raw));
+          end
+          run_detector(samples, w.steps[r], w.start_coef[r], line, result);
+          for (int i = 0; i < w.sub_len[r]; i++)
+            w.line[r * w.sub_length + i] = line[WARMUP + i];
+          if (r == 0) begin
+            w.head = line[WARMUP - 1];
+            w.result = result;
+          end
+        end
+    endfunction
+
+    function void collect(window_c w);
+      burst_c b;
+      bit previous;
+      b = w.burst;
+      if (w.lost) begin
+        for (int i = 0; i < w.length; i++) begin
+          b.bits.push_back(0);
+          b.lost_bits.push_back(1);
+        end
+        b.previous_valid = 0;
+      end else begin
+        previous = b.previous_valid ? b.previous_line : w.head;
+        for (int i = 0; i < w.length; i++) begin
+          b.bits.push_back(w.line[i] ^ previous);
+          b.lost_bits.push_back(0);
+          previous = w.line[i];
+        end
+        b.previous_line = previous;
+        b.previous_valid = 1;
+      end
+      b.windows_computed++;
+    endfunction
+
+    function void progress();
+      bit moved;
+      do begin
+        moved = 0;
+        if (search_queue.size() > 0 && search())
+          moved = 1;
+        if (assign_queue.size() > 0 && assign_queue[0].word0 < stream.size()) begin
+          distribute(assign_queue.pop_front());
+          moved = 1;
+        end
+        if (compute_queue.size() > 0 &&
+            (compute_queue[0].lost || compute_queue[0].word0 + compute_queue[0].words <= stream.size())) begin
+          window_c w;
+          w = compute_queue.pop_front();
+          compute(w);
+          collect(w);
+          moved = 1;
+        end
+      end while (moved);
+      match();
+    endfunction
+
+    // power and modes
+    function void rail_lost();
+      sticky[ST_RAIL_LOST] = 1;
+      upper_on = 0;
+      counters_loose = 1;
+      for (int i = 4; i < LANES; i++) begin
+        lanes[i].usable = 0;
+        lanes[i].clear_schedule();
+      end
+      foreach (order[i])
+        if (order[i].kind == 0)
+          order[i].loose = 1;
+      loose_until = cycle + 64;
+    endfunction
+
+    function void mode_seen(bit [31:0] status);
+      if (status[ST_SEQ_BUSY])
+        return;
+      if (status[ST_MODE] && !mode50) begin
+        mode50 = 1;
+        upper_on = 1;
+        for (int i = 4; i < LANES; i++) begin
+          lanes[i].usable = 1;
+          lanes[i].fill(coef_default, cycle);
+        end
+        entry_pending = 0;
+      end else if (!status[ST_MODE] && mode50 && exit_pending) begin
+        mode50 = 0;
+        upper_on = 0;
+        for (int i = 4; i < LANES; i++) begin
+          lanes[i].usable = 0;
+          lanes[i].clear_schedule();
+        end
+        exit_pending = 0;
+      end else if (!status[ST_MODE] && entry_pending && status[ST_SEQ_ERROR]) begin
+        sticky[ST_SEQ_ERROR] = 1;
+        entry_pending = 0;
+      end
+    endfunction
+
+    // AHB transfers seen at the port
+    function void ahb_abandoned(bit [11:0] address, bit write, bit [31:0] wdata);
+      if (write && shadow.exists(address))
+        shadow_alternative[address] = wdata;
+    endfunction
+
+    function void ahb_transfer(bit [11:0] address, bit write, bit [31:0] wdata, bit [31:0] rdata, bit error);
+      bit [11:0] word;
+      word = {address[11:2], 2'b00};
+      if (error) begin
+        if (write)
+          ahb_abandoned(word, write, wdata);
+        return;
+      end
+      if (write)
+        register_write(word, wdata);
+      else
+        register_read(word, rdata);
+    endfunction
+
+    function void register_write(bit [11:0] address, bit [31:0] data);
+      case (address)
+        REG_CTRL: begin
+          if (data[0] && !mode50)
+            entry_pending = 1;
+          if (!data[0] && mode50)
+            exit_pending = 1;
+          if (data[1])
+            sticky = 0;
+          shadow[address] = {31'd0, data[0]};
+        end
+        REG_SEQ_SETTLE: shadow[address] = {16'd0, data[15:0]};
+        REG_SEQ_RESET: shadow[address] = {24'd0, data[7:0]};
+        REG_SEQ_TIMEOUT: shadow[address] = {12'd0, data[19:0]};
+        REG_SLICE_THRESHOLD: begin
+          shadow[address] = {26'd0, data[5:0]};
+          slice_threshold = data[5:0];
+        end
+        REG_PROFILE_TOL: begin
+          shadow[address] = {16'd0, data[15:0]};
+          tolerance = data[15:0];
+        end
+        REG_COEF_WDATA0: begin
+          shadow[address] = data;
+          coef_wdata[31:0] = data;
+        end
+        REG_COEF_WDATA1: begin
+          shadow[address] = data;
+          coef_wdata[63:32] = data;
+        end
+        REG_COEF_CTRL: begin
+          shadow[address] = {19'd0, data[12:0]};
+          coefficient_access(data[10:8], data[7:0], data[11], data[12]);
+        end
+        default: begin
+          if (address >= REG_PROFILE_PATTERN && address < REG_PROFILE_PATTERN + 16) begin
+            shadow[address] = data;
+            pattern[(address - REG_PROFILE_PATTERN) / 4] = data;
+          end else if (address >= REG_COEF_DEFAULT && address < REG_COEF_DEFAULT + 16) begin
+            shadow[address] = data;
+            coef_default[32*((address - REG_COEF_DEFAULT) / 4) +: 32] = data;
+          end
+        end
+      endcase
+      if (shadow_alternative.exists(address))
+        shadow_alternative.delete(address);
+    endfunction
+
+    function void coefficient_access(int lane_number, int onu, bit half, bit write);
+      lane_c lane;
+      row_event_c event_;
+      bit known;
+      bit doubtful;
+      bit [127:0] row;
+      lane = lanes[lane_number];
+      if (write) begin
+        event_ = new();
+        event_.cycle = cycle;
+        event_.halves = half ? 2'b10 : 2'b01;
+        event_.value = half ? {coef_wdata, 64'd0} : {64'd0, coef_wdata};
+        event_.software = 1;
+        event_.source = null;
+        lane.events[onu].push_back(event_);
+        void'(row_value(lane, onu, cycle, 1, known, doubtful));
+        if (doubtful) begin
+          coef_doubts++;
+          note($sformatf("coefficient write to lane %0d onu %0d close to a swap", lane_number, onu));
+        end
+      end else begin
+        row = row_value(lane, onu, cycle, 1, known, doubtful);
+        coef_rdata = half ? row[127:64] : row[63:0];
+        coef_rdata_known = known && !doubtful;
+        if (!coef_rdata_known) begin
+          coef_doubts++;
+          note($sformatf("coefficient read of lane %0d onu %0d not predictable, not checked", lane_number, onu));
+        end
+      end
+    endfunction
+
+    function void register_read(bit [11:0] address, bit [31:0] data);
+      bit [31:0] expected;
+      bit check;
+      check = 1;
+      case (address)
+        REG_STATUS: begin
+          mode_seen(data);
+          check = 0;
+          if (quiet)
+            check_status(data);
+        end
+        REG_COEF_RDATA0: begin
+          expected = coef_rdata[31:0];
+          check = coef_rdata_known;
+        end
+        REG_COEF_RDATA1: begin
+          expected = coef_rdata[63:32];
+          check = coef_rdata_known;
+        end
+        REG_CNT_BURSTS: begin
+          expected = count_bursts > 65535 ? 65535 : count_bursts;
+          check = quiet;
+        end
+        REG_CNT_DELIM_MISS: begin
+          expected = count_miss > 65535 ? 65535 : count_miss;
+          check = quiet;
+        end
+        REG_CNT_REJECT: begin
+          expected = count_reject > 65535 ? 65535 : count_reject;
+          check = quiet;
+        end
+        REG_CNT_LOST: begin
+          check = 0;
+          if (quiet && (data < count_lost || data > count_lost + count_lost_loose))
+            fail($sformatf("CNT_LOST reads %0d, expected %0d to %0d", data, count_lost,
+                           count_lost + count_lost_loose));
+        end
+        default: begin
+          if (shadow.exists(address))
+            expected = shadow[address];
+          else
+            check = 0;
+        end
+      endcase
+      if (check && data != expected) begin
+        if (shadow_alternative.exists(address) && data == shadow_alternative[address]) begin
+          shadow[address] = data;
+          shadow_alternative.delete(address);
+        end else
+          fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h", address, data, expected));
+      end else if (check && shadow_alternative.exists(address))
+        shadow_alternative.delete(address);
+    endfunction
+
+    function void check_status(bit [31:0] data);
+      bit [7:0] ready;
+      ready = mode50 ? (upper_on ? 8'hFF : 8'h0F) : 8'h0F;
+      if (data[ST_MODE] != mode50)
+        fail($sformatf("STATUS.MODE %0b, expected %0b", data[ST_MODE], mode50));
+      if (data[ST_SEQ_BUSY])
+        fail("STATUS.SEQ_BUSY set on a quiet port");
+      for (int b = ST_SEQ_ERROR; b <= ST_WINDOW_LOST; b++)
+        if (data[b] != sticky[b] && !(b == ST_WINDOW_LOST && counters_loose))
+          fail($sformatf("STATUS bit %0d is %0b, expected %0b", b, data[b], sticky[b]));
+      if (data[15:8] != ready)
+        fail($sformatf("STATUS.LANE_READY 0x%02h, expected 0x%02h", data[15:8], ready));
+      if (data[ST_VDD_SW_REQ] != upper_on)
+        fail($sformatf("STATUS vdd_sw_req bit %0b, expected %0b", data[ST_VDD_SW_REQ], upper_on));
+    endfunction
+
+    // output comparison
+    function bit next_expected(burst_c b, output dec_word_t word, output int lost_count);
+      int available;
+      int count;
+      bit lost;
+      word = '0;
+      lost_count = 0;
+      if (b.kind != 0) begin
+        word.count = 0;
+        word.first = 1;
+        word.last = 1;
+        word.onu = b.onu;
+        word.status = 2'(b.kind);
+        return 1;
+      end
+      if (!b.searched)
+        return 0;
+      available = b.bits.size() - b.emitted;
+      count = b.length - b.emitted;
+      if (count > 48)
+        count = 48;
+      if (available < count)
+        return 0;
+      lost = 0;
+      for (int i = 0; i < count; i++) begin
+        word.data[i] = b.bits[b.emitted + i];
+        if (b.lost_bits[b.emitted + i]) begin
+          lost = 1;
+          lost_count++;
+        end
+      end
+      word.count = 6'(count);
+      word.first = b.emitted == 0;
+      word.last = b.emitted + count == b.length;
+      word.onu = b.onu;
+      word.status = lost ? 2'(STATUS_LOST) : 2'(STATUS_GOOD);
+      return 1;
+    endfunction
+
+    function string word_text(dec_word_t w);
+      return $sformatf("count %0d first %0b last %0b onu %0d status %0d data %012h", w.count, w.first, w.last,
+                       w.onu, w.status, w.data);
+    endfunction
+
+    function string bit_origin(burst_c b, int position);
+      window_c w;
+      int k;
+      k = position / WINDOW;
+      if (k >= b.windows.size())
+        return "";
+      w = b.windows[k];
+      return $sformatf(" (payload bit %0d, detector %0d of %s%s)", position, (position % WINDOW) / w.sub_length,
+                       w.describe(), choose(w.doubtful, ", a lane choice that the merge's release timing decides", ""));
+    endfunction
+
+    function void match();
+      while (dut_words.size() > 0 && order.size() > 0) begin
+        burst_c b;
+        dec_word_t got;
+        dec_word_t expected;
+        int lost_count;
+        int at;
+        b = order[0];
+        got = dut_words[0];
+        at = dut_word_cycles[0];
+        if (b.kind == 0 && b.loose && b.searched) begin
+          loose_word(b, got, at);
+        end else begin
+          if (!next_expected(b, expected, lost_count))
+            break;
+          if (got.count != expected.count || got.first != expected.first || got.last != expected.last ||
+              got.onu != expected.onu || got.status != expected.status ||
+              ((got.data ^ expected.data) & ((48'd1 << got.count) - 48'd1)) != 0) begin
+            string where;
+            where = "";
+            if (b.kind == 0)
+              for (int i = 0; i < 48 && i < expected.count; i++)
+                if (got.data[i] != expected.data[i]) begin
+                  where = bit_origin(b, b.emitted + i);
+                  break;
+                end
+            fail($sformatf("word %0d of %s at output cycle %0d: got %s, expected %s%s", b.words_seen,
+                           b.describe(), at, word_text(got), word_text(expected), where));
+          end
+          if (b.kind == 0) begin
+            int count;
+            count = int'(expected.count);
+            if (b.has_reference)
+              for (int i = 0; i < count; i++) begin
+                int position;
+                position = b.emitted + i;
+                if (position < b.reference.size() && !b.lost_bits[position] &&
+                    b.bits[position] != b.reference[position])
+                  bit_errors++;
+              end
+            b.emitted += count;
+            if (b.measured) begin
+              decided_bits[b.mode50] += count - lost_count;
+              if (b.emitted == b.length)
+                payload_symbols[b.mode50] += b.length;
+            end
+          end
+          words_compared++;
+        end
+        b.words_seen++;
+        void'(dut_words.pop_front());
+        void'(dut_word_cycles.pop_front());
+        if (b.finished()) begin
+          if (b.kind == 0)
+            count_bursts++;
+          void'(order.pop_front());
+        end
+      end
+    endfunction
+
+    // loose check after a rail loss: bits are sent data, or zero in a word marked lost
+    function void loose_word(burst_c b, dec_word_t got, int at);
+      int expected_count;
+      expected_count = b.length - b.emitted;
+      if (expected_count > 48)
+        expected_count = 48;
+      if (got.count != expected_count || got.first != (b.emitted == 0) ||
+          got.last != (b.emitted + expected_count == b.length) || got.onu != b.onu || got.status > 1)
+        fail($sformatf("word %0d of %s at output cycle %0d: got %s, expected count %0d first %0b last %0b status 0 or 1",
+                       b.words_seen, b.describe(), at, word_text(got), expected_count, b.emitted == 0,
+                       b.emitted + expected_count == b.length));
+      if (b.has_reference)
+        for (int i = 0; i < expected_count; i++) begin
+          bit sent;
+          sent = b.reference[b.emitted + i];
+          if (got.data[i] != sent && !(got.status == STATUS_LOST && got.data[i] == 0)) begin
+            fail($sformatf("word %0d of %s: bit %0d is %0b, sent %0b, status %0d", b.words_seen, b.describe(),
+                           i, got.data[i], sent, got.status));
+            break;
+          end
+        end
+      if (got.status == STATUS_LOST)
+        count_lost_loose += (b.emitted + expected_count - 1) / WINDOW - b.emitted / WINDOW + 1;
+      b.emitted += expected_count;
+      words_compared++;
+    endfunction
+
+    function void final_check();
+      progress();
+      match();
+      foreach (order[i])
+        if (!order[i].finished()) begin
+          fail($sformatf("no output for %s (kind %0d, %0d of %0d bits seen)", order[i].describe(), order[i].kind,
+                         order[i].emitted, order[i].length));
+          break;
+        end
+      if (dut_words.size() > 0)
+        fail($sformatf("%0d words at mac_dec_* without a record, first: %s", dut_words.size(),
+                       word_text(dut_words[0])));
+    endfunction
+
+    function bit drained();
+      progress();
+      foreach (order[i])
+        if (!order[i].finished())
+          return 0;
+      return dut_words.size() == 0;
+    endfunction
+
+    function real figure(bit mode);
+      if (payload_symbols[mode] == 0)
+        return 0.0;
+      return (mode ? 48.0 : 24.0) * real'(decided_bits[mode]) / real'(payload_symbols[mode]);
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,789 @@
+package mlse_tb_pkg;
+
+  import mlse_model_pkg::*;
+
+  localparam bit [31:0] PATTERNS[4] = '{32'hFB058D59, 32'hF994568D, 32'hF8262AD3, 32'hF24A9C6E};
+  localparam int PREAMBLE = 40;
+  localparam int LEAD_MARGIN = 4 * 48;
+  localparam int TOLERANCE = 3;
+
+  class random_c;
+    bit [31:0] state;
+
+    function new(int seed);
+      state = 32'(seed) ^ 32'h9E3779B9;
+      if (state == 0)
+        state = 1;
+      void'(next());
+    endfunction
+
+    function bit [31:0] next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      return int'(next() % 32'(limit));
+    endfunction
+
+    function int range(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function real uniform();
+      return real'(next()) / 4294967296.0;
+    endfunction
+
+    // sum of twelve uniforms, close enough to a unit normal for channel noise
+    function real normal();
+      real sum;
+      sum = 0.0;
+      for (int i = 0; i < 12; i++)
+        sum += uniform();
+      return sum - 6.0;
+    endfunction
+  endclass
+
+  class channel_c;
+    real amplitude;
+    real precursor;
+    real postcursor;
+
+    function new(real gain = 8.0, real leading = 0.0, real trailing = 0.0);
+      amplitude = gain;
+      precursor = leading;
+      postcursor = trailing;
+    endfunction
+  endclass
+
+  // a channel of its own for every ONU, so that adaptation differs between them
+  function automatic channel_c onu_channel(int onu, bit clean);
+    channel_c channel;
+    if (clean)
+      channel = new(8.0, 0.0, 0.0);
+    else
+      channel = new(7.0 + 0.25 * (onu % 9), 0.3 + 0.15 * (onu % 5), 0.8 - 0.1 * (onu % 7));
+    return channel;
+  endfunction
+
+  class plan_c;
+    bit [7:0] onu;
+    int profile;
+    int start;
+    int length;
+    int shift;
+    int preamble;
+    int flips;
+    bit first_line;
+    bit data[];
+    channel_c channel;
+    int outcome;
+    bit head_line;
+    bit send;
+    bit on_line;
+
+    function new();
+      shift = 0;
+      preamble = PREAMBLE;
+      flips = 0;
+      first_line = 0;
+      outcome = 0;
+      send = 1;
+      on_line = 1;
+    endfunction
+
+    function bit [52:0] entry();
+      return {20'(length), 23'(start), 2'(profile), onu};
+    endfunction
+
+    function int payload_start();
+      return start + shift + DELIMITER;
+    endfunction
+
+    function int payload_end();
+      return payload_start() + length;
+    endfunction
+  endclass
+
+  // the received line of one frame, before quantization
+  class line_c;
+    real signal[];
+    int symbols;
+    real noise;
+    random_c random;
+
+    function new(int words, real noise_level, int seed);
+      symbols = 48 * words;
+      signal = new[symbols];
+      foreach (signal[i])
+        signal[i] = 0.0;
+      noise = noise_level;
+      random = new(seed);
+    endfunction
+
+    function void add(plan_c plan, random_c pick);
+      int first;
+      int total;
+      bit line;
+      bit flip[DELIMITER];
+      int flipped;
+      first = plan.start + plan.shift - plan.preamble;
+      total = plan.preamble + DELIMITER + plan.length;
+      foreach (flip[i])
+        flip[i] = 0;
+      flipped = 0;
+      while (flipped < plan.flips) begin
+        int position;
+        position = pick.below(DELIMITER);
+        if (!flip[position]) begin
+          flip[position] = 1;
+          flipped++;
+        end
+      end
+      line = plan.first_line;
+      for (int k = 0; k < total; k++) begin
+        bit data;
+        real a;
+        int s;
+        if (k < plan.preamble)
+          data = 0;
+        else if (k < plan.preamble + DELIMITER)
+          data = PATTERNS[plan.profile][k - plan.preamble] ^ flip[k - plan.preamble];
+        else
+          data = plan.data[k - plan.preamble - DELIMITER];
+        line = line ^ data;
+        if (k == plan.preamble + DELIMITER - 1)
+          plan.head_line = line;
+        a = line ? 1.0 : -1.0;
+        s = first + k;
+        if (s - 1 >= 0 && s - 1 < symbols)
+          signal[s - 1] += plan.channel.precursor * a;
+        if (s >= 0 && s < symbols)
+          signal[s] += plan.channel.amplitude * a;
+        if (s + 1 < symbols)
+          signal[s + 1] += plan.channel.amplitude * a;
+        if (s + 2 < symbols)
+          signal[s + 2] += plan.channel.postcursor * a;
+      end
+    endfunction
+
+    function bit [287:0] word(int m);
+      bit [287:0] value;
+      for (int i = 0; i < 48; i++) begin
+        real v;
+        int s;
+        int x;
+        s = 48 * m + i;
+        v = (s >= 0 && s < symbols) ? signal[s] : 0.0;
+        if (noise > 0.0)
+          v += noise * random.normal();
+        x = int'(v);
+        if (x > 31)
+          x = 31;
+        if (x < -32)
+          x = -32;
+        value[6*i +: 6] = 6'(x);
+      end
+      return value;
+    endfunction
+  endclass
+
+  class ahb_master_c;
+    virtual mlse_top_if bus;
+    int errors;
+    int last_waits;
+    bit last_error;
+    bit last_aborted;
+
+    function new(virtual mlse_top_if port);
+      bus = port;
+      errors = 0;
+    endfunction
+
+    function void idle();
+      bus.ahb_hsel = 0;
+      bus.ahb_htrans = 2'b00;
+      bus.ahb_haddr = 0;
+      bus.ahb_hwrite = 0;
+      bus.ahb_hsize = 3'd2;
+      bus.ahb_hburst = 0;
+      bus.ahb_hprot = 4'b0011;
+      bus.ahb_hwdata = 0;
+    endfunction
+
+    // one single transfer; the address phase is driven now, so a caller that wants the
+    // first cycle after a reset calls it right at the release
+    task automatic transfer(bit [11:0] address, bit write, bit [31:0] wdata, output bit [31:0] rdata,
+                            input bit [2:0] size = 3'd2, input int limit = 400);
+      int cycles;
+      bit previous_error;
+      last_aborted = 0;
+      last_error = 0;
+      last_waits = 0;
+      rdata = 0;
+      bus.ahb_hsel = 1;
+      bus.ahb_htrans = 2'b10;
+      bus.ahb_haddr = address;
+      bus.ahb_hwrite = write;
+      bus.ahb_hsize = size;
+      bus.ahb_hburst = 0;
+      cycles = 0;
+      do begin
+        @(posedge bus.hclk);
+        cycles++;
+        if (!bus.hresetn) begin
+          last_aborted = 1;
+          idle();
+          return;
+        end
+      end while (!bus.seen_hreadyout && cycles < limit);
+      @(negedge bus.hclk);
+      bus.ahb_hsel = 0;
+      bus.ahb_htrans = 2'b00;
+      bus.ahb_hwdata = write ? wdata : 32'h0;
+      previous_error = 0;
+      forever begin
+        @(posedge bus.hclk);
+        if (!bus.hresetn) begin
+          last_aborted = 1;
+          idle();
+          return;
+        end
+        if (bus.seen_hreadyout)
+          break;
+        previous_error = bus.seen_hresp;
+        last_waits++;
+        if (last_waits > limit) begin
+          errors++;
+          $display("CHECK FAIL AHB %s of 0x%03h: no response after %0d hclk cycles", choose(write, "write", "read"),
+                   address, limit);
+          last_aborted = 1;
+          idle();
+          return;
+        end
+      end
+      rdata = bus.seen_hrdata;
+      last_error = bus.seen_hresp;
+      if (last_error && !previous_error) begin
+        errors++;
+        $display("CHECK FAIL AHB %s of 0x%03h: error response without its first cycle",
+                 choose(write, "write", "read"), address);
+      end
+      @(negedge bus.hclk);
+    endtask
+
+    task automatic write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
+      bit [31:0] unused;
+      transfer(address, 1, data, unused);
+      if (!last_aborted && last_error != expect_error) begin
+        errors++;
+        $display("CHECK FAIL AHB write of 0x%03h: response %s, expected %s", address,
+                 choose(last_error, "ERROR", "OKAY"), choose(expect_error, "ERROR", "OKAY"));
+      end
+    endtask
+
+    task automatic read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
+      transfer(address, 0, 0, data);
+      if (!last_aborted && last_error != expect_error) begin
+        errors++;
+        $display("CHECK FAIL AHB read of 0x%03h: response %s, expected %s", address,
+                 choose(last_error, "ERROR", "OKAY"), choose(expect_error, "ERROR", "OKAY"));
+      end
+    endtask
+  endclass
+
+  class mlse_env;
+    virtual mlse_top_if bus;
+    mlse_model model;
+    ahb_master_c ahb;
+    random_c random;
+    int errors;
+
+    // sample source
+    line_c line;
+    line_c next_line;
+    line_c planned;
+    bit frame_request;
+    int frame_word;
+    bit rate50;
+    bit phase;
+    real noise;
+    bit clean;
+
+    // map
+    bit [52:0] entries[$];
+    bit entry_taken;
+    plan_c plans[$];
+
+    // board load switch
+    int switch_delay;
+    bit switch_broken;
+    bit rail_fault;
+
+    // monitors
+    bit reset_seen;
+    bit ahb_pending;
+    bit [11:0] ahb_address;
+    bit ahb_write;
+    int core_cycle;
+    int ahb_max_waits;
+
+    function new(virtual mlse_top_if port, int seed);
+      bus = port;
+      model = new();
+      ahb = new(port);
+      random = new(seed);
+      errors = 0;
+      rate50 = 0;
+      phase = 0;
+      noise = 1.0;
+      clean = 0;
+      frame_request = 0;
+      frame_word = 0;
+      line = new(1, 0.0, seed + 1);
+      planned = line;
+      switch_delay = 40;
+      switch_broken = 0;
+      rail_fault = 0;
+      reset_seen = 0;
+      ahb_pending = 0;
+      core_cycle = 0;
+      ahb_max_waits = 0;
+    endfunction
+
+    function void step(string text);
+      if (model.verbose)
+        $display("BENCH cycle %0d (%0t): %s", core_cycle, $realtime, text);
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("CHECK FAIL cycle %0d: %s", core_cycle, text);
+    endfunction
+
+    function int failures();
+      return errors + model.errors + ahb.errors + bus.reset_failures;
+    endfunction
+
+    // pins at rest
+    function void quiet_pins();
+      bus.rst_n = 0;
+      bus.hresetn = 0;
+      bus.smp_data = 0;
+      bus.smp_valid = 0;
+      bus.mac_frame_sync = 0;
+      bus.mac_bwm_valid = 0;
+      bus.mac_bwm_data = 0;
+      bus.vdd_sw_good = 0;
+      bus.scan_en = 0;
+      bus.test_mode = 0;
+      bus.scan_in = 0;
+      ahb.idle();
+    endfunction
+
+    task start();
+      fork
+        sample_driver();
+        map_driver();
+        core_monitor();
+        reset_monitor();
+        ahb_monitor();
+        board_switch();
+      join_none
+    endtask
+
+    // deserializer: a word every cycle in 50G, every other cycle in 25G
+    task sample_driver();
+      forever begin
+        @(negedge bus.clk);
+        if (rate50 || phase) begin
+          if (frame_request) begin
+            line = next_line;
+            frame_word = 0;
+            frame_request = 0;
+            bus.mac_frame_sync = 1;
+          end else
+            bus.mac_frame_sync = 0;
+          bus.smp_data = line.word(frame_word);
+          bus.smp_valid = 1;
+          frame_word++;
+        end else begin
+          bus.smp_valid = 0;
+          bus.mac_frame_sync = 0;
+        end
+        phase = !phase;
+      end
+    endtask
+
+    task map_driver();
+      forever begin
+        @(posedge bus.clk or negedge bus.rst_n);
+        if (!bus.rst_n) begin
+          entries.delete();
+          bus.mac_bwm_valid <= 0;
+          continue;
+        end
+        if (bus.mac_bwm_valid && bus.seen_bwm_ready)
+          entry_taken = 1;
+        @(negedge bus.clk);
+        if (entry_taken && entries.size() > 0)
+          void'(entries.pop_front());
+        entry_taken = 0;
+        if (entries.size() > 0 && bus.rst_n) begin
+          bus.mac_bwm_valid = 1;
+          bus.mac_bwm_data = entries[0];
+        end else
+          bus.mac_bwm_valid = 0;
+      end
+    endtask
+
+    task core_monitor();
+      dec_word_t word;
+      forever begin
+        @(posedge bus.clk);
+        core_cycle++;
+        word.data = bus.seen_dec_data;
+        word.count = bus.seen_dec_count;
+        word.first = bus.seen_dec_first;
+        word.last = bus.seen_dec_last;
+        word.onu = bus.seen_dec_onu;
+        word.status = bus.seen_dec_status;
+        model.clock(bus.rst_n, reset_seen, bus.smp_valid, bus.smp_data, bus.mac_frame_sync, bus.mac_bwm_valid,
+                    bus.seen_bwm_ready, bus.mac_bwm_data, bus.seen_dec_valid === 1'b1, word, bus.vdd_sw_good,
+                    bus.seen_vdd_sw_req);
+        reset_seen = 0;
+      end
+    endtask
+
+    task reset_monitor();
+      forever begin
+        @(negedge bus.rst_n);
+        reset_seen = 1;
+      end
+    endtask
+
+    task ahb_monitor();
+      forever begin
+        @(posedge bus.hclk);
+        if (!bus.hresetn) begin
+          if (ahb_pending)
+            model.ahb_abandoned({ahb_address[11:2], 2'b00}, ahb_write, bus.ahb_hwdata);
+          ahb_pending = 0;
+          continue;
+        end
+        if (ahb_pending && bus.seen_hreadyout) begin
+          model.ahb_transfer(ahb_address, ahb_write, bus.ahb_hwdata, bus.seen_hrdata, bus.seen_hresp);
+          ahb_pending = 0;
+        end
+        if (bus.ahb_hsel && bus.ahb_htrans[1] && bus.seen_hreadyout) begin
+          ahb_pending = 1;
+          ahb_address = bus.ahb_haddr;
+          ahb_write = bus.ahb_hwrite;
+        end
+      end
+    endtask
+
+    // the load switch on the board follows the request after a delay
+    task board_switch();
+      int count;
+      count = 0;
+      forever begin
+        @(negedge bus.clk);
+        if (switch_broken || rail_fault || !bus.seen_vdd_sw_req) begin
+          bus.vdd_sw_good = 0;
+          count = 0;
+        end else if (count < switch_delay)
+          count++;
+        else
+          bus.vdd_sw_good = 1;
+      end
+    endtask
+
+    task cycles(int count);
+      repeat (count) @(posedge bus.clk);
+    endtask
+
+    task hcycles(int count);
+      repeat (count) @(posedge bus.hclk);
+    endtask
+
+    // resets of the port, released on their own clock
+    task reset_port(int length = 8);
+      bus.rst_n = 0;
+      bus.hresetn = 0;
+      cycles(length);
+      @(negedge bus.hclk);
+      bus.hresetn = 1;
+      @(negedge bus.clk);
+      bus.rst_n = 1;
+      hcycles(4);
+    endtask
+
+    task core_reset(int length);
+      @(negedge bus.clk);
+      bus.rst_n = 0;
+      cycles(length);
+      @(negedge bus.clk);
+      bus.rst_n = 1;
+    endtask
+
+    task read_status(output bit [31:0] status);
+      ahb.read(REG_STATUS, status);
+    endtask
+
+    // software set-up after a core reset
+    task configure(bit [127:0] defaults = coef_reset_value(), bit write_defaults = 0);
+      bit [31:0] status;
+      bit [31:0] id;
+      int polls;
+
+      // the bridge answers with an error until the core is out of reset
+      polls = 0;
+      do begin
+        ahb.transfer(REG_ID, 0, 0, id);
+        polls++;
+      end while ((ahb.last_error || ahb.last_aborted) && polls < 50);
+      ahb.write(REG_SEQ_SETTLE, 16);
+      ahb.write(REG_SEQ_TIMEOUT, 3000);
+      ahb.write(REG_SLICE_THRESHOLD, 8);
+      for (int p = 0; p < 4; p++)
+        ahb.write(REG_PROFILE_PATTERN + 12'(4 * p), PATTERNS[p]);
+      ahb.write(REG_PROFILE_TOL, {4{4'(TOLERANCE)}});
+      step("registers written");
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while ((status[11:8] != 4'hF || status[ST_SEQ_BUSY]) && polls < 100);
+      step($sformatf("start sequence done, STATUS 0x%08h", status));
+      if (status[11:8] != 4'hF)
+        fail($sformatf("lanes 0 to 3 not ready after the start sequence, STATUS 0x%08h", status));
+      if (write_defaults)
+        for (int w = 0; w < 4; w++)
+          ahb.write(REG_COEF_DEFAULT + 12'(4 * w), defaults[32*w +: 32]);
+    endtask
+
+    task wait_mode(bit mode, int limit = 200, output bit [31:0] status);
+      int polls;
+      polls = 0;
+      do begin
+        hcycles(8);
+        read_status(status);
+        polls++;
+      end while ((status[ST_MODE] != mode || status[ST_SEQ_BUSY]) && polls < limit && !status[ST_SEQ_ERROR]);
+    endtask
+
+    task enter50(bit expect_done = 1);
+      bit [31:0] status;
+      ahb.write(REG_CTRL, 1);
+      wait_mode(1, 200, status);
+      if (expect_done && (!status[ST_MODE] || status[15:8] != 8'hFF))
+        fail($sformatf("50G entry did not complete, STATUS 0x%08h", status));
+      if (status[ST_MODE])
+        rate50 = 1;
+    endtask
+
+    task enter25();
+      bit [31:0] status;
+      ahb.write(REG_CTRL, 0);
+      wait_mode(0, 200, status);
+      if (status[ST_MODE] || status[15:8] != 8'h0F)
+        fail($sformatf("25G entry did not complete, STATUS 0x%08h", status));
+      rate50 = 0;
+    endtask
+
+    // a new frame with its own line, started with the next valid word
+    task new_frame(int words, bit wait_start = 1);
+      step("new frame");
+      next_line = new(words, noise, random.next());
+      planned = next_line;
+      frame_request = 1;
+      if (wait_start) begin
+        while (frame_request)
+          @(posedge bus.clk);
+        @(posedge bus.clk);
+      end
+    endtask
+
+    function int frame_symbol();
+      return 48 * frame_word;
+    endfunction
+
+    // the earliest nominal start that the lead rule accepts with margin
+    function int first_start(int extra = 0);
+      return frame_symbol() + SEARCH_SPAN + LEAD_MIN + LEAD_MARGIN + extra;
+    endfunction
+
+    // a payload start at a given offset of a word, at or after a symbol
+    function int start_at_offset(int from, int offset);
+      int start;
+      start = from;
+      while ((start + DELIMITER) % 48 != offset)
+        start++;
+      return start;
+    endfunction
+
+    function plan_c burst(int onu, int start, int length, int profile = 0);
+      plan_c plan;
+      plan = make_plan(onu, start, length, profile);
+      place(plan);
+      return plan;
+    endfunction
+
+    function real cycles_per_symbol();
+      return rate50 ? 1.0 / 48.0 : 1.0 / 24.0;
+    endfunction
+
+    task wait_symbol(int symbol);
+      while (frame_symbol() < symbol)
+        @(posedge bus.clk);
+    endtask
+
+    function plan_c make_plan(int onu, int start, int length, int profile = 0);
+      plan_c plan;
+      plan = new();
+      plan.onu = 8'(onu);
+      plan.profile = profile;
+      plan.start = start;
+      plan.length = length;
+      plan.first_line = random.below(2);
+      plan.data = new[length];
+      foreach (plan.data[i])
+        plan.data[i] = random.below(2);
+      plan.channel = onu_channel(onu, clean);
+      return plan;
+    endfunction
+
+    // put the burst on the line and its entry in the map
+    function void place(plan_c plan);
+      reference_c sent;
+      if (plan.on_line)
+        planned.add(plan, random);
+      if (plan.send) begin
+        entries.push_back(plan.entry());
+        sent = new();
+        foreach (plan.data[i])
+          sent.data.push_back(plan.data[i]);
+        model.reference_queue.push_back(sent);
+        plans.push_back(plan);
+      end
+    endfunction
+
+    // bursts at the minimum gap from a start symbol; returns the symbol after the last gap
+    function int pack(int start, int lengths[$], int onus[$], int extra_gap = 0);
+      int at;
+      at = start;
+      foreach (lengths[i]) begin
+        plan_c plan;
+        plan = make_plan(onus[i % onus.size()], at, lengths[i]);
+        place(plan);
+        at += lengths[i] + GAP_MIN + extra_gap;
+      end
+      return at;
+    endfunction
+
+    task wait_drained(int limit);
+      int count;
+      step("waiting for the port to drain");
+      count = 0;
+      while (count < limit && (entries.size() > 0 || !model.drained())) begin
+        cycles(16);
+        count += 16;
+      end
+      if (entries.size() > 0 || !model.drained())
+        fail($sformatf("port not drained after %0d cycles: %0d entries unsent, %0d records open", limit,
+                       entries.size(), model.order.size()));
+      cycles(64);
+    endtask
+
+    // check the map and search outcomes that the plans intended
+    function void check_plans();
+      if (model.history.size() != plans.size())
+        fail($sformatf("%0d map entries sent, %0d accepted", plans.size(), model.history.size()));
+      foreach (plans[i]) begin
+        burst_c b;
+        if (i >= model.history.size())
+          break;
+        b = model.history[i];
+        if (b.kind != plans[i].outcome)
+          fail($sformatf("map entry %0d (onu %0d start %0d) ended as kind %0d, planned %0d", i, plans[i].onu,
+                         plans[i].start, b.kind, plans[i].outcome));
+        else if (b.kind == 0 && b.payload_start != plans[i].payload_start())
+          fail($sformatf("delimiter of map entry %0d found with payload at %0d, sent at %0d", i, b.payload_start,
+                         plans[i].payload_start()));
+      end
+    endfunction
+
+    // after a core reset the map and its plans start again
+    function void forget();
+      plans.delete();
+      entries.delete();
+    endfunction
+
+    task check_quiet(bit counters = 1);
+      bit [31:0] value;
+      model.quiet = 1;
+      read_status(value);
+      if (counters) begin
+        ahb.read(REG_CNT_BURSTS, value);
+        ahb.read(REG_CNT_DELIM_MISS, value);
+        ahb.read(REG_CNT_REJECT, value);
+        ahb.read(REG_CNT_LOST, value);
+      end
+      model.quiet = 0;
+    endtask
+
+    // indirect coefficient access, returns the wait states of the access itself
+    task coef_write(int lane, int onu, bit half, bit [63:0] data, bit expect_error = 0, output int waits);
+      ahb.write(REG_COEF_WDATA0, data[31:0]);
+      ahb.write(REG_COEF_WDATA1, data[63:32]);
+      ahb.write(REG_COEF_CTRL, {19'd0, 1'b1, half, 3'(lane), 8'(onu)}, expect_error);
+      waits = ahb.last_waits;
+      if (waits > ahb_max_waits)
+        ahb_max_waits = waits;
+    endtask
+
+    task coef_read(int lane, int onu, bit half, output bit [63:0] data, input bit expect_error = 0,
+                   output int waits);
+      bit [31:0] low;
+      bit [31:0] high;
+      ahb.write(REG_COEF_CTRL, {19'd0, 1'b0, half, 3'(lane), 8'(onu)}, expect_error);
+      waits = ahb.last_waits;
+      if (waits > ahb_max_waits)
+        ahb_max_waits = waits;
+      ahb.read(REG_COEF_RDATA0, low);
+      ahb.read(REG_COEF_RDATA1, high);
+      data = {high, low};
+    endtask
+
+    function void report_model();
+      string text;
+      text = "";
+      foreach (model.lane_windows[i])
+        text = {text, $sformatf(" %0d", model.lane_windows[i])};
+      $display("MODEL windows %0d assigned, %0d lost, per lane%s; words compared %0d; decision errors against sent data %0d",
+               model.windows_assigned, model.windows_lost, text, model.words_compared, model.bit_errors);
+      if (model.late_starts > 0)
+        $display("MODEL %0d detectors started from their own window's result", model.late_starts);
+      if (model.condition5_doubts + model.order_doubts + model.coef_doubts > 0)
+        $display("MODEL doubtful predictions: decision buffer %0d, order queue %0d, coefficient rows %0d",
+                 model.condition5_doubts, model.order_doubts, model.coef_doubts);
+    endfunction
+
+    // core reset of the port alone, after which software starts again
+    task core_restart(int length = 4);
+      core_reset(length);
+      rate50 = 0;
+      forget();
+    endtask
+
+    function bit finish();
+      model.final_check();
+      report_model();
+      return failures() == 0;
+    endfunction
+  endclass
+
+endpackage

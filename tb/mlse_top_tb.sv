@@ -1,0 +1,618 @@
+module mlse_top_tb;
+
+  import mlse_model_pkg::*;
+  import mlse_tb_pkg::*;
+
+  logic clk;
+  logic hclk;
+  real period_ns;
+  string test;
+  int seed;
+  mlse_env env;
+
+  mlse_top_if bus (
+    .clk (clk),
+    .hclk(hclk)
+  );
+
+  mlse_top dut (
+    .clk           (clk),
+    .rst_n         (bus.rst_n),
+    .hclk          (hclk),
+    .hresetn       (bus.hresetn),
+    .smp_data      (bus.smp_data),
+    .smp_valid     (bus.smp_valid),
+    .mac_frame_sync(bus.mac_frame_sync),
+    .mac_bwm_valid (bus.mac_bwm_valid),
+    .mac_bwm_ready (bus.mac_bwm_ready),
+    .mac_bwm_data  (bus.mac_bwm_data),
+    .mac_dec_valid (bus.mac_dec_valid),
+    .mac_dec_data  (bus.mac_dec_data),
+    .mac_dec_count (bus.mac_dec_count),
+    .mac_dec_first (bus.mac_dec_first),
+    .mac_dec_last  (bus.mac_dec_last),
+    .mac_dec_onu   (bus.mac_dec_onu),
+    .mac_dec_status(bus.mac_dec_status),
+    .ahb_hsel      (bus.ahb_hsel),
+    .ahb_haddr     (bus.ahb_haddr),
+    .ahb_htrans    (bus.ahb_htrans),
+    .ahb_hwrite    (bus.ahb_hwrite),
+    .ahb_hsize     (bus.ahb_hsize),
+    .ahb_hburst    (bus.ahb_hburst),
+    .ahb_hprot     (bus.ahb_hprot),
+    .ahb_hwdata    (bus.ahb_hwdata),
+    .ahb_hready    (bus.ahb_hready),
+    .ahb_hreadyout (bus.ahb_hreadyout),
+    .ahb_hrdata    (bus.ahb_hrdata),
+    .ahb_hresp     (bus.ahb_hresp),
+    .vdd_sw_req    (bus.vdd_sw_req),
+    .vdd_sw_good   (bus.vdd_sw_good),
+    .scan_en       (bus.scan_en),
+    .test_mode     (bus.test_mode),
+    .scan_in       (bus.scan_in),
+    .scan_out      (bus.scan_out)
+  );
+
+  // clocks
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.9645;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // fabric clock starts at an odd phase of the core clock
+  initial begin
+    hclk = 0;
+    #0.377;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // watchdog
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit))
+      limit = 20000;
+    #(real'(limit) * 0.9645);
+    $display("CHECK FAIL watchdog: run %s still going after %0d cycles", test, limit);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // runs
+
+  // back-to-back 50G bursts at the minimum gap, long ones and 512k + 1, ONUs in turn
+  task automatic run_workload();
+    int lengths[$];
+    int onus[$];
+    int at;
+    bit [63:0] data;
+    int waits;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(4000);
+    lengths = '{4096, 4096, 4096, 513, 4096, 1025, 4096, 1537, 4096, 4096, 2049, 4096, 4096, 4096,
+                4097, 4096, 4096, 1025, 4096, 4096, 4096, 4096, 513, 4096, 4096, 4096, 4096, 4096,
+                4096, 4096, 4096, 4096, 4096, 4096, 4096, 4096};
+    onus = '{3, 7, 12};
+    at = env.pack(env.first_start(), lengths, onus);
+    env.wait_drained(at / 48 + 800);
+    env.check_plans();
+    for (int lane = 0; lane < 8; lane += 3)
+      for (int half = 0; half < 2; half++)
+        env.coef_read(lane, 3, half, data, 0, waits);
+    env.check_quiet();
+    $display("FIGURE decided_bits_per_cycle %0.3f", env.model.figure(1));
+  endtask
+
+  // the same in 25G, with 513-symbol payloads at the minimum gap
+  task automatic run_rate25();
+    int lengths[$];
+    int onus[$];
+    int at;
+    env.reset_port();
+    env.configure();
+    env.new_frame(4000);
+    lengths = '{4096, 513, 4096, 513, 513, 4096, 1025, 4096, 513, 4096, 4096};
+    onus = '{5, 9};
+    at = env.pack(env.first_start(), lengths, onus);
+    env.wait_drained(at / 24 + 800);
+    env.check_plans();
+    env.check_quiet();
+    $display("FIGURE decided_bits_per_cycle_25g %0.3f", env.model.figure(0));
+  endtask
+
+  // port up in 50G with frames of noise and no map entries
+  task automatic run_idle();
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    for (int frame = 0; frame < 4; frame++) begin
+      env.new_frame(500);
+      env.cycles(500);
+    end
+    env.check_quiet();
+  endtask
+
+  // 25G traffic, 50G entry with traffic after it, and back with traffic in flight
+  task automatic run_modes();
+    bit [31:0] status;
+    bit [63:0] data;
+    int waits;
+    int at;
+    env.reset_port();
+    env.configure();
+    env.new_frame(3000);
+    at = env.pack(env.first_start(), '{1500, 700, 2049}, '{21, 22});
+    env.wait_drained(at / 24 + 600);
+
+    // entry to 50G, with an access to lane 5 while it starts
+    env.ahb.write(REG_CTRL, 1);
+    env.coef_read(5, 1, 0, data, 1, waits);
+    if (waits > 24)
+      env.fail($sformatf("lane 5 error took %0d wait states", waits));
+    env.wait_mode(1, 200, status);
+    if (!status[ST_MODE] || status[15:8] != 8'hFF)
+      env.fail($sformatf("50G entry did not complete, STATUS 0x%08h", status));
+    env.rate50 = 1;
+    env.new_frame(3000);
+    at = env.pack(env.first_start(), '{4096, 1025, 4096}, '{21, 23, 22});
+
+    // back to 25G while the last bursts are still in flight
+    env.wait_symbol(at - 4096 - 128);
+    env.ahb.write(REG_CTRL, 0);
+    fork
+      begin
+        env.wait_mode(0, 300, status);
+        if (status[ST_MODE] || status[15:8] != 8'h0F)
+          env.fail($sformatf("25G entry did not complete, STATUS 0x%08h", status));
+      end
+      begin
+        while (bus.seen_vdd_sw_req) begin
+          @(posedge clk);
+          if (bus.mac_bwm_ready)
+            env.fail("map open during the mode change");
+        end
+      end
+    join
+    env.rate50 = 0;
+    env.wait_drained(2000);
+    env.new_frame(2000);
+    at = env.pack(env.first_start(), '{513, 1000}, '{24, 21});
+    env.wait_drained(at / 24 + 600);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // each port reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic run_resets();
+    bit [31:0] value;
+    int at;
+    plan_c plan;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(2000);
+    at = env.pack(env.first_start(), '{4096, 2000}, '{31, 32});
+    env.wait_symbol(env.first_start() + 2000);
+
+    // core reset: a map entry and a register read wait in the first cycle after it
+    env.core_restart(4);
+    env.step("core reset released");
+    env.new_frame(3000, 0);
+    plan = env.burst(33, 300 * 48 + SEARCH_SPAN + LEAD_MIN + LEAD_MARGIN, 700);
+    env.ahb.transfer(REG_ID, 0, 0, value);
+    if (env.ahb.last_aborted)
+      env.fail("access right after the core reset got no response");
+    env.configure();
+    env.wait_drained(3000);
+    env.check_plans();
+    env.check_quiet();
+
+    // fabric reset alone, with traffic running and an access in flight
+    at = env.pack(env.first_start(), '{2049, 1025, 600}, '{34, 35});
+    env.wait_symbol(env.first_start() + 1000);
+    fork
+      env.ahb.transfer(REG_SLICE_THRESHOLD, 0, 0, value);
+      begin
+        env.hcycles(2);
+        @(negedge hclk);
+        bus.hresetn = 0;
+        env.hcycles(4);
+        @(negedge hclk);
+        bus.hresetn = 1;
+      end
+    join
+    env.ahb.transfer(REG_ID, 0, 0, value);
+    if (env.ahb.last_aborted)
+      env.fail("access right after the fabric reset got no response");
+    env.ahb.read(REG_SLICE_THRESHOLD, value);
+    env.ahb.read(REG_PROFILE_TOL, value);
+    env.wait_drained(at / 24 + 600);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // minimum-length resets, alone and together, in each cycle of an AHB write
+  task automatic run_crossing();
+    bit [31:0] value;
+    int offset_limit;
+    env.reset_port();
+    env.configure();
+    offset_limit = 10;
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < offset_limit; offset++) begin
+        int tries;
+        env.hcycles(env.random.range(1, 9));
+        env.step($sformatf("reset kind %0d in cycle %0d of a write", kind, offset));
+        fork
+          env.ahb.transfer(REG_SEQ_SETTLE, 1, 32'(100 + 10 * kind + offset), value);
+          begin
+            env.hcycles(offset);
+            if (env.random.below(2))
+              @(negedge hclk);
+            else
+              @(negedge clk);
+            if (kind != 1)
+              bus.hresetn = 0;
+            if (kind != 0)
+              bus.rst_n = 0;
+            fork
+              if (kind != 1) begin
+                env.hcycles(4);
+                @(negedge hclk);
+                bus.hresetn = 1;
+              end
+              if (kind != 0) begin
+                env.cycles(4);
+                @(negedge clk);
+                bus.rst_n = 1;
+              end
+            join
+          end
+        join
+        if (kind != 0)
+          env.forget();
+
+        // the first access after the reset, then until the core answers
+        tries = 0;
+        do begin
+          env.ahb.transfer(REG_ID, 0, 0, value);
+          tries++;
+        end while ((env.ahb.last_error || env.ahb.last_aborted) && tries < 20);
+        if (env.ahb.last_error || env.ahb.last_aborted)
+          env.fail($sformatf("no good answer after reset kind %0d at transfer cycle %0d", kind, offset));
+        env.ahb.read(REG_SEQ_SETTLE, value);
+      end
+    env.rate50 = 0;
+    env.configure();
+    env.new_frame(2000);
+    void'(env.pack(env.first_start(), '{1025, 513}, '{41, 42}));
+    env.wait_drained(2000);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // map rules, missed delimiters and a reset in each cycle of a map transfer
+  task automatic run_map();
+    plan_c plan;
+    int at;
+    int start;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(2500);
+    at = env.first_start();
+
+    // a delimiter with errors at the tolerance, then one beyond it
+    plan = env.make_plan(51, at, 300);
+    plan.flips = TOLERANCE;
+    env.place(plan);
+    at += 300 + GAP_MIN;
+    plan = env.make_plan(52, at, 300);
+    plan.flips = 9;
+    plan.outcome = STATUS_MISS;
+    env.place(plan);
+    at += 300 + GAP_MIN;
+
+    // length 0, a gap of 127 and a start too close, each rejected
+    plan = env.make_plan(53, at, 0);
+    plan.outcome = STATUS_REJECT;
+    plan.on_line = 0;
+    env.place(plan);
+    plan = env.burst(54, at, 200);
+    plan = env.make_plan(55, at + 200 + GAP_MIN - 1, 100);
+    plan.outcome = STATUS_REJECT;
+    plan.on_line = 0;
+    env.place(plan);
+    at += 200 + GAP_MIN;
+    plan = env.burst(56, at, 100);
+    at += 100 + GAP_MIN;
+    plan = env.burst(57, at, 513);
+    at += 513 + GAP_MIN;
+    env.wait_drained(at / 48 + 400);
+    plan = env.make_plan(58, env.frame_symbol() + 60, 100);
+    plan.outcome = STATUS_REJECT;
+    plan.on_line = 0;
+    env.place(plan);
+    env.wait_drained(400);
+
+    // a new frame forgets the previous entry
+    env.new_frame(1500);
+    plan = env.burst(59, env.first_start(), 400, 2);
+    env.wait_drained(800);
+    env.check_plans();
+    env.check_quiet();
+
+    // core reset at, before and after the acceptance edge of an entry
+    for (int phase = 0; phase < 4; phase++) begin
+      real delay;
+      env.core_restart(4);
+      env.configure();
+      env.new_frame(2000);
+      while (!bus.seen_bwm_ready)
+        @(posedge clk);
+      plan = env.make_plan(60 + phase, env.first_start(), 200);
+      env.place(plan);
+      wait (bus.mac_bwm_valid === 1'b1);
+      delay = phase == 0 ? 0.45 : phase == 1 ? 0.1 : phase == 2 ? 0.0 : 0.6;
+      #(delay * period_ns);
+      bus.rst_n = 0;
+      env.cycles(4);
+      @(negedge clk);
+      bus.rst_n = 1;
+      env.forget();
+    end
+    env.configure();
+    env.new_frame(1500);
+    plan = env.burst(64, env.first_start(), 300);
+    env.wait_drained(900);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // payload starts at every offset of a word, a one-symbol last window and head bits
+  task automatic run_offsets();
+    plan_c plan;
+    int at;
+    int shifts[$];
+    shifts = '{-8, -5, -1, 1, 4, 8};
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(3500);
+    at = env.first_start();
+    for (int offset = 0; offset < 48; offset++) begin
+      at = env.start_at_offset(at, offset);
+      plan = env.burst(70 + offset % 4, at, 40 + offset, offset % 4);
+      at += plan.length + GAP_MIN;
+    end
+
+    // delimiters away from their nominal start
+    foreach (shifts[k]) begin
+      plan = env.make_plan(75, at, 300);
+      plan.shift = shifts[k];
+      env.place(plan);
+      at += plan.length + GAP_MIN + 2 * SEARCH_SPAN;
+    end
+
+    // a one-symbol last window followed at the minimum gap by another ONU
+    for (int k = 1; k <= 3; k++) begin
+      plan = env.burst(80, at, 512 * k + 1);
+      at += plan.length + GAP_MIN;
+      plan = env.burst(81 + k, at, 200);
+      at += plan.length + GAP_MIN;
+    end
+
+    // last delimiter symbol on the line 1 and first data bit 0, and the other three cases
+    for (int k = 0; k < 4; k++) begin
+      bit parity;
+      plan = env.make_plan(85, at, 96);
+      parity = ^PATTERNS[0];
+      plan.first_line = parity ^ bit'(k < 2);
+      plan.data[0] = bit'(k % 2);
+      env.place(plan);
+      if (plan.head_line != bit'(k < 2))
+        env.fail("head bit case not built as planned");
+      at += plan.length + GAP_MIN;
+    end
+    env.wait_drained(at / 48 + 600);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // indirect coefficient access to busy lanes, and to lane 5 in 25G
+  task automatic run_coefficients();
+    bit [63:0] data;
+    bit [127:0] row;
+    int waits;
+    int at;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(4000);
+    at = env.pack(env.first_start(), '{4096, 4096, 4096, 4096, 4096, 4096, 4096, 4096}, '{3, 7});
+    env.wait_symbol(env.first_start() + 3000);
+
+    // reads and writes while every lane is busy
+    row = coef_reset_value();
+    row[12*1 +: 12] = 12'(-60);
+    row[12*3 +: 12] = 12'(40);
+    for (int lane = 0; lane < 8; lane++) begin
+      env.coef_write(lane, 100, 0, row[63:0], 0, waits);
+      env.coef_read(lane, 100, 0, data, 0, waits);
+      env.coef_read(lane, 3, lane % 2, data, 0, waits);
+    end
+    env.coef_read(2, 200, 1, data, 0, waits);
+    env.wait_drained(at / 48 + 800);
+    if (env.ahb_max_waits > 24)
+      env.fail($sformatf("coefficient access took %0d wait states, limit 24", env.ahb_max_waits));
+    $display("BENCH coefficient access wait states at most %0d", env.ahb_max_waits);
+
+    // the written row in use, then the adapted rows
+    at = env.pack(env.first_start(), '{2049, 1025}, '{100});
+    env.wait_drained(at / 48 + 600);
+    for (int lane = 0; lane < 8; lane += 2)
+      env.coef_read(lane, 100, 0, data, 0, waits);
+
+    // lane 5 in 25G answers at once with an error
+    env.enter25();
+    env.coef_write(5, 100, 0, 64'h0123456789ABCDEF, 1, waits);
+    if (waits > 24)
+      env.fail($sformatf("lane 5 error took %0d wait states", waits));
+    env.coef_read(5, 100, 1, data, 1, waits);
+    env.coef_read(1, 100, 0, data, 0, waits);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // loss of VDD_SW in 50G traffic, 50G with lanes 4 to 7 lost, and a rail that never comes
+  task automatic run_rail();
+    bit [31:0] status;
+    int at;
+    env.clean = 1;
+    env.noise = 0.0;
+    env.reset_port();
+    env.configure();
+    env.ahb.write(REG_SEQ_TIMEOUT, 600);
+    env.enter50();
+    env.new_frame(6000);
+    at = env.pack(env.first_start(), '{4096, 4096, 4096}, '{91, 92});
+    env.wait_symbol(env.first_start() + 5000);
+    env.rail_fault = 1;
+    env.step("rail lost");
+    env.wait_drained(at / 48 + 800);
+
+    // still 50G on lanes 0 to 3: windows without a lane are marked and later ones decode
+    at = env.first_start(20 * 48);
+    for (int k = 0; k < 3; k++) begin
+      void'(env.burst(93, at, 6144));
+      at += 6144 + 48 * 100;
+    end
+    env.wait_drained(at / 48 + 800);
+    env.check_quiet();
+    read_lost_status();
+
+    // 25G after the loss, then a 50G request on a rail that never comes good
+    env.rail_fault = 0;
+    env.enter25();
+    env.ahb.write(REG_CTRL, 2);
+    env.new_frame(2500);
+    at = env.pack(env.first_start(), '{1025, 513}, '{94, 95});
+    env.wait_drained(at / 24 + 600);
+    env.switch_broken = 1;
+    env.ahb.write(REG_CTRL, 1);
+    env.wait_mode(1, 300, status);
+    if (status[ST_MODE] || !status[ST_SEQ_ERROR] || status[15:8] != 8'h0F || status[ST_VDD_SW_REQ])
+      env.fail($sformatf("50G request without power good: STATUS 0x%08h", status));
+    env.new_frame(2500);
+    at = env.pack(env.first_start(), '{700}, '{96});
+    env.wait_drained(at / 24 + 600);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  task automatic read_lost_status();
+    bit [31:0] status;
+    env.read_status(status);
+    if (!status[ST_RAIL_LOST] || status[ST_VDD_SW_REQ] || !status[ST_MODE] || status[15:8] != 8'h0F)
+      env.fail($sformatf("after the rail loss STATUS is 0x%08h", status));
+  endtask
+
+  // a full window followed by 16-symbol payloads at the minimum gap
+  task automatic run_capacity();
+    int lengths[$];
+    int at;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(2500);
+    lengths = '{512};
+    repeat (24)
+      lengths.push_back(16);
+    lengths.push_back(512);
+    repeat (24)
+      lengths.push_back(16);
+    at = env.pack(env.first_start(), lengths, '{101, 102, 103});
+    env.wait_drained(at / 48 + 600);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
+  // scan enable and test mode with VDD_SW on leave the rail and the clamps alone
+  task automatic run_scan();
+    bit [31:0] status_before;
+    bit [31:0] status_after;
+    int at;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(1500);
+    at = env.pack(env.first_start(), '{1025}, '{111});
+    env.wait_drained(at / 48 + 600);
+    env.read_status(status_before);
+    fork
+      begin
+        @(negedge clk);
+        bus.test_mode = 1;
+        for (int k = 0; k < 40; k++) begin
+          @(negedge clk);
+          bus.scan_en = env.random.below(2);
+          bus.scan_in = 19'(env.random.next());
+        end
+        @(negedge clk);
+        bus.scan_en = 0;
+        @(negedge clk);
+        bus.test_mode = 0;
+      end
+      begin
+        repeat (44) begin
+          @(posedge clk);
+          if (bus.seen_vdd_sw_req !== 1'b1)
+            env.fail("vdd_sw_req moved during scan");
+        end
+      end
+    join
+    env.cycles(8);
+    env.read_status(status_after);
+    if (status_after[ST_MODE] != status_before[ST_MODE] || status_after[15:8] != status_before[15:8] ||
+        status_after[ST_VDD_SW_REQ] != status_before[ST_VDD_SW_REQ])
+      env.fail($sformatf("STATUS 0x%08h before scan, 0x%08h after", status_before, status_after));
+  endtask
+
+  initial begin
+    bit passed;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    env = new(bus, seed);
+    env.model.verbose = $test$plusargs("verbose");
+    env.quiet_pins();
+    env.start();
+    case (test)
+      "workload": run_workload();
+      "rate25": run_rate25();
+      "idle": run_idle();
+      "modes": run_modes();
+      "resets": run_resets();
+      "crossing": run_crossing();
+      "map": run_map();
+      "offsets": run_offsets();
+      "coefficients": run_coefficients();
+      "rail": run_rail();
+      "capacity": run_capacity();
+      "scan": run_scan();
+      default: env.fail($sformatf("unknown run %s", test));
+    endcase
+    passed = env.finish();
+    $display("FIGURE cycles %0d", env.core_cycle);
+    if (passed)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,46 @@
+#!/bin/bash
+# Usage: tests/bench.sh [RUN ...]   (no argument runs every run of both benches)
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/work_tb
+kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
+period_ns=0.9645
+main_runs="workload rate25 idle modes resets crossing map offsets coefficients rail capacity scan"
+extra_runs="odd50 odd25 long25 capacity25"
+mkdir -p "$build"
+
+# one Verilator build per bench top
+build_bench() {
+  local top=$1
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module "$top" --Mdir "$build/$top" -o "$top" \
+    "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    tb/fakeram_256x64.sv rtl/*.sv \
+    tb/mlse_top_if.sv tb/mlse_model_pkg.sv tb/mlse_tb_pkg.sv "tb/$top.sv" > "$build/$top.build.log" 2>&1 || {
+    grep -m 20 "%Error" "$build/$top.build.log"
+    return 1
+  }
+}
+
+wanted=${*:-$main_runs $extra_runs}
+for top in mlse_top_tb mlse_top_extra_tb; do
+  runs=$main_runs
+  [ "$top" = mlse_top_extra_tb ] && runs=$extra_runs
+  selected=""
+  for run in $runs; do
+    case " $wanted " in *" $run "*) selected="$selected $run" ;; esac
+  done
+  [ -z "$selected" ] && continue
+  build_bench "$top"
+
+  for run in $selected; do
+    log="$build/$run.log"
+    start=$(date +%s.%N)
+    "$build/$top/$top" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || true
+    seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    result=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1 || true)
+    printf '%-13s %-11s %6.2f s  %s\n' "$run" "${result:-no result}" "$seconds" \
+      "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  done
+done
