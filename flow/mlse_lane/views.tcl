@@ -1,0 +1,23 @@
+# One view a session: with several corners loaded, every Liberty view would
+# get the slow corner's clock-to-output and hide hold misses at the top.
+set view $::env(VIEW)
+if {$view ne "lef"} {
+  set ::env(CORNERS) $view
+}
+source flow/common/libraries.tcl
+read_db $::env(OUT)/place.odb
+file mkdir $::env(OUT)/views
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/views/mlse_lane.lef
+} else {
+  # The driving cells of the constraints would be counted into every arc of
+  # the view, the clock's too, so the view is timed without them.
+  set port_drivers 0
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+
+  estimate_parasitics -placement
+  set tag [string tolower [dict get $corner_tag $view]]
+  write_timing_model -corner $view -library_name mlse_lane_$tag $::env(OUT)/views/mlse_lane_$tag.lib
+}

@@ -1,0 +1,33 @@
+# floorplan
+set lane_channel 10.0
+set edge_margin {5.184 5.4}
+set lane_step 0.432
+set row_step 0.54
+set tap_distance 25
+
+# The spine carries the 289-bit broadcast and eight 64-bit decision buses
+# east and west. M2, M4 and M6 give 62.4 tracks a micron together, and the
+# buses may take a third of them, the rest being left to the spine's logic.
+set spine_bus_bits [expr {289 + 8 * 64}]
+set spine_tracks_per_um [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
+set spine_track_share [expr {1.0 / 3}]
+set clamp_rows 4
+
+# pins
+set west_ports {clk smp_*}
+set east_ports {mac_*}
+set south_ports {hclk hresetn rst_n ahb_* vdd_sw_* scan_* test_mode}
+set south_span 80.0
+set side_layers {M4 M6}
+set south_layers {M7}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chains {16 clk 17 clk 18 hclk}
+set asynchronous_ports {vdd_sw_good}
+
+# placement
+set place_density 0.55
