@@ -1,0 +1,487 @@
+module mlse_lane_ctrl #(
+  parameter int TAPS = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  word_valid,
+  input  logic                  command,
+  input  logic [9:0]            command_length,
+  input  logic [5:0]            command_offset,
+  input  logic                  command_set,
+  output logic [1:0]            set_free,
+  output logic [12:0]           slot_write,
+  output logic                  words_expected,
+  output logic [3:0]            port_load,
+  output logic [3:0][3:0]       port_load_slot,
+  output logic [3:0][5:0]       port_load_offset,
+  output logic [3:0]            port_advance,
+  output logic [3:0]            pair_valid,
+  output logic [3:0]            pair_first,
+  output logic [3:0]            pair_last,
+  output logic [3:0][7:0]       run_length,
+  output logic [3:0]            run_set,
+  output logic [3:0]            detector_enable,
+  output logic                  result,
+  output logic                  result_set,
+  output logic                  allocate,
+  output logic [3:0]            allocate_count,
+  input  logic [3:0]            allocate_entry,
+  output logic [3:0][3:0]       out_entry,
+  output logic [3:0][1:0]       out_stride,
+  input  logic [3:0]            written,
+  output logic                  done,
+  output logic                  busy
+);
+
+  localparam int SLOTS = 13;
+  localparam int WORD = 48;
+  localparam int WARM_UP = 12;
+  localparam int DRAIN = 14;
+
+  typedef struct packed {
+    logic [3:0] base;
+    logic       set;
+    logic [1:0] stride;
+    logic [3:0] words;
+    logic [3:0] entry;
+  } window_t;
+
+  typedef struct packed {
+    logic [7:0] length;
+    logic [6:0] pairs;
+    logic [3:0] first_word;
+    logic [3:0] last_word;
+    logic [3:0] slot;
+    logic [5:0] offset;
+  } sub_window_t;
+
+  // window shape at the command
+  logic [7:0]  length;
+  logic [2:0]  count;
+  logic [7:0]  last_length;
+  logic [3:0]  words;
+  logic [1:0]  stride;
+
+  always_comb begin
+    logic [9:0] span_end;
+    length = 8'((11'(command_length) + 11'd3) >> 2);
+    if (command_length > 10'(3 * length)) begin
+      count = 3'd4;
+    end else if (command_length > 10'(2 * length)) begin
+      count = 3'd3;
+    end else if (command_length > 10'(length)) begin
+      count = 3'd2;
+    end else begin
+      count = 3'd1;
+    end
+    last_length = 8'(command_length - 10'(count - 3'd1) * 10'(length));
+    span_end = 10'(command_offset) + command_length + 10'(2 * WARM_UP - 2 + TAPS) + 10'(last_length[0]);
+    words = 4'(span_end / 10'(WORD)) + 4'd1;
+    if (length <= 8'd16) begin
+      stride = 2'd0;
+    end else if (length <= 8'd32) begin
+      stride = 2'd1;
+    end else if (length <= 8'd64) begin
+      stride = 2'd2;
+    end else begin
+      stride = 2'd3;
+    end
+  end
+
+  // two window records, the newest and the one before it
+  logic                    newest;
+  logic                    older;
+  logic [1:0]              valid;
+  logic [1:0][3:0]         received;
+  logic [1:0][3:0]         write_slot;
+  logic [1:0][1:0]         age;
+  logic [1:0][3:0]         active;
+  logic [1:0][3:0]         started;
+  logic [1:0][3:0]         finished;
+  window_t [1:0]           window;
+  sub_window_t [1:0][3:0]  sub_window;
+  logic [3:0]              base_next;
+  logic [1:0]              receiving;
+  logic [1:0][3:0]         received_next;
+  logic [1:0]              shaping;
+
+  assign older = ~newest;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      receiving[k] = valid[k] & (received[k] < window[k].words);
+      received_next[k] = received[k] + 4'(receiving[k] & word_valid);
+      shaping[k] = valid[k] & (age[k] == 2'd1) & (newest == 1'(k));
+    end
+  end
+
+  // a word can only be wanted while a window receives or a command arrives
+  assign words_expected = receiving[0] | receiving[1] | command;
+
+  // slot writes in rotation
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_write[s] = command & (base_next == 4'(s));
+      for (int k = 0; k < 2; k++) begin
+        slot_write[s] = slot_write[s] | (receiving[k] & word_valid & (write_slot[k] == 4'(s)));
+      end
+    end
+  end
+
+  // detector start rule, decided the cycle before the start
+  logic [3:0]  running;
+  logic [3:0]  start;
+  logic [3:0]  pick;
+  logic [3:0]  last_pair;
+  logic [3:0]  run_record;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic from_older;
+      logic from_newest;
+      logic detector_free;
+      logic words_in;
+      logic previous_result;
+      logic old_enough;
+      from_older = valid[older] & active[older][r] & ~started[older][r];
+      from_newest = valid[newest] & active[newest][r] & ~started[newest][r];
+      pick[r] = from_older ? older : newest;
+      detector_free = ~running[r] | last_pair[r];
+      words_in = received_next[pick[r]] > sub_window[pick[r]][r].last_word;
+      previous_result = from_older | ~valid[older] | finished[older][0];
+      old_enough = age[pick[r]] == 2'd3;
+      start[r] = (from_older | from_newest) & detector_free & words_in & previous_result & old_enough;
+    end
+  end
+
+  // a set is free once every window on it has started all its detectors
+  // and the result of its first one is in
+  always_comb begin
+    set_free = 2'b11;
+    for (int k = 0; k < 2; k++) begin
+      logic released;
+      released = finished[k][0];
+      for (int r = 0; r < 4; r++) begin
+        released = released & (~active[k][r] | started[k][r] | (start[r] & (pick[r] == 1'(k))));
+      end
+      if (valid[k] & ~released) begin
+        set_free[window[k].set] = 1'b0;
+      end
+    end
+  end
+
+  // the newest window's shape is also kept outside the records, so the
+  // geometry below needs no select on newest and its wide fanout
+  logic [7:0] newest_length;
+  logic [2:0] newest_count;
+  logic [7:0] newest_last_length;
+  logic [5:0] newest_offset;
+  logic [3:0] newest_base;
+  logic [1:0] newest_stride;
+  logic [3:0] newest_words;
+
+  always_ff @(posedge clk) begin
+    if (command) begin
+      newest_length <= length;
+      newest_count <= count;
+      newest_last_length <= last_length;
+      newest_offset <= command_offset;
+      newest_base <= base_next;
+      newest_stride <= stride;
+      newest_words <= words;
+    end
+  end
+
+  // record control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest <= 1'b1;
+      valid <= '0;
+      received <= '0;
+      write_slot <= '0;
+      age <= '0;
+      active <= '0;
+      started <= '0;
+      finished <= '0;
+      base_next <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (receiving[k] & word_valid) begin
+          received[k] <= received[k] + 4'd1;
+          write_slot[k] <= (write_slot[k] == 4'(SLOTS - 1)) ? 4'd0 : write_slot[k] + 4'd1;
+        end
+        if (valid[k] & (age[k] != 2'd3)) begin
+          age[k] <= age[k] + 2'd1;
+        end
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (start[r]) begin
+          started[pick[r]][r] <= 1'b1;
+        end
+        if (running[r] & last_pair[r]) begin
+          finished[run_record[r]][r] <= 1'b1;
+        end
+      end
+      if (command) begin
+        newest <= older;
+        valid[older] <= 1'b1;
+        received[older] <= 4'd1;
+        write_slot[older] <= (base_next == 4'(SLOTS - 1)) ? 4'd0 : base_next + 4'd1;
+        age[older] <= 2'd1;
+        for (int r = 0; r < 4; r++) begin
+          active[older][r] <= 3'(r) < count;
+        end
+        started[older] <= '0;
+        finished[older] <= '0;
+      end
+      if (shaping[newest]) begin
+        base_next <= 4'((5'(newest_base) + 5'(newest_words)) % 5'(SLOTS));
+      end
+    end
+  end
+
+  // record contents
+  always_ff @(posedge clk) begin
+    if (command) begin
+      window[older].base <= base_next;
+      window[older].set <= command_set;
+      window[older].stride <= stride;
+      window[older].words <= words;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (shaping[k]) begin
+        window[k].entry <= allocate_entry;
+      end
+    end
+  end
+
+  // sub-window geometry over the two cycles after the command: first the
+  // lengths and first samples, then the words and slots
+  logic [1:0]             placing;
+  logic [1:0][3:0][8:0]   first_sample;
+  logic [3:0][7:0]        shape_length;
+  logic [3:0][6:0]        shape_pairs;
+  logic [3:0][8:0]        shape_first;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      placing[k] = valid[k] & (age[k] == 2'd2) & (newest == 1'(k));
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      if (3'(r) < newest_count - 3'd1) begin
+        shape_length[r] = newest_length;
+      end else if (3'(r) == newest_count - 3'd1) begin
+        shape_length[r] = newest_last_length;
+      end else begin
+        shape_length[r] = '0;
+      end
+      shape_pairs[r] = 7'((9'(shape_length[r]) + 9'd1) >> 1) + 7'(WARM_UP);
+      shape_first[r] = 9'(newest_offset) + 9'(r) * 9'(newest_length);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (shaping[k]) begin
+        for (int r = 0; r < 4; r++) begin
+          sub_window[k][r].length <= shape_length[r];
+          sub_window[k][r].pairs <= shape_pairs[r];
+          first_sample[k][r] <= shape_first[r];
+        end
+      end
+      if (placing[k]) begin
+        for (int r = 0; r < 4; r++) begin
+          logic [9:0] last_sample;
+          logic [3:0] first_word;
+          logic [4:0] slot_sum;
+          last_sample = 10'(first_sample[k][r]) + 10'(2 * sub_window[k][r].pairs) + 10'(TAPS - 2);
+          first_word = 4'(first_sample[k][r] / 9'(WORD));
+          slot_sum = 5'(window[k].base) + 5'(first_word);
+          sub_window[k][r].first_word <= first_word;
+          sub_window[k][r].last_word <= 4'(last_sample / 10'(WORD));
+          sub_window[k][r].offset <= 6'(first_sample[k][r] % 9'(WORD));
+          sub_window[k][r].slot <= (slot_sum >= 5'(SLOTS)) ? 4'(slot_sum - 5'(SLOTS)) : 4'(slot_sum);
+        end
+      end
+    end
+  end
+
+  // decision entries: ceil(count * stride / 64)
+  always_comb begin
+    case (newest_stride)
+      2'd0: allocate_count = 4'd1;
+      2'd1: allocate_count = (newest_count <= 3'd2) ? 4'd1 : 4'd2;
+      2'd2: allocate_count = 4'(newest_count);
+      default: allocate_count = 4'(2 * newest_count);
+    endcase
+  end
+
+  assign allocate = shaping[0] | shaping[1];
+
+  // detector runs
+  logic [3:0][6:0]  remaining;
+  logic [3:0]       first;
+  logic [3:0][3:0]  run_entry;
+  logic [3:0][1:0]  run_stride;
+  logic [3:0][4:0]  drain;
+
+  for (genvar r = 0; r < 4; r++) begin : g_run
+    assign last_pair[r] = remaining[r] == 7'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        running[r] <= 1'b0;
+        first[r] <= 1'b0;
+        remaining[r] <= '0;
+        drain[r] <= '0;
+      end else begin
+        first[r] <= start[r];
+        if (start[r]) begin
+          running[r] <= 1'b1;
+          remaining[r] <= sub_window[pick[r]][r].pairs;
+        end else if (running[r]) begin
+          remaining[r] <= remaining[r] - 7'd1;
+          if (last_pair[r]) begin
+            running[r] <= 1'b0;
+          end
+        end
+        if (running[r] & last_pair[r]) begin
+          drain[r] <= 5'(DRAIN);
+        end else if (drain[r] != 5'd0) begin
+          drain[r] <= drain[r] - 5'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start[r]) begin
+        run_record[r] <= pick[r];
+        run_set[r] <= window[pick[r]].set;
+        run_length[r] <= sub_window[pick[r]][r].length;
+        run_entry[r] <= window[pick[r]].entry;
+        run_stride[r] <= window[pick[r]].stride;
+      end
+      if (running[r] & last_pair[r]) begin
+        out_entry[r] <= run_entry[r];
+        out_stride[r] <= run_stride[r];
+      end
+    end
+
+    assign port_load[r] = start[r];
+    assign port_load_slot[r] = sub_window[pick[r]][r].slot;
+    assign port_load_offset[r] = sub_window[pick[r]][r].offset;
+    assign port_advance[r] = running[r];
+    assign pair_valid[r] = running[r];
+    assign pair_first[r] = first[r];
+    assign pair_last[r] = running[r] & last_pair[r];
+    assign detector_enable[r] = running[r] | (drain[r] != 5'd0) | ~rst_n;
+  end
+
+  // result of detector 0 goes to its set in the cycle after its last pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result <= 1'b0;
+    end else begin
+      result <= running[0] & last_pair[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running[0] & last_pair[0]) begin
+      result_set <= run_set[0];
+    end
+  end
+
+  // completion in window order
+  localparam int QUEUE = 8;
+
+  logic [QUEUE-1:0][2:0] queue_count;
+  logic [2:0]            queue_head;
+  logic [2:0]            queue_tail;
+  logic [3:0]            queue_used;
+  logic [3:0][2:0]       pending;
+  logic [2:0]            head_count;
+  logic                  complete;
+
+  assign head_count = queue_count[queue_head];
+
+  always_comb begin
+    complete = queue_used != 4'd0;
+    for (int r = 0; r < 4; r++) begin
+      if (3'(r) < head_count && pending[r] == 3'd0) begin
+        complete = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_used <= '0;
+      pending <= '0;
+      done <= 1'b0;
+    end else begin
+      if (allocate) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (complete) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      queue_used <= queue_used + 4'(allocate) - 4'(complete);
+      for (int r = 0; r < 4; r++) begin
+        pending[r] <= pending[r] + 3'(written[r]) - 3'(complete && 3'(r) < head_count);
+      end
+      done <= complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      queue_count[queue_tail] <= newest_count;
+    end
+  end
+
+  assign busy = queue_used != 4'd0;
+
+  // checks on the distributor's schedule
+  logic [1:0][SLOTS-1:0] live;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      live[k] = '0;
+      for (int r = 0; r < 4; r++) begin
+        if (valid[k] & (age[k] == 2'd3) & active[k][r] & ~finished[k][r]) begin
+          for (int w = 0; w < SLOTS; w++) begin
+            if (4'(w) >= sub_window[k][r].first_word && 4'(w) <= sub_window[k][r].last_word) begin
+              live[k][(int'(window[k].base) + w) % SLOTS] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (receiving[k] & word_valid & (write_slot[k] == 4'(s))) begin
+            assert (!live[1 - k][s])
+              else $error("word overwrites slot %0d that a detector still has to read", s);
+          end
+        end
+      end
+      if (command) begin
+        assert (!live[0][base_next] && !live[1][base_next])
+          else $error("word overwrites slot %0d that a detector still has to read", base_next);
+        assert (!valid[older] || ((finished[older] & active[older]) == active[older]))
+          else $error("window command before the detectors of the window two back have finished");
+      end
+    end
+  end
+
+endmodule
