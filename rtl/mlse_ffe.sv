@@ -1,5 +1,5 @@
 module mlse_ffe #(
-  parameter int TAPS = 3
+  parameter int TAPS = mlse_pkg::TAPS
 ) (
   input  logic                   clk,
   input  logic [TAPS:0][5:0]     sample_in,

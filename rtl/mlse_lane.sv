@@ -1,5 +1,5 @@
 module mlse_lane #(
-  parameter int TAPS = 3
+  parameter int TAPS = mlse_pkg::TAPS
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -113,6 +113,7 @@ module mlse_lane #(
   logic [3:0][3:0]             port_load_slot;
   logic [3:0][5:0]             port_load_offset;
   logic [3:0]                  port_advance;
+  logic [3:0][3:0]             read_slot;
   logic [3:0]                  pair_valid;
   logic [3:0]                  pair_first;
   logic [3:0]                  pair_last;
@@ -123,8 +124,8 @@ module mlse_lane #(
   logic                        result_set;
   logic                        allocate;
   logic [3:0]                  allocate_count;
-  logic [3:0]                  allocate_entry;
-  logic [3:0][3:0]             out_entry;
+  logic [4:0]                  allocate_entry;
+  logic [3:0][4:0]             out_entry;
   logic [3:0][1:0]             out_stride;
   logic [3:0]                  write_low;
   logic [3:0]                  write_high;
@@ -147,6 +148,7 @@ module mlse_lane #(
     .port_load_slot   (port_load_slot),
     .port_load_offset (port_load_offset),
     .port_advance     (port_advance),
+    .read_slot        (read_slot),
     .pair_valid       (pair_valid),
     .pair_first       (pair_first),
     .pair_last        (pair_last),
@@ -180,7 +182,8 @@ module mlse_lane #(
     .port_load_slot   (port_load_slot),
     .port_load_offset (port_load_offset),
     .port_advance     (port_advance),
-    .sample           (port_sample)
+    .sample           (port_sample),
+    .read_slot        (read_slot)
   );
 
   // coefficient store

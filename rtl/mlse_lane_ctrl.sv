@@ -1,5 +1,5 @@
 module mlse_lane_ctrl #(
-  parameter int TAPS = 3
+  parameter int TAPS = mlse_pkg::TAPS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -15,6 +15,7 @@ module mlse_lane_ctrl #(
   output logic [3:0][3:0]       port_load_slot,
   output logic [3:0][5:0]       port_load_offset,
   output logic [3:0]            port_advance,
+  input  logic [3:0][3:0]       read_slot,
   output logic [3:0]            pair_valid,
   output logic [3:0]            pair_first,
   output logic [3:0]            pair_last,
@@ -25,8 +26,8 @@ module mlse_lane_ctrl #(
   output logic                  result_set,
   output logic                  allocate,
   output logic [3:0]            allocate_count,
-  input  logic [3:0]            allocate_entry,
-  output logic [3:0][3:0]       out_entry,
+  input  logic [4:0]            allocate_entry,
+  output logic [3:0][4:0]       out_entry,
   output logic [3:0][1:0]       out_stride,
   input  logic [3:0]            written,
   output logic                  done,
@@ -43,7 +44,7 @@ module mlse_lane_ctrl #(
     logic       set;
     logic [1:0] stride;
     logic [3:0] words;
-    logic [3:0] entry;
+    logic [4:0] entry;
   } window_t;
 
   typedef struct packed {
@@ -324,7 +325,7 @@ module mlse_lane_ctrl #(
   // detector runs
   logic [3:0][6:0]  remaining;
   logic [3:0]       first;
-  logic [3:0][3:0]  run_entry;
+  logic [3:0][4:0]  run_entry;
   logic [3:0][1:0]  run_stride;
   logic [3:0][4:0]  drain;
 
@@ -448,16 +449,25 @@ module mlse_lane_ctrl #(
   assign busy = queue_used != 4'd0;
 
   // checks on the distributor's schedule
-  logic [1:0][SLOTS-1:0] live;
+  logic [SLOTS-1:0] unread;
 
+  // slots that a detector still reads after this cycle: every received word
+  // of a detector that has not started, and for a running one the words from
+  // its next read position in the sample buffer to its last word; a write
+  // lands at the end of the cycle, after this cycle's reads
   always_comb begin
+    unread = '0;
     for (int k = 0; k < 2; k++) begin
-      live[k] = '0;
       for (int r = 0; r < 4; r++) begin
-        if (valid[k] & (age[k] == 2'd3) & active[k][r] & ~finished[k][r]) begin
+        int from_word;
+        from_word = int'(sub_window[k][r].first_word);
+        if (started[k][r]) begin
+          from_word = (int'(read_slot[r]) + SLOTS - int'(window[k].base)) % SLOTS;
+        end
+        if (valid[k] & (age[k] == 2'd3) & active[k][r] & ~finished[k][r] & ~(started[k][r] & last_pair[r])) begin
           for (int w = 0; w < SLOTS; w++) begin
-            if (4'(w) >= sub_window[k][r].first_word && 4'(w) <= sub_window[k][r].last_word) begin
-              live[k][(int'(window[k].base) + w) % SLOTS] = 1'b1;
+            if (w >= from_word && w <= int'(sub_window[k][r].last_word) && w < int'(received[k])) begin
+              unread[(int'(window[k].base) + w) % SLOTS] = 1'b1;
             end
           end
         end
@@ -467,17 +477,13 @@ module mlse_lane_ctrl #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int k = 0; k < 2; k++) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (receiving[k] & word_valid & (write_slot[k] == 4'(s))) begin
-            assert (!live[1 - k][s])
-              else $error("word overwrites slot %0d that a detector still has to read", s);
-          end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_write[s]) begin
+          assert (!unread[s])
+            else $error("word overwrites slot %0d before a detector has read it", s);
         end
       end
       if (command) begin
-        assert (!live[0][base_next] && !live[1][base_next])
-          else $error("word overwrites slot %0d that a detector still has to read", base_next);
         assert (!valid[older] || ((finished[older] & active[older]) == active[older]))
           else $error("window command before the detectors of the window two back have finished");
       end

@@ -1,5 +1,5 @@
 module mlse_sample_buffer #(
-  parameter int TAPS = 3
+  parameter int TAPS = mlse_pkg::TAPS
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -10,7 +10,8 @@ module mlse_sample_buffer #(
   input  logic [3:0][3:0]           port_load_slot,
   input  logic [3:0][5:0]           port_load_offset,
   input  logic [3:0]                port_advance,
-  output logic [3:0][TAPS:0][5:0]   sample
+  output logic [3:0][TAPS:0][5:0]   sample,
+  output logic [3:0][3:0]           read_slot
 );
 
   localparam int SLOTS = 13;
@@ -73,6 +74,8 @@ module mlse_sample_buffer #(
       position_slot <= slot_next;
       position_offset <= offset_next;
     end
+
+    assign read_slot[p] = slot_next;
 
     // one-hot selects are registered from the next position, one slot select
     // a row, so the read starts at flops instead of a decoder with 288 loads;

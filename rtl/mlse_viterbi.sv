@@ -139,6 +139,17 @@ module mlse_viterbi (
   logic [6:0]                             write_pair;
   logic [1:0][SURVIVOR_BITS-1:0]          survivor;
 
+  // the choices are registered again for each quarter of the survivor bits,
+  // so that no select drives all 129 exchange multiplexers
+  localparam int QUARTER_BITS = (SURVIVOR_BITS + 3) / 4;
+  logic [3:0][1:0] exchange_from;
+
+  always_ff @(posedge clk) begin
+    if (acs_valid) begin
+      exchange_from <= {4{from_state}};
+    end
+  end
+
   assign write_pair = current_pair - 7'(WARM_UP_PAIRS);
 
   always_ff @(posedge clk) begin
@@ -171,7 +182,7 @@ module mlse_viterbi (
         end else if (exchange_clear) begin
           survivor[e][i] <= 1'b0;
         end else begin
-          survivor[e][i] <= survivor[from_state_q[e]][i];
+          survivor[e][i] <= survivor[exchange_from[i / QUARTER_BITS][e]][i];
         end
       end
     end
