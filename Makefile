@@ -84,3 +84,87 @@ top: place-mlse_top
 views: $(LANE_VIEW_FILES)
 check: check-mlse_lane check-mlse_top
 pictures: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(PNR_BUILD)/$(level)/$(stage).png))
+
+# each mode's constraints as written, on the placed level: no unconstrained
+# endpoint, no empty query, legal macros, every supply pin connected
+MODES_mlse_lane := func shift
+MODES_mlse_top := func50 func25 shift
+
+define level_constraints
+.PHONY: constraints-$(1)
+constraints-$(1): $(PNR_BUILD)/$(1)/place.odb $(VIEWS_$(1))
+	@status=0; for mode in $(MODES_$(1)); do \
+	  STAGE=place OUT=$(PNR_BUILD)/$(1) SDC=constraints/$(1).$$$$mode.sdc $(if $(VIEWS_$(1)),LANE_VIEWS=$(LANE_VIEWS)) \
+	    $(ROUTER_CHECK) flow/common/constraint_check.tcl > $(PNR_BUILD)/$(1)/constraints_$$$$mode.log 2>&1 || status=1; \
+	  echo "mode $$$$mode:"; grep -E '^(pass|FAIL|matches nothing|unconstrained|illegal|overlapping|unconnected)' $(PNR_BUILD)/$(1)/constraints_$$$$mode.log \
+	    || tail -n 5 $(PNR_BUILD)/$(1)/constraints_$$$$mode.log; \
+	done; exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_constraints,$(level))))
+
+# the sign-off command's checks that continuous integration runs
+SIGNOFF ?= signoff
+CI_OUT := build/ci
+
+.PHONY: ci function-mlse_lane function-mlse_top early-mlse_lane early-mlse_top bench
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*.function
+
+early-mlse_lane: $(PNR_BUILD)/mlse_lane/place.def
+	$(SIGNOFF) run signoff/mlse_lane.toml --early $(PNR_BUILD)/mlse_lane/place.def --out $(CI_OUT)/mlse_lane.early
+
+early-mlse_top: build/mlse_top/synth/mlse_top.v
+	$(SIGNOFF) run signoff/mlse_top.toml --early build/mlse_top/synth/mlse_top.v --out $(CI_OUT)/mlse_top.early
+
+ci: function-mlse_lane function-mlse_top place-mlse_lane check-mlse_lane constraints-mlse_lane equiv-mlse_lane early-mlse_lane early-mlse_top
+
+bench:
+	tests/bench.sh
+
+# power of the placed lane, from lane 0's activity in the workload run
+include tools/power.mk
+
+POWER_BUILD := $(PNR_BUILD)/work_power
+POWER_SCOPE := mlse_top_tb.dut.u_lane_0
+POWER_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_FILES := $(POWER_KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(POWER_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  tb/fakeram_256x64.sv $(sort $(wildcard rtl/*.sv)) tb/mlse_top_if.sv tb/mlse_model_pkg.sv tb/mlse_tb_pkg.sv tb/mlse_top_tb.sv
+
+# The activity is counted from the workload's frame sync, which follows the
+# 50G start sequence, to the last word of its last burst.
+define POWER_WINDOW
+module lane_power_window;
+  always @(posedge mlse_top_tb.clk) begin
+    if (mlse_top_tb.bus.mac_frame_sync)
+      $$display("WINDOW frame %0t", $$realtime);
+    if (mlse_top_tb.bus.mac_dec_valid && mlse_top_tb.bus.mac_dec_last)
+      $$display("WINDOW last %0t", $$realtime);
+  end
+endmodule
+endef
+
+$(POWER_BUILD):
+	mkdir -p $@
+
+# The bench's result is shown but not required, since the activity is the
+# workload's whether or not every check passes.
+$(POWER_BUILD)/lane_0.saif: $(POWER_FILES) | $(POWER_BUILD)
+	@rm -f $@
+	$(file >$(POWER_BUILD)/lane_power_window.sv,$(POWER_WINDOW))
+	printf '%s\n' $(POWER_FILES) $(POWER_BUILD)/lane_power_window.sv > $(POWER_BUILD)/files.f
+	$(call simulate_run,$(POWER_BUILD)/files.f,mlse_top_tb lane_power_window,+test=workload) > $(POWER_BUILD)/window.log 2>&1 || true
+	@grep -E '^(BENCH|FIGURE)' $(POWER_BUILD)/window.log || true
+	@start=$$(awk '$$1 == "WINDOW" && $$2 == "frame" { print $$3; exit }' $(POWER_BUILD)/window.log); \
+	end=$$(awk '$$1 == "WINDOW" && $$2 == "last" { time = $$3 } END { print time }' $(POWER_BUILD)/window.log); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then tail -n 20 $(POWER_BUILD)/window.log; echo "no traffic window in the workload run"; exit 1; fi; \
+	echo "activity window: $$start to $$end ps"; \
+	$(call simulate_activity,$(POWER_BUILD)/files.f,mlse_top_tb lane_power_window,+test=workload,$@,$(POWER_SCOPE),$$start,$$end) \
+	  > $(POWER_BUILD)/activity.log 2>&1 || true; \
+	test -s $@ || { tail -n 20 $(POWER_BUILD)/activity.log; exit 1; }
+
+.PHONY: lane-power
+lane-power: $(POWER_BUILD)/lane_0.saif $(PNR_BUILD)/mlse_lane/place.odb
+	DATABASE=$(PNR_BUILD)/mlse_lane/place.odb OUT=$(POWER_BUILD) ACTIVITY=$< ACTIVITY_SCOPE=$(POWER_SCOPE) $(ENV_mlse_lane) \
+	  $(call run_router,flow/common/lane_power.tcl,$(POWER_BUILD)/lane_power.log)
+	@grep -E '^(activity|registers|not matched|clock gates|macro|annotated|power at|drop on)' $(POWER_BUILD)/lane_power.log
