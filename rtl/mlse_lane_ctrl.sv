@@ -38,6 +38,7 @@ module mlse_lane_ctrl #(
   localparam int WORD = 48;
   localparam int WARM_UP = 12;
   localparam int DRAIN = 14;
+  localparam int RECORDS = 3;
 
   typedef struct packed {
     logic [3:0] base;
@@ -89,69 +90,133 @@ module mlse_lane_ctrl #(
     end
   end
 
-  // two window records, the newest and the one before it
-  logic                    newest;
-  logic                    older;
-  logic [1:0]              valid;
-  logic [1:0][3:0]         received;
-  logic [1:0][3:0]         write_slot;
-  logic [1:0][1:0]         age;
-  logic [1:0][3:0]         active;
-  logic [1:0][3:0]         started;
-  logic [1:0][3:0]         finished;
-  window_t [1:0]           window;
-  sub_window_t [1:0][3:0]  sub_window;
-  logic [3:0]              base_next;
-  logic [1:0]              receiving;
-  logic [1:0][3:0]         received_next;
-  logic [1:0]              shaping;
+  // three window records in rotation, one-hot by age: the newest, the one
+  // before it and the oldest, which the next command replaces
+  logic [RECORDS-1:0]               newest;
+  logic [RECORDS-1:0]               middle;
+  logic [RECORDS-1:0]               oldest;
+  logic [RECORDS-1:0]               valid;
+  logic [RECORDS-1:0][3:0]          received;
+  logic [RECORDS-1:0][3:0]          write_slot;
+  logic [RECORDS-1:0][1:0]          age;
+  logic [RECORDS-1:0][3:0]          active;
+  logic [RECORDS-1:0][3:0]          started;
+  logic [RECORDS-1:0][3:0]          finished;
+  window_t [RECORDS-1:0]            window;
+  sub_window_t [RECORDS-1:0][3:0]   sub_window;
+  logic [3:0]                       base_next;
+  logic [RECORDS-1:0]               receiving;
+  logic [RECORDS-1:0][3:0]          received_next;
+  logic [RECORDS-1:0]               shaping;
 
-  assign older = ~newest;
+  assign middle = {newest[0], newest[2:1]};
+  assign oldest = {newest[1:0], newest[2]};
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       receiving[k] = valid[k] & (received[k] < window[k].words);
       received_next[k] = received[k] + 4'(receiving[k] & word_valid);
-      shaping[k] = valid[k] & (age[k] == 2'd1) & (newest == 1'(k));
+      shaping[k] = valid[k] & (age[k] == 2'd1) & newest[k];
     end
   end
 
   // a word can only be wanted while a window receives or a command arrives
-  assign words_expected = receiving[0] | receiving[1] | command;
+  assign words_expected = (|receiving) | command;
 
-  // slot writes in rotation
+  // slot writes in rotation; windows that overlap in the stream write one
+  // word into several slots
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_write[s] = command & (base_next == 4'(s));
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < RECORDS; k++) begin
         slot_write[s] = slot_write[s] | (receiving[k] & word_valid & (write_slot[k] == 4'(s)));
       end
     end
   end
 
-  // detector start rule, decided the cycle before the start
-  logic [3:0]  running;
-  logic [3:0]  start;
-  logic [3:0]  pick;
-  logic [3:0]  last_pair;
-  logic [3:0]  run_record;
+  // detector start rule, decided the cycle before the start; a detector
+  // takes its sub-windows in window order, so it waits for the oldest
+  // window that still needs it
+  logic [3:0]                      running;
+  logic [3:0]                      start;
+  logic [3:0][RECORDS-1:0]         pick;
+  logic [3:0]                      last_pair;
+  logic [3:0][RECORDS-1:0]         run_record;
+  logic [RECORDS-1:0]              first_finished;
+  logic                            oldest_result;
+  logic                            middle_result;
+
+  always_comb begin
+    for (int k = 0; k < RECORDS; k++) begin
+      first_finished[k] = ~valid[k] | finished[k][0];
+    end
+    oldest_result = |(first_finished & oldest);
+    middle_result = |(first_finished & middle);
+  end
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      logic from_older;
-      logic from_newest;
-      logic detector_free;
-      logic words_in;
-      logic previous_result;
-      logic old_enough;
-      from_older = valid[older] & active[older][r] & ~started[older][r];
-      from_newest = valid[newest] & active[newest][r] & ~started[newest][r];
-      pick[r] = from_older ? older : newest;
+      logic [RECORDS-1:0] waiting;
+      logic [RECORDS-1:0] words_in;
+      logic [RECORDS-1:0] old_enough;
+      logic               from_oldest;
+      logic               from_middle;
+      logic               from_newest;
+      logic               detector_free;
+      logic               previous_result;
+      for (int k = 0; k < RECORDS; k++) begin
+        waiting[k] = valid[k] & active[k][r] & ~started[k][r];
+        words_in[k] = received_next[k] > sub_window[k][r].last_word;
+        old_enough[k] = age[k] == 2'd3;
+      end
+      from_oldest = |(waiting & oldest);
+      from_middle = |(waiting & middle);
+      from_newest = |(waiting & newest);
+      if (from_oldest) begin
+        pick[r] = oldest;
+        previous_result = 1'b1;
+      end else if (from_middle) begin
+        pick[r] = middle;
+        previous_result = oldest_result;
+      end else begin
+        pick[r] = newest;
+        previous_result = middle_result;
+      end
       detector_free = ~running[r] | last_pair[r];
-      words_in = received_next[pick[r]] > sub_window[pick[r]][r].last_word;
-      previous_result = from_older | ~valid[older] | finished[older][0];
-      old_enough = age[pick[r]] == 2'd3;
-      start[r] = (from_older | from_newest) & detector_free & words_in & previous_result & old_enough;
+      start[r] = (from_oldest | from_middle | from_newest) & detector_free & (|(pick[r] & words_in))
+               & previous_result & (|(pick[r] & old_enough));
+    end
+  end
+
+  // fields of the picked record
+  logic [3:0][6:0]  pick_pairs;
+  logic [3:0][7:0]  pick_length;
+  logic [3:0][3:0]  pick_slot;
+  logic [3:0][5:0]  pick_offset;
+  logic [3:0]       pick_set;
+  logic [3:0][4:0]  pick_entry;
+  logic [3:0][1:0]  pick_stride;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      pick_pairs[r] = '0;
+      pick_length[r] = '0;
+      pick_slot[r] = '0;
+      pick_offset[r] = '0;
+      pick_set[r] = 1'b0;
+      pick_entry[r] = '0;
+      pick_stride[r] = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        if (pick[r][k]) begin
+          pick_pairs[r] = pick_pairs[r] | sub_window[k][r].pairs;
+          pick_length[r] = pick_length[r] | sub_window[k][r].length;
+          pick_slot[r] = pick_slot[r] | sub_window[k][r].slot;
+          pick_offset[r] = pick_offset[r] | sub_window[k][r].offset;
+          pick_set[r] = pick_set[r] | window[k].set;
+          pick_entry[r] = pick_entry[r] | window[k].entry;
+          pick_stride[r] = pick_stride[r] | window[k].stride;
+        end
+      end
     end
   end
 
@@ -159,11 +224,11 @@ module mlse_lane_ctrl #(
   // and the result of its first one is in
   always_comb begin
     set_free = 2'b11;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       logic released;
       released = finished[k][0];
       for (int r = 0; r < 4; r++) begin
-        released = released & (~active[k][r] | started[k][r] | (start[r] & (pick[r] == 1'(k))));
+        released = released & (~active[k][r] | started[k][r] | (start[r] & pick[r][k]));
       end
       if (valid[k] & ~released) begin
         set_free[window[k].set] = 1'b0;
@@ -196,7 +261,7 @@ module mlse_lane_ctrl #(
   // record control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest <= 1'b1;
+      newest <= 3'b100;
       valid <= '0;
       received <= '0;
       write_slot <= '0;
@@ -206,7 +271,7 @@ module mlse_lane_ctrl #(
       finished <= '0;
       base_next <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < RECORDS; k++) begin
         if (receiving[k] & word_valid) begin
           received[k] <= received[k] + 4'd1;
           write_slot[k] <= (write_slot[k] == 4'(SLOTS - 1)) ? 4'd0 : write_slot[k] + 4'd1;
@@ -215,27 +280,31 @@ module mlse_lane_ctrl #(
           age[k] <= age[k] + 2'd1;
         end
       end
-      for (int r = 0; r < 4; r++) begin
-        if (start[r]) begin
-          started[pick[r]][r] <= 1'b1;
+      for (int k = 0; k < RECORDS; k++) begin
+        for (int r = 0; r < 4; r++) begin
+          if (start[r] & pick[r][k]) begin
+            started[k][r] <= 1'b1;
+          end
+          if (running[r] & last_pair[r] & run_record[r][k]) begin
+            finished[k][r] <= 1'b1;
+          end
         end
-        if (running[r] & last_pair[r]) begin
-          finished[run_record[r]][r] <= 1'b1;
+        if (command & oldest[k]) begin
+          valid[k] <= 1'b1;
+          received[k] <= 4'd1;
+          write_slot[k] <= (base_next == 4'(SLOTS - 1)) ? 4'd0 : base_next + 4'd1;
+          age[k] <= 2'd1;
+          for (int r = 0; r < 4; r++) begin
+            active[k][r] <= 3'(r) < count;
+          end
+          started[k] <= '0;
+          finished[k] <= '0;
         end
       end
       if (command) begin
-        newest <= older;
-        valid[older] <= 1'b1;
-        received[older] <= 4'd1;
-        write_slot[older] <= (base_next == 4'(SLOTS - 1)) ? 4'd0 : base_next + 4'd1;
-        age[older] <= 2'd1;
-        for (int r = 0; r < 4; r++) begin
-          active[older][r] <= 3'(r) < count;
-        end
-        started[older] <= '0;
-        finished[older] <= '0;
+        newest <= oldest;
       end
-      if (shaping[newest]) begin
+      if (|shaping) begin
         base_next <= 4'((5'(newest_base) + 5'(newest_words)) % 5'(SLOTS));
       end
     end
@@ -243,13 +312,13 @@ module mlse_lane_ctrl #(
 
   // record contents
   always_ff @(posedge clk) begin
-    if (command) begin
-      window[older].base <= base_next;
-      window[older].set <= command_set;
-      window[older].stride <= stride;
-      window[older].words <= words;
-    end
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
+      if (command & oldest[k]) begin
+        window[k].base <= base_next;
+        window[k].set <= command_set;
+        window[k].stride <= stride;
+        window[k].words <= words;
+      end
       if (shaping[k]) begin
         window[k].entry <= allocate_entry;
       end
@@ -258,15 +327,15 @@ module mlse_lane_ctrl #(
 
   // sub-window geometry over the two cycles after the command: first the
   // lengths and first samples, then the words and slots
-  logic [1:0]             placing;
-  logic [1:0][3:0][8:0]   first_sample;
-  logic [3:0][7:0]        shape_length;
-  logic [3:0][6:0]        shape_pairs;
-  logic [3:0][8:0]        shape_first;
+  logic [RECORDS-1:0]             placing;
+  logic [RECORDS-1:0][3:0][8:0]   first_sample;
+  logic [3:0][7:0]                shape_length;
+  logic [3:0][6:0]                shape_pairs;
+  logic [3:0][8:0]                shape_first;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      placing[k] = valid[k] & (age[k] == 2'd2) & (newest == 1'(k));
+    for (int k = 0; k < RECORDS; k++) begin
+      placing[k] = valid[k] & (age[k] == 2'd2) & newest[k];
     end
   end
 
@@ -285,7 +354,7 @@ module mlse_lane_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       if (shaping[k]) begin
         for (int r = 0; r < 4; r++) begin
           sub_window[k][r].length <= shape_length[r];
@@ -320,7 +389,7 @@ module mlse_lane_ctrl #(
     endcase
   end
 
-  assign allocate = shaping[0] | shaping[1];
+  assign allocate = |shaping;
 
   // detector runs
   logic [3:0][6:0]  remaining;
@@ -342,7 +411,7 @@ module mlse_lane_ctrl #(
         first[r] <= start[r];
         if (start[r]) begin
           running[r] <= 1'b1;
-          remaining[r] <= sub_window[pick[r]][r].pairs;
+          remaining[r] <= pick_pairs[r];
         end else if (running[r]) begin
           remaining[r] <= remaining[r] - 7'd1;
           if (last_pair[r]) begin
@@ -360,10 +429,10 @@ module mlse_lane_ctrl #(
     always_ff @(posedge clk) begin
       if (start[r]) begin
         run_record[r] <= pick[r];
-        run_set[r] <= window[pick[r]].set;
-        run_length[r] <= sub_window[pick[r]][r].length;
-        run_entry[r] <= window[pick[r]].entry;
-        run_stride[r] <= window[pick[r]].stride;
+        run_set[r] <= pick_set[r];
+        run_length[r] <= pick_length[r];
+        run_entry[r] <= pick_entry[r];
+        run_stride[r] <= pick_stride[r];
       end
       if (running[r] & last_pair[r]) begin
         out_entry[r] <= run_entry[r];
@@ -372,8 +441,8 @@ module mlse_lane_ctrl #(
     end
 
     assign port_load[r] = start[r];
-    assign port_load_slot[r] = sub_window[pick[r]][r].slot;
-    assign port_load_offset[r] = sub_window[pick[r]][r].offset;
+    assign port_load_slot[r] = pick_slot[r];
+    assign port_load_offset[r] = pick_offset[r];
     assign port_advance[r] = running[r];
     assign pair_valid[r] = running[r];
     assign pair_first[r] = first[r];
@@ -457,7 +526,7 @@ module mlse_lane_ctrl #(
   // lands at the end of the cycle, after this cycle's reads
   always_comb begin
     unread = '0;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       for (int r = 0; r < 4; r++) begin
         int from_word;
         from_word = int'(sub_window[k][r].first_word);
@@ -483,9 +552,11 @@ module mlse_lane_ctrl #(
             else $error("word overwrites slot %0d before a detector has read it", s);
         end
       end
-      if (command) begin
-        assert (!valid[older] || ((finished[older] & active[older]) == active[older]))
-          else $error("window command before the detectors of the window two back have finished");
+      for (int k = 0; k < RECORDS; k++) begin
+        if (command & oldest[k]) begin
+          assert (!valid[k] || ((finished[k] & active[k]) == active[k]))
+            else $error("window command before the detectors of the window three back have finished");
+        end
       end
     end
   end
