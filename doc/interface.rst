@@ -472,8 +472,9 @@ Requests that meet
      - the access is dropped; the core performs it at most once
    * - ``COEF_CTRL`` written during an access still in progress
      - cannot happen, the bus is held until the access ends
-   * - two windows for one lane
-     - at least three cycles apart at the lane, by the readiness rule
+   * - windows for one lane
+     - at least three cycles apart at the lane, at most three in flight, by
+       the readiness rule
    * - ``vdd_sw_good`` falling during the 50G entry sequence
      - the wait for power good or the settle time times out, or the loss is
        handled as a rail loss once lanes 4 to 7 are in use

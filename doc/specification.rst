@@ -198,7 +198,7 @@ of these hold:
    released, and it belongs to the current mode.
 2. At least three cycles have passed since its previous command arrived,
    ``ta >= ta(previous) + 3``.
-3. Every detector of the second newest window of the lane has finished,
+3. Every detector of the third newest window of the lane has finished,
    ``E(r) <= ta`` for that window.
 4. For every active detector ``r`` of the newest window ``w``, no word of
    the new window overwrites a slot that the detector still reads. With
@@ -208,6 +208,12 @@ of these hold:
 
    * either ``j1(r) >= n`` of the new window or ``a(j1(r)) >= E(r)``, and
    * either ``j0(r) >= n`` of the new window or ``a(j0(r)) >= E(r) - 20``.
+
+   The same two checks hold for every active detector of the second newest
+   window ``w2``, whose slots lie further back, with ``j0(r) = fw(r) + 13 -
+   n(w2) - n(w)`` and ``j1(r) = max(fw(r), lw(r) - 1) + 13 - n(w2) - n(w)``.
+   A ``j`` below 0 counts as 0, since that slot was already taken by the
+   newest window's words and is written again by the new window's first.
 5. The decision buffer has room for the window's entries.
 6. A coefficient set holds the window's ONU, or a set is free at ``ta + 1``.
 
@@ -223,8 +229,12 @@ rotation. A detector reads its slots in order at two samples a cycle, so it
 leaves every slot but its last two at least 20 cycles before it finishes
 (``(49 - T) / 2`` cycles, rounded down, for ``T`` up to 7), and its last two
 slots when it finishes. Condition 4 therefore holds a new word back from every
-slot that a detector of the newest window still has to read, and condition 3
-does the same for the slots of the window before it. Including the command latency ``c + 2`` and the
+slot that a detector of the two newest windows still has to read, and
+condition 3 makes sure the window before them has finished. A lane therefore
+holds up to three windows in flight: one whose detectors run, and up to two
+that wait for their detectors. A one-symbol window between two full windows,
+as a payload of ``512k + 1`` symbols leaves, then costs its lane only its own
+detector time. Including the command latency ``c + 2`` and the
 word rate in the prediction is what lets a lane take its next full window
 before its detectors finish (issue found in review, see the review table).
 
@@ -587,6 +597,41 @@ core's answer returns the same way. A transfer takes about four ``hclk``
 cycles of wait states plus the register's own wait. Another size, an
 unmapped address or a core in reset gives the two-cycle error response.
 
+Port budgets
+------------
+
+The top's port budgets are the specification's: 430 ps on the samples, 390 ps
+in and out on the MAC links and 1.25 ns in and out on AHB-Lite, counted from
+the mean clock arrival at the registers, with ``BUFx4_ASAP7_75t_R`` drivers and
+10 fF loads. ``vdd_sw_good`` is asynchronous and ``vdd_sw_req`` leaves a
+register; both are bounded to one core period.
+
+Every path between the top and a lane runs between a spine register and a
+lane edge register, so a lane budget is the share of one period that the top
+side of such a path takes. Of the 964.5 ps, 30 ps are setup uncertainty,
+leaving 934.5 ps. The top side of an input path is the spine register's
+clock-to-output (about 85 ps at the slow corner), one column of buffered
+route (125 to 150 um, about 120 ps) and about 40 ps of skew between the two
+trees, about 250 ps in all. The lane side is its port buffer, the route to the
+edge register and setup, 70 to 100 ps. The output side is about 135 ps in the
+lane and 220 ps in the top (route, clamp, setup and skew). Giving the outside
+580 ps leaves the lane 354.5 ps on each side, so both sides keep 2.3 to 4
+times their estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane ports
+     - mode
+     - budget
+   * - every input and output
+     - ``func``
+     - 580 ps max, 0 min, from the mean clock arrival
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 3,000 ps (the top's 2,000 ps scan budget and up to 1,000 ps of route
+       from the south edge)
+
 Numbers the testbench checks
 ----------------------------
 
@@ -619,11 +664,12 @@ Sizes
    * - item
      - size
    * - lane
-     - about 26,000 cells planned; ``TAPS`` is 3, the value that comes
-       nearest (see the synthesis record in runs/); 2 SRAMs; sized to 54%
-       utilization
+     - about 26,000 cells planned, 49,600 synthesized with ``TAPS`` at 3, the
+       value that comes nearest; 2 SRAMs; sized to 54% utilization at
+       synthesis, about 133 x 133 um
    * - top
-     - about 15,000 cells
+     - about 15,000 cells planned, about 42,000 synthesized; die about 564 x
+       313 um with 10 um channels
    * - spine
      - the 289-bit broadcast and eight 64-bit decision buses on M2, M4 and M6,
        about 40 um tall

@@ -1,0 +1,89 @@
+{
+  "top": "mlse_lane",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_sram.sv",
+    "rtl/mlse_sample_buffer.sv",
+    "rtl/mlse_ffe.sv",
+    "rtl/mlse_branch_metric.sv",
+    "rtl/mlse_viterbi.sv",
+    "rtl/mlse_lms.sv",
+    "rtl/mlse_coef_store.sv",
+    "rtl/mlse_decision_buffer.sv",
+    "rtl/mlse_lane_ctrl.sv",
+    "rtl/mlse_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9645,
+      "target_ns": 0.9645
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mlse_top_tb",
+    "files": [
+      "rtl/mlse_sync.sv",
+      "rtl/mlse_reset_sync.sv",
+      "rtl/mlse_clamp.sv",
+      "rtl/mlse_scheduler.sv",
+      "rtl/mlse_delimiter.sv",
+      "rtl/mlse_distributor.sv",
+      "rtl/mlse_merge.sv",
+      "rtl/mlse_power_ctrl.sv",
+      "rtl/mlse_ahb_bridge.sv",
+      "rtl/mlse_regs.sv",
+      "rtl/mlse_top.sv",
+      "tb/mlse_top_if.sv",
+      "tb/mlse_model_pkg.sv",
+      "tb/mlse_tb_pkg.sv",
+      "tb/mlse_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate25",
+      "+test=idle",
+      "+test=modes",
+      "+test=resets",
+      "+test=crossing",
+      "+test=map",
+      "+test=offsets",
+      "+test=coefficients",
+      "+test=rail",
+      "+test=capacity",
+      "+test=scan"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/mlse_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mlse_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
