@@ -37,7 +37,11 @@ A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``hclk`` at 2.5 ns with an offset of 0.377 ns, and stops any run that passes
 20,000 core cycles (``+watchdog_cycles``). ``+seed`` changes the stimulus and
 ``+verbose`` prints the model's map entries, window assignments and the
-bench's steps.
+bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
+``BENCH_BUILD`` names another folder, compiles with four jobs unless
+``BENCH_JOBS`` gives another number, prints each run's result, time and
+figures, and exits with an error when a run does not pass. The twelve main
+runs must take less than 40 s together.
 
 Each ONU has its own channel (amplitude 7 to 9 LSB per NRZ level, a
 precursor and a second postcursor below one LSB) and the receiver adds noise
@@ -53,17 +57,26 @@ The model keeps the sample stream of the frame and takes every map entry
 that is accepted by ``mac_bwm_valid`` and ``mac_bwm_ready``. It applies the
 scheduler rules, the delimiter search, the window cut and geometry, and the
 distributor's readiness rule with its own copy of every lane's schedule. For
-each assigned window it runs the four detectors in pair terms (equalizer,
-gain, saturation, branch metrics, modulo add-compare-select, traceback, head
-bit) with the sign-error LMS of the specification, and it keeps each lane's
-coefficient sets and SRAM rows, so that the coefficients of every window and
-every indirect read are predicted. The merge is modelled by its output:
-precoding undo, lost windows as zero bits, and packing into words.
+each assigned window it runs the four detectors in pair terms (equalizer with
+three taps, gain, saturation, branch metrics, modulo add-compare-select,
+traceback, head bit) with the sign-error LMS of the specification, and it
+keeps each lane's coefficient sets and SRAM rows, so that the coefficients of
+every window and every indirect read are predicted. The merge is modelled by
+its output: precoding undo, lost windows as zero bits, and packing into words.
 
 Output words are compared in order, field by field, but not at an exact
 cycle. Register reads are compared with the values written, counters and
 the sticky status bits with the model's own counts when the port is quiet,
 and indirect reads with the predicted SRAM row.
+
+When the model finds no lane for a window, it prints ``MODEL NOTE`` with the
+window and, for every lane of the mode, each readiness condition that fails
+and by how many cycles (``third newest window running`` for condition 3,
+``first slot`` and ``last slots`` of a detector for the two checks of
+condition 4, with ``of the second newest`` added for a detector of that
+window, ``decision buffer`` and ``no free set`` for conditions 5 and 6).
+Every log ends with the number of windows assigned, lost and dropped, the
+windows per lane and the largest occupancy of the order queue.
 
 After a loss of ``vdd_sw_good`` the instant at which the DUT stops using
 lanes 4 to 7 is open. The bursts then in flight, and those accepted in the
@@ -85,8 +98,6 @@ The model takes these readings where the documents leave a choice.
      - reading
    * - ``G`` in the detector start
      - ``E(0) + 1`` of the previous window of the lane, any ONU
-   * - a detector that starts after ``E(0)`` of its own window
-     - it loads the set, which then holds its own window's result
    * - set free at a cycle ``X``
      - every detector of the last window using the set has ``s(r) <= X``,
        and ``E(0) + 1 <= X``
@@ -96,6 +107,15 @@ The model takes these readings where the documents leave a choice.
    * - frame symbol count at acceptance
      - 48 times the valid words of the frame up to and including the
        acceptance cycle; tests keep four words of margin on the lead rule
+   * - records in the order queue
+     - one for each status word, from the cycle in which its status is
+       known, and one for each window that is not dropped, assigned or not,
+       from the cycle in which it is given out
+   * - a window dropped for a full order queue
+     - the rotation does not move; the burst's later words are checked for
+       their shape only (ONU, first flag, status 0 or 1, no more bits than
+       the payload), and the burst ends at its last word or at the next word
+       with ``mac_dec_first``, since the merge may never see its last window
    * - status word of a rejected entry or a missed delimiter
      - in the order of the map entries, after the words of the bursts before
        it
@@ -111,15 +131,38 @@ The model takes these readings where the documents leave a choice.
    * - COEF_DEFAULT of lanes 0 to 3
      - the reset value, since their store fills right after the core reset;
        lanes 4 to 7 fill with the value at the 50G request
+   * - ``mac_frame_sync`` while the core leaves reset
+     - not seen in the two cycles after ``rst_n`` rises, so the bench starts
+       a frame no earlier than four cycles after a core reset
 
-The decision-buffer release (condition 5 of the readiness rule) depends on
-the cycle at which the merge asks for an entry, which the specification does
-not fix to the cycle. The model judges the condition twice, with the merge
-asking from the cycle after it sees ``stat_done`` and freeing each entry as it
-asks, and with a merge that starts four cycles later and keeps to 48 bits a
-cycle. It follows the first and prints ``MODEL NOTE`` with the window when
-the two differ. A mismatch in such a window is marked as a lane choice that
-the release timing decides.
+Merge timing
+~~~~~~~~~~~~
+
+The release of decision-buffer entries (condition 5 of the readiness rule)
+and the departure of a record from the order queue depend on the cycle at
+which the merge asks for an entry, which the specification does not fix.
+The model therefore runs two merges. The faster one asks one entry a cycle
+from the cycle after it sees ``stat_done``, frees each entry as it asks, and
+lets a record go with the window's last request. The slower one starts four
+cycles later, keeps to 48 bits a cycle plus one cycle at the end of each
+burst, and frees the entries and the record at the window's end. The model
+follows the faster merge. Where the two differ on a lane's readiness or on a
+full order queue, it prints ``MODEL NOTE`` with the window, and a mismatch
+in such a window is reported as a choice that the merge's timing decides.
+
+Densest legal maps
+------------------
+
+By the lane demand of the specification, ``48 (P/8 + 12n) / (P + 128)`` lanes
+for payloads of ``P`` symbols in ``n`` windows at the minimum gap, the
+densest legal map has payloads of ``512k + 1`` symbols at the minimum gap,
+and the demand grows with ``k`` (6.6, 6.8, 6.9 and 7.05 lanes for ``k`` = 1,
+2, 3 and 8, towards 7.1). The one-symbol window at the end of such a
+payload is also the case in which a lane holds three windows (see below). The
+``workload`` run offers 48 payloads of 4,097 symbols (``k`` = 8) in 50G, and
+``rate25`` 8 of them in 25G. Each payload and its gap span 88 words and one
+symbol, so the payload start visits a new offset of a word with each burst.
+Both runs print their figure and fail below 48 (24) decided bits a cycle.
 
 Runs
 ----
@@ -133,15 +176,16 @@ Runs
      - covers
    * - ``workload``
      - main
-     - 36 back-to-back 50G bursts at the minimum gap, 4,096 symbols and
-       512k + 1 symbols, three ONUs in turn; exact words; indirect reads of
+     - the densest legal 50G map, 48 payloads of 4,097 symbols at the
+       minimum gap, three ONUs in turn; exact words; indirect reads of
        adapted rows afterwards; prints ``decided_bits_per_cycle`` and
-       ``cycles``
+       ``cycles``, fails below 48
      - DR-01, DR-02, DR-04, DR-12, activity for power
    * - ``rate25``
      - main
-     - 25G bursts of 4,096 and 513 symbols at the minimum gap; prints
-       ``decided_bits_per_cycle_25g``
+     - the densest legal 25G map, 8 payloads of 4,097 symbols at the minimum
+       gap, two ONUs in turn; prints ``decided_bits_per_cycle_25g``, fails
+       below 24
      - DR-02, DR-12
    * - ``idle``
      - main
@@ -184,8 +228,8 @@ Runs
    * - ``coefficients``
      - main
      - reads and writes of rows in all eight busy lanes, at most 24 wait
-       states, a burst decoded with the written row, lane 5 in 25G answered
-       with an error
+       states, a burst decoded with a written row whose outer taps differ
+       from the default, lane 5 in 25G answered with an error
      - DR-05, DR-08
    * - ``rail``
      - main
@@ -205,8 +249,9 @@ Runs
      - scan and the rail
    * - ``odd50``, ``odd25``
      - extra
-     - payloads of 512k + 1 symbols (k = 1, 2, 3), two ONUs in turn, at the
-       minimum gap; fails if any window is lost
+     - payloads of 512k + 1 symbols (k = 1, 2, 3 and 8; 8, 6, 16 and 4 of
+       them in 50G, 4, 4, 3 and 2 in 25G), two ONUs in turn, at the minimum
+       gap; fails if any window is lost
      - DR-02
    * - ``long25``
      - extra
@@ -218,6 +263,55 @@ Runs
      - the ``capacity`` run in 25G with 16 short payloads after each long one
      - decision buffer
 
+Windows lost by the readiness rule
+----------------------------------
+
+The model applies the readiness rule as the specification states it, so a
+run in which the rule itself finds no lane for a window fails its own check
+whatever the DUT does. With the stimulus of the benches the rule loses no
+window, except in ``rail``, where the 50G bursts after the loss of
+``vdd_sw_good`` have only lanes 0 to 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - lost by the rule
+   * - ``workload``
+     - 432
+     - 0
+   * - ``rate25``
+     - 72
+     - 0
+   * - ``odd50``
+     - 134
+     - 0
+   * - ``odd25``
+     - 50
+     - 0
+   * - ``long25``
+     - 48
+     - 0
+   * - ``resets``
+     - 16
+     - 0
+   * - ``rail``
+     - 67
+     - 20
+
+A payload of ``512k + 1`` symbols leaves a one-symbol window between two
+full windows. The lane that takes it can then hold three windows: the full
+window whose detectors run, the one-symbol window and the next full window.
+Condition 3 waits only for the third newest window, and condition 4 keeps the
+new words off the slots that the detectors of the two newer windows still
+read. Where a word index of condition 4 falls below 0 for the second newest
+window, the model checks word 0 instead of skipping the check.
+
+With the faster merge the order queue holds at most 29 records (in
+``capacity``, where the slower merge reaches 32), and at most 16 in every
+other run.
+
 Not covered
 -----------
 
@@ -226,6 +320,15 @@ ports, because the map is closed during every start sequence. A window
 without a ready lane is covered by the rail run instead. The exact cycle of
 a rail loss, of a mode sequence and of output words is not checked. The LMS
 loop latency is checked only through its effect on the decided bits and on
-the adapted rows. Scan shift, the four-state run and the power-off behaviour
-of lanes 4 to 7 are covered by their own simulations, not by this bench.
-Back pressure at ``mac_dec_*`` does not exist and is not tested.
+the adapted rows. A full order queue is not reached on purpose by any run,
+because the model cannot place it to the cycle. Scan shift, the four-state
+run and the power-off behaviour of lanes 4 to 7 are covered by their own
+simulations, not by this bench. Back pressure at ``mac_dec_*`` does not
+exist and is not tested.
+
+Legal maps that mix short and long payloads are covered only by the runs
+above. On some of them the readiness rule loses a window, although their
+average lane demand is below that of the densest maps. For example, in 25G,
+the first window of a 1,564-symbol payload that follows payloads of 79 and
+127 symbols at the minimum gap can find no lane, because condition 4 holds
+every lane on the last slots of its newest window.

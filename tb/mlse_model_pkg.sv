@@ -1,19 +1,20 @@
 package mlse_model_pkg;
 
   // design constants
-  localparam int TAPS = 5;
+  localparam int TAPS = 3;
   localparam int CENTRE = (TAPS - 1) / 2;
   localparam int WARMUP = 12;
   localparam int WINDOW = 512;
   localparam int SLOTS = 13;
   localparam int LANES = 8;
   localparam int SETS = 2;
-  localparam int DECISION_ENTRIES = 16;
+  localparam int DECISION_ENTRIES = 24;
   localparam int ORDER_DEPTH = 32;
   localparam int DELIMITER = 32;
   localparam int GAP_MIN = 128;
   localparam int LEAD_MIN = 96;
   localparam int SEARCH_SPAN = 8;
+  localparam int READ_LEAD = 20;
   localparam int NEVER = -1000000000;
 
   // register map
@@ -289,6 +290,7 @@ package mlse_model_pkg;
 
     bit assigned;
     bit lost;
+    bit dropped;
     int lane;
     int t;
     int ta;
@@ -387,6 +389,9 @@ package mlse_model_pkg;
     window_c windows[$];
     int windows_computed;
     bit loose;
+    bit shortened;
+    bit closed;
+    int records;
     bit measured;
     bit reference[$];
     bit has_reference;
@@ -402,6 +407,7 @@ package mlse_model_pkg;
     function new();
       kind = 0;
       windows_computed = 0;
+      records = 0;
       emitted = 0;
       words_seen = 0;
       decided_seen = 0;
@@ -411,6 +417,8 @@ package mlse_model_pkg;
     function bit finished();
       if (kind != 0)
         return words_seen > 0;
+      if (shortened)
+        return closed;
       return searched && emitted >= length;
     endfunction
 
@@ -436,6 +444,7 @@ package mlse_model_pkg;
     bit usable;
     window_c newest;
     window_c second;
+    window_c third;
     int detector_free[4];
     int coef_ready;
     int done_last;
@@ -456,6 +465,7 @@ package mlse_model_pkg;
     function void clear_schedule();
       newest = null;
       second = null;
+      third = null;
       for (int r = 0; r < 4; r++)
         detector_free[r] = NEVER;
       coef_ready = NEVER;
@@ -539,6 +549,10 @@ package mlse_model_pkg;
     int last_lane;
     int merge_optimistic_end;
     real merge_pessimistic_pace;
+    int leave_optimistic[$];
+    int leave_pessimistic[$];
+    int order_peak[2];
+    int windows_dropped;
     int condition5_doubts;
     int late_starts;
     int order_doubts;
@@ -574,6 +588,9 @@ package mlse_model_pkg;
       bit_errors = 0;
       windows_assigned = 0;
       windows_lost = 0;
+      windows_dropped = 0;
+      order_peak[0] = 0;
+      order_peak[1] = 0;
       condition5_doubts = 0;
       late_starts = 0;
       order_doubts = 0;
@@ -655,6 +672,8 @@ package mlse_model_pkg;
       last_lane = LANES - 1;
       merge_optimistic_end = NEVER;
       merge_pessimistic_pace = -1.0e9;
+      leave_optimistic.delete();
+      leave_pessimistic.delete();
     endfunction
 
     // one core clock edge as seen at the ports
@@ -816,52 +835,74 @@ package mlse_model_pkg;
       int ta;
       int q;
       int held;
+      bit set_ok;
       ta = t + (lane.number % 4) + 2;
       q = w.mode50 ? 1 : 2;
       reason = "";
       if (!lane.usable || (!w.mode50 && lane.number >= 4)) begin
-        reason = "not usable";
+        reason = " not usable";
         return 0;
       end
-      if (lane.newest != null && ta < lane.newest.ta + 3) begin
-        reason = "command spacing";
-        return 0;
-      end
-      if (lane.second != null && lane.second.last_finish() > ta) begin
-        reason = "second newest window running";
-        return 0;
-      end
+      if (lane.newest != null && ta < lane.newest.ta + 3)
+        reason = {reason, " command spacing"};
+      if (lane.third != null && lane.third.last_finish() > ta)
+        reason = {reason, $sformatf(" third newest window running %0d", lane.third.last_finish() - ta)};
       if (lane.newest != null)
-        for (int r = 0; r < 4; r++)
-          if (lane.newest.active[r]) begin
-            int j;
-            j = lane.newest.first_word[r] + SLOTS - lane.newest.words;
-            if (j < w.words && ta + j * q < lane.newest.finish[r]) begin
-              reason = $sformatf("slot of detector %0d", r);
-              return 0;
-            end
-          end
+        reason = {reason, slot_conflicts(lane.newest, 0, w, ta, q, "")};
+      if (lane.second != null)
+        reason = {reason, slot_conflicts(lane.second, lane.newest.words, w, ta, q, " of the second newest")};
       held = 0;
       foreach (lane.holding[h])
         held += entries_held(lane.holding[h], t, pessimistic);
-      if (held + w.entries > DECISION_ENTRIES) begin
-        reason = "decision buffer";
-        return 0;
-      end
+      if (held + w.entries > DECISION_ENTRIES)
+        reason = {reason, $sformatf(" decision buffer %0d held", held)};
+      set_ok = 0;
       for (int s = 0; s < SETS; s++)
         if (lane.set_row[s] && lane.set_onu[s] == w.onu)
-          return 1;
+          set_ok = 1;
       for (int s = 0; s < SETS; s++)
         if (lane.set_free(s, ta + 1))
-          return 1;
-      reason = "no free set";
-      return 0;
+          set_ok = 1;
+      if (!set_ok)
+        reason = {reason, " no free set"};
+      return reason == "";
+    endfunction
+
+    // The second newest window's slots lie further back by the newest window's words. A word index
+    // below 0 counts as 0 and is still checked, because the new window's first word can land in a
+    // slot that the detector has yet to read.
+    function string slot_conflicts(window_c held, int behind, window_c w, int ta, int q, string which);
+      string text;
+      text = "";
+      for (int r = 0; r < 4; r++)
+        if (held.active[r]) begin
+          int first;
+          int last_two;
+          first = held.first_word[r] + SLOTS - held.words - behind;
+          last_two = held.last_word[r] - 1;
+          if (last_two < held.first_word[r])
+            last_two = held.first_word[r];
+          last_two += SLOTS - held.words - behind;
+          if (first < 0)
+            first = 0;
+          if (last_two < 0)
+            last_two = 0;
+          if (last_two < w.words && ta + last_two * q < held.finish[r])
+            text = {text, $sformatf(" last slots of detector %0d%s %0d", r, which,
+                                    held.finish[r] - ta - last_two * q)};
+          if (first < w.words && ta + first * q < held.finish[r] - READ_LEAD)
+            text = {text, $sformatf(" first slot of detector %0d%s %0d", r, which,
+                                    held.finish[r] - READ_LEAD - ta - first * q)};
+        end
+      return text;
     endfunction
 
     function void distribute(window_c w);
       int t;
       int chosen;
       int lanes_in_mode;
+      int occupancy;
+      int occupancy_pessimistic;
       string reason;
       string reasons;
       t = stream_cycle[w.word0];
@@ -869,6 +910,31 @@ package mlse_model_pkg;
       chosen = -1;
       reasons = "";
       lanes_in_mode = w.mode50 ? LANES : 4;
+
+      // order queue
+      occupancy = order_occupancy(t, 0);
+      occupancy_pessimistic = order_occupancy(t, 1);
+      if (occupancy > order_peak[0])
+        order_peak[0] = occupancy;
+      if (occupancy_pessimistic > order_peak[1])
+        order_peak[1] = occupancy_pessimistic;
+      if ((occupancy >= ORDER_DEPTH) != (occupancy_pessimistic >= ORDER_DEPTH)) begin
+        order_doubts++;
+        note($sformatf("order queue full only with the slower merge for %s", w.describe()));
+      end
+      if (occupancy >= ORDER_DEPTH) begin
+        w.dropped = 1;
+        count_lost++;
+        windows_dropped++;
+        sticky[ST_WINDOW_LOST] = 1;
+        if (!w.burst.loose)
+          note($sformatf("order queue full, %s dropped", w.describe()));
+        compute_queue.push_back(w);
+        return;
+      end
+
+      // lanes in rotation
+      w.burst.records++;
       for (int i = 1; i <= LANES && chosen < 0; i++) begin
         int candidate;
         bit ready;
@@ -881,16 +947,13 @@ package mlse_model_pkg;
         ready_pessimistic = lane_ready(lanes[candidate], w, t, 1, other);
         if (ready != ready_pessimistic) begin
           condition5_doubts++;
+          w.doubtful = 1;
           note($sformatf("decision buffer freed decides lane %0d for %s", candidate, w.describe()));
         end
         if (ready)
           chosen = candidate;
         else
-          reasons = {reasons, $sformatf(" %0d:%s", candidate, reason)};
-      end
-      if (order_occupancy(t) >= ORDER_DEPTH - 1) begin
-        order_doubts++;
-        note($sformatf("order queue may be full for %s", w.describe()));
+          reasons = {reasons, $sformatf(" lane %0d:%s;", candidate, reason)};
       end
       if (chosen < 0) begin
         w.lost = 1;
@@ -903,11 +966,13 @@ package mlse_model_pkg;
         if (verbose)
           foreach (lanes[i])
             if (lanes[i].newest != null)
-              $display("MODEL   lane %0d newest t %0d ta %0d n %0d E %0d %0d %0d %0d%s", i, lanes[i].newest.t,
+              $display("MODEL   lane %0d newest t %0d ta %0d n %0d E %0d %0d %0d %0d%s%s", i, lanes[i].newest.t,
                        lanes[i].newest.ta, lanes[i].newest.words, lanes[i].newest.finish[0],
                        lanes[i].newest.finish[1], lanes[i].newest.finish[2], lanes[i].newest.finish[3],
                        lanes[i].second == null ? "" : $sformatf(", second t %0d ends %0d", lanes[i].second.t,
-                                                                lanes[i].second.last_finish()));
+                                                                lanes[i].second.last_finish()),
+                       lanes[i].third == null ? "" : $sformatf(", third t %0d ends %0d", lanes[i].third.t,
+                                                               lanes[i].third.last_finish()));
       end else
         schedule(lanes[chosen], w);
       compute_queue.push_back(w);
@@ -977,12 +1042,15 @@ package mlse_model_pkg;
           lane.detector_free[r] = w.finish[r];
         end
       lane.coef_ready = w.finish[0] + 1;
+      if (w.set_previous != null && w.set_previous.last_start() > w.finish[0])
+        note($sformatf("a detector of the window before %s starts after its result, not modelled", w.describe()));
       complete = w.last_finish() + 8;
       w.done = complete + 1;
       if (lane.done_last + 1 > w.done)
         w.done = lane.done_last + 1;
       lane.done_last = w.done;
 
+      lane.third = lane.second;
       lane.second = lane.newest;
       lane.newest = w;
       while (lane.holding.size() > 0 && lane.holding[0].merge_pessimistic < w.t - 1000)
@@ -997,7 +1065,11 @@ package mlse_model_pkg;
     function void time_window(window_c w);
       if (w.lost) begin
         w.merge_optimistic = merge_optimistic_end + 1;
+        if (w.t + 1 > w.merge_optimistic)
+          w.merge_optimistic = w.t + 1;
         merge_optimistic_end = w.merge_optimistic;
+        if (real'(w.t + 1) > merge_pessimistic_pace)
+          merge_pessimistic_pace = real'(w.t + 1);
         merge_pessimistic_pace += real'(w.length) / 48.0;
       end else begin
         w.merge_optimistic = w.done + 2;
@@ -1011,6 +1083,7 @@ package mlse_model_pkg;
       if (w.index == w.burst.windows.size() - 1)
         merge_pessimistic_pace += 1.0;
       w.merge_pessimistic = int'(merge_pessimistic_pace) + 2;
+      record_leaves(merge_optimistic_end, w.merge_pessimistic, w.t);
     endfunction
 
     function int entries_held(window_c w, int t, bit pessimistic);
@@ -1027,17 +1100,31 @@ package mlse_model_pkg;
 
     function void time_status();
       merge_optimistic_end += 1;
+      if (cycle + 1 > merge_optimistic_end)
+        merge_optimistic_end = cycle + 1;
+      if (real'(cycle + 1) > merge_pessimistic_pace)
+        merge_pessimistic_pace = real'(cycle + 1);
       merge_pessimistic_pace += 2.0;
+      record_leaves(merge_optimistic_end, int'(merge_pessimistic_pace), cycle);
     endfunction
 
-    function int order_occupancy(int t);
+    // order queue records, by the cycle in which each leaves with either merge
+    function void record_leaves(int optimistic, int pessimistic, int now);
+      leave_optimistic.push_back(optimistic);
+      leave_pessimistic.push_back(pessimistic);
+      while (leave_pessimistic.size() > 0 && leave_pessimistic[0] < now - 1000 &&
+             leave_optimistic[0] < now - 1000) begin
+        void'(leave_optimistic.pop_front());
+        void'(leave_pessimistic.pop_front());
+      end
+    endfunction
+
+    function int order_occupancy(int t, bit pessimistic);
       int held;
       held = 0;
-      foreach (order[i])
-        foreach (order[i].windows[k])
-          if ((order[i].windows[k].assigned || order[i].windows[k].lost) &&
-              order[i].windows[k].merge_pessimistic >= t)
-            held++;
+      for (int i = leave_optimistic.size() - 1; i >= 0; i--)
+        if ((pessimistic ? leave_pessimistic[i] : leave_optimistic[i]) >= t)
+          held++;
       return held;
     endfunction
 
@@ -1082,7 +1169,7 @@ package mlse_model_pkg;
       bit doubtful;
       w.line = new[w.length];
       w.computed = 1;
-      if (w.lost)
+      if (w.lost || w.dropped)
         return;
       lane = lanes[w.lane];
       if (w.set_previous != null)
@@ -1130,7 +1217,9 @@ package mlse_model_pkg;
       burst_c b;
       bit previous;
       b = w.burst;
-      if (w.lost) begin
+      if (w.dropped)
+        b.shortened = 1;
+      else if (w.lost) begin
         for (int i = 0; i < w.length; i++) begin
           b.bits.push_back(0);
           b.lost_bits.push_back(1);
@@ -1147,6 +1236,8 @@ package mlse_model_pkg;
         b.previous_valid = 1;
       end
       b.windows_computed++;
+      if (b.windows_computed == b.windows.size() && b.records == 0)
+        b.closed = 1;
     endfunction
 
     function void progress();
@@ -1160,7 +1251,8 @@ package mlse_model_pkg;
           moved = 1;
         end
         if (compute_queue.size() > 0 &&
-            (compute_queue[0].lost || compute_queue[0].word0 + compute_queue[0].words <= stream.size())) begin
+            (compute_queue[0].lost || compute_queue[0].dropped ||
+             compute_queue[0].word0 + compute_queue[0].words <= stream.size())) begin
           window_c w;
           w = compute_queue.pop_front();
           compute(w);
@@ -1445,7 +1537,14 @@ package mlse_model_pkg;
         b = order[0];
         got = dut_words[0];
         at = dut_word_cycles[0];
-        if (b.kind == 0 && b.loose && b.searched) begin
+        if (b.kind == 0 && b.shortened && b.searched) begin
+          if (got.first && (b.words_seen > 0 || b.records == 0)) begin
+            b.closed = 1;
+            void'(order.pop_front());
+            continue;
+          end
+          short_word(b, got, at);
+        end else if (b.kind == 0 && b.loose && b.searched) begin
           loose_word(b, got, at);
         end else begin
           if (!next_expected(b, expected, lost_count))
@@ -1477,7 +1576,10 @@ package mlse_model_pkg;
               end
             b.emitted += count;
             if (b.measured) begin
-              decided_bits[b.mode50] += count - lost_count;
+              if (got.status == STATUS_GOOD)
+                decided_bits[b.mode50] += count;
+              else if (expected.status == STATUS_LOST)
+                decided_bits[b.mode50] += count - lost_count;
               if (b.emitted == b.length)
                 payload_symbols[b.mode50] += b.length;
             end
@@ -1519,6 +1621,24 @@ package mlse_model_pkg;
       if (got.status == STATUS_LOST)
         count_lost_loose += (b.emitted + expected_count - 1) / WINDOW - b.emitted / WINDOW + 1;
       b.emitted += expected_count;
+      words_compared++;
+    endfunction
+
+    // a burst that lost a window to a full order queue: its words are short, so only their shape is checked
+    function void short_word(burst_c b, dec_word_t got, int at);
+      if (got.first != (b.words_seen == 0) || got.onu != b.onu || got.status > 1 ||
+          b.emitted + int'(got.count) > b.length)
+        fail($sformatf("word %0d of %s at output cycle %0d (a window dropped): got %s", b.words_seen, b.describe(),
+                       at, word_text(got)));
+      b.emitted += int'(got.count);
+      if (b.measured) begin
+        if (got.status == STATUS_GOOD)
+          decided_bits[b.mode50] += int'(got.count);
+        if (got.first)
+          payload_symbols[b.mode50] += b.length;
+      end
+      if (got.last)
+        b.closed = 1;
       words_compared++;
     endfunction
 

@@ -763,8 +763,11 @@ package mlse_tb_pkg;
       text = "";
       foreach (model.lane_windows[i])
         text = {text, $sformatf(" %0d", model.lane_windows[i])};
-      $display("MODEL windows %0d assigned, %0d lost, per lane%s; words compared %0d; decision errors against sent data %0d",
-               model.windows_assigned, model.windows_lost, text, model.words_compared, model.bit_errors);
+      $display("MODEL windows %0d assigned, %0d lost, %0d dropped, per lane%s; words compared %0d; decision errors against sent data %0d",
+               model.windows_assigned, model.windows_lost, model.windows_dropped, text, model.words_compared,
+               model.bit_errors);
+      $display("MODEL order queue at most %0d records (%0d with the slower merge)", model.order_peak[0],
+               model.order_peak[1]);
       if (model.late_starts > 0)
         $display("MODEL %0d detectors started from their own window's result", model.late_starts);
       if (model.condition5_doubts + model.order_doubts + model.coef_doubts > 0)

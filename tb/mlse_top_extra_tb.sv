@@ -84,15 +84,19 @@ module mlse_top_extra_tb;
   // payloads of 512k + 1 symbols and ONUs in turn at the minimum gap, no window may be lost
   task automatic run_odd(bit mode50);
     int lengths[$];
+    int counts[4];
+    int multiples[4];
     int at;
     env.reset_port();
     env.configure();
     if (mode50)
       env.enter50();
-    env.new_frame(mode50 ? 3000 : 5000);
-    for (int k = 1; k <= 3; k++)
-      repeat (mode50 ? 6 : 4)
-        lengths.push_back(512 * k + 1);
+    env.new_frame(1400);
+    multiples = '{1, 2, 3, 8};
+    counts = mode50 ? '{8, 6, 16, 4} : '{4, 4, 3, 2};
+    foreach (multiples[i])
+      repeat (counts[i])
+        lengths.push_back(WINDOW * multiples[i] + 1);
     at = env.pack(env.first_start(), lengths, '{121, 122});
     env.wait_drained(mode50 ? at / 48 + 800 : at / 24 + 800);
     if (env.model.windows_lost > 0)

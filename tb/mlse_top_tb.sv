@@ -10,6 +10,10 @@ module mlse_top_tb;
   int seed;
   mlse_env env;
 
+  localparam int DENSE_LENGTH = 8 * WINDOW + 1;
+  localparam int WORKLOAD_BURSTS = 48;
+  localparam int RATE25_BURSTS = 8;
+
   mlse_top_if bus (
     .clk (clk),
     .hclk(hclk)
@@ -81,7 +85,9 @@ module mlse_top_tb;
 
   // runs
 
-  // back-to-back 50G bursts at the minimum gap, long ones and 512k + 1, ONUs in turn
+  // The densest legal 50G map: payloads of 512k + 1 symbols at the minimum gap, ONUs in turn.
+  // Each payload and gap is one symbol longer than a whole number of words, so the payload
+  // start walks through the offsets of a word.
   task automatic run_workload();
     int lengths[$];
     int onus[$];
@@ -91,10 +97,9 @@ module mlse_top_tb;
     env.reset_port();
     env.configure();
     env.enter50();
-    env.new_frame(4000);
-    lengths = '{4096, 4096, 4096, 513, 4096, 1025, 4096, 1537, 4096, 4096, 2049, 4096, 4096, 4096,
-                4097, 4096, 4096, 1025, 4096, 4096, 4096, 4096, 513, 4096, 4096, 4096, 4096, 4096,
-                4096, 4096, 4096, 4096, 4096, 4096, 4096, 4096};
+    env.new_frame(4700);
+    repeat (WORKLOAD_BURSTS)
+      lengths.push_back(DENSE_LENGTH);
     onus = '{3, 7, 12};
     at = env.pack(env.first_start(), lengths, onus);
     env.wait_drained(at / 48 + 800);
@@ -104,23 +109,28 @@ module mlse_top_tb;
         env.coef_read(lane, 3, half, data, 0, waits);
     env.check_quiet();
     $display("FIGURE decided_bits_per_cycle %0.3f", env.model.figure(1));
+    if (env.model.figure(1) < 48.0)
+      env.fail("fewer than 48 decided bits a cycle on the densest legal 50G map");
   endtask
 
-  // the same in 25G, with 513-symbol payloads at the minimum gap
+  // the densest legal 25G map
   task automatic run_rate25();
     int lengths[$];
     int onus[$];
     int at;
     env.reset_port();
     env.configure();
-    env.new_frame(4000);
-    lengths = '{4096, 513, 4096, 513, 513, 4096, 1025, 4096, 513, 4096, 4096};
+    env.new_frame(1000);
+    repeat (RATE25_BURSTS)
+      lengths.push_back(DENSE_LENGTH);
     onus = '{5, 9};
     at = env.pack(env.first_start(), lengths, onus);
     env.wait_drained(at / 24 + 800);
     env.check_plans();
     env.check_quiet();
     $display("FIGURE decided_bits_per_cycle_25g %0.3f", env.model.figure(0));
+    if (env.model.figure(0) < 24.0)
+      env.fail("fewer than 24 decided bits a cycle on the densest legal 25G map");
   endtask
 
   // port up in 50G with frames of noise and no map entries
@@ -201,6 +211,16 @@ module mlse_top_tb;
     env.core_restart(4);
     env.step("core reset released");
     env.new_frame(3000, 0);
+
+    // Start the new frame four cycles after the release, because the core leaves reset two
+    // cycles after rst_n rises and does not see a frame sync before that.
+    env.frame_request = 0;
+    fork
+      begin
+        env.cycles(4);
+        env.frame_request = 1;
+      end
+    join_none
     plan = env.burst(33, 300 * 48 + SEARCH_SPAN + LEAD_MIN + LEAD_MARGIN, 700);
     env.ahb.transfer(REG_ID, 0, 0, value);
     if (env.ahb.last_aborted)
@@ -437,8 +457,8 @@ module mlse_top_tb;
 
     // reads and writes while every lane is busy
     row = coef_reset_value();
-    row[12*1 +: 12] = 12'(-60);
-    row[12*3 +: 12] = 12'(40);
+    row[12*0 +: 12] = 12'(-60);
+    row[12*2 +: 12] = 12'(40);
     for (int lane = 0; lane < 8; lane++) begin
       env.coef_write(lane, 100, 0, row[63:0], 0, waits);
       env.coef_read(lane, 100, 0, data, 0, waits);

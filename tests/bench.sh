@@ -1,11 +1,13 @@
 #!/bin/bash
 # Usage: tests/bench.sh [RUN ...]   (no argument runs every run of both benches)
+# BENCH_BUILD sets the build folder, build/bench by default, and BENCH_JOBS the compile jobs (4).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/work_tb
+build=${BENCH_BUILD:-build/bench}
 kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
 period_ns=0.9645
+jobs=${BENCH_JOBS:-4}
 main_runs="workload rate25 idle modes resets crossing map offsets coefficients rail capacity scan"
 extra_runs="odd50 odd25 long25 capacity25"
 mkdir -p "$build"
@@ -13,7 +15,7 @@ mkdir -p "$build"
 # one Verilator build per bench top
 build_bench() {
   local top=$1
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
     --top-module "$top" --Mdir "$build/$top" -o "$top" \
     "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     tb/fakeram_256x64.sv rtl/*.sv \
@@ -24,6 +26,7 @@ build_bench() {
 }
 
 wanted=${*:-$main_runs $extra_runs}
+failed=0
 for top in mlse_top_tb mlse_top_extra_tb; do
   runs=$main_runs
   [ "$top" = mlse_top_extra_tb ] && runs=$extra_runs
@@ -34,13 +37,19 @@ for top in mlse_top_tb mlse_top_extra_tb; do
   [ -z "$selected" ] && continue
   build_bench "$top"
 
+  total=0
   for run in $selected; do
     log="$build/$run.log"
     start=$(date +%s.%N)
     "$build/$top/$top" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
+    total=$(echo "$total + $seconds" | bc)
     result=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1 || true)
+    [ "$result" = "BENCH PASS" ] || failed=$((failed + 1))
     printf '%-13s %-11s %6.2f s  %s\n' "$run" "${result:-no result}" "$seconds" \
       "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
   done
+  printf '%-13s %-11s %6.2f s\n' "$top" "total" "$total"
 done
+
+[ "$failed" = 0 ]
