@@ -70,6 +70,26 @@ routing has no DRC count.
      -
      - 49,357 cells, 61%
      - place-lane-01-timing.rst
+   * - place-lane-05
+     - lane
+     - detailed placement
+     - +14.9
+     - 0
+     - -0.6
+     - 0.10
+     -
+     - 49,565 cells, 61%
+     - place-lane-01-timing.rst
+   * - early-lane-01
+     - lane
+     - early sign-off on the placed DEF
+     -
+     -
+     -
+     -
+     -
+     - lock, placement, exceptions, constrained, sdc pass
+     - (this table)
    * - lane-power-01
      - lane
      - power estimate on placement

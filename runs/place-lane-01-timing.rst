@@ -57,10 +57,17 @@ once per quarter of the survivor bits.
      - +14.4
      - 0
      - 61%
+   * - place-lane-05
+     - three windows in flight
+     - 49,565
+     - +14.9
+     - 0
+     - 61%
 
 The worst path of place-lane-04 is the sample-buffer read into the equalizer
-(stage S0 to S1). Hold at placement, with ideal clocks, is -0.2 ps on the
-``win_off[5]`` input register; hold is repaired with the clock tree, which
+(stage S0 to S1); in place-lane-05 it is the control path from the newest
+window's flag through the coefficient set choice to the SRAM address. Hold at
+placement, with ideal clocks, is -0.6 ps on an input register; hold is repaired with the clock tree, which
 was not built in these runs. The lane's sequential equivalence against the
 RTL before the timing changes was not proved (a sequential check gave a
 counterexample whose replay in simulation showed identical outputs), so the
