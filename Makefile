@@ -108,8 +108,8 @@ SIGNOFF ?= signoff
 CI_OUT := build/ci
 
 .PHONY: ci function-mlse_lane function-mlse_top early-mlse_lane early-mlse_top bench
-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$*.function
+# an explicit rule for each level, since make searches no pattern for a phony target
+$(foreach level,$(LEVELS),$(eval function-$(level): ; $$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(level).function))
 
 early-mlse_lane: $(PNR_BUILD)/mlse_lane/place.def
 	$(SIGNOFF) run signoff/mlse_lane.toml --early $(PNR_BUILD)/mlse_lane/place.def --out $(CI_OUT)/mlse_lane.early
