@@ -80,6 +80,56 @@ routing has no DRC count.
      -
      - 49,565 cells, 61%
      - place-lane-01-timing.rst
+   * - place-top-01
+     - top
+     - detailed placement
+     - -297.2
+     - -51,000
+     -
+     -
+     -
+     - 41,602 cells
+     - place-top-01-timing.rst
+   * - place-top-02
+     - top
+     - detailed placement
+     - -312.8
+     - -82,367
+     -
+     -
+     -
+     -
+     - place-top-01-timing.rst
+   * - place-top-03
+     - top
+     - detailed placement
+     - -132.4
+     - -16,263
+     -
+     -
+     -
+     -
+     - place-top-01-timing.rst
+   * - place-top-04
+     - top
+     - detailed placement
+     - -64.6
+     - -1,178
+     -
+     -
+     -
+     -
+     - place-top-01-timing.rst
+   * - place-top-05
+     - top
+     - detailed placement
+     - -47.2
+     - -409.8
+     -
+     - 0.095
+     -
+     - 41,559 cells, 563.8 x 313.2 um
+     - place-top-01-timing.rst
    * - early-lane-01
      - lane
      - early sign-off on the placed DEF
