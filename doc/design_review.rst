@@ -178,16 +178,19 @@ RC-6 at the end.
 Open after the second review
 ----------------------------
 
-RC-2 is not yet closed. With the sharper slot rule and the 24-entry ring, the
-model still loses windows on payloads of ``512k + 1`` symbols at the minimum
-gap in 25G for ``k`` of 2 and more (4 to 7 windows a run) and in one case in
-50G (``k`` = 3, one window at 26 of 48 offsets). The one-symbol window makes
-the full window before it the lane's second newest, and condition 3 then holds
-that lane about 101 cycles instead of 77 to 79. Replacing condition 3 by the
-two slot checks on the second newest window, with only the third newest
-required to have finished, removed every loss in the model. It needs a lane
-that holds three windows in flight, which is not built yet. The runs
-``rate25``, ``extra:odd25`` and ``extra:odd50`` fail until then.
+RC-2 is closed for the maps of the testbench but not in general. Condition 3
+now asks only for the third newest window to have finished, and condition 4
+also checks the second newest window's slots, so a lane holds three windows
+in flight. On its own, the model then loses no window on payloads of
+``512k + 1`` symbols (k = 1, 2, 3 and 8) or on long bursts at the minimum gap,
+in both modes and at all 48 offsets (768 runs), and every run of the
+testbench passes. Two cases still lose windows under the rule itself, with
+the DUT and the model in agreement: one full window of a 50G map of
+4,097-symbol payloads with the distributor bench's seed 3, and 9 (50G) and 13
+(25G) windows over 300 random legal maps that mix short and long payloads at
+the minimum gap. In every case condition 4 on the newest window blocks all
+lanes. No run of the testbench covers these maps yet, and the rule is not
+final.
 
 The order queue of 32 records also overflows on a legal map: a 512-symbol
 payload followed by 32 or more short payloads at the minimum gap in 50G
