@@ -139,10 +139,11 @@ RC-6 at the end.
        fourth long window.
      - serious
      - The readiness rule predicts, with the command latency and the word
-       rate, that every word is overwritten only after its last read and
-       that every detector is free when its region is full; the budget is
-       checked at peak occupancy.
-     - ``rate25``, ``extra:odd25``; still failing, see the note below
+       rate, that every word is overwritten only after its last read by the
+       detectors of the two newest windows, and a lane holds three windows
+       in flight; the budget is checked at peak occupancy by the model.
+     - ``rate25``, ``extra:odd25``, ``extra:odd50``; residual cases in the
+       note below
    * - RC-3
      - Scan shift through the ``vdd_sw_req`` and isolation-enable registers
        would switch the rail and the clamps during a test.
