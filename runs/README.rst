@@ -140,6 +140,16 @@ routing has no DRC count.
      -
      - lock, placement, exceptions, constrained, sdc pass
      - (this table)
+   * - checks-01
+     - lane
+     - the project's checks on broken inputs
+     -
+     -
+     -
+     -
+     -
+     - each check failed
+     - checks-01-bad-inputs.rst
    * - lane-power-01
      - lane
      - power estimate on placement

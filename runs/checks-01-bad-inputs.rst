@@ -1,0 +1,33 @@
+The project's checks on bad inputs
+==================================
+
+Each check that the project writes was run once on a deliberately broken
+input, in a scratch folder, to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - floorplan and scan target check (``make check-mlse_lane``)
+     - a copy of the placed lane with one SRAM turned, one pin moved to the
+       south edge and one scan chain cut
+     - 7 targets failed, exit 1
+   * - constraint check (``make constraints-mlse_lane``)
+     - the lane's ``func`` constraints plus an input delay on a port that
+       does not exist and the output delays of ``stat_*`` removed
+     - "constraints match" failed on the empty query, "constrained
+       endpoints" failed with ``stat_done`` among the unconstrained endpoints,
+       exit 1
+   * - equivalence of the placed lane (``make equiv-mlse_lane``)
+     - a copy of the placed netlist with one XOR2 cell swapped for an XNOR2
+     - not equivalent, exit 1, after 3.5 minutes
+   * - slot assertion of the lane
+     - a stand-in distributor one cycle past the readiness rule
+     - fired in the 16 of 24 runs (first rule) and 9 of 36 runs (rule with
+       three windows) in which samples were really overwritten, and in no
+       run at the exact limit
+   * - testbench against the model
+     - the RTL before the distributor followed the revised rule
+     - ``rate25``, ``odd25``, ``odd50`` and ``resets`` failed on lost windows
