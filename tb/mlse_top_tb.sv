@@ -100,7 +100,7 @@ module mlse_top_tb;
     env.new_frame(4700);
     repeat (WORKLOAD_BURSTS)
       lengths.push_back(DENSE_LENGTH);
-    onus = '{3, 7, 12};
+    onus = '{3, 7, 131};
     at = env.pack(env.first_start(), lengths, onus);
     env.wait_drained(at / 48 + 800);
     env.check_plans();
@@ -123,7 +123,7 @@ module mlse_top_tb;
     env.new_frame(1000);
     repeat (RATE25_BURSTS)
       lengths.push_back(DENSE_LENGTH);
-    onus = '{5, 9};
+    onus = '{5, 133};
     at = env.pack(env.first_start(), lengths, onus);
     env.wait_drained(at / 24 + 800);
     env.check_plans();
