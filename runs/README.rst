@@ -150,6 +150,16 @@ routing has no DRC count.
      -
      - each check failed
      - checks-01-bad-inputs.rst
+   * - mutants-01 to 03
+     - lane, top
+     - mutant check
+     -
+     -
+     -
+     -
+     -
+     - 80% lane, 63% top (85% needed)
+     - mutants-01.rst
    * - lane-power-01
      - lane
      - power estimate on placement
