@@ -196,3 +196,18 @@ final.
 The order queue of 32 records also overflows on a legal map: a 512-symbol
 payload followed by 32 or more short payloads at the minimum gap in 50G
 needs 36 to 42 records. A queue of 48 records is needed; not built yet.
+
+Other weaknesses found
+----------------------
+
+The sign-error LMS with the specified steps (one tap LSB per unit of sample
+for each symbol, one level LSB for each symbol) leaves decision errors that
+the channel alone would not give: in the ``workload`` run, 336 decided bits
+of about 221,000 differ from the sent data at a noise of 1 LSB, and the model
+gives about 0.3% wrong bits on a clean channel. The RTL and the model agree
+bit for bit, so this is a property of the arithmetic, not a fault of the
+RTL. Smaller steps need wider taps in the coefficient word; not changed yet.
+
+The predicted schedule counts a negative word index as 0 in the checks of
+the second newest window, as the specification says, but no stimulus has yet
+told this apart from skipping the check.
