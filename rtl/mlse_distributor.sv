@@ -1,5 +1,5 @@
 module mlse_distributor #(
-  parameter int TAPS = 3
+  parameter int TAPS = mlse_pkg::TAPS
 ) (
   input  logic             clk,
   input  logic             rst_n,

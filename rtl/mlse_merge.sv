@@ -43,8 +43,12 @@ module mlse_merge (
   output logic            idle
 );
 
-  localparam int ORDER_DEPTH = 36;
-  localparam int ORDER_LIMIT = 32;
+  // The distributor assigns a window only while fewer than ORDER_LIMIT
+  // records are held, and up to three records are on their way behind the
+  // count, so the places above the limit keep every assigned window's record.
+  localparam int ORDER_DEPTH = 52;
+  localparam int ORDER_LIMIT = 48;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
   localparam int STATUS_DEPTH = 8;
   localparam int SEGMENTS = 8;
   localparam int GRANULES = 9;
@@ -79,9 +83,9 @@ module mlse_merge (
 
   // order queue
   logic [29:0] order_record [ORDER_DEPTH];
-  logic [5:0] order_write;
-  logic [5:0] order_read;
-  logic [5:0] order_count;
+  logic [ORDER_BITS-1:0] order_write;
+  logic [ORDER_BITS-1:0] order_read;
+  logic [ORDER_BITS-1:0] order_count;
   logic       order_push;
   logic       order_pop;
 
@@ -116,18 +120,18 @@ module mlse_merge (
     in_last <= record_last;
   end
 
-  assign order_push = in_valid & (order_count < 6'(ORDER_DEPTH));
+  assign order_push = in_valid & (order_count < ORDER_BITS'(ORDER_DEPTH));
 
   // room for a record, from the count of the next cycle so that it leaves a register
-  logic [5:0] order_count_next;
+  logic [ORDER_BITS-1:0] order_count_next;
 
-  assign order_count_next = order_count + 6'(order_push) - 6'(order_pop);
+  assign order_count_next = order_count + ORDER_BITS'(order_push) - ORDER_BITS'(order_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_room <= 1'b1;
     end else begin
-      order_room <= order_count_next < 6'(ORDER_LIMIT);
+      order_room <= order_count_next < ORDER_BITS'(ORDER_LIMIT);
     end
   end
 
@@ -141,7 +145,7 @@ module mlse_merge (
 
     mlse_clock_gate u_place_gate (
       .clk      (clk),
-      .enable   (~rst_n | (order_push & (order_write == 6'(k)))),
+      .enable   (~rst_n | (order_push & (order_write == ORDER_BITS'(k)))),
       .scan_en  (scan_en),
       .gated_clk(place_clk)
     );
@@ -160,10 +164,10 @@ module mlse_merge (
       order_count <= '0;
     end else begin
       if (order_push) begin
-        order_write <= (order_write == 6'(ORDER_DEPTH - 1)) ? 6'd0 : order_write + 6'd1;
+        order_write <= (order_write == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_write + ORDER_BITS'(1);
       end
       if (order_pop) begin
-        order_read <= (order_read == 6'(ORDER_DEPTH - 1)) ? 6'd0 : order_read + 6'd1;
+        order_read <= (order_read == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : order_read + ORDER_BITS'(1);
       end
       order_count <= order_count_next;
     end
@@ -385,7 +389,7 @@ module mlse_merge (
     end
   end
 
-  assign next_load = (~next_valid | window_activate) & (order_count != 6'd0);
+  assign next_load = (~next_valid | window_activate) & (order_count != '0);
   assign order_pop = next_load;
 
   always_ff @(posedge clk) begin
@@ -943,6 +947,6 @@ module mlse_merge (
   end
 
   assign return_active = |valid_pipe[4:0];
-  assign idle = ~in_valid & ~reject_in & ~miss_in & (order_count == 6'd0) & (status_free == 4'(STATUS_DEPTH)) & ~next_valid & ~window_valid & (valid_pipe == 9'd0) & (segment_count == 4'd0) & (leave_pipe == 5'd0) & ~mac_valid;
+  assign idle = ~in_valid & ~reject_in & ~miss_in & (order_count == '0) & (status_free == 4'(STATUS_DEPTH)) & ~next_valid & ~window_valid & (valid_pipe == 9'd0) & (segment_count == 4'd0) & (leave_pipe == 5'd0) & ~mac_valid;
 
 endmodule

@@ -41,8 +41,8 @@ module mlse_top (
   output logic [18:0]  scan_out
 );
 
-  // must equal the tap count of mlse_lane
-  localparam int TAPS = 3;
+  // tap count shared with mlse_lane
+  localparam int TAPS = mlse_pkg::TAPS;
 
   // resets, each released in every domain that it clears
   logic core_rst_n;
