@@ -185,17 +185,35 @@ also checks the second newest window's slots, so a lane holds three windows
 in flight. On its own, the model then loses no window on payloads of
 ``512k + 1`` symbols (k = 1, 2, 3 and 8) or on long bursts at the minimum gap,
 in both modes and at all 48 offsets (768 runs), and every run of the
-testbench passes. Two cases still lose windows under the rule itself, with
-the DUT and the model in agreement: one full window of a 50G map of
-4,097-symbol payloads with the distributor bench's seed 3, and 9 (50G) and 13
-(25G) windows over 300 random legal maps that mix short and long payloads at
-the minimum gap. In every case condition 4 on the newest window blocks all
-lanes. No run of the testbench covers these maps yet, and the rule is not
-final.
+testbench passes.
 
-The order queue of 32 records also overflows on a legal map: a 512-symbol
-payload followed by 32 or more short payloads at the minimum gap in 50G
-needs 36 to 42 records. A queue of 48 records is needed; not built yet.
+Legal maps that mix short and long payloads still lose windows under the
+rule itself, with the DUT and the model in agreement, so the port falls short
+of its throughput on such maps and marks the windows lost. The lost window is
+nearly always the first, full window of a payload that follows short payloads
+at the minimum gap. A full window needs 12 or 13 of the 13 slots of a lane's
+sample buffer, so a lane can take one only when the detectors of its newest
+window have nearly finished. The short payloads take the lanes in rotation,
+and the long payload's first window then finds every lane held by condition 4
+on its newest window. Counting the exact cycle in which each slot is last
+read, a fourth window record or another choice among the ready lanes removes
+only part of the losses, so the sample buffer is the limit.
+
+A study script that applies the rule alone (not part of the repository) lost
+624 windows in 268 of 300 random legal 50G maps of 40 payloads with 13
+slots, and none with 24 or 26 slots. A copy of the extra bench that read
+payload lengths from a file lost the same windows on two of those maps (1 of
+119 windows in 50G, 4 of 95 in 25G). With 26 slots a lane holds two windows
+of 13 words and condition 4 on the newest window always holds, but the
+sample buffer alone grows from 13,186 to 24,239 cells at synthesis (about
+22% of the placed lane) and the slot numbers widen to 5 bits in the lane
+control and the distributor. That is an architecture change, with a new lane
+floorplan and its own review, and it is not built. The 4,097-symbol case of
+an earlier distributor bench was not reproduced, since that bench is not in
+the repository.
+
+The order queue now holds 48 records (52 places), against the 42 that a
+legal map needs at most.
 
 Other weaknesses found
 ----------------------

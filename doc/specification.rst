@@ -219,10 +219,13 @@ of these hold:
 
 A window that no lane can accept is not assigned. It keeps its place in the
 output order with an error mark, the merge emits ``D`` placeholder bits for it
-with status 1, and ``CNT_LOST`` counts it. The order queue holds 32 records;
-if it is full, a window is dropped without a record, counted in ``CNT_LOST``
-and the burst's words are short. On a legal map the queue holds well under
-32 records, since a record leaves once its window has been read.
+with status 1, and ``CNT_LOST`` counts it. The order queue has 52 places and
+the distributor assigns a window only while fewer than 48 records are held,
+since up to three records are still on their way behind the count. If the
+queue is full, a window is dropped without a record, counted in ``CNT_LOST``
+and the burst's words are short. A legal map needs at most 42 records: a
+512-symbol payload in 50G keeps its lane busy while 32 or more short payloads
+at the minimum gap each leave their records behind it.
 
 The rule follows the slots of the sample buffer, which a lane fills in
 rotation. A detector reads its slots in order at two samples a cycle, so it
