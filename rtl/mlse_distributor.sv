@@ -265,6 +265,7 @@ module mlse_distributor #(
   window_split_t   search_split;
   window_words_t   search_words;
   window_params_t  search_params;
+  window_params_t  search_params_next;
   logic [1:0][7:0] search_onu;
 
   always_ff @(posedge clk) begin
@@ -289,6 +290,7 @@ module mlse_distributor #(
   logic           current_first;
   logic           current_ready;
   window_params_t current_params;
+  window_params_t current_params_next;
 
   logic           pending_valid;
   logic [5:0]     pending_entry;
@@ -968,9 +970,6 @@ module mlse_distributor #(
   end
 
   assign plan_current = valid_after & ~first_after & ready_after;
-
-  window_params_t search_params_next;
-  window_params_t current_params_next;
 
   assign search_params_next = finish_window(search_words);
   assign current_params_next = next_words_valid ? finish_window(next_words) : current_params;
