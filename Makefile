@@ -6,9 +6,13 @@ include tools/tools.mk
 include tools/pnr.mk
 
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 PNR_BUILD ?= build
 LEVELS := mlse_lane mlse_top
-STAGES := floorplan place
+
+# layout stages of each level, in order
+STAGES_mlse_lane := floorplan place cts route eco final
+STAGES_mlse_top := floorplan place
 
 .PHONY: all lane top views check pictures
 all: check pictures
@@ -22,68 +26,111 @@ SDC_FILES_mlse_lane := constraints/mlse_lane.func.sdc constraints/mlse_lane.comm
 SDC_FILES_mlse_top := constraints/mlse_top.func50.sdc constraints/mlse_top.common.sdc
 LANE_VIEWS := $(PNR_BUILD)/mlse_lane/views
 LANE_VIEW_FILES := $(LANE_VIEWS)/mlse_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/mlse_lane_$(corner).lib)
+LANE_GDS ?= $(patsubst %/views,%,$(LANE_VIEWS))/final/mlse_lane.gds
 VIEWS_mlse_lane :=
 VIEWS_mlse_top := $(LANE_VIEW_FILES)
 ENV_mlse_lane := SDC=$(SDC_mlse_lane)
 ENV_mlse_top := SDC=$(SDC_mlse_top) LANE_VIEWS=$(LANE_VIEWS)
 
-FLOORPLAN_SCRIPTS := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl
-PLACE_SCRIPTS := $(FLOORPLAN_SCRIPTS) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl
+# shared scripts that each stage reads, and the level's own beside its stage script
+SCRIPTS_floorplan := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl
+SCRIPTS_place := $(SCRIPTS_floorplan) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl
+SCRIPTS_cts := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl flow/common/place_report.tcl
+SCRIPTS_route := $(SCRIPTS_cts) flow/common/route_report.tcl
+SCRIPTS_eco := $(SCRIPTS_route)
+SCRIPTS_final := flow/common/libraries.tcl
+LEVEL_SCRIPTS_floorplan := pdn.tcl
 
 # Each stage reruns when the hash of its inputs changes, and a stage that
 # writes the same database again leaves the later ones alone.
+define stage_pnr
+$(PNR_BUILD)/$(1)/$(2).sha256: $(3) $(VIEWS_$(1)) tools_always
+	$$(call stamp,$$@,$(ROUTER_VERSION); sha256sum $(3) $(VIEWS_$(1)) $(SDC_FILES_$(1)) $(SCRIPTS_$(2)) $(addprefix flow/$(1)/,settings.tcl $(2).tcl $(LEVEL_SCRIPTS_$(2))))
+
+$(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).sha256
+	NETLIST=$(NETLIST_$(1)) OUT=$(PNR_BUILD)/$(1) $(ENV_$(1)) $$(call run_router,flow/$(1)/$(2).tcl,$(PNR_BUILD)/$(1)/$(2).log)
+	@test ! -f $(PNR_BUILD)/$(1)/$(2).rpt || sed -n '/^Design area/,/^tns/p; /^overflow/p; /^router violations/p' $(PNR_BUILD)/$(1)/$(2).rpt
+
+$(PNR_BUILD)/$(1)/$(2).def $(PNR_BUILD)/$(1)/$(2).v: $(PNR_BUILD)/$(1)/$(2).odb
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(PNR_BUILD)/$(1)/$(2).odb
+endef
+
+# each stage reads the database of the one before it, the first the netlist
+define level_stages
+$(eval $(call stage_pnr,$(1),$(firstword $(2)),$(3)))
+$(if $(word 2,$(2)),$(call level_stages,$(1),$(wordlist 2,$(words $(2)),$(2)),$(PNR_BUILD)/$(1)/$(firstword $(2)).odb))
+endef
+
+$(foreach level,$(LEVELS),$(call level_stages,$(level),$(STAGES_$(level)),$(NETLIST_$(level))))
+
+# the placement targets, checked on the floorplan and on the named stages
+check_stages = @status=0; for stage in $(2); do \
+	  STAGE=$$$$stage LEVEL=$(1) OUT=$(PNR_BUILD)/$(1) $(ROUTER_CHECK) flow/check_targets.tcl \
+	    > $(PNR_BUILD)/$(1)/check_$$$$stage.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|check)' $(PNR_BUILD)/$(1)/check_$$$$stage.log || tail -n 5 $(PNR_BUILD)/$(1)/check_$$$$stage.log; \
+	done; exit $$$$status
+
 define level_pnr
-$(PNR_BUILD)/$(1)/floorplan.sha256: $(NETLIST_$(1)) $(VIEWS_$(1)) tools_always
-	$$(call stamp,$$@,$(ROUTER_VERSION); sha256sum $(NETLIST_$(1)) $(VIEWS_$(1)) $(SDC_FILES_$(1)) $(FLOORPLAN_SCRIPTS) flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl)
-
-$(PNR_BUILD)/$(1)/floorplan.odb: $(PNR_BUILD)/$(1)/floorplan.sha256
-	NETLIST=$(NETLIST_$(1)) OUT=$(PNR_BUILD)/$(1) $(ENV_$(1)) $$(call run_router,flow/$(1)/floorplan.tcl,$(PNR_BUILD)/$(1)/floorplan.log)
-
-$(PNR_BUILD)/$(1)/place.sha256: $(PNR_BUILD)/$(1)/floorplan.odb tools_always
-	$$(call stamp,$$@,$(ROUTER_VERSION); sha256sum $(PNR_BUILD)/$(1)/floorplan.odb $(VIEWS_$(1)) $(SDC_FILES_$(1)) $(PLACE_SCRIPTS) flow/$(1)/settings.tcl flow/$(1)/place.tcl)
-
-$(PNR_BUILD)/$(1)/place.odb: $(PNR_BUILD)/$(1)/place.sha256
-	OUT=$(PNR_BUILD)/$(1) $(ENV_$(1)) $$(call run_router,flow/$(1)/place.tcl,$(PNR_BUILD)/$(1)/place.log)
-	@sed -n '/^Design area/,/^tns/p' $(PNR_BUILD)/$(1)/place.rpt
-
-$(PNR_BUILD)/$(1)/floorplan.def: $(PNR_BUILD)/$(1)/floorplan.odb
-$(PNR_BUILD)/$(1)/place.def $(PNR_BUILD)/$(1)/place.v: $(PNR_BUILD)/$(1)/place.odb
-
 $(PNR_BUILD)/$(1)/%.png: $(PNR_BUILD)/$(1)/%.def flow/common/picture.tcl $(if $(VIEWS_$(1)),$(LANE_VIEWS)/mlse_lane.lef)
 	QT_QPA_PLATFORM=offscreen DEF=$$< PNG=$$@ $(if $(VIEWS_$(1)),LANE_VIEWS=$(LANE_VIEWS)) \
 	  $(OPENROAD) -exit -no_splash -no_init flow/common/picture.tcl > $(PNR_BUILD)/$(1)/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/$(1)/picture.log; exit 1; }
 
-# the floorplan and the placed design are read in sessions of their own
-.PHONY: floorplan-$(1) place-$(1) check-$(1)
-floorplan-$(1): $(PNR_BUILD)/$(1)/floorplan.odb
-place-$(1): $(PNR_BUILD)/$(1)/place.odb
+# the floorplan and each stage are read in sessions of their own
+.PHONY: check-$(1) check-final-$(1)
 check-$(1): $(PNR_BUILD)/$(1)/place.odb
-	@status=0; for stage in $(STAGES); do \
-	  STAGE=$$$$stage LEVEL=$(1) OUT=$(PNR_BUILD)/$(1) $(ROUTER_CHECK) flow/check_targets.tcl \
-	    > $(PNR_BUILD)/$(1)/check_$$$$stage.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL|check)' $(PNR_BUILD)/$(1)/check_$$$$stage.log || tail -n 5 $(PNR_BUILD)/$(1)/check_$$$$stage.log; \
-	done; exit $$$$status
+	$(call check_stages,$(1),floorplan place)
+
+check-final-$(1): $(PNR_BUILD)/$(1)/final.odb
+	$(call check_stages,$(1),final)
+
+# the GDS streams the routed DEF with the cells' layouts, and the lanes' at the top
+$(PNR_BUILD)/$(1)/final/$(1).gds: $(PNR_BUILD)/$(1)/final.odb flow/common/stream_gds.py $(if $(VIEWS_$(1)),$(LANE_VIEWS)/mlse_lane.lef $(LANE_GDS))
+	$(PYTHON_EXE) flow/common/stream_gds.py --def $(PNR_BUILD)/$(1)/final/$(1).def --top $(1) --out $$@ \
+	  $(if $(VIEWS_$(1)),--lef $(LANE_VIEWS)/mlse_lane.lef --gds $(LANE_GDS)) > $(PNR_BUILD)/$(1)/stream.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/$(1)/stream.log; exit 1; }
+	@tail -n 3 $(PNR_BUILD)/$(1)/stream.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_pnr,$(level))))
 
-# lane views for the top, each corner in a session of its own
-$(PNR_BUILD)/mlse_lane/views.sha256: $(PNR_BUILD)/mlse_lane/place.odb tools_always
-	$(call stamp,$@,$(ROUTER_VERSION); sha256sum $(PNR_BUILD)/mlse_lane/place.odb $(SDC_FILES_mlse_lane) flow/common/libraries.tcl flow/mlse_lane/views.tcl)
+# Lane views for the top, each corner in a session of its own. The rules
+# stand only where the views belong to this build, so that a top built
+# elsewhere takes the given views as they are.
+LANE_VIEW_STAGE ?= final
+
+ifeq ($(LANE_VIEWS),$(PNR_BUILD)/mlse_lane/views)
+$(PNR_BUILD)/mlse_lane/views.sha256: $(PNR_BUILD)/mlse_lane/$(LANE_VIEW_STAGE).odb tools_always
+	$(call stamp,$@,$(ROUTER_VERSION); echo $(LANE_VIEW_STAGE); sha256sum $< $(SDC_FILES_mlse_lane) flow/common/libraries.tcl flow/mlse_lane/views.tcl)
 
 $(LANE_VIEWS)/mlse_lane.lef: $(PNR_BUILD)/mlse_lane/views.sha256
-	VIEW=lef OUT=$(PNR_BUILD)/mlse_lane $(ENV_mlse_lane) $(call run_router,flow/mlse_lane/views.tcl,$(PNR_BUILD)/mlse_lane/views_lef.log)
+	VIEW=lef STAGE=$(LANE_VIEW_STAGE) OUT=$(PNR_BUILD)/mlse_lane $(ENV_mlse_lane) \
+	  $(call run_router,flow/mlse_lane/views.tcl,$(PNR_BUILD)/mlse_lane/views_lef.log)
 
 $(LANE_VIEWS)/mlse_lane_%.lib: $(PNR_BUILD)/mlse_lane/views.sha256
-	VIEW=$(subst ss,slow,$(subst tt,typ,$(subst ff,fast,$*))) OUT=$(PNR_BUILD)/mlse_lane $(ENV_mlse_lane) \
+	VIEW=$(subst ss,slow,$(subst tt,typ,$(subst ff,fast,$*))) STAGE=$(LANE_VIEW_STAGE) OUT=$(PNR_BUILD)/mlse_lane $(ENV_mlse_lane) \
 	  $(call run_router,flow/mlse_lane/views.tcl,$(PNR_BUILD)/mlse_lane/views_$*.log)
 
-lane: place-mlse_lane views
+$(LANE_VIEWS)/mlse_lane.v: $(PNR_BUILD)/mlse_lane/final.odb
+	@mkdir -p $(LANE_VIEWS)
+	cp $(PNR_BUILD)/mlse_lane/final/mlse_lane.v $@
+endif
+
+# the lane from synthesis to GDS and views, with its placement targets
+lane: synth-mlse_lane $(LANE_GDS) views $(LANE_VIEWS)/mlse_lane.v check-final-mlse_lane
 top: place-mlse_top
 views: $(LANE_VIEW_FILES)
 check: check-mlse_lane check-mlse_top
-pictures: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(PNR_BUILD)/$(level)/$(stage).png))
+pictures: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/floorplan.png $(PNR_BUILD)/$(level)/place.png)
+
+# The routed lane's picture for the run records shows M4 to M6 alone,
+# since the lower layers cover the cells and swell the file.
+runs/pictures/lane-%.png: $(PNR_BUILD)/mlse_lane/%.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ PICTURE_HIDE="Layers/M1 Layers/M2 Layers/M3" PICTURE_WIDTH=400 \
+	  $(OPENROAD) -exit -no_splash -no_init flow/common/picture.tcl > $(PNR_BUILD)/mlse_lane/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/mlse_lane/picture.log; exit 1; }
 
 # each mode's constraints as written, on the placed level: no unconstrained
 # endpoint, no empty query, legal macros, every supply pin connected
@@ -121,6 +168,11 @@ ci: function-mlse_lane function-mlse_top place-mlse_lane check-mlse_lane constra
 
 bench:
 	tests/bench.sh
+
+# the lane's whole sign-off, every mode, on the routed lane
+.PHONY: signoff-mlse_lane
+signoff-mlse_lane: lane
+	$(SIGNOFF) run signoff/mlse_lane.toml --out build/signoff/mlse_lane
 
 # power of the placed lane, from lane 0's activity in the workload run
 include tools/power.mk

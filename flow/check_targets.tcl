@@ -1,7 +1,12 @@
 set level $::env(LEVEL)
 set out $::env(OUT)
 source flow/common/netlist_trace.tcl
-source flow/$level/settings.tcl
+# a settings file of another name can be held to the same targets
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+} else {
+  source flow/$level/settings.tcl
+}
 
 # one missed target fails the run
 set failures 0
@@ -76,6 +81,9 @@ proc supply_layers {} {
 proc utilization {block} {
   set used 0.0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     set used [expr {$used + [master_area $inst]}]
   }
   set core [$block getCoreArea]
@@ -99,6 +107,44 @@ if {$::env(STAGE) eq "floorplan"} {
   exit [expr {$failures > 0}]
 }
 puts "check $level: placed utilization [format %.1f [utilization $block]] %"
+
+# The routed level keeps the outline that the floorplan sized for the
+# utilization target, and its wires keep to the level's layers.
+if {$::env(STAGE) eq "final"} {
+  set channel [open $out/floorplan.def]
+  set floorplan_die ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set floorplan_die [list $x0 $y0 $x1 $y1]
+      break
+    }
+  }
+  close $channel
+  set final_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  judge [expr {$floorplan_die eq $final_die}] "outline of the floorplan" "[um [$die dx]] x [um [$die dy]] um, floorplan [join $floorplan_die { }]"
+
+  set top_layer [expr {$level eq "mlse_lane" ? 6 : 7}]
+  set high_wire 0
+  set high_via 0
+  set section ""
+  set channel [open $out/final.def]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(NETS|SPECIALNETS|END NETS|END SPECIALNETS)} $line -> section]} {
+      continue
+    }
+    if {$section ne "NETS"} {
+      continue
+    }
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) M(\d+)} $line] {
+      set high_wire [expr {max($high_wire, $layer)}]
+    }
+    foreach {match lower upper} [regexp -all -inline {VIA(\d)(\d)} $line] {
+      set high_via [expr {max($high_via, $upper)}]
+    }
+  }
+  close $channel
+  judge [expr {$high_wire > 0 && $high_wire <= $top_layer && $high_via <= $top_layer}] "routed layers" "signal wires to M$high_wire, vias to M$high_via (to M$top_layer)"
+}
 
 # every supply pin on a supply net, and each supply net in one piece
 set unconnected {}

@@ -11,7 +11,15 @@ read_def $::env(DEF)
 
 # the supply grid would hide the cells
 set options {}
-foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
+set hidden {Nets/Power Nets/Ground Instances/Physical/*}
+if {[info exists ::env(PICTURE_HIDE)]} {
+  lappend hidden {*}$::env(PICTURE_HIDE)
+}
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 640 {*}$options $::env(PNG)
+set width 640
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PNG)

@@ -124,21 +124,30 @@ dict for {clock chains} $chains_by_clock {
       set previous [[$flop findITerm QN] getNet]
     }
 
-    # the scan output leaves its tie cell for the last flip-flop
+    # The scan output leaves its tie cell for the last flip-flop. The tie
+    # cell and the buffers behind it go too, once they drive nothing, or
+    # their net would keep the port's name and a second driver.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+    while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+      set further "NULL"
       foreach iterm [$tied getITerms] {
         set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set further [[$inst findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+          break
         }
+        odb::dbInst_destroy $inst
       }
-      if {[llength [$tied getITerms]] == 0} {
-        odb::dbNet_destroy $tied
+      if {[llength [$tied getITerms]] > 0} {
+        break
       }
+      odb::dbNet_destroy $tied
+      set tied $further
     }
     puts "scan: chain $chain on $clock, [llength $order] flip-flops"
   }

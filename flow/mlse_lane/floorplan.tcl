@@ -3,6 +3,7 @@ read_verilog $::env(NETLIST)
 link_design mlse_lane
 source flow/common/timing.tcl
 source flow/mlse_lane/settings.tcl
+set_thread_count $router_threads
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

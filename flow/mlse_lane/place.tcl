@@ -2,6 +2,7 @@ source flow/common/libraries.tcl
 read_db $::env(OUT)/floorplan.odb
 source flow/common/timing.tcl
 source flow/mlse_lane/settings.tcl
+set_thread_count $router_threads
 set block [ord::get_db_block]
 
 set scan_excluded_insts {}
@@ -10,6 +11,9 @@ source flow/common/scan_swap.tcl
 # a first spread, only for the chain order
 global_placement -density $place_density
 source flow/common/scan_stitch.tcl
+
+# every port that switches meets a buffer of its own, the scan ports too
+buffer_ports -inputs -outputs
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 

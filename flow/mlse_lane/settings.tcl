@@ -1,3 +1,6 @@
+# threads of every stage, pinned so that runs repeat
+set router_threads 6
+
 # floorplan
 set core_utilization 0.54
 set core_margin {1.08 2.16 1.08 1.08}
@@ -16,6 +19,7 @@ set grid_pin_layer M6
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+set filler_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # scan
 set scan_chains {0 clk 1 clk}
@@ -23,3 +27,15 @@ set asynchronous_ports {}
 
 # placement
 set place_density 0.65
+
+# clock tree, on M5 wires
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_wire_layer M5
+set clock_max_slew 50
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
+
+# Repair keeps 10 ps of setup for the routed wires, and 10 ps of hold
+# because hold inside a lane reads up to 6 ps worse in the top's flat timing.
+set setup_margin 10
+set hold_margin 10

@@ -3,6 +3,7 @@ read_verilog $::env(NETLIST)
 link_design mlse_top
 source flow/common/timing.tcl
 source flow/mlse_top/settings.tcl
+set_thread_count $router_threads
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -49,12 +50,13 @@ dict for {number lane} $lanes {
   $lane setPlacementStatus FIRM
 }
 
-# standard cells only in the spine
+# Standard cells stand only in the spine, and its outer rows stay empty,
+# because their rails would lie on the lanes' obstructions at the edges.
 set spine_low [expr {round($south_top * $dbu)}]
 set spine_high [expr {round($north_bottom * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+  if {[$box yMin] <= $spine_low || [$box yMax] >= $spine_high} {
     odb::dbRow_destroy $row
   }
 }

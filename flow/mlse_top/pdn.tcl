@@ -38,11 +38,13 @@ add_pdn_stripe -grid switched -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offs
 add_pdn_connect -grid switched -layers {M7 M8}
 add_pdn_connect -grid switched -layers {M8 M9} -cut_pitch 0.114
 
-# lanes join the M7 straps from their M6 supply pins
+# Lanes join the M7 straps from their M6 supply pins. The cut pitch is set
+# in both directions, because pdngen's own packs the V6 cuts closer than the
+# deck's spacing.
 define_pdn_grid -name lanes -macro -cells mlse_lane -orient R0 -voltage_domains Core
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name switched_lanes -macro -cells mlse_lane -orient MX -voltage_domains switched
-add_pdn_connect -grid switched_lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid switched_lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

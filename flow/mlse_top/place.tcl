@@ -3,6 +3,12 @@ read_db $::env(OUT)/floorplan.odb
 source flow/common/timing.tcl
 source flow/common/netlist_trace.tcl
 source flow/mlse_top/settings.tcl
+set_thread_count $router_threads
+
+# the router's own settings, kept with the tools
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
 set block [ord::get_db_block]
 
 # The rail request and the isolation enables stay out of scan, so that a
@@ -26,11 +32,69 @@ foreach group [$block getGroups] {
 }
 source flow/common/scan_swap.tcl
 
+# Each lane's root clock gate and the flip-flop that drives its enable are
+# fixed beside the lane's clock pin before the first spread, so that the
+# enable's logic is placed around them.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_low_x [[$block getCoreArea] xMin]
+set spine_low [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set spine_high [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lappend taps $inst
+  }
+}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "mlse_lane"} {
+    continue
+  }
+  set clock_pin [$lane findITerm clk]
+  set gate [[driver_of [$clock_pin getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "place: the clock of [$lane getName] comes from [$gate getName], not from a clock gate"
+  }
+  set enable_flop [[source_of [[$gate findITerm ENA] getNet]] getInst]
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+  # the gate takes the row at the lane's edge, the flip-flop the next one
+  if {[$pin_box yMin] < ($spine_low + $spine_high) / 2} {
+    set rows [list $spine_low [expr {$spine_low + $row_height}]]
+  } else {
+    set rows [list [expr {$spine_high - $row_height}] [expr {$spine_high - 2 * $row_height}]]
+  }
+  foreach inst [list $gate $enable_flop] y $rows {
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$core_low_x + (($pin_x - $width / 2 - $core_low_x) / $site_width) * $site_width}]
+
+    # step east past any tap in the way
+    foreach tap $taps {
+      set box [$tap getBBox]
+      if {[$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+        set x [$box xMax]
+      }
+    }
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+  }
+  puts "place: [$gate getName] and [$enable_flop getName] at the clock pin of [$lane getName]"
+}
+
 # a first spread, only for the chain order
 global_placement -density $place_density
 source flow/common/scan_stitch.tcl
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# every port that switches meets a buffer of its own
+buffer_ports
 
 # scan_en and the resets reach every flip-flop and get buffer trees here
 estimate_parasitics -placement

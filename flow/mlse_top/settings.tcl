@@ -1,3 +1,6 @@
+# threads of every stage, pinned so that runs repeat
+set router_threads 4
+
 # floorplan
 set lane_channel 10.0
 set edge_margin {5.184 5.4}
@@ -31,3 +34,21 @@ set asynchronous_ports {vdd_sw_good}
 
 # placement
 set place_density 0.55
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 5
+
+# routing, slack allowances in ps before detailed routing starts
+set route_setup_allowance 20
+set route_hold_allowance 0
+set route_iterations 64
+set route_congestion_iterations 100
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
