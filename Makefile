@@ -4,6 +4,7 @@ EQUIV_NETLIST_mlse_top = build/mlse_top/place.v
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -12,10 +13,10 @@ LEVELS := mlse_lane mlse_top
 
 # layout stages of each level, in order
 STAGES_mlse_lane := floorplan place cts route eco final
-STAGES_mlse_top := floorplan place
+STAGES_mlse_top := floorplan place cts route eco final
 
-.PHONY: all lane top views check pictures
-all: check pictures
+.PHONY: all lane top views check pictures handoff
+all: handoff
 
 # inputs of each level
 NETLIST_mlse_lane ?= build/mlse_lane/synth/mlse_lane.v
@@ -120,7 +121,7 @@ endif
 
 # the lane from synthesis to GDS and views, with its placement targets
 lane: synth-mlse_lane $(LANE_GDS) views $(LANE_VIEWS)/mlse_lane.v check-final-mlse_lane
-top: place-mlse_top
+top: $(PNR_BUILD)/mlse_top/final/mlse_top.gds check-final-mlse_top
 views: $(LANE_VIEW_FILES)
 check: check-mlse_lane check-mlse_top
 pictures: $(foreach level,$(LEVELS),$(PNR_BUILD)/$(level)/floorplan.png $(PNR_BUILD)/$(level)/place.png)
@@ -169,10 +170,38 @@ ci: function-mlse_lane function-mlse_top place-mlse_lane check-mlse_lane constra
 bench:
 	tests/bench.sh
 
-# the lane's whole sign-off, every mode, on the routed lane
-.PHONY: signoff-mlse_lane
+# The whole sign-off of each level, every mode, the lane first, since the
+# top's run reads the lane's verdict from build/signoff.
+.PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
 signoff-mlse_lane: lane
 	$(SIGNOFF) run signoff/mlse_lane.toml --out build/signoff/mlse_lane
+
+signoff-mlse_top: top signoff-mlse_lane
+	$(SIGNOFF) run signoff/mlse_top.toml --out build/signoff/mlse_top
+
+# the project's own scripts, on the signed-off netlists and parasitics
+PROJECT_SCRIPTS := check-final-mlse_lane check-final-mlse_top scan-shift-mlse_lane scan-shift-mlse_top \
+  xprop xprop25 lms-latency flat-timing slvt-share idle-power ir-maps
+
+project-scripts: signoff-mlse_top
+	@status=0; for target in $(PROJECT_SCRIPTS); do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; exit $$status
+
+signoff: signoff-mlse_lane signoff-mlse_top project-scripts
+
+# hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints and UPF
+HANDOFF := build/handoff
+
+handoff: lane top
+	@mkdir -p $(HANDOFF)
+	cp $(PNR_BUILD)/mlse_lane/final/mlse_lane.gds $(PNR_BUILD)/mlse_top/final/mlse_top.gds $(HANDOFF)/
+	cp $(PNR_BUILD)/mlse_lane/final/mlse_lane.v $(PNR_BUILD)/mlse_top/final/mlse_top.v $(HANDOFF)/
+	cp $(PNR_BUILD)/mlse_lane/eco.spef $(HANDOFF)/mlse_lane.spef
+	cp $(PNR_BUILD)/mlse_top/eco.spef $(HANDOFF)/mlse_top.spef
+	cp $(LANE_VIEWS)/mlse_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/mlse_lane_$(corner).lib) $(HANDOFF)/
+	cp constraints/*.sdc constraints/mlse_top.upf $(HANDOFF)/
+	@ls $(HANDOFF)
 
 # power of the placed lane, from lane 0's activity in the workload run
 include tools/power.mk
@@ -220,3 +249,5 @@ lane-power: $(POWER_BUILD)/lane_0.saif $(PNR_BUILD)/mlse_lane/place.odb
 	DATABASE=$(PNR_BUILD)/mlse_lane/place.odb OUT=$(POWER_BUILD) ACTIVITY=$< ACTIVITY_SCOPE=$(POWER_SCOPE) $(ENV_mlse_lane) \
 	  $(call run_router,flow/common/lane_power.tcl,$(POWER_BUILD)/lane_power.log)
 	@grep -E '^(activity|registers|not matched|clock gates|macro|annotated|power at|drop on)' $(POWER_BUILD)/lane_power.log
+
+include checks/checks.mk

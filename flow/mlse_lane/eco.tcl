@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $clock_wire_layer
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/eco_start.spef
-read_spef $::env(OUT)/eco_start.spef
+write_spef $::env(OUT)/eco.spef
+read_spef $::env(OUT)/eco.spef
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set slew [sta::max_slew_violation_count]
