@@ -102,7 +102,8 @@ RC-6 at the end.
        output; every clock-gate enable includes the reset and ``scan_en``.
      - ``map`` (a core reset before, at and after the acceptance edge of an
        entry), ``resets``, ``crossing`` (minimum-length resets in each cycle
-       of an AHB transfer)
+       of an AHB transfer), both also from a random start
+       (``tests/random_start.sh``)
    * - DR-11
      - A switched lane has at most two ``VDD_SW`` bumps; with the old 1.9%
        share fed at one point per bump, the two SRAMs alone use most of it.
@@ -228,4 +229,7 @@ RTL. Smaller steps need wider taps in the coefficient word; not changed yet.
 
 The predicted schedule counts a negative word index as 0 in the checks of
 the second newest window, as the specification says, but no stimulus has yet
-told this apart from skipping the check.
+told this apart from skipping the check. The model counts the windows for which
+the two readings would pick different lanes, and none was found in the
+testbench runs or in about 800 random legal maps run on the model alone
+(see the verification plan).

@@ -546,7 +546,8 @@ Scan and the rail
   The registers of ``vdd_sw_req`` and of the isolation enables are not scan
   flip-flops and hold their value while ``test_mode`` is high. Software sets
   the mode before raising ``test_mode``, so a shift never switches the rail or
-  a clamp.
+  a clamp. Every other register, the lanes' included, holds whatever the
+  shift left in it, so a core reset must follow scan before traffic.
 
 Clock gating
   Each lane's clock gate enable is registered beside the gate and computed a

@@ -31,6 +31,8 @@ Testbench
      - behavioural model of the SRAM macro
    * - ``tests/bench.sh``
      - builds both benches in Verilator and runs each run
+   * - ``tests/random_start.sh``
+     - runs ``resets`` and ``crossing`` from a random initial state
 
 A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The bench reads ``+period_ns`` for the core clock, drives
@@ -39,9 +41,16 @@ A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``+verbose`` prints the model's map entries, window assignments and the
 bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
 ``BENCH_BUILD`` names another folder, compiles with four jobs unless
-``BENCH_JOBS`` gives another number, prints each run's result, time and
+``BENCH_JOBS`` gives another number, reads the RTL from ``rtl`` unless
+``BENCH_RTL`` names a changed copy, prints each run's result, time and
 figures, and exits with an error when a run does not pass. The twelve main
 runs must take less than 40 s together.
+
+Every run starts with both port resets at their minimum length, asserted
+together at time zero. The model judges no output until ``rst_n`` has been
+low at four clock edges, and the design's assertions are held off until
+four cycles after ``rst_n`` first rises, because the units take the core
+reset through registers and a random start leaves them unknown until then.
 
 Each ONU has its own channel (amplitude 7 to 9 LSB per NRZ level, a
 precursor and a second postcursor below one LSB) and the receiver adds noise
@@ -229,23 +238,34 @@ Runs
      - main
      - reads and writes of rows in all eight busy lanes, at most 24 wait
        states, a burst decoded with a written row whose outer taps differ
-       from the default, lane 5 in 25G answered with an error
-     - DR-05, DR-08
+       from the default, lane 5 in 25G answered with an error; then a
+       ``COEF_DEFAULT`` with centre tap 2047, gain 63 and all four levels
+       between -249 and -243, a new 50G entry, and twelve bursts of
+       new ONUs through a channel of twice the usual amplitude, one of them on
+       a steady line, with the adapted levels read back
+     - DR-05, DR-08, saturation of the equalizer and of the levels
    * - ``rail``
      - main
-     - ``vdd_sw_good`` lost in 50G traffic, 50G bursts on lanes 0 to 3 with
-       lost windows marked and later windows in their places, 25G traffic,
-       a 50G request on a rail that never comes good (timeout, SEQ_ERROR)
+     - ``vdd_sw_good`` lost in 50G traffic while partial last windows are in
+       flight, 50G bursts on lanes 0 to 3 with lost windows marked and later
+       windows in their places, a 50G request that brings lanes 4 to 7 back
+       once the rail is good, with traffic, 25G traffic, a 50G request on a
+       rail that never comes good (timeout, SEQ_ERROR)
      - DR-06
    * - ``capacity``
      - main
-     - 512-symbol payloads each followed by 24 payloads of 16 symbols at the
-       minimum gap, 50G
-     - decision buffer and order queue
+     - a 512-symbol payload followed by 48 one-symbol payloads, then one
+       followed by 24 payloads of 16 symbols, then a 4,097-symbol payload
+       followed by 48 one-symbol payloads of nine ONUs in turn, all at the
+       minimum gap, 50G; fails if the order queue holds fewer than 36
+       records with the faster merge, or if a window is lost or dropped
+     - decision buffer, order queue of 48 records, coefficient sets
    * - ``scan``
      - main
      - ``test_mode`` and ``scan_en`` toggled in 50G; ``vdd_sw_req`` steady,
-       STATUS mode, request and lane-ready bits unchanged
+       STATUS mode and request bits unchanged (not the lane-ready bits,
+       which come from scanned lane state that a shift overwrites in a
+       netlist)
      - scan and the rail
    * - ``odd50``, ``odd25``
      - extra
@@ -297,7 +317,7 @@ window, except in ``rail``, where the 50G bursts after the loss of
      - 16
      - 0
    * - ``rail``
-     - 67
+     - 75
      - 20
 
 A payload of ``512k + 1`` symbols leaves a one-symbol window between two
@@ -308,9 +328,177 @@ new words off the slots that the detectors of the two newer windows still
 read. Where a word index of condition 4 falls below 0 for the second newest
 window, the model checks word 0 instead of skipping the check.
 
-With the faster merge the order queue holds at most 29 records (in
-``capacity``, where the slower merge reaches 32), and at most 16 in every
-other run.
+The model also applies the rule with such checks skipped, and counts the
+windows for which the two readings choose different lanes (``MODEL n
+windows placed by a check with a word index below 0``). No run of either
+bench has such a window. Neither had about 800 random legal maps of mixed
+lengths, in both modes and in 50G with lanes 0 to 3 only, run on the model
+alone. A negative index means that the newest window ``w`` took the slot
+already, so the new window's word 0 lands on word ``n(w2) + n(w) - 13`` of
+the second newest window ``w2``. The readings then differ only if the new
+command arrives before the last word of ``w`` and a detector of ``w2`` still
+reads that slot, and every other lane refuses the window. For consecutive
+windows of one payload this leaves one cycle in 50G and two in 25G. The
+case is not tested, and it is not proved unreachable.
+
+With the faster merge the order queue holds at most 37 records (in
+``capacity``, where the slower merge reaches 42), and at most 16 in every
+other run. The specification's limit of 48 records covers this, and the
+slower merge reaches the 42 records that the specification gives as the
+most that a legal map needs. On a copy
+of the RTL with the earlier queue (36 places, limit 32), ``capacity``
+fails: six one-symbol windows behind the full window come out with status 1,
+``STATUS.WINDOW_LOST`` is set and ``CNT_LOST`` reads 6, where the model
+expects none lost.
+
+Resets from a random start
+--------------------------
+
+``tests/random_start.sh`` builds the main bench with Verilator's
+``--x-initial unique`` and ``--x-assign unique`` and runs ``resets`` and
+``crossing`` with ``+verilator+rand+reset+2`` for seeds 1 to 5
+(``+verilator+seed`` and ``+seed``). Every register, memory word and bench
+variable without an initial value then starts from a random value, so the
+first reset of each run, both port resets together at their minimum length,
+meets a random state. ``crossing`` then applies each reset alone and both
+together at the minimum length in each of ten ``hclk`` cycles of a register
+write, and ``resets`` each reset alone in traffic. The script builds in
+``build/random_start`` and exits with an error when a run fails.
+
+All ten runs pass. On a copy of the RTL whose burst counter has lost its
+reset, the six runs of seeds 1 to 3 fail (``CNT_BURSTS`` reads 0x91C1 where
+the model expects 1), and the same build passes from a zero start. A copy
+with one stage of every reset synchronizer removed, and one whose first
+stage keeps no reset, pass all six runs. These faults move the release of a
+reset by one cycle, and the ports do not fix the cycle in which the core
+leaves reset.
+
+Coverage
+--------
+
+The sign-off command's coverage check counts the lines and branches of the
+RTL reached by all runs of both benches. At the top it counts every module,
+and at the lane only the lane's modules, reached through the top's bench.
+Both levels were above the 90% bar before the tests of this round, and the
+saturation part of ``coefficients`` adds the equalizer's saturation and the
+level saturation branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines before
+     - branches before
+     - lines after
+     - branches after
+   * - top
+     - 97.7% (2,436 of 2,493)
+     - 95.2% (913 of 959)
+     - 97.9% (2,441 of 2,493)
+     - 96.0% (921 of 959)
+   * - lane
+     - 98.2% (775 of 789)
+     - 95.8% (296 of 309)
+     - 98.7% (779 of 789)
+     - 98.1% (303 of 309)
+
+The figures come from ``signoff run ... --only lock,design,bench,coverage``
+before and after this round. At the lane the rest is two branches of the
+sub-window count, two of the choice of a window record, one case of the
+entry count and the level step that moves a level at the top of its range
+down again after a step up. At the top it is mostly the timeout and abort
+branches of the power controller, the rail cut in the merge, and register
+reads that no run makes (``SEQ_RESET``, ``COEF_DEFAULT``). Each run's
+``coverage/uncovered.txt`` lists them.
+
+Mutant survivors
+----------------
+
+The mutant check draws from the RTL as synthesis reads it, so a survivor may
+change a signal that no port shows. Each survivor below has no test, for the
+reason given. None of these reasons is proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, number
+     - change
+     - reason
+   * - lane 0
+     - detector 3's sub-window length with bit 4 stuck at 1
+     - The detector then also writes its tail decisions into the bits beyond
+       its sub-window. The merge masks every part of an entry to its length
+       before it uses the bits, so only the lane's ``dec_data`` shows them.
+   * - lane 2
+     - the reset of detector 2's pair index never taken
+     - The index is used only through ``current_pair``, which is 0 while the
+       first pair's flag is in S5. Every run starts with that flag, because
+       ``running`` rises only with a start, and the survivor bits are cleared
+       at pair 5 of every run, so the reset value is never read.
+   * - lane 6
+     - ``windows_busy`` stuck at 0 in ``stat_busy``
+     - ``stat_busy`` only holds the lane's root clock gate open. A window
+       holds decision entries from its command until the merge reads them,
+       so ``decisions_held`` covers every cycle of ``windows_busy``, and the
+       distributor's own ``lane_active`` covers the same cycles in the top.
+   * - lane 15
+     - detector 1's clock-gate enable held on
+     - The detector's registers then also clock while it is idle. Each of
+       them has its own enable or is a pipeline stage that every run fills
+       before it is read, so an idle clock changes nothing that a later run
+       uses. This rests on a reading of the RTL.
+   * - lane 18
+     - entry 4, quarter 3 of the decision buffer not cleared on read
+     - Stale bits then stay in a quarter that the next window leaves
+       unwritten. The merge masks them away, as for lane 0.
+   * - top 1
+     - the lost flag of the third granule that an item reaches
+     - A lost window is cut into 64-bit items, and every window before the
+       last of a burst holds 512 bits, so a lost item starts at bit 0, 16 or
+       32 of a word and never reaches the third granule. Only an item that
+       the rail loss cuts while the merge reads a partial window of lanes 4
+       to 7 can reach it. The ``rail`` run cuts partial windows, but its
+       loss has not fallen on such an item.
+   * - top 16
+     - the reset term of the lane clock-gate enables held on
+     - Every lane clock then runs in every cycle. This saves no power but
+       changes no port, for the reason given for lane 15.
+   * - top 17
+     - the first stage of the core reset synchronizer without its reset
+     - The core then leaves a reset one cycle early when the stage held 1.
+       The ports do not fix the cycle in which the core leaves reset, since
+       a synchronizer may take a cycle more in silicon, and no run can tell
+       the difference.
+   * - top 25
+     - one bit of the early carry mask of the delimiter search inverted
+       (position 29)
+     - It matters only for a counted hit at position 29 in the early case,
+       which no run makes. Not analysed further.
+   * - top 6
+     - the distributor's choice of a free set ignores which set is pending
+     - It changes the set that the distributor's copy expects a window to
+       take only while a set load is pending in that lane. A copy with the
+       change passes ``workload``, ``rate25``, ``modes``, ``offsets``,
+       ``coefficients`` and ``capacity``, whose second part makes the sets
+       decide the lane. Open.
+   * - top 7
+     - the select of lane 4's fill branch held at 1 for the statement that
+       ends the fill
+     - The fill row counter wraps to 0 at the end of a fill and stays there,
+       so the condition that ends a fill never holds outside one. A copy in
+       which the fill never ends fails nine runs.
+   * - top 23
+     - bit 3 of the state held at 0 in the compare of the power
+       controller's first state
+     - A copy written by hand, in which ``UP_FILL`` also takes the first
+       state's branch, breaks every 50G entry and fails ten runs, so the
+       command's change acts in a way that was not found. Open.
+   * - top 28
+     - bit 3 of the previous set-free time inverted in the distributor
+     - The previous window's free time decides a set's new free time only
+       when it is later than the new window's own result, which the
+       detector order of one lane makes rare. A copy with the change passes
+       the same six runs as top 6. Open.
 
 Not covered
 -----------

@@ -9,7 +9,7 @@ package mlse_model_pkg;
   localparam int LANES = 8;
   localparam int SETS = 2;
   localparam int DECISION_ENTRIES = 24;
-  localparam int ORDER_DEPTH = 32;
+  localparam int ORDER_LIMIT = 48;
   localparam int DELIMITER = 32;
   localparam int GAP_MIN = 128;
   localparam int LEAD_MIN = 96;
@@ -534,6 +534,7 @@ package mlse_model_pkg;
     int frame_base;
     bit last_vdd_sw_good;
     bit in_reset;
+    int power_up_edges;
 
     // scheduler and windows
     int accepted;
@@ -557,6 +558,7 @@ package mlse_model_pkg;
     int late_starts;
     int order_doubts;
     int coef_doubts;
+    int negative_decided;
     reference_c reference_queue[$];
     int loose_until;
 
@@ -595,11 +597,13 @@ package mlse_model_pkg;
       late_starts = 0;
       order_doubts = 0;
       coef_doubts = 0;
+      negative_decided = 0;
       foreach (lane_windows[i])
         lane_windows[i] = 0;
       stream.delete();
       stream_cycle.delete();
       last_vdd_sw_good = 0;
+      power_up_edges = 0;
       core_reset();
     endfunction
 
@@ -681,6 +685,14 @@ package mlse_model_pkg;
                         bit bwm_valid, bit bwm_ready, bit [52:0] bwm_data,
                         bit dec_valid, dec_word_t dec, bit vdd_sw_good, bit vdd_sw_req);
       cycle++;
+
+      // From a random start the outputs mean nothing until the first reset has acted, which takes
+      // its minimum length because the units take the core reset through registers.
+      if (power_up_edges < 4) begin
+        if (!rst_n)
+          power_up_edges++;
+        dec_valid = 0;
+      end
       if (dec_valid) begin
         if (in_reset)
           fail("mac_dec_valid high while the core is in reset");
@@ -831,7 +843,8 @@ package mlse_model_pkg;
     endfunction
 
     // distributor
-    function bit lane_ready(lane_c lane, window_c w, int t, bit pessimistic, output string reason);
+    function bit lane_ready(lane_c lane, window_c w, int t, bit pessimistic, output string reason,
+                            input bit skip_negative = 0);
       int ta;
       int q;
       int held;
@@ -850,7 +863,8 @@ package mlse_model_pkg;
       if (lane.newest != null)
         reason = {reason, slot_conflicts(lane.newest, 0, w, ta, q, "")};
       if (lane.second != null)
-        reason = {reason, slot_conflicts(lane.second, lane.newest.words, w, ta, q, " of the second newest")};
+        reason = {reason, slot_conflicts(lane.second, lane.newest.words, w, ta, q, " of the second newest",
+                                         skip_negative)};
       held = 0;
       foreach (lane.holding[h])
         held += entries_held(lane.holding[h], t, pessimistic);
@@ -870,8 +884,10 @@ package mlse_model_pkg;
 
     // The second newest window's slots lie further back by the newest window's words. A word index
     // below 0 counts as 0 and is still checked, because the new window's first word can land in a
-    // slot that the detector has yet to read.
-    function string slot_conflicts(window_c held, int behind, window_c w, int ta, int q, string which);
+    // slot that the detector has yet to read. skip_negative leaves such a check out instead, only
+    // to find the windows in which the two readings choose different lanes.
+    function string slot_conflicts(window_c held, int behind, window_c w, int ta, int q, string which,
+                                   bit skip_negative = 0);
       string text;
       text = "";
       for (int r = 0; r < 4; r++)
@@ -883,6 +899,10 @@ package mlse_model_pkg;
           if (last_two < held.first_word[r])
             last_two = held.first_word[r];
           last_two += SLOTS - held.words - behind;
+          if (skip_negative && first < 0)
+            first = w.words;
+          if (skip_negative && last_two < 0)
+            last_two = w.words;
           if (first < 0)
             first = 0;
           if (last_two < 0)
@@ -918,11 +938,11 @@ package mlse_model_pkg;
         order_peak[0] = occupancy;
       if (occupancy_pessimistic > order_peak[1])
         order_peak[1] = occupancy_pessimistic;
-      if ((occupancy >= ORDER_DEPTH) != (occupancy_pessimistic >= ORDER_DEPTH)) begin
+      if ((occupancy >= ORDER_LIMIT) != (occupancy_pessimistic >= ORDER_LIMIT)) begin
         order_doubts++;
         note($sformatf("order queue full only with the slower merge for %s", w.describe()));
       end
-      if (occupancy >= ORDER_DEPTH) begin
+      if (occupancy >= ORDER_LIMIT) begin
         w.dropped = 1;
         count_lost++;
         windows_dropped++;
@@ -955,6 +975,11 @@ package mlse_model_pkg;
         else
           reasons = {reasons, $sformatf(" lane %0d:%s;", candidate, reason)};
       end
+      if (chosen != lane_if_skipped(w, t, lanes_in_mode)) begin
+        negative_decided++;
+        if (verbose)
+          $display("MODEL cycle %0d: a word index below 0 decides the lane of %s", cycle, w.describe());
+      end
       if (chosen < 0) begin
         w.lost = 1;
         w.assigned = 0;
@@ -977,6 +1002,18 @@ package mlse_model_pkg;
         schedule(lanes[chosen], w);
       compute_queue.push_back(w);
       time_window(w);
+    endfunction
+
+    // the lane that would take the window if checks with a word index below 0 were skipped
+    function int lane_if_skipped(window_c w, int t, int lanes_in_mode);
+      string reason;
+      for (int i = 1; i <= LANES; i++) begin
+        int candidate;
+        candidate = (last_lane + i) % LANES;
+        if (candidate < lanes_in_mode && lane_ready(lanes[candidate], w, t, 0, reason, 1))
+          return candidate;
+      end
+      return -1;
     endfunction
 
     function void schedule(lane_c lane, window_c w);
@@ -1281,7 +1318,7 @@ package mlse_model_pkg;
     function void mode_seen(bit [31:0] status);
       if (status[ST_SEQ_BUSY])
         return;
-      if (status[ST_MODE] && !mode50) begin
+      if (status[ST_MODE] && (!mode50 || (!upper_on && entry_pending && status[15:8] == 8'hFF))) begin
         mode50 = 1;
         upper_on = 1;
         for (int i = 4; i < LANES; i++) begin
@@ -1326,7 +1363,7 @@ package mlse_model_pkg;
     function void register_write(bit [11:0] address, bit [31:0] data);
       case (address)
         REG_CTRL: begin
-          if (data[0] && !mode50)
+          if (data[0] && (!mode50 || !upper_on))
             entry_pending = 1;
           if (!data[0] && mode50)
             exit_pending = 1;

@@ -509,15 +509,23 @@ package mlse_tb_pkg;
       repeat (count) @(posedge bus.hclk);
     endtask
 
-    // resets of the port, released on their own clock
-    task reset_port(int length = 8);
+    // both port resets together, each at its minimum length unless asked longer and released on
+    // its own clock
+    task reset_port(int length = 4);
       bus.rst_n = 0;
       bus.hresetn = 0;
-      cycles(length);
-      @(negedge bus.hclk);
-      bus.hresetn = 1;
-      @(negedge bus.clk);
-      bus.rst_n = 1;
+      fork
+        begin
+          hcycles(4);
+          @(negedge bus.hclk);
+          bus.hresetn = 1;
+        end
+        begin
+          cycles(length);
+          @(negedge bus.clk);
+          bus.rst_n = 1;
+        end
+      join
       hcycles(4);
     endtask
 
@@ -768,6 +776,8 @@ package mlse_tb_pkg;
                model.bit_errors);
       $display("MODEL order queue at most %0d records (%0d with the slower merge)", model.order_peak[0],
                model.order_peak[1]);
+      if (model.negative_decided > 0)
+        $display("MODEL %0d windows placed by a check with a word index below 0", model.negative_decided);
       if (model.late_starts > 0)
         $display("MODEL %0d detectors started from their own window's result", model.late_starts);
       if (model.condition5_doubts + model.order_doubts + model.coef_doubts > 0)

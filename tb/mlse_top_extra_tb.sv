@@ -68,6 +68,15 @@ module mlse_top_extra_tb;
     forever #1.25 hclk = ~hclk;
   end
 
+  // The design's assertions are held off until the first core reset has acted, because a random
+  // start leaves the lanes' reset registers unknown for a few cycles.
+  initial begin
+    $assertoff;
+    @(posedge bus.rst_n);
+    repeat (4) @(posedge clk);
+    $asserton;
+  end
+
   // watchdog
   initial begin
     int limit;

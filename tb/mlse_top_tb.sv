@@ -13,6 +13,10 @@ module mlse_top_tb;
   localparam int DENSE_LENGTH = 8 * WINDOW + 1;
   localparam int WORKLOAD_BURSTS = 48;
   localparam int RATE25_BURSTS = 8;
+  localparam int CAPACITY_SHORT = 48;
+  localparam int CAPACITY_RECORDS = 36;
+  localparam int SATURATION_BURSTS = 12;
+  localparam int SATURATION_LENGTH = 1025;
 
   mlse_top_if bus (
     .clk (clk),
@@ -70,6 +74,15 @@ module mlse_top_tb;
     hclk = 0;
     #0.377;
     forever #1.25 hclk = ~hclk;
+  end
+
+  // The design's assertions are held off until the first core reset has acted, because a random
+  // start leaves the lanes' reset registers unknown for a few cycles.
+  initial begin
+    $assertoff;
+    @(posedge bus.rst_n);
+    repeat (4) @(posedge clk);
+    $asserton;
   end
 
   // watchdog
@@ -464,6 +477,12 @@ module mlse_top_tb;
       env.coef_read(lane, 100, 0, data, 0, waits);
       env.coef_read(lane, 3, lane % 2, data, 0, waits);
     end
+
+    // a write of one half leaves the other half of the row alone
+    for (int lane = 0; lane < 8; lane++) begin
+      env.coef_write(lane, 100, 1, row[127:64], 0, waits);
+      env.coef_read(lane, 100, 0, data, 0, waits);
+    end
     env.coef_read(2, 200, 1, data, 0, waits);
     env.wait_drained(at / 48 + 800);
     if (env.ahb_max_waits > 24)
@@ -483,14 +502,52 @@ module mlse_top_tb;
       env.fail($sformatf("lane 5 error took %0d wait states", waits));
     env.coef_read(5, 100, 1, data, 1, waits);
     env.coef_read(1, 100, 0, data, 0, waits);
+    saturate();
     env.check_plans();
     env.check_quiet();
+  endtask
+
+  // A loud channel through a row with a large centre tap and gain drives the equalized samples
+  // and the outer levels to their limits. The row is the default, so that lanes 4 to 7 start
+  // every ONU from it after the 50G entry, and its four levels are crowded together near the
+  // bottom of their range, so that a level one step off changes decisions.
+  task automatic saturate();
+    int taps[7];
+    int levels[4];
+    bit [127:0] row;
+    bit [63:0] data;
+    int waits;
+    int at;
+    plan_c plan;
+    taps = '{200, 2047, 200, 0, 0, 0, 0};
+    levels = '{-247, -245, -243, -249};
+    row = coef_row(taps, 63, levels);
+    for (int w = 0; w < 4; w++)
+      env.ahb.write(REG_COEF_DEFAULT + 12'(4 * w), row[32*w +: 32]);
+    env.enter50();
+    env.new_frame(2500);
+    at = env.first_start();
+    for (int k = 0; k < SATURATION_BURSTS; k++) begin
+      plan = env.make_plan(150 + k, at, SATURATION_LENGTH);
+      plan.channel = new(16.0, 0.0, 0.0);
+
+      // one burst on a steady line, at the lowest or the highest level
+      if (k == 1)
+        foreach (plan.data[i])
+          plan.data[i] = 0;
+      env.place(plan);
+      at += plan.length + GAP_MIN;
+    end
+    env.wait_drained(at / 48 + 600);
+    for (int lane = 4; lane < 8; lane++)
+      env.coef_read(lane, 150 + lane % 2, 1, data, 0, waits);
   endtask
 
   // loss of VDD_SW in 50G traffic, 50G with lanes 4 to 7 lost, and a rail that never comes
   task automatic run_rail();
     bit [31:0] status;
     int at;
+    int polls;
     env.clean = 1;
     env.noise = 0.0;
     env.reset_port();
@@ -498,7 +555,7 @@ module mlse_top_tb;
     env.ahb.write(REG_SEQ_TIMEOUT, 600);
     env.enter50();
     env.new_frame(6000);
-    at = env.pack(env.first_start(), '{4096, 4096, 4096}, '{91, 92});
+    at = env.pack(env.first_start(), '{1000, 1000, 1000, 1000, 4096, 4096}, '{91, 92});
     env.wait_symbol(env.first_start() + 5000);
     env.rail_fault = 1;
     env.step("rail lost");
@@ -514,8 +571,21 @@ module mlse_top_tb;
     env.check_quiet();
     read_lost_status();
 
-    // 25G after the loss, then a 50G request on a rail that never comes good
+    // a 50G request in this state brings lanes 4 to 7 back once the rail is good
     env.rail_fault = 0;
+    env.ahb.write(REG_CTRL, 1);
+    polls = 0;
+    do begin
+      env.hcycles(8);
+      env.read_status(status);
+      polls++;
+    end while ((status[15:8] != 8'hFF || status[ST_SEQ_BUSY]) && polls < 200);
+    if (status[15:8] != 8'hFF || !status[ST_MODE] || !status[ST_VDD_SW_REQ])
+      env.fail($sformatf("50G request after the rail loss: STATUS 0x%08h", status));
+    at = env.pack(env.first_start(), '{1025, 2049}, '{97, 98});
+    env.wait_drained(at / 48 + 800);
+
+    // 25G, then a 50G request on a rail that never comes good
     env.enter25();
     env.ahb.write(REG_CTRL, 2);
     env.new_frame(2500);
@@ -540,7 +610,7 @@ module mlse_top_tb;
       env.fail($sformatf("after the rail loss STATUS is 0x%08h", status));
   endtask
 
-  // a full window followed by 16-symbol payloads at the minimum gap
+  // full windows followed by one-symbol and 16-symbol payloads at the minimum gap
   task automatic run_capacity();
     int lengths[$];
     int at;
@@ -549,15 +619,31 @@ module mlse_top_tb;
     env.enter50();
     env.new_frame(2500);
     lengths = '{512};
-    repeat (24)
-      lengths.push_back(16);
+    repeat (CAPACITY_SHORT)
+      lengths.push_back(1);
     lengths.push_back(512);
     repeat (24)
       lengths.push_back(16);
     at = env.pack(env.first_start(), lengths, '{101, 102, 103});
+
+    // Eight full windows hold every lane, and one-symbol payloads of eight ONUs in turn then
+    // crowd onto the lanes that finish first, so that coefficient sets decide the lane.
+    lengths = '{DENSE_LENGTH};
+    repeat (CAPACITY_SHORT)
+      lengths.push_back(1);
+    at = env.pack(at, lengths, '{104, 105, 106, 107, 108, 109, 110, 111, 112});
     env.wait_drained(at / 48 + 600);
     env.check_plans();
     env.check_quiet();
+
+    // The one-symbol payloads behind a full window hold the most records that a legal map can
+    // put in the order queue. Fail if the stimulus no longer reaches that, or if any window is lost.
+    if (env.model.order_peak[0] < CAPACITY_RECORDS)
+      env.fail($sformatf("order queue reached only %0d records, the run needs %0d", env.model.order_peak[0],
+                         CAPACITY_RECORDS));
+    if (env.model.windows_lost + env.model.windows_dropped > 0)
+      env.fail($sformatf("%0d windows lost and %0d dropped on a legal map", env.model.windows_lost,
+                         env.model.windows_dropped));
   endtask
 
   // scan enable and test mode with VDD_SW on leave the rail and the clamps alone
@@ -596,8 +682,8 @@ module mlse_top_tb;
     join
     env.cycles(8);
     env.read_status(status_after);
-    if (status_after[ST_MODE] != status_before[ST_MODE] || status_after[15:8] != status_before[15:8] ||
-        status_after[ST_VDD_SW_REQ] != status_before[ST_VDD_SW_REQ])
+    // LANE_READY comes from scanned lane state, which a shift overwrites in a netlist
+    if (status_after[ST_MODE] != status_before[ST_MODE] || status_after[ST_VDD_SW_REQ] != status_before[ST_VDD_SW_REQ])
       env.fail($sformatf("STATUS 0x%08h before scan, 0x%08h after", status_before, status_after));
   endtask
 

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tests/bench.sh [RUN ...]   (no argument runs every run of both benches)
-# BENCH_BUILD sets the build folder, build/bench by default, and BENCH_JOBS the compile jobs (4).
+# BENCH_BUILD sets the build folder, build/bench by default, BENCH_JOBS the compile jobs (4) and
+# BENCH_RTL the RTL folder (rtl), so that a changed copy of the RTL can be run.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,6 +9,7 @@ build=${BENCH_BUILD:-build/bench}
 kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
 period_ns=0.9645
 jobs=${BENCH_JOBS:-4}
+rtl=${BENCH_RTL:-rtl}
 main_runs="workload rate25 idle modes resets crossing map offsets coefficients rail capacity scan"
 extra_runs="odd50 odd25 long25 capacity25"
 mkdir -p "$build"
@@ -18,7 +20,7 @@ build_bench() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
     --top-module "$top" --Mdir "$build/$top" -o "$top" \
     "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
-    tb/fakeram_256x64.sv rtl/*.sv \
+    tb/fakeram_256x64.sv "$rtl"/*.sv \
     tb/mlse_top_if.sv tb/mlse_model_pkg.sv tb/mlse_tb_pkg.sv "tb/$top.sv" > "$build/$top.build.log" 2>&1 || {
     grep -m 20 "%Error" "$build/$top.build.log"
     return 1
