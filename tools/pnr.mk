@@ -4,6 +4,3 @@ ROUTER ?= laypnr
 ROUTER_VERSION = $(ROUTER) --version
 ROUTER_CHECK = $(ROUTER) -exit -no_splash -no_init
 run_router = $(ROUTER_CHECK) $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
-
-# the router's own settings, which the top's stage scripts read
-export ROUTER_SETTINGS := tools/router_settings.tcl
