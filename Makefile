@@ -46,7 +46,7 @@ LEVEL_SCRIPTS_floorplan := pdn.tcl
 # writes the same database again leaves the later ones alone.
 define stage_pnr
 $(PNR_BUILD)/$(1)/$(2).sha256: $(3) $(VIEWS_$(1)) tools_always
-	$$(call stamp,$$@,$(ROUTER_VERSION); sha256sum $(3) $(VIEWS_$(1)) $(SDC_FILES_$(1)) $(SCRIPTS_$(2)) $(ROUTER_SETTINGS) $(addprefix flow/$(1)/,settings.tcl $(2).tcl $(LEVEL_SCRIPTS_$(2))))
+	$$(call stamp,$$@,$(ROUTER_VERSION); sha256sum $(3) $(VIEWS_$(1)) $(SDC_FILES_$(1)) $(SCRIPTS_$(2)) $(addprefix flow/$(1)/,settings.tcl $(2).tcl $(LEVEL_SCRIPTS_$(2))))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).sha256
 	NETLIST=$(NETLIST_$(1)) OUT=$(PNR_BUILD)/$(1) $(ENV_$(1)) $$(call run_router,flow/$(1)/$(2).tcl,$(PNR_BUILD)/$(1)/$(2).log)
