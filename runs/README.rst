@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something, failed ones too. Timing is at
 the slow corner with 5% derate, 30 ps setup uncertainty, scan flip-flops and
-clock gates, and ideal clocks (no run has built a clock tree yet). Columns
-that a stage does not produce are left empty; a run that did not reach
-routing has no DRC count.
+clock gates; placement runs use ideal clocks and later runs the built tree
+and extracted wires. Hold is at the fast corner. Columns that a stage does
+not produce are left empty; a run that did not reach routing has no DRC
+count.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,113 @@ routing has no DRC count.
      -
      - 29.7 mW typical
      - lane-power-01.rst
+   * - mutants-04 to 08
+     - lane, top
+     - mutant check
+     -
+     -
+     -
+     -
+     -
+     - 83% lane, 73% top (85% needed)
+     - mutants-02.rst
+   * - route-lane-01
+     - lane
+     - routed to GDS
+     - +22.2
+     - 0
+     - +9.8
+     - 2 edges
+     - 0
+     - 56,078 cells, 10,747 um2, 63%
+     - route-lane-01.rst
+   * - signoff-lane-01
+     - lane
+     - whole sign-off
+     - +30.1
+     - 0
+     - -33.0 (shift SS)
+     -
+     - 0 judged
+     - 62.6%
+     - signoff-lane-01.rst
+   * - route-lane-02
+     - lane
+     - final, GDS, views
+     - +29.0
+     - 0
+     - +8.5
+     - 2 edges
+     - 0
+     - 55,993 cells, 10,737 um2, 63%
+     - route-lane-01.rst
+   * - signoff-lane-02
+     - lane
+     - whole sign-off
+     - +35.8
+     - 0
+     - +8.3
+     -
+     - 0 judged
+     - 62.5%
+     - signoff-lane-01.rst
+   * - route-top-01
+     - top
+     - detailed route (placed lane views)
+     -
+     -
+     -
+     - 3 edges
+     - 16 shorts
+     -
+     - route-top-01.rst
+   * - route-top-02
+     - top
+     - eco (routed lane views)
+     - +31.6
+     - 0
+     - +9.1
+     - 0
+     - 0
+     -
+     - route-top-01.rst
+   * - route-top-03
+     - top
+     - final, GDS
+     - +37.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 59,649 cells
+     - route-top-01.rst
+   * - route-top-04
+     - top
+     - final, GDS (router's noise cures on)
+     - +14.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 65,776 cells, 153,142 um2
+     - route-top-01.rst
+   * - route-top-05
+     - top
+     - stopped before detailed route (noise cures off)
+     - +60.7 (global)
+     -
+     - -9.7 (global)
+     - 1 edge
+     -
+     -
+     - route-top-01.rst
+   * - scripts-01
+     - lane, top
+     - project simulations
+     -
+     -
+     -
+     -
+     -
+     - all pass
+     - scripts-01.rst
