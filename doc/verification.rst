@@ -263,9 +263,8 @@ Runs
    * - ``scan``
      - main
      - ``test_mode`` and ``scan_en`` toggled in 50G; ``vdd_sw_req`` steady,
-       STATUS mode and request bits unchanged (not the lane-ready bits,
-       which come from scanned lane state that a shift overwrites in a
-       netlist)
+       through the shift; then a core reset and a new 50G entry bring every
+       lane back ready (a shift overwrites scanned state in a netlist)
      - scan and the rail
    * - ``odd50``, ``odd25``
      - extra

@@ -680,11 +680,15 @@ module mlse_top_tb;
         end
       end
     join
+    // A shift leaves every scanned register as it found it only in the RTL,
+    // so the port must come back through a core reset and a new 50G entry.
     env.cycles(8);
+    env.core_reset(4);
+    env.hcycles(8);
+    env.enter50();
     env.read_status(status_after);
-    // LANE_READY comes from scanned lane state, which a shift overwrites in a netlist
-    if (status_after[ST_MODE] != status_before[ST_MODE] || status_after[ST_VDD_SW_REQ] != status_before[ST_VDD_SW_REQ])
-      env.fail($sformatf("STATUS 0x%08h before scan, 0x%08h after", status_before, status_after));
+    if (!status_after[ST_MODE] || status_after[15:8] != 8'hFF || !status_after[ST_VDD_SW_REQ])
+      env.fail($sformatf("STATUS 0x%08h before scan, 0x%08h after scan and a new 50G entry", status_before, status_after));
   endtask
 
   initial begin
