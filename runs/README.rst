@@ -281,3 +281,23 @@ count.
      -
      - all pass
      - scripts-01.rst
+   * - signoff-top-01
+     - top
+     - whole sign-off
+     - see record
+     - 0
+     - see record
+     -
+     - see record
+     - 65,776 cells
+     - signoff-top-01.rst
+   * - scripts-02
+     - lane, top
+     - project checks
+     - +35.3 (flat)
+     - 0
+     - +7.5 (flat)
+     -
+     -
+     - idle 4.67%, SLVT 6.48%
+     - scripts-02.rst
