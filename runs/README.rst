@@ -284,11 +284,11 @@ count.
    * - signoff-top-01
      - top
      - whole sign-off
-     - see record
+     - +63.6
      - 0
-     - see record
+     - +7.5
      -
-     - see record
+     - 140 judged
      - 65,776 cells
      - signoff-top-01.rst
    * - scripts-02

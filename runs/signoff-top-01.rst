@@ -34,6 +34,7 @@ Misses
    fail unlisted/func50: 1 crossings with no [[crossing]] entry: u_fabric_reset_core.stable_n (clk) to u_ahb_bridge.u_link_sync.meta (hclk)
    fail reset/rst_n: hresetn to u_ahb_bridge.answer: stage 1 of 2 (u_ahb_bridge.answer) must feed one flip-flop of its own clock and nothing else, ...
    fail port_buffers: 3 ports meet logic with no buffer or pad between: ahb_hready, ahb_hsel, ahb_htrans[1]
+   fail rule/M4.S.2: 140 of 'Min. horizontal spacing between M4 : 40nm' at (308.94, 308.68) in mlse_top, ... and 137 more; stock blocks have none
    fail final/test=scan: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: CHECK FAIL cycle 975: STATUS 0x0003ff01 before scan, 0x00000032 after
 
 The unread AHB inputs (burst, protection and the low transfer-type bit) are
@@ -55,6 +56,13 @@ the AND of ``hsel``, ``htrans[1]`` and ``hready`` that starts a transfer
 sits on the ports in the final netlist, so a later repair removed the port
 buffers. route-top-03, with the router's noise cures off, kept them.
 
+The DRC deck, run on 372 of the die's 1,856 windows, found 140 markers of
+the 40 nm horizontal M4 spacing rule in the top cell, all near (308.9,
+308.7) um, and 799,565 markers in 17 rules that stock blocks break too,
+which are not judged. The router reported no violation, so the markers lie
+where the router's rules and the deck differ; they have not been analysed
+yet.
+
 The gate-level ``scan`` run read STATUS after a shift, which overwrites the
 power controller's and the lanes' scanned state in a netlist. The bench now
 checks the rail request through the shift and then a core reset and a new
@@ -63,7 +71,18 @@ checks the rail request through the shift and then a core reset and a new
 Figures
 -------
 
-FIGURES
+::
+
+   figures: bench_decided_bits_per_cycle=48 bench_cycles=5545 bench_decided_bits_per_cycle_25g=24 synth_cells=43149
+     die_area_um2=1.8237e+05 core_area_um2=21548 cell_area_um2=9961.9 wire_length_um=8.1987e+05 power_mw=215.33
+     period_ns=0.9645 setup_slack_ns=0.063628 hold_slack_ns=0.00751 timed_endpoints=92188
+   SIGNOFF FAIL mlse_top (not signed off): 22 passed; failed: gatesim, structure, crossings, drc, electrical, levels; open: mutants
+
+Setup slack is +63.6 ps and hold slack +7.5 ps over 92,188 endpoints, with
+the lane's views. Power is 215.3 mW at the workload, each lane counted with
+the 23.51 mW of its own run. The mutant check caught 22 of 30 (73.3%). The
+levels check failed because signoff-lane-02 says FAIL. The figures were
+written to ``runs/signoff.csv`` by the run's ``--record``.
 
 Not judged by this run: flat timing (the project's ``make flat-timing``,
 scripts-02), the clamps and power states of the UPF, and paths inside the
