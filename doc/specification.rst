@@ -200,20 +200,19 @@ of these hold:
    ``ta >= ta(previous) + 3``.
 3. Every detector of the third newest window of the lane has finished,
    ``E(r) <= ta`` for that window.
-4. For every active detector ``r`` of the newest window ``w``, no word of
-   the new window overwrites a slot that the detector still reads. With
-   ``j0(r) = fw(r) + 13 - n(w)`` and ``j1(r) = max(fw(r), lw(r) - 1) + 13 -
-   n(w)``, the new words that land in the sub-window's slots and in its last
-   two slots:
+4. For every active detector ``r`` of the second newest window ``w2``, no
+   word of the new window overwrites a slot that the detector still reads.
+   With ``w`` the newest window, ``j0(r) = fw(r) + 26 - n(w2) - n(w)`` and
+   ``j1(r) = max(fw(r), lw(r) - 1) + 26 - n(w2) - n(w)`` are the new words
+   that land in the sub-window's first slot and in its last two slots:
 
    * either ``j1(r) >= n`` of the new window or ``a(j1(r)) >= E(r)``, and
    * either ``j0(r) >= n`` of the new window or ``a(j0(r)) >= E(r) - 20``.
 
-   The same two checks hold for every active detector of the second newest
-   window ``w2``, whose slots lie further back, with ``j0(r) = fw(r) + 13 -
-   n(w2) - n(w)`` and ``j1(r) = max(fw(r), lw(r) - 1) + 13 - n(w2) - n(w)``.
-   A ``j`` below 0 counts as 0, since that slot was already taken by the
-   newest window's words and is written again by the new window's first.
+   Neither index is below ``fw(r)``, since no window spans more than 13
+   words. The newest window needs no check: its first slot lies ``26 -
+   n(w)``, at least 13, words after the new window's first word, beyond the
+   new window's last.
 5. The decision buffer has room for the window's entries.
 6. A coefficient set holds the window's ONU, or a set is free at ``ta + 1``.
 
@@ -228,18 +227,26 @@ and the burst's words are short. A legal map needs at most 42 records: a
 at the minimum gap each leave their records behind it.
 
 The rule follows the slots of the sample buffer, which a lane fills in
-rotation. A detector reads its slots in order at two samples a cycle, so it
-leaves every slot but its last two at least 20 cycles before it finishes
-(``(49 - T) / 2`` cycles, rounded down, for ``T`` up to 7), and its last two
-slots when it finishes. Condition 4 therefore holds a new word back from every
-slot that a detector of the two newest windows still has to read, and
-condition 3 makes sure the window before them has finished. A lane therefore
-holds up to three windows in flight: one whose detectors run, and up to two
-that wait for their detectors. A one-symbol window between two full windows,
-as a payload of ``512k + 1`` symbols leaves, then costs its lane only its own
-detector time. Including the command latency ``c + 2`` and the
-word rate in the prediction is what lets a lane take its next full window
-before its detectors finish (issue found in review, see the review table).
+rotation and which holds the words of two full windows. A detector reads its
+slots in order at two samples a cycle, so it leaves every slot but its last
+two at least 20 cycles before it finishes (``(49 - T) / 2`` cycles, rounded
+down, for ``T`` up to 7), and its last two slots when it finishes. Condition 4
+therefore holds a new word back from every slot that a detector of the second
+newest window still has to read, the newest window's slots lie beyond the new
+window's words, and condition 3 makes sure the window before those two has
+finished. A lane therefore holds up to three windows in flight: one whose
+detectors run, and up to two that wait for their detectors. A one-symbol
+window between two full windows, as a payload of ``512k + 1`` symbols leaves,
+then costs its lane only its own detector time. Including the command latency
+``c + 2`` and the word rate in the prediction is what lets a lane take its
+next full window before its detectors finish (issue found in review, see the
+review table).
+
+With room for one window (13 slots), a full window needed 12 or 13 of the
+slots, so a lane could take one only when the detectors of its newest window
+had nearly finished, and legal maps that mix short and long payloads at the
+minimum gap lost windows (review table). With 26 slots the newest window never
+holds a new window back, and no legal map loses a window to the rule.
 
 Lane timing
 -----------
@@ -247,9 +254,10 @@ Lane timing
 All lane cycles are counted at the lane's input register.
 
 Sample buffer
-  13 word slots. Word ``j`` of a window is written at the end of cycle
-  ``a(j)`` into slot ``(base + j) mod 13``. The next window's ``base`` is
-  ``(base + n) mod 13``. After a lane reset ``base`` is 0.
+  26 word slots, the words of two full windows. Word ``j`` of a window is
+  written at the end of cycle ``a(j)`` into slot ``(base + j) mod 26``. The
+  next window's ``base`` is ``(base + n) mod 26``. After a lane reset
+  ``base`` is 0.
 
 Detector start
   Detector ``r`` of a window starts in cycle ``s(r) = max(a(lw(r)) + 1, F(r),
@@ -350,14 +358,28 @@ symbol at position -1 (the last warm-up symbol, the head bit).
 Sign-error LMS
 ~~~~~~~~~~~~~~
 
+The working copy of a detector holds each tap and level with ``F = 4``
+fraction bits below the stored word: a working tap ``cw(i)`` is 16-bit two's
+complement, in units of 1/16 of a tap LSB (14 fractional bits), and a working
+level ``lamw(j)`` is 13-bit two's complement, in units of 1/16 of a level LSB.
+A detector loads ``cw(i) = 16 * c(i)`` and ``lamw(j) = 16 * lambda(j)``. The
+equalizer and the branch metrics use the stored-word part, ``c(i) = cw(i) >>>
+4`` and ``lambda(j) = lamw(j) >>> 4``, so the datapath of the previous sections
+is unchanged.
+
 For each pair the LMS uses the signs ``sigma1 = sign(y(k) - lambda(j1))`` and
 ``sigma2 = sign(y(k+1) - lambda(j2))``, each -1, 0 or +1, with the levels that
 the branch metrics of that pair used. The update of pair ``q`` is
 
-* every tap but the centre tap: ``c(i) = sat12(c(i) - sigma1 * x(k + i - M) -
-  sigma2 * x(k + 1 + i - M))``;
-* ``lambda(j1) = sat9(lambda(j1) + sigma1)``, then ``lambda(j2) =
-  sat9(lambda(j2) + sigma2)``.
+* every tap but the centre tap: ``cw(i) = sat16(cw(i) - sigma1 * x(k + i - M)
+  - sigma2 * x(k + 1 + i - M))``;
+* ``lamw(j1) = sat13(lamw(j1) + sigma1)``, then ``lamw(j2) = sat13(lamw(j2) +
+  sigma2)``.
+
+A step is therefore 1/16 of a tap LSB for each unit of sample and 1/16 of a
+level LSB for each symbol. With steps of a whole LSB (the first design) the
+working copy wandered by several LSBs around its best value, and about 0.3%
+of the bits of a clean channel were decided wrongly (review table).
 
 The centre tap and the gain are not adapted.
 
@@ -377,12 +399,15 @@ Coefficients of a window
 
 Each detector adapts a working copy of the taps and levels, loaded from the
 window's coefficient set when it starts. The window's result is the working
-copy of detector 0 with the updates of all its pairs except the last 13; it
-replaces the set's contents when detector 0 finishes (cycle ``E(0)``), and the
-next window of the lane starts from it. The result of the other detectors is
-not kept. A detector loads the set as it stands in its own start cycle, so a
+copy of detector 0 with the updates of all its pairs except the last 13,
+rounded to the stored word: ``c(i) = sat12((cw(i) + 8) >>> 4)`` and
+``lambda(j) = sat9((lamw(j) + 8) >>> 4)``, half an LSB rounding up. It replaces
+the set's contents when detector 0 finishes (cycle ``E(0)``), and the next
+window of the lane starts from it. The result of the other detectors is not
+kept. A detector loads the set as it stands in its own start cycle, so a
 detector that starts after detector 0 of its own window has finished starts
-from that window's result.
+from that window's result. The sets, the SRAM rows and the coefficient word
+keep the stored word only.
 
 Coefficient store
 -----------------
