@@ -35,7 +35,7 @@ ENV_mlse_top := SDC=$(SDC_mlse_top) LANE_VIEWS=$(LANE_VIEWS)
 
 # shared scripts that each stage reads, and the level's own beside its stage script
 SCRIPTS_floorplan := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl
-SCRIPTS_place := $(SCRIPTS_floorplan) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl
+SCRIPTS_place := $(SCRIPTS_floorplan) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl flow/common/keep_port_buffers.tcl
 SCRIPTS_cts := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl flow/common/place_report.tcl
 SCRIPTS_route := $(SCRIPTS_cts) flow/common/route_report.tcl
 SCRIPTS_eco := $(SCRIPTS_route)

@@ -14,6 +14,7 @@ source flow/common/scan_stitch.tcl
 
 # every port that switches meets a buffer of its own, the scan ports too
 buffer_ports -inputs -outputs
+source flow/common/keep_port_buffers.tcl
 
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 

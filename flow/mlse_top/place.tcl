@@ -95,6 +95,7 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 
 # every port that switches meets a buffer of its own
 buffer_ports
+source flow/common/keep_port_buffers.tcl
 
 # scan_en and the resets reach every flip-flop and get buffer trees here
 estimate_parasitics -placement
