@@ -157,13 +157,17 @@ CI_OUT := build/ci
 
 .PHONY: ci function-mlse_lane function-mlse_top early-mlse_lane early-mlse_top bench
 # an explicit rule for each level, since make searches no pattern for a phony target
-$(foreach level,$(LEVELS),$(eval function-$(level): ; $$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(level).function))
+# The parts of ci run side by side (make -j), each at a fixed core count: the
+# top's mutants take about 11 GB a core, so that check gets two.
+CI_JOBS_mlse_lane := 4
+CI_JOBS_mlse_top := 2
+$(foreach level,$(LEVELS),$(eval function-$(level): ; $$(SIGNOFF) run signoff/$(level).toml -j $(CI_JOBS_$(level)) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(level).function))
 
 early-mlse_lane: $(PNR_BUILD)/mlse_lane/place.def
-	$(SIGNOFF) run signoff/mlse_lane.toml --early $(PNR_BUILD)/mlse_lane/place.def --out $(CI_OUT)/mlse_lane.early
+	$(SIGNOFF) run signoff/mlse_lane.toml -j 2 --early $(PNR_BUILD)/mlse_lane/place.def --out $(CI_OUT)/mlse_lane.early
 
 early-mlse_top: build/mlse_top/synth/mlse_top.v
-	$(SIGNOFF) run signoff/mlse_top.toml --early build/mlse_top/synth/mlse_top.v --out $(CI_OUT)/mlse_top.early
+	$(SIGNOFF) run signoff/mlse_top.toml -j 2 --early build/mlse_top/synth/mlse_top.v --out $(CI_OUT)/mlse_top.early
 
 ci: function-mlse_lane function-mlse_top random-start place-mlse_lane check-mlse_lane constraints-mlse_lane equiv-mlse_lane early-mlse_lane early-mlse_top
 
@@ -173,7 +177,7 @@ bench:
 # the reset and crossing runs from a random initial state, five seeds
 .PHONY: random-start
 random-start:
-	BENCH_BUILD=build/random_start tests/random_start.sh
+	BENCH_BUILD=build/random_start BENCH_JOBS=2 tests/random_start.sh
 
 # The whole sign-off of each level, every mode, the lane first, since the
 # top's run reads the lane's verdict from build/signoff.
