@@ -183,8 +183,9 @@ Lane readiness and assignment
 The distributor gives each window to the next lane in rotation that can accept
 it: it tries the lanes after the one that took the previous window, in
 increasing order with wrap-around (lanes 0 to 7 in 50G, 0 to 3 in 25G), and
-the first that passes every condition below takes the window. After a core
-reset the rotation starts at lane 0.
+the first that passes every condition below takes the window. A window that
+no lane takes leaves the rotation where it was. After a core reset the
+rotation starts at lane 0.
 
 The distributor decides from its own copy of each lane's schedule, which
 follows the lane timing below exactly, so no status round trip limits the
@@ -222,9 +223,12 @@ with status 1, and ``CNT_LOST`` counts it. The order queue has 52 places and
 the distributor assigns a window only while fewer than 48 records are held,
 since up to three records are still on their way behind the count. If the
 queue is full, a window is dropped without a record, counted in ``CNT_LOST``
-and the burst's words are short. A legal map needs at most 42 records: a
-512-symbol payload in 50G keeps its lane busy while 32 or more short payloads
-at the minimum gap each leave their records behind it.
+and the burst's words are short. A 512-symbol payload in 50G keeps its lane
+busy while 32 or more short payloads at the minimum gap each leave their
+records behind it, which needs 42 records. Since a lane may now hold a full
+window that waits behind two others, that figure is no longer a bound, and
+the queue's size is not derived again for the sample buffer of 26 slots
+(review table).
 
 The rule follows the slots of the sample buffer, which a lane fills in
 rotation and which holds the words of two full windows. A detector reads its
@@ -246,7 +250,10 @@ With room for one window (13 slots), a full window needed 12 or 13 of the
 slots, so a lane could take one only when the detectors of its newest window
 had nearly finished, and legal maps that mix short and long payloads at the
 minimum gap lost windows (review table). With 26 slots the newest window never
-holds a new window back, and no legal map loses a window to the rule.
+holds a new window back. Condition 3 and the two coefficient sets of a lane
+still limit it to three windows in flight, and a legal map in which every lane
+holds a long window and two one-symbol windows behind it still loses the next
+window (review table).
 
 Lane timing
 -----------
@@ -362,14 +369,17 @@ The working copy of a detector holds each tap and level with ``F = 4``
 fraction bits below the stored word: a working tap ``cw(i)`` is 16-bit two's
 complement, in units of 1/16 of a tap LSB (14 fractional bits), and a working
 level ``lamw(j)`` is 13-bit two's complement, in units of 1/16 of a level LSB.
-A detector loads ``cw(i) = 16 * c(i)`` and ``lamw(j) = 16 * lambda(j)``. The
-equalizer and the branch metrics use the stored-word part, ``c(i) = cw(i) >>>
-4`` and ``lambda(j) = lamw(j) >>> 4``, so the datapath of the previous sections
-is unchanged.
+The working copy is kept half an LSB up, so that its stored-word part is the
+working value rounded to the nearest LSB: a detector loads ``cw(i) = 16 *
+c(i) + 8`` and ``lamw(j) = 16 * lambda(j) + 8``, and the equalizer and the
+branch metrics use ``c(i) = cw(i) >>> 4`` and ``lambda(j) = lamw(j) >>> 4``.
+The datapath of the previous sections is therefore unchanged, and the value
+that a window decides with is the value that it hands on.
 
 For each pair the LMS uses the signs ``sigma1 = sign(y(k) - lambda(j1))`` and
 ``sigma2 = sign(y(k+1) - lambda(j2))``, each -1, 0 or +1, with the levels that
-the branch metrics of that pair used. The update of pair ``q`` is
+the branch metrics of that pair used, and the raw samples that the pair read
+in S0, which travel with it. The update of the pair is
 
 * every tap but the centre tap: ``cw(i) = sat16(cw(i) - sigma1 * x(k + i - M)
   - sigma2 * x(k + 1 + i - M))``;
@@ -399,9 +409,9 @@ Coefficients of a window
 
 Each detector adapts a working copy of the taps and levels, loaded from the
 window's coefficient set when it starts. The window's result is the working
-copy of detector 0 with the updates of all its pairs except the last 13,
-rounded to the stored word: ``c(i) = sat12((cw(i) + 8) >>> 4)`` and
-``lambda(j) = sat9((lamw(j) + 8) >>> 4)``, half an LSB rounding up. It replaces
+copy of detector 0 with the updates of all its pairs except the last 13, in
+the stored word: ``c(i) = cw(i) >>> 4`` and ``lambda(j) = lamw(j) >>> 4``,
+which the saturation of the working copy keeps in range. It replaces
 the set's contents when detector 0 finishes (cycle ``E(0)``), and the next
 window of the lane starts from it. The result of the other detectors is not
 kept. A detector loads the set as it stands in its own start cycle, so a
@@ -509,8 +519,9 @@ those lanes are cleared.
 Throughput
 ----------
 
-A window of ``D`` symbols keeps a detector busy for ``ceil(D/4)/2 + 12``
-cycles, so a lane costs about ``D/8 + 12`` cycles for it. Against the
+A window of ``D`` symbols keeps a detector busy for ``N0/2`` cycles, with
+``N0`` the steps of its first sub-window (``ceil(D/4) + 24``, or 25 where
+``ceil(D/4)`` is odd), so a lane costs about ``D/8 + 12`` cycles for it. Against the
 densest legal map, a payload of ``P`` symbols in ``n`` windows followed by the
 minimum gap of 128 symbols needs ``48 (P/8 + 12n) / (P + 128)`` lanes in 50G:
 5.7 at ``P = 512``, 6.6 at ``P = 513`` and 7.1 for long bursts, against 8. In
