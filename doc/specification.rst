@@ -625,7 +625,10 @@ Both port resets are asserted asynchronously and released through a
 two-flop reset synchronizer in each clock domain that they clear, so a pulse
 of any length is seen in both domains and the minimum lengths cover the
 release. ``test_mode`` bypasses the synchronizers. Datapath registers carry no
-reset; control registers use a synchronous reset.
+reset; control registers use a synchronous reset, taken from a registered
+copy of one synchronizer's output, so that no register samples a reset's
+asynchronous assertion together with other logic. The bridge's core side is
+cleared by either port reset, each through such a copy.
 
 AHB access
 ----------

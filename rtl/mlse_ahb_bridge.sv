@@ -149,12 +149,7 @@ module mlse_ahb_bridge (
   logic [31:0] core_data;
   logic        core_error;
 
-  // The fabric reset arrives here asserted asynchronously, so the toggle
-  // and busy registers take their reset from a register of its own, as the
-  // core's units take theirs from a registered copy.
-  always_ff @(posedge clk) begin
-    core_link_rst_n <= core_rst_n & fabric_core_rst_n;
-  end
+  assign core_link_rst_n = core_rst_n & fabric_core_rst_n;
 
   mlse_sync u_request_sync (
     .clk  (clk),

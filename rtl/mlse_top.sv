@@ -90,14 +90,16 @@ module mlse_top (
     .rst_sync_n(fabric_core_rst_n)
   );
 
-  // One registered copy of the core reset for each unit. Each copy gets its
-  // own tree near its unit, and all of them release in the same cycle.
+  // One registered copy of the core reset for each unit, and one of the
+  // fabric reset for the bridge's core side. Each copy gets its own tree
+  // near its unit, and the core's copies release in the same cycle.
   logic scheduler_rst_n;
   logic delimiter_rst_n;
   logic distributor_rst_n;
   logic merge_rst_n;
   logic control_rst_n;
   logic spine_rst_n;
+  logic fabric_link_rst_n;
 
   always_ff @(posedge clk) begin
     scheduler_rst_n <= core_rst_n;
@@ -106,6 +108,7 @@ module mlse_top (
     merge_rst_n <= core_rst_n;
     control_rst_n <= core_rst_n;
     spine_rst_n <= core_rst_n;
+    fabric_link_rst_n <= fabric_core_rst_n;
   end
 
   logic rail_good;
@@ -530,7 +533,7 @@ module mlse_top (
     .ahb_hresp        (ahb_hresp),
     .clk              (clk),
     .core_rst_n       (control_rst_n),
-    .fabric_core_rst_n(fabric_core_rst_n),
+    .fabric_core_rst_n(fabric_link_rst_n),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -582,12 +585,12 @@ module mlse_top (
   // lane clocks, enables registered beside the root gates
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      lane_enable_next[i] = ~core_rst_n | lane_clock[i] | lane_active[i] | lane_read[i] | spine_read[i] | coef_active[i] | back_busy[i];
+      lane_enable_next[i] = ~control_rst_n | lane_clock[i] | lane_active[i] | lane_read[i] | spine_read[i] | coef_active[i] | back_busy[i];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!control_rst_n) begin
       lane_enable <= '1;
     end else begin
       lane_enable <= lane_enable_next;
