@@ -321,6 +321,24 @@ if {$level eq "mlse_lane"} {
   }
   judge [expr {$clamp_count > 0 && $far == 0}] "clamps at the lanes' edges" "$clamp_count clamps, $far away from their lane"
 
+  # every load of a switched lane's outputs is one of that lane's clamps
+  set unclamped {}
+  foreach number {4 5 6 7} {
+    set lane [dict get $lanes $number]
+    set group [$block findGroup clamps_$number]
+    foreach iterm [$lane getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && ($group eq "NULL" || [[$load getInst] getGroup] ne $group)} {
+          lappend unclamped "[[$load getInst] getName] ([$lane getName] [[$iterm getMTerm] getName])"
+        }
+      }
+    }
+  }
+  judge [expr {[llength $unclamped] == 0}] "switched outputs into clamps" "[llength $unclamped] loads of lanes 4 to 7 outside their clamps [lrange $unclamped 0 2]"
+
   # rail request and isolation enables kept out of scan
   set kept_out [list [[[source_of [[$block findBTerm vdd_sw_req] getNet]] getInst] getName]]
   foreach group [$block getGroups] {

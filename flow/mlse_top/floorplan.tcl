@@ -90,6 +90,13 @@ dict for {number insts} $clamps {
   foreach inst $insts {
     $group addInst $inst
   }
+
+  # no buffer may stand between a switched output and its clamp
+  foreach iterm [[dict get $lanes $number] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
   puts "floorplan: [llength $insts] clamps of lane $number in the spine below it"
 }
 

@@ -97,6 +97,20 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 buffer_ports
 source flow/common/keep_port_buffers.tcl
 
+# Timing repair would merge a clamp into the logic behind it, so the
+# clamps are kept as they are once their outputs have port buffers.
+set kept_clamps 0
+foreach group [$block getGroups] {
+  if {![string match clamps_* [$group getName]]} {
+    continue
+  }
+  foreach clamp [$group getInsts] {
+    $clamp setDoNotTouch 1
+    incr kept_clamps
+  }
+}
+puts "place: $kept_clamps clamps kept"
+
 # scan_en and the resets reach every flip-flop and get buffer trees here
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]

@@ -43,11 +43,14 @@ if {[file exists $congestion]} {
   file copy -force $congestion $::env(OUT)/route_congestion_first.rpt
 }
 
-# repair on the global routes, then a whole new global route
+# Repair on the global routes, then a whole new global route. Setup repair
+# keeps every buffer here: with removal allowed it took out 963, hold
+# repair then added 4,909 on the scan paths of the spine, and the new global
+# route left one gcell edge over (route-top-06).
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -55,12 +58,13 @@ check_placement -verbose
 set overflow [overfull_edges $block $congestion]
 
 # Detailed routing only starts on a design that nearly meets timing, since
-# repair after it costs a reroute of every touched net.
+# repair after it costs a reroute of every touched net, and whose global
+# routes leave at most a few gcell edges one track over.
 estimate_parasitics -global_routing
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "route: global route slack $setup_slack ps setup, $hold_slack ps hold, $overflow overfull gcell edges"
-if {$overflow > 0 || $setup_slack < -$route_setup_allowance || $hold_slack < -$route_hold_allowance} {
+if {$overflow > $route_overflow_allowance || $setup_slack < -$route_setup_allowance || $hold_slack < -$route_hold_allowance} {
   write_db $::env(OUT)/route_global.odb
   write_def $::env(OUT)/route_global.def
   error "route: the global routes overflow or miss timing by more than the allowance"
@@ -76,6 +80,20 @@ check_placement -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $route_iterations -verbose 1
+
+# the edges let over must have been resolved
+set violations 0
+set channel [open $::env(OUT)/route_drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+}
+close $channel
+if {$violations > 0} {
+  write_db $::env(OUT)/route_failed.odb
+  error "route: the detailed route left $violations violations"
+}
 
 # ASAP7 states no antenna rules, so this finds nothing there
 check_antennas -report_file $::env(OUT)/route_antenna.rpt

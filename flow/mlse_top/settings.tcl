@@ -51,4 +51,11 @@ set route_setup_allowance 20
 set route_hold_allowance 0
 set route_iterations 64
 set route_congestion_iterations 100
+
+# The grid's via stacks under every M7 strap take about a fifth of the
+# spine's vertical tracks. The global route then ends with one or two gcell
+# edges one track over on a strap column, in another place at each small
+# change of the netlist (route-top-06 to 11), and the detailed route has
+# resolved them (route-top-11: two edges, no violation left).
+set route_overflow_allowance 2
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
