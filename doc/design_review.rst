@@ -7,7 +7,8 @@ the specification (or the reason for none) and the test or run that covers
 it. Test names are runs of the top testbench (``+test=NAME``) or of the extra
 bench (``extra:NAME``), described in the verification plan
 (doc/verification.rst). A second review of the plan found the cases RC-1 to
-RC-6 at the end.
+RC-6, and a review of the changed sections for the sample buffer of 26 slots
+and the LMS working copies found RV-1 to RV-9, at the end of the table.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +144,9 @@ RC-6 at the end.
        rate, that every word is overwritten only after its last read by the
        detectors of the two newest windows, and a lane holds three windows
        in flight; the budget is checked at peak occupancy by the model.
-     - ``rate25``, ``extra:odd25``, ``extra:odd50``; residual cases in the
-       note below
+     - ``rate25``, ``extra:odd25``, ``extra:odd50``, ``extra:map_file`` on
+       the map cases of ``tests/cases``; closed by the sample buffer of 26
+       slots, see the note below
    * - RC-3
      - Scan shift through the ``vdd_sw_req`` and isolation-enable registers
        would switch the rail and the clamps during a test.
@@ -176,60 +178,130 @@ RC-6 at the end.
        detector delivers the decision of the last delimiter symbol as its head
        bit, and the merge starts from it.
      - ``offsets`` (delimiters ending in both line symbols)
+   * - RV-1
+     - In 25G, a map whose long payload leaves each of the four lanes with a
+       late full window and two one-symbol windows behind it loses the next
+       one-symbol window: condition 3 holds a lane to three windows in
+       flight (bursts (969, 512), (1609, 1), (1738, 513), (2379, 1025),
+       (3532, 1), (3661, 2049) and eight one-symbol bursts at the minimum gap).
+     - serious
+     - Not fixed. A lane would have to hold up to five windows, with more
+       coefficient sets, decision entries and schedule records in the
+       distributor. Listed as an open weakness.
+     - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``;
+       fails, listed as a miss
+   * - RV-2
+     - The bound of 42 order records was derived for a window that starts at
+       once; with 26 slots a full window can wait behind two others in its
+       lane (one 512-symbol payload and fourteen one-symbol payloads,
+       repeated 12 times in 50G).
+     - minor
+     - The specification no longer calls 42 a bound. The reference model
+       loses no window on the case, so the 52 places are kept.
+     - ``extra:map_file`` on ``tests/cases/review50_order_queue.map`` (44
+       records held at most, against 48)
+   * - RV-3
+     - With a new ONU in every burst, three windows in flight need three
+       coefficient sets, and a lane has two (lengths 2049, 1, 1, 1536, 1025,
+       513 and seventeen one-symbol payloads in 50G).
+     - serious
+     - Not fixed, for the reason of RV-1. Listed as an open weakness.
+     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map``; fails,
+       listed as a miss
+   * - RV-4
+     - Condition 5 may bind before a lane holds three full windows if the
+       decision buffer is sized for fewer entries than they need.
+     - note
+     - None needed: 24 entries of 64 bits hold three full windows of eight
+       entries each, the most that condition 3 lets a lane hold; the
+       reviewed sections lacked the decision buffer's section.
+     - ``capacity``, ``capacity25``
+   * - RV-5
+     - The datapath truncated the working copy while the result rounded it,
+       so the handed-on coefficients stood half an LSB above the values
+       decided with, and the rounding adders needed one more bit.
+     - minor
+     - The working copy is loaded half an LSB up, so the same truncation
+       gives the rounded value in the datapath and in the result.
+     - ``extra:clean50``, ``extra:noisy50``, ``workload``, the LMS latency
+       bench
+   * - RV-6
+     - The map rules compare an entry only with entries of its own frame, so
+       a payload that runs past the end of its frame can overlap the first
+       payload of the next, and a start beyond the frame length is accepted.
+     - minor
+     - Not changed in this revision (the scheduler is outside it). Listed as
+       an open weakness.
+     - none yet
+   * - RV-7
+     - The sections did not say how the rotation moves after a lost window,
+       used one symbol for a pair index and the word rate, and gave 12.5
+       cycles for a one-symbol window that runs 13.
+     - note
+     - Text corrected.
+     - none needed
+   * - RV-8
+     - The reviewed sections did not restate what happens to the lanes'
+       schedules and windows when the switched rail is lost in 50G.
+     - note
+     - Stated in the specification's power section, outside the reviewed
+       sections.
+     - ``rail``
+   * - RV-9
+     - The LMS updates of a pair come after the detector has finished, when
+       the pair's slots may already be overwritten.
+     - note
+     - The raw samples of a pair travel with it from S0, as the
+       specification now states.
+     - ``workload``, ``extra:clean50``
 
-Open after the second review
-----------------------------
+RC-2 after the first full pass
+------------------------------
 
-RC-2 is closed for the maps of the testbench but not in general. Condition 3
-now asks only for the third newest window to have finished, and condition 4
-also checks the second newest window's slots, so a lane holds three windows
-in flight. On its own, the model then loses no window on payloads of
-``512k + 1`` symbols (k = 1, 2, 3 and 8) or on long bursts at the minimum gap,
-in both modes and at all 48 offsets (768 runs), and every run of the
-testbench passes.
+After the second review, condition 3 asked only for the third newest window
+to have finished and condition 4 also checked the second newest window's
+slots, so a lane held three windows in flight, and no run of the testbench
+lost a window. Legal maps that mix short and long payloads at the minimum gap
+still lost windows under the rule itself, nearly always the first, full
+window of a payload behind short ones. A full window needed 12 or 13 of the 13
+slots of a lane's sample buffer, so a lane could take one only when the
+detectors of its newest window had nearly finished.
 
-Legal maps that mix short and long payloads still lose windows under the
-rule itself, with the DUT and the model in agreement, so the port falls short
-of its throughput on such maps and marks the windows lost. The lost window is
-nearly always the first, full window of a payload that follows short payloads
-at the minimum gap. A full window needs 12 or 13 of the 13 slots of a lane's
-sample buffer, so a lane can take one only when the detectors of its newest
-window have nearly finished. The short payloads take the lanes in rotation,
-and the long payload's first window then finds every lane held by condition 4
-on its newest window. Counting the exact cycle in which each slot is last
-read, a fourth window record or another choice among the ready lanes removes
-only part of the losses, so the sample buffer is the limit.
+The sample buffer now holds 26 slots, the words of two full windows, and
+condition 4 checks only the second newest window. On 300 random legal maps of
+40 payloads in each mode, the model alone lost 804 windows on 286 maps in 50G
+and 1,384 windows on 297 maps in 25G with 13 slots, and none with 26 slots.
+The testbench ran the first 100 maps of each mode on the design of 26 slots
+without a lost window, and the first 50 failed on the design of 13 slots
+(48 in 50G, all 50 in 25G), with the design and the model in agreement. Seven
+of these maps, one of them with 4,097-symbol payloads, are ``map_file`` cases
+of the extra bench. With 26 slots a lane takes a second full window three
+cycles after the first and settles at one every 77 cycles when fed without a
+break, in both modes and at every offset. The figures are in the run record
+maps-01. RC-2 is closed for the maps that the study draws.
 
-A study script that applies the rule alone (not part of the repository) lost
-624 windows in 268 of 300 random legal 50G maps of 40 payloads with 13
-slots, and none with 24 or 26 slots. A copy of the extra bench that read
-payload lengths from a file lost the same windows on two of those maps (1 of
-119 windows in 50G, 4 of 95 in 25G). With 26 slots a lane holds two windows
-of 13 words and condition 4 on the newest window always holds, but the
-sample buffer alone grows from 13,186 to 24,239 cells at synthesis (about
-22% of the placed lane) and the slot numbers widen to 5 bits in the lane
-control and the distributor. That is an architecture change, with a new lane
-floorplan and its own review, and it is not built. The 4,097-symbol case of
-an earlier distributor bench was not reproduced, since that bench is not in
-the repository.
+Two review cases of the 26-slot rule still lose a window in the model and in
+the design, where 13 slots lost none: RV-1 in 25G, when every lane holds a
+late full window and two one-symbol windows (condition 3), and RV-3 in 50G,
+when a new ONU in every burst needs a third coefficient set. Their
+``map_file`` runs fail and stay listed as misses.
 
-The order queue now holds 48 records (52 places), against the 42 that a
-legal map needs at most.
+The order queue holds 48 records (52 places). The review case RV-2 reaches 44
+records with the faster merge and 45 with the slower one, above the 42 that
+the specification derived for a window that starts at once.
 
 Other weaknesses found
 ----------------------
 
-The sign-error LMS with the specified steps (one tap LSB per unit of sample
-for each symbol, one level LSB for each symbol) leaves decision errors that
-the channel alone would not give: in the ``workload`` run, 336 decided bits
-of about 221,000 differ from the sent data at a noise of 1 LSB, and the model
-gives about 0.3% wrong bits on a clean channel. The RTL and the model agree
-bit for bit, so this is a property of the arithmetic, not a fault of the
-RTL. Smaller steps need wider taps in the coefficient word; not changed yet.
-
-The predicted schedule counts a negative word index as 0 in the checks of
-the second newest window, as the specification says, but no stimulus has yet
-told this apart from skipping the check. The model counts the windows for which
-the two readings would pick different lanes, and none was found in the
-testbench runs or in about 800 random legal maps run on the model alone
-(see the verification plan).
+The sign-error LMS with steps of one tap LSB per unit of sample and one level
+LSB per symbol left decision errors that the channel alone would not give.
+With the working copies of four fraction bits the model decides the
+``workload`` map without error at a noise of 1 LSB (0 of 196,656 bits in each
+of three noise seeds, against 258 to 296 with the whole steps), as do fixed
+coefficients worked out from the channel. On the ONUs' channels without
+noise it gives no error in 300 random 50G maps (14.9 million bits), and 2
+single-bit errors in 300 25G maps (15.1 million bits), both in windows of 11
+and 12 symbols on a lane that had seen the ONU before. The whole steps gave
+21,593 and 23,605 errors on the same maps. The ``clean50`` run fails on the
+design with whole steps (97 errors after the first window of an ONU in a
+lane) and passes on the new one. The figures are in the run record lms-01.

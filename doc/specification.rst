@@ -527,11 +527,12 @@ minimum gap of 128 symbols needs ``48 (P/8 + 12n) / (P + 128)`` lanes in 50G:
 5.7 at ``P = 512``, 6.6 at ``P = 513`` and 7.1 for long bursts, against 8. In
 25G a window arrives every 21.3 cycles at most and needs 3.6 of 4 lanes.
 
-With the readiness rule above, a lane takes its next full window 77 to 79
-cycles after the previous one in both modes (offsets 0 and 47), against 85.3
-cycles that the rate allows for eight and four lanes. The
-testbench proves this with payloads of ``512k + 1`` symbols and of long bursts
-at the minimum gap, in both modes.
+With the readiness rule above and 26 slots, a lane that takes every full
+window it can takes its second full window 3 cycles after the first, its
+third 72 to 76 cycles later, and then one every 77 cycles, at every offset and
+in both modes, against 85.3 cycles that the rate allows for eight and four
+lanes. The testbench shows this with payloads of ``512k + 1`` symbols, long
+bursts at the minimum gap and random legal maps, in both modes.
 
 The throughput figure counts decided payload bits against the payload's own
 cycles: decided bits divided by ``payload symbols / 48`` in 50G and by

@@ -23,16 +23,35 @@ Testbench
        and deserializer drivers, board load switch, monitors
    * - ``tb/mlse_top_if.sv``
      - the ports of ``mlse_top`` as one interface
+   * - ``tb/mlse_top_dut.svh``
+     - the instance of ``mlse_top`` that every bench of the top uses
    * - ``tb/mlse_top_tb.sv``
      - main bench, top ``mlse_top_tb``, twelve runs
    * - ``tb/mlse_top_extra_tb.sv``
-     - extra bench, top ``mlse_top_extra_tb``, four runs
+     - extra bench, top ``mlse_top_extra_tb``, seven runs
+   * - ``tb/mlse_lane_tb.sv``
+     - lane bench, top ``mlse_lane_tb``, one lane alone, in the lane's
+       sign-off only
+   * - ``tb/mlse_map_study.sv``
+     - the reference model alone on a file of bandwidth maps
    * - ``tb/fakeram_256x64.sv``
      - behavioural model of the SRAM macro
    * - ``tests/bench.sh``
      - builds both benches in Verilator and runs each run
    * - ``tests/random_start.sh``
      - runs ``resets`` and ``crossing`` from a random initial state
+   * - ``tests/legal_maps.py``
+     - draws random legal bandwidth maps and writes map files
+   * - ``tests/cases/*.map``
+     - map files for the ``map_file`` run, written by ``tests/legal_maps.py``
+       or, for the review cases, from the review table
+   * - ``tests/map_study.sh``
+     - builds ``tb/mlse_map_study.sv`` with the model of the working tree or
+       of a git revision and runs it on a map file
+   * - ``tests/map_bench.sh``
+     - runs ``map_file`` on every map of a map file
+   * - ``tests/ideal_coefficients.py``
+     - fixed coefficient rows for the testbench's ONU channels
 
 A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The bench reads ``+period_ns`` for the core clock, drives
@@ -42,9 +61,12 @@ A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
 ``BENCH_BUILD`` names another folder, compiles with four jobs unless
 ``BENCH_JOBS`` gives another number, reads the RTL from ``rtl`` unless
-``BENCH_RTL`` names a changed copy, prints each run's result, time and
-figures, and exits with an error when a run does not pass. The twelve main
-runs must take less than 40 s together.
+``BENCH_RTL`` names a changed copy, reads the model from
+``tb/mlse_model_pkg.sv`` unless ``BENCH_MODEL`` names another, prints each
+run's result, time and figures, and exits with an error when a run does not
+pass. A run named after a map file in ``tests/cases`` (for example
+``map50_s1_034``) is ``map_file`` on that file. The twelve main runs must
+take less than 40 s together.
 
 Every run starts with both port resets at their minimum length, asserted
 together at time zero. The model judges no output until ``rst_n`` has been
@@ -68,7 +90,8 @@ scheduler rules, the delimiter search, the window cut and geometry, and the
 distributor's readiness rule with its own copy of every lane's schedule. For
 each assigned window it runs the four detectors in pair terms (equalizer with
 three taps, gain, saturation, branch metrics, modulo add-compare-select,
-traceback, head bit) with the sign-error LMS of the specification, and it
+traceback, head bit) with the sign-error LMS of the specification, on
+working copies with four fraction bits, and it
 keeps each lane's coefficient sets and SRAM rows, so that the coefficients of
 every window and every indirect read are predicted. The merge is modelled by
 its output: precoding undo, lost windows as zero bits, and packing into words.
@@ -81,9 +104,9 @@ and indirect reads with the predicted SRAM row.
 When the model finds no lane for a window, it prints ``MODEL NOTE`` with the
 window and, for every lane of the mode, each readiness condition that fails
 and by how many cycles (``third newest window running`` for condition 3,
-``first slot`` and ``last slots`` of a detector for the two checks of
-condition 4, with ``of the second newest`` added for a detector of that
-window, ``decision buffer`` and ``no free set`` for conditions 5 and 6).
+``first slot`` and ``last slots`` of a detector of the second newest window
+for the two checks of condition 4, ``decision buffer`` and ``no free set``
+for conditions 5 and 6).
 Every log ends with the number of windows assigned, lost and dropped, the
 windows per lane and the largest occupancy of the order queue.
 
@@ -237,7 +260,7 @@ Runs
    * - ``coefficients``
      - main
      - reads and writes of rows in all eight busy lanes, at most 24 wait
-       states, a burst decoded with a written row whose outer taps differ
+       states, rows of two ONUs that differ only in the top address bit, a burst decoded with a written row whose outer taps differ
        from the default, lane 5 in 25G answered with an error; then a
        ``COEF_DEFAULT`` with centre tap 2047, gain 63 and all four levels
        between -249 and -243, a new 50G entry, and twelve bursts of
@@ -281,6 +304,34 @@ Runs
      - extra
      - the ``capacity`` run in 25G with 16 short payloads after each long one
      - decision buffer
+   * - ``clean50``
+     - extra
+     - 18 payloads of 4,097 symbols of ONUs 3, 7 and 131 in turn at the
+       minimum gap in 50G, on the ONUs' own channels without noise; fails on
+       any decision error in a window after the first of its ONU in its lane;
+       prints ``clean_decision_errors`` and
+       ``clean_errors_after_first_window``
+     - LMS precision
+   * - ``noisy50``
+     - extra
+     - 12 payloads of 2,048 symbols of ONUs 3, 7 and 131 at the minimum gap
+       in 50G at a noise of 4 LSB, so that many decisions lie near a
+       threshold and a small arithmetic error in a detector changes words;
+       prints ``noisy_decision_errors``
+     - equalizer, metrics and LMS of every detector
+   * - ``map_file``
+     - extra
+     - the map of ``+map=FILE``, a file of ``tests/cases``; fails if the model
+       loses or drops a window or the design marks a word lost
+     - legal maps that mix short and long payloads, the sample buffer of 26
+       slots, review cases RV-1 to RV-3
+   * - ``windows``
+     - lane
+     - one lane alone, four windows (512, 100, 1 and 512 symbols) from a
+       noiseless 1+D line; every decided bit and head bit against the
+       model's detectors, ``stat_busy`` high while a window is in progress
+       and low once it is read, ``stat_ready`` after the store fill
+     - lane ports, decision entries
 
 Windows lost by the readiness rule
 ----------------------------------
@@ -289,7 +340,7 @@ The model applies the readiness rule as the specification states it, so a
 run in which the rule itself finds no lane for a window fails its own check
 whatever the DUT does. With the stimulus of the benches the rule loses no
 window, except in ``rail``, where the 50G bursts after the loss of
-``vdd_sw_good`` have only lanes 0 to 3:
+``vdd_sw_good`` have only lanes 0 to 3, and in the review cases RV-1 and RV-3:
 
 .. list-table::
    :header-rows: 1
@@ -312,39 +363,65 @@ window, except in ``rail``, where the 50G bursts after the loss of
    * - ``long25``
      - 48
      - 0
+   * - ``clean50``
+     - 162
+     - 0
    * - ``resets``
      - 16
      - 0
    * - ``rail``
      - 75
-     - 20
+     - 3
+   * - ``map50_long4097_s1_044``
+     - 44
+     - 0
+   * - ``map50_s1_034``
+     - 94
+     - 0
+   * - ``map25_s1_295``
+     - 123
+     - 0
+   * - ``review25_three_in_flight``
+     - 21
+     - 1
+   * - ``review50_new_onus``
+     - 32
+     - 1
+
+The sample buffer holds 26 word slots, the words of two full windows, so
+condition 4 checks only the second newest window, and no word index of that
+check can fall below the detector's first word. The earlier reading of an
+index below 0 (checked as word 0, with the windows that a skipped check would
+place differently counted by the model) therefore no longer exists.
+
+The map cases of ``tests/cases`` come from the random legal maps of
+``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
+short (1 to 192 symbols) and half long (193 to 4,608), with ONUs drawn from
+16. Each case lost windows with 13 slots and loses none with 26. On the
+design of 13 slots they fail with the model and the design in agreement word
+for word, for example ``model: 6 windows lost`` and ``design: 67 words
+marked lost`` on ``map50_s1_034``. ``map50_long4097_s1_044`` holds four
+payloads of 4,097 symbols among short ones and lost three windows, two of
+them of the long payloads. ``tests/map_study.sh`` runs the model alone on
+300 such maps in each mode. With 26 slots no map loses a window, with the
+13 slots of revision ae01398 nearly every map does. The figures are in the
+run record maps-01.
 
 A payload of ``512k + 1`` symbols leaves a one-symbol window between two
 full windows. The lane that takes it can then hold three windows: the full
 window whose detectors run, the one-symbol window and the next full window.
-Condition 3 waits only for the third newest window, and condition 4 keeps the
-new words off the slots that the detectors of the two newer windows still
-read. Where a word index of condition 4 falls below 0 for the second newest
-window, the model checks word 0 instead of skipping the check.
+Condition 3 still limits a lane to three windows in flight, and with two
+coefficient sets a lane cannot hold three windows of three ONUs. The review
+cases RV-1 (25G, every lane holding a late full window and two one-symbol
+windows) and RV-3 (50G, a new ONU in every burst) lose one window each in
+the model and in the design, and their ``map_file`` runs fail as listed
+misses. RV-2 (50G, one 512-symbol payload and fourteen one-symbol payloads,
+twelve times) loses none and holds at most the records given below.
 
-The model also applies the rule with such checks skipped, and counts the
-windows for which the two readings choose different lanes (``MODEL n
-windows placed by a check with a word index below 0``). No run of either
-bench has such a window. Neither had about 800 random legal maps of mixed
-lengths, in both modes and in 50G with lanes 0 to 3 only, run on the model
-alone. A negative index means that the newest window ``w`` took the slot
-already, so the new window's word 0 lands on word ``n(w2) + n(w) - 13`` of
-the second newest window ``w2``. The readings then differ only if the new
-command arrives before the last word of ``w`` and a detector of ``w2`` still
-reads that slot, and every other lane refuses the window. For consecutive
-windows of one payload this leaves one cycle in 50G and two in 25G. The
-case is not tested, and it is not proved unreachable.
-
-With the faster merge the order queue holds at most 37 records (in
-``capacity``, where the slower merge reaches 42), and at most 16 in every
-other run. The specification's limit of 48 records covers this, and the
-slower merge reaches the 42 records that the specification gives as the
-most that a legal map needs. On a copy
+With the faster merge the order queue holds at most 44 records (in
+``review50_order_queue``, where the slower merge reaches 45), 38 in
+``capacity`` (42 with the slower merge) and at most 23 in every other run.
+The specification's limit of 48 records covers this. On a copy
 of the RTL with the earlier queue (36 places, limit 32), ``capacity``
 fails: six one-symbol windows behind the full window come out with status 1,
 ``STATUS.WINDOW_LOST`` is set and ``CNT_LOST`` reads 6, where the model
@@ -401,7 +478,14 @@ level saturation branches.
      - 98.7% (779 of 789)
      - 98.1% (303 of 309)
 
-The figures come from ``signoff run ... --only lock,design,bench,coverage``
+After the sample buffer of 26 slots, the LMS working copies and the runs
+``clean50``, ``noisy50``, ``map_file`` and ``windows``, a copy of the RTL in
+its state before its own sign-off reached 98.1% of lines (2,415 of 2,461) and
+95.7% of branches (899 of 939) at the top, and 99.4% (791 of 796) and 97.1%
+(302 of 311) at the lane (``signoff run ... --only bench,coverage``, run
+record mutants-03).
+
+The figures in the table come from ``signoff run ... --only lock,design,bench,coverage``
 before and after this round. At the lane the rest is two branches of the
 sub-window count, two of the choice of a window record, one case of the
 entry count and the level step that moves a level at the top of its range
@@ -415,7 +499,9 @@ Mutant survivors
 
 The mutant check draws from the RTL as synthesis reads it, so a survivor may
 change a signal that no port shows. Each survivor below has no test, for the
-reason given. None of these reasons is proved.
+reason given. None of these reasons is proved. The lane's rows come from the
+draw of run record mutants-03, on the sample buffer of 26 slots, and the
+top's from mutants-08, before it.
 
 .. list-table::
    :header-rows: 1
@@ -430,26 +516,26 @@ reason given. None of these reasons is proved.
        before it uses the bits, so only the lane's ``dec_data`` shows them.
    * - lane 2
      - the reset of detector 2's pair index never taken
-     - The index is used only through ``current_pair``, which is 0 while the
-       first pair's flag is in S5. Every run starts with that flag, because
-       ``running`` rises only with a start, and the survivor bits are cleared
-       at pair 5 of every run, so the reset value is never read.
-   * - lane 6
+     - Every run loads the index with its first pair, so the reset value is
+       never read.
+   * - lane 5
      - ``windows_busy`` stuck at 0 in ``stat_busy``
-     - ``stat_busy`` only holds the lane's root clock gate open. A window
-       holds decision entries from its command until the merge reads them,
-       so ``decisions_held`` covers every cycle of ``windows_busy``, and the
-       distributor's own ``lane_active`` covers the same cycles in the top.
-   * - lane 15
-     - detector 1's clock-gate enable held on
-     - The detector's registers then also clock while it is idle. Each of
-       them has its own enable or is a pipeline stage that every run fills
-       before it is read, so an idle clock changes nothing that a later run
-       uses. This rests on a reading of the RTL.
+     - ``stat_busy`` also takes the occupied decision entries, which hold
+       from a window's command until the merge reads it, so the lane bench
+       sees no change.
+   * - lane 14, lane 96
+     - detector 1's drain counter held above 0, or reset to 4
+     - The detector's clock gate then stays open longer. Each register
+       behind it has its own enable or is a pipeline stage that every run
+       fills before it is read.
    * - lane 18
      - entry 4, quarter 3 of the decision buffer not cleared on read
      - Stale bits then stay in a quarter that the next window leaves
        unwritten. The merge masks them away, as for lane 0.
+   * - lane 97
+     - the reset term of the clock gate of sample slot 25
+     - The slot's words carry no reset and every word is written before a
+       detector reads it.
    * - top 1
      - the lost flag of the third granule that an item reaches
      - A lost window is cut into 64-bit items, and every window before the
@@ -461,7 +547,7 @@ reason given. None of these reasons is proved.
    * - top 16
      - the reset term of the lane clock-gate enables held on
      - Every lane clock then runs in every cycle. This saves no power but
-       changes no port, for the reason given for lane 15.
+       changes no port, for the reason given for lanes 14 and 96.
    * - top 17
      - the first stage of the core reset synchronizer without its reset
      - The core then leaves a reset one cycle early when the stage held 1.
@@ -505,17 +591,16 @@ Not covered
 A burst inside the store fill after a lane start cannot be made at the
 ports, because the map is closed during every start sequence. A window
 without a ready lane is covered by the rail run instead. The exact cycle of
-a rail loss, of a mode sequence and of output words is not checked. The LMS
-loop latency is checked only through its effect on the decided bits and on
-the adapted rows. A full order queue is not reached on purpose by any run,
+a rail loss, of a mode sequence and of output words is not checked. This
+bench checks the LMS loop latency only through its effect on the decided bits
+and on the adapted rows. The LMS latency test (``make lms-latency``) measures
+it on every detector, following the working copies of four fraction bits from
+their load half an LSB up (run record lms-01). A full order queue is not reached on purpose by any run,
 because the model cannot place it to the cycle. Scan shift, the four-state
 run and the power-off behaviour of lanes 4 to 7 are covered by their own
 simulations, not by this bench. Back pressure at ``mac_dec_*`` does not
 exist and is not tested.
 
-Legal maps that mix short and long payloads are covered only by the runs
-above. On some of them the readiness rule loses a window, although their
-average lane demand is below that of the densest maps. For example, in 25G,
-the first window of a 1,564-symbol payload that follows payloads of 79 and
-127 symbols at the minimum gap can find no lane, because condition 4 holds
-every lane on the last slots of its newest window.
+Legal maps are drawn at random only by ``tests/legal_maps.py``, 300 in each
+mode for the model alone and 100 in each mode on the design (run record
+maps-01). Maps that cross a frame boundary are not drawn.

@@ -1,3 +1,5 @@
+`include "tb/mlse_top_dut.svh"
+
 module mlse_lms_probe #(
   parameter int TAPS = mlse_pkg::TAPS,
   parameter int LANE = 0,
@@ -47,8 +49,9 @@ module mlse_lms_probe #(
     return value < low ? low : value > high ? high : value;
   endfunction
 
-  // the update of the decision in history[at]: its pair was in S3 three
-  // cycles earlier and in S1 five cycles earlier
+  // The update of the decision in history[at], on working copies with four
+  // fraction bits: its pair was in S3 three cycles earlier and in S1 five
+  // cycles earlier.
   function automatic void apply_update(int at, ref int taps[TAPS], ref int levels[4]);
     cycle_t now;
     cycle_t metric;
@@ -62,9 +65,9 @@ module mlse_lms_probe #(
     second_sign = sign_of(metric.equalized[1] - metric.level[now.level_second]);
     for (int i = 0; i < TAPS; i++)
       if (i != CENTRE)
-        taps[i] = saturate(taps[i] - first_sign * products.sample[i] - second_sign * products.sample[i + 1], -2048, 2047);
-    levels[now.level_first] = saturate(levels[now.level_first] + first_sign, -256, 255);
-    levels[now.level_second] = saturate(levels[now.level_second] + second_sign, -256, 255);
+        taps[i] = saturate(taps[i] - first_sign * products.sample[i] - second_sign * products.sample[i + 1], -32768, 32767);
+    levels[now.level_first] = saturate(levels[now.level_first] + first_sign, -4096, 4095);
+    levels[now.level_second] = saturate(levels[now.level_second] + second_sign, -4096, 4095);
   endfunction
 
   // the run from its first decision up to the next start
@@ -90,22 +93,32 @@ module mlse_lms_probe #(
     for (int latency = 1; latency <= LONGEST; latency++) begin
       int taps[TAPS];
       int levels[4];
+      int working_taps[TAPS];
+      int working_levels[4];
       int expected_taps[TAPS];
       int expected_levels[4];
       tap_fits[latency] = 1;
       level_fits[latency] = 1;
-      expected_taps = history[run_begin].tap;
-      expected_levels = history[run_begin].level;
+
+      // a run loads its working copies half an LSB above the stored word
+      foreach (working_taps[i])
+        working_taps[i] = 16 * history[run_begin].tap[i] + 8;
+      foreach (working_levels[j])
+        working_levels[j] = 16 * history[run_begin].level[j] + 8;
       for (int n = run_begin + 1; n <= last; n++) begin
         int at;
         at = n - latency;
         if (at >= run_begin && history[at].decision) begin
-          taps = expected_taps;
-          levels = expected_levels;
+          taps = working_taps;
+          levels = working_levels;
           apply_update(at, taps, levels);
-          expected_taps = taps;
-          expected_levels = levels;
+          working_taps = taps;
+          working_levels = levels;
         end
+        foreach (expected_taps[i])
+          expected_taps[i] = working_taps[i] >>> 4;
+        foreach (expected_levels[j])
+          expected_levels[j] = working_levels[j] >>> 4;
         if (history[n].tap != expected_taps)
           tap_fits[latency] = 0;
         if (history[n].level != expected_levels)
@@ -182,43 +195,7 @@ module mlse_lms_latency_tb;
     .hclk(hclk)
   );
 
-  mlse_top dut (
-    .clk           (clk),
-    .rst_n         (bus.rst_n),
-    .hclk          (hclk),
-    .hresetn       (bus.hresetn),
-    .smp_data      (bus.smp_data),
-    .smp_valid     (bus.smp_valid),
-    .mac_frame_sync(bus.mac_frame_sync),
-    .mac_bwm_valid (bus.mac_bwm_valid),
-    .mac_bwm_ready (bus.mac_bwm_ready),
-    .mac_bwm_data  (bus.mac_bwm_data),
-    .mac_dec_valid (bus.mac_dec_valid),
-    .mac_dec_data  (bus.mac_dec_data),
-    .mac_dec_count (bus.mac_dec_count),
-    .mac_dec_first (bus.mac_dec_first),
-    .mac_dec_last  (bus.mac_dec_last),
-    .mac_dec_onu   (bus.mac_dec_onu),
-    .mac_dec_status(bus.mac_dec_status),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hburst    (bus.ahb_hburst),
-    .ahb_hprot     (bus.ahb_hprot),
-    .ahb_hwdata    (bus.ahb_hwdata),
-    .ahb_hready    (bus.ahb_hready),
-    .ahb_hreadyout (bus.ahb_hreadyout),
-    .ahb_hrdata    (bus.ahb_hrdata),
-    .ahb_hresp     (bus.ahb_hresp),
-    .vdd_sw_req    (bus.vdd_sw_req),
-    .vdd_sw_good   (bus.vdd_sw_good),
-    .scan_en       (bus.scan_en),
-    .test_mode     (bus.test_mode),
-    .scan_in       (bus.scan_in),
-    .scan_out      (bus.scan_out)
-  );
+  `MLSE_TOP_INSTANCE(dut, bus, bus)
 
   // one probe on every detector of every lane
   `define LMS_PROBE(L, R) \

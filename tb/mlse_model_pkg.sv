@@ -5,7 +5,7 @@ package mlse_model_pkg;
   localparam int CENTRE = (TAPS - 1) / 2;
   localparam int WARMUP = 12;
   localparam int WINDOW = 512;
-  localparam int SLOTS = 13;
+  localparam int SLOTS = 26;
   localparam int LANES = 8;
   localparam int SETS = 2;
   localparam int DECISION_ENTRIES = 24;
@@ -152,7 +152,7 @@ package mlse_model_pkg;
 
   // one two-state detector over one sub-window, in pair terms
   function automatic void run_detector(input int samples[], input int steps, input bit [127:0] coef,
-                                       output bit line[], output bit [127:0] result);
+                                       output bit line[], output bit [127:0] result, input bit adapt = 1);
     int pairs;
     int tap_history[];
     int level_history[];
@@ -182,10 +182,11 @@ package mlse_model_pkg;
     level_history = new[(pairs + 1) * 4];
     survivor = new[2 * pairs];
     gain = row_gain(coef);
+    // working copies with four bits below the stored word, half an LSB up
     for (int i = 0; i < TAPS; i++)
-      tap_history[i] = row_tap(coef, i);
+      tap_history[i] = row_tap(coef, i) * 16 + 8;
     for (int j = 0; j < 4; j++)
-      level_history[j] = row_level(coef, j);
+      level_history[j] = row_level(coef, j) * 16 + 8;
     metric[0] = 0;
     metric[1] = 0;
 
@@ -197,11 +198,11 @@ package mlse_model_pkg;
       for (int u = 0; u < 2; u++) begin
         z = 0;
         for (int i = 0; i < TAPS; i++)
-          z += (tap_history[tap_index*TAPS + i] >>> 3) * samples[2*p + u + i];
+          z += ((tap_history[tap_index*TAPS + i] >>> 4) >>> 3) * samples[2*p + u + i];
         z = z >>> 6;
         y[u] = clip((z * gain) >>> 5, -256, 255);
         for (int j = 0; j < 4; j++) begin
-          branch[u][j] = magnitude(y[u] - level_history[level_index*4 + j]);
+          branch[u][j] = magnitude(y[u] - (level_history[level_index*4 + j] >>> 4));
           if (branch[u][j] > 63)
             branch[u][j] = 63;
         end
@@ -233,19 +234,19 @@ package mlse_model_pkg;
       metric[1] = next_metric[1];
 
       // sign-error update of the working copy
-      sigma1 = sign_of(y[0] - level_history[level_index*4 + j1]);
-      sigma2 = sign_of(y[1] - level_history[level_index*4 + j2]);
+      sigma1 = adapt ? sign_of(y[0] - (level_history[level_index*4 + j1] >>> 4)) : 0;
+      sigma2 = adapt ? sign_of(y[1] - (level_history[level_index*4 + j2] >>> 4)) : 0;
       for (int i = 0; i < TAPS; i++) begin
         int tap;
         tap = tap_history[p*TAPS + i];
         if (i != CENTRE)
-          tap = clip(tap - sigma1 * samples[2*p + i] - sigma2 * samples[2*p + 1 + i], -2048, 2047);
+          tap = clip(tap - sigma1 * samples[2*p + i] - sigma2 * samples[2*p + 1 + i], -32768, 32767);
         tap_history[(p + 1)*TAPS + i] = tap;
       end
       for (int j = 0; j < 4; j++)
         level_history[(p + 1)*4 + j] = level_history[p*4 + j];
-      level_history[(p + 1)*4 + j1] = clip(level_history[(p + 1)*4 + j1] + sigma1, -256, 255);
-      level_history[(p + 1)*4 + j2] = clip(level_history[(p + 1)*4 + j2] + sigma2, -256, 255);
+      level_history[(p + 1)*4 + j1] = clip(level_history[(p + 1)*4 + j1] + sigma1, -4096, 4095);
+      level_history[(p + 1)*4 + j2] = clip(level_history[(p + 1)*4 + j2] + sigma2, -4096, 4095);
     end
 
     // traceback from the better final state
@@ -259,13 +260,13 @@ package mlse_model_pkg;
       end_state = s;
     end
 
-    // result without the last 13 pairs
+    // result without the last 13 pairs, in the stored word
     for (int i = 0; i < 7; i++)
       taps[i] = row_tap(coef, i);
     for (int i = 0; i < TAPS; i++)
-      taps[i] = tap_history[(pairs - 13)*TAPS + i];
+      taps[i] = tap_history[(pairs - 13)*TAPS + i] >>> 4;
     for (int j = 0; j < 4; j++)
-      levels[j] = level_history[(pairs - 13)*4 + j];
+      levels[j] = level_history[(pairs - 13)*4 + j] >>> 4;
     result = coef_row(taps, gain, levels);
     result[127:126] = coef[127:126];
   endfunction
@@ -558,7 +559,6 @@ package mlse_model_pkg;
     int late_starts;
     int order_doubts;
     int coef_doubts;
-    int negative_decided;
     reference_c reference_queue[$];
     int loose_until;
 
@@ -597,7 +597,6 @@ package mlse_model_pkg;
       late_starts = 0;
       order_doubts = 0;
       coef_doubts = 0;
-      negative_decided = 0;
       foreach (lane_windows[i])
         lane_windows[i] = 0;
       stream.delete();
@@ -843,8 +842,7 @@ package mlse_model_pkg;
     endfunction
 
     // distributor
-    function bit lane_ready(lane_c lane, window_c w, int t, bit pessimistic, output string reason,
-                            input bit skip_negative = 0);
+    function bit lane_ready(lane_c lane, window_c w, int t, bit pessimistic, output string reason);
       int ta;
       int q;
       int held;
@@ -860,11 +858,8 @@ package mlse_model_pkg;
         reason = {reason, " command spacing"};
       if (lane.third != null && lane.third.last_finish() > ta)
         reason = {reason, $sformatf(" third newest window running %0d", lane.third.last_finish() - ta)};
-      if (lane.newest != null)
-        reason = {reason, slot_conflicts(lane.newest, 0, w, ta, q, "")};
       if (lane.second != null)
-        reason = {reason, slot_conflicts(lane.second, lane.newest.words, w, ta, q, " of the second newest",
-                                         skip_negative)};
+        reason = {reason, slot_conflicts(lane.second, lane.newest.words, w, ta, q)};
       held = 0;
       foreach (lane.holding[h])
         held += entries_held(lane.holding[h], t, pessimistic);
@@ -882,12 +877,8 @@ package mlse_model_pkg;
       return reason == "";
     endfunction
 
-    // The second newest window's slots lie further back by the newest window's words. A word index
-    // below 0 counts as 0 and is still checked, because the new window's first word can land in a
-    // slot that the detector has yet to read. skip_negative leaves such a check out instead, only
-    // to find the windows in which the two readings choose different lanes.
-    function string slot_conflicts(window_c held, int behind, window_c w, int ta, int q, string which,
-                                   bit skip_negative = 0);
+    // slots of the second newest window that the new window's words reach
+    function string slot_conflicts(window_c held, int behind, window_c w, int ta, int q);
       string text;
       text = "";
       for (int r = 0; r < 4; r++)
@@ -899,19 +890,10 @@ package mlse_model_pkg;
           if (last_two < held.first_word[r])
             last_two = held.first_word[r];
           last_two += SLOTS - held.words - behind;
-          if (skip_negative && first < 0)
-            first = w.words;
-          if (skip_negative && last_two < 0)
-            last_two = w.words;
-          if (first < 0)
-            first = 0;
-          if (last_two < 0)
-            last_two = 0;
           if (last_two < w.words && ta + last_two * q < held.finish[r])
-            text = {text, $sformatf(" last slots of detector %0d%s %0d", r, which,
-                                    held.finish[r] - ta - last_two * q)};
+            text = {text, $sformatf(" last slots of detector %0d %0d", r, held.finish[r] - ta - last_two * q)};
           if (first < w.words && ta + first * q < held.finish[r] - READ_LEAD)
-            text = {text, $sformatf(" first slot of detector %0d%s %0d", r, which,
+            text = {text, $sformatf(" first slot of detector %0d %0d", r,
                                     held.finish[r] - READ_LEAD - ta - first * q)};
         end
       return text;
@@ -975,11 +957,6 @@ package mlse_model_pkg;
         else
           reasons = {reasons, $sformatf(" lane %0d:%s;", candidate, reason)};
       end
-      if (chosen != lane_if_skipped(w, t, lanes_in_mode)) begin
-        negative_decided++;
-        if (verbose)
-          $display("MODEL cycle %0d: a word index below 0 decides the lane of %s", cycle, w.describe());
-      end
       if (chosen < 0) begin
         w.lost = 1;
         w.assigned = 0;
@@ -1002,18 +979,6 @@ package mlse_model_pkg;
         schedule(lanes[chosen], w);
       compute_queue.push_back(w);
       time_window(w);
-    endfunction
-
-    // the lane that would take the window if checks with a word index below 0 were skipped
-    function int lane_if_skipped(window_c w, int t, int lanes_in_mode);
-      string reason;
-      for (int i = 1; i <= LANES; i++) begin
-        int candidate;
-        candidate = (last_lane + i) % LANES;
-        if (candidate < lanes_in_mode && lane_ready(lanes[candidate], w, t, 0, reason, 1))
-          return candidate;
-      end
-      return -1;
     endfunction
 
     function void schedule(lane_c lane, window_c w);

@@ -1,3 +1,5 @@
+`include "tb/mlse_top_dut.svh"
+
 module mlse_scan_shift_tb;
 
 `ifdef SCAN_TOP
@@ -35,43 +37,34 @@ module mlse_scan_shift_tb;
   logic scan_en;
   logic test_mode;
 
-  mlse_top dut (
-    .clk           (clk),
-    .rst_n         (1'b1),
-    .hclk          (hclk),
-    .hresetn       (1'b1),
-    .smp_data      ('0),
-    .smp_valid     (1'b0),
-    .mac_frame_sync(1'b0),
-    .mac_bwm_valid (1'b0),
-    .mac_bwm_ready (),
-    .mac_bwm_data  ('0),
-    .mac_dec_valid (),
-    .mac_dec_data  (),
-    .mac_dec_count (),
-    .mac_dec_first (),
-    .mac_dec_last  (),
-    .mac_dec_onu   (),
-    .mac_dec_status(),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     ('0),
-    .ahb_htrans    ('0),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     ('0),
-    .ahb_hburst    ('0),
-    .ahb_hprot     ('0),
-    .ahb_hwdata    ('0),
-    .ahb_hready    (1'b1),
-    .ahb_hreadyout (),
-    .ahb_hrdata    (),
-    .ahb_hresp     (),
-    .vdd_sw_req    (),
-    .vdd_sw_good   (1'b1),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
+  mlse_top_if bus (
+    .clk (clk),
+    .hclk(hclk)
   );
+
+  // functional inputs at rest
+  assign bus.rst_n = 1'b1;
+  assign bus.hresetn = 1'b1;
+  assign bus.smp_data = '0;
+  assign bus.smp_valid = 1'b0;
+  assign bus.mac_frame_sync = 1'b0;
+  assign bus.mac_bwm_valid = 1'b0;
+  assign bus.mac_bwm_data = '0;
+  assign bus.ahb_hsel = 1'b0;
+  assign bus.ahb_haddr = '0;
+  assign bus.ahb_htrans = '0;
+  assign bus.ahb_hwrite = 1'b0;
+  assign bus.ahb_hsize = '0;
+  assign bus.ahb_hburst = '0;
+  assign bus.ahb_hprot = '0;
+  assign bus.ahb_hwdata = '0;
+  assign bus.vdd_sw_good = 1'b1;
+  assign bus.scan_en = scan_en;
+  assign bus.test_mode = test_mode;
+  assign bus.scan_in = scan_in;
+  assign scan_out = bus.scan_out;
+
+  `MLSE_TOP_INSTANCE(dut, bus, bus)
 
   // Lanes 4 to 7 reach scan_out through their clamps, which hold their state
   // in test mode. The clamps are held open, as software leaves them after a

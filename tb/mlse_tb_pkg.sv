@@ -107,6 +107,61 @@ package mlse_tb_pkg;
     endfunction
   endclass
 
+  // one map of a map file written by tests/legal_maps.py
+  class map_file_c;
+    int number;
+    int mode;
+    int words;
+    int onus[$];
+    int starts[$];
+    int lengths[$];
+    string problem;
+
+    // the next map of an open file; 0 at the end of the file or on a line that does not parse
+    function bit read(int fd);
+      string text;
+      string keyword;
+      int onu;
+      int start;
+      int length;
+      bit in_map;
+      onus.delete();
+      starts.delete();
+      lengths.delete();
+      problem = "";
+      in_map = 0;
+      while ($fgets(text, fd) > 0) begin
+        if (text.len() < 2 || text[0] == "#")
+          continue;
+        if ($sscanf(text, "%s", keyword) != 1)
+          continue;
+        if (!in_map && keyword == "map") begin
+          if ($sscanf(text, "map %d mode %d words %d", number, mode, words) != 3 || (mode != 50 && mode != 25)) begin
+            problem = {"bad map line: ", text};
+            return 0;
+          end
+          in_map = 1;
+        end else if (in_map && keyword == "burst") begin
+          if ($sscanf(text, "burst %d %d %d", onu, start, length) != 3) begin
+            problem = {"bad burst line: ", text};
+            return 0;
+          end
+          onus.push_back(onu);
+          starts.push_back(start);
+          lengths.push_back(length);
+        end else if (in_map && keyword == "end")
+          return onus.size() > 0;
+        else begin
+          problem = {"unexpected line: ", text};
+          return 0;
+        end
+      end
+      if (in_map)
+        problem = "map without its end line";
+      return 0;
+    endfunction
+  endclass
+
   // the received line of one frame, before quantization
   class line_c;
     real signal[];
@@ -329,6 +384,7 @@ package mlse_tb_pkg;
     bit ahb_write;
     int core_cycle;
     int ahb_max_waits;
+    int lost_words;
 
     function new(virtual mlse_top_if port, int seed);
       bus = port;
@@ -351,6 +407,7 @@ package mlse_tb_pkg;
       ahb_pending = 0;
       core_cycle = 0;
       ahb_max_waits = 0;
+      lost_words = 0;
     endfunction
 
     function void step(string text);
@@ -450,6 +507,8 @@ package mlse_tb_pkg;
         word.last = bus.seen_dec_last;
         word.onu = bus.seen_dec_onu;
         word.status = bus.seen_dec_status;
+        if (bus.seen_dec_valid === 1'b1 && word.status == 2'(STATUS_LOST))
+          lost_words++;
         model.clock(bus.rst_n, reset_seen, bus.smp_valid, bus.smp_data, bus.mac_frame_sync, bus.mac_bwm_valid,
                     bus.seen_bwm_ready, bus.mac_bwm_data, bus.seen_dec_valid === 1'b1, word, bus.vdd_sw_good,
                     bus.seen_vdd_sw_req);
@@ -776,13 +835,47 @@ package mlse_tb_pkg;
                model.bit_errors);
       $display("MODEL order queue at most %0d records (%0d with the slower merge)", model.order_peak[0],
                model.order_peak[1]);
-      if (model.negative_decided > 0)
-        $display("MODEL %0d windows placed by a check with a word index below 0", model.negative_decided);
       if (model.late_starts > 0)
         $display("MODEL %0d detectors started from their own window's result", model.late_starts);
       if (model.condition5_doubts + model.order_doubts + model.coef_doubts > 0)
         $display("MODEL doubtful predictions: decision buffer %0d, order queue %0d, coefficient rows %0d",
                  model.condition5_doubts, model.order_doubts, model.coef_doubts);
+    endfunction
+
+    // decision errors of the model's bits against the sent data, and those in windows after the
+    // first of their ONU in their lane
+    function void window_errors(output int total, output int later, output int firsts);
+      bit seen[string];
+      total = 0;
+      later = 0;
+      firsts = 0;
+      foreach (model.history[h]) begin
+        burst_c b;
+        b = model.history[h];
+        if (b.kind != 0 || !b.has_reference)
+          continue;
+        foreach (b.windows[k]) begin
+          window_c w;
+          string key;
+          int count;
+          w = b.windows[k];
+          if (!w.assigned || !w.computed)
+            continue;
+          count = 0;
+          for (int i = 0; i < w.length; i++)
+            if (b.bits[WINDOW * k + i] != b.reference[WINDOW * k + i])
+              count++;
+          key = $sformatf("%0d.%0d", w.lane, w.onu);
+          total += count;
+          if (seen.exists(key)) begin
+            later += count;
+            if (count > 0)
+              $display("BENCH %0d decision errors in %s", count, w.describe());
+          end else
+            firsts++;
+          seen[key] = 1;
+        end
+      end
     endfunction
 
     // core reset of the port alone, after which software starts again

@@ -1,3 +1,5 @@
+`include "tb/mlse_top_dut.svh"
+
 module mlse_top_extra_tb;
 
   import mlse_model_pkg::*;
@@ -10,48 +12,16 @@ module mlse_top_extra_tb;
   int seed;
   mlse_env env;
 
+  localparam int CLEAN_BURSTS = 18;
+  localparam int NOISY_BURSTS = 12;
+  localparam real NOISY_LEVEL = 4.0;
+
   mlse_top_if bus (
     .clk (clk),
     .hclk(hclk)
   );
 
-  mlse_top dut (
-    .clk           (clk),
-    .rst_n         (bus.rst_n),
-    .hclk          (hclk),
-    .hresetn       (bus.hresetn),
-    .smp_data      (bus.smp_data),
-    .smp_valid     (bus.smp_valid),
-    .mac_frame_sync(bus.mac_frame_sync),
-    .mac_bwm_valid (bus.mac_bwm_valid),
-    .mac_bwm_ready (bus.mac_bwm_ready),
-    .mac_bwm_data  (bus.mac_bwm_data),
-    .mac_dec_valid (bus.mac_dec_valid),
-    .mac_dec_data  (bus.mac_dec_data),
-    .mac_dec_count (bus.mac_dec_count),
-    .mac_dec_first (bus.mac_dec_first),
-    .mac_dec_last  (bus.mac_dec_last),
-    .mac_dec_onu   (bus.mac_dec_onu),
-    .mac_dec_status(bus.mac_dec_status),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hburst    (bus.ahb_hburst),
-    .ahb_hprot     (bus.ahb_hprot),
-    .ahb_hwdata    (bus.ahb_hwdata),
-    .ahb_hready    (bus.ahb_hready),
-    .ahb_hreadyout (bus.ahb_hreadyout),
-    .ahb_hrdata    (bus.ahb_hrdata),
-    .ahb_hresp     (bus.ahb_hresp),
-    .vdd_sw_req    (bus.vdd_sw_req),
-    .vdd_sw_good   (bus.vdd_sw_good),
-    .scan_en       (bus.scan_en),
-    .test_mode     (bus.test_mode),
-    .scan_in       (bus.scan_in),
-    .scan_out      (bus.scan_out)
-  );
+  `MLSE_TOP_INSTANCE(dut, bus, bus)
 
   // clocks
   initial begin
@@ -148,6 +118,95 @@ module mlse_top_extra_tb;
     env.check_quiet();
   endtask
 
+  // the densest 50G map on the ONUs' own channels without noise: after its first window in a
+  // lane, an ONU is decided without error
+  task automatic run_clean50();
+    int lengths[$];
+    int at;
+    int total;
+    int later;
+    int firsts;
+    env.noise = 0.0;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(1900);
+    repeat (CLEAN_BURSTS)
+      lengths.push_back(8 * WINDOW + 1);
+    at = env.pack(env.first_start(), lengths, '{3, 7, 131});
+    env.wait_drained(at / 48 + 800);
+    env.check_plans();
+    env.check_quiet();
+    env.window_errors(total, later, firsts);
+    $display("FIGURE clean_decision_errors %0d", total);
+    $display("FIGURE clean_errors_after_first_window %0d", later);
+    if (firsts == 0 || later > 0)
+      env.fail($sformatf("%0d decision errors after the first window of an ONU in a lane (%0d first windows)", later,
+                         firsts));
+  endtask
+
+  // long bursts at a noise that leaves decisions near their thresholds, so that a small error
+  // in an equalizer, a metric or an LMS update changes decided bits
+  task automatic run_noisy50();
+    int lengths[$];
+    int at;
+    env.noise = NOISY_LEVEL;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+    env.new_frame(1100);
+    repeat (NOISY_BURSTS)
+      lengths.push_back(4 * WINDOW);
+    at = env.pack(env.first_start(), lengths, '{3, 7, 131});
+    env.wait_drained(at / 48 + 800);
+    env.check_plans();
+    env.check_quiet();
+    $display("FIGURE noisy_decision_errors %0d", env.model.bit_errors);
+  endtask
+
+  // a map file of tests/legal_maps.py, +map=FILE; fails on any window lost
+  task automatic run_map_file();
+    string name;
+    int fd;
+    map_file_c map;
+    bit mode50;
+    if (!$value$plusargs("map=%s", name)) begin
+      env.fail("no map file given, +map=FILE");
+      return;
+    end
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      env.fail($sformatf("map file %s cannot be read", name));
+      return;
+    end
+    map = new();
+    if (!map.read(fd)) begin
+      env.fail($sformatf("no map in %s: %s", name, map.problem));
+      $fclose(fd);
+      return;
+    end
+    $fclose(fd);
+    mode50 = map.mode == 50;
+    env.reset_port();
+    env.configure();
+    if (mode50)
+      env.enter50();
+    env.new_frame(map.words);
+    foreach (map.onus[i])
+      void'(env.burst(map.onus[i], map.starts[i], map.lengths[i]));
+    env.wait_drained(mode50 ? map.words + 800 : 2 * map.words + 800);
+    if (env.model.windows_lost + env.model.windows_dropped > 0)
+      env.fail($sformatf("model: %0d windows lost and %0d dropped on legal map %0d of %s",
+                         env.model.windows_lost, env.model.windows_dropped, map.number, name));
+    if (env.lost_words > 0)
+      env.fail($sformatf("design: %0d words marked lost on legal map %0d of %s", env.lost_words, map.number, name));
+    env.check_plans();
+    env.check_quiet();
+    $display("BENCH map %0d of %s, %0d payloads in %0dG: %0d windows, %0d lost by the model, %0d words marked lost",
+             map.number, name, map.onus.size(), map.mode, env.model.windows_assigned + env.model.windows_lost,
+             env.model.windows_lost, env.lost_words);
+  endtask
+
   initial begin
     bit passed;
     if (!$value$plusargs("test=%s", test))
@@ -163,6 +222,9 @@ module mlse_top_extra_tb;
       "odd25": run_odd(0);
       "long25": run_long25();
       "capacity25": run_capacity25();
+      "map_file": run_map_file();
+      "clean50": run_clean50();
+      "noisy50": run_noisy50();
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();

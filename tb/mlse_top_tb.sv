@@ -1,3 +1,5 @@
+`include "tb/mlse_top_dut.svh"
+
 module mlse_top_tb;
 
   import mlse_model_pkg::*;
@@ -23,43 +25,7 @@ module mlse_top_tb;
     .hclk(hclk)
   );
 
-  mlse_top dut (
-    .clk           (clk),
-    .rst_n         (bus.rst_n),
-    .hclk          (hclk),
-    .hresetn       (bus.hresetn),
-    .smp_data      (bus.smp_data),
-    .smp_valid     (bus.smp_valid),
-    .mac_frame_sync(bus.mac_frame_sync),
-    .mac_bwm_valid (bus.mac_bwm_valid),
-    .mac_bwm_ready (bus.mac_bwm_ready),
-    .mac_bwm_data  (bus.mac_bwm_data),
-    .mac_dec_valid (bus.mac_dec_valid),
-    .mac_dec_data  (bus.mac_dec_data),
-    .mac_dec_count (bus.mac_dec_count),
-    .mac_dec_first (bus.mac_dec_first),
-    .mac_dec_last  (bus.mac_dec_last),
-    .mac_dec_onu   (bus.mac_dec_onu),
-    .mac_dec_status(bus.mac_dec_status),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hburst    (bus.ahb_hburst),
-    .ahb_hprot     (bus.ahb_hprot),
-    .ahb_hwdata    (bus.ahb_hwdata),
-    .ahb_hready    (bus.ahb_hready),
-    .ahb_hreadyout (bus.ahb_hreadyout),
-    .ahb_hrdata    (bus.ahb_hrdata),
-    .ahb_hresp     (bus.ahb_hresp),
-    .vdd_sw_req    (bus.vdd_sw_req),
-    .vdd_sw_good   (bus.vdd_sw_good),
-    .scan_en       (bus.scan_en),
-    .test_mode     (bus.test_mode),
-    .scan_in       (bus.scan_in),
-    .scan_out      (bus.scan_out)
-  );
+  `MLSE_TOP_INSTANCE(dut, bus, bus)
 
   // clocks
   initial begin
@@ -484,6 +450,14 @@ module mlse_top_tb;
       env.coef_read(lane, 100, 0, data, 0, waits);
     end
     env.coef_read(2, 200, 1, data, 0, waits);
+
+    // two ONUs that differ only in the top bit of the row address keep their own rows
+    for (int lane = 1; lane < 8; lane += 5)
+      for (int half = 0; half < 2; half++) begin
+        env.coef_write(lane, 20, half, {32'h5A5A_0000 + 32'(lane), 32'(half)}, 0, waits);
+        env.coef_write(lane, 148, half, {32'hA5A5_0000 + 32'(lane), 32'(half)}, 0, waits);
+        env.coef_read(lane, 20, half, data, 0, waits);
+      end
     env.wait_drained(at / 48 + 800);
     if (env.ahb_max_waits > 24)
       env.fail($sformatf("coefficient access took %0d wait states, limit 24", env.ahb_max_waits));

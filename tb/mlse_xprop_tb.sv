@@ -1,3 +1,5 @@
+`include "tb/mlse_top_dut.svh"
+
 module mlse_xprop_tb;
 
   import mlse_model_pkg::*;
@@ -28,81 +30,9 @@ module mlse_xprop_tb;
     .hclk(hclk)
   );
 
-  mlse_top dut (
-    .clk           (clk),
-    .rst_n         (bus.rst_n),
-    .hclk          (hclk),
-    .hresetn       (bus.hresetn),
-    .smp_data      (bus.smp_data),
-    .smp_valid     (bus.smp_valid),
-    .mac_frame_sync(bus.mac_frame_sync),
-    .mac_bwm_valid (bus.mac_bwm_valid),
-    .mac_bwm_ready (bus.mac_bwm_ready),
-    .mac_bwm_data  (bus.mac_bwm_data),
-    .mac_dec_valid (bus.mac_dec_valid),
-    .mac_dec_data  (bus.mac_dec_data),
-    .mac_dec_count (bus.mac_dec_count),
-    .mac_dec_first (bus.mac_dec_first),
-    .mac_dec_last  (bus.mac_dec_last),
-    .mac_dec_onu   (bus.mac_dec_onu),
-    .mac_dec_status(bus.mac_dec_status),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hburst    (bus.ahb_hburst),
-    .ahb_hprot     (bus.ahb_hprot),
-    .ahb_hwdata    (bus.ahb_hwdata),
-    .ahb_hready    (bus.ahb_hready),
-    .ahb_hreadyout (bus.ahb_hreadyout),
-    .ahb_hrdata    (bus.ahb_hrdata),
-    .ahb_hresp     (bus.ahb_hresp),
-    .vdd_sw_req    (bus.vdd_sw_req),
-    .vdd_sw_good   (bus.vdd_sw_good),
-    .scan_en       (bus.scan_en),
-    .test_mode     (bus.test_mode),
-    .scan_in       (bus.scan_in),
-    .scan_out      (bus.scan_out)
-  );
+  `MLSE_TOP_INSTANCE(dut, bus, bus)
 
-  mlse_top reference (
-    .clk           (clk),
-    .rst_n         (bus.rst_n),
-    .hclk          (hclk),
-    .hresetn       (bus.hresetn),
-    .smp_data      (bus.smp_data),
-    .smp_valid     (bus.smp_valid),
-    .mac_frame_sync(bus.mac_frame_sync),
-    .mac_bwm_valid (bus.mac_bwm_valid),
-    .mac_bwm_ready (twin.mac_bwm_ready),
-    .mac_bwm_data  (bus.mac_bwm_data),
-    .mac_dec_valid (twin.mac_dec_valid),
-    .mac_dec_data  (twin.mac_dec_data),
-    .mac_dec_count (twin.mac_dec_count),
-    .mac_dec_first (twin.mac_dec_first),
-    .mac_dec_last  (twin.mac_dec_last),
-    .mac_dec_onu   (twin.mac_dec_onu),
-    .mac_dec_status(twin.mac_dec_status),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hburst    (bus.ahb_hburst),
-    .ahb_hprot     (bus.ahb_hprot),
-    .ahb_hwdata    (bus.ahb_hwdata),
-    .ahb_hready    (twin.ahb_hready),
-    .ahb_hreadyout (twin.ahb_hreadyout),
-    .ahb_hrdata    (twin.ahb_hrdata),
-    .ahb_hresp     (twin.ahb_hresp),
-    .vdd_sw_req    (twin.vdd_sw_req),
-    .vdd_sw_good   (bus.vdd_sw_good),
-    .scan_en       (bus.scan_en),
-    .test_mode     (bus.test_mode),
-    .scan_in       (bus.scan_in),
-    .scan_out      (twin.scan_out)
-  );
+  `MLSE_TOP_INSTANCE(reference, bus, twin)
 
   `include "xprop_checks.svh"
 

@@ -1,7 +1,9 @@
 #!/bin/bash
 # Usage: tests/bench.sh [RUN ...]   (no argument runs every run of both benches)
-# BENCH_BUILD sets the build folder, build/bench by default, BENCH_JOBS the compile jobs (4) and
-# BENCH_RTL the RTL folder (rtl), so that a changed copy of the RTL can be run.
+# A run named after a map file in tests/cases (map50_s1_034) runs map_file on it.
+# BENCH_BUILD sets the build folder, build/bench by default, BENCH_JOBS the compile jobs (4),
+# BENCH_RTL the RTL folder (rtl), so that a changed copy of the RTL can be run, and BENCH_MODEL
+# the reference model (tb/mlse_model_pkg.sv).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,8 +12,10 @@ kit=${FLOW_HOME:?}/platforms/asap7/verilog/stdcell
 period_ns=0.9645
 jobs=${BENCH_JOBS:-4}
 rtl=${BENCH_RTL:-rtl}
+model=${BENCH_MODEL:-tb/mlse_model_pkg.sv}
 main_runs="workload rate25 idle modes resets crossing map offsets coefficients rail capacity scan"
-extra_runs="odd50 odd25 long25 capacity25"
+map_runs=$(ls tests/cases/*.map | xargs -n 1 basename | sed 's/\.map$//' | tr '\n' ' ')
+extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 "$map_runs
 mkdir -p "$build"
 
 # one Verilator build per bench top
@@ -21,7 +25,7 @@ build_bench() {
     --top-module "$top" --Mdir "$build/$top" -o "$top" \
     "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
     tb/fakeram_256x64.sv "$rtl"/*.sv \
-    tb/mlse_top_if.sv tb/mlse_model_pkg.sv tb/mlse_tb_pkg.sv "tb/$top.sv" > "$build/$top.build.log" 2>&1 || {
+    tb/mlse_top_if.sv "$model" tb/mlse_tb_pkg.sv "tb/$top.sv" > "$build/$top.build.log" 2>&1 || {
     grep -m 20 "%Error" "$build/$top.build.log"
     return 1
   }
@@ -42,8 +46,10 @@ for top in mlse_top_tb mlse_top_extra_tb; do
   total=0
   for run in $selected; do
     log="$build/$run.log"
+    arguments="+test=$run"
+    [ -f "tests/cases/$run.map" ] && arguments="+test=map_file +map=tests/cases/$run.map"
     start=$(date +%s.%N)
-    "$build/$top/$top" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1 || true
+    "$build/$top/$top" $arguments "+period_ns=$period_ns" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     total=$(echo "$total + $seconds" | bc)
     result=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1 || true)

@@ -1,0 +1,110 @@
+Mutants, third round
+====================
+
+Runs: the sign-off command's mutant check at the lane level
+(``signoff run signoff/mlse_lane.toml -j 4 --only mutants``), before and after
+the tests below, on a copy of the RTL with the sample buffer of 26 slots and
+the LMS working copies, taken before the RTL's own sign-off. The lane's
+sample buffer, lane control, LMS and lane modules changed, so the draw moved
+and the survivors are listed again. The top's check was not run in this
+round (see the end).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules
+     - control logic
+     - time
+   * - mutants-09, before
+     - lane
+     - 23 of 30 (76.7%)
+     - passed, 90%
+     - 8 min
+   * - mutants-10, after
+     - lane
+     - 25 of 30 (83.3%)
+     - passed, 90%
+     - 7.5 min
+
+Tests added
+-----------
+
+Each new test was first run on the survivor itself, with the command's
+mutated lane and ``+signoff_mutant=N``, and without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - test
+     - seen on the mutant
+   * - lane 4, bit 12 of detector 3's error signs inverted in the branch
+       metric
+     - ``noisy50`` (extra bench): 12 payloads of 2,048 symbols at a noise of
+       4 LSB, where the model and the design make about 220 equal decision
+       errors and many decisions lie near a threshold, compared word for word
+     - fails, ``word 10 of burst 0 ... (payload bit 495, detector 3 of
+       window 0 ...)``; at 3 LSB the run passed on the mutant, at 5 LSB it
+       missed delimiters without a mutant
+   * - lane 10, SRAM B's address bit 7 stuck at 1
+     - ``coefficients``: rows of ONUs 20 and 148, which differ only in that
+       bit, written in both halves in lanes 1 and 6, then ONU 20 read back
+     - fails, ``register 0x050 reads 0xa5a50001, expected 0x5a5a0001``;
+       ``noisy50`` also fails on it
+
+A lane-level bench, ``tb/mlse_lane_tb.sv`` (extra bench of the lane's
+configuration), drives one lane alone with four windows (512, 100, 1 and 512
+symbols, offsets 0, 47, 20 and 31) from a noiseless 1+D line, compares every
+decided bit and the head bit with the model's detectors, and checks that
+``stat_busy`` is high from five cycles after a command until the window is
+read and low again afterwards. It passes on the RTL and catches no further
+survivor: ``stat_busy`` also holds on the lane's decision entries, which
+cover every cycle of a window from its command until the merge reads it.
+
+Survivors without a test
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - reason
+   * - lane 0
+     - detector 3's sub-window length, bit 4 stuck at 1
+     - The detector also writes tail decisions into bits beyond its
+       sub-window, which the merge masks.
+   * - lane 2
+     - the reset of detector 2's pair index never taken
+     - Every run loads the index with its first pair, so the reset value is
+       never read.
+   * - lane 5
+     - ``windows_busy`` stuck at 0 in ``stat_busy``
+     - ``stat_busy`` also takes the occupied decision entries, which cover
+       the same cycles under the read protocol; seen with the lane bench.
+   * - lane 14 and 96 (control)
+     - detector 1's drain counter held or reset non-zero
+     - Both hold the detector's clock gate open longer. The registers behind
+       it have their own enables or are filled before they are read.
+   * - lane 18
+     - entry 4, quarter 3 of the decision buffer not cleared on read
+     - Stale bits stay in a quarter that the next window leaves unwritten,
+       and the merge masks them.
+   * - lane 97 (control)
+     - the reset term of slot 25's clock gate in the sample buffer
+     - The slot's words carry no reset and are written before they are read.
+
+These reasons rest on a reading of the RTL and are not proved. The lane stays
+one mutant short of 85%, so its row in the pending list stays.
+
+Not run
+-------
+
+The top's mutant check was not run in this round. It needs about 22 GB, and
+the machine had 22 to 25 GB free while other jobs ran. Its survivors of
+mutants-08 were drawn from the RTL before this change and cannot be matched
+to a new draw without the run. Coverage after the new tests
+(``--only bench,coverage``) is 98.1% of lines and 95.7% of branches at the
+top, and 99.4% and 97.1% at the lane.

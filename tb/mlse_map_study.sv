@@ -1,0 +1,321 @@
+// The reference model alone on the maps of a map file: no design, no ports.
+module mlse_map_study;
+
+  import mlse_model_pkg::*;
+  import mlse_tb_pkg::*;
+
+  real noise;
+  bit clean;
+  bit ideal;
+  int seed;
+  int ideal_rows[256][8];
+  bit ideal_known[256];
+
+  // totals over the file
+  int maps;
+  int maps_with_loss;
+  int total_windows;
+  int total_lost;
+  int total_dropped;
+  int total_bits;
+  int total_errors;
+  int later_errors;
+  int first_windows;
+  int ideal_errors;
+
+  function automatic void fail(string text);
+    $display("STUDY FAIL %s", text);
+  endfunction
+
+  // rows of fixed coefficients, one line for each ONU: onu c0 c1 c2 gain l0 l1 l2 l3
+  function automatic bit read_rows(string name);
+    int fd;
+    string text;
+    int onu;
+    int v[8];
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      return 0;
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() < 2 || text[0] == "#")
+        continue;
+      if ($sscanf(text, "%d %d %d %d %d %d %d %d %d", onu, v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7]) != 9) begin
+        $fclose(fd);
+        return 0;
+      end
+      foreach (v[i])
+        ideal_rows[onu][i] = v[i];
+      ideal_known[onu] = 1;
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic bit [127:0] ideal_row(int onu);
+    int taps[7];
+    int levels[4];
+    foreach (taps[i])
+      taps[i] = 0;
+    for (int i = 0; i < TAPS; i++)
+      taps[i] = ideal_rows[onu][i];
+    for (int j = 0; j < 4; j++)
+      levels[j] = ideal_rows[onu][4 + j];
+    return coef_row(taps, ideal_rows[onu][3], levels);
+  endfunction
+
+`ifndef RULE_ONLY
+  // the decisions of one window with fixed coefficients, as the model's compute takes its samples
+  function automatic void decide_fixed(mlse_model model, window_c w, bit [127:0] row, ref bit line[], output bit head);
+    line = new[w.length];
+    for (int r = 0; r < 4; r++)
+      if (w.active[r]) begin
+        int samples[];
+        bit decided[];
+        bit [127:0] unused;
+        int base_symbol;
+        int count;
+        count = w.steps[r] + TAPS - 1;
+        samples = new[count];
+        base_symbol = 48 * w.word0 + w.offset + r * w.sub_length;
+        for (int i = 0; i < count; i++) begin
+          bit [5:0] raw;
+          raw = model.stream[(base_symbol + i) / 48][6*((base_symbol + i) % 48) +: 6];
+          samples[i] = int'($signed(raw));
+        end
+        run_detector(samples, w.steps[r], row, decided, unused, 0);
+        for (int i = 0; i < w.sub_len[r]; i++)
+          line[r * w.sub_length + i] = decided[WARMUP + i];
+        if (r == 0)
+          head = decided[WARMUP - 1];
+      end
+  endfunction
+`endif
+
+  task automatic run_map(map_file_c map);
+    mlse_model model;
+    line_c frame;
+    random_c pick;
+    bit mode50;
+    int entry;
+    int windows;
+    int errors;
+    int later;
+    int first;
+    int fixed;
+    int bits;
+    bit seen[string];
+
+    mode50 = map.mode == 50;
+    model = new();
+    model.max_messages = $test$plusargs("notes") ? 30 : 0;
+    for (int p = 0; p < 4; p++)
+      model.pattern[p] = PATTERNS[p];
+    model.tolerance = {4{4'(TOLERANCE)}};
+    if (mode50) begin
+      model.mode50 = 1;
+      model.upper_on = 1;
+      for (int i = 4; i < LANES; i++) begin
+        model.lanes[i].usable = 1;
+        model.lanes[i].fill(model.coef_default, 0);
+      end
+    end
+
+    // the line of the frame
+    pick = new(seed + map.number);
+    frame = new(map.words, noise, seed + map.number + 7);
+    foreach (map.onus[i]) begin
+      plan_c plan;
+      reference_c sent;
+      plan = new();
+      plan.onu = 8'(map.onus[i]);
+      plan.start = map.starts[i];
+      plan.length = map.lengths[i];
+      plan.first_line = pick.below(2);
+      plan.data = new[plan.length];
+      foreach (plan.data[k])
+        plan.data[k] = pick.below(2);
+      plan.channel = onu_channel(map.onus[i], clean);
+      frame.add(plan, pick);
+      sent = new();
+      foreach (plan.data[k])
+        sent.data.push_back(plan.data[k]);
+      model.reference_queue.push_back(sent);
+    end
+
+    // the port's clock edges: every entry is offered from the first cycle
+    entry = 0;
+    for (int m = 0; m < map.words;) begin
+      bit valid;
+      bit [52:0] data;
+      bit offered;
+      dec_word_t none;
+      valid = mode50 || model.cycle % 2 == 1;
+      offered = entry < map.onus.size();
+      data = offered ? {20'(map.lengths[entry]), 23'(map.starts[entry]), 2'd0, 8'(map.onus[entry])} : '0;
+      none = '0;
+      model.clock(1, 0, valid, valid ? frame.word(m) : '0, valid && m == 0, offered, 1, data, 0, none, mode50,
+                  mode50);
+      if (offered)
+        entry++;
+      if (valid)
+        m++;
+    end
+    model.progress();
+
+    // lost windows, decision errors and the spacing of full windows on one lane
+    windows = 0;
+    errors = 0;
+    later = 0;
+    first = 0;
+    fixed = 0;
+    bits = 0;
+    foreach (model.history[h]) begin
+      burst_c b;
+      bit previous_fixed;
+      bit previous_valid;
+      b = model.history[h];
+      if (b.kind != 0) begin
+        fail($sformatf("map %0d: %s not decoded (kind %0d)", map.number, b.describe(), b.kind));
+        continue;
+      end
+      previous_valid = 0;
+      foreach (b.windows[k]) begin
+        window_c w;
+        string key;
+        int window_errors;
+        w = b.windows[k];
+        windows++;
+        if (w.lost || w.dropped) begin
+          previous_valid = 0;
+          continue;
+        end
+        window_errors = 0;
+        for (int i = 0; i < w.length; i++)
+          if (b.bits[WINDOW * k + i] != b.reference[WINDOW * k + i])
+            window_errors++;
+        key = $sformatf("%0d.%0d", w.lane, w.onu);
+        errors += window_errors;
+        bits += w.length;
+        if (seen.exists(key)) begin
+          later += window_errors;
+          if (window_errors > 0)
+            $display("STUDY map %0d: %0d decision errors in %s", map.number, window_errors, w.describe());
+        end else
+          first++;
+        seen[key] = 1;
+`ifndef RULE_ONLY
+        if (ideal && ideal_known[w.onu]) begin
+          bit line[];
+          bit head;
+          decide_fixed(model, w, ideal_row(w.onu), line, head);
+          if (!previous_valid)
+            previous_fixed = head;
+          for (int i = 0; i < w.length; i++) begin
+            if ((line[i] ^ previous_fixed) != b.reference[WINDOW * k + i])
+              fixed++;
+            previous_fixed = line[i];
+          end
+          previous_valid = 1;
+        end
+`endif
+      end
+    end
+    $display("STUDY map %0d mode %0d payloads %0d windows %0d lost %0d dropped %0d bits %0d errors %0d later %0d fixed %0d records %0d %0d",
+             map.number, map.mode, map.onus.size(), windows, model.windows_lost, model.windows_dropped, bits, errors,
+             later, fixed, model.order_peak[0], model.order_peak[1]);
+    maps++;
+    if (model.windows_lost + model.windows_dropped > 0)
+      maps_with_loss++;
+    total_windows += windows;
+    total_lost += model.windows_lost;
+    total_dropped += model.windows_dropped;
+    total_bits += bits;
+    total_errors += errors;
+    later_errors += later;
+    first_windows += first;
+    ideal_errors += fixed;
+  endtask
+
+  // One lane offered full windows of one ONU at a word offset, each at the first cycle that
+  // the readiness rule allows, prints the cycles between the commands of consecutive windows.
+  task automatic run_probe(bit mode50, int offset, int count);
+    mlse_model model;
+    lane_c lane;
+    string text;
+    int t;
+    int previous;
+    model = new();
+    lane = model.lanes[0];
+    t = 0;
+    previous = -1;
+    text = "";
+    for (int k = 0; k < count; k++) begin
+      burst_c b;
+      window_c w;
+      string reason;
+      b = new();
+      b.onu = 3;
+      b.mode50 = mode50;
+      b.length = WINDOW;
+      b.frame_base = 0;
+      b.payload_start = 48 * (k + 1) + offset + WARMUP + CENTRE;
+      w = new(b, 0);
+      b.windows.push_back(w);
+      while (!model.lane_ready(lane, w, t, 0, reason))
+        t++;
+      w.t = t;
+      model.schedule(lane, w);
+      model.time_window(w);
+      if (previous >= 0)
+        text = {text, $sformatf(" %0d", w.ta - previous)};
+      previous = w.ta;
+    end
+    $display("STUDY probe mode %0d offset %0d spacing%s", mode50 ? 50 : 25, offset, text);
+  endtask
+
+  initial begin
+    string name;
+    string rows;
+    int fd;
+    map_file_c map;
+    if (!$value$plusargs("noise=%f", noise))
+      noise = 0.0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    clean = $test$plusargs("clean");
+    ideal = $value$plusargs("ideal=%s", rows);
+    if (ideal && !read_rows(rows)) begin
+      fail($sformatf("coefficient rows %s cannot be read", rows));
+      $finish;
+    end
+    if ($test$plusargs("probe")) begin
+      for (int mode = 0; mode < 2; mode++)
+        for (int offset = 0; offset < 48; offset++)
+          run_probe(bit'(mode), offset, 12);
+      $finish;
+    end
+    if (!$value$plusargs("maps=%s", name)) begin
+      fail("no map file given, +maps=FILE");
+      $finish;
+    end
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("map file %s cannot be read", name));
+      $finish;
+    end
+    map = new();
+    while (map.read(fd))
+      run_map(map);
+    $fclose(fd);
+    if (map.problem != "")
+      fail(map.problem);
+    else if (maps == 0)
+      fail($sformatf("no map in %s", name));
+    $display("STUDY total maps %0d with_loss %0d windows %0d lost %0d dropped %0d", maps, maps_with_loss,
+             total_windows, total_lost, total_dropped);
+    $display("STUDY total bits %0d errors %0d first_lane_onu_windows %0d errors_after_first %0d fixed_errors %0d",
+             total_bits, total_errors, first_windows, later_errors, ideal_errors);
+    $finish;
+  end
+
+endmodule
