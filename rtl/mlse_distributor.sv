@@ -634,24 +634,18 @@ module mlse_distributor #(
   end
 
   // Lane schedule copies, as times that count down to the cycle in which
-  // the readiness is judged. tail_wait counts down to the cycle from which
-  // no word of a new window can land on the last two slots of a detector
-  // while it still reads them. The first slot of the sub-window comes free
-  // 20 cycles before the last two, less the words between them (tail_spread,
-  // in cycles), so the same count serves both checks.
+  // the readiness is judged. A slot is kept as the word of the next window
+  // that lands on it.
   logic [3:0]      newest_active [8];
-  logic [3:0][3:0] newest_slot_n [8];
-  logic [3:0][3:0] newest_tail_slot_n [8];
-  logic [3:0][2:0] tail_spread [8];
-  logic [3:0][7:0] tail_wait [8];
-  logic            finish_pending [8];
+  logic [3:0][4:0] newest_slot_n [8];
+  logic [3:0][4:0] newest_tail_slot_n [8];
   logic [3:0][7:0] detector_free [8];
   logic [7:0]      older_finish [8];
   logic [7:0]      oldest_finish [8];
   logic [7:0]      newest_finish [8];
-  logic [3:0][6:0] older_lead [8];
-  logic [3:0][3:0] older_slot_n [8];
-  logic [3:0][3:0] older_tail_slot_n [8];
+  logic [3:0][7:0] older_lead [8];
+  logic [3:0][4:0] older_slot_n [8];
+  logic [3:0][4:0] older_tail_slot_n [8];
   logic [4:0]      occupancy [8];
   logic [1:0]      set_valid [8];
   logic [1:0][7:0] set_onu_n [8];
@@ -719,20 +713,20 @@ module mlse_distributor #(
   logic [3:0][3:0] stage1_first_word;
   logic [3:0][3:0] stage1_last_word;
   logic [3:0]      stage1_count;
-  logic [3:0][3:0] stage1_slot;
-  logic [3:0][3:0] stage1_tail_slot;
-  logic [3:0][2:0] stage1_spread;
+  logic [3:0][4:0] stage1_slot;
+  logic [3:0][4:0] stage1_tail_slot;
 
+  // the next window's word that lands on a sub-window's first slot is
+  // fw + 26 - n, at most 25 because fw < n
   always_comb begin
     logic [3:0] spread;
     stage1_count = stage1_params.count_base + 4'(stage1_offset >= stage1_params.count_threshold);
     for (int r = 0; r < 4; r++) begin
       stage1_first_word[r] = stage1_params.first_base[r] + 4'(stage1_offset >= stage1_params.first_threshold[r]);
       stage1_last_word[r] = stage1_params.last_base[r] + 4'(stage1_offset >= stage1_params.last_threshold[r]);
-      stage1_slot[r] = stage1_first_word[r] + 4'd13 - stage1_count;
+      stage1_slot[r] = 5'(stage1_first_word[r]) + 5'd26 - 5'(stage1_count);
       spread = (stage1_last_word[r] > stage1_first_word[r]) ? stage1_last_word[r] - stage1_first_word[r] - 4'd1 : 4'd0;
-      stage1_tail_slot[r] = stage1_slot[r] + spread;
-      stage1_spread[r] = full_rate ? 3'(spread) : 3'({spread, 1'b0});
+      stage1_tail_slot[r] = stage1_slot[r] + 5'(spread);
     end
   end
 
@@ -755,16 +749,15 @@ module mlse_distributor #(
   end
 
   // The chosen lane's newest window becomes its older one. Its slots move
-  // back by the new window's words, and a slot below 0 counts as slot 0. The
-  // lead counts down to the cycle from which word 0 of a new window would
-  // arrive no earlier than the detector's finish. It stays below 100, so
-  // seven bits hold it.
+  // back by the new window's words and never fall below the sub-window's
+  // first word. The lead counts down to the cycle from which word 0 of a new
+  // window would arrive no earlier than the detector's finish.
   logic [3:0]      chosen_active;
-  logic [3:0][3:0] chosen_slot_n;
-  logic [3:0][3:0] chosen_tail_slot_n;
-  logic [3:0][6:0] older_lead_next;
-  logic [3:0][3:0] older_slot_next;
-  logic [3:0][3:0] older_tail_slot_next;
+  logic [3:0][4:0] chosen_slot_n;
+  logic [3:0][4:0] chosen_tail_slot_n;
+  logic [3:0][7:0] older_lead_next;
+  logic [3:0][4:0] older_slot_next;
+  logic [3:0][4:0] older_tail_slot_next;
 
   always_comb begin
     chosen_active = '0;
@@ -780,20 +773,15 @@ module mlse_distributor #(
   end
 
   always_comb begin
-    logic [3:0] slot;
     logic [8:0] lead;
     for (int r = 0; r < 4; r++) begin
-      slot = ~chosen_slot_n[r];
-      older_slot_next[r] = (slot > stage1_count) ? slot - stage1_count : 4'd0;
-      slot = ~chosen_tail_slot_n[r];
-      older_tail_slot_next[r] = (slot > stage1_count) ? slot - stage1_count : 4'd0;
+      older_slot_next[r] = ~chosen_slot_n[r] - 5'(stage1_count);
+      older_tail_slot_next[r] = ~chosen_tail_slot_n[r] - 5'(stage1_count);
       lead = {1'b0, chosen_free[r]} - 9'(stage1_column) - 9'd5;
       if (!chosen_active[r] || lead[8]) begin
         older_lead_next[r] = '0;
-      end else if (lead[7]) begin
-        older_lead_next[r] = '1;
       end else begin
-        older_lead_next[r] = lead[6:0];
+        older_lead_next[r] = lead[7:0];
       end
     end
   end
@@ -833,8 +821,6 @@ module mlse_distributor #(
   logic [3:0][7:0] stage2_previous;
   logic [7:0]      stage2_floor;
   logic [3:0][6:0] stage2_steps;
-  logic [3:0][7:0] stage2_tail_reach;
-  logic [7:0]      stage2_base;
   logic            stage2_set;
 
   always_ff @(posedge clk) begin
@@ -855,38 +841,24 @@ module mlse_distributor #(
     stage2_steps <= stage1_params.steps;
     stage2_set <= stage1_set;
     stage2_floor <= larger(count_down(chosen_free[0]), base + 8'd4);
-    stage2_base <= base;
     for (int r = 0; r < 4; r++) begin
       reach = full_rate ? 8'(stage1_last_word[r]) : 8'({stage1_last_word[r], 1'b0});
       stage2_arrival[r] <= base + reach + 8'd1;
       stage2_previous[r] <= (chosen_free[r] > 8'd2) ? chosen_free[r] - 8'd2 : 8'd0;
-      stage2_tail_reach[r] <= full_rate ? 8'(stage1_tail_slot[r]) : 8'({stage1_tail_slot[r], 1'b0});
     end
   end
 
   logic [3:0][7:0] stage2_ready;
   logic [3:0][7:0] stage2_start;
   logic [3:0][7:0] stage2_finish;
-  logic [3:0][7:0] stage2_wait;
 
   always_comb begin
     logic [8:0] sum;
-    logic [9:0] difference;
-    logic [9:0] lead;
     for (int r = 0; r < 4; r++) begin
-      lead = 10'(stage2_base) + 10'd4 + 10'(stage2_tail_reach[r]) - 10'(stage2_steps[r]);
       stage2_ready[r] = larger(stage2_arrival[r], stage2_previous[r]);
       stage2_start[r] = larger(stage2_ready[r], stage2_floor);
       sum = {1'b0, stage2_start[r]} + {2'b00, stage2_steps[r]};
       stage2_finish[r] = sum[8] ? 8'd255 : sum[7:0];
-      difference = {2'b00, stage2_start[r]} - lead;
-      if (difference[9]) begin
-        stage2_wait[r] = 8'd0;
-      end else if (difference[8]) begin
-        stage2_wait[r] = 8'd255;
-      end else begin
-        stage2_wait[r] = difference[7:0];
-      end
     end
   end
 
@@ -997,55 +969,35 @@ module mlse_distributor #(
   always_comb begin
     logic [7:0] arrival;
     logic       oldest_done;
-    logic [7:0] older_lead_time;
-    logic [3:0] older_slot;
-    logic [3:0] older_tail_slot;
-    logic [3:0] older_bound;
+    logic [4:0] older_slot;
+    logic [4:0] older_tail_slot;
+    logic [4:0] older_bound;
     logic       room;
     logic [5:0] used;
-    logic       tail_busy;
-    logic       first_busy;
     logic [1:0] ready_free;
     for (int i = 0; i < 8; i++) begin
       arrival = 8'(4 + (i % 4));
       oldest_done = oldest_finish[i] <= arrival;
       used = 6'(occupancy[i]) - 6'(entry_read[i]) + 6'(plan_entries);
       room = used <= 6'd24;
-      next_ready_short[i] = 1'b1;
-      next_ready_long[i] = 1'b1;
-      for (int r = 0; r < 4; r++) begin
-        tail_busy = newest_active[i][r] & (finish_pending[i] | (tail_wait[i][r] != 8'd0));
-        first_busy = newest_active[i][r] & (finish_pending[i] | (tail_wait[i][r] > 8'd20 - 8'(tail_spread[i][r])));
-        if ((tail_busy && ~newest_tail_slot_n[i][r] < plan_short) || (first_busy && ~newest_slot_n[i][r] < plan_short)) begin
-          next_ready_short[i] = 1'b0;
-        end
-        if ((tail_busy && ~newest_tail_slot_n[i][r] < plan_long) || (first_busy && ~newest_slot_n[i][r] < plan_long)) begin
-          next_ready_long[i] = 1'b0;
-        end
-      end
 
-      // The older window's slots rise from each sub-window's first slot to
-      // its last two and on to the next sub-window, so the first busy check
-      // in that order holds the lowest slot, and one compare with the plan
-      // serves them all.
-      older_bound = 4'd15;
+      // Only the second newest window can hold a new window back. Its slots
+      // rise from each sub-window's first slot to its last two and on to the
+      // next sub-window, so the first busy check in that order holds the
+      // lowest slot, and one compare with the plan serves them all.
+      older_bound = 5'd31;
       for (int r = 3; r >= 0; r--) begin
-        older_lead_time = {1'b0, older_lead[i][r]};
         older_slot = ~older_slot_n[i][r];
         older_tail_slot = ~older_tail_slot_n[i][r];
-        if (older_lead_time > (full_rate ? 8'(older_tail_slot) : 8'({older_tail_slot, 1'b0}))) begin
+        if (older_lead[i][r] > (full_rate ? 8'(older_tail_slot) : 8'({older_tail_slot, 1'b0}))) begin
           older_bound = older_tail_slot;
         end
-        if (older_lead_time > (full_rate ? 8'(older_slot) : 8'({older_slot, 1'b0})) + 8'd20) begin
+        if (older_lead[i][r] > (full_rate ? 8'(older_slot) : 8'({older_slot, 1'b0})) + 8'd20) begin
           older_bound = older_slot;
         end
       end
-      if (older_bound < plan_short) begin
-        next_ready_short[i] = 1'b0;
-      end
-      if (older_bound < plan_long) begin
-        next_ready_long[i] = 1'b0;
-      end
+      next_ready_short[i] = older_bound >= 5'(plan_short);
+      next_ready_long[i] = older_bound >= 5'(plan_long);
       for (int k = 0; k < 2; k++) begin
         next_ready_hold[i][k] = set_valid[i][k] & (~set_onu_n[i][k] == plan_onu);
         ready_free[k] = ~(set_pending[i] & (pending_set[i] == 1'(k))) & (set_free_time[i][k] <= arrival + 8'd1);
@@ -1081,11 +1033,10 @@ module mlse_distributor #(
     logic            window_load;
     logic            clear_state;
     logic [3:0]      active;
-    logic [3:0][3:0] slot_n;
-    logic [3:0][3:0] tail_slot_n;
-    logic [3:0][2:0] spread;
-    logic [3:0][3:0] older_first_n;
-    logic [3:0][3:0] older_last_n;
+    logic [3:0][4:0] slot_n;
+    logic [3:0][4:0] tail_slot_n;
+    logic [3:0][4:0] older_first_n;
+    logic [3:0][4:0] older_last_n;
     logic            taken_set;
     logic            recent;
 
@@ -1104,7 +1055,6 @@ module mlse_distributor #(
         active <= '0;
         slot_n <= '1;
         tail_slot_n <= '1;
-        spread <= '0;
         older_first_n <= '1;
         older_last_n <= '1;
         taken_set <= 1'b0;
@@ -1113,7 +1063,6 @@ module mlse_distributor #(
         active <= stage1_params.active;
         slot_n <= ~stage1_slot;
         tail_slot_n <= ~stage1_tail_slot;
-        spread <= stage1_spread;
         older_first_n <= ~older_slot_next;
         older_last_n <= ~older_tail_slot_next;
         taken_set <= stage1_set;
@@ -1124,7 +1073,6 @@ module mlse_distributor #(
     assign newest_active[i] = active;
     assign newest_slot_n[i] = slot_n;
     assign newest_tail_slot_n[i] = tail_slot_n;
-    assign tail_spread[i] = spread;
     assign older_slot_n[i] = older_first_n;
     assign older_tail_slot_n[i] = older_last_n;
     assign pending_set[i] = taken_set;
@@ -1161,8 +1109,6 @@ module mlse_distributor #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (!rst_n || lane_clear[i]) begin
-        tail_wait[i] <= '0;
-        finish_pending[i] <= 1'b0;
         detector_free[i] <= '0;
         older_finish[i] <= '0;
         oldest_finish[i] <= '0;
@@ -1177,25 +1123,21 @@ module mlse_distributor #(
           older_finish[i] <= count_down(newest_finish[i]);
           oldest_finish[i] <= count_down(older_finish[i]);
           older_lead[i] <= older_lead_next;
-          finish_pending[i] <= 1'b1;
           set_pending[i] <= 1'b1;
         end else begin
           older_finish[i] <= count_down(older_finish[i]);
           oldest_finish[i] <= count_down(oldest_finish[i]);
           for (int r = 0; r < 4; r++) begin
-            older_lead[i][r] <= 7'(count_down({1'b0, older_lead[i][r]}));
+            older_lead[i][r] <= count_down(older_lead[i][r]);
           end
         end
         if (stage2_select[i]) begin
           for (int r = 0; r < 4; r++) begin
             detector_free[i][r] <= stage2_active[r] ? stage2_finish[r] : count_down(detector_free[i][r]);
-            tail_wait[i][r] <= stage2_active[r] ? stage2_wait[r] : count_down(tail_wait[i][r]);
           end
-          finish_pending[i] <= 1'b0;
         end else begin
           for (int r = 0; r < 4; r++) begin
             detector_free[i][r] <= count_down(detector_free[i][r]);
-            tail_wait[i][r] <= count_down(tail_wait[i][r]);
           end
         end
         if (stage3_select[i]) begin

@@ -108,12 +108,12 @@ module mlse_lane #(
   // lane control
   logic                        command_set;
   logic [1:0]                  set_free;
-  logic [12:0]                 slot_write;
+  logic [25:0]                 slot_write;
   logic [3:0]                  port_load;
-  logic [3:0][3:0]             port_load_slot;
+  logic [3:0][4:0]             port_load_slot;
   logic [3:0][5:0]             port_load_offset;
   logic [3:0]                  port_advance;
-  logic [3:0][3:0]             read_slot;
+  logic [3:0][4:0]             read_slot;
   logic [3:0]                  pair_valid;
   logic [3:0]                  pair_first;
   logic [3:0]                  pair_last;

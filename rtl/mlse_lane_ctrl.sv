@@ -9,13 +9,13 @@ module mlse_lane_ctrl #(
   input  logic [5:0]            command_offset,
   input  logic                  command_set,
   output logic [1:0]            set_free,
-  output logic [12:0]           slot_write,
+  output logic [25:0]           slot_write,
   output logic                  words_expected,
   output logic [3:0]            port_load,
-  output logic [3:0][3:0]       port_load_slot,
+  output logic [3:0][4:0]       port_load_slot,
   output logic [3:0][5:0]       port_load_offset,
   output logic [3:0]            port_advance,
-  input  logic [3:0][3:0]       read_slot,
+  input  logic [3:0][4:0]       read_slot,
   output logic [3:0]            pair_valid,
   output logic [3:0]            pair_first,
   output logic [3:0]            pair_last,
@@ -34,14 +34,15 @@ module mlse_lane_ctrl #(
   output logic                  busy
 );
 
-  localparam int SLOTS = 13;
+  localparam int SLOTS = 26;
+  localparam int WINDOW_WORDS = 13;
   localparam int WORD = 48;
   localparam int WARM_UP = 12;
   localparam int DRAIN = 14;
   localparam int RECORDS = 3;
 
   typedef struct packed {
-    logic [3:0] base;
+    logic [4:0] base;
     logic       set;
     logic [1:0] stride;
     logic [3:0] words;
@@ -53,7 +54,7 @@ module mlse_lane_ctrl #(
     logic [6:0] pairs;
     logic [3:0] first_word;
     logic [3:0] last_word;
-    logic [3:0] slot;
+    logic [4:0] slot;
     logic [5:0] offset;
   } sub_window_t;
 
@@ -97,14 +98,14 @@ module mlse_lane_ctrl #(
   logic [RECORDS-1:0]               oldest;
   logic [RECORDS-1:0]               valid;
   logic [RECORDS-1:0][3:0]          received;
-  logic [RECORDS-1:0][3:0]          write_slot;
+  logic [RECORDS-1:0][4:0]          write_slot;
   logic [RECORDS-1:0][1:0]          age;
   logic [RECORDS-1:0][3:0]          active;
   logic [RECORDS-1:0][3:0]          started;
   logic [RECORDS-1:0][3:0]          finished;
   window_t [RECORDS-1:0]            window;
   sub_window_t [RECORDS-1:0][3:0]   sub_window;
-  logic [3:0]                       base_next;
+  logic [4:0]                       base_next;
   logic [RECORDS-1:0]               receiving;
   logic [RECORDS-1:0][3:0]          received_next;
   logic [RECORDS-1:0]               shaping;
@@ -127,9 +128,9 @@ module mlse_lane_ctrl #(
   // word into several slots
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_write[s] = command & (base_next == 4'(s));
+      slot_write[s] = command & (base_next == 5'(s));
       for (int k = 0; k < RECORDS; k++) begin
-        slot_write[s] = slot_write[s] | (receiving[k] & word_valid & (write_slot[k] == 4'(s)));
+        slot_write[s] = slot_write[s] | (receiving[k] & word_valid & (write_slot[k] == 5'(s)));
       end
     end
   end
@@ -191,7 +192,7 @@ module mlse_lane_ctrl #(
   // fields of the picked record
   logic [3:0][6:0]  pick_pairs;
   logic [3:0][7:0]  pick_length;
-  logic [3:0][3:0]  pick_slot;
+  logic [3:0][4:0]  pick_slot;
   logic [3:0][5:0]  pick_offset;
   logic [3:0]       pick_set;
   logic [3:0][4:0]  pick_entry;
@@ -242,7 +243,7 @@ module mlse_lane_ctrl #(
   logic [2:0] newest_count;
   logic [7:0] newest_last_length;
   logic [5:0] newest_offset;
-  logic [3:0] newest_base;
+  logic [4:0] newest_base;
   logic [1:0] newest_stride;
   logic [3:0] newest_words;
 
@@ -259,6 +260,10 @@ module mlse_lane_ctrl #(
   end
 
   // record control
+  logic [5:0] base_sum;
+
+  assign base_sum = 6'(newest_base) + 6'(newest_words);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       newest <= 3'b100;
@@ -274,7 +279,7 @@ module mlse_lane_ctrl #(
       for (int k = 0; k < RECORDS; k++) begin
         if (receiving[k] & word_valid) begin
           received[k] <= received[k] + 4'd1;
-          write_slot[k] <= (write_slot[k] == 4'(SLOTS - 1)) ? 4'd0 : write_slot[k] + 4'd1;
+          write_slot[k] <= (write_slot[k] == 5'(SLOTS - 1)) ? 5'd0 : write_slot[k] + 5'd1;
         end
         if (valid[k] & (age[k] != 2'd3)) begin
           age[k] <= age[k] + 2'd1;
@@ -292,7 +297,7 @@ module mlse_lane_ctrl #(
         if (command & oldest[k]) begin
           valid[k] <= 1'b1;
           received[k] <= 4'd1;
-          write_slot[k] <= (base_next == 4'(SLOTS - 1)) ? 4'd0 : base_next + 4'd1;
+          write_slot[k] <= (base_next == 5'(SLOTS - 1)) ? 5'd0 : base_next + 5'd1;
           age[k] <= 2'd1;
           for (int r = 0; r < 4; r++) begin
             active[k][r] <= 3'(r) < count;
@@ -305,7 +310,7 @@ module mlse_lane_ctrl #(
         newest <= oldest;
       end
       if (|shaping) begin
-        base_next <= 4'((5'(newest_base) + 5'(newest_words)) % 5'(SLOTS));
+        base_next <= (base_sum >= 6'(SLOTS)) ? 5'(base_sum - 6'(SLOTS)) : 5'(base_sum);
       end
     end
   end
@@ -366,14 +371,14 @@ module mlse_lane_ctrl #(
         for (int r = 0; r < 4; r++) begin
           logic [9:0] last_sample;
           logic [3:0] first_word;
-          logic [4:0] slot_sum;
+          logic [5:0] slot_sum;
           last_sample = 10'(first_sample[k][r]) + 10'(2 * sub_window[k][r].pairs) + 10'(TAPS - 2);
           first_word = 4'(first_sample[k][r] / 9'(WORD));
-          slot_sum = 5'(window[k].base) + 5'(first_word);
+          slot_sum = 6'(window[k].base) + 6'(first_word);
           sub_window[k][r].first_word <= first_word;
           sub_window[k][r].last_word <= 4'(last_sample / 10'(WORD));
           sub_window[k][r].offset <= 6'(first_sample[k][r] % 9'(WORD));
-          sub_window[k][r].slot <= (slot_sum >= 5'(SLOTS)) ? 4'(slot_sum - 5'(SLOTS)) : 4'(slot_sum);
+          sub_window[k][r].slot <= (slot_sum >= 6'(SLOTS)) ? 5'(slot_sum - 6'(SLOTS)) : 5'(slot_sum);
         end
       end
     end
@@ -534,7 +539,7 @@ module mlse_lane_ctrl #(
           from_word = (int'(read_slot[r]) + SLOTS - int'(window[k].base)) % SLOTS;
         end
         if (valid[k] & (age[k] == 2'd3) & active[k][r] & ~finished[k][r] & ~(started[k][r] & last_pair[r])) begin
-          for (int w = 0; w < SLOTS; w++) begin
+          for (int w = 0; w < WINDOW_WORDS; w++) begin
             if (w >= from_word && w <= int'(sub_window[k][r].last_word) && w < int'(received[k])) begin
               unread[(int'(window[k].base) + w) % SLOTS] = 1'b1;
             end

@@ -179,12 +179,17 @@ module mlse_lms #(
     end
   end
 
-  // working copy; each run drops the updates still in flight from the run before
-  logic            tap_owner;
-  logic            level_owner;
-  logic [3:0][8:0] pending_level;
-  logic            tap_update;
-  logic            level_update;
+  // Working copy with four bits below the stored word. It is loaded half an
+  // LSB up, so its stored-word part is the working value rounded, for the
+  // datapath and the window result alike. Each run drops the updates still in
+  // flight from the run before.
+  logic                  tap_owner;
+  logic                  level_owner;
+  logic [TAPS-1:0][15:0] working_tap;
+  logic [3:0][12:0]      working_level;
+  logic [3:0][8:0]       pending_level;
+  logic                  tap_update;
+  logic                  level_update;
 
   assign tap_update = update_valid & (update.tag == tap_owner);
   assign level_update = update_valid & (update.tag == level_owner);
@@ -207,13 +212,15 @@ module mlse_lms #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      tap <= load_tap;
+      for (int i = 0; i < TAPS; i++) begin
+        working_tap[i] <= {load_tap[i], 4'b1000};
+      end
       gain <= load_gain;
       pending_level <= load_level;
     end else if (tap_update) begin
       for (int i = 0; i < TAPS; i++) begin
         if (i != CENTRE) begin
-          tap[i] <= saturate_tap(tap[i], update.delta[i]);
+          working_tap[i] <= saturate_tap(working_tap[i], update.delta[i]);
         end
       end
     end
@@ -221,39 +228,51 @@ module mlse_lms #(
 
   always_ff @(posedge clk) begin
     if (start_pipe[1]) begin
-      level <= pending_level;
+      for (int j = 0; j < 4; j++) begin
+        working_level[j] <= {pending_level[j], 4'b1000};
+      end
     end else if (level_update) begin
       for (int j = 0; j < 4; j++) begin
-        level[j] <= step_level(level[j], update.action[j]);
+        working_level[j] <= step_level(working_level[j], update.action[j]);
       end
     end
   end
 
-  function automatic logic [11:0] saturate_tap(input logic [11:0] value, input logic [7:0] delta);
-    logic signed [12:0] sum;
-    sum = signed'(value) + 13'(signed'(delta));
-    if (sum > 13'sd2047) begin
-      return 12'h7ff;
+  // stored-word part
+  always_comb begin
+    for (int i = 0; i < TAPS; i++) begin
+      tap[i] = working_tap[i][15:4];
     end
-    if (sum < -13'sd2048) begin
-      return 12'h800;
+    for (int j = 0; j < 4; j++) begin
+      level[j] = working_level[j][12:4];
     end
-    return sum[11:0];
+  end
+
+  function automatic logic [15:0] saturate_tap(input logic [15:0] value, input logic [7:0] delta);
+    logic signed [16:0] sum;
+    sum = signed'(value) + 17'(signed'(delta));
+    if (sum > 17'sd32767) begin
+      return 16'h7fff;
+    end
+    if (sum < -17'sd32768) begin
+      return 16'h8000;
+    end
+    return sum[15:0];
   endfunction
 
   // each sign moves a level by one, saturating after each of the two steps
-  function automatic logic [8:0] step_level(input logic [8:0] value, input logic [2:0] action);
+  function automatic logic [12:0] step_level(input logic [12:0] value, input logic [2:0] action);
     logic top;
     logic bottom;
-    top = value == 9'h0ff;
-    bottom = value == 9'h100;
+    top = value == 13'h0fff;
+    bottom = value == 13'h1000;
     case (action)
-      UP: return top ? value : value + 9'd1;
-      DOWN: return bottom ? value : value - 9'd1;
-      UP_TWO: return (top || value == 9'h0fe) ? 9'h0ff : value + 9'd2;
-      DOWN_TWO: return (bottom || value == 9'h101) ? 9'h100 : value - 9'd2;
-      UP_DOWN: return top ? value - 9'd1 : value;
-      DOWN_UP: return bottom ? value + 9'd1 : value;
+      UP: return top ? value : value + 13'd1;
+      DOWN: return bottom ? value : value - 13'd1;
+      UP_TWO: return (top || value == 13'h0ffe) ? 13'h0fff : value + 13'd2;
+      DOWN_TWO: return (bottom || value == 13'h1001) ? 13'h1000 : value - 13'd2;
+      UP_DOWN: return top ? value - 13'd1 : value;
+      DOWN_UP: return bottom ? value + 13'd1 : value;
       default: return value;
     endcase
   endfunction

@@ -4,17 +4,17 @@ module mlse_sample_buffer #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [12:0]               write_enable,
+  input  logic [25:0]               write_enable,
   input  logic [287:0]              word,
   input  logic [3:0]                port_load,
-  input  logic [3:0][3:0]           port_load_slot,
+  input  logic [3:0][4:0]           port_load_slot,
   input  logic [3:0][5:0]           port_load_offset,
   input  logic [3:0]                port_advance,
   output logic [3:0][TAPS:0][5:0]   sample,
-  output logic [3:0][3:0]           read_slot
+  output logic [3:0][4:0]           read_slot
 );
 
-  localparam int SLOTS = 13;
+  localparam int SLOTS = 26;
   localparam int BANKS = 8;
   localparam int ROWS = 6;
 
@@ -42,16 +42,16 @@ module mlse_sample_buffer #(
   // read ports: eight banks by sample index mod 8, so a port reads eight
   // consecutive samples as one row or two neighbouring rows
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic [3:0]               position_slot;
+    logic [4:0]               position_slot;
     logic [5:0]               position_offset;
-    logic [3:0]               slot_next;
+    logic [4:0]               slot_next;
     logic [5:0]               offset_next;
     logic [2:0]               bank_offset;
     logic [BANKS-1:0][5:0]    bank_sample;
 
     always_comb begin
-      logic [3:0] following;
-      following = (position_slot == 4'(SLOTS - 1)) ? 4'd0 : position_slot + 4'd1;
+      logic [4:0] following;
+      following = (position_slot == 5'(SLOTS - 1)) ? 5'd0 : position_slot + 5'd1;
       slot_next = position_slot;
       offset_next = position_offset;
       if (!rst_n) begin
@@ -84,18 +84,18 @@ module mlse_sample_buffer #(
     logic [BANKS-1:0][ROWS-1:0] row_select;
 
     always_ff @(posedge clk) begin
-      logic [3:0] following_next;
+      logic [4:0] following_next;
       logic [2:0] row_next;
       logic [2:0] bank_next;
-      following_next = (slot_next == 4'(SLOTS - 1)) ? 4'd0 : slot_next + 4'd1;
+      following_next = (slot_next == 5'(SLOTS - 1)) ? 5'd0 : slot_next + 5'd1;
       row_next = offset_next[5:3];
       bank_next = offset_next[2:0];
       for (int q = 0; q < ROWS; q++) begin
         for (int s = 0; s < SLOTS; s++) begin
           if (q == 0 && row_next == 3'(ROWS - 1)) begin
-            slot_select[q][s] <= following_next == 4'(s);
+            slot_select[q][s] <= following_next == 5'(s);
           end else begin
-            slot_select[q][s] <= slot_next == 4'(s);
+            slot_select[q][s] <= slot_next == 5'(s);
           end
         end
       end
