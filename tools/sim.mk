@@ -30,7 +30,7 @@ SCAN_DEFINES_mlse_top := +define+SCAN_TOP
 .PHONY: scan-shift-mlse_lane scan-shift-mlse_top xprop xprop25 lms-latency
 scan-shift-mlse_lane: SCAN_LEVEL := mlse_lane
 scan-shift-mlse_top: SCAN_LEVEL := mlse_top
-scan-shift-mlse_lane scan-shift-mlse_top: tests/scan_chains.py tb/mlse_scan_shift_tb.sv
+scan-shift-mlse_lane scan-shift-mlse_top: tests/scan_chains.py tb/mlse_scan_shift_tb.sv tb/mlse_top_if.sv tb/mlse_top_dut.svh
 	@mkdir -p $(SIM_BUILD)/scan_$(SCAN_LEVEL)
 	@for netlist in $(SCAN_NETLISTS_$(SCAN_LEVEL)); do \
 	  test -f $$netlist || { echo "SCAN FAIL $(SCAN_LEVEL): no netlist $$netlist"; exit 1; }; \
@@ -40,7 +40,7 @@ scan-shift-mlse_lane scan-shift-mlse_top: tests/scan_chains.py tb/mlse_scan_shif
 	  --clamps $(SIM_BUILD)/scan_$(SCAN_LEVEL)/scan_clamps.svh > $(SIM_BUILD)/scan_$(SCAN_LEVEL)/chains.log \
 	  || { cat $(SIM_BUILD)/scan_$(SCAN_LEVEL)/chains.log; echo "SCAN FAIL $(SCAN_LEVEL): chains broken in the netlist"; exit 1; }
 	@printf '%s\n' $(SCAN_DEFINES_$(SCAN_LEVEL)) $(SIM_CELLS) $(SIM_BUILD)/scan_$(SCAN_LEVEL)/cells.v tb/fakeram_256x64.sv \
-	  $(SCAN_NETLISTS_$(SCAN_LEVEL)) tb/mlse_scan_shift_tb.sv +incdir+$(SIM_BUILD)/scan_$(SCAN_LEVEL) \
+	  $(SCAN_NETLISTS_$(SCAN_LEVEL)) tb/mlse_top_if.sv tb/mlse_scan_shift_tb.sv +incdir+$(SIM_BUILD)/scan_$(SCAN_LEVEL) \
 	  > $(SIM_BUILD)/scan_$(SCAN_LEVEL)/files.f
 	@cat $(SIM_BUILD)/scan_$(SCAN_LEVEL)/chains.f >> $(SIM_BUILD)/scan_$(SCAN_LEVEL)/files.f
 	@$(call sim_check,SCAN,$(SIM_BUILD)/scan_$(SCAN_LEVEL)/files.f,mlse_scan_shift_tb,-nospecify,$(SIM_BUILD)/scan_$(SCAN_LEVEL)/shift.log)
