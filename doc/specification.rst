@@ -699,21 +699,43 @@ Numbers the testbench checks
    * - ``mac_bwm_ready`` after ``rst_n`` falls
      - low in the same cycle
 
-Sizes
------
+Sizes and margins
+-----------------
 
-.. list-table::
-   :header-rows: 1
+The figures below are those of the layouts of route-lane-03 and
+route-top-14.
 
-   * - item
-     - size
-   * - lane
-     - about 26,000 cells planned, 49,600 synthesized with ``TAPS`` at 3, the
-       value that comes nearest; 2 SRAMs; sized to 54% utilization at
-       synthesis, about 133 x 133 um
-   * - top
-     - about 15,000 cells planned, about 42,000 synthesized; die about 564 x
-       313 um with 10 um channels
-   * - spine
-     - the 289-bit broadcast and eight 64-bit decision buses on M2, M4 and M6,
-       about 40 um tall
+Lane
+  The core is sized so that the synthesized cells, the taps and the two
+  SRAMs fill 54% of it. With 63,152 synthesized cells that gives a core of
+  147.312 x 147.42 um and, with the margins of the grid and the pins, a die
+  of 149.472 x 150.12 um (22,519 um2). Scan, the clock tree and repair then
+  bring the routed lane to 63.5%. ``TAPS`` is 3, the value that comes nearest
+  to the planned size; the planned 26,000 cells a lane were corrected to
+  61,000 once the lane's four datapaths and its sample buffer of two windows
+  were counted.
+
+Channels
+  Lanes stand at a pitch of the lane width plus 10 um, rounded to the site
+  width (0.432 um): 159.408 um, which leaves channels of 9.936 um against
+  the limit of 12 um.
+
+Spine
+  The spine carries the 289-bit broadcast and eight 64-bit decision buses,
+  801 bits, on M2, M4 and M6, which give 62.4 tracks a micron together. The
+  buses may take a third of them, the rest being left to the spine's logic,
+  so the spine is 801 / (62.4 / 3) = 38.5 um, rounded up to whole rows:
+  38.88 um. The die is then 638.064 x 351.0 um (223,960 um2) with margins of
+  5.184 um and 5.4 um.
+
+IR drop
+  The limit is 3% of the supply on each rail at 1.25 times the workload's
+  peak power, 2.4% at the workload itself. The top takes 2.1% and each lane
+  0.3%, since a lane is fed at its M6 pins by the top's M7 straps every
+  5.4 um and its own grid is short; the whole of both levels is checked by
+  scaling each level's drop by 1.25.
+
+Hold margin
+  Hold repair in the lane keeps 10 ps, because hold inside a lane reads up
+  to 6 ps worse in flat timing across the hierarchy than with the lane's
+  own parasitics. The top keeps 5 ps.

@@ -301,3 +301,163 @@ count.
      -
      - idle 4.67%, SLVT 6.48%
      - scripts-02.rst
+   * - synth-02
+     - lane, top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 63,152 and 41,084 cells
+     - route-lane-03.rst
+   * - maps-01
+     - model, lane, top
+     - testbench and model
+     -
+     -
+     -
+     -
+     -
+     - 0 of 80,107 windows lost on 700 legal maps (2,257 with 13 slots)
+     - maps-01.rst
+   * - lms-01
+     - model, top
+     - testbench and model
+     -
+     -
+     -
+     -
+     -
+     - 0 errors at 1 LSB of noise (296 with whole-LSB steps)
+     - lms-01.rst
+   * - mutants-03
+     - lane
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 (83.3%)
+     - mutants-03.rst
+   * - route-lane-03
+     - lane
+     - ECO, GDS
+     - +24.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 71,568 cells, 63.5%
+     - route-lane-03.rst
+   * - signoff-lane-03p
+     - lane
+     - sign-off without function checks
+     - +32.2
+     - 0
+     - +9.6
+     -
+     - 0 judged
+     - 21 checks pass
+     - route-lane-03.rst
+   * - route-top-06
+     - top
+     - global route
+     - +15.3
+     -
+     - +2.2
+     - 1 edge
+     -
+     -
+     - route-top-02.rst
+   * - route-top-07
+     - top
+     - ECO, GDS
+     - +39.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     -
+     - route-top-02.rst
+   * - route-top-08
+     - top
+     - ECO, GDS
+     - +40.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 142 clamps merged
+     - route-top-02.rst
+   * - route-top-09
+     - top
+     - global route
+     - +14.5
+     -
+     - +7.7
+     - 2 edges
+     -
+     -
+     - route-top-02.rst
+   * - route-top-10
+     - top
+     - global route
+     - -2.0
+     -
+     - +7.7
+     - 1 edge
+     -
+     -
+     - route-top-02.rst
+   * - route-top-11
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 2 edges
+     - 0
+     - 9 buffered switched outputs
+     - route-top-02.rst
+   * - route-top-12
+     - top
+     - global route
+     - -23.5
+     -
+     - +3.4
+     - 1 edge
+     -
+     -
+     - route-top-02.rst
+   * - route-top-13
+     - top
+     - ECO, GDS
+     - +59.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 1 buffered switched output
+     - route-top-02.rst
+   * - route-top-14
+     - top
+     - ECO, GDS
+     - +28.0
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 62,993 cells
+     - route-top-02.rst
+   * - signoff-top-02p
+     - top
+     - structure, crossings, electrical, slack, routing
+     - +44.0
+     - 0
+     - +5.2
+     -
+     -
+     - all five pass
+     - route-top-02.rst
