@@ -30,8 +30,8 @@ Testbench
    * - ``tb/mlse_top_extra_tb.sv``
      - extra bench, top ``mlse_top_extra_tb``, seven runs
    * - ``tb/mlse_lane_tb.sv``
-     - lane bench, top ``mlse_lane_tb``, one lane alone, in the lane's
-       sign-off only
+     - lane bench, top ``mlse_lane_tb``, two runs, one lane alone, in the
+       lane's sign-off only
    * - ``tb/mlse_map_study.sv``
      - the reference model alone on a file of bandwidth maps
    * - ``tb/fakeram_256x64.sv``
@@ -332,6 +332,14 @@ Runs
        model's detectors, ``stat_busy`` high while a window is in progress
        and low once it is read, ``stat_ready`` after the store fill
      - lane ports, decision entries
+   * - ``read_ahead``
+     - lane
+     - one lane alone, windows of 64 and 200 symbols whose entries are read
+       right after their command, between two windows read as in
+       ``windows``; ``stat_busy`` high until ``stat_done`` although no entry
+       is held, and low afterwards; the read-back data of those two windows
+       are not compared
+     - ``stat_busy`` of a window in progress
 
 Windows lost by the readiness rule
 ----------------------------------
@@ -501,7 +509,9 @@ The mutant check draws from the RTL as synthesis reads it, so a survivor may
 change a signal that no port shows. Each survivor below has no test, for the
 reason given. None of these reasons is proved. The lane's rows come from the
 draw of run record mutants-03, on the sample buffer of 26 slots, and the
-top's from mutants-08, before it.
+top's from mutants-08, before it. Lane survivor 5 of that draw
+(``windows_busy`` stuck at 0 in ``stat_busy``) is now caught by the lane
+bench's ``read_ahead`` run.
 
 .. list-table::
    :header-rows: 1
@@ -517,21 +527,21 @@ top's from mutants-08, before it.
    * - lane 2
      - the reset of detector 2's pair index never taken
      - Every run loads the index with its first pair, so the reset value is
-       never read.
-   * - lane 5
-     - ``windows_busy`` stuck at 0 in ``stat_busy``
-     - ``stat_busy`` also takes the occupied decision entries, which hold
-       from a window's command until the merge reads it, so the lane bench
-       sees no change.
+       never read. The index still drives the survivor write mask while the
+       reset clocks the survivors, but every run clears all survivor bits at
+       its sixth pair, before any decision leaves.
    * - lane 14, lane 96
      - detector 1's drain counter held above 0, or reset to 4
      - The detector's clock gate then stays open longer. Each register
        behind it has its own enable or is a pipeline stage that every run
-       fills before it is read.
+       fills before it is read. The specification does not state when a
+       detector's clock stops, so this costs power only.
    * - lane 18
      - entry 4, quarter 3 of the decision buffer not cleared on read
      - Stale bits then stay in a quarter that the next window leaves
-       unwritten. The merge masks them away, as for lane 0.
+       unwritten. The merge masks them away, as for lane 0. The
+       specification does not state what ``dec_data`` holds outside a
+       window's sub-windows, so no bench checks those bits.
    * - lane 97
      - the reset term of the clock gate of sample slot 25
      - The slot's words carry no reset and every word is written before a

@@ -27,6 +27,11 @@ round (see the end).
      - 25 of 30 (83.3%)
      - passed, 90%
      - 7.5 min
+   * - mutants-11, after ``read_ahead``
+     - lane
+     - 26 of 30 (86.7%)
+     - passed, 90%
+     - 8 min
 
 Tests added
 -----------
@@ -63,6 +68,36 @@ read and low again afterwards. It passes on the RTL and catches no further
 survivor: ``stat_busy`` also holds on the lane's decision entries, which
 cover every cycle of a window from its command until the merge reads it.
 
+Read ahead of ``stat_done``
+---------------------------
+
+Survivor 5 (``windows_busy`` stuck at 0 in ``stat_busy``) shows only when a
+window is in progress while the lane holds no decision entry. The merge never
+reads before ``stat_done``, but the lane's ports put no such condition on
+``dec_rd``, and ``stat_busy`` is defined by the window in progress. The lane
+bench's new run ``read_ahead`` reads the entries of a 64-symbol and a
+200-symbol window right after their commands and checks that ``stat_busy``
+stays high until ``stat_done`` and falls afterwards. Windows of 100 and 512
+symbols, read as usual, follow each of them and are compared with the model.
+On a copy of the RTL with the change made by hand the run fails, and in the
+sign-off run it catches the mutant::
+
+   CHECK FAIL cycle 300: stat_busy low in 30 cycles while a window of 64 symbols was in progress
+   CHECK FAIL cycle 396: stat_busy low in 42 cycles while a window of 200 symbols was in progress
+   BENCH FAIL
+
+   5,all,caught,mlse_lane_tb.test=read_ahead,"rtl/mlse_lane.sv:341: windows_busy stuck at 0 ..."
+
+Run mutants-11 is ``signoff run signoff/mlse_lane.toml -j 4 --only
+bench,mutants`` on the RTL as it stands. Its draw leaves the same survivors
+as mutants-10 apart from survivor 5. The bench passed (15 of 15 items) and every run of the three benches passed
+without a mutant. The mutant check then reports the pending row
+``mlse_lane:mutants:all`` as one under which nothing fails, so the row must be
+removed. The command also notes that the design's own bench alone catches 80%,
+which is what binds at a release, because the lane bench is an extra bench
+and the top's merge never reads ahead. Gate-level runs of ``read_ahead`` were
+not made.
+
 Survivors without a test
 ------------------------
 
@@ -80,10 +115,6 @@ Survivors without a test
      - the reset of detector 2's pair index never taken
      - Every run loads the index with its first pair, so the reset value is
        never read.
-   * - lane 5
-     - ``windows_busy`` stuck at 0 in ``stat_busy``
-     - ``stat_busy`` also takes the occupied decision entries, which cover
-       the same cycles under the read protocol; seen with the lane bench.
    * - lane 14 and 96 (control)
      - detector 1's drain counter held or reset non-zero
      - Both hold the detector's clock gate open longer. The registers behind
@@ -96,8 +127,13 @@ Survivors without a test
      - the reset term of slot 25's clock gate in the sample buffer
      - The slot's words carry no reset and are written before they are read.
 
-These reasons rest on a reading of the RTL and are not proved. The lane stays
-one mutant short of 85%, so its row in the pending list stays.
+Survivors 0 and 18 change only the bits of an entry outside its window's
+sub-windows, which the specification leaves undefined. A check that those
+bits read 0 would catch both, but it would test a property that no document
+states. Survivor 2 changes the survivor bits only while the reset clocks them,
+and every run clears them at its sixth pair. Survivors 14 and 96 change only
+when detector 1's clock stops. These reasons rest on a reading of the RTL and
+are not proved.
 
 Not run
 -------

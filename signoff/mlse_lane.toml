@@ -16,11 +16,12 @@ files = ["rtl/mlse_sync.sv", "rtl/mlse_reset_sync.sv", "rtl/mlse_clamp.sv", "rtl
 plusargs = ["+test=clean50", "+test=noisy50", "+test=map_file +map=tests/cases/map50_long4097_s1_044.map",
             "+test=map_file +map=tests/cases/map25_s1_295.map"]
 
-# the lane alone: decisions against the model's detectors, and the status outputs
+# the lane alone: decisions against the model's detectors, and the status outputs, also with
+# entries read ahead of stat_done
 [[extra_bench]]
 top = "mlse_lane_tb"
 files = ["tb/mlse_model_pkg.sv", "tb/mlse_lane_tb.sv"]
-plusargs = ["+test=windows"]
+plusargs = ["+test=windows", "+test=read_ahead"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -109,7 +109,7 @@ module mlse_lane_tb;
 
   // one window of D symbols at offset o from a noiseless 1+D line, its decisions read back and
   // compared with the model's detectors on the same samples
-  task automatic run_window(int length, int offset, int onu, int seed);
+  task automatic run_window(int length, int offset, int onu, int seed, bit read_ahead = 0);
     burst_c owner;
     window_c w;
     int samples[];
@@ -157,6 +157,18 @@ module mlse_lane_tb;
     smp_valid = 0;
     win_valid = 0;
 
+    // Entries read ahead of stat_done are freed, but the window is still in progress and must
+    // hold stat_busy by itself. What such a read returns is not defined, so it is not compared.
+    if (read_ahead) begin
+      for (int e = 0; e < w.entries; e++) begin
+        dec_rd = 1;
+        dec_first = e == 0;
+        step();
+      end
+      dec_rd = 0;
+      dec_first = 0;
+    end
+
     // A window in progress holds stat_busy until it is read. The command and the status each
     // pass a lane register, so the check starts five cycles after the command.
     busy_low = 0;
@@ -175,7 +187,7 @@ module mlse_lane_tb;
       fail($sformatf("stat_busy low in %0d cycles while a window of %0d symbols was in progress", busy_low, length));
 
     // read its entries, each two cycles after its request
-    entries = w.entries;
+    entries = read_ahead ? 0 : w.entries;
     fork
       begin
         for (int e = 0; e < entries; e++) begin
@@ -197,7 +209,8 @@ module mlse_lane_tb;
         end
       end
     join
-    compare(w, samples, read, head);
+    if (!read_ahead)
+      compare(w, samples, read, head);
 
     // and no longer busy once it is read
     wait_cycles = 0;
@@ -247,6 +260,7 @@ module mlse_lane_tb;
 
   initial begin
     int limit;
+    string test;
     errors = 0;
     cycle = 0;
     rst_n = 0;
@@ -281,11 +295,26 @@ module mlse_lane_tb;
     if (stat_ready !== 1'b1)
       fail("stat_ready not high 400 cycles after reset");
 
-    // one window at a time, full, short and one symbol
-    run_window(512, 0, 3, 1);
-    run_window(100, 47, 7, 2);
-    run_window(1, 20, 9, 3);
-    run_window(512, 31, 3, 4);
+    if (!$value$plusargs("test=%s", test))
+      test = "windows";
+    case (test)
+      // one window at a time, full, short and one symbol
+      "windows": begin
+        run_window(512, 0, 3, 1);
+        run_window(100, 47, 7, 2);
+        run_window(1, 20, 9, 3);
+        run_window(512, 31, 3, 4);
+      end
+      // two windows read before they are done, each followed by one read as usual
+      "read_ahead": begin
+        run_window(64, 5, 21, 5, 1);
+        run_window(100, 47, 7, 2);
+        run_window(200, 12, 22, 6, 1);
+        run_window(512, 31, 3, 4);
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
