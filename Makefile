@@ -182,11 +182,14 @@ random-start:
 # The whole sign-off of each level, every mode, the lane first, since the
 # top's run reads the lane's verdict from build/signoff.
 .PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
+SIGNOFF_JOBS ?= 8
+SIGNOFF_WHOLE = $(SIGNOFF) run -j $(SIGNOFF_JOBS) --record
+
 signoff-mlse_lane: lane
-	$(SIGNOFF) run signoff/mlse_lane.toml --out build/signoff/mlse_lane
+	$(SIGNOFF_WHOLE) signoff/mlse_lane.toml --out build/signoff/mlse_lane
 
 signoff-mlse_top: top signoff-mlse_lane
-	$(SIGNOFF) run signoff/mlse_top.toml --out build/signoff/mlse_top
+	$(SIGNOFF_WHOLE) signoff/mlse_top.toml --out build/signoff/mlse_top
 
 # the project's own scripts, on the signed-off netlists and parasitics
 PROJECT_SCRIPTS := check-final-mlse_lane check-final-mlse_top scan-shift-mlse_lane scan-shift-mlse_top \
@@ -207,18 +210,9 @@ power-sources: $(PNR_BUILD)/mlse_top/final.odb
 	$(PYTHON_EXE) flow/mlse_top/bumps.py --def $(PNR_BUILD)/mlse_top/final/mlse_top.def --config signoff/mlse_top.toml \
 	  --lef $(LANE_VIEWS)/mlse_lane.lef
 
-# hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints and UPF
-HANDOFF := build/handoff
-
-handoff: lane top
-	@mkdir -p $(HANDOFF)
-	cp $(PNR_BUILD)/mlse_lane/final/mlse_lane.gds $(PNR_BUILD)/mlse_top/final/mlse_top.gds $(HANDOFF)/
-	cp $(PNR_BUILD)/mlse_lane/final/mlse_lane.v $(PNR_BUILD)/mlse_top/final/mlse_top.v $(HANDOFF)/
-	cp $(PNR_BUILD)/mlse_lane/eco.spef $(HANDOFF)/mlse_lane.spef
-	cp $(PNR_BUILD)/mlse_top/eco.spef $(HANDOFF)/mlse_top.spef
-	cp $(LANE_VIEWS)/mlse_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/mlse_lane_$(corner).lib) $(HANDOFF)/
-	cp constraints/*.sdc constraints/mlse_top.upf $(HANDOFF)/
-	@ls $(HANDOFF)
+# hand-off views: GDS, LEF, Liberty, netlists, parasitics, constraints, UPF,
+# drop maps, timing and power
+include flow/handoff.mk
 
 # power of the placed lane, from lane 0's activity in the workload run
 include tools/power.mk
