@@ -52,32 +52,10 @@ if {$top_spef ne ""} {
 # ports, by name
 read_saif -scope $scope $activity
 
-# Nets are renamed by synthesis, so the rest of the file is read here and
-# matched by instance name: registers by their RTL bit, clock gates by their
-# wrapper's gated clock and SRAM outputs by pin.
+# the rest of the file, matched by instance name
 set depth [llength [split $scope /]]
-set levels {}
-set signals [dict create]
-set file [open $activity]
-while {[gets $file line] >= 0} {
-  set line [string trim $line]
-  if {[regexp {^\(TIMESCALE (\d+) *(\w+)\)} $line -> scale unit]} {
-    set tick [expr {$scale * [dict get {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6} $unit]}]
-  } elseif {[regexp {^\(DURATION ([\d.]+)\)} $line -> value]} {
-    set duration $value
-  } elseif {[regexp {^\(INSTANCE (\S+)} $line -> name]} {
-    lappend levels [string map {\\ {}} $name]
-  } elseif {[regexp {^\(NET} $line]} {
-    lappend levels {}
-  } elseif {[regexp {^\((\S+) .*\(T0 (\d+)\).*\(T1 (\d+)\).*\(TC (\d+)\)} $line -> name low high toggles]} {
-    set path [lrange $levels $depth end-1]
-    lappend path [string map {\\ {}} $name]
-    dict set signals [join $path .] [list $low $high $toggles]
-  } elseif {$line eq ")"} {
-    set levels [lrange $levels 0 end-1]
-  }
-}
-close $file
+source [file join [file dirname [info script]] .. flow common activity.tcl]
+read_activity $activity $depth
 if {![info exists tick] || ![info exists duration] || [dict size $signals] == 0} {
   puts "FAIL idle power: $activity holds no timescale, duration or signal"
   exit 1
@@ -87,23 +65,6 @@ set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set cycles [expr {$duration * $tick / $period}]
 puts [format "activity of %s: %.1f ns, %.0f cycles of clk, %d signals" $run [expr {$duration * $tick * 1e9}] \
   $cycles [dict size $signals]]
-
-proc annotate {pin signal inverted} {
-  global signals cycles
-  if {![dict exists $signals $signal]} {
-    return 0
-  }
-  lassign [dict get $signals $signal] low high toggles
-  set duty 0.5
-  if {$low + $high > 0} {
-    set duty [expr {double($high) / ($low + $high)}]
-  }
-  if {$inverted} {
-    set duty [expr {1.0 - $duty}]
-  }
-  set_power_activity -pins $pin -clock clk -activity [expr {$toggles / $cycles}] -duty $duty
-  return 1
-}
 
 # the instance name as the file names it, with the lane's path joined by a dot
 proc rtl_name {cell} {

@@ -21,49 +21,12 @@ read_saif -scope $scope $::env(ACTIVITY)
 # ports. Registers, clock gates and macro outputs are matched below by their
 # instance names, which keep the RTL's hierarchy.
 set depth [llength [split $scope /]]
-set levels {}
-set signals [dict create]
-set file [open $::env(ACTIVITY)]
-while {[gets $file line] >= 0} {
-  set line [string trim $line]
-  if {[regexp {^\(TIMESCALE (\d+) *(\w+)\)} $line -> scale unit]} {
-    set tick [expr {$scale * [dict get {fs 1e-15 ps 1e-12 ns 1e-9 us 1e-6} $unit]}]
-  } elseif {[regexp {^\(DURATION ([\d.]+)\)} $line -> value]} {
-    set duration $value
-  } elseif {[regexp {^\(INSTANCE (\S+)} $line -> name]} {
-    lappend levels [string map {\\ {}} $name]
-  } elseif {[regexp {^\(NET} $line]} {
-    lappend levels {}
-  } elseif {[regexp {^\((\S+) .*\(T0 (\d+)\).*\(T1 (\d+)\).*\(TC (\d+)\)} $line -> name low high toggles]} {
-    set path [lrange $levels $depth end-1]
-    lappend path [string map {\\ {}} $name]
-    dict set signals [join $path .] [list $low $high $toggles]
-  } elseif {$line eq ")"} {
-    set levels [lrange $levels 0 end-1]
-  }
-}
-close $file
+source flow/common/activity.tcl
+read_activity $::env(ACTIVITY) $depth
 
 set period [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set cycles [expr {$duration * $tick / $period}]
 puts [format "activity: %.1f ns, %.0f cycles of clk" [expr {$duration * $tick * 1e9}] $cycles]
-
-proc annotate {pin signal inverted} {
-  global signals cycles
-  if {![dict exists $signals $signal]} {
-    return 0
-  }
-  lassign [dict get $signals $signal] low high toggles
-  set duty 0.5
-  if {$low + $high > 0} {
-    set duty [expr {double($high) / ($low + $high)}]
-  }
-  if {$inverted} {
-    set duty [expr {1.0 - $duty}]
-  }
-  set_power_activity -pins $pin -clock clk -activity [expr {$toggles / $cycles}] -duty $duty
-  return 1
-}
 
 # Registers are named after their RTL bit plus the kind of flip-flop. The
 # scan flip-flops give only QN, which carries the inverted bit.
