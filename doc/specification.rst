@@ -709,8 +709,8 @@ Lane
   The core is sized so that the synthesized cells, the taps and the two
   SRAMs fill 54% of it. With 63,152 synthesized cells that gives a core of
   147.312 x 147.42 um and, with the margins of the grid and the pins, a die
-  of 149.472 x 150.12 um (22,519 um2). Scan, the clock tree and repair then
-  bring the routed lane to 63.5%. ``TAPS`` is 3, the value that comes nearest
+  of 149.472 x 150.66 um (22,519 um2). Scan, the clock tree and repair then
+  bring the routed lane to 63.0%. ``TAPS`` is 3, the value that comes nearest
   to the planned size; the planned 26,000 cells a lane were corrected to
   61,000 once the lane's four datapaths and its sample buffer of two windows
   were counted.

@@ -349,7 +349,7 @@ count.
      - +9.6
      - 0
      - 0
-     - 71,568 cells, 63.5%
+     - 71,568 cells, 63.0%
      - route-lane-03.rst
    * - signoff-lane-03p
      - lane

@@ -9,7 +9,7 @@ cells, a third of the lane.
 
 The floorplan sizes the core for 54% of the synthesized cells, taps and
 SRAMs, as before, so the lane grew from 133.056 x 134.46 um to 149.472 x
-150.120 um (22,519 um2). The whole flow, from synthesis to the timing views,
+150.66 um (22,519 um2). The whole flow, from synthesis to the timing views,
 took about ten minutes at six threads.
 
 .. list-table::
@@ -30,7 +30,7 @@ took about ten minutes at six threads.
    * - routed, extracted
      - +24.1
      - +9.6
-     - 63.5%
+     - 63.0%
 
 The worst path runs through the equalizer (``g_detector[3].u_ffe``), as in
 the first lane; the sample buffer's read ports are not among the worst

@@ -2,7 +2,7 @@ Top routing on the lane of 26 slots (route-top-06 to 14)
 =========================================================
 
 The lane with the sample buffer of 26 slots (route-lane-03) is 149.472 x
-150.120 um, so the top grew to 638.064 x 351.0 um with 9.9 um channels and a
+150.66 um, so the top grew to 638.064 x 351.0 um with 9.9 um channels and a
 spine of 38.88 um. Each run below took the top from its floorplan to the
 detailed route in about four minutes at four threads, so each idea was
 judged on a whole route.
