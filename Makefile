@@ -174,6 +174,13 @@ ci: function-mlse_lane function-mlse_top random-start place-mlse_lane check-mlse
 bench:
 	tests/bench.sh
 
+# The design review's maps that still lose a window (RV-1, RV-3). They are
+# listed misses, so this target fails until the design holds more windows
+# in flight.
+.PHONY: review-misses
+review-misses:
+	BENCH_BUILD=build/review_misses tests/bench.sh review25_three_in_flight review50_new_onus
+
 # the reset and crossing runs from a random initial state, five seeds
 .PHONY: random-start
 random-start:

@@ -188,8 +188,8 @@ and the LMS working copies found RV-1 to RV-9, at the end of the table.
      - Not fixed. A lane would have to hold up to five windows, with more
        coefficient sets, decision entries and schedule records in the
        distributor. Listed as an open weakness.
-     - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``;
-       fails, listed as a miss
+     - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``
+       (``make review-misses``); fails, listed as a miss
    * - RV-2
      - The bound of 42 order records was derived for a window that starts at
        once; with 26 slots a full window can wait behind two others in its
@@ -206,8 +206,8 @@ and the LMS working copies found RV-1 to RV-9, at the end of the table.
        513 and seventeen one-symbol payloads in 50G).
      - serious
      - Not fixed, for the reason of RV-1. Listed as an open weakness.
-     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map``; fails,
-       listed as a miss
+     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map``
+       (``make review-misses``); fails, listed as a miss
    * - RV-4
      - Condition 5 may bind before a lane holds three full windows if the
        decision buffer is sized for fewer entries than they need.
@@ -284,7 +284,9 @@ Two review cases of the 26-slot rule still lose a window in the model and in
 the design, where 13 slots lost none: RV-1 in 25G, when every lane holds a
 late full window and two one-symbol windows (condition 3), and RV-3 in 50G,
 when a new ONU in every burst needs a third coefficient set. Their
-``map_file`` runs fail and stay listed as misses.
+``map_file`` runs fail and stay listed as misses in ``make review-misses``,
+outside the sign-off's bench, because a bench run that fails with no mutant
+on stops the sign-off's mutant check (mutants-12).
 
 The order queue holds 48 records (52 places). The review case RV-2 reaches 44
 records with the faster merge and 45 with the slower one, above the 42 that

@@ -396,6 +396,10 @@ window, except in ``rail``, where the 50G bursts after the loss of
      - 32
      - 1
 
+The two review cases that lose a window run in ``make review-misses``, which
+fails, and are listed misses; they stay out of the sign-off's bench, whose
+mutant check stops on a run that fails with no mutant on.
+
 The sample buffer holds 26 word slots, the words of two full windows, so
 condition 4 checks only the second newest window, and no word index of that
 check can fall below the detector's first word. The earlier reading of an

@@ -135,11 +135,46 @@ and every run clears them at its sixth pair. Survivors 14 and 96 change only
 when detector 1's clock stops. These reasons rest on a reading of the RTL and
 are not proved.
 
+Top level
+---------
+
+Run mutants-12 is ``signoff run signoff/mlse_top.toml -j 2 --only mutants``
+on the RTL as it stands, with the top, the distributor and the lane changed
+since mutants-08. It stopped before any mutant was simulated, after 993 s::
+
+   ERROR mutants      0 of 1 items passed, 993 s
+           error run: with no mutant on, run test=map_file,map=review25_three_in_flight.map
+           of mlse_top_extra_tb does not pass on the RTL as Yosys reads it: BENCH FAIL,
+           after: CHECK FAIL cycle 744: model: 1 windows lost and 0 dropped on legal map 1
+           of tests/cases/review25_three_in_flight.map
+
+The check needs every run to pass without a mutant. The two runs of the
+design review's maps that are listed as misses (``review25_three_in_flight``
+and ``review50_new_onus``) fail there as they do in the bench, and the other
+22 runs passed twice. No mutant got a verdict, so the run gives no
+survivors, and no mutant is reported as caught by the two failing runs. The
+top's check cannot run while both maps stay in its extra bench and still lose
+a window, so no test was added for the top in this round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules
+     - control logic
+     - time
+   * - mutants-12
+     - top
+     - not reached, error without a mutant
+     - not reached
+     - 16.5 min
+
 Not run
 -------
 
-The top's mutant check was not run in this round. It needs about 22 GB, and
-the machine had 22 to 25 GB free while other jobs ran. Its survivors of
+Before mutants-12 the top's mutant check was not run in this round. It needs
+about 22 GB, and the machine had 22 to 25 GB free while other jobs ran. Its survivors of
 mutants-08 were drawn from the RTL before this change and cannot be matched
 to a new draw without the run. Coverage after the new tests
 (``--only bench,coverage``) is 98.1% of lines and 95.7% of branches at the
