@@ -461,3 +461,33 @@ count.
      -
      - all five pass
      - route-top-02.rst
+   * - mutants-11
+     - lane
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30 (86.7%)
+     - mutants-03.rst
+   * - mutants-12
+     - top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - stopped: two listed misses fail unmutated
+     - mutants-03.rst
+   * - signoff-lane-03
+     - lane
+     - whole sign-off
+     - +32.2
+     - 0
+     - +9.6
+     -
+     - 0 judged
+     - SIGNOFF PASS, 27 checks
+     - signoff-lane-03.rst
