@@ -491,3 +491,23 @@ count.
      - 0 judged
      - SIGNOFF PASS, 27 checks
      - signoff-lane-03.rst
+   * - mutants-13
+     - top
+     - mutants (test command)
+     -
+     -
+     -
+     -
+     -
+     - 19 of 30 (63.3%)
+     - mutants-03.rst
+   * - ci-01
+     - lane, top
+     - test command on a clean checkout
+     -
+     -
+     -
+     -
+     -
+     - passes in 39 min (50 before)
+     - mutants-03.rst

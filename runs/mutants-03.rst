@@ -179,3 +179,81 @@ mutants-08 were drawn from the RTL before this change and cannot be matched
 to a new draw without the run. Coverage after the new tests
 (``--only bench,coverage``) is 98.1% of lines and 95.7% of branches at the
 top, and 99.4% and 97.1% at the lane.
+
+Top level in the test command (mutants-13)
+------------------------------------------
+
+With the two failing maps moved to ``make review-misses``, the test command's
+run of the top's function checks on a clean checkout of commit ff89f4a
+reached a verdict (``signoff run signoff/mlse_top.toml -j 2 --only
+lock,design,bench,coverage,mutants``, 39 minutes for the whole test
+command)::
+
+   OPEN  mutants      1 of 2 items passed, 2337 s
+           fail all: 63.333 % (at least 85), 19 of 30 caught (0 others proved equivalent)
+
+Control logic passed (70% is its bar); the design's own bench alone catches
+60% of it. The survivors, none of which has a test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - change
+   * - 1
+     - all
+     - rtl/mlse_merge.sv:872: the value after 'if (insert && 4'(g) == start_granule + 4'd1 && span > 7'd48) begin' stuck at 0 in 'if (insert && 4'(g) == start_granule + 4'd2 && span > 7'd96) begin', in the logic of u_merge.granule_lost
+   * - 5
+     - all
+     - rtl/mlse_sample_buffer.sv:122: u_lane_7.u_samples.slot[1130] stuck at 0 in '{6{slot_select[q][s]}} & slot[s][(q * BANKS + b) * 6 +: 6]', in the logic of u_lane_7.u_samples.g_port[3].bank_sample (Yosys's $and, pin B, bit 2 of 6)
+   * - 6
+     - all
+     - rtl/mlse_distributor.sv:1004: 'pending_set[i] == 1'(k)' stuck at 1, in the logic of u_distributor.next_choice_free
+   * - 7
+     - all
+     - rtl/mlse_coef_store.sv:125: u_lane_4.u_store.filling stuck at 1 in 'filling <= 1'b0;', in the logic of u_lane_4.u_store.filling
+   * - 12
+     - all
+     - rtl/mlse_lms.sv:136: bit 7 of a constant inverted in 'first_term = '0;', in the logic of u_lane_5.g_detector[3].u_lms.update_new (Yosys's $mux, pin A, bit 7 of 8)
+   * - 16
+     - all
+     - rtl/mlse_reset_sync.sv:11: u_core_reset.meta_n is never reset
+   * - 17
+     - all
+     - rtl/mlse_top.sv:926: bit 6 of a constant inverted in 'if (!spine_rst_n) begin', in the logic of back_coef_ack (Yosys's $mux, pin A, bit 6 of 8)
+   * - 23
+     - all
+     - rtl/mlse_power_ctrl.sv:90: u_power_ctrl.state[3] stuck at 0 in 'if (step_count >= 16'(reset_length)) begin', in the logic of u_power_ctrl.state_next (Yosys's $logic_not, pin A, bit 3 of 4)
+   * - 24
+     - all
+     - rtl/mlse_distributor.sv:277: 'p + 48 < int'(search_params.count_threshold) + SPLIT' inverted, in the logic of u_distributor.below_early
+   * - 28
+     - all
+     - rtl/mlse_viterbi.sv:102: u_lane_6.g_detector[1].u_viterbi.from_state_q[0] stuck at 0 (Yosys's $dff, pin Q, bit 0 of 2)
+   * - 29
+     - all
+     - rtl/mlse_distributor.sv:912: bit 3 of 'set_free_time[i]' inverted in 'set_free_time[i][stage3_set]', in the logic of u_distributor.stage3_previous_free (Yosys's $mux, pin A, bit 3 of 8)
+   * - 91
+     - control
+     - rtl/mlse_lane_ctrl.sv:429: bit 0 of a constant inverted in 'drain[r] - 5'd1', in the logic of u_lane_5.u_ctrl.drain
+   * - 93
+     - control
+     - rtl/mlse_coef_store.sv:49: 'set_onu[k] == command_onu' stuck at 0, in the logic of u_lane_4.u_store.holds
+   * - 98
+     - control
+     - rtl/mlse_distributor.sv:1111: the value after 'if (stage1_select[i]) begin' stuck at 0 in 'if (!rst_n || lane_clear[i]) begin', in the logic of u_distributor.older_lead
+   * - 101
+     - control
+     - rtl/mlse_lane.sv:67: u_lane_6.dec_first_q stuck at 1
+   * - 103
+     - control
+     - rtl/mlse_lane_ctrl.sv:343: 'age[k] == 2'd2' stuck at 1, in the logic of u_lane_3.u_ctrl.placing
+   * - 104
+     - control
+     - rtl/mlse_coef_store.sv:150: u_lane_6.u_store.writeback inverted as the condition of 'end else if (writeback) begin', in the logic of u_lane_6.u_store.sram_set
+
+The same test command (ci-01: ``.ci/run`` on a clean clone of commit ff89f4a
+with an empty ``HOME``, ``make -j5 --output-sync=target ci``) passed as a
+whole in 39 minutes, against about 50 when its parts ran one after the
+other.
