@@ -2,64 +2,402 @@ Integration notes
 =================
 
 These notes are for the chip team that places one Wildspitze-MLSE block per
-port. Function and timing are in the specification (doc/specification.rst),
-ports and registers in the interface document (doc/interface.rst).
+port. The block ``mlse_top`` holds eight copies of the hardened lane
+``mlse_lane`` in two rows of four, with the top's shared logic in a spine
+between them. Lanes 4 to 7 form the north row and sit on the board-switched
+rail ``VDD_SW``. Function and timing are in the specification
+(doc/specification.rst), ports and registers in the interface document
+(doc/interface.rst).
 
-Clocks and resets
------------------
+Physical
+--------
 
-``clk`` comes from the port's deserializer clock at the line rate over 48
-(1.0368 GHz) and enters on the west edge at the spine. ``hclk`` is the AHB
-fabric clock, up to 400 MHz, with no phase relation to ``clk``. Scan shift
-runs both at 100 MHz.
+The block is a rectangle of 638.064 x 351.0 um and each lane 149.472 x
+150.66 um (route-top-14 and route-lane-03, see the README). The north row is mirrored (MX), so
+that every lane has its pins on the edge that faces the spine. The block
+routes signals on M2 to M7 and clocks on M4 to M7, and leaves M8 and M9 to
+the power grid. A lane uses M2 to M6 only.
 
-``rst_n`` and ``hresetn`` may be asserted at any time and in any order. Each
-is synchronized inside the block into both clock domains, so no external
-sequencing is needed; hold each low for at least four cycles of its own
-clock with that clock running. During scan, ``test_mode`` is high and the
-synchronizers are bypassed.
+.. list-table::
+   :header-rows: 1
 
-Software start-up
------------------
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``clk``, ``smp_*``
+     - M4, M6
+   * - east
+     - ``mac_*``
+     - M4, M6
+   * - south
+     - ``hclk``, ``hresetn``, ``rst_n``, ``ahb_*``, ``vdd_sw_req``,
+       ``vdd_sw_good``, ``scan_*``, ``test_mode``
+     - M7
+   * - lane, spine edge
+     - every lane port
+     - M3, M5
 
-After ``rst_n`` the block comes up in 25G mode on lanes 0 to 3 and opens the
-map once they have filled their coefficient stores (about 270 cycles). A
-driver then:
+Bumps and rails
+---------------
 
-1. writes the delimiter profiles (``PROFILE_PATTERN``, ``PROFILE_TOL``) and
-   ``SLICE_THRESHOLD``;
-2. writes ``COEF_DEFAULT`` if the reset value does not suit the line, and
-   writes per-ONU coefficients through the ``COEF_*`` registers where they
-   are known;
-3. for 50G, sets ``CTRL.MODE_REQ`` and waits for ``STATUS.MODE``, then
-   switches the deserializer to 50G.
+Bumps at a 50 um pitch feed the grid from above. Those over the spine and
+the south row carry ``VDD`` and ``VSS``, those over the north row ``VDD_SW``
+and ``VSS``. Each bump feeds the M9 straps under its pad at several points,
+which the sign-off configuration of the top lists (``[power]`` in
+``signoff/mlse_top.toml``, written by ``make power-sources``). The supply
+pins of the top's LEF are ``VDD``, ``VDD_SW`` and ``VSS``, and lanes 4 to 7
+have their ``VDD`` pin on ``VDD_SW`` in the netlist with supply pins.
 
-Stores are filled with ``COEF_DEFAULT`` after every lane reset, so a value
-written there takes effect at the next mode change or core reset.
+Static drop is shared out between the levels, 0.3% to the lane and 2.1% to
+the top, so that their sum stays below 3% at 1.25 times the peak power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - lane
+     - top
+     - run
+   * - ``VDD``
+     - 0.200%
+     - 0.804%
+     - signoff-lane-03, signoff-top-02
+   * - ``VDD_SW``
+     - 0.200%
+     - 0.825%
+     - signoff-lane-03, signoff-top-02
+   * - ``VSS``
+     - 0.180%
+     - 0.799%
+     - signoff-lane-03, signoff-top-02
+   * - both levels at 1.25 times the peak
+     - 1.282% at most (``VDD_SW``)
+     -
+     - scripts-03
 
 Switched rail
 -------------
 
 ``vdd_sw_req`` drives the enable of the board load switch for ``VDD_SW``, and
-``vdd_sw_good`` is that switch's power-good output. Both are slow signals: the
-request leaves a register, and power good is synchronized inside. The block
-never needs ``VDD_SW`` in 25G mode, and a line card for 25G networks may
-leave the switch out and tie ``vdd_sw_good`` low. Keep the rail up during
-scan tests that include chains 8 to 15.
+``vdd_sw_good`` is that switch's power-good output. The request leaves a
+register of the power controller, and power good enters a two-flop
+synchronizer, so both are bounded to one core period (964.5 ps) rather than
+timed to a clock. The block never needs ``VDD_SW`` in 25G mode, and a line
+card for 25G networks may leave the switch out and tie ``vdd_sw_good`` low.
 
-Physical
---------
+To enter 50G the controller raises ``vdd_sw_req``, waits for the
+synchronized ``vdd_sw_good``, waits ``SEQ_SETTLE`` cycles (64 after reset),
+runs the clocks of lanes 4 to 7 in reset, releases the clamps and then the
+resets, and sets ``STATUS.MODE`` once all four lanes are ready. Each wait
+ends after ``SEQ_TIMEOUT`` cycles (4,096 after reset) with
+``STATUS.SEQ_ERROR``, and the port stays in 25G mode. If ``vdd_sw_good``
+falls in 50G mode, lanes 4 to 7 are clamped, gated and reset at once,
+``vdd_sw_req`` drops and ``STATUS.RAIL_LOST`` is set. The board switch must
+therefore never remove ``VDD_SW`` without a fall of ``vdd_sw_good``.
 
-The block is a rectangle with two rows of four lanes and a spine between
-them. Samples and ``clk`` use the west edge, the MAC links the east edge, and
-AHB-Lite, resets, the rail pins and the scan pins the south edge. The block
-uses M1 to M7 for signals and M8 and M9 for power; bumps at a 50 um pitch
-above it carry ``VDD`` and ``VSS`` over the spine and the south row, and
-``VDD_SW`` and ``VSS`` over the north row.
+Every net that leaves a switched lane passes a clamp, an AND gate of the
+kit in the always-on spine next to the lane's edge, which holds it at 0 while
+the power controller's isolation enable for that lane is high. The clamps
+stand in the RTL, so the UPF describes them and nothing is inserted.
+
+Clocks
+------
+
+``clk`` is the deserializer clock at the line rate over 48 (1.0368 GHz,
+964.5 ps) and enters on the west edge. ``hclk`` is the AHB fabric clock, up
+to 400 MHz (2.5 ns), with no phase relation to ``clk``, and enters on the
+south edge. Scan shift runs both at 100 MHz.
+
+Each lane's clock leaves a root clock gate in the spine, one a lane. Its
+enable is registered beside the gate and computed a cycle early, and it holds
+the clock on during a window, a coefficient access, a reset sequence, a store
+fill and scan shift. At idle every lane is gated at its root.
+
+The lane's Liberty views give its clock insertion as clock tree path arcs of
+``clk``. In the top's sign-off (signoff-top-02p, route-top-14) the mean
+clock arrival at the registers is 572 ps for ``clk`` and 161 ps for ``hclk``
+at SS (433 and 115 ps at TT, 353 and 91 ps at FF), with 47 ps of skew. Port
+budgets count from the mean clock arrival at the registers.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - clears the core and the power controller, restarts lanes 0 to 3 and
+       returns lanes 4 to 7 to unpowered; ``mac_bwm_ready`` falls in the
+       same cycle
+   * - ``hresetn``
+     - ``hclk``
+     - 4 ``hclk`` cycles
+     - clears the AHB bridge; the core keeps its configuration and traffic
+       runs on
+
+Both resets may be asserted at any time and in any order. Each is asserted
+asynchronously and released through a two-flop synchronizer in each clock
+domain that it clears, with that domain's clock running. During scan,
+``test_mode`` is high and bypasses the synchronizers.
+
+After ``rst_n`` the block comes up in 25G mode on lanes 0 to 3 and opens the
+map once they have filled their coefficient stores (about 270 cycles). A
+driver then writes the delimiter profiles and ``SLICE_THRESHOLD``, writes
+``COEF_DEFAULT`` and known per-ONU coefficients, and for 50G sets
+``CTRL.MODE_REQ``, waits for ``STATUS.MODE`` and switches the deserializer
+to 50G.
+
+Scan
+----
+
+The block has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``,
+shifted while ``scan_en`` is high. Chains 0 to 17 are clocked by ``clk`` and
+chain 18 by ``hclk``. The lengths are those of scripts-03, where the scan
+shift simulation passed every chain of the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - logic
+     - flip-flops a chain
+   * - 0 to 7
+     - lanes 0 to 3, two chains a lane (lane ``i`` has ``2i`` and ``2i+1``)
+     - 8,220
+   * - 8 to 15
+     - lanes 4 to 7, on ``VDD_SW``
+     - 8,220
+   * - 16, 17
+     - top, ``clk``
+     - 6,433 and 6,434
+   * - 18
+     - top, ``hclk``
+     - 87
+
+At 100 MHz a pattern takes 8,220 shift cycles, 82.2 us, set by the lanes'
+chains.
+Chains 8 to 15 can be left out in 25G mode, and ``VDD_SW`` must be up for a
+test that includes them. ``test_mode`` is high during scan. The registers of
+``vdd_sw_req`` and of the isolation enables are not scanned and hold their
+value while ``test_mode`` is high, so software sets the mode before scan and
+a shift never switches the rail or a clamp. Every other register holds what
+the shift left, so a core reset must follow scan before traffic.
+
+Power intent
+------------
+
+``constraints/mlse_top.upf`` has two domains. ``PD_AON`` holds the top and
+lanes 0 to 3 on ``VDD``, and ``PD_SW`` holds ``u_lane_4`` to ``u_lane_7`` on
+``VDD_SW``. Both share ``VSS``. The block holds no power switch, since
+``VDD_SW`` is switched on the board. The isolation strategies describe the
+clamps of the RTL: outputs of each switched lane, clamp value 0, on the
+parent's side, enabled high by the power controller's ``isolate`` bit of
+that lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ``VDD``
+     - ``VDD_SW``
+     - ``VSS``
+   * - ``mode_50g``
+     - on, 0.7 V
+     - on, 0.7 V
+     - 0 V
+   * - ``mode_25g``
+     - on, 0.7 V
+     - off
+     - 0 V
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, with a
+``BUFx4_ASAP7_75t_R`` driver and a 10 fF load on every port. Setup is timed
+at SS with 30 ps uncertainty on ``clk`` and 75 ps on ``hclk``, hold at FF
+with 8 ps, and both with 5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - mode
+     - input delay
+     - output delay
+   * - ``smp_*``
+     - ``clk``
+     - func50, func25
+     - 430 ps max, 0 min
+     -
+   * - ``mac_*``
+     - ``clk``
+     - func50, func25
+     - 390 ps max, 0 min
+     - 390 ps max, 0 min
+   * - ``ahb_*``
+     - ``hclk``
+     - func50, func25
+     - 1,250 ps max, 0 min
+     - 1,250 ps max, 0 min
+   * - ``rst_n``, ``hresetn``, ``vdd_sw_good``
+     - none
+     - every mode
+     - 964.5 ps at most to the synchronizer, hold not checked
+     -
+   * - ``vdd_sw_req``
+     - none
+     - every mode
+     -
+     - 964.5 ps at most from its register, hold not checked
+   * - ``scan_out``
+     - ``clk`` (chain 18 ``hclk``)
+     - func50, func25
+     -
+     - 390 ps max, 0 min
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 18 ``hclk``), 10 ns
+     - shift
+     - 2,000 ps max, 0 min
+     - 2,000 ps max, 0 min
+
+Paths between ``clk`` and ``hclk`` pass the AHB bridge's handshake and are
+bounded to 964.5 ps without hold checks.
 
 Hand-off views
 --------------
 
-``make`` builds, per level, the GDS, the LEF, Liberty for the SS, TT and FF
-corners, the netlist, SPEF and the SDC of each mode, under ``build/``. None of
-them is committed.
+``make`` builds both levels and then the views below into
+``build/handoff``. They are generated and never committed. The lane's LEF,
+Liberty and parasitics are those that the top was built and signed off with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - corner
+     - mode
+     - make target
+   * - ``gds/mlse_lane.gds``, ``gds/mlse_top.gds`` (lanes merged)
+     -
+     -
+     - ``handoff``
+   * - ``lef/mlse_lane.lef``, ``lef/mlse_top.lef``
+     -
+     -
+     - ``handoff``
+   * - ``lib/mlse_lane_{ss,tt,ff}.lib``, ``lib/mlse_top_{ss,tt,ff}.lib``
+     - SS, TT, FF, each written in a session of its own
+     - func (lane), func50 (top), without driving cells
+     - ``handoff``
+   * - ``netlist/mlse_lane.v``, ``netlist/mlse_top.v``
+     -
+     -
+     - ``handoff``
+   * - ``netlist/mlse_lane.pg.v``, ``netlist/mlse_top.pg.v``, with supply
+       pins and the tap, filler and decap cells
+     -
+     -
+     - ``handoff``
+   * - ``spef/mlse_lane_{ss,tt,ff}.spef``, ``spef/mlse_top_{ss,tt,ff}.spef``
+     - SS, TT, FF
+     -
+     - ``handoff``
+   * - ``sdc/mlse_lane.{func,shift}.sdc``,
+       ``sdc/mlse_top.{func50,func25,shift}.sdc``
+     - SS and FF
+     - one file a mode
+     - ``handoff``
+   * - ``sdc/readback.txt``
+     - SS, FF
+     - every mode
+     - ``handoff``
+   * - ``upf/mlse_top.upf``
+     -
+     - both power states
+     - ``handoff``
+   * - ``ir/workload/LEVEL/NET.png`` and ``NET.voltage.csv``,
+       ``ir/peak/LEVEL/...``, ``ir/summary.txt``
+     - TT
+     - func50 workload, and 1.25 times the peak
+     - ``handoff-ir``
+   * - ``timing/summary.txt``, ``timing/*.paths``,
+       ``timing/flat_against_views.txt``
+     - setup at SS, hold at FF
+     - lane func and shift; top func50, func25 and shift, with the lanes'
+       views and flat
+     - ``handoff-timing``
+   * - ``power/summary.txt``, ``power/workload.txt``, ``power/idle.txt``
+     - TT
+     - func50, workload and idle runs of the testbench
+     - ``handoff-power``
+
+The netlists without supply pins leave out the tap, filler and decap cells,
+which have no function.
+
+The SDC files are the source constraints read on the final netlist and
+parasitics with the clock tree built, and written out again. Every port
+delay that the source places at the mean clock arrival names its reference
+register pin, so nothing is computed or sourced when they are read. The
+reasons for the exceptions stand in the source constraints. Each file is
+read back in OpenSTA on the netlist without supply pins, and the worst slack
+of each clock at SS and FF must equal that of the source constraints to
+0.01 ps (``sdc/readback.txt``). Sign-off places the reference at one corner
+at a time, so its choice of register can differ from the file's, which picks
+the register nearest the mean at both corners.
+
+The platform has one set of extraction rules, so the parasitics of the three
+corners carry the same resistance and capacitance, and only the cells
+differ. Sign-off extracts its own.
+
+The SRAMs (``fakeram_256x64``) have a typical Liberty view only, which is
+used at every corner with a 10% derate. Figures that rest on it are
+estimates. ``flow/handoff/sram_arcs.tcl`` finds on each final netlist the
+pins whose arcs pass through an SRAM, in the lane or in a lane below the
+top, and the header of every Liberty file names them. In the lane these are
+the arcs of ``clk``, whose clock reaches the SRAMs' clock pins, and no data
+pin has an arc through an SRAM.
+
+The drop maps come from sign-off's drop analysis at the workload (``ir``
+in ``build/signoff``), and the maps at 1.25 times the peak scale every drop
+and the level's share by that ratio. When no sign-off run is there,
+``make handoff-ir`` runs sign-off's power and drop checks alone.
+
+Open items and known weaknesses
+-------------------------------
+
+The lane is signed off (signoff-lane-03). The top is not: its whole run
+(signoff-top-02) fails 168 DRC markers of one M4 spacing rule at the pin edge
+of a lane's SRAM, where the SRAM's GDS view has M4 shapes 24 nm from its
+pins, and the gate-level scan run, whose bench has since been corrected to
+reset the core before it leaves test mode. ``signoff/pending`` lists each
+with its figure.
+
+Two legal maps of the design review still lose one window each (RV-1 in
+25G and RV-3 in 50G): a lane holds at most three windows in flight and two
+coefficient sets. ``make review-misses`` runs them and fails.
+
+The top's mutant check catches 19 of 30 mutants (mutants-13), against 85%,
+and the lane's own bench alone catches 80% of the lane's, which is what a
+release run judges.
+
+Flat timing reads a setup slack of +32.2 ps at SS, 6.1 ps less than the top
+timed with the lanes' views, and a hold slack of +5.2 ps at FF (scripts-03).
+The views therefore flatter paths that cross into a lane a little, and the
+chip's own timing of the block should be flat or keep that margin.
+
+The top's Liberty leaves out the bound on ``vdd_sw_req``, because the
+timing model takes no exception with ``-to``, so its arc for that output is
+tighter than the constraint.
+
+The hand-off build's own timing and power summaries (``build/handoff``) are
+built from the final layouts but are not recorded as a run; the figures
+above come from the sign-off runs and the project's scripts.

@@ -511,3 +511,33 @@ count.
      -
      - passes in 39 min (50 before)
      - mutants-03.rst
+   * - signoff-top-02
+     - top
+     - whole sign-off
+     - +44.0
+     - 0
+     - +5.2
+     -
+     - 168 judged (M4.S.2)
+     - SIGNOFF FAIL: drc, gatesim, levels; mutants 63%
+     - signoff-top-02.rst
+   * - signoff-top-02l
+     - top
+     - levels only
+     -
+     -
+     -
+     -
+     -
+     - passes
+     - signoff-top-02.rst
+   * - scripts-03
+     - lane, top
+     - project checks
+     - +32.2 (flat)
+     - 0
+     - +5.2 (flat)
+     -
+     -
+     - all pass; idle 4.74%, SLVT 6.62%, drop 1.282% at 1.25 x peak
+     - scripts-03.rst

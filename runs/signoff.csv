@@ -17,16 +17,16 @@ mlse_lane,wire_length_um,580341
 mlse_top,bench_cycles,5545
 mlse_top,bench_decided_bits_per_cycle,48
 mlse_top,bench_decided_bits_per_cycle_25g,24
-mlse_top,cell_area_um2,9961.89
-mlse_top,core_area_um2,21548.3
-mlse_top,die_area_um2,182367
-mlse_top,excepted_endpoints,3378
+mlse_top,cell_area_um2,9502.33
+mlse_top,core_area_um2,24065.9
+mlse_top,die_area_um2,223960
+mlse_top,excepted_endpoints,3310
 mlse_top,exceptions,21
-mlse_top,hold_slack_ns,0.00751
+mlse_top,hold_slack_ns,0.005205
 mlse_top,max_delays_ns,0.9645
 mlse_top,period_ns,0.9645
-mlse_top,power_mw,215.332
-mlse_top,setup_slack_ns,0.063628
-mlse_top,synth_cells,43149
-mlse_top,timed_endpoints,92188
-mlse_top,wire_length_um,819869
+mlse_top,power_mw,223.023
+mlse_top,setup_slack_ns,0.04402
+mlse_top,synth_cells,41002
+mlse_top,timed_endpoints,90821
+mlse_top,wire_length_um,820312
