@@ -377,9 +377,11 @@ Open items and known weaknesses
 The lane is signed off (signoff-lane-03). The top is not: its whole run
 (signoff-top-02) fails 168 DRC markers of one M4 spacing rule at the pin edge
 of a lane's SRAM, where the SRAM's GDS view has M4 shapes 24 nm from its
-pins, and the gate-level scan run, whose bench has since been corrected to
-reset the core before it leaves test mode. ``signoff/pending`` lists each
-with its figure.
+pins, and the gate-level scan run, where the RTL models of the lanes and the
+bench's output checks react to what the shift sends them. A word at the MAC
+port about two cycles after ``rst_n`` falls in test mode, seen in a trial of
+that run, is not explained yet. ``signoff/pending`` lists each with its
+figure.
 
 Two legal maps of the design review still lose one window each (RV-1 in
 25G and RV-3 in 50G): a lane holds at most three windows in flight and two

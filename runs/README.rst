@@ -541,3 +541,13 @@ count.
      -
      - all pass; idle 4.74%, SLVT 6.62%, drop 1.282% at 1.25 x peak
      - scripts-03.rst
+   * - signoff-top-02g
+     - top
+     - gatesim only, reset before test mode ends
+     -
+     -
+     -
+     -
+     -
+     - scan still fails during the shift
+     - signoff-top-02.rst

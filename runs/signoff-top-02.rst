@@ -36,7 +36,7 @@ its buffer, no reset synchronizer read as feeding more than one register).
    * - size
      - 40,997 cells (buffers and ties aside) against 66,000
    * - gatesim
-     - fails ``scan`` on the final netlist, see below
+     - fails ``scan`` on the final netlist, the other 23 runs pass, see below
    * - drc
      - fails 168 markers of M4.S.2, see below
    * - levels
@@ -50,12 +50,18 @@ Gate-level scan run
 
    fail final/test=scan: fails from seed1, seed2, seed3, ones: %Error: mlse_decision_buffer.sv:56: Assertion failed in mlse_top_tb.dut.u_u_lane_7.u_decisions: window allocated 1 entries with 31 of 24 in use
 
-On the top's final netlist the bench left test mode and ran eight functional
-cycles on the state that the random shift had left in the top's scan
-flip-flops before its core reset; those cycles sent window commands to lane 7
-(an RTL lane there), whose decision-buffer assertion fired. The bench now
-resets the core through the synchronizers' bypass before it leaves test
-mode, as the integration notes ask of a tester.
+The error comes about six cycles after ``test_mode`` rises, during the shift
+itself. The lanes are RTL models in this run and have no ``test_mode``; they
+act on whatever the top's shifting registers, the lanes' reset copies among
+them, put on their inputs, and lane 7's decision-buffer assertion fires. A
+bench that resets the core before it leaves test mode fails the same way
+(signoff-top-02g, ``--only gatesim``). With the design's assertions held off
+during test mode (a trial outside the repository) the bench's own output
+checks then fail on the words that the shift sends to the MAC ports, and on
+two of four starts a word appears at the MAC port about two cycles after
+``rst_n`` falls in test mode, which is not explained yet. The bench must hold
+off the design's assertions and its output checks during test mode; that is
+not done, and the reset order was left as it was.
 
 DRC
 ---
