@@ -368,8 +368,9 @@ pin has an arc through an SRAM.
 
 The drop maps come from sign-off's drop analysis at the workload (``ir``
 in ``build/signoff``), and the maps at 1.25 times the peak scale every drop
-and the level's share by that ratio. When no sign-off run is there,
-``make handoff-ir`` runs sign-off's power and drop checks alone.
+and the level's share by that ratio. When a level has no whole sign-off run
+in ``build/signoff``, ``make handoff-ir`` makes one first, the lane's before
+the top's.
 
 Open items and known weaknesses
 -------------------------------
@@ -400,6 +401,7 @@ The top's Liberty leaves out the bound on ``vdd_sw_req``, because the
 timing model takes no exception with ``-to``, so its arc for that output is
 tighter than the constraint.
 
-The hand-off build's own timing and power summaries (``build/handoff``) are
-built from the final layouts but are not recorded as a run; the figures
-above come from the sign-off runs and the project's scripts.
+The hand-off build's own timing and power summaries come from the router's
+extraction of the final layouts (handoff-01) and read hold at the top's fast
+corner as +1.8 ps, against +5.2 ps in sign-off's extraction; the other
+figures above come from the sign-off runs and the project's scripts.

@@ -551,3 +551,13 @@ count.
      -
      - scan still fails during the shift
      - signoff-top-02.rst
+   * - handoff-01
+     - lane, top
+     - hand-off views
+     - +24.0 (flat)
+     - 0
+     - +1.8 (flat)
+     -
+     -
+     - every view built, SDC read back equal
+     - handoff-01.rst
