@@ -37,7 +37,7 @@ ENV_mlse_top := SDC=$(SDC_mlse_top) LANE_VIEWS=$(LANE_VIEWS)
 SCRIPTS_floorplan := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl
 SCRIPTS_place := $(SCRIPTS_floorplan) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_report.tcl flow/common/keep_port_buffers.tcl
 SCRIPTS_cts := flow/common/libraries.tcl flow/common/timing.tcl flow/common/netlist_trace.tcl flow/common/place_report.tcl
-SCRIPTS_route := $(SCRIPTS_cts) flow/common/route_report.tcl
+SCRIPTS_route := $(SCRIPTS_cts) flow/common/route_report.tcl flow/common/router_violations.tcl
 SCRIPTS_eco := $(SCRIPTS_route) flow/common/eco.tcl
 SCRIPTS_final := flow/common/libraries.tcl
 LEVEL_SCRIPTS_floorplan := pdn.tcl

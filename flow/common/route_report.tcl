@@ -1,14 +1,7 @@
 set report $::env(OUT)/$stage.rpt
 
-# one entry a violation in the router's report
-set violations 0
-set channel [open $::env(OUT)/${stage}_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $channel
+source flow/common/router_violations.tcl
+set violations [router_violations $::env(OUT)/${stage}_drc.rpt]
 
 # overflow of the last global route, summed over its congested gcell edges
 set overflow 0

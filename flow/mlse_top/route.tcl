@@ -82,14 +82,8 @@ detailed_route -output_drc $::env(OUT)/route_drc.rpt -bottom_routing_layer $bott
   -droute_end_iter $route_iterations -verbose 1
 
 # the edges let over must have been resolved
-set violations 0
-set channel [open $::env(OUT)/route_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-}
-close $channel
+source flow/common/router_violations.tcl
+set violations [router_violations $::env(OUT)/route_drc.rpt]
 if {$violations > 0} {
   write_db $::env(OUT)/route_failed.odb
   error "route: the detailed route left $violations violations"
