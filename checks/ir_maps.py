@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import csv
 import os
 import struct
 import sys
-import tomllib
 import zlib
+
+from ir_files import InputError, drop_share, read_voltages
 
 GLYPHS = {
     " ": "00000 00000 00000 00000 00000 00000 00000",
@@ -91,10 +91,6 @@ WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 
 
-class InputError(Exception):
-    pass
-
-
 def colour(fraction):
     fraction = min(max(fraction, 0.0), 1.0) * (len(SCALE) - 1)
     index = min(int(fraction), len(SCALE) - 2)
@@ -139,32 +135,10 @@ class Picture:
             handle.write(chunk(b"IEND", b""))
 
 
-def read_voltages(path):
-    if not os.path.isfile(path):
-        raise InputError(f"missing {path}")
-    points = []
-    with open(path, newline="") as handle:
-        rows = csv.reader(handle)
-        header = [field.strip().lower() for field in next(rows, [])]
-        try:
-            x_column = header.index("x location")
-            y_column = header.index("y location")
-            v_column = header.index("voltage")
-        except ValueError:
-            raise InputError(f"{path}: header without X location, Y location and Voltage: {header}")
-        name_column = header.index("instance") if "instance" in header else None
-        for number, row in enumerate(rows, start=2):
-            if not row:
-                continue
-            try:
-                x, y, volts = float(row[x_column]), float(row[y_column]), float(row[v_column])
-            except (ValueError, IndexError):
-                raise InputError(f"{path}: line {number} not understood: {','.join(row)}")
-            name = row[name_column] if name_column is not None else ""
-            points.append((x, y, volts, name))
-    if not points:
-        raise InputError(f"{path}: no point")
-    return points
+def read_points(path):
+    _, header, rows = read_voltages(path, ["x location", "y location", "voltage"])
+    name_column = header.index("instance") if "instance" in header else None
+    return [(x, y, volts, row[name_column] if name_column is not None else "") for row, (x, y, volts) in rows]
 
 
 def draw(points, nominal, supply, share_pct, net, level, path):
@@ -257,10 +231,9 @@ def main():
             return 1
 
     try:
-        with open(arguments.limits, "rb") as handle:
-            share = float(tomllib.load(handle)["limits"]["ir_drop_pct"])
-    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        print(f"FAIL ir maps {arguments.level}: no ir_drop_pct in {arguments.limits} ({error})")
+        share = drop_share(arguments.limits)
+    except InputError as error:
+        print(f"FAIL ir maps {arguments.level}: {error}")
         return 1
 
     results = []
@@ -269,7 +242,7 @@ def main():
         net, _, value = entry.partition("=")
         nominal, _, inner_net = value.partition(":")
         try:
-            points = read_voltages(os.path.join(arguments.ir, f"{net}.voltage.csv"))
+            points = read_points(os.path.join(arguments.ir, f"{net}.voltage.csv"))
             os.makedirs(arguments.out, exist_ok=True)
             picture = os.path.join(arguments.out, f"{net}.png")
             results.append(draw(points, float(nominal), arguments.supply, share, net, arguments.level,

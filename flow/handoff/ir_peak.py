@@ -3,7 +3,9 @@ import argparse
 import csv
 import os
 import sys
-import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "checks"))
+from ir_files import InputError, drop_share, read_voltages
 
 
 def main():
@@ -19,10 +21,9 @@ def main():
     # The grid is linear, so every drop grows with the current, and the
     # level's share grows with it.
     try:
-        with open(arguments.limits, "rb") as handle:
-            share = float(tomllib.load(handle)["limits"]["ir_drop_pct"])
-    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        print(f"FAIL ir peak: no ir_drop_pct in {arguments.limits} ({error})")
+        share = drop_share(arguments.limits)
+    except InputError as error:
+        print(f"FAIL ir peak: {error}")
         return 1
     with open(os.path.join(arguments.out, "limits.toml"), "w") as handle:
         handle.write(f"# ir_drop_pct of {arguments.limits} times {arguments.scale:g}\n")
@@ -32,28 +33,17 @@ def main():
         net, _, value = entry.partition("=")
         nominal = float(value.partition(":")[0])
         source = os.path.join(arguments.ir, f"{net}.voltage.csv")
-        if not os.path.isfile(source):
-            print(f"FAIL ir peak: missing {source}")
-            return 1
-        with open(source, newline="") as handle:
-            rows = list(csv.reader(handle))
-        header = [field.strip().lower() for field in rows[0]] if rows else []
-        if "voltage" not in header:
-            print(f"FAIL ir peak: {source} has no Voltage column")
+        try:
+            first, header, points = read_voltages(source, ["voltage"])
+        except InputError as error:
+            print(f"FAIL ir peak: {error}")
             return 1
         column = header.index("voltage")
-        for number, row in enumerate(rows[1:], start=2):
-            if not row:
-                continue
-            try:
-                volts = float(row[column])
-            except (ValueError, IndexError):
-                print(f"FAIL ir peak: {source} line {number} not understood")
-                return 1
+        for row, (volts,) in points:
             row[column] = f"{nominal - (nominal - volts) * arguments.scale:.9g}"
         with open(os.path.join(arguments.out, f"{net}.voltage.csv"), "w", newline="") as handle:
-            csv.writer(handle).writerows(rows)
-        print(f"{net}: {len(rows) - 1} points scaled by {arguments.scale:g}")
+            csv.writer(handle).writerows([first] + [row for row, _ in points])
+        print(f"{net}: {len(points)} points scaled by {arguments.scale:g}")
     return 0
 
 
