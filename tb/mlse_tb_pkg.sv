@@ -892,4 +892,32 @@ package mlse_tb_pkg;
     endfunction
   endclass
 
+  // scan patterns at the port pins, each a load of random length and one capture cycle
+  task automatic scan_patterns(mlse_env env, int patterns);
+    for (int p = 0; p < patterns; p++) begin
+      repeat (env.random.range(8, 40)) begin
+        @(negedge env.bus.clk);
+        env.bus.scan_en = 1;
+        env.bus.scan_in = 19'(env.random.next());
+      end
+      @(negedge env.bus.clk);
+      env.bus.scan_en = 0;
+    end
+  endtask
+
+  // core clock edges in test mode at which vdd_sw_req differs from its value at entry
+  task automatic watch_rail(mlse_env env, output int moves);
+    logic entry;
+    entry = env.bus.seen_vdd_sw_req;
+    moves = 0;
+    while (env.bus.test_mode) begin
+      @(posedge env.bus.clk);
+      if (env.bus.seen_vdd_sw_req !== entry) begin
+        if (moves == 0)
+          env.fail($sformatf("vdd_sw_req moved to %b in test mode", env.bus.seen_vdd_sw_req));
+        moves++;
+      end
+    end
+  endtask
+
 endpackage

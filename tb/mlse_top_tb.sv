@@ -620,10 +620,16 @@ module mlse_top_tb;
                          env.model.windows_dropped));
   endtask
 
-  // scan enable and test mode with VDD_SW on leave the rail and the clamps alone
+  // scan with VDD_SW on: test mode leaves the rail request and the clamps as software set them,
+  // and the core reset that must follow scan brings the port back to decoding
   task automatic run_scan();
     bit [31:0] status_before;
+    bit [31:0] status_test;
     bit [31:0] status_after;
+    bit [63:0] data;
+    int upper_windows[4];
+    int rail_moves;
+    int waits;
     int at;
     env.reset_port();
     env.configure();
@@ -632,37 +638,78 @@ module mlse_top_tb;
     at = env.pack(env.first_start(), '{1025}, '{111});
     env.wait_drained(at / 48 + 600);
     env.read_status(status_before);
+    if (!status_before[ST_VDD_SW_REQ])
+      env.fail($sformatf("STATUS 0x%08h before scan, the rail is not requested", status_before));
+
+    @(negedge clk);
+    bus.test_mode = 1;
+    env.step("test mode");
     fork
       begin
-        @(negedge clk);
-        bus.test_mode = 1;
-        for (int k = 0; k < 40; k++) begin
-          @(negedge clk);
-          bus.scan_en = env.random.below(2);
-          bus.scan_in = 19'(env.random.next());
+        // test mode alone: the clamps stay open, so lanes 4 to 7 decode and answer
+        foreach (upper_windows[i])
+          upper_windows[i] = env.model.lane_windows[i + 4];
+        env.new_frame(2500);
+        at = env.pack(env.first_start(), '{DENSE_LENGTH}, '{112});
+        env.wait_drained(at / 48 + 600);
+        env.check_plans();
+        for (int lane = 4; lane < 8; lane++) begin
+          env.coef_read(lane, 112, lane % 2, data, 0, waits);
+          if (env.model.lane_windows[lane] == upper_windows[lane - 4])
+            env.fail($sformatf("no window reached lane %0d in test mode", lane));
         end
-        @(negedge clk);
-        bus.scan_en = 0;
+        env.read_status(status_test);
+        if (status_test[15:8] != 8'hFF || !status_test[ST_MODE] || !status_test[ST_VDD_SW_REQ])
+          env.fail($sformatf("STATUS 0x%08h in test mode, 0x%08h before it", status_test, status_before));
+
+        // The shift leaves random state in the top's scan flip-flops, and the lanes and the MAC
+        // outputs act on it until the core reset after it has reached them. The design's
+        // assertions and the model's output checks are held off from the first shift cycle
+        // until then, the model's as after power-up. Chain 18 runs through the bridge, so the
+        // fabric reset follows scan too.
+        env.step("scan shift");
+        $assertoff;
+        env.model.power_up_edges = 0;
+        scan_patterns(env, 4);
+        env.step("core and fabric reset in test mode");
+        bus.rst_n = 0;
+        bus.hresetn = 0;
+        env.rate50 = 0;
+        env.cycles(8);
+        $asserton;
         @(negedge clk);
         bus.test_mode = 0;
       end
+      watch_rail(env, rail_moves);
+    join
+    if (rail_moves > 0)
+      env.fail($sformatf("vdd_sw_req moved at %0d clock edges in test mode", rail_moves));
+
+    // releases through the synchronizers, then software starts again
+    fork
       begin
-        repeat (44) begin
-          @(posedge clk);
-          if (bus.seen_vdd_sw_req !== 1'b1)
-            env.fail("vdd_sw_req moved during scan");
-        end
+        env.hcycles(4);
+        @(negedge hclk);
+        bus.hresetn = 1;
+      end
+      begin
+        env.cycles(4);
+        @(negedge clk);
+        bus.rst_n = 1;
       end
     join
-    // A shift leaves every scanned register as it found it only in the RTL,
-    // so the port must come back through a core reset and a new 50G entry.
-    env.cycles(8);
-    env.core_reset(4);
-    env.hcycles(8);
+    env.forget();
+    env.hcycles(4);
+    env.configure();
     env.enter50();
     env.read_status(status_after);
     if (!status_after[ST_MODE] || status_after[15:8] != 8'hFF || !status_after[ST_VDD_SW_REQ])
       env.fail($sformatf("STATUS 0x%08h before scan, 0x%08h after scan and a new 50G entry", status_before, status_after));
+    env.new_frame(3000);
+    at = env.pack(env.first_start(), '{DENSE_LENGTH, 1025}, '{113, 114});
+    env.wait_drained(at / 48 + 600);
+    env.check_plans();
+    env.check_quiet();
   endtask
 
   initial begin
