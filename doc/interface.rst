@@ -458,6 +458,19 @@ Requests that meet
    * - a map entry and a core reset
      - no entry is accepted in the cycle in which ``rst_n`` is low, since
        ``mac_bwm_ready`` falls with it; accepted entries are lost
+   * - a decided word and a core reset
+     - The merge takes the reset through a registered copy, so the first
+       rising edge of ``clk`` after ``rst_n`` falls can still present a word
+       of a burst that the reset cuts short. ``mac_dec_valid`` is low from the
+       second edge on. The MAC side drops that word with the rest of its
+       burst.
+   * - the MAC ports and scan
+     - From the first cycle with ``scan_en`` high in test mode until the
+       second rising edge of ``clk`` after ``rst_n`` falls in the core reset
+       that must follow scan, ``mac_bwm_ready`` and the ``mac_dec_*`` outputs
+       show what the shift and capture cycles leave in the top's registers.
+       The MAC side holds ``mac_bwm_valid`` low and ignores ``mac_dec_*`` over
+       that time.
    * - a map entry that breaks a rule
      - rejected with a status word in order; the previous entry for the next
        check stays the last good one
