@@ -561,3 +561,13 @@ count.
      -
      - every view built, SDC read back equal
      - handoff-01.rst
+   * - gatesim-scan-01
+     - top
+     - gate-level bench runs, rebuilt from signoff-top-02
+     -
+     -
+     -
+     -
+     -
+     - ``scan`` passes on both netlists from four starts, 96 of 96 runs pass
+     - gatesim-scan-01.rst
