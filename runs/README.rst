@@ -563,11 +563,11 @@ count.
      - handoff-01.rst
    * - gatesim-scan-01
      - top
-     - gate-level bench runs, rebuilt from signoff-top-02
+     - gatesim only, new scan run
      -
      -
      -
      -
      -
-     - ``scan`` passes on both netlists from four starts, 96 of 96 runs pass
+     - every run passes on both netlists; fails only on the stale pending row
      - gatesim-scan-01.rst

@@ -165,22 +165,34 @@ Results
      - pass
      - ``BENCH PASS`` in all 88
 
-The gate-level simulations were rebuilt from the build, compile and run
-commands of signoff-top-02's gate-level check, on its flat netlists and with
-this bench, and run from the same starts (``+verilator+rand+reset+2`` with
-seeds 1 to 3, and ``+verilator+rand+reset+1``).
+The gate-level simulations were first rebuilt from the build, compile and
+run commands of signoff-top-02's gate-level check, on its flat netlists and
+with this bench, and run from the same starts (``+verilator+rand+reset+2``
+with seeds 1 to 3, and ``+verilator+rand+reset+1``). The sign-off command's
+own check then ran on the same netlists (``signoff run signoff/mlse_top.toml
+-j 4 --only gatesim``, flat netlists identical to those of signoff-top-02)::
+
+   FAIL  gatesim      24 of 25 items passed, 349 s
+           fail pending/*: nothing fails under the pending row mlse_top:gatesim: remove the row
+
+Every run passed, and the check failed only on the pending row of this miss.
+With that row taken out of a working copy of ``signoff/pending`` the same
+check gave::
+
+   PASS  gatesim      24 of 24 items passed, 324 s
+
+The row is not removed in this change, since the pending list, the README
+and the integration notes still describe the miss and are updated together.
 
 Not run or not covered
 ----------------------
 
-The sign-off command's own gate-level check (``--only gatesim``) was not
-run; the rebuild repeats its commands, but its verdict line is still
-missing. The loads are 8 to 40 cycles, not the full chains. The lanes are
-RTL models at gate level, so the lanes' own chains are not shifted and the
+The loads are 8 to 40 cycles, not the full chains. The lanes are RTL
+models at gate level, so the lanes' own chains are not shifted and the
 clamps of lanes 4 to 7 on ``scan_out[15:8]`` carry only zeros. A clamp
 enable that closes only during the core reset in test mode is not seen at
 the ports, because the lanes behind it are in reset then too. The model
 still fails a word at the first edge after ``rst_n`` falls outside scan
 (``mac_dec_valid high while the core is in reset``), which the interface now
-allows; no run of the bench resets the core while a word leaves, so none
-fails on it.
+allows. The twelve runs pass, so none of them resets the core while a word
+leaves.
