@@ -561,3 +561,13 @@ count.
      -
      - every view built, SDC read back equal
      - handoff-01.rst
+   * - gatesim-scan-01
+     - top
+     - gatesim only, new scan run
+     -
+     -
+     -
+     -
+     -
+     - every run passes on both netlists; fails only on the stale pending row
+     - gatesim-scan-01.rst
