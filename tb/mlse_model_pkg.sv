@@ -536,6 +536,7 @@ package mlse_model_pkg;
     bit last_vdd_sw_good;
     bit in_reset;
     int power_up_edges;
+    int reset_edges;
 
     // scheduler and windows
     int accepted;
@@ -692,18 +693,26 @@ package mlse_model_pkg;
           power_up_edges++;
         dec_valid = 0;
       end
+      // The merge takes the core reset through a registered copy, so the first edge of a reset
+      // can still present a word of a burst that the reset cuts short. It is dropped with its burst.
       if (dec_valid) begin
-        if (in_reset)
+        if (in_reset && reset_edges > 1)
           fail("mac_dec_valid high while the core is in reset");
-        dut_words.push_back(dec);
-        dut_word_cycles.push_back(cycle);
-        match();
+        else if (!in_reset) begin
+          dut_words.push_back(dec);
+          dut_word_cycles.push_back(cycle);
+          match();
+        end
       end
 
       if (!rst_n || reset_seen) begin
-        if (!in_reset)
+        if (!in_reset) begin
           drop_in_flight();
+          reset_edges = 0;
+        end
         in_reset = !rst_n;
+        if (in_reset)
+          reset_edges++;
         core_reset();
         if (bwm_valid && bwm_ready && !rst_n)
           fail("map entry accepted while rst_n is low");
