@@ -125,3 +125,11 @@ ir-maps:
 	  $(CHECK_PYTHON) checks/ir_maps.py --level $$level --ir $$ir --out $$out --supply $(IR_SUPPLY) $$inner \
 	    --limits signoff/$$level.limits.toml $$(for net in $$nets; do echo --net $$net; done) || status=1; \
 	done; exit $$status
+
+# The lane's sign-off draws no drc window over the SRAMs, so the flow's deck
+# runs here on strips along both pin edges, pins counted as metal.
+SRAM_EDGES_OUT := $(CHECKS_OUT)/sram_edges
+.PHONY: sram-edges
+sram-edges: $(LANE_GDS)
+	$(PYTHON_EXE) checks/sram_edges.py --gds $(LANE_GDS) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	  --out $(SRAM_EDGES_OUT) --rule M4.S.2

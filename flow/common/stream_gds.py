@@ -57,10 +57,13 @@ for gds_file in gds_files:
         count += 1
     print(f"{count} cell layouts from {os.path.basename(gds_file)}")
 
-# A block without a layout, such as the SRAM, keeps its LEF pins, so that
-# the wires to it end on metal.
+# A block without a layout, such as the SRAM, stays an empty black box for
+# its own layout to fill at the merge. The SRAM's abstract puts every fourth
+# signal pin 24 nm from the end of its own M4 supply rail, so drawing the
+# abstract's pins would break M4 spacing inside the macro.
 for name in sorted(set(cells) - replaced):
-    print(f"no layout for {name}: LEF pins kept")
+    layout.cell(cells[name]).clear()
+    print(f"no layout for {name}: left empty")
 
 layout.write(arguments.out)
 print(f"wrote {arguments.out}: {len(replaced)} of {len(cells)} cells from their layouts")
