@@ -126,6 +126,20 @@ ir-maps:
 	    --limits signoff/$$level.limits.toml $$(for net in $$nets; do echo --net $$net; done) || status=1; \
 	done; exit $$status
 
+# The ECO stage on a bad layout (tests/eco_gate.tcl) must stop on the
+# violations that its detailed route leaves.
+ECO_PROBE := build/eco_probe
+.PHONY: eco-gate-probe
+eco-gate-probe: $(PNR_BUILD)/mlse_lane/route.odb
+	@mkdir -p $(ECO_PROBE)
+	cp $(PNR_BUILD)/mlse_lane/route.odb $(PNR_BUILD)/mlse_lane/route_drc.rpt $(ECO_PROBE)/
+	@if OUT=$(ECO_PROBE) $(ENV_mlse_lane) $(ROUTER_CHECK) tests/eco_gate.tcl > $(ECO_PROBE)/eco.log 2>&1; then \
+	  echo "FAIL eco gate: the stage passed a bad layout"; exit 1; fi
+	@grep -E '^eco: ' $(ECO_PROBE)/eco.log
+	@grep -q 'eco: the detailed route left [1-9][0-9]* violations' $(ECO_PROBE)/eco.log \
+	  || { tail -n 20 $(ECO_PROBE)/eco.log; echo "FAIL eco gate: the stage failed, but not on the router's violations"; exit 1; }
+	@echo "pass eco gate: the stage stopped on the router's violations"
+
 # The lane's sign-off draws no drc window over the SRAMs, so the flow's deck
 # runs here on strips along both pin edges, pins counted as metal.
 SRAM_EDGES_OUT := $(CHECKS_OUT)/sram_edges

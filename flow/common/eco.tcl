@@ -86,6 +86,14 @@ check_placement -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(OUT)/eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   {*}$eco_route_options -verbose 1
+
+# the patch must route clean, as the route stage must
+source flow/common/router_violations.tcl
+set violations [router_violations $::env(OUT)/eco_drc.rpt]
+if {$violations > 0} {
+  write_db $::env(OUT)/eco_failed.odb
+  error "eco: the detailed route left $violations violations"
+}
 check_antennas -report_file $::env(OUT)/eco_antenna.rpt
 
 write_db $::env(OUT)/eco.odb

@@ -43,6 +43,13 @@ check_placement -verbose
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $::env(OUT)/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+source flow/common/router_violations.tcl
+set violations [router_violations $::env(OUT)/route_drc.rpt]
+if {$violations > 0} {
+  write_db $::env(OUT)/route_failed.odb
+  error "route: the detailed route left $violations violations"
+}
+
 # ASAP7 states no antenna rules, so the check runs and repair has nothing to mend
 check_antennas
 
