@@ -189,14 +189,18 @@ random-start:
 # The whole sign-off of each level, every mode, the lane first, since the
 # top's run reads the lane's verdict from build/signoff.
 .PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
-SIGNOFF_JOBS ?= 8
-SIGNOFF_WHOLE = $(SIGNOFF) run -j $(SIGNOFF_JOBS) --record
+# The top's run holds about 14 GB and two synthesis sessions of 11 GB each,
+# so it takes six cores. SIGNOFF_FLAGS=--release makes both release runs.
+SIGNOFF_JOBS_mlse_lane ?= 8
+SIGNOFF_JOBS_mlse_top ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_WHOLE = $(SIGNOFF) run --record $(SIGNOFF_FLAGS)
 
 signoff-mlse_lane: lane
-	$(SIGNOFF_WHOLE) signoff/mlse_lane.toml --out build/signoff/mlse_lane
+	$(SIGNOFF_WHOLE) -j $(SIGNOFF_JOBS_mlse_lane) signoff/mlse_lane.toml --out build/signoff/mlse_lane
 
 signoff-mlse_top: top signoff-mlse_lane
-	$(SIGNOFF_WHOLE) signoff/mlse_top.toml --out build/signoff/mlse_top
+	$(SIGNOFF_WHOLE) -j $(SIGNOFF_JOBS_mlse_top) signoff/mlse_top.toml --out build/signoff/mlse_top
 
 # the project's own scripts, on the signed-off netlists and parasitics
 PROJECT_SCRIPTS := check-final-mlse_lane check-final-mlse_top scan-shift-mlse_lane scan-shift-mlse_top \

@@ -180,7 +180,7 @@ $(SIGNOFF_OUT)/mlse_lane/ir/VDD.voltage.csv:
 
 $(SIGNOFF_OUT)/mlse_top/ir/VDD.voltage.csv: | $(SIGNOFF_OUT)/mlse_lane/ir/VDD.voltage.csv
 	$(MAKE) --no-print-directory top
-	$(SIGNOFF_WHOLE) signoff/mlse_top.toml --out $(SIGNOFF_OUT)/mlse_top
+	$(SIGNOFF_WHOLE) -j $(SIGNOFF_JOBS_mlse_top) signoff/mlse_top.toml --out $(SIGNOFF_OUT)/mlse_top
 
 $(HANDOFF_IR)/summary.txt: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level)/ir/VDD.voltage.csv) checks/ir_maps.py flow/handoff/ir_peak.py
 	@mkdir -p $(HANDOFF_IR)
