@@ -285,9 +285,13 @@ Runs
      - decision buffer, order queue of 48 records, coefficient sets
    * - ``scan``
      - main
-     - ``test_mode`` and ``scan_en`` toggled in 50G; ``vdd_sw_req`` steady,
-       through the shift; then a core reset and a new 50G entry bring every
-       lane back ready (a shift overwrites scanned state in a netlist)
+     - test mode in 50G with the rail on: a 4,097-symbol burst decoded and
+       coefficient reads of lanes 4 to 7 before the shift, ``vdd_sw_req``
+       steady at every edge, four random loads with a capture cycle each,
+       both port resets in test mode, then a new 50G entry and a 4,097 and a
+       1,025-symbol burst compared word for word; the design's assertions
+       and the model's output checks are held off from the first shift cycle
+       until the reset has reached the lanes
      - scan and the rail
    * - ``odd50``, ``odd25``
      - extra
