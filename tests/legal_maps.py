@@ -11,15 +11,21 @@ of several windows. A map file holds one or more maps:
     end
 
 START is the nominal first delimiter symbol within the frame and WORDS the
-frame length that the bench sends.
+frame length that the bench sends. With --stress the lengths and ONUs come
+from families that press the lanes' windows in flight and coefficient sets,
+and with --condition each payload starts at the earliest symbol that keeps
+the map condition of tests/map_condition.py instead of at the minimum gap.
 """
 
 import argparse
 import random
 import sys
 
+import map_condition
+
 GAP_MIN = 128
 DELIMITER = 32
+WINDOW = 512
 FIRST_START = 960
 ONUS = 16
 
@@ -36,6 +42,47 @@ def draw_map(pick, payloads, long_length=None):
     for _ in range(payloads):
         length = draw_length(pick, long_length)
         bursts.append((pick.randrange(ONUS), start, length))
+        start += length + GAP_MIN
+    last_onu, last_start, last_length = bursts[-1]
+    words = (last_start + DELIMITER + last_length) // 48 + 40
+    return bursts, words
+
+
+# stress families: tiny payloads, short and long, one long payload followed by short ones,
+# the review cases' lengths, 512k + 1 throughout, and the mixed draw above
+def draw_stress_map(pick, mode, payloads, condition):
+    family = pick.randrange(6)
+    onus = pick.choice(["new", "new", "one", "three"])
+    multiple = pick.randint(1, 9)
+    slack = pick.choice([0, 0, 0, 48, 200])
+    lanes = map_condition.LANES[mode]
+
+    def long_length():
+        return WINDOW * pick.randint(1, 9) + pick.choice([0, 1, 1, 1, 2, pick.randint(1, WINDOW - 1)])
+
+    start = FIRST_START + pick.randrange(48)
+    bursts = []
+    starts = []
+    for i in range(payloads):
+        if family == 0:
+            length = pick.randint(1, 16) if pick.random() < 0.75 else long_length()
+        elif family == 1:
+            length = pick.randint(1, 64) if pick.random() < 0.5 else long_length()
+        elif family == 2:
+            length = WINDOW * multiple + pick.choice([0, 1, 1, 2]) if i % lanes == 0 else pick.randint(1, 8)
+        elif family == 3:
+            length = pick.choice([1, 1, 1, 2, 512, 513, 1025, 1536, 2049, 4097, 4608])
+        elif family == 4:
+            length = WINDOW * multiple + 1
+        else:
+            length = draw_length(pick, None)
+        if condition:
+            start = map_condition.earliest_start(mode, starts, length, start)
+            if slack:
+                start += pick.randint(0, slack)
+        onu = {"new": i % 256, "one": 1, "three": (3, 7, 131)[i % 3]}[onus]
+        bursts.append((onu, start, length))
+        starts += [start + DELIMITER + WINDOW * k for k in range((length + WINDOW - 1) // WINDOW)]
         start += length + GAP_MIN
     last_onu, last_start, last_length = bursts[-1]
     words = (last_start + DELIMITER + last_length) // 48 + 40
@@ -62,7 +109,12 @@ def main():
                         help="one map of --payloads payloads of 512K + 1 symbols instead, ONUs from --onus in turn")
     parser.add_argument("--onus", default="3,7,131")
     parser.add_argument("--long", type=int, help="every long payload of this length")
+    parser.add_argument("--stress", action="store_true", help="lengths and ONUs from the stress families")
+    parser.add_argument("--condition", action="store_true",
+                        help="with --stress, start each payload at the earliest symbol that keeps the map condition")
     args = parser.parse_args()
+    if args.condition and not args.stress:
+        parser.error("--condition needs --stress")
 
     if args.dense:
         onus = [int(text) for text in args.onus.split(",")]
@@ -76,10 +128,18 @@ def main():
         return
 
     pick = random.Random(f"{args.mode}-{args.seed}")
-    maps = [draw_map(pick, args.payloads, args.long) for _ in range(args.maps)]
+    if args.stress:
+        pick = random.Random(f"stress-{args.mode}-{args.seed}-{int(args.condition)}")
+        maps = [draw_stress_map(pick, args.mode, args.payloads, args.condition) for _ in range(args.maps)]
+    else:
+        maps = [draw_map(pick, args.payloads, args.long) for _ in range(args.maps)]
     command = f"tests/legal_maps.py --mode {args.mode} --maps {args.maps} --payloads {args.payloads} --seed {args.seed}"
     if args.long:
         command += f" --long {args.long}"
+    if args.stress:
+        command += " --stress"
+    if args.condition:
+        command += " --condition"
 
     if args.pick:
         for number in (int(text) for text in args.pick.split(",")):
@@ -87,6 +147,9 @@ def main():
             name = f"{args.cases}/map{args.mode}_s{args.seed}_{number:03d}.map"
             if args.long:
                 name = f"{args.cases}/map{args.mode}_long{args.long}_s{args.seed}_{number:03d}.map"
+            if args.stress:
+                kind = "condition" if args.condition else "stress"
+                name = f"{args.cases}/map{args.mode}_{kind}_s{args.seed}_{number:03d}.map"
             with open(name, "w") as out:
                 out.write(f"# generated by {command} --pick {number}, do not edit\n")
                 write_map(out, number, args.mode, bursts, words)
