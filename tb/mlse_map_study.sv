@@ -17,6 +17,7 @@ module mlse_map_study;
   int total_windows;
   int total_lost;
   int total_dropped;
+  int total_doubts;
   int total_bits;
   int total_errors;
   int later_errors;
@@ -220,15 +221,16 @@ module mlse_map_study;
 `endif
       end
     end
-    $display("STUDY map %0d mode %0d payloads %0d windows %0d lost %0d dropped %0d bits %0d errors %0d later %0d fixed %0d records %0d %0d",
+    $display("STUDY map %0d mode %0d payloads %0d windows %0d lost %0d dropped %0d bits %0d errors %0d later %0d fixed %0d records %0d %0d doubts %0d",
              map.number, map.mode, map.onus.size(), windows, model.windows_lost, model.windows_dropped, bits, errors,
-             later, fixed, model.order_peak[0], model.order_peak[1]);
+             later, fixed, model.order_peak[0], model.order_peak[1], model.condition5_doubts);
     maps++;
     if (model.windows_lost + model.windows_dropped > 0)
       maps_with_loss++;
     total_windows += windows;
     total_lost += model.windows_lost;
     total_dropped += model.windows_dropped;
+    total_doubts += model.condition5_doubts;
     total_bits += bits;
     total_errors += errors;
     later_errors += later;
@@ -311,8 +313,8 @@ module mlse_map_study;
       fail(map.problem);
     else if (maps == 0)
       fail($sformatf("no map in %s", name));
-    $display("STUDY total maps %0d with_loss %0d windows %0d lost %0d dropped %0d", maps, maps_with_loss,
-             total_windows, total_lost, total_dropped);
+    $display("STUDY total maps %0d with_loss %0d windows %0d lost %0d dropped %0d doubts %0d", maps, maps_with_loss,
+             total_windows, total_lost, total_dropped, total_doubts);
     $display("STUDY total bits %0d errors %0d first_lane_onu_windows %0d errors_after_first %0d fixed_errors %0d",
              total_bits, total_errors, first_windows, later_errors, ideal_errors);
     $finish;
