@@ -181,6 +181,13 @@ bench:
 review-misses:
 	BENCH_BUILD=build/review_misses tests/bench.sh review25_three_in_flight review50_new_onus
 
+# The map condition of the integration notes in the reference model: 300
+# random maps a mode that keep it lose no window, and every map that loses one
+# breaks it. Under a minute.
+.PHONY: map-condition
+map-condition:
+	MAP_CONDITION_BUILD=build/map_condition tests/map_condition.sh
+
 # the reset and crossing runs from a random initial state, five seeds
 .PHONY: random-start
 random-start:
