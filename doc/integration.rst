@@ -372,6 +372,74 @@ and the level's share by that ratio. When a level has no whole sign-off run
 in ``build/signoff``, ``make handoff-ir`` makes one first, the lane's before
 the top's.
 
+Bandwidth map condition
+-----------------------
+
+A lane of release 1.0 holds at most three windows in flight and two
+coefficient sets (specification, lane readiness and assignment). A legal map
+that brings windows faster than the lanes finish them can leave a window
+without a ready lane, and that window is lost. The design review's maps RV-1
+and RV-3 do so, and so do long runs of ``512k + 1``-symbol payloads at the
+minimum gap (run record maps-02). Until a lane holds up to five windows in
+flight, the MAC's scheduler must keep the bandwidth map to the condition
+below, under which no window is lost.
+
+Window ``k`` of a payload of ``P`` symbols (``k`` from 0 to ``ceil(P/512) -
+1``) starts at symbol ``S + 32 + 512k``, where ``S`` is the start symbol of
+the map entry. Of any ``n + j`` windows in order of start, with ``j`` at
+least 1, the last must start at least ``462 j`` symbols after the first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``n``
+     - windows that may start within ``X`` symbols
+   * - 50G
+     - 8
+     - ``8 + floor(X / 462)``
+   * - 25G
+     - 4
+     - ``4 + floor(X / 462)``
+
+With the windows numbered in order of start and ``s(i)`` the start of window
+``i``, the scheduler keeps one running figure ``R``, the largest ``s(a) -
+462 a`` over the windows ``a`` up to ``i - n``, and window ``i`` may start at
+``s(i) >= R + 462 (i + 1 - n)``. The count runs on across frame boundaries,
+and every accepted entry counts, whatever its ONU.
+
+The rate comes from the lanes. A lane finishes at most one full window every
+77 cycles, since detector 0 runs 76 cycles and the next window's detectors
+start in the cycle after it. The lanes of a mode therefore take one full
+window every 77 x 48 / 8 = 77 x 24 / 4 = 462 symbols. While no lane turns a
+window away, the rotation gives every ``n``-th window to the same lane. That
+lane passes conditions 3, 4 and 6 for window ``m`` if the first sub-window of
+its window ``m - 2n`` has finished when window ``m`` arrives, because the
+third newest window has then finished, the second newest has left all but
+its last slots, and the set of window ``m - 2n`` is free. Counting every
+window as a full one, this holds when window ``m`` starts, for every ``k``
+of at least 1, at least 77k cycles after window ``m - (k+1) n``, plus the
+cycles that a first sub-window waits for its words and its set (5 in 50G, 9
+in 25G), the lag of the last detector in 25G and the 8 symbols that the
+delimiter search may move a payload either way. The condition gives 77k
+cycles plus 462 symbols. Condition 2 holds because a lane's previous command
+came ``n`` windows, and so at least ``2n`` cycles, earlier. The argument
+carries from each window to the next, so no lane turns a window away.
+Condition 5 depends on the merge's read order and is left to the reference
+model, in which no lane choice on the maps that keep the condition depended
+on when the merge frees the decision buffer.
+
+The condition counts every window as a full one, so it is strict for short
+payloads. It allows payloads of a multiple of 512 symbols and payloads of
+4,097 symbols at the minimum gap, and ten one-symbol payloads at the minimum
+gap in 50G (five in 25G) before the next must wait. It rules out long runs of
+513-, 1,025- and 1,537-symbol payloads at the minimum gap, of which those of
+1,025 symbols lose no window in the model. ``make map-condition`` checks the
+condition against the reference model on random maps that keep it and on
+maps at the minimum gap that do not (run record maps-02).
+``tests/map_condition.py`` tells whether a map file keeps the condition and
+names the span of windows that breaks it most.
+
 Open items and known weaknesses
 -------------------------------
 
@@ -386,7 +454,10 @@ figure.
 
 Two legal maps of the design review still lose one window each (RV-1 in
 25G and RV-3 in 50G): a lane holds at most three windows in flight and two
-coefficient sets. ``make review-misses`` runs them and fails.
+coefficient sets. ``make review-misses`` runs them and fails. Runs of forty
+513-symbol payloads at the minimum gap lose a window at many word offsets in
+both modes, and runs of 1,537-symbol payloads in 25G, in the model and in the
+design (maps-02). Every such map breaks the bandwidth map condition above.
 
 The top's mutant check catches 19 of 30 mutants (mutants-13), against 85%,
 and the lane's own bench alone catches 80% of the lane's, which is what a
