@@ -406,7 +406,8 @@ With the windows numbered in order of start and ``s(i)`` the start of window
 ``i``, the scheduler keeps one running figure ``R``, the largest ``s(a) -
 462 a`` over the windows ``a`` up to ``i - n``, and window ``i`` may start at
 ``s(i) >= R + 462 (i + 1 - n)``. The count runs on across frame boundaries,
-and every accepted entry counts, whatever its ONU.
+and every accepted entry counts, whatever its ONU. The block's own scheduler
+does not check the condition.
 
 The rate comes from the lanes. A lane finishes at most one full window every
 77 cycles, since detector 0 runs 76 cycles and the next window's detectors
