@@ -561,3 +561,13 @@ count.
      -
      - every view built, SDC read back equal
      - handoff-01.rst
+   * - maps-02
+     - model, top
+     - model and testbench
+     -
+     -
+     -
+     -
+     -
+     - 0 of 1,071,999 windows lost on 7,200 maps that keep the map condition
+     - maps-02.rst
