@@ -259,9 +259,10 @@ windows in the model, so the generator reaches the maps that matter:
 Time
 ----
 
-``make map-condition`` took 35 to 41 s from an empty build folder, the
-model's Verilator build included, and 26 s with the model built. Its four
-runs of the model go side by side, about 0.8 GB each.
+``make map-condition`` took 35 to 42 s from an empty build folder (42 s on a
+fresh clone of the branch), the model's Verilator build included, and 26 s
+with the model built. Its four runs of the model go side by side, about
+0.8 GB each.
 
 Not checked
 -----------
