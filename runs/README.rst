@@ -571,3 +571,13 @@ count.
      -
      - every run passes on both netlists; fails only on the stale pending row
      - gatesim-scan-01.rst
+   * - maps-02
+     - model, top
+     - model and testbench
+     -
+     -
+     -
+     -
+     -
+     - 0 of 1,071,999 windows lost on 7,200 maps that keep the map condition
+     - maps-02.rst
