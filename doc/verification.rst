@@ -399,10 +399,21 @@ window, except in ``rail``, where the 50G bursts after the loss of
    * - ``review50_new_onus``
      - 32
      - 1
+   * - ``dense50_513_offset0``
+     - 80
+     - 1
+   * - ``dense25_513_offset5``
+     - 80
+     - 1
 
-The two review cases that lose a window run in ``make review-misses``, which
-fails, and are listed misses; they stay out of the sign-off's bench, whose
-mutant check stops on a run that fails with no mutant on.
+The two review cases and the two runs of 40 payloads of 513 symbols at the
+minimum gap (one ONU, first start at word offset 0 in 50G and 5 in 25G) lose
+a window. They run in ``make review-misses``, which fails, and are listed
+misses; they stay out of the sign-off's bench, whose mutant check stops on a
+run that fails with no mutant on. All four break the map condition of the
+integration notes. At word offsets 3 and 4 in 25G the design loses a window
+of the same run where the model, whose prediction of the decision buffer is
+marked doubtful there, loses none.
 
 The sample buffer holds 26 word slots, the words of two full windows, so
 condition 4 checks only the second newest window, and no word index of that
