@@ -531,8 +531,12 @@ With the readiness rule above and 26 slots, a lane that takes every full
 window it can takes its second full window 3 cycles after the first, its
 third 72 to 76 cycles later, and then one every 77 cycles, at every offset and
 in both modes, against 85.3 cycles that the rate allows for eight and four
-lanes. The testbench shows this with payloads of ``512k + 1`` symbols, long
-bursts at the minimum gap and random legal maps, in both modes.
+lanes. The testbench shows this with runs of three to sixteen payloads of
+``512k + 1`` symbols, long bursts at the minimum gap and random legal maps,
+in both modes. Longer runs of 513-symbol payloads at the minimum gap, in both
+modes, and of 1,537-symbol payloads in 25G lose a window at some word
+offsets, because a lane holds at most three windows in flight; the
+integration notes give the map condition under which no window is lost.
 
 The throughput figure counts decided payload bits against the payload's own
 cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
