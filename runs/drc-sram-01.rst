@@ -120,8 +120,9 @@ of them across an SRAM pin edge:
      - 249
 
 In window 249 only the router's wire is left at the place above. The flow's
-deck on windows 249, 263, 415 and 456 of that cut gives no M4.S.2 marker;
-the rules that remain there (M4.S.3, M4.S.5, V4.M5.AUX.2) are among those
+deck on all eleven of these windows, as sign-off cut them from the new top
+GDS (``--only drc,lvs``, stopped once the windows were cut), gives no M4.S.2
+marker; the M4 rules that remain there (M4.S.3 and M4.S.5) are among those
 that stock blocks break too. The top's whole sign-off run on the new lane
 gives the verdict of the check itself (see the release record).
 
