@@ -6,6 +6,8 @@ package mlse_tb_pkg;
   localparam int PREAMBLE = 40;
   localparam int LEAD_MARGIN = 4 * 48;
   localparam int TOLERANCE = 3;
+  localparam int NOISY_TOLERANCE = 9;
+  localparam int NOISY_SEED = 3;
 
   class random_c;
     bit [31:0] state;
@@ -890,6 +892,165 @@ package mlse_tb_pkg;
       report_model();
       return failures() == 0;
     endfunction
+
+    // phases that the datapath runs add after their own traffic
+
+    // one map of a file written by tests/legal_maps.py, on a drained port in the map's mode;
+    // fails on any window lost
+    task map_phase(string name);
+      int fd;
+      map_file_c map;
+      int lost_before;
+      int dropped_before;
+      int marked_before;
+      fd = $fopen(name, "r");
+      if (fd == 0) begin
+        fail($sformatf("map file %s cannot be read", name));
+        return;
+      end
+      map = new();
+      if (!map.read(fd)) begin
+        fail($sformatf("no map in %s: %s", name, map.problem));
+        $fclose(fd);
+        return;
+      end
+      $fclose(fd);
+      if ((map.mode == 50) != rate50) begin
+        fail($sformatf("map %s is for %0dG, the port is in the other mode", name, map.mode));
+        return;
+      end
+      step($sformatf("map %0d of %s", map.number, name));
+      lost_before = model.windows_lost;
+      dropped_before = model.windows_dropped;
+      marked_before = lost_words;
+      new_frame(map.words);
+      foreach (map.onus[i])
+        void'(burst(map.onus[i], map.starts[i], map.lengths[i]));
+      wait_drained(rate50 ? map.words + 800 : 2 * map.words + 800);
+      if (model.windows_lost > lost_before || model.windows_dropped > dropped_before)
+        fail($sformatf("model: %0d windows lost and %0d dropped on legal map %0d of %s",
+                       model.windows_lost - lost_before, model.windows_dropped - dropped_before, map.number, name));
+      if (lost_words > marked_before)
+        fail($sformatf("design: %0d words marked lost on legal map %0d of %s", lost_words - marked_before,
+                       map.number, name));
+      check_plans();
+      check_quiet();
+    endtask
+
+    // The densest 50G map on the ONUs' own channels without noise, from a port reset, so that
+    // every lane starts each ONU from the default row: after its first window in a lane, an ONU
+    // is decided without error.
+    task clean_phase(int bursts);
+      int lengths[$];
+      int at;
+      int total;
+      int later;
+      int firsts;
+      noise = 0.0;
+      reset_port();
+      rate50 = 0;
+      forget();
+      configure();
+      enter50();
+      new_frame(1900);
+      repeat (bursts)
+        lengths.push_back(8 * WINDOW + 1);
+      at = pack(first_start(), lengths, '{3, 7, 131});
+      wait_drained(at / 48 + 800);
+      check_plans();
+      check_quiet();
+      window_errors(total, later, firsts);
+      $display("FIGURE clean_decision_errors %0d", total);
+      $display("FIGURE clean_errors_after_first_window %0d", later);
+      if (firsts == 0 || later > 0)
+        fail($sformatf("%0d decision errors after the first window of an ONU in a lane (%0d first windows)", later,
+                       firsts));
+    endtask
+
+    // Long bursts at a noise that leaves many decisions near their thresholds, so that a small
+    // error in an equalizer, a metric or an LMS update of any detector changes decided bits. The
+    // phase starts from a port reset with a random sequence of its own, and every burst has an
+    // ONU of its own, so that each window adapts from the default row.
+    task noisy_phase(int bursts, real level);
+      int lengths[$];
+      int onus[$];
+      int at;
+      int errors_before;
+      reset_port();
+      rate50 = 0;
+      forget();
+      configure();
+      enter50();
+      random = new(NOISY_SEED);
+      errors_before = model.bit_errors;
+
+      // A wider delimiter tolerance keeps the search from missing a delimiter in the noise.
+      ahb.write(REG_PROFILE_TOL, {4{4'(NOISY_TOLERANCE)}});
+      noise = level;
+      new_frame(bursts * (4 * WINDOW + GAP_MIN + 2 * DELIMITER) / 48 + 200);
+      for (int i = 0; i < bursts; i++) begin
+        lengths.push_back(4 * WINDOW);
+        onus.push_back(200 + i);
+      end
+      at = pack(first_start(), lengths, onus);
+      wait_drained(at / 48 + 800);
+      ahb.write(REG_PROFILE_TOL, {4{4'(TOLERANCE)}});
+      check_plans();
+      check_quiet();
+      $display("FIGURE noisy_decision_errors %0d", model.bit_errors - errors_before);
+    endtask
+
+    // One-window bursts of seven ONUs in turn reach the eight lanes in rotation, so that from its
+    // third window on a lane replaces a set at every window. Sixteen more bursts then bring each
+    // lane the two ONUs that its sets hold, newest first. The rows of the first ONU that each lane
+    // replaced and of the two that it holds are read back. A held ONU reads as its row stood before
+    // the set was loaded, so a set that is written back or loaded again while it holds its ONU
+    // shows, and so does a row written back from the wrong set.
+    task sets_phase();
+      int first;
+      int lengths[$];
+      int onus[$];
+      int at;
+      noise = 1.0;
+      first = model.history.size();
+      for (int i = 0; i < 48; i++) begin
+        lengths.push_back(WINDOW);
+        if (i < 32)
+          onus.push_back(40 + i % 7);
+        else if (i < 40)
+          onus.push_back(40 + (i - 8) % 7);
+        else
+          onus.push_back(40 + (i - 24) % 7);
+      end
+      new_frame(48 * (WINDOW + GAP_MIN + 2 * DELIMITER) / 48 + 200);
+      at = pack(first_start(), lengths, onus);
+      wait_drained(at / 48 + 800);
+      check_plans();
+      check_quiet();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int replaced;
+        replaced = -1;
+        for (int h = first; h < model.history.size() && replaced < 0; h++)
+          foreach (model.history[h].windows[k])
+            if (model.history[h].windows[k].assigned && model.history[h].windows[k].lane == lane && replaced < 0)
+              replaced = model.history[h].onu;
+        if (replaced >= 0)
+          read_row_half(lane, replaced, 0);
+        for (int s = 0; s < SETS; s++)
+          if (model.lanes[lane].set_onu[s] >= 0)
+            read_row_half(lane, model.lanes[lane].set_onu[s], 0);
+      end
+    endtask
+
+    task read_row_half(int lane, int onu, bit half);
+      bit [63:0] data;
+      int waits;
+      int known_errors;
+      known_errors = model.errors;
+      coef_read(lane, onu, half, data, 0, waits);
+      if (model.errors > known_errors)
+        fail($sformatf("half %0d of the row of onu %0d in lane %0d differs from the model", half, onu, lane));
+    endtask
   endclass
 
 endpackage
