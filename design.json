@@ -59,7 +59,11 @@
       "tb/mlse_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/map25_s1_295.map",
+      "tests/cases/map50_long4097_s1_044.map",
+      "tests/cases/map50_s1_034.map"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -19,6 +19,9 @@ module mlse_top_tb;
   localparam int CAPACITY_RECORDS = 36;
   localparam int SATURATION_BURSTS = 12;
   localparam int SATURATION_LENGTH = 1025;
+  localparam int CLEAN_BURSTS = 18;
+  localparam int NOISY_BURSTS = 24;
+  localparam real NOISY_LEVEL = 5.0;
 
   mlse_top_if bus (
     .clk (clk),
@@ -110,6 +113,9 @@ module mlse_top_tb;
     $display("FIGURE decided_bits_per_cycle_25g %0.3f", env.model.figure(0));
     if (env.model.figure(0) < 24.0)
       env.fail("fewer than 24 decided bits a cycle on the densest legal 25G map");
+
+    // a legal 25G map that mixes short and long payloads
+    env.map_phase("tests/cases/map25_s1_295.map");
   endtask
 
   // port up in 50G with frames of noise and no map entries
@@ -419,6 +425,12 @@ module mlse_top_tb;
     env.wait_drained(at / 48 + 600);
     env.check_plans();
     env.check_quiet();
+
+    // decisions near their thresholds, then two legal maps that mix short and long payloads
+    env.noisy_phase(NOISY_BURSTS, NOISY_LEVEL);
+    env.noise = 1.0;
+    env.map_phase("tests/cases/map50_long4097_s1_044.map");
+    env.map_phase("tests/cases/map50_s1_034.map");
   endtask
 
   // indirect coefficient access to busy lanes, and to lane 5 in 25G
@@ -479,6 +491,10 @@ module mlse_top_tb;
     saturate();
     env.check_plans();
     env.check_quiet();
+
+    // clean channels from the default rows, then the sets of every lane in turn
+    env.clean_phase(CLEAN_BURSTS);
+    env.sets_phase();
   endtask
 
   // A loud channel through a row with a large centre tap and gain drives the equalized samples
