@@ -43,8 +43,9 @@ Testbench
    * - ``tests/legal_maps.py``
      - draws random legal bandwidth maps and writes map files
    * - ``tests/cases/*.map``
-     - map files for the ``map_file`` run, written by ``tests/legal_maps.py``
-       or, for the review cases, from the review table
+     - map files for the ``map_file`` run and for ``rate25`` and
+       ``offsets``, written by ``tests/legal_maps.py`` or, for the review
+       cases, from the review table
    * - ``tests/map_study.sh``
      - builds ``tb/mlse_map_study.sv`` with the model of the working tree or
        of a git revision and runs it on a map file
@@ -217,8 +218,9 @@ Runs
      - main
      - the densest legal 25G map, 8 payloads of 4,097 symbols at the minimum
        gap, two ONUs in turn; prints ``decided_bits_per_cycle_25g``, fails
-       below 24
-     - DR-02, DR-12
+       below 24; then the map ``map25_s1_295``, which fails as ``map_file``
+       does
+     - DR-02, DR-12, the sample buffer of 26 slots
    * - ``idle``
      - main
      - port up in 50G, four frames of noise and no entries; no word, counters
@@ -255,8 +257,12 @@ Runs
      - payload starts at all 48 offsets of a word, delimiters 1 to 8 symbols
        off their nominal start, one-symbol last windows followed by a new ONU
        at the minimum gap, the four cases of last delimiter symbol and first
-       data bit
-     - DR-01, DR-03
+       data bit; then, after a port reset, 24 payloads of 2,048 symbols, each
+       of its own ONU, at a noise of 5 LSB with a delimiter tolerance of 9,
+       compared word for word (prints ``noisy_decision_errors``); then the
+       maps ``map50_long4097_s1_044`` and ``map50_s1_034``
+     - DR-01, DR-03, equalizer, metrics and LMS of every detector, the
+       sample buffer of 26 slots
    * - ``coefficients``
      - main
      - reads and writes of rows in all eight busy lanes, at most 24 wait
@@ -265,8 +271,14 @@ Runs
        ``COEF_DEFAULT`` with centre tap 2047, gain 63 and all four levels
        between -249 and -243, a new 50G entry, and twelve bursts of
        new ONUs through a channel of twice the usual amplitude, one of them on
-       a steady line, with the adapted levels read back
-     - DR-05, DR-08, saturation of the equalizer and of the levels
+       a steady line, with the adapted levels read back; then, after a port
+       reset, the ``clean50`` map and check; then 48 one-window payloads of
+       seven ONUs in turn, which make every lane replace a set at each window
+       from its third and then bring back the two ONUs that its sets hold,
+       with the rows of the first ONU each lane replaced and of the two it
+       holds read back
+     - DR-05, DR-08, saturation of the equalizer and of the levels, LMS
+       precision, coefficient sets and their write-back
    * - ``rail``
      - main
      - ``vdd_sw_good`` lost in 50G traffic while partial last windows are in
@@ -396,6 +408,10 @@ window, except in ``rail``, where the 50G bursts after the loss of
      - 32
      - 1
 
+The three map cases of the sign-off's extra bench also run inside
+``rate25`` and ``offsets``, and the ``clean50`` map inside ``coefficients``,
+with the same windows, because a release counts the main bench alone.
+
 The two review cases that lose a window run in ``make review-misses``, which
 fails, and are listed misses; they stay out of the sign-off's bench, whose
 mutant check stops on a run that fails with no mutant on.
@@ -511,10 +527,11 @@ Mutant survivors
 
 The mutant check draws from the RTL as synthesis reads it, so a survivor may
 change a signal that no port shows. Each survivor below has no test, for the
-reason given. None of these reasons is proved. The lane's rows come from the
-draw of run record mutants-03, on the sample buffer of 26 slots, and the
-top's from mutants-08, before it. Lane survivor 5 of that draw
-(``windows_busy`` stuck at 0 in ``stat_busy``) is now caught by the lane
+reason given. None of these reasons is proved. The lane's rows and the top's
+rows of mutants inside a lane (top 5, 7, 91, 101, 103 and 104) come from the
+draws of run record mutants-04, on the sample buffer of 26 slots, and the
+other top rows from mutants-08, before it. Lane survivor 5
+(``windows_busy`` stuck at 0 in ``stat_busy``) is caught only by the lane
 bench's ``read_ahead`` run.
 
 .. list-table::
@@ -525,9 +542,17 @@ bench's ``read_ahead`` run.
      - reason
    * - lane 0
      - detector 3's sub-window length with bit 4 stuck at 1
-     - The detector then also writes its tail decisions into the bits beyond
-       its sub-window. The merge masks every part of an entry to its length
-       before it uses the bits, so only the lane's ``dec_data`` shows them.
+     - The length drives only the survivor write mask. The detector then also
+       writes its tail decisions into the bits beyond its sub-window, within
+       its own part of the entry. Its pairs, its LMS and its finishing time
+       do not change, and the result of detector 3 is never kept. The merge
+       masks every part of an entry to its length before it uses the bits,
+       so only the lane's ``dec_data`` shows them.
+   * - lane 5
+     - ``windows_busy`` stuck at 0 in ``stat_busy``
+     - In the top, ``stat_busy`` only holds the lane's clock gate open, and
+       the distributor's count of the lane's decision entries holds it open
+       from the assignment of a window until the merge reads it.
    * - lane 2
      - the reset of detector 2's pair index never taken
      - Every run loads the index with its first pair, so the reset value is
@@ -550,6 +575,37 @@ bench's ``read_ahead`` run.
      - the reset term of the clock gate of sample slot 25
      - The slot's words carry no reset and every word is written before a
        detector reads it.
+   * - top 5
+     - bit 2 of sample 44 of slot 3 stuck at 0 at detector 3's read port in
+       lane 7
+     - Only detector 3 of lane 7 reads it, in full windows whose base puts
+       one of their words 8 to 11 into slot 3, about one lane 7 window in
+       six. On a clean line the detector corrects one changed sample, so only
+       noise can show it: the noisy phase of ``offsets`` with 24 to 48
+       payloads, and 96 one-window payloads at an amplitude of 3 LSB, did
+       not.
+   * - top 91
+     - lane 5's drain counter never counts down
+     - As lanes 14 and 96: detector clock gate held open, power only.
+   * - top 101
+     - lane 6's ``dec_first`` input register held at 1
+     - A head bit is kept only beside the first entry of a window and is
+       cleared when that entry is read. The merge reads every first entry
+       with ``dec_first`` high and ignores the head bit of later entries.
+   * - top 103
+     - lane 3's sub-window placement also made at ages other than 2
+     - The placement at age 1 is overwritten at age 2 before a detector can
+       start (at least four cycles after the command), and later ones repeat
+       age 2's inputs, which stay unchanged while the record is the newest.
+   * - top 104
+     - the set that lane 6 writes back taken from the cycle before the
+       write-back
+     - The set choice of that cycle differs only where the window's ONU
+       reaches the lane with its command, as in column 0 (lanes 0 and 4).
+       Lane 6 is in column 2, where the ONU arrives a cycle earlier, so the
+       two choices differ only if a set became free in exactly that cycle.
+       A copy of the RTL with the change in every lane saw the two choices
+       differ only in lanes 0 and 4 over all twelve runs.
    * - top 1
      - the lost flag of the third granule that an item reaches
      - A lost window is cut into 64-bit items, and every window before the
@@ -583,9 +639,9 @@ bench's ``read_ahead`` run.
    * - top 7
      - the select of lane 4's fill branch held at 1 for the statement that
        ends the fill
-     - The fill row counter wraps to 0 at the end of a fill and stays there,
-       so the condition that ends a fill never holds outside one. A copy in
-       which the fill never ends fails nine runs.
+     - The changed select is read only inside the branch that it selects,
+       where it is 1 anyway, so the mutant is equivalent. A copy in which
+       the fill never ends fails nine runs.
    * - top 23
      - bit 3 of the state held at 0 in the compare of the power
        controller's first state
