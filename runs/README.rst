@@ -561,3 +561,23 @@ count.
      -
      - every view built, SDC read back equal
      - handoff-01.rst
+   * - mutants-14
+     - lane
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 (83.3%) by the own bench alone, 26 with the extra benches
+     - mutants-04.rst
+   * - mutants-15
+     - top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 21 of 30 (70%); control 15 of 20 (75%), own bench alone
+     - mutants-04.rst
