@@ -581,3 +581,23 @@ count.
      -
      - 0 of 1,071,999 windows lost on 7,200 maps that keep the map condition
      - maps-02.rst
+   * - mutants-14
+     - lane
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 (83.3%) by the own bench alone, 26 with the extra benches
+     - mutants-04.rst
+   * - mutants-15
+     - top
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     - 21 of 30 (70%); control 15 of 20 (75%), own bench alone
+     - mutants-04.rst
