@@ -1,7 +1,10 @@
 name,figure,value
+mlse_lane,bench_clean_decision_errors,0
+mlse_lane,bench_clean_errors_after_first_window,0
 mlse_lane,bench_cycles,5545
 mlse_lane,bench_decided_bits_per_cycle,48
 mlse_lane,bench_decided_bits_per_cycle_25g,24
+mlse_lane,bench_noisy_decision_errors,2092
 mlse_lane,cell_area_um2,12206.1
 mlse_lane,core_area_um2,21716.7
 mlse_lane,die_area_um2,22519.5
