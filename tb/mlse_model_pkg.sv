@@ -17,6 +17,10 @@ package mlse_model_pkg;
   localparam int READ_LEAD = 20;
   localparam int NEVER = -1000000000;
 
+  // The core's control registers leave reset on the third clk edge after rst_n rises: two
+  // edges in the reset synchronizer and one in the registered copy of its output.
+  localparam int RELEASE_EDGES = 3;
+
   // register map
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CTRL = 12'h004;
@@ -536,6 +540,7 @@ package mlse_model_pkg;
     bit last_vdd_sw_good;
     bit in_reset;
     int power_up_edges;
+    int release_edges;
 
     // scheduler and windows
     int accepted;
@@ -603,6 +608,7 @@ package mlse_model_pkg;
       stream_cycle.delete();
       last_vdd_sw_good = 0;
       power_up_edges = 0;
+      release_edges = 0;
       core_reset();
     endfunction
 
@@ -683,6 +689,7 @@ package mlse_model_pkg;
     function void clock(bit rst_n, bit reset_seen, bit smp_valid, bit [287:0] smp_data, bit frame_sync,
                         bit bwm_valid, bit bwm_ready, bit [52:0] bwm_data,
                         bit dec_valid, dec_word_t dec, bit vdd_sw_good, bit vdd_sw_req);
+      bit starting;
       cycle++;
 
       // From a random start the outputs mean nothing until the first reset has acted, which takes
@@ -700,6 +707,7 @@ package mlse_model_pkg;
         match();
       end
 
+      starting = 0;
       if (!rst_n || reset_seen) begin
         if (!in_reset)
           drop_in_flight();
@@ -707,17 +715,28 @@ package mlse_model_pkg;
         core_reset();
         if (bwm_valid && bwm_ready && !rst_n)
           fail("map entry accepted while rst_n is low");
-      end else
+        release_edges = rst_n ? 1 : 0;
+        starting = 1;
+      end else begin
         in_reset = 0;
+        if (release_edges < RELEASE_EDGES) begin
+          release_edges++;
+          starting = 1;
+        end
+      end
 
+      // The core counts the frame from the first valid word that it takes after a reset, and
+      // sees no frame sync before that.
       if (smp_valid) begin
         stream.push_back(smp_data);
         stream_cycle.push_back(cycle);
-        if (frame_sync) begin
+        if (frame_sync && !starting) begin
           frame_base = stream.size() - 1;
           previous_valid = 0;
         end
       end
+      if (starting)
+        frame_base = stream.size();
 
       if (bwm_valid && bwm_ready && rst_n && !reset_seen)
         accept(bwm_data);

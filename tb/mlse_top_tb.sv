@@ -19,6 +19,7 @@ module mlse_top_tb;
   localparam int CAPACITY_RECORDS = 36;
   localparam int SATURATION_BURSTS = 12;
   localparam int SATURATION_LENGTH = 1025;
+  localparam int SHORT_LOST = 16;
 
   mlse_top_if bus (
     .clk (clk),
@@ -187,17 +188,19 @@ module mlse_top_tb;
     env.wait_symbol(env.first_start() + 2000);
 
     // core reset: a map entry and a register read wait in the first cycle after it
-    env.core_restart(4);
+    core_restart_after_valid();
     env.step("core reset released");
     env.new_frame(3000, 0);
 
-    // Start the new frame four cycles after the release, because the core leaves reset two
-    // cycles after rst_n rises and does not see a frame sync before that.
+    // The core leaves reset on the third clock edge after rst_n rises, and that edge takes a
+    // valid word, so the core counts its frame from the fifth edge's word on. The new line
+    // starts there with no frame sync, and its burst is only found at that count.
     env.frame_request = 0;
     fork
       begin
         env.cycles(4);
-        env.frame_request = 1;
+        env.line = env.next_line;
+        env.frame_word = 0;
       end
     join_none
     plan = env.burst(33, 300 * 48 + SEARCH_SPAN + LEAD_MIN + LEAD_MARGIN, 700);
@@ -231,6 +234,20 @@ module mlse_top_tb;
     env.wait_drained(at / 24 + 600);
     env.check_plans();
     env.check_quiet();
+  endtask
+
+  // A core reset of the minimum length, held until the word of the first clock edge after the
+  // release is a valid one in 25G, so that the valid words fall on the first, third and fifth edges.
+  task automatic core_restart_after_valid();
+    @(negedge clk);
+    bus.rst_n = 0;
+    env.rate50 = 0;
+    env.forget();
+    env.cycles(4);
+    while (bus.smp_valid)
+      @(posedge clk);
+    @(negedge clk);
+    bus.rst_n = 1;
   endtask
 
   // minimum-length resets, alone and together, in each cycle of an AHB write
@@ -522,6 +539,8 @@ module mlse_top_tb;
     bit [31:0] status;
     int at;
     int polls;
+    int lengths[$];
+    int onus[$];
     env.clean = 1;
     env.noise = 0.0;
     env.reset_port();
@@ -541,6 +560,18 @@ module mlse_top_tb;
       void'(env.burst(93, at, 6144));
       at += 6144 + 48 * 100;
     end
+    env.wait_drained(at / 48 + 800);
+
+    // A long burst takes a coefficient set in each of lanes 0 to 3, and short bursts of new ONUs
+    // behind it find no free set and are lost. The merge asks their bits at once while it waits
+    // for the long burst, so that lost bits fill its output buffer.
+    lengths = '{2048};
+    onus = '{200};
+    for (int k = 0; k < SHORT_LOST; k++) begin
+      lengths.push_back(49);
+      onus.push_back(201 + k);
+    end
+    at = env.pack(env.first_start(20 * 48), lengths, onus);
     env.wait_drained(at / 48 + 800);
     env.check_quiet();
     read_lost_status();
