@@ -20,6 +20,7 @@ module mlse_top_tb;
   localparam int SATURATION_BURSTS = 12;
   localparam int SATURATION_LENGTH = 1025;
   localparam int SHORT_LOST = 16;
+  localparam int MARK_ONU = 61;
 
   mlse_top_if bus (
     .clk (clk),
@@ -236,6 +237,29 @@ module mlse_top_tb;
     env.check_quiet();
   endtask
 
+  // The row of one ONU in one lane with a gain of 0, so that the lane's decisions for that ONU no
+  // longer follow the line and the words show which lane took each of its windows.
+  task automatic mark_lane(int lane, int onu);
+    bit [127:0] row;
+    int waits;
+    row = coef_reset_value();
+    row[89:84] = 6'd0;
+    env.coef_write(lane, onu, 1, row[127:64], 0, waits);
+    env.cycles(64);
+  endtask
+
+  // bursts of one ONU, each at the minimum gap plus its extra symbols; returns the symbol after the last gap
+  function automatic int place_map(int onu, int start, int lengths[$], int extras[$]);
+    int at;
+    at = start;
+    foreach (lengths[i]) begin
+      at += extras[i];
+      void'(env.burst(onu, at, lengths[i]));
+      at += lengths[i] + GAP_MIN;
+    end
+    return at;
+  endfunction
+
   // A core reset of the minimum length, held until the word of the first clock edge after the
   // release is a valid one in 25G, so that the valid words fall on the first, third and fifth edges.
   task automatic core_restart_after_valid();
@@ -318,6 +342,16 @@ module mlse_top_tb;
     env.reset_port();
     env.configure();
     env.enter50();
+
+    // Lane 6 decides ONU 61 with a gain of 0. In this map lane 6 takes a full window while its
+    // previous one still runs, and later one more that fits its slots only once that window's
+    // detectors are done.
+    mark_lane(6, MARK_ONU);
+    env.new_frame(300);
+    at = place_map(MARK_ONU, env.first_start(), '{120, 1025, 4097, 120, 513, 4097}, '{0, 46, 0, 0, 13, 12});
+    env.wait_drained(at / 48 + 600);
+    env.check_plans();
+
     env.new_frame(2500);
     at = env.first_start();
 
