@@ -163,9 +163,12 @@ The model takes these readings where the documents leave a choice.
    * - COEF_DEFAULT of lanes 0 to 3
      - the reset value, since their store fills right after the core reset;
        lanes 4 to 7 fill with the value at the 50G request
-   * - ``mac_frame_sync`` while the core leaves reset
-     - not seen in the two cycles after ``rst_n`` rises, so the bench starts
-       a frame no earlier than four cycles after a core reset
+   * - the core's release from ``rst_n``
+     - the core takes its first inputs on the fourth ``clk`` edge after
+       ``rst_n`` rises, after the two flops of the reset synchronizer and
+       the registered copy of its output; a frame sync before that is not
+       seen, and without one the frame count starts with the first valid
+       word that the core takes
 
 Merge timing
 ~~~~~~~~~~~~
@@ -233,9 +236,11 @@ Runs
    * - ``resets``
      - main
      - ``rst_n`` alone in 50G traffic with a map entry and a read waiting in
-       the first cycle after it, then ``hresetn`` alone during 25G traffic
-       with a read in flight and one in the first cycle after it; registers
-       kept
+       the first cycle after it, released so that the core's last edge in
+       reset takes a valid word; the new line starts with no frame sync at
+       the first valid word that the core takes, and its burst is found only
+       at that count; then ``hresetn`` alone during 25G traffic with a read
+       in flight and one in the first cycle after it; registers kept
      - DR-10, the reset table of the specification
    * - ``crossing``
      - main
@@ -246,10 +251,14 @@ Runs
      - reset lengths, the AHB crossing
    * - ``map``
      - main
-     - delimiter errors at the tolerance and beyond it, length 0, a gap of
-       127 and of exactly 128, a late entry, a new frame, profile 2, and a
-       core reset at, before and after the acceptance edge of an entry
-     - scheduler rules, DR-10
+     - a 50G map of six payloads of one ONU whose row in lane 6 has a gain
+       of 0, so that the words show which windows lane 6 took (it takes a
+       full window while the one before still runs, and a later one once
+       that window's slots are free); delimiter errors at the tolerance and
+       beyond it, length 0, a gap of 127 and of exactly 128, a late entry, a
+       new frame, profile 2, and a core reset at, before and after the
+       acceptance edge of an entry
+     - scheduler rules, lane choice, DR-10
    * - ``offsets``
      - main
      - payload starts at all 48 offsets of a word, delimiters 1 to 8 symbols
@@ -271,7 +280,10 @@ Runs
      - main
      - ``vdd_sw_good`` lost in 50G traffic while partial last windows are in
        flight, 50G bursts on lanes 0 to 3 with lost windows marked and later
-       windows in their places, a 50G request that brings lanes 4 to 7 back
+       windows in their places, a 2,048-symbol burst followed by 16 bursts of
+       49 symbols of new ONUs that find no free coefficient set and are lost
+       while the merge waits for the long burst, so that lost bits fill its
+       output buffer, a 50G request that brings lanes 4 to 7 back
        once the rail is good, with traffic, 25G traffic, a 50G request on a
        rail that never comes good (timeout, SEQ_ERROR)
      - DR-06
@@ -378,8 +390,8 @@ window, except in ``rail``, where the 50G bursts after the loss of
      - 16
      - 0
    * - ``rail``
-     - 75
-     - 3
+     - 95
+     - 12
    * - ``map50_long4097_s1_044``
      - 44
      - 0
