@@ -22,6 +22,8 @@ module mlse_top_tb;
   localparam int CLEAN_BURSTS = 18;
   localparam int NOISY_BURSTS = 24;
   localparam real NOISY_LEVEL = 5.0;
+  localparam int SHORT_LOST = 16;
+  localparam int MARK_ONU = 61;
 
   mlse_top_if bus (
     .clk (clk),
@@ -193,17 +195,19 @@ module mlse_top_tb;
     env.wait_symbol(env.first_start() + 2000);
 
     // core reset: a map entry and a register read wait in the first cycle after it
-    env.core_restart(4);
+    core_restart_after_valid();
     env.step("core reset released");
     env.new_frame(3000, 0);
 
-    // Start the new frame four cycles after the release, because the core leaves reset two
-    // cycles after rst_n rises and does not see a frame sync before that.
+    // The core leaves reset on the third clock edge after rst_n rises, and that edge takes a
+    // valid word, so the core counts its frame from the fifth edge's word on. The new line
+    // starts there with no frame sync, and its burst is only found at that count.
     env.frame_request = 0;
     fork
       begin
         env.cycles(4);
-        env.frame_request = 1;
+        env.line = env.next_line;
+        env.frame_word = 0;
       end
     join_none
     plan = env.burst(33, 300 * 48 + SEARCH_SPAN + LEAD_MIN + LEAD_MARGIN, 700);
@@ -237,6 +241,43 @@ module mlse_top_tb;
     env.wait_drained(at / 24 + 600);
     env.check_plans();
     env.check_quiet();
+  endtask
+
+  // The row of one ONU in one lane with a gain of 0, so that the lane's decisions for that ONU no
+  // longer follow the line and the words show which lane took each of its windows.
+  task automatic mark_lane(int lane, int onu);
+    bit [127:0] row;
+    int waits;
+    row = coef_reset_value();
+    row[89:84] = 6'd0;
+    env.coef_write(lane, onu, 1, row[127:64], 0, waits);
+    env.cycles(64);
+  endtask
+
+  // bursts of one ONU, each at the minimum gap plus its extra symbols; returns the symbol after the last gap
+  function automatic int place_map(int onu, int start, int lengths[$], int extras[$]);
+    int at;
+    at = start;
+    foreach (lengths[i]) begin
+      at += extras[i];
+      void'(env.burst(onu, at, lengths[i]));
+      at += lengths[i] + GAP_MIN;
+    end
+    return at;
+  endfunction
+
+  // A core reset of the minimum length, held until the word of the first clock edge after the
+  // release is a valid one in 25G, so that the valid words fall on the first, third and fifth edges.
+  task automatic core_restart_after_valid();
+    @(negedge clk);
+    bus.rst_n = 0;
+    env.rate50 = 0;
+    env.forget();
+    env.cycles(4);
+    while (bus.smp_valid)
+      @(posedge clk);
+    @(negedge clk);
+    bus.rst_n = 1;
   endtask
 
   // minimum-length resets, alone and together, in each cycle of an AHB write
@@ -307,6 +348,16 @@ module mlse_top_tb;
     env.reset_port();
     env.configure();
     env.enter50();
+
+    // Lane 6 decides ONU 61 with a gain of 0. In this map lane 6 takes a full window while its
+    // previous one still runs, and later one more that fits its slots only once that window's
+    // detectors are done.
+    mark_lane(6, MARK_ONU);
+    env.new_frame(300);
+    at = place_map(MARK_ONU, env.first_start(), '{120, 1025, 4097, 120, 513, 4097}, '{0, 46, 0, 0, 13, 12});
+    env.wait_drained(at / 48 + 600);
+    env.check_plans();
+
     env.new_frame(2500);
     at = env.first_start();
 
@@ -538,6 +589,8 @@ module mlse_top_tb;
     bit [31:0] status;
     int at;
     int polls;
+    int lengths[$];
+    int onus[$];
     env.clean = 1;
     env.noise = 0.0;
     env.reset_port();
@@ -557,6 +610,18 @@ module mlse_top_tb;
       void'(env.burst(93, at, 6144));
       at += 6144 + 48 * 100;
     end
+    env.wait_drained(at / 48 + 800);
+
+    // A long burst takes a coefficient set in each of lanes 0 to 3, and short bursts of new ONUs
+    // behind it find no free set and are lost. The merge asks their bits at once while it waits
+    // for the long burst, so that lost bits fill its output buffer.
+    lengths = '{2048};
+    onus = '{200};
+    for (int k = 0; k < SHORT_LOST; k++) begin
+      lengths.push_back(49);
+      onus.push_back(201 + k);
+    end
+    at = env.pack(env.first_start(20 * 48), lengths, onus);
     env.wait_drained(at / 48 + 800);
     env.check_quiet();
     read_lost_status();
