@@ -238,3 +238,267 @@ cell models, ``POPPY_OFF=link``), and so do the other nine runs, with the
 same figures (``noisy_decision_errors 2092``, ``clean_decision_errors 0``).
 The extra bench still builds and passes ``noisy50``, ``clean50`` and
 ``map50_s1_034``. Gate-level runs of the new phases were not made.
+
+Top control survivors
+---------------------
+
+This part answers the survivors of the top's test-command run mutants-13
+(runs/mutants-03.rst) that lie in the top's control logic: 1, 6, 16, 17,
+23, 24 and 29 of the draw over all modules, and 98 of the control draw. Each
+was replayed alone. The own bench was built in Verilator against the mutated
+RTL that mutants-13 left (``mutated.v`` with its unmutated top), as that
+run's ``bench0/build.log.cmd`` shows, and each run was started once with
+``+signoff_mutant=N`` and once with no mutant (number 150). The RTL was not
+changed. Three survivors now fail a run of the own bench, and five change no
+output that any input reaches.
+
+Tests added
+~~~~~~~~~~~
+
+Core reset release (16)
+  With the first flop of the core reset synchronizer never reset, that flop
+  is high at every clock edge while ``rst_n`` is low, and the core leaves
+  reset one cycle early. The specification releases both port resets
+  through a two-flop synchronizer and takes every control register's reset
+  from a registered copy of its output, so the core takes its first inputs
+  on the fourth ``clk`` edge after ``rst_n`` rises. The model now holds the
+  core in reset for the three edges after the release, sees no frame sync
+  there, and counts the frame from the first valid word after them. The
+  ``resets`` run releases its core reset so that the third edge takes a
+  valid 25G word, and starts the new line with no frame sync at the fifth
+  edge's word. A core that counts from the third edge's word is one word
+  ahead and misses the delimiter.
+
+Lost bits at the end of the output buffer (1)
+  The mutant drops the lost flag of one granule of the merge's output
+  buffer, the seventh, which the bench never filled: the fullest buffer of
+  any run reached three granules. The ``rail`` run, still in 50G on lanes 0
+  to 3 after the rail loss, now sends a 2,048-symbol burst and then 16
+  bursts of 49 symbols of new ONUs at the minimum gap. The long burst holds
+  a coefficient set in each lane, the short bursts find no free set and are
+  lost, and the merge asks their bits at once while it waits for the long
+  burst, so two granules per burst pile up to the seventh. The model marks
+  12 windows lost in the run, 9 of them these.
+
+Lane choice in 50G (98)
+  The mutant keeps lane 6's lead for detector 1 of its second newest window
+  instead of counting it down, so lane 6 refuses a window that fits its
+  slots once that detector is done, and the window goes to lane 7. No run
+  could see a lane choice, since every lane decides an ONU alike. The
+  ``map`` run now starts with a 50G map of six payloads (120, 1,025, 4,097,
+  120, 513 and 4,097 symbols) of ONU 61, whose row in lane 6 has a gain of
+  0, so that lane 6's decisions for it do not follow the line and the words
+  show which windows it took. The map was found among random maps of one
+  ONU on the RTL with the change made by hand, and the model prints no
+  doubtful choice for it. The model predicts lane 6's 770 wrong bits; the
+  run still counts them under ``decision errors against sent data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - run
+     - seen on the mutant
+   * - 16, ``u_core_reset.meta_n`` never reset
+     - ``resets``
+     - ``CHECK FAIL cycle 1355: word 0 of burst 0 onu 33 start 14696 length
+       700 at output cycle 1347: got count 0 first 1 last 1 onu 33 status 2
+       ..., expected count 48 first 1 last 0 onu 33 status 0 ...``
+   * - 1, ``granule_lost`` of granule 6 cleared
+     - ``rail``
+     - ``CHECK FAIL cycle 2278: word 1 of burst 16 onu 207 start 71358
+       length 49 at output cycle 2278: got count 1 first 0 last 1 onu 207
+       status 0 ..., expected count 1 first 0 last 1 onu 207 status 1 ...``
+   * - 98, ``older_lead`` of lane 6, detector 1, held
+     - ``map``
+     - ``CHECK FAIL cycle 1131: word 64 of burst 5 onu 61 start 6978 length
+       4097 at output cycle 1131: got count 48 first 0 last 0 onu 61 status 0
+       data 42516a1f12eb, expected count 48 first 0 last 0 onu 61 status 0
+       data fffffffffffe ...``
+
+With no mutant, all twelve runs pass in Verilator (``tests/bench.sh``) and in
+the simulator (the file list of ``tools/power.mk`` with ``+test=`` for each
+run), the extra bench's runs pass in Verilator, and ``resets`` and
+``crossing`` pass from random starts (``tests/random_start.sh``, seeds 1 to
+5). Each of the three mutants fails only the run named above among the
+twelve.
+
+Survivors without a test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reasons below come from the mutated netlist and the RTL, and were
+checked by simulation where a line says so. None of them is a proof of the
+sign-off command's kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - reason
+   * - 6
+     - ``pending_set[i] == 1'(k)`` stuck at 1 in ``next_choice_free``
+       (lane 1, set 0)
+     - While a set of lane 1 is pending, set 0 no longer counts as free for
+       the choice of a set. The pending set is the one the lane took last,
+       which is also the lane's most recent set, and the set rule then takes
+       the other set in both cases: with neither set free it takes the set
+       that was not taken last, which is set 0 when set 1 is pending. Lane
+       readiness uses its own copy of the expression and is unchanged.
+   * - 17
+     - ``back_coef_ack[6]`` set to 1 under the spine reset
+     - The register file takes its reset from a copy of the same
+       synchronizer output as the spine and leaves reset in the same cycle.
+       It sees the false acknowledge in its first cycle out of reset, when no
+       coefficient access can be waiting, and every use of the acknowledge
+       is gated by a waiting access.
+   * - 23
+     - ``state[3]`` stuck at 0 in the decode of ``START_RESET``
+     - The decode then also matches ``UP_FILL`` (8). Synthesis built the case
+       as a tree of multiplexers in which the select of states 5 to 8 wins
+       over that of states 0 to 3, so ``UP_FILL`` still takes its own
+       branch. No other state has a code that the change moves.
+   * - 24
+     - ``below_early[29]`` inverted
+     - The mutant inverts one position only. ``below_early`` counts only
+       when the lowest hit lies below position 12, and the positions that a
+       search counts are 17 in a row, so a hit at position 29 is never
+       counted with it. On the RTL with every position inverted by hand, a
+       25G map of 14 payloads gives lane 0 instead of lane 3 to one window
+       and fails; the drawn mutant passes that map, so it was not added.
+   * - 29
+     - bit 3 of lane 0's set 0 free time inverted where a new window of
+       that set takes it
+     - The free time of the window before is at least 14 cycles below the
+       new window's own result time, because the new window's first
+       detector starts after that window's result and runs at least 13
+       cycles, so a change of 8 never wins the maximum. In 291 such events
+       over ten runs of the own bench and 16 random maps the smallest
+       margin was 14.
+
+Survivors 5, 7, 12 and 28 and the control survivors inside the lanes are
+answered in another part of this round.
+
+Run times
+~~~~~~~~~
+
+``tests/bench.sh`` on a shared machine, before (commit 096f77e, built the
+same way) and after. The added phases cost about 560 cycles in ``map`` and
+290 in ``rail``; the other runs keep their cycle counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - seconds before
+     - seconds after
+   * - workload
+     - 5545
+     - 5545
+     - 3.59
+     - 3.50
+   * - rate25
+     - 2002
+     - 2002
+     - 1.20
+     - 1.40
+   * - idle
+     - 2760
+     - 2760
+     - 1.36
+     - 1.26
+   * - modes
+     - 1868
+     - 1868
+     - 1.00
+     - 0.98
+   * - resets
+     - 2093
+     - 2093
+     - 1.27
+     - 1.05
+   * - crossing
+     - 3219
+     - 3219
+     - 1.71
+     - 1.75
+   * - map
+     - 3092
+     - 3652
+     - 1.80
+     - 1.98
+   * - offsets
+     - 1331
+     - 1331
+     - 0.85
+     - 0.83
+   * - coefficients
+     - 6126
+     - 6126
+     - 3.76
+     - 3.22
+   * - rail
+     - 4129
+     - 4419
+     - 2.19
+     - 2.37
+   * - capacity
+     - 1331
+     - 1331
+     - 0.91
+     - 0.90
+   * - scan
+     - 1678
+     - 1678
+     - 1.03
+     - 0.89
+
+Confirming run
+~~~~~~~~~~~~~~
+
+Run mutants-16 is ``signoff run signoff/mlse_top.toml -j 2 --only
+bench,mutants`` on the branch with the three tests, 36 minutes. The draw is
+that of mutants-13, and 1, 16 and 98 are now caught by ``rail``, ``resets``
+and ``map``::
+
+   PASS  bench        16 of 16 items passed, 88 s
+   OPEN  mutants      1 of 2 items passed, 2151 s
+           fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+           note: all: 70.0% by the design's own bench alone, which is what binds at a release
+           note: control: 65.0% by the design's own bench alone, which is what binds at a release
+
+   1,all,caught,test=rail,...
+   16,all,caught,test=resets,...
+   98,control,caught,test=map,...
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules
+     - control logic
+     - own bench, control
+     - time
+   * - mutants-13, before
+     - top
+     - 19 of 30 (63.3%)
+     - passed
+     - 60%
+     - 39 min (test command)
+   * - mutants-16, after
+     - top
+     - 21 of 30 (70.0%)
+     - passed
+     - 65%
+     - 36 min
+
+The draw over all modules still needs 26 caught. Of its nine survivors, 6,
+17, 23, 24 and 29 above change no output that an input reaches, so the bar
+can be met only if 5, 7, 12 and 28 are all caught, and even then it stands
+at 25 of 30 unless one more mutant of the draw is replaced. The own bench
+catches 13 of the 20 control mutants, one short of 14. Gate-level runs of the
+changed runs, the lane's mutant check and coverage were not run in this
+part.
