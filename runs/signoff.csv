@@ -17,9 +17,12 @@ mlse_lane,setup_slack_ns,0.032194
 mlse_lane,synth_cells,63152
 mlse_lane,timed_endpoints,66598
 mlse_lane,wire_length_um,580341
+mlse_top,bench_clean_decision_errors,0
+mlse_top,bench_clean_errors_after_first_window,0
 mlse_top,bench_cycles,5545
 mlse_top,bench_decided_bits_per_cycle,48
 mlse_top,bench_decided_bits_per_cycle_25g,24
+mlse_top,bench_noisy_decision_errors,2092
 mlse_top,cell_area_um2,9502.33
 mlse_top,core_area_um2,24065.9
 mlse_top,die_area_um2,223960
@@ -28,7 +31,7 @@ mlse_top,exceptions,21
 mlse_top,hold_slack_ns,0.005205
 mlse_top,max_delays_ns,0.9645
 mlse_top,period_ns,0.9645
-mlse_top,power_mw,223.023
+mlse_top,power_mw,222.868
 mlse_top,setup_slack_ns,0.04402
 mlse_top,synth_cells,41002
 mlse_top,timed_endpoints,90821
