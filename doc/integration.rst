@@ -444,14 +444,15 @@ names the span of windows that breaks it most.
 Open items and known weaknesses
 -------------------------------
 
-The lane is signed off (signoff-lane-03). The top is not: its whole run
-(signoff-top-02) fails 168 DRC markers of one M4 spacing rule at the pin edge
-of a lane's SRAM, where the SRAM's GDS view has M4 shapes 24 nm from its
-pins, and the gate-level scan run, where the RTL models of the lanes and the
-bench's output checks react to what the shift sends them. A word at the MAC
-port about two cycles after ``rst_n`` falls in test mode, seen in a trial of
-that run, is not explained yet. ``signoff/pending`` lists each with its
-figure.
+The lane is signed off (signoff-lane-04). The top passes every check of its
+whole run but the mutant check (signoff-top-03), which catches 23 of 30
+against 85% and stands in ``signoff/pending``. The GDS leaves the SRAM's
+cell empty, as a black box for the SRAM's own layout at the merge, because
+its abstract puts 35 signal pins 24 nm from the end of its own M4 supply
+rails (drc-sram-01). The MAC side ignores the MAC outputs from the first
+shift cycle until the second edge of the core reset that follows scan, and
+drops a word presented at the first edge of any core reset (interface,
+requests that meet).
 
 Two legal maps of the design review still lose one window each (RV-1 in
 25G and RV-3 in 50G): a lane holds at most three windows in flight and two
@@ -460,9 +461,9 @@ coefficient sets. ``make review-misses`` runs them and fails. Runs of forty
 both modes, and runs of 1,537-symbol payloads in 25G, in the model and in the
 design (maps-02). Every such map breaks the bandwidth map condition above.
 
-The top's mutant check catches 19 of 30 mutants (mutants-13), against 85%,
-and the lane's own bench alone catches 80% of the lane's, which is what a
-release run judges.
+The top's own bench catches 23 of 30 mutants (signoff-top-03) and the lane's
+own bench 25 of 30 (signoff-lane-04), against 26 at a release, so release
+1.0 is not made.
 
 Flat timing reads a setup slack of +32.2 ps at SS, 6.1 ps less than the top
 timed with the lanes' views, and a hold slack of +5.2 ps at FF (scripts-03).
