@@ -601,3 +601,33 @@ count.
      -
      - 21 of 30 (70%); control 15 of 20 (75%), own bench alone
      - mutants-04.rst
+   * - drc-sram-01
+     - lane, top
+     - drc probes, lvs
+     -
+     -
+     -
+     -
+     -
+     - M4.S.2 at the SRAM pin edges: 70 a side before, 0 after
+     - drc-sram-01.rst
+   * - signoff-lane-04
+     - lane
+     - whole sign-off, every mode
+     - +32.2
+     -
+     - +9.6
+     -
+     -
+     - SIGNOFF PASS, 28 checks
+     - signoff-lane-04.rst
+   * - signoff-top-03
+     - top
+     - whole sign-off, every mode
+     - +44.0
+     -
+     - +5.2
+     -
+     -
+     - SIGNOFF OPEN, 28 checks; mutants 23 of 30
+     - signoff-top-03.rst
