@@ -895,31 +895,28 @@ package mlse_tb_pkg;
 
     // phases that the datapath runs add after their own traffic
 
-    // one map of a file written by tests/legal_maps.py, on a drained port in the map's mode;
-    // fails on any window lost
-    task map_phase(string name);
+    // a map of a file written by tests/legal_maps.py
+    function bit read_map(string name, map_file_c map);
       int fd;
-      map_file_c map;
-      int lost_before;
-      int dropped_before;
-      int marked_before;
       fd = $fopen(name, "r");
       if (fd == 0) begin
         fail($sformatf("map file %s cannot be read", name));
-        return;
+        return 0;
       end
-      map = new();
       if (!map.read(fd)) begin
         fail($sformatf("no map in %s: %s", name, map.problem));
         $fclose(fd);
-        return;
+        return 0;
       end
       $fclose(fd);
-      if ((map.mode == 50) != rate50) begin
-        fail($sformatf("map %s is for %0dG, the port is in the other mode", name, map.mode));
-        return;
-      end
-      step($sformatf("map %0d of %s", map.number, name));
+      return 1;
+    endfunction
+
+    // the bursts of a map on a drained port in its mode; fails on any window lost
+    task play_map(map_file_c map, string name);
+      int lost_before;
+      int dropped_before;
+      int marked_before;
       lost_before = model.windows_lost;
       dropped_before = model.windows_dropped;
       marked_before = lost_words;
@@ -935,6 +932,20 @@ package mlse_tb_pkg;
                        map.number, name));
       check_plans();
       check_quiet();
+    endtask
+
+    // one map of a file, after the run's own traffic, on a port already in the map's mode
+    task map_phase(string name);
+      map_file_c map;
+      map = new();
+      if (!read_map(name, map))
+        return;
+      if ((map.mode == 50) != rate50) begin
+        fail($sformatf("map %s is for %0dG, the port is in the other mode", name, map.mode));
+        return;
+      end
+      step($sformatf("map %0d of %s", map.number, name));
+      play_map(map, name);
     endtask
 
     // The densest 50G map on the ONUs' own channels without noise, from a port reset, so that

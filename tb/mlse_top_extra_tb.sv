@@ -121,28 +121,7 @@ module mlse_top_extra_tb;
   // the densest 50G map on the ONUs' own channels without noise: after its first window in a
   // lane, an ONU is decided without error
   task automatic run_clean50();
-    int lengths[$];
-    int at;
-    int total;
-    int later;
-    int firsts;
-    env.noise = 0.0;
-    env.reset_port();
-    env.configure();
-    env.enter50();
-    env.new_frame(1900);
-    repeat (CLEAN_BURSTS)
-      lengths.push_back(8 * WINDOW + 1);
-    at = env.pack(env.first_start(), lengths, '{3, 7, 131});
-    env.wait_drained(at / 48 + 800);
-    env.check_plans();
-    env.check_quiet();
-    env.window_errors(total, later, firsts);
-    $display("FIGURE clean_decision_errors %0d", total);
-    $display("FIGURE clean_errors_after_first_window %0d", later);
-    if (firsts == 0 || later > 0)
-      env.fail($sformatf("%0d decision errors after the first window of an ONU in a lane (%0d first windows)", later,
-                         firsts));
+    env.clean_phase(CLEAN_BURSTS);
   endtask
 
   // long bursts at a noise that leaves decisions near their thresholds, so that a small error
@@ -167,41 +146,19 @@ module mlse_top_extra_tb;
   // a map file of tests/legal_maps.py, +map=FILE; fails on any window lost
   task automatic run_map_file();
     string name;
-    int fd;
     map_file_c map;
-    bit mode50;
     if (!$value$plusargs("map=%s", name)) begin
       env.fail("no map file given, +map=FILE");
       return;
     end
-    fd = $fopen(name, "r");
-    if (fd == 0) begin
-      env.fail($sformatf("map file %s cannot be read", name));
-      return;
-    end
     map = new();
-    if (!map.read(fd)) begin
-      env.fail($sformatf("no map in %s: %s", name, map.problem));
-      $fclose(fd);
+    if (!env.read_map(name, map))
       return;
-    end
-    $fclose(fd);
-    mode50 = map.mode == 50;
     env.reset_port();
     env.configure();
-    if (mode50)
+    if (map.mode == 50)
       env.enter50();
-    env.new_frame(map.words);
-    foreach (map.onus[i])
-      void'(env.burst(map.onus[i], map.starts[i], map.lengths[i]));
-    env.wait_drained(mode50 ? map.words + 800 : 2 * map.words + 800);
-    if (env.model.windows_lost + env.model.windows_dropped > 0)
-      env.fail($sformatf("model: %0d windows lost and %0d dropped on legal map %0d of %s",
-                         env.model.windows_lost, env.model.windows_dropped, map.number, name));
-    if (env.lost_words > 0)
-      env.fail($sformatf("design: %0d words marked lost on legal map %0d of %s", env.lost_words, map.number, name));
-    env.check_plans();
-    env.check_quiet();
+    env.play_map(map, name);
     $display("BENCH map %0d of %s, %0d payloads in %0dG: %0d windows, %0d lost by the model, %0d words marked lost",
              map.number, name, map.onus.size(), map.mode, env.model.windows_assigned + env.model.windows_lost,
              env.model.windows_lost, env.lost_words);
