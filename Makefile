@@ -199,17 +199,20 @@ random-start:
 # top's run reads the lane's verdict from build/signoff.
 .PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
 # The top's run holds about 14 GB and two synthesis sessions of 11 GB each,
-# so it takes six cores. SIGNOFF_FLAGS=--release makes both release runs.
+# so it takes six cores. SIGNOFF_FLAGS=--release makes both release runs, and
+# SIGNOFF_FLAGS_mlse_lane=--release the lane's alone.
 SIGNOFF_JOBS_mlse_lane ?= 8
 SIGNOFF_JOBS_mlse_top ?= 6
 SIGNOFF_FLAGS ?=
-SIGNOFF_WHOLE = $(SIGNOFF) run --record $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_mlse_lane ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_mlse_top ?= $(SIGNOFF_FLAGS)
+SIGNOFF_WHOLE = $(SIGNOFF) run --record
 
 signoff-mlse_lane: lane
-	$(SIGNOFF_WHOLE) -j $(SIGNOFF_JOBS_mlse_lane) signoff/mlse_lane.toml --out build/signoff/mlse_lane
+	$(SIGNOFF_WHOLE) $(SIGNOFF_FLAGS_mlse_lane) -j $(SIGNOFF_JOBS_mlse_lane) signoff/mlse_lane.toml --out build/signoff/mlse_lane
 
 signoff-mlse_top: top signoff-mlse_lane
-	$(SIGNOFF_WHOLE) -j $(SIGNOFF_JOBS_mlse_top) signoff/mlse_top.toml --out build/signoff/mlse_top
+	$(SIGNOFF_WHOLE) $(SIGNOFF_FLAGS_mlse_top) -j $(SIGNOFF_JOBS_mlse_top) signoff/mlse_top.toml --out build/signoff/mlse_top
 
 # the project's own scripts, on the signed-off netlists and parasitics
 PROJECT_SCRIPTS := check-final-mlse_lane check-final-mlse_top scan-shift-mlse_lane scan-shift-mlse_top \
