@@ -8,6 +8,7 @@ package mlse_tb_pkg;
   localparam int TOLERANCE = 3;
   localparam int NOISY_TOLERANCE = 9;
   localparam int NOISY_SEED = 3;
+  localparam int THRESHOLD_ONU = 150;
 
   class random_c;
     bit [31:0] state;
@@ -1052,6 +1053,55 @@ package mlse_tb_pkg;
             read_row_half(lane, model.lanes[lane].set_onu[s], 0);
       end
     endtask
+
+    // One-window bursts of ONUs of their own on a clean line, in which the line symbol of sample
+    // 44 of every word is 1 and that sample and the next sit 4 and 11 LSB below their levels. The
+    // path that clears the symbol is then 1 LSB from a tie, so a loss of 4 LSB in either sample
+    // flips a decided bit. The window lengths walk each lane's slots past its fourth detector.
+    task threshold_phase(int bursts);
+      int at;
+      reset_port();
+      rate50 = 0;
+      forget();
+      configure();
+      enter50();
+      noise = 0.0;
+      clean = 1;
+      new_frame(bursts * (WINDOW + GAP_MIN + 2 * DELIMITER) / 48 + 200);
+      at = first_start();
+      for (int i = 0; i < bursts; i++) begin
+        plan_c plan;
+        plan = make_plan(THRESHOLD_ONU + i, at, WINDOW - 48 * (i % 3));
+        near_ties(plan);
+        at += plan.length + GAP_MIN;
+      end
+      clean = 0;
+      wait_drained(at / 48 + 800);
+      check_plans();
+      check_quiet();
+      noise = 1.0;
+    endtask
+
+    function void near_ties(plan_c plan);
+      bit line;
+      int first;
+      first = plan.payload_start();
+      line = plan.first_line;
+      for (int k = 0; k < plan.preamble + DELIMITER; k++)
+        if (k >= plan.preamble)
+          line ^= PATTERNS[plan.profile][k - plan.preamble];
+      foreach (plan.data[i]) begin
+        if ((first + i) % 48 == 44 && i > 0 && i + 1 < plan.length)
+          plan.data[i] = !line;
+        line ^= plan.data[i];
+      end
+      place(plan);
+      foreach (plan.data[i])
+        if ((first + i) % 48 == 44 && i > 0 && i + 1 < plan.length) begin
+          planned.signal[first + i] -= 4.0;
+          planned.signal[first + i + 1] -= 11.0;
+        end
+    endfunction
 
     task read_row_half(int lane, int onu, bit half);
       bit [63:0] data;

@@ -21,6 +21,7 @@ module mlse_top_tb;
   localparam int SATURATION_LENGTH = 1025;
   localparam int CLEAN_BURSTS = 18;
   localparam int NOISY_BURSTS = 24;
+  localparam int THRESHOLD_BURSTS = 48;
   localparam real NOISY_LEVEL = 5.0;
   localparam int SHORT_LOST = 16;
   localparam int MARK_ONU = 61;
@@ -482,6 +483,7 @@ module mlse_top_tb;
     env.noise = 1.0;
     env.map_phase("tests/cases/map50_long4097_s1_044.map");
     env.map_phase("tests/cases/map50_s1_034.map");
+    env.threshold_phase(THRESHOLD_BURSTS);
   endtask
 
   // indirect coefficient access to busy lanes, and to lane 5 in 25G
