@@ -13,7 +13,8 @@ files = ["rtl/mlse_sync.sv", "rtl/mlse_reset_sync.sv", "rtl/mlse_clamp.sv", "rtl
          "rtl/mlse_delimiter.sv", "rtl/mlse_distributor.sv", "rtl/mlse_merge.sv", "rtl/mlse_power_ctrl.sv",
          "rtl/mlse_ahb_bridge.sv", "rtl/mlse_regs.sv", "rtl/mlse_top.sv", "tb/mlse_top_if.sv",
          "tb/mlse_model_pkg.sv", "tb/mlse_tb_pkg.sv", "tb/mlse_top_extra_tb.sv"]
-plusargs = ["+test=clean50", "+test=noisy50", "+test=map_file +map=tests/cases/map50_long4097_s1_044.map",
+plusargs = ["+test=clean50", "+test=noisy50", "+test=held_write",
+            "+test=map_file +map=tests/cases/map50_long4097_s1_044.map",
             "+test=map_file +map=tests/cases/map25_s1_295.map"]
 
 # the lane alone: decisions against the model's detectors, and the status outputs, also with

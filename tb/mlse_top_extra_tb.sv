@@ -15,6 +15,7 @@ module mlse_top_extra_tb;
   localparam int CLEAN_BURSTS = 18;
   localparam int NOISY_BURSTS = 12;
   localparam real NOISY_LEVEL = 4.0;
+  localparam int HELD_LANE = 0;
 
   mlse_top_if bus (
     .clk (clk),
@@ -143,6 +144,117 @@ module mlse_top_extra_tb;
     $display("FIGURE noisy_decision_errors %0d", env.model.bit_errors);
   endtask
 
+  // decision errors of one lane's windows of one ONU in the bursts from a history index on
+  function automatic int lane_errors(int from, int lane, int onu, output int windows);
+    int count;
+    count = 0;
+    windows = 0;
+    for (int h = from; h < env.model.history.size(); h++) begin
+      burst_c b;
+      b = env.model.history[h];
+      if (b.kind != 0 || !b.has_reference || b.onu != onu)
+        continue;
+      foreach (b.windows[k]) begin
+        window_c w;
+        w = b.windows[k];
+        if (!w.assigned || !w.computed || w.lane != lane)
+          continue;
+        windows++;
+        for (int i = 0; i < w.length; i++)
+          if (b.bits[WINDOW * k + i] != b.reference[WINDOW * k + i])
+            count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // one-window bursts of one ONU, one for each lane of the mode in rotation
+  task automatic lane_round(int onu, output int from);
+    int lengths[$];
+    int at;
+    from = env.model.history.size();
+    env.new_frame(env.rate50 ? 300 : 150);
+    repeat (env.rate50 ? LANES : LANES / 2)
+      lengths.push_back(WINDOW);
+    at = env.pack(env.first_start(), lengths, '{onu});
+    env.wait_drained(env.rate50 ? at / 48 + 800 : at / 24 + 800);
+  endtask
+
+  // the decisions of the target lane's window of one ONU, against what the row written by
+  // software would give
+  task automatic expect_row(int from, int onu, bit written, string what);
+    int errors;
+    int windows;
+    errors = lane_errors(from, HELD_LANE, onu, windows);
+    $display("BENCH %s: lane %0d, onu %0d, %0d windows, %0d decision errors", what, HELD_LANE, onu, windows, errors);
+    if (windows == 0)
+      env.fail($sformatf("%s: no window of onu %0d in lane %0d", what, onu, HELD_LANE));
+    else if (written != (errors > WINDOW / 8))
+      env.fail($sformatf("%s: %0d decision errors in lane %0d, the written row %s", what, errors, HELD_LANE,
+                         written ? "was expected in use" : "was expected unused"));
+  endtask
+
+  // the gain of a row as read back through COEF_RDATA, against the written 0 or the set's 32
+  task automatic expect_gain(int onu, int gain, string what);
+    bit [63:0] data;
+    int waits;
+    env.coef_read(HELD_LANE, onu, 1, data, 0, waits);
+    $display("BENCH %s: row of onu %0d in lane %0d reads gain %0d", what, onu, HELD_LANE, data[89-64:84-64]);
+    if (data[89-64:84-64] != 6'(gain))
+      env.fail($sformatf("%s: row of onu %0d in lane %0d reads gain %0d, expected %0d", what, onu, HELD_LANE,
+                         data[89-64:84-64], gain));
+  endtask
+
+  // A software write of a row with a gain of 0 to an ONU that the lane holds in a set, and to one
+  // that it does not. On a clean line the default row decides without error and the written row
+  // decides about half the bits wrongly, so the decisions show which row a window used. The held
+  // write is read back at once, is not used by the next window, and is overwritten by the set's
+  // write-back when another ONU takes the set. The same follows in 25G on the sets that lane 0
+  // kept through the change.
+  task automatic run_held_write();
+    bit [127:0] row;
+    int waits;
+    int from;
+    int ignored;
+    row = coef_reset_value();
+    row[89:84] = 6'd0;
+    env.noise = 0.0;
+    env.clean = 1;
+    env.reset_port();
+    env.configure();
+    env.enter50();
+
+    // sets of lane 0: 90, then 90 and 91
+    lane_round(90, ignored);
+    env.coef_write(HELD_LANE, 90, 1, row[127:64], 0, waits);
+    env.coef_write(HELD_LANE, 91, 1, row[127:64], 0, waits);
+    expect_gain(90, 0, "50G write to a held onu");
+    lane_round(90, from);
+    expect_row(from, 90, 0, "50G window after a write to its held onu");
+    lane_round(91, from);
+    expect_row(from, 91, 1, "50G window after a write to its onu, not held");
+
+    // 92 takes the set of 90, the least recently assigned, and writes 90 back
+    lane_round(92, ignored);
+    expect_gain(90, 32, "50G write-back of the held onu");
+    lane_round(90, from);
+    expect_row(from, 90, 0, "50G window after the write-back");
+
+    // lane 0 keeps its sets through the change to 25G
+    env.enter25();
+    env.coef_write(HELD_LANE, 90, 1, row[127:64], 0, waits);
+    env.coef_write(HELD_LANE, 93, 1, row[127:64], 0, waits);
+    expect_gain(90, 0, "25G write to a held onu");
+    lane_round(90, from);
+    expect_row(from, 90, 0, "25G window after a write to its held onu");
+    lane_round(93, from);
+    expect_row(from, 93, 1, "25G window after a write to its onu, not held");
+    lane_round(94, ignored);
+    expect_gain(90, 32, "25G write-back of the held onu");
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
   // a map file of tests/legal_maps.py, +map=FILE; fails on any window lost
   task automatic run_map_file();
     string name;
@@ -182,6 +294,7 @@ module mlse_top_extra_tb;
       "map_file": run_map_file();
       "clean50": run_clean50();
       "noisy50": run_noisy50();
+      "held_write": run_held_write();
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();

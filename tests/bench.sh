@@ -15,7 +15,7 @@ rtl=${BENCH_RTL:-rtl}
 model=${BENCH_MODEL:-tb/mlse_model_pkg.sv}
 main_runs="workload rate25 idle modes resets crossing map offsets coefficients rail capacity scan"
 map_runs=$(ls tests/cases/*.map | xargs -n 1 basename | sed 's/\.map$//' | tr '\n' ' ')
-extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 "$map_runs
+extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 held_write "$map_runs
 mkdir -p "$build"
 
 # one Verilator build per bench top
