@@ -186,7 +186,9 @@ module mlse_top_extra_tb;
     int errors;
     int windows;
     errors = lane_errors(from, HELD_LANE, onu, windows);
-    $display("BENCH %s: lane %0d, onu %0d, %0d windows, %0d decision errors", what, HELD_LANE, onu, windows, errors);
+    $display("BENCH %s: lane %0d, onu %0d, %0d windows, %0d decision errors, sets hold onus %0d and %0d", what,
+             HELD_LANE, onu, windows, errors, env.model.lanes[HELD_LANE].set_onu[0],
+             env.model.lanes[HELD_LANE].set_onu[1]);
     if (windows == 0)
       env.fail($sformatf("%s: no window of onu %0d in lane %0d", what, onu, HELD_LANE));
     else if (written != (errors > WINDOW / 8))
@@ -199,7 +201,8 @@ module mlse_top_extra_tb;
     bit [63:0] data;
     int waits;
     env.coef_read(HELD_LANE, onu, 1, data, 0, waits);
-    $display("BENCH %s: row of onu %0d in lane %0d reads gain %0d", what, onu, HELD_LANE, data[89-64:84-64]);
+    $display("BENCH %s: row of onu %0d in lane %0d reads gain %0d, sets hold onus %0d and %0d", what, onu,
+             HELD_LANE, data[89-64:84-64], env.model.lanes[HELD_LANE].set_onu[0], env.model.lanes[HELD_LANE].set_onu[1]);
     if (data[89-64:84-64] != 6'(gain))
       env.fail($sformatf("%s: row of onu %0d in lane %0d reads gain %0d, expected %0d", what, onu, HELD_LANE,
                          data[89-64:84-64], gain));
