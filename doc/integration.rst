@@ -463,7 +463,38 @@ design (maps-02). Every such map breaks the bandwidth map condition above.
 
 The top's own bench catches 23 of 30 mutants (signoff-top-03) and the lane's
 own bench 25 of 30 (signoff-lane-04), against 26 at a release, so release
-1.0 is not made.
+1.0 is not made. A later phase of the own bench catches top survivor 5 in a
+replay of that draw (mutants-06), which would give 24 of 30, still short.
+
+In release 1.0 a coefficient set keeps its ONU until a window of another ONU
+takes the set, so a write through ``COEF_CTRL`` to an ONU that a lane holds
+is never used. A write changes only the row of that ONU in the SRAM of the
+lane that ``COEF_CTRL`` names, and it takes effect in that lane under these
+conditions:
+
+* If neither of the lane's two sets holds the ONU when its next window's
+  command arrives, the lane reads the row at ``a(0) + 2`` and uses it, the
+  write included if it reached the SRAM before that read.
+* If a set holds the ONU, the window uses the set and the row is not read.
+  When a window of an ONU that neither set holds later takes that set, the
+  set is written back over the row at ``a(0) + 1`` of that window, and the
+  write is lost.
+* A window whose ONU neither set holds takes the free set without a row
+  (set 0 first), else the free set assigned least recently. No other event
+  releases a set, neither the end of the ONU's bursts nor a change from 50G
+  to 25G. Only a lane reset empties both sets: a core reset for every lane,
+  and a 50G entry or a rail loss for lanes 4 to 7.
+* A read returns the SRAM row, the last of the store fill, a software write
+  and a write-back, and never the live set. A held ONU therefore reads back
+  a write that its windows do not use.
+
+No register shows which ONUs a lane holds. The interface's rule that software
+writes an ONU's coefficients while the map holds no burst for it is
+therefore not enough in release 1.0: for an ONU that a lane has decided
+since its last reset, a write is used only if it follows the write-back of
+the set that held the ONU, that is, once a window of another ONU has taken
+that set. The extra bench's ``held_write`` run shows both cases in 50G and
+in 25G (coef-write-01).
 
 Flat timing reads a setup slack of +32.2 ps at SS, 6.1 ps less than the top
 timed with the lanes' views, and a hold slack of +5.2 ps at FF (scripts-03).

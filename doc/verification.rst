@@ -28,7 +28,7 @@ Testbench
    * - ``tb/mlse_top_tb.sv``
      - main bench, top ``mlse_top_tb``, twelve runs
    * - ``tb/mlse_top_extra_tb.sv``
-     - extra bench, top ``mlse_top_extra_tb``, seven runs
+     - extra bench, top ``mlse_top_extra_tb``, eight runs
    * - ``tb/mlse_lane_tb.sv``
      - lane bench, top ``mlse_lane_tb``, two runs, one lane alone, in the
        lane's sign-off only
@@ -269,9 +269,12 @@ Runs
        data bit; then, after a port reset, 24 payloads of 2,048 symbols, each
        of its own ONU, at a noise of 5 LSB with a delimiter tolerance of 9,
        compared word for word (prints ``noisy_decision_errors``); then the
-       maps ``map50_long4097_s1_044`` and ``map50_s1_034``
+       maps ``map50_long4097_s1_044`` and ``map50_s1_034``; then, after a
+       port reset, 48 one-window payloads of ONUs of their own on a clean
+       line without noise, in which sample 44 of every word decides a bit by
+       a margin of 1 LSB (below)
      - DR-01, DR-03, equalizer, metrics and LMS of every detector, the
-       sample buffer of 26 slots
+       sample buffer of 26 slots and its read ports
    * - ``coefficients``
      - main
      - reads and writes of rows in all eight busy lanes, at most 24 wait
@@ -347,6 +350,15 @@ Runs
        threshold and a small arithmetic error in a detector changes words;
        prints ``noisy_decision_errors``
      - equalizer, metrics and LMS of every detector
+   * - ``held_write``
+     - extra
+     - a row with a gain of 0 written to an ONU that lane 0 holds in a set
+       and to one that it does not, on a clean line, in 50G and again in 25G
+       on the sets kept through the change; the held row reads back as
+       written, its next window decides without error, and after the set's
+       write-back it reads a gain of 32; the other row is used by its next
+       window, which decides more than 64 bits wrongly
+     - coefficient access against the sets, release 1.0 weakness
    * - ``map_file``
      - extra
      - the map of ``+map=FILE``, a file of ``tests/cases``; fails if the model
@@ -368,6 +380,37 @@ Runs
        is held, and low afterwards; the read-back data of those two windows
        are not compared
      - ``stat_busy`` of a window in progress
+
+Decisions at a near tie
+-----------------------
+
+On a clean line a detector corrects a change of a few LSB in one sample,
+because the nearest other path differs from the sent one by a full step of
+16 LSB in two samples. The last phase of ``offsets`` therefore sets the line
+symbol of sample 44 of every word to 1 and lowers that sample and the next by
+4 and 11 LSB. With the default row the path that clears the symbol is then
+1 LSB from a tie, and a loss of 4 LSB in either sample flips the decided bit.
+Sample 44 then has bit 2 set. Every payload has an ONU of its own, so that
+each window adapts from the default row, and the window lengths of 512, 464
+and 416 symbols move each lane's slot base from window to window. The phase
+catches the top's mutant of bit 2 of sample 44 of slot 3 at detector 3 in
+lane 7 (run record mutants-06). Whether every slot and read port meets such
+a sample was not worked out.
+
+Coefficient writes to a held ONU
+--------------------------------
+
+In release 1.0 a coefficient set keeps its ONU until a window of another ONU
+takes it, and a software access addresses only the SRAM row. A write to an
+ONU that the lane holds in a set is read back as written but is not used by
+the ONU's next window in that lane, and the set's write-back overwrites it
+when another ONU takes the set. A write to an ONU that neither set holds is
+used by its next window. The ``held_write`` run shows both in 50G and in 25G
+on the sets that lane 0 keeps through the change, and the model predicts the
+same (run record coef-write-01). The run checks the words against the model,
+the gain read back, and the decision errors of lane 0's window in the
+model, which tell the written row (a gain of 0, more than 64 errors) from the
+set's row (none on a clean line).
 
 Windows lost by the readiness rule
 ----------------------------------
@@ -555,11 +598,13 @@ Mutant survivors
 The mutant check draws from the RTL as synthesis reads it, so a survivor may
 change a signal that no port shows. Each survivor below has no test, for the
 reason given. None of these reasons is proved. The lane's rows and the top's
-rows of mutants inside a lane (top 5, 7, 91, 101, 103 and 104) come from the
+rows of mutants inside a lane (top 7, 91, 101, 103 and 104) come from the
 draws of run record mutants-04, on the sample buffer of 26 slots, and the
 other top rows from mutants-08, before it. Lane survivor 5
 (``windows_busy`` stuck at 0 in ``stat_busy``) is caught only by the lane
-bench's ``read_ahead`` run.
+bench's ``read_ahead`` run. Top survivor 5 of signoff-top-03 (bit 2 of
+sample 44 of slot 3 at detector 3's read port in lane 7) is caught by the
+near-tie phase of ``offsets`` (mutants-06).
 
 .. list-table::
    :header-rows: 1
@@ -602,15 +647,6 @@ bench's ``read_ahead`` run.
      - the reset term of the clock gate of sample slot 25
      - The slot's words carry no reset and every word is written before a
        detector reads it.
-   * - top 5
-     - bit 2 of sample 44 of slot 3 stuck at 0 at detector 3's read port in
-       lane 7
-     - Only detector 3 of lane 7 reads it, in full windows whose base puts
-       one of their words 8 to 11 into slot 3, about one lane 7 window in
-       six. On a clean line the detector corrects one changed sample, so only
-       noise can show it: the noisy phase of ``offsets`` with 24 to 48
-       payloads, and 96 one-window payloads at an amplitude of 3 LSB, did
-       not.
    * - top 91
      - lane 5's drain counter never counts down
      - As lanes 14 and 96: detector clock gate held open, power only.

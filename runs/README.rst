@@ -631,3 +631,23 @@ count.
      -
      - SIGNOFF OPEN, 28 checks; mutants 23 of 30
      - signoff-top-03.rst
+   * - mutants-06
+     - top
+     - replay of single mutants on signoff-top-03's mutated RTL
+     -
+     -
+     -
+     -
+     -
+     - top 5 caught by ``offsets``; 24 of 30 by replay
+     - mutants-06.rst
+   * - coef-write-01
+     - top
+     - extra bench run ``held_write``
+     -
+     -
+     -
+     -
+     -
+     - held write unused and written back, as the model predicts
+     - coef-write-01.rst
