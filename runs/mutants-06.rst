@@ -100,7 +100,9 @@ mutant folder and built with the own bench of this commit as that run's
 Payload bit 436 is window position 436, in detector 3's sub-window, and
 stream index 476 (with ``o = 27`` and 13 samples before position 0), which is
 sample 44 of window word 9. The lines for 28, 97, 99, 12 and 93 are those of
-mutants-04. With no mutant all twelve runs pass on the mutated RTL. The
+mutants-04. Each of the 39 mutants that signoff-top-03 caught (23 over all
+modules, 16 of control) still fails the run that caught it there, and with
+no mutant all twelve runs pass on the mutated RTL. The
 ``offsets`` run with the new phase does not catch the other survivors of
 signoff-top-03 (6, 7, 17, 23, 24 and 29 of the draw over all modules, 91,
 101, 103 and 104 of the control draw).
@@ -134,7 +136,16 @@ signoff-top-03 (6, 7, 17, 23, 24 and 29 of the draw over all modules, 91,
      - 24 of 30, by replay of the survivors only
 
 The times are from a machine with a load of about 6, and the "before" runs
-are signoff-top-03's own. The figure of 24 of 30 comes from the replay of the
+are signoff-top-03's own. The command's bench check on this commit
+(``signoff run signoff/mlse_top.toml --only bench -j 3 --out
+build/top-bench/bench-top``) passes, its twelve runs taking 12.6 s together
+and ``offsets`` 2.1 s::
+
+   PASS  bench        16 of 16 items passed, 76 s
+   figures: bench_decided_bits_per_cycle=48 bench_cycles=5545 bench_decided_bits_per_cycle_25g=24 bench_noisy_decision_errors=2092 bench_clean_decision_errors=0 bench_clean_errors_after_first_window=0
+
+All twelve runs also pass on the unchanged RTL with ``tests/bench.sh``
+(23.7 s together on the loaded machine). The figure of 24 of 30 comes from the replay of the
 seven survivors and was not made by the command's mutant check, which was not
 run again. It stays below the 26 that a release needs, as signoff-top-03
 foresaw.
