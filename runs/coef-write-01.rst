@@ -69,7 +69,9 @@ differed (``tests/bench.sh held_write`` at this commit)::
    MODEL windows 52 assigned, 0 lost, 0 dropped, per lane 8 8 8 8 5 5 5 5; words compared 572; decision errors against sent data 495
    BENCH PASS
 
-The run takes 3,756 cycles, about 1.8 s. It is listed in both extra-bench
+The run takes 3,756 cycles, about 1.8 s. It also passes in the simulator
+(the extra bench's files in the order of ``tools/power.mk``), with the same
+lines and 3,782 cycles. It is listed in both extra-bench
 entries of the sign-off configurations and in ``tests/bench.sh``, so the own
 bench keeps its twelve runs.
 

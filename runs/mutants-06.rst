@@ -145,7 +145,10 @@ and ``offsets`` 2.1 s::
    figures: bench_decided_bits_per_cycle=48 bench_cycles=5545 bench_decided_bits_per_cycle_25g=24 bench_noisy_decision_errors=2092 bench_clean_decision_errors=0 bench_clean_errors_after_first_window=0
 
 All twelve runs also pass on the unchanged RTL with ``tests/bench.sh``
-(23.7 s together on the loaded machine). The figure of 24 of 30 comes from the replay of the
+(23.7 s together on the loaded machine). ``offsets`` passes in the simulator
+as well (the file list of ``tools/power.mk`` with ``+test=offsets``), with
+2,092 noisy and 2,208 total decision errors as in Verilator and 6,842 cycles
+against 6,803. The figure of 24 of 30 comes from the replay of the
 seven survivors and was not made by the command's mutant check, which was not
 run again. It stays below the 26 that a release needs, as signoff-top-03
 foresaw.
@@ -153,7 +156,7 @@ foresaw.
 Not checked
 -----------
 
-The new phase was not run at gate level or in the simulator, nor from random
-starts. The whole mutant check of the top was not run. Whether the phase
+The new phase was not run at gate level nor from random starts, and the
+other eleven runs were not run again in the simulator. The whole mutant check of the top was not run. Whether the phase
 still reaches the mutant under another draw of the same mutant place depends
 on lane 7's base and was not studied.
