@@ -1,11 +1,14 @@
 module mlse_lane_tb;
 
   import mlse_model_pkg::*;
+  import mlse_lane_model_pkg::*;
 
   logic clk;
   real period_ns;
   int errors;
   int cycle;
+  string test;
+  bit verbose;
 
   logic          rst_n;
   logic          smp_valid;
@@ -62,6 +65,8 @@ module mlse_lane_tb;
     .scan_out    (scan_out)
   );
 
+  lane_model_c model;
+
   initial begin
     clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -69,200 +74,297 @@ module mlse_lane_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  always @(posedge clk)
-    cycle++;
-
   // watchdog
   initial begin
-    #(4000.0 * 0.9645);
-    $display("CHECK FAIL watchdog: the lane run is still going after 4000 cycles");
+    #(30000.0 * 0.9645);
+    $display("CHECK FAIL watchdog: the run is still going after 30000 cycles");
     $display("BENCH FAIL");
     $finish;
   end
 
   function automatic void fail(string text);
     errors++;
-    $display("CHECK FAIL cycle %0d: %s", cycle, text);
+    if (errors <= 20)
+      $display("CHECK FAIL cycle %0d: %s", cycle, text);
   endfunction
 
-  // inputs change at the falling edge, outputs are read just after the rising one
-  task automatic step();
+  // the model sees the inputs of the cycle that ends
+  always @(posedge clk) begin
+    model.clock(rst_n, smp_valid, smp_data, win_valid, win_len, win_off, win_onu, coef_default, coef_req, coef_write,
+                coef_onu, coef_half, coef_wdata, dec_rd, dec_first);
+    cycle = model.cycle;
+  end
+
+  // every output against the model in every cycle, where the model defines it
+  function automatic void compare_bits(string name, logic [127:0] actual, logic [127:0] expected, int width);
+    logic [127:0] mask;
+    mask = (128'd1 << width) - 1;
+    for (int i = 0; i < width; i++)
+      if (expected[i] !== 1'bx && actual[i] !== expected[i]) begin
+        fail($sformatf("%s is %h, model %h", name, actual & mask, expected & mask));
+        return;
+      end
+  endfunction
+
+  always @(negedge clk) begin
+    if (model != null && model.reset_seen) begin
+      compare_bits("dec_data", 128'(dec_data), 128'(model.dec_data), 64);
+      compare_bits("dec_head", 128'(dec_head), 128'(model.dec_head), 1);
+      compare_bits("coef_rdata", 128'(coef_rdata), 128'(model.coef_rdata), 64);
+      compare_bits("coef_ack", 128'(coef_ack), 128'(model.coef_ack), 1);
+      compare_bits("stat_ready", 128'(stat_ready), 128'(model.stat_ready), 1);
+      compare_bits("stat_done", 128'(stat_done), 128'(model.stat_done), 1);
+      compare_bits("stat_busy", 128'(stat_busy), 128'(model.stat_busy), 1);
+      compare_bits("scan_out", 128'(scan_out), 128'(2'b00), 2);
+    end
+  end
+
+  // line: sample k is 8 (b(k) + b(k-1)) with b = +-1, plus noise and a small post-cursor
+  bit [31:0] line_state;
+  bit        line_previous;
+  int        noise;
+  int        echo;
+  int        echo_previous;
+
+  function automatic bit [31:0] random_next();
+    line_state ^= line_state << 13;
+    line_state ^= line_state >> 17;
+    line_state ^= line_state << 5;
+    return line_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_next() % 32'(limit));
+  endfunction
+
+  function automatic bit [287:0] next_word();
+    bit [287:0] word;
+    for (int i = 0; i < 48; i++) begin
+      bit level;
+      int value;
+      level = random_next() >> 7;
+      value = (level ? 8 : -8) + (line_previous ? 8 : -8);
+      value += echo * echo_previous / 8;
+      if (noise > 0)
+        value += random_below(2 * noise + 1) - noise;
+      echo_previous = level ? 8 : -8;
+      line_previous = level;
+      word[6 * i +: 6] = 6'(clip(value, -32, 31));
+    end
+    return word;
+  endfunction
+
+  // plan of windows, issued when the readiness rule allows
+  typedef struct {
+    int length;
+    int offset;
+    int onu;
+  } plan_t;
+
+  plan_t plan[$];
+  int q;
+  bit stream_on;
+  int phase;
+  int held_back;
+  int last_command;
+
+  // merge: entries released at stat_done, read one a cycle or slower
+  int order[$];
+  int released;
+  bit first_pending;
+  int read_gap;
+  int read_wait;
+  bit read_ahead;
+  int ahead_delay;
+
+  // indirect accesses
+  typedef struct {
+    bit write;
+    int onu;
+    bit half;
+    bit [63:0] data;
+  } access_t;
+
+  access_t accesses[$];
+  int access_gap;
+  int access_wait;
+  bit access_with_command;
+  int acks;
+
+  // reset
+  int reset_at;
+  int reset_length;
+
+  always @(posedge clk)
+    if (coef_ack === 1'b1)
+      acks++;
+
+  task automatic drive();
+    string reason;
     @(negedge clk);
+
+    // reset
+    if (reset_at == cycle) begin
+      rst_n = 0;
+      plan.delete();
+      order.delete();
+      released = 0;
+      first_pending = 1;
+    end
+    if (reset_at + reset_length == cycle)
+      rst_n = 1;
+
+    // samples at the word rate
+    phase++;
+    smp_valid = stream_on && (q == 1 || phase % 2 == 0);
+    if (smp_valid)
+      smp_data = next_word();
+
+    // window command
+    win_valid = 0;
+    if (plan.size() > 0 && smp_valid && rst_n && cycle + 1 >= last_command + 4) begin
+      if (model.accepts(plan[0].length, plan[0].offset, 8'(plan[0].onu), cycle + 1, reason)) begin
+        win_valid = 1;
+        if (verbose)
+          $display("BENCH cycle %0d: command D %0d o %0d onu %0d arrives %0d", cycle, plan[0].length, plan[0].offset,
+                   plan[0].onu, cycle + 1);
+        win_len = 10'(plan[0].length);
+        win_off = 6'(plan[0].offset);
+        win_onu = 8'(plan[0].onu);
+        last_command = cycle;
+        begin
+          window_c shape;
+          burst_c owner;
+          owner = new();
+          owner.length = plan[0].length;
+          owner.payload_start = plan[0].offset + WARMUP + CENTRE;
+          shape = new(owner, 0);
+          order.push_back(shape.entries);
+          if (read_ahead)
+            ahead_delay = 0;
+        end
+        void'(plan.pop_front());
+      end else
+        held_back++;
+    end
+
+    // decision reads
+    dec_rd = 0;
+    dec_first = 0;
+    if (stat_done === 1'b1 && !read_ahead && order.size() > 0) begin
+      released += order[0];
+      void'(order.pop_front());
+    end
+    if (read_ahead && order.size() > 0) begin
+      ahead_delay++;
+      if (ahead_delay > 6) begin
+        released += order[0];
+        void'(order.pop_front());
+      end
+    end
+    if (read_wait > 0)
+      read_wait--;
+    else if (released > 0 && rst_n) begin
+      dec_rd = 1;
+      dec_first = first_pending;
+      released--;
+      read_wait = read_gap;
+    end
+    if (dec_rd)
+      first_pending = 0;
+    if (!dec_rd && released == 0)
+      first_pending = 1;
+
+    // indirect access, one cycle of coef_req
+    coef_req = 0;
+    if (access_wait > 0)
+      access_wait--;
+    else if (accesses.size() > 0 && (!access_with_command || win_valid)) begin
+      coef_req = 1;
+      coef_write = accesses[0].write;
+      coef_onu = 8'(accesses[0].onu);
+      coef_half = accesses[0].half;
+      coef_wdata = accesses[0].data;
+      void'(accesses.pop_front());
+      access_wait = access_gap;
+    end
   endtask
 
-  task automatic tick();
-    @(posedge clk);
-    #0.01;
+  // run until the plan and the reads are done and the lane is idle
+  task automatic drain(int limit = 20000);
+    int start;
+    start = cycle;
+    while ((plan.size() > 0 || order.size() > 0 || released > 0 || stat_busy !== 1'b0 || accesses.size() > 0
+            || dec_rd === 1'b1) && cycle - start < limit)
+      drive();
+    repeat (4)
+      drive();
   endtask
 
-  bit [31:0] noise_state;
+  task automatic idle(int cycles);
+    repeat (cycles)
+      drive();
+  endtask
 
-  function automatic bit next_bit();
-    noise_state ^= noise_state << 13;
-    noise_state ^= noise_state >> 17;
-    noise_state ^= noise_state << 5;
-    return noise_state[7];
+  task automatic wait_ready();
+    int start;
+    start = cycle;
+    while (stat_ready !== 1'b1 && cycle - start < 400)
+      drive();
+    if (stat_ready !== 1'b1)
+      fail("stat_ready not high 400 cycles after reset");
+  endtask
+
+  task automatic add(int length, int offset, int onu);
+    plan_t p;
+    p.length = length;
+    p.offset = offset;
+    p.onu = onu;
+    plan.push_back(p);
+  endtask
+
+  task automatic access(bit write, int onu, bit half, bit [63:0] data);
+    access_t a;
+    a.write = write;
+    a.onu = onu;
+    a.half = half;
+    a.data = data;
+    accesses.push_back(a);
+  endtask
+
+  function automatic bit [63:0] random_word();
+    return {random_next(), random_next()};
   endfunction
 
-  // the adapted row of each ONU, as detector 0 hands it on
-  bit [127:0] rows[int];
+  // coefficient rows near the default, so that a written row still decides
+  function automatic bit [127:0] near_default(int spread);
+    int taps[7];
+    int levels[4];
+    foreach (taps[i])
+      taps[i] = random_below(2 * spread + 1) - spread;
+    taps[CENTRE] = 1024 + random_below(2 * spread + 1) - spread;
+    levels[0] = -32 + random_below(5) - 2;
+    levels[1] = random_below(5) - 2;
+    levels[2] = random_below(5) - 2;
+    levels[3] = 32 + random_below(5) - 2;
+    return coef_row(taps, 30 + random_below(5), levels);
+  endfunction
 
-  // one window of D symbols at offset o from a noiseless 1+D line, its decisions read back and
-  // compared with the model's detectors on the same samples
-  task automatic run_window(int length, int offset, int onu, int seed, bit read_ahead = 0);
-    burst_c owner;
-    window_c w;
-    int samples[];
-    bit level;
-    int busy_low;
-    int wait_cycles;
-    int entries;
-    bit [63:0] read[$];
-    bit head;
-    int command_cycle;
-
-    owner = new();
-    owner.onu = 8'(onu);
-    owner.mode50 = 1;
-    owner.length = length;
-    owner.frame_base = 0;
-    owner.payload_start = offset + WARMUP + CENTRE;
-    w = new(owner, 0);
-
-    // the line: sample k of the stream is 8 (b(k) + b(k-1)) with b = +-1
-    samples = new[48 * w.words];
-    noise_state = 32'(seed) * 32'h9E3779B9 + 1;
-    level = 0;
-    foreach (samples[k]) begin
-      bit previous;
-      previous = level;
-      level = next_bit();
-      samples[k] = (level ? 8 : -8) + (previous ? 8 : -8);
-    end
-
-    // command with word 0, then one word a cycle
-    for (int j = 0; j < w.words; j++) begin
-      step();
-      smp_valid = 1;
-      for (int i = 0; i < 48; i++)
-        smp_data[6*i +: 6] = 6'(samples[48 * j + i]);
-      win_valid = j == 0;
-      if (j == 0)
-        command_cycle = cycle;
-      win_len = 10'(length);
-      win_off = 6'(offset);
-      win_onu = 8'(onu);
-    end
-    step();
-    smp_valid = 0;
-    win_valid = 0;
-
-    // Entries read ahead of stat_done are freed, but the window is still in progress and must
-    // hold stat_busy by itself. What such a read returns is not defined, so it is not compared.
-    if (read_ahead) begin
-      for (int e = 0; e < w.entries; e++) begin
-        dec_rd = 1;
-        dec_first = e == 0;
-        step();
-      end
-      dec_rd = 0;
-      dec_first = 0;
-    end
-
-    // A window in progress holds stat_busy until it is read. The command and the status each
-    // pass a lane register, so the check starts five cycles after the command.
-    busy_low = 0;
-    wait_cycles = 0;
-    while (stat_done !== 1'b1 && wait_cycles < 400) begin
-      tick();
-      if (stat_busy !== 1'b1 && cycle >= command_cycle + 5)
-        busy_low++;
-      wait_cycles++;
-    end
-    if (stat_done !== 1'b1) begin
-      fail($sformatf("no stat_done for a window of %0d symbols at offset %0d", length, offset));
-      return;
-    end
-    if (busy_low > 0)
-      fail($sformatf("stat_busy low in %0d cycles while a window of %0d symbols was in progress", busy_low, length));
-
-    // read its entries, each two cycles after its request
-    entries = read_ahead ? 0 : w.entries;
-    fork
-      begin
-        for (int e = 0; e < entries; e++) begin
-          step();
-          dec_rd = 1;
-          dec_first = e == 0;
-        end
-        step();
-        dec_rd = 0;
-        dec_first = 0;
-      end
-      begin
-        tick();
-        for (int e = 0; e < entries; e++) begin
-          tick();
-          read.push_back(dec_data);
-          if (e == 0)
-            head = dec_head;
-        end
-      end
-    join
-    if (!read_ahead)
-      compare(w, samples, read, head);
-
-    // and no longer busy once it is read
-    wait_cycles = 0;
-    while (stat_busy === 1'b1 && wait_cycles < 40) begin
-      tick();
-      wait_cycles++;
-    end
-    if (stat_busy !== 1'b0)
-      fail($sformatf("stat_busy still high 40 cycles after a window of %0d symbols was read", length));
-  endtask
-
-  // the model's detectors from the ONU's row, the default until a window has adapted it
-  task automatic compare(window_c w, int samples[], bit [63:0] read[$], bit head);
-    int stride;
-    bit [127:0] row;
-    if (rows.exists(int'(w.onu)))
-      row = rows[int'(w.onu)];
-    else
-      row = coef_reset_value();
-    stride = w.sub_length <= 16 ? 16 : w.sub_length <= 32 ? 32 : w.sub_length <= 64 ? 64 : 128;
-    for (int r = 0; r < 4; r++)
-      if (w.active[r]) begin
-        int part[];
-        bit decided[];
-        bit [127:0] result;
-        int first;
-        part = new[w.steps[r] + TAPS - 1];
-        first = w.offset + r * w.sub_length;
-        foreach (part[i])
-          part[i] = samples[first + i];
-        run_detector(part, w.steps[r], row, decided, result);
-        if (r == 0)
-          rows[int'(w.onu)] = result;
-        for (int i = 0; i < w.sub_len[r]; i++) begin
-          int position;
-          position = r * stride + i;
-          if (read[position / 64][position % 64] != decided[WARMUP + i]) begin
-            fail($sformatf("decision %0d of detector %0d, window of %0d symbols at offset %0d: %0b, model %0b", i, r,
-                           w.length, w.offset, read[position / 64][position % 64], decided[WARMUP + i]));
-            return;
-          end
-        end
-        if (r == 0 && head != decided[WARMUP - 1])
-          fail($sformatf("head bit %0b, model %0b", head, decided[WARMUP - 1]));
-      end
+  task automatic apply_reset(int length);
+    reset_at = cycle + 1;
+    reset_length = length;
+    drive();
+    repeat (length)
+      drive();
   endtask
 
   initial begin
-    int limit;
-    string test;
+    int seed;
+    model = new();
+    model.verbose = $test$plusargs("verbose");
     errors = 0;
     cycle = 0;
+    acks = 0;
     rst_n = 0;
     smp_valid = 0;
     smp_data = '0;
@@ -280,42 +382,245 @@ module mlse_lane_tb;
     dec_first = 0;
     scan_en = 0;
     scan_in = '0;
-    repeat (8)
-      step();
-    rst_n = 1;
-
-    // the store fill holds stat_busy
-    limit = 0;
-    while (stat_ready !== 1'b1 && limit < 400) begin
-      tick();
-      if (limit == 100 && stat_busy !== 1'b1)
-        fail("stat_busy low during the store fill");
-      limit++;
-    end
-    if (stat_ready !== 1'b1)
-      fail("stat_ready not high 400 cycles after reset");
+    q = 1;
+    stream_on = 1;
+    phase = 0;
+    held_back = 0;
+    last_command = 0;
+    released = 0;
+    first_pending = 1;
+    read_gap = 0;
+    read_wait = 0;
+    read_ahead = 0;
+    access_gap = 0;
+    access_wait = 0;
+    access_with_command = 0;
+    reset_at = -100;
+    reset_length = 0;
+    noise = 0;
+    echo = 0;
+    echo_previous = 0;
+    line_previous = 0;
 
     if (!$value$plusargs("test=%s", test))
-      test = "windows";
+      test = "workload";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    line_state = 32'(seed) * 32'h9E3779B9 + 32'h1234567;
+
+    // reset at the specification's minimum length, then the store fill
+    repeat (6)
+      @(negedge clk);
+    rst_n = 1;
+    model.q = q;
+    wait_ready();
+
     case (test)
-      // one window at a time, full, short and one symbol
-      "windows": begin
-        run_window(512, 0, 3, 1);
-        run_window(100, 47, 7, 2);
-        run_window(1, 20, 9, 3);
-        run_window(512, 31, 3, 4);
+      // full windows back to back at 50G, a new ONU at every window, on a noisy line
+      "workload": begin
+        noise = 3;
+        echo = 2;
+        for (int k = 0; k < 48; k++)
+          add(512, k % 48, 16 + k % 37);
+        drain();
       end
-      // two windows read before they are done, each followed by one read as usual
+
+      // full windows back to back at 25G, one ONU for many windows, then two in turn
+      "rate25": begin
+        q = 2;
+        model.q = 2;
+        noise = 2;
+        for (int k = 0; k < 10; k++)
+          add(512, (5 * k) % 48, 40);
+        for (int k = 0; k < 8; k++)
+          add(512 - k, (11 * k) % 48, 41 + k % 2);
+        drain();
+      end
+
+      // a one-symbol window between full ones, as 512k + 1 payloads leave them, keeps three
+      // windows in flight; the rule holds the fourth back
+      "in_flight": begin
+        noise = 1;
+        for (int k = 0; k < 12; k++) begin
+          add(512, (7 * k) % 48, 3);
+          add(1, (13 * k) % 48, 3);
+        end
+        for (int k = 0; k < 6; k++) begin
+          add(512, (3 * k) % 48, 4 + k % 3);
+          add(1, (29 * k) % 48, 5);
+          add(200, (17 * k) % 48, 6);
+        end
+        drain();
+        $display("NOTE commands held back by the readiness rule in %0d cycles", held_back);
+        if (held_back == 0)
+          fail("the readiness rule never held a command back");
+      end
+
+      // both sets: two ONUs in turn, a third that replaces the older set, one ONU over
+      // many windows, with reads and writes of idle and live rows
+      "sets": begin
+        noise = 2;
+        echo = 1;
+        for (int k = 0; k < 6; k++)
+          add(300 + 30 * k, (9 * k) % 48, 10 + k % 2);
+        drain();
+        access(1, 12, 0, near_default(8));
+        access(1, 12, 1, near_default(8) >> 64);
+        access(0, 12, 0, 0);
+        access(0, 12, 1, 0);
+        access(0, 10, 0, 0);
+        access(0, 11, 1, 0);
+        drain();
+        for (int k = 0; k < 9; k++)
+          add(256 + 16 * k, (19 * k) % 48, 10 + k % 3);
+        access_gap = 25;
+        access(0, 10, 0, 0);
+        access(0, 11, 1, 0);
+        access(1, 11, 0, random_word());
+        access(0, 12, 0, 0);
+        access(0, 12, 1, 0);
+        drain();
+        access_gap = 0;
+        access(0, 11, 0, 0);
+        access(0, 10, 1, 0);
+        for (int k = 0; k < 8; k++)
+          add(512, (23 * k) % 48, 13);
+        drain();
+        access(0, 13, 0, 0);
+        access(0, 13, 1, 0);
+        drain();
+      end
+
+      // indirect reads and writes of live and idle rows under traffic, also in the cycles of a swap
+      "access": begin
+        noise = 2;
+        for (int k = 0; k < 20; k++)
+          add(64 + 23 * k, (31 * k) % 48, 50 + k % 5);
+        access_gap = 1;
+        for (int k = 0; k < 60; k++)
+          access(k % 3 == 0, 48 + k % 10, k % 2, {near_default(6)} >> (64 * (k % 2)));
+        drain();
+        access_with_command = 1;
+        access_gap = 0;
+        for (int k = 0; k < 12; k++)
+          add(40 + 37 * k, (41 * k) % 48, 60 + k % 4);
+        for (int k = 0; k < 12; k++)
+          access(k % 2, 60 + k % 4, k % 3 == 0, random_word());
+        drain();
+        access_with_command = 0;
+        // requests back to back, of which those in a busy access are ignored
+        access_gap = 0;
+        for (int k = 0; k < 16; k++)
+          access(0, k, k % 2, 0);
+        drain();
+        if (acks == 0)
+          fail("no coef_ack in the run");
+      end
+
+      // short and one-symbol windows at every offset
+      "offsets": begin
+        for (int o = 0; o < 48; o++)
+          add(1, o, 70 + o % 2);
+        drain();
+        for (int o = 0; o < 48; o++)
+          add(2 + (o * 7) % 59, o, 72 + o % 3);
+        drain();
+        for (int o = 0; o < 48; o++)
+          add(61 + (o * 13) % 70, 47 - o, 72);
+        drain();
+      end
+
+      // entries read ahead of stat_done, at several distances from the writes
       "read_ahead": begin
-        run_window(64, 5, 21, 5, 1);
-        run_window(100, 47, 7, 2);
-        run_window(200, 12, 22, 6, 1);
-        run_window(512, 31, 3, 4);
+        noise = 1;
+        read_ahead = 1;
+        for (int k = 0; k < 10; k++)
+          add(1 + 56 * k, (5 * k) % 48, 80 + k % 2);
+        drain();
+        read_ahead = 0;
+        for (int k = 0; k < 16; k++)
+          add(3 + 13 * k, (7 * k) % 48, 80 + k % 3);
+        drain();
+        read_ahead = 1;
+        for (int k = 0; k < 6; k++)
+          add(512, (13 * k) % 48, 82);
+        drain();
+        read_ahead = 0;
+        for (int k = 0; k < 12; k++)
+          add(1 + 9 * k, (3 * k) % 48, 83);
+        drain();
       end
+
+      // resets at the minimum length in traffic, in the fill and in an access, with a new default
+      "resets": begin
+        noise = 1;
+        for (int k = 0; k < 6; k++)
+          add(512, (11 * k) % 48, 90 + k % 2);
+        idle(60);
+        apply_reset(4);
+        coef_default = near_default(10);
+        idle(100);
+        apply_reset(4);
+        wait_ready();
+        access(0, 90, 0, 0);
+        access(0, 200, 1, 0);
+        for (int k = 0; k < 6; k++)
+          add(100 + 70 * k, (11 * k) % 48, 90 + k % 2);
+        drain();
+        access(1, 91, 0, random_word());
+        drive();
+        drive();
+        apply_reset(5);
+        wait_ready();
+        coef_default = coef_reset_value();
+        for (int k = 0; k < 4; k++)
+          add(512, (19 * k) % 48, 91);
+        idle(150);
+        read_gap = 3;
+        apply_reset(4);
+        wait_ready();
+        for (int k = 0; k < 4; k++)
+          add(30 + 50 * k, (19 * k) % 48, 91);
+        drain();
+      end
+
+      // random windows on a noisy line, random read pace
+      "noisy": begin
+        noise = 5;
+        echo = 3;
+        for (int k = 0; k < 40; k++) begin
+          add(1 + random_below(512), random_below(48), 100 + random_below(6));
+          if (k % 10 == 9) begin
+            read_gap = random_below(3);
+            drain();
+          end
+        end
+        drain();
+      end
+
+      // random windows on a clean line at 25G with idle gaps between groups
+      "clean": begin
+        q = 2;
+        model.q = 2;
+        for (int k = 0; k < 24; k++) begin
+          add(1 + random_below(512), random_below(48), 110 + random_below(3));
+          if (k % 6 == 5) begin
+            drain();
+            stream_on = 0;
+            idle(20);
+            stream_on = 1;
+          end
+        end
+        drain();
+      end
+
       default:
         fail($sformatf("unknown test %s", test));
     endcase
 
+    if (model.errors > 0)
+      errors += model.errors;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
