@@ -28,45 +28,26 @@
     "sync": true
   },
   "bench": {
-    "top": "mlse_top_tb",
+    "top": "mlse_lane_tb",
     "files": [
-      "rtl/mlse_sync.sv",
-      "rtl/mlse_reset_sync.sv",
-      "rtl/mlse_clamp.sv",
-      "rtl/mlse_scheduler.sv",
-      "rtl/mlse_delimiter.sv",
-      "rtl/mlse_distributor.sv",
-      "rtl/mlse_merge.sv",
-      "rtl/mlse_power_ctrl.sv",
-      "rtl/mlse_ahb_bridge.sv",
-      "rtl/mlse_regs.sv",
-      "rtl/mlse_top.sv",
-      "tb/mlse_top_if.sv",
       "tb/mlse_model_pkg.sv",
-      "tb/mlse_tb_pkg.sv",
-      "tb/mlse_top_tb.sv"
+      "tb/mlse_lane_model_pkg.sv",
+      "tb/mlse_lane_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/map25_s1_295.map",
-      "tests/cases/map50_long4097_s1_044.map",
-      "tests/cases/map50_s1_034.map"
-    ],
+    "data": [],
     "seconds": 40,
-    "instance": "dut.u_lane_0",
     "plusargs": [
       "+test=workload",
       "+test=rate25",
-      "+test=idle",
-      "+test=modes",
-      "+test=resets",
-      "+test=crossing",
-      "+test=map",
+      "+test=in_flight",
+      "+test=sets",
+      "+test=access",
       "+test=offsets",
-      "+test=coefficients",
-      "+test=rail",
-      "+test=capacity",
-      "+test=scan"
+      "+test=read_ahead",
+      "+test=resets",
+      "+test=noisy",
+      "+test=clean"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,12 +16,16 @@ files = ["rtl/mlse_sync.sv", "rtl/mlse_reset_sync.sv", "rtl/mlse_clamp.sv", "rtl
 plusargs = ["+test=clean50", "+test=noisy50", "+test=map_file +map=tests/cases/map50_long4097_s1_044.map",
             "+test=map_file +map=tests/cases/map25_s1_295.map"]
 
-# the lane alone: decisions against the model's detectors, and the status outputs, also with
-# entries read ahead of stat_done
+# the top's own bench, whose runs reach the lane through the top
 [[extra_bench]]
-top = "mlse_lane_tb"
-files = ["tb/mlse_model_pkg.sv", "tb/mlse_lane_tb.sv"]
-plusargs = ["+test=windows", "+test=read_ahead"]
+top = "mlse_top_tb"
+timescale = "1ns/1ps"
+files = ["rtl/mlse_sync.sv", "rtl/mlse_reset_sync.sv", "rtl/mlse_clamp.sv", "rtl/mlse_scheduler.sv",
+         "rtl/mlse_delimiter.sv", "rtl/mlse_distributor.sv", "rtl/mlse_merge.sv", "rtl/mlse_power_ctrl.sv",
+         "rtl/mlse_ahb_bridge.sv", "rtl/mlse_regs.sv", "rtl/mlse_top.sv", "tb/mlse_top_if.sv",
+         "tb/mlse_model_pkg.sv", "tb/mlse_tb_pkg.sv", "tb/mlse_top_tb.sv"]
+plusargs = ["+test=workload", "+test=rate25", "+test=idle", "+test=modes", "+test=resets", "+test=crossing",
+            "+test=map", "+test=offsets", "+test=coefficients", "+test=rail", "+test=capacity", "+test=scan"]
 
 [[macro]]
 name = "fakeram_256x64"
