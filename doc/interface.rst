@@ -319,6 +319,86 @@ register.
      - 2
      - scan outputs, tied low in the RTL and stitched in the layout
 
+Lane output timing
+~~~~~~~~~~~~~~~~~~
+
+Cycles below are counted at the lane's ports. A window whose command is at
+the port in cycle ``c`` has ``a(0) = c + 1`` in the lane timing of the
+specification, and ``s(r)`` and ``E(r)`` are that timing's detector start and
+end. Every output holds its value in every cycle that the table does not
+name. ``scan_out`` is 0 while ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - changes
+     - value
+   * - ``stat_ready``
+     - falls two cycles after ``rst_n`` falls; rises in the 258th cycle after
+       the first cycle with ``rst_n`` high
+     - 1 once every row holds ``COEF_DEFAULT``
+   * - ``stat_done``
+     - high for one cycle in ``max E(r) + 9`` over the window's active
+       detectors, or in the cycle after the previous window's ``stat_done``
+       if that is later
+     - one pulse per window, in command order
+   * - ``stat_busy``
+     - see below
+     - 1 while a window, an entry, an access or the fill is held
+   * - ``dec_data``
+     - two cycles after each ``dec_rd``, and in every cycle of a reset
+     - the entry at the ring's read position
+   * - ``dec_head``
+     - with ``dec_data``
+     - the window's head bit where ``dec_first`` was high, else 0
+   * - ``coef_ack``
+     - high for one cycle, three cycles after the access's SRAM cycle
+     - 1
+   * - ``coef_rdata``
+     - with the ``coef_ack`` of a read
+     - the half-row as the SRAM held it in the access's SRAM cycle
+
+``stat_busy`` is low from the second cycle after ``rst_n`` falls. After the
+reset it is high from the third cycle with ``rst_n`` high until
+``stat_ready`` rises. For a window command in cycle ``c`` it is high from
+``c + 4`` through the window's ``stat_done`` and through the second cycle
+after the last ``dec_rd`` that reads the window's entries. For a taken
+``coef_req`` in cycle ``p`` it is high from ``p + 3`` through the cycle after
+its ``coef_ack``.
+
+``coef_req`` is taken when ``stat_ready`` is high in the next cycle and no
+access is in progress, that is, not in the cycles from a taken request up
+to the cycle before its ``coef_ack``. A request that is not taken is
+ignored and gets no ``coef_ack``. A taken request uses the SRAM two cycles
+after ``coef_req``, so ``coef_ack`` follows five cycles after it, unless a
+window command needs that SRAM cycle: a write-back takes ``a(0) + 1`` and
+the read of a new row ``a(0) + 2``, and the access then takes the next free
+cycle. ``coef_rdata`` is not reset. It is unknown until the first read after
+power-up, and a write leaves it unchanged.
+
+``dec_data`` and ``dec_head`` are registered and change only as the table
+says. A reset of four or more cycles leaves both at 0 until the first read.
+The entries of a window hold sub-window ``r`` at window bit ``r * S`` (see
+the specification's decision buffer). Every other bit of the window's
+entries is 0: the bits of a sub-window beyond its ``Lr`` decisions, the parts
+of inactive sub-windows, and the head bit of every entry but the first. The
+low 64 bits of a sub-window's part are in the entry from cycle ``E(r) + 7``
+and the high 64 bits of a 128-bit part from ``E(r) + 8``. A read frees its
+entry and clears it, except for a part that is written in the same cycle,
+which keeps its decisions while the read returns the part as it was.
+
+An entry may be read ahead of its window's ``stat_done``. The read returns
+each part as it stands: the decisions that are in, and 0 for the rest. The
+decisions written after the read stay in the entry until it is read again,
+so the next window that takes the entry shows them in the parts that it
+does not write itself. The merge reads a window only after its ``stat_done``
+and never has this case. Reading more entries than the ring holds is not
+defined.
+
+``coef_default`` is taken in every cycle of a reset and of the fill, and
+must be stable from the reset until ``stat_ready`` rises.
+
 Register map
 ------------
 
