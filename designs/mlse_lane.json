@@ -47,7 +47,8 @@
       "+test=read_ahead",
       "+test=resets",
       "+test=noisy",
-      "+test=clean"
+      "+test=clean",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps"
   },

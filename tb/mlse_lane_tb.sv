@@ -124,6 +124,7 @@ module mlse_lane_tb;
   bit        line_previous;
   int        noise;
   int        echo;
+  int        amplitude;
   int        echo_previous;
 
   function automatic bit [31:0] random_next();
@@ -143,7 +144,7 @@ module mlse_lane_tb;
       bit level;
       int value;
       level = random_next() >> 7;
-      value = (level ? 8 : -8) + (line_previous ? 8 : -8);
+      value = (level ? amplitude : -amplitude) + (line_previous ? amplitude : -amplitude);
       value += echo * echo_previous / 8;
       if (noise > 0)
         value += random_below(2 * noise + 1) - noise;
@@ -399,6 +400,7 @@ module mlse_lane_tb;
     reset_length = 0;
     noise = 0;
     echo = 0;
+    amplitude = 8;
     echo_previous = 0;
     line_previous = 0;
 
@@ -419,10 +421,10 @@ module mlse_lane_tb;
     case (test)
       // full windows back to back at 50G, a new ONU at every window, on a noisy line
       "workload": begin
-        noise = 3;
-        echo = 2;
+        noise = 6;
+        echo = 3;
         for (int k = 0; k < 48; k++)
-          add(512, k % 48, 16 + k % 37);
+          add(512, k % 48, (16 + 37 * k) % 256);
         drain();
       end
 
@@ -529,6 +531,10 @@ module mlse_lane_tb;
         for (int o = 0; o < 48; o++)
           add(61 + (o * 13) % 70, 47 - o, 72);
         drain();
+        // one-symbol windows take every entry after one whose four parts were written
+        for (int k = 0; k < 50; k++)
+          add(k % 2 == 0 ? 13 : 1, (5 * k) % 48, 73);
+        drain();
       end
 
       // entries read ahead of stat_done, at several distances from the writes
@@ -587,14 +593,23 @@ module mlse_lane_tb;
 
       // random windows on a noisy line, random read pace
       "noisy": begin
-        noise = 5;
-        echo = 3;
-        for (int k = 0; k < 40; k++) begin
-          add(1 + random_below(512), random_below(48), 100 + random_below(6));
-          if (k % 10 == 9) begin
+        noise = 10;
+        echo = 4;
+        for (int k = 0; k < 48; k++) begin
+          add(1 + random_below(512), random_below(48), 100 + 50 * random_below(4));
+          if (k % 12 == 11) begin
             read_gap = random_below(3);
             drain();
           end
+        end
+        drain();
+        add(1, 0, 1);
+        add(1, 0, 2);
+        add(1, 0, 3);
+        drain();
+        for (int k = 0; k < 4; k++) begin
+          access(0, 100 + 50 * k, 0, 0);
+          access(0, 100 + 50 * k, 1, 0);
         end
         drain();
       end
@@ -613,6 +628,38 @@ module mlse_lane_tb;
           end
         end
         drain();
+      end
+
+      // rows at the ends of their ranges on a line of twice the amplitude, so that the
+      // levels saturate, with the adapted rows read back
+      "saturation": begin
+        int taps[7];
+        int levels[4];
+        amplitude = 16;
+        noise = 6;
+        echo = 2;
+        for (int phase = 0; phase < 2; phase++) begin
+          foreach (taps[i])
+            taps[i] = 0;
+          taps[CENTRE] = 2047;
+          for (int j = 0; j < 4; j++)
+            levels[j] = phase == 0 ? -249 + 2 * j : 243 + 2 * j;
+          coef_default = coef_row(taps, 63, levels);
+          apply_reset(4);
+          wait_ready();
+          for (int k = 0; k < 10; k++)
+            add(64 + 49 * k, (7 * k) % 48, 120 + 130 * (k % 2) + k / 2);
+          drain();
+          add(1, 0, 5);
+          add(1, 0, 6);
+          add(1, 0, 7);
+          drain();
+          for (int k = 0; k < 10; k++) begin
+            access(0, 120 + 130 * (k % 2) + k / 2, 0, 0);
+            access(0, 120 + 130 * (k % 2) + k / 2, 1, 0);
+          end
+          drain();
+        end
       end
 
       default:
