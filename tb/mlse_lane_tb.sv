@@ -531,9 +531,13 @@ module mlse_lane_tb;
         for (int o = 0; o < 48; o++)
           add(61 + (o * 13) % 70, 47 - o, 72);
         drain();
-        // one-symbol windows take every entry after one whose four parts were written
-        for (int k = 0; k < 50; k++)
-          add(k % 2 == 0 ? 13 : 1, (5 * k) % 48, 73);
+        // one-symbol windows take every entry after one whose four parts were written; the
+        // one-symbol window between rounds moves the pattern by one entry
+        for (int round = 0; round < 3; round++) begin
+          for (int k = 0; k < ENTRIES; k++)
+            add(k % 2 == 0 ? 16 : 1, (5 * k + round) % 48, 73);
+          add(1, round, 73);
+        end
         drain();
       end
 
