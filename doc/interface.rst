@@ -353,7 +353,7 @@ name. ``scan_out`` is 0 while ``scan_en`` is low.
      - with ``dec_data``
      - the window's head bit where ``dec_first`` was high, else 0
    * - ``coef_ack``
-     - high for one cycle, three cycles after the access's SRAM cycle
+     - high for one cycle, two cycles after the access's SRAM cycle
      - 1
    * - ``coef_rdata``
      - with the ``coef_ack`` of a read
@@ -368,24 +368,24 @@ after the last ``dec_rd`` that reads the window's entries. For a taken
 its ``coef_ack``.
 
 ``coef_req`` is taken when ``stat_ready`` is high in the next cycle and no
-access is in progress, that is, not in the cycles from a taken request up
-to the cycle before its ``coef_ack``. A request that is not taken is
-ignored and gets no ``coef_ack``. A taken request uses the SRAM two cycles
-after ``coef_req``, so ``coef_ack`` follows five cycles after it, unless a
-window command needs that SRAM cycle: a write-back takes ``a(0) + 1`` and
-the read of a new row ``a(0) + 2``, and the access then takes the next free
-cycle. ``coef_rdata`` is not reset. It is unknown until the first read after
-power-up, and a write leaves it unchanged.
+access is in progress, that is, not in the cycles from the one after a taken
+request to the one before its ``coef_ack``. A request that is not taken is
+ignored and gets no ``coef_ack``. A taken request uses the SRAM three cycles
+after ``coef_req``, so ``coef_ack`` follows five cycles after it, unless the
+fill or a window command needs that SRAM cycle: a write-back takes ``a(0) +
+1`` and the read of a new row ``a(0) + 2``, and the access then takes the
+next free cycle. ``coef_rdata`` is not reset. It is unknown until the first
+read after power-up, and a write leaves it unchanged.
 
 ``dec_data`` and ``dec_head`` are registered and change only as the table
 says. A reset of four or more cycles leaves both at 0 until the first read.
 The entries of a window hold sub-window ``r`` at window bit ``r * S`` (see
-the specification's decision buffer). Every other bit of the window's
-entries is 0: the bits of a sub-window beyond its ``Lr`` decisions, the parts
-of inactive sub-windows, and the head bit of every entry but the first. The
-low 64 bits of a sub-window's part are in the entry from cycle ``E(r) + 7``
-and the high 64 bits of a 128-bit part from ``E(r) + 8``. A read frees its
-entry and clears it, except for a part that is written in the same cycle,
+the specification's decision buffer). Every other bit of the window's entries
+is 0: the bits of a sub-window beyond its ``Lr`` decisions, the parts of
+inactive sub-windows, and ``dec_head`` with every entry but a window's first.
+The low 64 bits of a sub-window's part are in the entry from cycle ``E(r) +
+7`` and the high 64 bits of a 128-bit part from ``E(r) + 8``. A read frees
+its entry and clears it, except for a part that is written in the same cycle,
 which keeps its decisions while the read returns the part as it was.
 
 An entry may be read ahead of its window's ``stat_done``. The read returns
