@@ -29,9 +29,11 @@ Testbench
      - main bench, top ``mlse_top_tb``, twelve runs
    * - ``tb/mlse_top_extra_tb.sv``
      - extra bench, top ``mlse_top_extra_tb``, seven runs
+   * - ``tb/mlse_lane_model_pkg.sv``
+     - the lane as its ports show it, cycle by cycle, for the lane bench
    * - ``tb/mlse_lane_tb.sv``
-     - lane bench, top ``mlse_lane_tb``, two runs, one lane alone, in the
-       lane's sign-off only
+     - lane bench, top ``mlse_lane_tb``, eleven runs, one lane alone; the own
+       bench of the lane's sign-off
    * - ``tb/mlse_map_study.sv``
      - the reference model alone on a file of bandwidth maps
    * - ``tb/fakeram_256x64.sv``
@@ -353,21 +355,93 @@ Runs
        loses or drops a window or the design marks a word lost
      - legal maps that mix short and long payloads, the sample buffer of 26
        slots, review cases RV-1 to RV-3
-   * - ``windows``
-     - lane
-     - one lane alone, four windows (512, 100, 1 and 512 symbols) from a
-       noiseless 1+D line; every decided bit and head bit against the
-       model's detectors, ``stat_busy`` high while a window is in progress
-       and low once it is read, ``stat_ready`` after the store fill
-     - lane ports, decision entries
+
+Lane bench
+----------
+
+The lane bench drives one ``mlse_lane`` as the distributor, the merge and the
+coefficient registers of the top would, and compares every output of the
+lane with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The
+model follows the specification's lane timing and the lane output timing of
+the interface document. It keeps the input registers, the window records
+with their detector starts and ends, both coefficient sets, the SRAM rows,
+the decision ring with its head bits, the indirect access and the store
+fill. It runs the detectors of ``tb/mlse_model_pkg.sv`` on the words that
+each window received, from the set as it stands in the detector's start
+cycle, and fails a run when a detector starts in another cycle than the
+specification's formula gives. An output that nothing defines, such as
+``coef_rdata`` before the first read, is held unknown by the model and not
+compared. Nothing is compared before the first reset has been sampled, so
+the runs also hold from a random start.
+
+The bench issues each window in the first cycle in which the readiness rule
+(conditions 2 to 6) lets it in, and reads a window's entries one a cycle, or
+slower where a run says so, from the cycle after its ``stat_done``. The line
+is a 1+D line of 8 LSB per level (16 in ``saturation``), 48 samples a word
+in every cycle (50G) or every other cycle (25G), with a small post-cursor and
+uniform noise where a run adds them. Each run starts with ``rst_n`` low for six cycles and stops
+after 30,000 cycles. ``+seed`` changes the line and ``+verbose`` prints the
+commands and the detector starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - aimed at
+   * - ``workload``
+     - 48 full windows at 50G back to back, each of a new ONU from the whole
+       range, on a line with noise of 6 LSB and a post-cursor, so every
+       detector runs and adapts; prints ``cycles``
+     - activity for power, sets replaced at every window
+   * - ``rate25``
+     - full windows at 25G, ten of one ONU, then eight of two ONUs in turn
+     - the word rate of 25G, one set over many windows
+   * - ``in_flight``
+     - full windows with a one-symbol window behind each, then full,
+       one-symbol and 200-symbol windows of three ONUs; fails unless the rule
+       held a command back
+     - three windows in flight, conditions 3, 4 and 6
+   * - ``sets``
+     - two ONUs in turn, three ONUs in turn, one ONU over eight full
+       windows, with reads and writes of idle rows and reads of live rows
+       before and between them
+     - set choice, prefetch, write-back, reads of live rows
+   * - ``access``
+     - 60 accesses two cycles apart during traffic, twelve in the cycle of a
+       window command, and sixteen back to back, of which those made during
+       an access are ignored
+     - the access beside the swap, ignored requests
+   * - ``offsets``
+     - one-symbol windows at every offset 0 to 47, then windows of 2 to 60
+       and of 61 to 130 symbols at every offset, then three rounds of
+       16-symbol and one-symbol windows in turn, moved by one entry between
+       rounds, so that every entry takes a one-symbol window after one whose
+       four parts were written
+     - window geometry, entry strides, bits beyond a sub-window, entries
+       cleared on read
    * - ``read_ahead``
-     - lane
-     - one lane alone, windows of 64 and 200 symbols whose entries are read
-       right after their command, between two windows read as in
-       ``windows``; ``stat_busy`` high until ``stat_done`` although no entry
-       is held, and low afterwards; the read-back data of those two windows
-       are not compared
-     - ``stat_busy`` of a window in progress
+     - windows whose entries are read six cycles after their command, among
+       windows read after ``stat_done``
+     - entries read ahead, parts written after the read
+   * - ``resets``
+     - resets of four and five cycles in traffic, in the fill and after an
+       access, with a new ``COEF_DEFAULT``, and a slower merge
+     - the fill, resets in traffic, the first cycles after a reset
+   * - ``noisy``
+     - 48 windows of random length, offset and ONU (four ONUs, two above
+       127) on a line with noise of 10 LSB and a post-cursor, so that many
+       decisions lie near a threshold, with a random merge pace; the four
+       adapted rows read back after their write-back
+     - equalizer, metrics and LMS of every detector, the SRAM address
+   * - ``clean``
+     - 24 windows of random length at 25G on a clean line, with idle gaps
+     - clean decisions, the idle lane
+   * - ``saturation``
+     - after a reset with a ``COEF_DEFAULT`` of centre tap 2047, gain 63 and
+       levels near -249, and again near +249, ten windows of new ONUs on a
+       line of twice the amplitude, with the adapted rows read back
+     - saturation of the equalizer and of the levels
 
 Windows lost by the readiness rule
 ----------------------------------
@@ -509,8 +583,11 @@ Coverage
 
 The sign-off command's coverage check counts the lines and branches of the
 RTL reached by all runs of both benches. At the top it counts every module,
-and at the lane only the lane's modules, reached through the top's bench.
-Both levels were above the 90% bar before the tests of this round, and the
+and at the lane only the lane's modules. The lane's own bench is the lane
+bench, and the top's two benches are its extra benches. A release counts the
+own bench alone, which reaches 99.0% of the lane's lines and 96.5% of its
+branches, against 100% and 97.7% with the extra benches (run record
+mutants-05). Both levels were above the 90% bar before the tests of this round, and the
 saturation part of ``coefficients`` adds the equalizer's saturation and the
 level saturation branches.
 
@@ -554,12 +631,14 @@ Mutant survivors
 
 The mutant check draws from the RTL as synthesis reads it, so a survivor may
 change a signal that no port shows. Each survivor below has no test, for the
-reason given. None of these reasons is proved. The lane's rows and the top's
-rows of mutants inside a lane (top 5, 7, 91, 101, 103 and 104) come from the
-draws of run record mutants-04, on the sample buffer of 26 slots, and the
-other top rows from mutants-08, before it. Lane survivor 5
-(``windows_busy`` stuck at 0 in ``stat_busy``) is caught only by the lane
-bench's ``read_ahead`` run.
+reason given. None of these reasons is proved. The lane's rows are those of
+the lane's own bench in run record mutants-05. The top's rows of mutants
+inside a lane (top 5, 7, 91, 101, 103 and 104) come from the draws of run
+record mutants-04, on the sample buffer of 26 slots, and the other top rows
+from mutants-08, before it. The lane bench catches lane mutants 0 (bits
+beyond a sub-window), 5 (``stat_busy`` of a window read ahead) and 18 (an
+entry not cleared on read), which the top's benches miss, because it
+compares every bit of ``dec_data`` and ``stat_busy`` in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -567,19 +646,6 @@ bench's ``read_ahead`` run.
    * - level, number
      - change
      - reason
-   * - lane 0
-     - detector 3's sub-window length with bit 4 stuck at 1
-     - The length drives only the survivor write mask. The detector then also
-       writes its tail decisions into the bits beyond its sub-window, within
-       its own part of the entry. Its pairs, its LMS and its finishing time
-       do not change, and the result of detector 3 is never kept. The merge
-       masks every part of an entry to its length before it uses the bits,
-       so only the lane's ``dec_data`` shows them.
-   * - lane 5
-     - ``windows_busy`` stuck at 0 in ``stat_busy``
-     - In the top, ``stat_busy`` only holds the lane's clock gate open, and
-       the distributor's count of the lane's decision entries holds it open
-       from the assignment of a window until the merge reads it.
    * - lane 2
      - the reset of detector 2's pair index never taken
      - Every run loads the index with its first pair, so the reset value is
@@ -592,12 +658,6 @@ bench's ``read_ahead`` run.
        behind it has its own enable or is a pipeline stage that every run
        fills before it is read. The specification does not state when a
        detector's clock stops, so this costs power only.
-   * - lane 18
-     - entry 4, quarter 3 of the decision buffer not cleared on read
-     - Stale bits then stay in a quarter that the next window leaves
-       unwritten. The merge masks them away, as for lane 0. The
-       specification does not state what ``dec_data`` holds outside a
-       window's sub-windows, so no bench checks those bits.
    * - lane 97
      - the reset term of the clock gate of sample slot 25
      - The slot's words carry no reset and every word is written before a

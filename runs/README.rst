@@ -631,3 +631,13 @@ count.
      -
      - SIGNOFF OPEN, 28 checks; mutants 23 of 30
      - signoff-top-03.rst
+   * - mutants-17
+     - lane
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - lane bench as own bench: 28 of 30 (93.3%), control 18 of 20 (90%); lines 99.0%, branches 96.5%
+     - mutants-05.rst
