@@ -81,31 +81,36 @@ package mlse_lane_model_pkg;
     bit reset_seen;
     bit verbose;
 
-    // expected outputs in the current cycle
-    logic [63:0] dec_data;
-    logic        dec_head;
-    logic [63:0] coef_rdata;
-    logic        coef_ack;
-    logic        stat_ready;
-    logic        stat_done;
-    logic        stat_busy;
+    // expected outputs in the current cycle, with the bits that something defines
+    bit [63:0] dec_data;
+    bit [63:0] dec_data_known;
+    bit        dec_head;
+    bit        dec_head_known;
+    bit [63:0] coef_rdata;
+    bit        coef_rdata_known;
+    bit        coef_ack;
+    bit        stat_ready;
+    bit        stat_done;
+    bit        stat_busy;
+    bit        status_known;
 
     // input registers
-    logic          rst_q;
-    logic          smp_valid_q;
-    logic [287:0]  smp_data_q;
-    logic          win_valid_q;
-    logic [9:0]    win_len_q;
-    logic [5:0]    win_off_q;
-    logic [7:0]    win_onu_q;
-    logic [127:0]  default_q;
-    logic          coef_req_q;
-    logic          coef_write_q;
-    logic [7:0]    coef_onu_q;
-    logic          coef_half_q;
-    logic [63:0]   coef_wdata_q;
-    logic          dec_rd_q;
-    logic          dec_first_q;
+    bit            rst_q;
+    bit            rst_known;
+    bit            smp_valid_q;
+    bit   [287:0]  smp_data_q;
+    bit            win_valid_q;
+    bit   [9:0]    win_len_q;
+    bit   [5:0]    win_off_q;
+    bit   [7:0]    win_onu_q;
+    bit   [127:0]  default_q;
+    bit            coef_req_q;
+    bit            coef_write_q;
+    bit   [7:0]    coef_onu_q;
+    bit            coef_half_q;
+    bit   [63:0]   coef_wdata_q;
+    bit            dec_rd_q;
+    bit            dec_first_q;
 
     // word rate of the windows that arrive, set by the bench
     int q;
@@ -118,19 +123,19 @@ package mlse_lane_model_pkg;
     bit          ready;
     bit          set_valid[2];
     bit [7:0]    set_onu[2];
-    logic [127:0] set_row[2];
+    bit   [127:0] set_row[2];
     int          recent_set;
     bit          swap_read;
     bit          take_pipe[2];
     int          capture_set;
     int          swap_set;
     bit [7:0]    swap_onu;
-    logic [127:0] sram[ROWS];
+    bit   [127:0] sram[ROWS];
     // the sram operation decided in the previous cycle: 0 none, 1 fill, 2 write-back, 3 swap read, 4 access
     int          operation;
     int          operation_row;
     int          operation_set;
-    logic [127:0] read_data;
+    bit   [127:0] read_data;
 
     // indirect access
     bit          access_pending;
@@ -147,8 +152,10 @@ package mlse_lane_model_pkg;
     lane_window_c detector_last[4];
 
     // decision buffer
-    logic [63:0] entry[ENTRIES];
-    logic        head_bit[ENTRIES];
+    bit [63:0]   entry[ENTRIES];
+    bit [63:0]   entry_known[ENTRIES];
+    bit          head_bit[ENTRIES];
+    bit          head_known[ENTRIES];
     int          write_pointer;
     int          read_pointer;
     int          count;
@@ -160,25 +167,15 @@ package mlse_lane_model_pkg;
       reset_seen = 0;
       q = 1;
       windows_seen = 0;
-      dec_data = 'x;
-      dec_head = 'x;
-      coef_rdata = 'x;
-      coef_ack = 'x;
-      stat_ready = 'x;
-      stat_done = 'x;
-      stat_busy = 'x;
-      rst_q = 'x;
-      foreach (sram[i])
-        sram[i] = 'x;
+      dec_data_known = '0;
+      dec_head_known = 0;
+      coef_rdata_known = 0;
+      status_known = 0;
+      rst_known = 0;
       foreach (entry[e]) begin
-        entry[e] = 'x;
-        head_bit[e] = 'x;
+        entry_known[e] = '0;
+        head_known[e] = 0;
       end
-      set_row[0] = 'x;
-      set_row[1] = 'x;
-      default_q = 'x;
-      smp_data_q = 'x;
-      read_data = 'x;
     endfunction
 
     function bit access_busy();
@@ -262,7 +259,7 @@ package mlse_lane_model_pkg;
       second = n > 1 ? windows[n - 2] : null;
       third = n > 2 ? windows[n - 3] : null;
       reason = "";
-      if (!ready || !reset_seen || rst_q !== 1'b1)
+      if (!ready || !reset_seen || !rst_known || !rst_q)
         reason = {reason, " not ready"};
       if (newest != null && at < newest.command + 3)
         reason = {reason, " command spacing"};
@@ -339,8 +336,10 @@ package mlse_lane_model_pkg;
       read_pointer = 0;
       count = 0;
       queue_used = 0;
-      foreach (head_bit[e])
+      foreach (head_bit[e]) begin
         head_bit[e] = 0;
+        head_known[e] = 1;
+      end
     endfunction
 
     // decisions of one detector from the set as it stands in its start cycle
@@ -364,10 +363,10 @@ package mlse_lane_model_pkg;
     endfunction
 
     // one clock edge: the inputs are those of the cycle that ends
-    function void clock(logic rst_n, logic smp_valid, logic [287:0] smp_data, logic win_valid, logic [9:0] win_len,
-                        logic [5:0] win_off, logic [7:0] win_onu, logic [127:0] coef_default, logic coef_req,
-                        logic coef_write, logic [7:0] coef_onu, logic coef_half, logic [63:0] coef_wdata,
-                        logic dec_rd, logic dec_first);
+    function void clock(bit rst_n, bit smp_valid, bit [287:0] smp_data, bit win_valid, bit [9:0] win_len,
+                        bit [5:0] win_off, bit [7:0] win_onu, bit [127:0] coef_default, bit coef_req,
+                        bit coef_write, bit [7:0] coef_onu, bit coef_half, bit [63:0] coef_wdata,
+                        bit dec_rd, bit dec_first);
       bit command;
       bit writeback;
       bit take;
@@ -377,43 +376,59 @@ package mlse_lane_model_pkg;
       lane_window_c head_window;
       bit [63:0] low_write[ENTRIES];
       bit [3:0] quarter_write[ENTRIES];
-      logic [63:0] next_dec_data;
-      logic next_dec_head;
-      logic [63:0] next_rdata;
-      logic [127:0] read_now;
+      bit [63:0] next_dec_data;
+      bit [63:0] next_dec_known;
+      bit next_dec_head;
+      bit next_head_known;
+      bit [63:0] next_rdata;
+      bit next_rdata_known;
+      bit [127:0] read_now;
       bit accept;
       bit filling_now;
       bit expected_now;
 
       next_dec_data = dec_data;
+      next_dec_known = dec_data_known;
       next_dec_head = dec_head;
+      next_head_known = dec_head_known;
       next_rdata = coef_rdata;
+      next_rdata_known = coef_rdata_known;
       filling_now = filling;
-      expected_now = win_valid_q === 1'b1 || receiving_any();
+      expected_now = win_valid_q || receiving_any();
 
-      if (rst_q === 1'b0) begin
+      if (rst_known && !rst_q) begin
+        // read port and entries while the reset holds; the pointer is known from the
+        // reset's second cycle
+        next_dec_known = '0;
+        next_head_known = 0;
+        if (reset_seen) begin
+          next_dec_data = entry[read_pointer];
+          next_dec_known = entry_known[read_pointer];
+          next_dec_head = dec_first_q & head_bit[read_pointer];
+          next_head_known = head_known[read_pointer];
+        end
+        foreach (entry[e]) begin
+          entry[e] = '0;
+          entry_known[e] = reset_seen && filling ? '1 : '0;
+        end
         reset_seen = 1;
-        // read port and entries while the reset holds
-        next_dec_data = entry[read_pointer];
-        next_dec_head = dec_first_q & head_bit[read_pointer];
-        foreach (entry[e])
-          entry[e] = filling ? 64'd0 : 'x;
         lane_reset();
         operation = 0;
         stat_ready = 0;
         stat_done = 0;
         stat_busy = 0;
         coef_ack = 0;
-      end else if (reset_seen && rst_q === 1'b1) begin
+        status_known = 1;
+      end else if (reset_seen && rst_known && rst_q) begin
         command = win_valid_q;
 
         // sram operation decided last cycle; its read data are seen in the next cycle
         read_now = read_data;
-        read_data = 'x;
+        read_data = '0;
         case (operation)
           1: sram[operation_row] = default_q;
           2: begin
-            logic [127:0] stored;
+            bit [127:0] stored;
             stored = set_row[operation_set];
             stored[127:126] = 2'b00;
             sram[operation_row] = stored;
@@ -535,7 +550,9 @@ package mlse_lane_model_pkg;
         // read port
         if (dec_rd_q) begin
           next_dec_data = entry[read_pointer];
+          next_dec_known = entry_known[read_pointer];
           next_dec_head = dec_first_q & head_bit[read_pointer];
+          next_head_known = head_known[read_pointer];
         end
 
         // entry writes, then clears of entries that no detector writes
@@ -583,20 +600,27 @@ package mlse_lane_model_pkg;
         end
         foreach (entry[e])
           for (int quarter = 0; quarter < 4; quarter++) begin
-            if (quarter_write[e][quarter])
+            if (quarter_write[e][quarter]) begin
               entry[e][16 * quarter +: 16] = low_write[e][16 * quarter +: 16];
-            else if (filling || (dec_rd_q && read_pointer == e))
+              entry_known[e][16 * quarter +: 16] = '1;
+            end else if (filling || (dec_rd_q && read_pointer == e)) begin
               entry[e][16 * quarter +: 16] = '0;
+              entry_known[e][16 * quarter +: 16] = '1;
+            end
           end
         if (filling)
-          foreach (head_bit[e])
+          foreach (head_bit[e]) begin
             head_bit[e] = 0;
+            head_known[e] = 1;
+          end
         else begin
           if (dec_rd_q)
             head_bit[read_pointer] = 0;
           foreach (windows[i])
-            if (windows[i].started[0] && windows[i].finish[0] + 6 == cycle)
+            if (windows[i].started[0] && windows[i].finish[0] + 6 == cycle) begin
               head_bit[windows[i].first_entry] = windows[i].head;
+              head_known[windows[i].first_entry] = 1;
+            end
         end
 
         // ring pointers, allocation in the cycle after the command
@@ -645,8 +669,10 @@ package mlse_lane_model_pkg;
           operation = 4;
           operation_row = access_onu;
         end
-        if (access_pipe[1] && !access_write)
+        if (access_pipe[1] && !access_write) begin
           next_rdata = access_half ? read_now[127:64] : read_now[63:0];
+          next_rdata_known = 1;
+        end
         access_done = access_pipe[1];
         access_pipe[1] = access_pipe[0];
         access_pipe[0] = issue;
@@ -685,23 +711,22 @@ package mlse_lane_model_pkg;
         // retire windows that are complete and whose entries the ring no longer needs
         while (windows.size() > 3 && windows[0].complete)
           void'(windows.pop_front());
-      end else begin
-        stat_ready = 'x;
-        stat_done = 'x;
-        stat_busy = 'x;
-        coef_ack = 'x;
-      end
+      end else
+        status_known = 0;
 
       dec_data = next_dec_data;
+      dec_data_known = next_dec_known;
       dec_head = next_dec_head;
+      dec_head_known = next_head_known;
       coef_rdata = next_rdata;
+      coef_rdata_known = next_rdata_known;
 
       // input registers
-      if (rst_q === 1'b0 || (filling_now && reset_seen))
+      if ((rst_known && !rst_q) || (filling_now && reset_seen))
         default_q = coef_default;
-      if (smp_valid && (win_valid || expected_now) || rst_q === 1'b0)
+      if (smp_valid && (win_valid || expected_now) || (rst_known && !rst_q))
         smp_data_q = smp_data;
-      if (rst_q === 1'b0) begin
+      if (rst_known && !rst_q) begin
         smp_valid_q = 0;
         win_valid_q = 0;
         coef_req_q = 0;
@@ -721,6 +746,7 @@ package mlse_lane_model_pkg;
       coef_wdata_q = coef_wdata;
       dec_first_q = dec_first;
       rst_q = rst_n;
+      rst_known = 1;
       cycle++;
     endfunction
   endclass

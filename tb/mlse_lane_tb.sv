@@ -95,27 +95,22 @@ module mlse_lane_tb;
     cycle = model.cycle;
   end
 
-  // every output against the model in every cycle, where the model defines it
-  function automatic void compare_bits(string name, logic [127:0] actual, logic [127:0] expected, int width);
-    logic [127:0] mask;
-    mask = (128'd1 << width) - 1;
-    for (int i = 0; i < width; i++)
-      if (expected[i] !== 1'bx && actual[i] !== expected[i]) begin
-        fail($sformatf("%s is %h, model %h", name, actual & mask, expected & mask));
-        return;
-      end
+  // every output against the model in every cycle, in the bits that the model defines
+  function automatic void compare_bits(string name, bit [63:0] actual, bit [63:0] expected, bit [63:0] known);
+    if (((actual ^ expected) & known) != 0)
+      fail($sformatf("%s is %0h, model %0h", name, actual, expected));
   endfunction
 
   always @(negedge clk) begin
     if (model != null && model.reset_seen) begin
-      compare_bits("dec_data", 128'(dec_data), 128'(model.dec_data), 64);
-      compare_bits("dec_head", 128'(dec_head), 128'(model.dec_head), 1);
-      compare_bits("coef_rdata", 128'(coef_rdata), 128'(model.coef_rdata), 64);
-      compare_bits("coef_ack", 128'(coef_ack), 128'(model.coef_ack), 1);
-      compare_bits("stat_ready", 128'(stat_ready), 128'(model.stat_ready), 1);
-      compare_bits("stat_done", 128'(stat_done), 128'(model.stat_done), 1);
-      compare_bits("stat_busy", 128'(stat_busy), 128'(model.stat_busy), 1);
-      compare_bits("scan_out", 128'(scan_out), 128'(2'b00), 2);
+      compare_bits("dec_data", dec_data, model.dec_data, model.dec_data_known);
+      compare_bits("dec_head", 64'(dec_head), 64'(model.dec_head), 64'(model.dec_head_known));
+      compare_bits("coef_rdata", coef_rdata, model.coef_rdata, {64{model.coef_rdata_known}});
+      compare_bits("coef_ack", 64'(coef_ack), 64'(model.coef_ack), 64'(model.status_known));
+      compare_bits("stat_ready", 64'(stat_ready), 64'(model.stat_ready), 64'(model.status_known));
+      compare_bits("stat_done", 64'(stat_done), 64'(model.stat_done), 64'(model.status_known));
+      compare_bits("stat_busy", 64'(stat_busy), 64'(model.stat_busy), 64'(model.status_known));
+      compare_bits("scan_out", 64'(scan_out), 64'd0, 64'd3);
     end
   end
 
