@@ -360,19 +360,21 @@ Lane bench
 ----------
 
 The lane bench drives one ``mlse_lane`` as the distributor, the merge and the
-coefficient registers of the top would, and compares every output of the
-lane with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The
-model follows the specification's lane timing and the lane output timing of
-the interface document. It keeps the input registers, the window records
-with their detector starts and ends, both coefficient sets, the SRAM rows,
-the decision ring with its head bits, the indirect access and the store
-fill. It runs the detectors of ``tb/mlse_model_pkg.sv`` on the words that
-each window received, from the set as it stands in the detector's start
-cycle, and fails a run when a detector starts in another cycle than the
-specification's formula gives. An output that nothing defines, such as
-``coef_rdata`` before the first read, is held unknown by the model and not
-compared. Nothing is compared before the first reset has been sampled, so
-the runs also hold from a random start.
+coefficient registers of the top would, and compares every output of the lane
+with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The model
+follows the specification's lane timing and the lane output timing of the
+interface document. It keeps the input registers, the window records with
+their detector starts and ends, both coefficient sets, the SRAM rows, the
+decision ring with its head bits, the indirect access and the store fill. It
+runs the detectors of ``tb/mlse_model_pkg.sv`` on the words that each window
+received, from the set as it stands in the detector's start cycle, and fails
+a run when a detector starts in another cycle than the specification's
+formula gives. The model keeps a mask of the output bits that a reset, the
+fill, a write or a read defines, and bits outside it, such as ``coef_rdata``
+before the first read, are not compared. Nothing is compared before the first
+reset has been sampled, so the runs also hold from a random start. Built with
+random initial values, every run passes from three random starts and from all
+ones (run record mutants-05).
 
 The bench issues each window in the first cycle in which the readiness rule
 (conditions 2 to 6) lets it in, and reads a window's entries one a cycle, or
