@@ -20,9 +20,8 @@ Each figure below comes from::
 
 with ``fn`` on the first version of the bench, ``fn2`` after the noise and
 saturation changes, ``fn3`` after the entry pattern of ``offsets`` and
-``fn4`` after the change to masks below. The
-own bench's figures are the command's notes ``by the design's own bench
-alone``.
+``fn4`` after the change to masks below. The own bench's figures are the
+command's notes ``by the design's own bench alone``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +31,7 @@ alone``.
      - branches, own bench
      - mutants, own bench
      - control, own bench
-   * - mutants-04 (the top's bench as the lane's own)
+   * - mutants-14, record mutants-04 (the top's bench as the lane's own)
      - not recorded
      - not recorded
      - 25 of 30 (83.3%)
@@ -70,15 +69,15 @@ was below 128, so an SRAM address bit 7 stuck at 1 changed nothing. The
 ``workload`` and ``noisy`` runs now add noise of 6 and 10 LSB with a
 post-cursor, take ONUs above 127, and ``noisy`` reads its adapted rows back.
 A new run, ``saturation``, drives rows at the ends of their ranges on a line
-of twice the amplitude. In fn2 all ten are caught by the own bench, eight of
+of twice the amplitude. In fn2 all ten are caught by the own bench, nine of
 them first by ``saturation`` and 22 by ``noisy``.
 
 Mutant 18 (entry 4, quarter 3 not cleared on read) survived fn2. The
 alternating 13-symbol and one-symbol windows of ``offsets`` had the period
 of the 24-entry ring, so each entry always took the same kind of window.
 Three rounds of 16-symbol and one-symbol windows, moved by one entry between
-rounds, give every entry a one-symbol window after a four-part one.
-In fn3 ``offsets`` catches it::
+rounds, give every entry a one-symbol window after a four-part one. In fn3
+``offsets`` catches it::
 
     CHECK FAIL cycle 3810: dec_data is 0000000000000000000b000000000000, model 00000000000000000000000000000000
 
@@ -112,8 +111,8 @@ Survivors
 New checks and their first failure
 ----------------------------------
 
-Every check of the bench was seen to fail before the fix that it now
-passes. The lines are from ``build/fn/mutants/runs/N.log`` (replay with
+Every output check of the bench was seen to fail on a mutant or on a
+hand-made fault. The lines are from ``build/fn/mutants/runs/N.log`` (replay with
 ``+signoff_mutant=N``) or, for the hand-made faults, from a copy of
 ``mlse_lane.sv`` in ``build/fault`` with the fault chosen by a plusarg.
 
@@ -123,17 +122,21 @@ passes. The lines are from ``build/fn/mutants/runs/N.log`` (replay with
    * - check
      - mutant or fault
      - first failing line
-   * - ``dec_data`` bits beyond a sub-window
+   * - ``dec_data``, bits beyond a sub-window
      - mutant 0
-     - ``CHECK FAIL cycle 443: dec_data is 000000000039d172d5fd195b, model
-       000000000000000172d5fd195b``
-   * - ``dec_data`` decisions
+     - ``CHECK FAIL cycle 443: dec_data is 0039d172d5fd195b, model 00000172d5fd195b``
+   * - ``dec_data``, decisions
      - mutant 25
-     - ``CHECK FAIL cycle 348: dec_data is aaaabf18a8eab67e, model
-       7deebf18a8eab67e``
-   * - ``stat_busy``
+     - ``CHECK FAIL cycle 348: dec_data is aaaabf18a8eab67e, model 7deebf18a8eab67e``
+   * - ``dec_data``, an entry cleared on read
+     - mutant 18 (fn3)
+     - ``CHECK FAIL cycle 3810: dec_data is 000b000000000000, model 0000000000000000``
+   * - ``stat_busy`` of a window
      - mutant 5
      - ``CHECK FAIL cycle 283: stat_busy is 0, model 1``
+   * - ``stat_busy`` of an access
+     - control 101
+     - ``CHECK FAIL cycle 264: stat_busy is 1, model 0``
    * - ``stat_done`` cycle
      - mutant 12
      - ``CHECK FAIL cycle 341: stat_done is 1, model 0``
@@ -142,14 +145,7 @@ passes. The lines are from ``build/fn/mutants/runs/N.log`` (replay with
      - ``CHECK FAIL cycle 8: stat_ready is 1, model 0``
    * - ``coef_rdata``
      - mutant 8
-     - ``CHECK FAIL cycle 665: coef_rdata is 40000077e000000, model
-       400000782000000``
-   * - ``stat_busy`` of an access
-     - control 101
-     - ``CHECK FAIL cycle 264: stat_busy is 1, model 0``
-   * - ``dec_data``, an entry cleared on read
-     - mutant 18 (fn3)
-     - ``CHECK FAIL cycle 3810: dec_data is 000b000000000000, model 0``
+     - ``CHECK FAIL cycle 665: coef_rdata is 040000077e000000, model 0400000782000000``
    * - ``coef_ack``
      - fault 1, ``coef_ack`` a cycle late
      - ``CHECK FAIL cycle 271: coef_ack is 0, model 1`` (``access``)
@@ -160,8 +156,8 @@ passes. The lines are from ``build/fn/mutants/runs/N.log`` (replay with
      - fault 3, ``stat_done`` on ``scan_out[0]``
      - ``CHECK FAIL cycle 292: scan_out is 1, model 0`` (``offsets``)
 
-The hand-made faults print the values zero-extended to 128 bits in that
-version of the bench, shortened here. With no fault (``+fault=0``) the same
+That version of the bench printed every value zero-extended to 128 bits,
+and the lines are shortened here to the port's width. With no fault (``+fault=0``) the same
 build passes ``access``, ``read_ahead`` and ``offsets``.
 
 Random starts
@@ -186,12 +182,12 @@ Not run or not checked
 ----------------------
 
 Gate-level simulation (gatesim) was not run on this bench, so its runs on
-the netlists are unchecked; only the RTL runs from random starts above were
-made.
-The release run (``--release``) was not made. The model's own check that
+the netlists are unchecked, and only the RTL runs from random starts above
+were made. The release run (``--release``) was not made. The model's own check that
 every detector starts in the cycle of the specification's formula compares
 the model with itself and was never seen to fail. The lane's scan mode is
-not driven. The three top-level runs named ``map``, ``offsets`` and
-``rate25`` read map files from ``tests/cases``, which an extra bench cannot
-list as data. The mutant check, which needs every run to pass with no mutant
-on, passed in every run above, so they ran.
+not driven. Runs of the top's bench read the three map files of
+``tests/cases`` that the design file listed as that bench's data, which an
+extra bench cannot list. They are read from the project's root, and the
+mutant check, which needs every run to pass with no mutant on, passed in
+every run above.
