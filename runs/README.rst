@@ -639,5 +639,6 @@ count.
      -
      -
      -
-     - lane bench as own bench: 28 of 30 (93.3%), control 18 of 20 (90%); lines 99.0%, branches 96.5%
+     - lane bench as own bench: 28 of 30 (93.3%), control 18 of 20 (90%),
+       lines 99.0%, branches 96.5% (fn4)
      - mutants-05.rst

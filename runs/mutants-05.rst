@@ -51,10 +51,15 @@ command's notes ``by the design's own bench alone``.
      - 96.5%
      - 28 of 30 (93.3%)
      - 18 of 20 (90.0%)
+   * - fn4
+     - 99.0%
+     - 96.5%
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90.0%)
 
 With the extra benches the lane reaches 100% of lines and 97.7% of branches
-in every run. The own bench's eleven runs take 1.1 s together (figure
-``rtl_simulation_s`` of fn3, against the bench's budget of 40 s), and
+in every run. The own bench's eleven runs take 1.6 s together (figure
+``rtl_simulation_s`` of fn4, against the bench's budget of 40 s), and
 ``workload`` prints ``FIGURE cycles 3988``.
 
 Cause and fix
