@@ -651,3 +651,14 @@ count.
      -
      - held write unused and written back, as the model predicts
      - coef-write-01.rst
+   * - mutants-05
+     - lane
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     - lane bench as own bench: 28 of 30 (93.3%), control 18 of 20 (90%),
+       lines 99.0%, branches 96.5% (fn4)
+     - mutants-05.rst
