@@ -326,7 +326,10 @@ Cycles below are counted at the lane's ports. A window whose command is at
 the port in cycle ``c`` has ``a(0) = c + 1`` in the lane timing of the
 specification, and ``s(r)`` and ``E(r)`` are that timing's detector start and
 end. Every output holds its value in every cycle that the table does not
-name. ``scan_out`` is 0 while ``scan_en`` is low.
+name. ``scan_out`` is tied low in the RTL. In the laid-out lane it is the
+inverted output of the last flip-flop of its chain, a functional register,
+so it is not defined at the port while ``scan_en`` is low and must be
+ignored outside scan shift.
 
 .. list-table::
    :header-rows: 1

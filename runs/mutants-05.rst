@@ -165,6 +165,15 @@ That version of the bench printed every value zero-extended to 128 bits,
 and the lines are shortened here to the port's width. With no fault (``+fault=0``) the same
 build passes ``access``, ``read_ahead`` and ``offsets``.
 
+The ``scan_out`` check was later taken out. On the laid-out lane's netlist
+every run of the gate-level check failed in its second cycle
+(``CHECK FAIL cycle 2: scan_out is 3, model 0``, run ``gatesim/final`` of a
+``--only lock,design,bench,gatesim`` run at commit 052831b), because the
+stitched chains end on functional flip-flops, so the port is not defined
+outside scan shift. The interface now says so, and the chains are checked
+only by the scan shift runs. A fault on ``scan_out`` in functional mode is
+therefore not caught by the lane bench.
+
 Random starts
 -------------
 

@@ -95,7 +95,8 @@ module mlse_lane_tb;
     cycle = model.cycle;
   end
 
-  // every output against the model in every cycle, in the bits that the model defines
+  // Every output against the model in every cycle, in the bits that the model defines.
+  // scan_out is left out: in the laid-out lane it shows the last flip-flop of its chain.
   function automatic void compare_bits(string name, bit [63:0] actual, bit [63:0] expected, bit [63:0] known);
     if (((actual ^ expected) & known) != 0)
       fail($sformatf("%s is %0h, model %0h", name, actual, expected));
@@ -110,7 +111,6 @@ module mlse_lane_tb;
       compare_bits("stat_ready", 64'(stat_ready), 64'(model.stat_ready), 64'(model.status_known));
       compare_bits("stat_done", 64'(stat_done), 64'(model.stat_done), 64'(model.status_known));
       compare_bits("stat_busy", 64'(stat_busy), 64'(model.stat_busy), 64'(model.status_known));
-      compare_bits("scan_out", 64'(scan_out), 64'd0, 64'd3);
     end
   end
 
