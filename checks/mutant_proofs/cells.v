@@ -1,0 +1,11 @@
+module AND2x2_ASAP7_75t_R(output Y, input A, input B);
+  assign Y = A & B;
+endmodule
+
+(* blackbox *)
+module fakeram_256x64(output [63:0] rd_out, input [7:0] addr_in, input we_in, input [63:0] wd_in, input clk, input ce_in);
+endmodule
+
+(* blackbox *)
+module signoff_select(output [149:0] on);
+endmodule
