@@ -14,7 +14,7 @@ fi
 
 # design and scopes, shared by every proof
 python3 $here/prepare.py $folder/mutated.v $out/design.v || exit 1
-for step in design spine lane4; do
+for step in design spine lane4 lane6; do
   if ! yosys -q -l $out/$step.log -s $here/$step.ys > /dev/null; then
     echo "FAIL $step: see $out/$step.log"
     exit 1
@@ -32,7 +32,7 @@ prove() {
     return
   fi
   local start=$(date +%s)
-  timeout 3600 yosys-abc -c "read $out/$number/miter.aig; print_stats; dprove -v -T 600" > $out/$number/dprove.log 2>&1
+  timeout 3600 yosys-abc -c "read $out/$number/miter.aig; print_stats; dprove -v -r -T 600" > $out/$number/dprove.log 2>&1
   local seconds=$(( $(date +%s) - start ))
   local line=$(grep -E "^Networks are" $out/$number/dprove.log | tail -n 1)
   echo "${line:-no result} ($seconds s)" > $out/$number/result

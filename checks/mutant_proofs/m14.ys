@@ -1,0 +1,4 @@
+read_rtlil build/mutant_proofs/spine.il
+read_verilog -DMUTANT=14 checks/mutant_proofs/select.v
+script checks/mutant_proofs/miter.ys
+write_rtlil build/mutant_proofs/14/miter.il

@@ -1,0 +1,201 @@
+Proofs of the top's surviving mutants, first round
+==================================================
+
+The top's sign-off run signoff-top-03 left mutants 5, 6, 7, 17, 23, 24 and
+29 of the draw over all modules as survivors, and the command did not try
+them for differences that no output uses because the design is too large.
+Mutant 5 is reachable and is answered by a test. The other six are to be
+proved, each by a miter of the design with and without its mutation.
+
+Method
+------
+
+Every miter is built from the command's own mutated RTL of that run
+(``mutated.v`` in its mutant folder), never from a copy of the RTL changed by
+hand. That netlist holds all 150 mutations at once, each as one gate on a bit
+of the vector ``on`` of the module ``signoff_select``, which reads the number
+from the plusarg ``+signoff_mutant`` (``runs/N.log.cmd`` passes it). The
+proof replaces that module by a constant: ``1 << N`` on one side of the
+miter and zero on the other. For example mutant 23 is
+``assign _119897_ = _084861_[3] & ~(_120038_[23]);`` and mutant 7 is
+``assign _119880_ = _080903_ | _120038_[7];``.
+
+``mutated.v`` is flat and keeps no internal names apart from memories and
+kept cells, so a scope cannot be cut at a module's ports. The scopes are cut
+at clock domains instead, which the clock gates' instance names give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scope
+     - kept
+     - cut (outputs free, inputs compared)
+   * - spine
+     - every flip-flop on ``clk`` and on the top's own clock gates
+     - every flip-flop of the eight lanes, every ``hclk`` flip-flop, the 16
+       SRAMs, and each lane's root clock-gate enable
+   * - lane 4
+     - every flip-flop on lane 4's root clock gate and the gates under it
+     - every other flip-flop, lane 4's root clock-gate enable and both of its
+       SRAMs
+
+A cut flip-flop's output becomes a free input of the miter in every cycle,
+and its next state becomes a compared output, so the scope sees any value
+that the logic outside could give, and every signal that leaves the scope
+is compared in every cycle. An SRAM's read data is free and its pins are
+compared. Because the lanes are cut at their flip-flops, the combinational
+logic of a lane between its inputs and its registers stays in the spine
+scope; a difference that this logic masks for every lane state is not
+reported, which is sound.
+
+Each clock gate is replaced by an enable on the flip-flops that it clocks
+(``checks/mutant_proofs/prepare.py``), so that every flip-flop steps once in
+each ``clk`` cycle. This is exact for a latch-based gate whose enable settles
+before the rising edge. The reset synchronizers' asynchronous reset is taken
+as a synchronous one (``async2sync``).
+
+Start state and held inputs:
+
+- Every flip-flop starts at zero, as in the command's own proofs. Both sides
+  of a miter start from the same state.
+- ``rst_n`` and ``hresetn`` are low for the first 4 cycles, the minimum
+  length that the specification gives for both, and again for at least 4
+  cycles whenever a free restart input is high, so a reset in mid-traffic is
+  covered.
+- ``scan_en`` and ``test_mode`` are held at 0: the proofs cover the
+  functional modes, and scan shift is not what the mutants change.
+- Every other top input is free in every cycle, as are the outputs of the
+  cut flip-flops and SRAMs.
+
+The miter is made by Yosys (``miter -equiv``), identical logic of the two
+sides is merged, compares of merged nets are tied off
+(``checks/mutant_proofs/prune.py``), and the rest is written as AIGER and
+given to ABC's ``dprove`` (BMC to 20 frames, induction to depth 4, signal
+correspondence, interpolation and property directed reachability with a
+600 s limit). A mutant counts as proved only on ``Networks are
+equivalent``. ``NOT EQUIVALENT`` is a difference, and anything else, a time
+out included, is undecided and fails.
+
+The driver is ``checks/mutant_proofs/run.sh [mutant folder] [jobs]``; the
+folder defaults to ``build/signoff/mlse_top/mutants``. It exits non-zero
+unless every survivor is proved and every caught mutant listed beside it
+shows a difference.
+
+Results
+-------
+
+The runs below were made on the mutant folder of signoff-top-03
+(``/var/cache/wildspitze-build/signoff/mlse_top/mutants``), at commit
+ce1655f and the driver changes after it. Preparing ``mutated.v`` took
+32 s, the shared design 3.5 min and 3.4 GB, each scope about 10 s. Each
+miter then took about 1 min, the tie-off about 1 min, and the AIGER step 4
+to 5 min at 4 to 4.6 GB. The proofs were run one by one through the same
+steps as ``run.sh``, several at a time on 4 cores, because a whole run of
+the driver does not fit in the time that was left. ``run.sh`` itself was
+not run from end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - scope
+     - miter (inputs, flip-flops, AND nodes)
+     - engine and limits
+     - result line
+     - time
+   * - 7
+     - lane 4
+     - 125,446, 31,613, 444,081
+     - ``dprove -r`` (no retiming), BMC 20 frames, induction depth 4
+     - ``Latch-corr (I= 15): Latches = 0. Nodes = 0.`` then ``Networks are
+       equivalent.``
+     - 16 s
+   * - 6
+     - spine
+     - 129,165, 24,293, 312,477
+     - ``dprove -r -T 600``, and beside it ``&scorr`` then ``pdr -T 400``
+     - BMC ``No output failed in 19 frames``; ``&scorr`` removed 396 of
+       24,293 flip-flops; ``pdr``: ``Property UNDECIDED.  Time = 400.17 sec``
+     - RESULT6
+   * - 24
+     - spine
+     - SIZE24
+     - ``dprove -r -T 600``
+     - RESULT24
+     - TIME24
+   * - 17, 23, 29
+     - spine
+     - not built
+     - none
+     - not run: the time ran out before their miters were built
+     -
+
+Mutant 7 is proved. Latch correspondence found every flip-flop of the
+mutated lane equal to its twin in 15 induction steps, so the held
+``filling`` never changes a value that leaves lane 4 or its SRAMs. This
+agrees with the reason that mutants-04 gave.
+
+The difference checks on caught mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - scope
+     - caught by
+     - result line
+     - time
+   * - 93, the compare of set 1 in ``holds`` held at 0
+     - lane 4
+     - ``coefficients``
+     - RESULT93
+     - TIME93
+   * - 21, lane 4 detector 3's ``partial_q[43]`` held at 0
+     - lane 4
+     - ``offsets``
+     - RESULT21
+     - TIME21
+   * - 8, lane 6's SRAM 0 chip enable held at 1
+     - lane 6 (the lane 4 script with lane 6 kept)
+     - ``coefficients``
+     - RESULT8
+     - TIME8
+   * - 4, ``~upper_in_use`` held at 0 in ``request_live``
+     - spine
+     - ``rail``
+     - RESULT4
+     - TIME4
+   * - 14, ``u_ahb_bridge.core_error`` held at 0
+     - spine
+     - ``modes``
+     - RESULT14
+     - TIME14
+
+A lane does not take a window until its store has filled both SRAMs, 256
+cycles after its reset, so a mutant in a detector or in the set choice
+shows only after some 260 cycles. That is far beyond the 20 frames of BMC
+in ``dprove``, and 93 and 21 gave no difference in them.
+
+What failed or was not checked
+------------------------------
+
+- Mutants 6, 17, 23, 24 and 29 are not proved. They stay listed as misses
+  with the reasons of runs/mutants-04.rst, which are not proofs. For 6 the
+  latch correspondence keeps almost every flip-flop of the spine apart
+  from its twin, because the mutation reaches most of the spine's state
+  (the distributor drives the column registers, the merge's records and the
+  lanes' commands), and property directed reachability did not close in
+  400 s. The next attempt should cut the spine further: the distributor
+  alone, with the delimiter for 24 and the register file with its reset
+  copies for 17, which needs the module boundaries that ``mutated.v`` no
+  longer has, for example by matching its flip-flops to the named ones in
+  ``rtl.json`` of the same folder.
+- The check of each scope on a caught mutant is complete only where the
+  table above shows ``NOT EQUIVALENT``.
+- The start state is all zeros. A start from random values, equal on both
+  sides, was not tried, because a miter of two separate copies would start
+  them apart.
+- Comparing the next state of every cut flip-flop is stronger than
+  comparing a lane's ports, so a difference that the lane's own logic masks
+  could be reported where there is none. No such report was seen.
+- ``scan_en`` and ``test_mode`` were held at 0, so scan shift is not covered.
