@@ -100,42 +100,42 @@ not run from end to end.
    * - mutant
      - scope
      - miter (inputs, flip-flops, AND nodes)
-     - engine and limits
-     - result line
+     - result line of ``dprove -v -r -T 600``
      - time
    * - 7
      - lane 4
      - 125,446, 31,613, 444,081
-     - ``dprove -r`` (no retiming), BMC 20 frames, induction depth 4
      - ``Latch-corr (I= 15): Latches = 0. Nodes = 0.`` then ``Networks are
        equivalent.``
      - 16 s
+   * - 24
+     - spine
+     - 129,165, 24,293, 312,477
+     - ``K-step (K= 1,I= 51): Latches = 0. Nodes = 0.`` then ``Networks are
+       equivalent.``
+     - 771 s
    * - 6
      - spine
      - 129,165, 24,293, 312,477
-     - ``dprove -r -T 600``, and beside it ``&scorr`` then ``pdr -T 400``
-     - BMC ``No output failed in 19 frames``; ``&scorr`` removed 396 of
-       24,293 flip-flops; ``pdr``: ``Property UNDECIDED.  Time = 400.17 sec``
-     - RESULT6
-   * - 24
-     - spine
-     - SIZE24
-     - ``dprove -r -T 600``
-     - RESULT24
-     - TIME24
+     - none: BMC ``No output failed in 19 frames``, then stopped by the
+       1,200 s limit. Beside it, ``&scorr`` removed 396 of 24,293 flip-flops
+       and ``pdr -T 400`` gave ``Property UNDECIDED.``
+     - over 1,200 s
    * - 17, 23, 29
      - spine
-     - not built
-     - none
-     - not run: the time ran out before their miters were built
+     - RESULT172329
+     - RESULT172329B
      -
 
 Mutant 7 is proved. Latch correspondence found every flip-flop of the
-mutated lane equal to its twin in 15 induction steps, so the held
-``filling`` never changes a value that leaves lane 4 or its SRAMs. This
-agrees with the reason that mutants-04 gave.
+mutated lane equal to its twin, so the held ``filling`` never changes a
+value that leaves lane 4 or reaches its SRAMs. Mutant 24 is proved by
+induction of depth 1 after latch correspondence, fraiging and retiming:
+the inverted position of ``below_early`` never changes what the delimiter
+counts or any other compared signal. Both agree with the reasons of
+runs/mutants-04.rst.
 
-The difference checks on caught mutants:
+The difference checks on caught mutants, with the same scripts:
 
 .. list-table::
    :header-rows: 1
@@ -145,33 +145,38 @@ The difference checks on caught mutants:
      - caught by
      - result line
      - time
+   * - 8, lane 6's SRAM 0 chip enable held at 1
+     - lane 6 (the lane 4 script with lane 6 kept)
+     - ``coefficients``
+     - ``Output 0 of miter ... was asserted in frame 0.`` ``Networks are not
+       equivalent.``
+     - 1 s
+   * - 14, ``u_ahb_bridge.core_error`` held at 0
+     - spine
+     - ``modes``
+     - ``Output 0 of miter ... was asserted in frame 10.`` ``Networks are
+       not equivalent.``
+     - 2 s
    * - 93, the compare of set 1 in ``holds`` held at 0
      - lane 4
      - ``coefficients``
-     - RESULT93
-     - TIME93
+     - none: BMC ``No output failed in 16 frames``, then stopped by the
+       1,200 s limit
+     - over 1,200 s
    * - 21, lane 4 detector 3's ``partial_q[43]`` held at 0
      - lane 4
      - ``offsets``
      - RESULT21
      - TIME21
-   * - 8, lane 6's SRAM 0 chip enable held at 1
-     - lane 6 (the lane 4 script with lane 6 kept)
-     - ``coefficients``
-     - RESULT8
-     - TIME8
    * - 4, ``~upper_in_use`` held at 0 in ``request_live``
      - spine
      - ``rail``
-     - RESULT4
-     - TIME4
-   * - 14, ``u_ahb_bridge.core_error`` held at 0
-     - spine
-     - ``modes``
-     - RESULT14
-     - TIME14
+     - none: BMC ``No output failed in 14 frames``, then stopped by the
+       900 s limit
+     - over 900 s
 
-A lane does not take a window until its store has filled both SRAMs, 256
+So both scopes are seen to fail on a caught mutant, the spine on 14 and the
+lane scope on 8. A lane does not take a window until its store has filled both SRAMs, 256
 cycles after its reset, so a mutant in a detector or in the set choice
 shows only after some 260 cycles. That is far beyond the 20 frames of BMC
 in ``dprove``, and 93 and 21 gave no difference in them.
@@ -179,19 +184,19 @@ in ``dprove``, and 93 and 21 gave no difference in them.
 What failed or was not checked
 ------------------------------
 
-- Mutants 6, 17, 23, 24 and 29 are not proved. They stay listed as misses
+- Mutants 6, 17, 23 and 29 are not proved. They stay listed as misses
   with the reasons of runs/mutants-04.rst, which are not proofs. For 6 the
   latch correspondence keeps almost every flip-flop of the spine apart
   from its twin, because the mutation reaches most of the spine's state
   (the distributor drives the column registers, the merge's records and the
   lanes' commands), and property directed reachability did not close in
   400 s. The next attempt should cut the spine further: the distributor
-  alone, with the delimiter for 24 and the register file with its reset
-  copies for 17, which needs the module boundaries that ``mutated.v`` no
+  alone, and the register file with its reset copies for 17, which needs the module boundaries that ``mutated.v`` no
   longer has, for example by matching its flip-flops to the named ones in
   ``rtl.json`` of the same folder.
-- The check of each scope on a caught mutant is complete only where the
-  table above shows ``NOT EQUIVALENT``.
+- The lane 4 scope was seen to fail only through the lane 6 copy of its
+  script (mutant 8), whose difference is at an SRAM pin. No caught mutant
+  inside lane 4 gave a difference within the limits.
 - The start state is all zeros. A start from random values, equal on both
   sides, was not tried, because a miter of two separate copies would start
   them apart.

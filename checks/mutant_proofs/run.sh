@@ -45,9 +45,10 @@ grep -v '^#' $here/proofs.txt | awk '{print $1}' | xargs -P $jobs -I{} bash -c '
 status=0
 while read number scope expect; do
   case $number in "#"*|"") continue ;; esac
-  result=$(cat $out/$number/result)
+  result=$(cat $out/$number/result 2> /dev/null || echo "not run")
   case "$expect:$result" in
     proved:"Networks are equivalent"*) verdict=PASS ;;
+    differs:"Networks are not equivalent"*) verdict=PASS ;;
     differs:"Networks are NOT EQUIVALENT"*) verdict=PASS ;;
     *) verdict=FAIL; status=1 ;;
   esac
