@@ -70,11 +70,14 @@ Start state and held inputs:
 The miter is made by Yosys (``miter -equiv``), identical logic of the two
 sides is merged, compares of merged nets are tied off
 (``checks/mutant_proofs/prune.py``), and the rest is written as AIGER and
-given to ABC's ``dprove`` (BMC to 20 frames, induction to depth 4, signal
-correspondence, interpolation and property directed reachability with a
-600 s limit). A mutant counts as proved only on ``Networks are
-equivalent``. ``NOT EQUIVALENT`` is a difference, and anything else, a time
-out included, is undecided and fails.
+given to ABC's ``dprove -r`` (BMC to 20 frames, latch correspondence,
+fraiging, min-register retiming, induction to depth 4, interpolation and
+property directed reachability with a 600 s limit). Forward retiming is
+switched off with ``-r``, because on the lane 4 miter it did not finish in
+several minutes while the rest proved mutant 7 in 16 s. A mutant counts as
+proved only on ``Networks are equivalent``. ``Networks are not
+equivalent`` is a difference, and anything else, a time out included, is
+undecided and fails.
 
 The driver is ``checks/mutant_proofs/run.sh [mutant folder] [jobs]``; the
 folder defaults to ``build/signoff/mlse_top/mutants``. It exits non-zero
@@ -86,13 +89,16 @@ Results
 
 The runs below were made on the mutant folder of signoff-top-03
 (``/var/cache/wildspitze-build/signoff/mlse_top/mutants``), at commit
-ce1655f and the driver changes after it. Preparing ``mutated.v`` took
+ce1655f and the driver changes after it. ``dprove`` was given 900 s
+(1,200 s for 6 and 93) instead of the driver's 3,600 s. Preparing ``mutated.v`` took
 32 s, the shared design 3.5 min and 3.4 GB, each scope about 10 s. Each
 miter then took about 1 min, the tie-off about 1 min, and the AIGER step 4
 to 5 min at 4 to 4.6 GB. The proofs were run one by one through the same
 steps as ``run.sh``, several at a time on 4 cores, because a whole run of
 the driver does not fit in the time that was left. ``run.sh`` itself was
-not run from end to end.
+not run from end to end. The miter of mutant 7 was built before the lanes'
+root enables became ports of their own, when lane 4's enable came from a
+cut spine flip-flop and so was just as free.
 
 .. list-table::
    :header-rows: 1
@@ -121,10 +127,17 @@ not run from end to end.
        1,200 s limit. Beside it, ``&scorr`` removed 396 of 24,293 flip-flops
        and ``pdr -T 400`` gave ``Property UNDECIDED.``
      - over 1,200 s
-   * - 17, 23, 29
+   * - 17, 29
      - spine
-     - RESULT172329
-     - RESULT172329B
+     - 129,165, about 24,290, about 312,470
+     - none yet: BMC ``No output failed in 13 frames`` (17) and ``in 19
+       frames`` (29); both were still in ``dprove`` when this record was
+       written
+     -
+   * - 23
+     - spine
+     - not built
+     - not run, for lack of time
      -
 
 Mutant 7 is proved. Latch correspondence found every flip-flop of the
@@ -166,8 +179,9 @@ The difference checks on caught mutants, with the same scripts:
    * - 21, lane 4 detector 3's ``partial_q[43]`` held at 0
      - lane 4
      - ``offsets``
-     - RESULT21
-     - TIME21
+     - none: BMC ``No output failed in 13 frames``, then stopped by the
+       900 s limit
+     - over 900 s
    * - 4, ``~upper_in_use`` held at 0 in ``request_live``
      - spine
      - ``rail``
