@@ -4,7 +4,7 @@ Proofs of the top's surviving mutants, first round
 The top's sign-off run signoff-top-03 left mutants 5, 6, 7, 17, 23, 24 and
 29 of the draw over all modules as survivors, and the command did not try
 them for differences that no output uses because the design is too large.
-Mutant 5 is reachable and is answered by a test. The other six are to be
+Mutant 5 is reachable and is treated apart. The other six are to be
 proved, each by a miter of the design with and without its mutation.
 
 Method
@@ -87,18 +87,17 @@ shows a difference.
 Results
 -------
 
-The runs below were made on the mutant folder of signoff-top-03
-(``/var/cache/wildspitze-build/signoff/mlse_top/mutants``), at commit
-ce1655f and the driver changes after it. ``dprove`` was given 900 s
-(1,200 s for 6 and 93) instead of the driver's 3,600 s. Preparing ``mutated.v`` took
-32 s, the shared design 3.5 min and 3.4 GB, each scope about 10 s. Each
-miter then took about 1 min, the tie-off about 1 min, and the AIGER step 4
-to 5 min at 4 to 4.6 GB. The proofs were run one by one through the same
-steps as ``run.sh``, several at a time on 4 cores, because a whole run of
-the driver does not fit in the time that was left. ``run.sh`` itself was
-not run from end to end. The miter of mutant 7 was built before the lanes'
-root enables became ports of their own, when lane 4's enable came from a
-cut spine flip-flop and so was just as free.
+The runs below were made on the mutant folder that signoff-top-03 left, at
+commit ce1655f and the driver changes after it. ``dprove`` was given 900 s
+(1,200 s for 6 and 93) instead of the driver's 3,600 s. Preparing
+``mutated.v`` took 32 s, the shared design 3.5 min and 3.4 GB, each scope
+about 10 s. Each miter then took about 1 min, the tie-off about 1 min, and the
+AIGER step 4 to 5 min at 4 to 4.6 GB. The proofs were run one by one through
+the same steps as ``run.sh``, several at a time on 4 cores, because a whole
+run of the driver does not fit in the time that was left. ``run.sh`` itself
+was not run from end to end. The miter of mutant 7 was built before the lanes'
+root enables became ports of their own, when lane 4's enable came from a cut
+spine flip-flop and so was just as free.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +144,8 @@ mutated lane equal to its twin, so the held ``filling`` never changes a
 value that leaves lane 4 or reaches its SRAMs. Mutant 24 is proved by
 induction of depth 1 after latch correspondence, fraiging and retiming:
 the inverted position of ``below_early`` never changes what the delimiter
-counts or any other compared signal. Both agree with the reasons of
-runs/mutants-04.rst.
+counts or any other compared signal. Both agree with the reasons given in
+Mutants, fourth round, under Survivors without a test.
 
 The difference checks on caught mutants, with the same scripts:
 
@@ -190,24 +189,25 @@ The difference checks on caught mutants, with the same scripts:
      - over 900 s
 
 So both scopes are seen to fail on a caught mutant, the spine on 14 and the
-lane scope on 8. A lane does not take a window until its store has filled both SRAMs, 256
-cycles after its reset, so a mutant in a detector or in the set choice
-shows only after some 260 cycles. That is far beyond the 20 frames of BMC
-in ``dprove``, and 93 and 21 gave no difference in them.
+lane scope on 8. A lane does not take a window until its store has filled both
+SRAMs, 256 cycles after its reset, so a mutant in a detector or in the set
+choice shows only after some 260 cycles. That is far beyond the 20 frames of
+BMC in ``dprove``, and 93 and 21 gave no difference in them.
+
 
 What failed or was not checked
 ------------------------------
 
-- Mutants 6, 17, 23 and 29 are not proved. They stay listed as misses
-  with the reasons of runs/mutants-04.rst, which are not proofs. For 6 the
-  latch correspondence keeps almost every flip-flop of the spine apart
-  from its twin, because the mutation reaches most of the spine's state
-  (the distributor drives the column registers, the merge's records and the
-  lanes' commands), and property directed reachability did not close in
-  400 s. The next attempt should cut the spine further: the distributor
-  alone, and the register file with its reset copies for 17, which needs the module boundaries that ``mutated.v`` no
-  longer has, for example by matching its flip-flops to the named ones in
-  ``rtl.json`` of the same folder.
+- Mutants 6, 17, 23 and 29 are not proved. They stay listed as misses with the
+  reasons given in Mutants, fourth round, which are not proofs. For 6 the
+  latch correspondence keeps almost every flip-flop of the spine apart from
+  its twin, because the mutation reaches most of the spine's state (the
+  distributor drives the column registers, the merge's records and the lanes'
+  commands), and property directed reachability did not close in 400 s. The
+  next attempt should cut the spine further, to the distributor alone and to
+  the register file with its reset copies for 17. That needs the module
+  boundaries that ``mutated.v`` no longer has, for example by matching its
+  flip-flops to the named ones in ``rtl.json`` of the same folder.
 - The lane 4 scope was seen to fail only through the lane 6 copy of its
   script (mutant 8), whose difference is at an SRAM pin. No caught mutant
   inside lane 4 gave a difference within the limits.
@@ -215,6 +215,7 @@ What failed or was not checked
   sides, was not tried, because a miter of two separate copies would start
   them apart.
 - Comparing the next state of every cut flip-flop is stronger than
-  comparing a lane's ports, so a difference that the lane's own logic masks
-  could be reported where there is none. No such report was seen.
+  comparing a lane's ports, so a difference that the lane's own logic
+  masks only in the states that it reaches could be reported where there
+  is none. No such report was seen.
 - ``scan_en`` and ``test_mode`` were held at 0, so scan shift is not covered.
