@@ -126,12 +126,17 @@ spine flip-flop and so was just as free.
        1,200 s limit. Beside it, ``&scorr`` removed 396 of 24,293 flip-flops
        and ``pdr -T 400`` gave ``Property UNDECIDED.``
      - over 1,200 s
-   * - 17, 29
+   * - 17
      - spine
-     - 129,165, about 24,290, about 312,470
-     - none yet: BMC ``No output failed in 13 frames`` (17) and ``in 19
-       frames`` (29); both were still in ``dprove`` when this record was
-       written
+     - 129,165, 24,293, 312,478
+     - ``K-step (K= 1,I= 50): Latches = 0. Nodes = 0.`` then ``Networks are
+       equivalent.``
+     - 682 s
+   * - 29
+     - spine
+     - 129,165, 24,293, 312,477
+     - none yet: BMC ``No output failed in 19 frames``; still in ``dprove``
+       near its 900 s limit when this record was written
      -
    * - 23
      - spine
@@ -141,10 +146,11 @@ spine flip-flop and so was just as free.
 
 Mutant 7 is proved. Latch correspondence found every flip-flop of the
 mutated lane equal to its twin, so the held ``filling`` never changes a
-value that leaves lane 4 or reaches its SRAMs. Mutant 24 is proved by
+value that leaves lane 4 or reaches its SRAMs. Mutants 24 and 17 are proved by
 induction of depth 1 after latch correspondence, fraiging and retiming:
 the inverted position of ``below_early`` never changes what the delimiter
-counts or any other compared signal. Both agree with the reasons given in
+counts or any other compared signal, and the false acknowledge of 17 under
+the spine reset never reaches the register file's state. Both agree with the reasons given in
 Mutants, fourth round, under Survivors without a test.
 
 The difference checks on caught mutants, with the same scripts:
@@ -198,14 +204,13 @@ BMC in ``dprove``, and 93 and 21 gave no difference in them.
 What failed or was not checked
 ------------------------------
 
-- Mutants 6, 17, 23 and 29 are not proved. They stay listed as misses with the
+- Mutants 6, 23 and 29 are not proved. They stay listed as misses with the
   reasons given in Mutants, fourth round, which are not proofs. For 6 the
   latch correspondence keeps almost every flip-flop of the spine apart from
   its twin, because the mutation reaches most of the spine's state (the
   distributor drives the column registers, the merge's records and the lanes'
   commands), and property directed reachability did not close in 400 s. The
-  next attempt should cut the spine further, to the distributor alone and to
-  the register file with its reset copies for 17. That needs the module
+  next attempt should cut the spine further, to the distributor alone. That needs the module
   boundaries that ``mutated.v`` no longer has, for example by matching its
   flip-flops to the named ones in ``rtl.json`` of the same folder.
 - The lane 4 scope was seen to fail only through the lane 6 copy of its
