@@ -135,9 +135,9 @@ spine flip-flop and so was just as free.
    * - 29
      - spine
      - 129,165, 24,293, 312,477
-     - none yet: BMC ``No output failed in 19 frames``; still in ``dprove``
-       near its 900 s limit when this record was written
-     -
+     - none: BMC ``No output failed in 19 frames``, then stopped by the
+       900 s limit
+     - over 900 s
    * - 23
      - spine
      - not built
@@ -150,8 +150,9 @@ value that leaves lane 4 or reaches its SRAMs. Mutants 24 and 17 are proved by
 induction of depth 1 after latch correspondence, fraiging and retiming:
 the inverted position of ``below_early`` never changes what the delimiter
 counts or any other compared signal, and the false acknowledge of 17 under
-the spine reset never reaches the register file's state. Both agree with the reasons given in
-Mutants, fourth round, under Survivors without a test.
+the spine reset never reaches the register file's state. All three agree
+with the reasons given in Mutants, fourth round, under Survivors without a
+test.
 
 The difference checks on caught mutants, with the same scripts:
 
@@ -210,9 +211,9 @@ What failed or was not checked
   its twin, because the mutation reaches most of the spine's state (the
   distributor drives the column registers, the merge's records and the lanes'
   commands), and property directed reachability did not close in 400 s. The
-  next attempt should cut the spine further, to the distributor alone. That needs the module
-  boundaries that ``mutated.v`` no longer has, for example by matching its
-  flip-flops to the named ones in ``rtl.json`` of the same folder.
+  next attempt should cut the spine further, to the distributor alone.
+  That needs the module boundaries that ``mutated.v`` no longer has, for
+  example by matching its flip-flops to the named ones in ``rtl.json`` of the same folder.
 - The lane 4 scope was seen to fail only through the lane 6 copy of its
   script (mutant 8), whose difference is at an SRAM pin. No caught mutant
   inside lane 4 gave a difference within the limits.
