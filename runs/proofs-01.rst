@@ -213,7 +213,8 @@ What failed or was not checked
   commands), and property directed reachability did not close in 400 s. The
   next attempt should cut the spine further, to the distributor alone.
   That needs the module boundaries that ``mutated.v`` no longer has, for
-  example by matching its flip-flops to the named ones in ``rtl.json`` of the same folder.
+  example by matching its flip-flops to the named ones in ``rtl.json`` of
+  the same folder.
 - The lane 4 scope was seen to fail only through the lane 6 copy of its
   script (mutant 8), whose difference is at an SRAM pin. No caught mutant
   inside lane 4 gave a difference within the limits.
