@@ -190,6 +190,15 @@ review-misses:
 map-condition:
 	MAP_CONDITION_BUILD=build/map_condition tests/map_condition.sh
 
+# Miters of the top's surviving mutants against the design without them,
+# from the mutant folder of the top's whole run (proofs-01). It fails until
+# every listed survivor is proved and every listed caught mutant shows a
+# difference. Each proof takes up to 5 GB.
+MUTANT_FOLDER ?= build/signoff/mlse_top/mutants
+.PHONY: mutant-proofs
+mutant-proofs:
+	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1
+
 # the reset and crossing runs from a random initial state, five seeds
 .PHONY: random-start
 random-start:

@@ -662,3 +662,13 @@ count.
      - lane bench as own bench: 28 of 30 (93.3%), control 18 of 20 (90%),
        lines 99.0%, branches 96.5% (fn4)
      - mutants-05.rst
+   * - proofs-01
+     - top
+     - miters of the surviving mutants
+     -
+     -
+     -
+     -
+     -
+     - 7, 17 and 24 proved to change no output; 6 and 29 undecided; 23 not run
+     - proofs-01.rst
