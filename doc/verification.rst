@@ -676,7 +676,8 @@ Mutant survivors
 
 The mutant check draws from the RTL as synthesis reads it, so a survivor may
 change a signal that no port shows. Each survivor below has no test, for the
-reason given. None of these reasons is proved. The lane's rows are those of
+reason given. None of these reasons is proved, except where the top's table
+below says so. The lane's rows are those of
 the lane's own bench in run record mutants-05. The top's rows of mutants
 inside a lane (top 7, 91, 101, 103 and 104) come from the draws of run
 record mutants-04, on the sample buffer of 26 slots, and the other top rows
@@ -780,6 +781,50 @@ read port in lane 7) is caught by the near-tie phase of ``offsets``
        when it is later than the new window's own result, which the
        detector order of one lane makes rare. A copy with the change passes
        the same six runs as top 6. Open.
+
+The top's draw of signoff-top-03, which ``make ci`` draws again, leaves six
+survivors once ``offsets`` catches mutant 5. Each was tried by a miter of the
+command's mutated netlist with and without that one mutation, in the
+smallest scope that the netlist's flip-flops allow, from a reset of the
+minimum length and with every other input free (``make mutant-proofs``, run
+record proofs-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - scope
+     - result
+   * - 6
+     - the distributor's choice of a free set ignores which set is pending
+     - spine, lanes cut
+     - undecided after 1,200 s; a listed miss
+   * - 7
+     - lane 4's fill flag held at 1 in the statement that ends the fill
+     - lane 4, SRAMs cut
+     - proved to change no output
+   * - 17
+     - bit 6 of the reset value of the coefficient acknowledge register
+     - spine, lanes cut
+     - proved to change no output
+   * - 23
+     - bit 3 of the power controller's state held at 0 in the compare of its
+       reset step
+     - spine, lanes cut
+     - proved to change no output
+   * - 24
+     - the early-position test of the delimiter search inverted
+     - spine, lanes cut
+     - proved to change no output
+   * - 29
+     - bit 3 of the previous set-free time inverted in the distributor
+     - spine, lanes cut
+     - undecided after 900 s; a listed miss
+
+The command's own analysis of survivors does not finish on the top, so
+these miters stand in for it. A survivor that is neither caught nor proved
+stays a listed miss in the pending list.
 
 Not covered
 -----------

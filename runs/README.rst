@@ -670,5 +670,5 @@ count.
      -
      -
      -
-     - 7, 17 and 24 proved to change no output; 6 and 29 undecided; 23 not run
+     - 7, 17, 23 and 24 proved to change no output; 6 and 29 undecided
      - proofs-01.rst

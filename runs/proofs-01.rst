@@ -140,11 +140,15 @@ spine flip-flop and so was just as free.
      - over 900 s
    * - 23
      - spine
-     - not built
-     - not run, for lack of time
-     -
+     - 129,165, 24,293, 312,478
+     - ``Latch-corr (I= 32): Latches = 0. Nodes = 0.`` then ``Networks are
+       equivalent.`` (``dprove -v -r -T 2400``, run after the others)
+     - 11 s
 
-Mutant 7 is proved. Latch correspondence found every flip-flop of the
+Mutant 23 is proved in the same way as 7: latch correspondence finds every
+flip-flop of the mutated spine equal to its twin, so the held state bit in
+the compare of the reset step never changes the power controller's next
+state. Mutant 7 is proved. Latch correspondence found every flip-flop of the
 mutated lane equal to its twin, so the held ``filling`` never changes a
 value that leaves lane 4 or reaches its SRAMs. Mutants 24 and 17 are proved by
 induction of depth 1 after latch correspondence, fraiging and retiming:
@@ -205,7 +209,7 @@ BMC in ``dprove``, and 93 and 21 gave no difference in them.
 What failed or was not checked
 ------------------------------
 
-- Mutants 6, 23 and 29 are not proved. They stay listed as misses with the
+- Mutants 6 and 29 are not proved. They stay listed as misses with the
   reasons given in Mutants, fourth round, which are not proofs. For 6 the
   latch correspondence keeps almost every flip-flop of the spine apart from
   its twin, because the mutation reaches most of the spine's state (the
