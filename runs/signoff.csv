@@ -1,10 +1,5 @@
 name,figure,value
-mlse_lane,bench_clean_decision_errors,0
-mlse_lane,bench_clean_errors_after_first_window,0
-mlse_lane,bench_cycles,5545
-mlse_lane,bench_decided_bits_per_cycle,48
-mlse_lane,bench_decided_bits_per_cycle_25g,24
-mlse_lane,bench_noisy_decision_errors,2092
+mlse_lane,bench_cycles,3988
 mlse_lane,cell_area_um2,12206.1
 mlse_lane,core_area_um2,21716.7
 mlse_lane,die_area_um2,22519.5
@@ -12,7 +7,7 @@ mlse_lane,excepted_endpoints,0
 mlse_lane,exceptions,3
 mlse_lane,hold_slack_ns,0.009551
 mlse_lane,period_ns,0.9645
-mlse_lane,power_mw,24.5707
+mlse_lane,power_mw,30.8388
 mlse_lane,setup_slack_ns,0.032194
 mlse_lane,synth_cells,63152
 mlse_lane,timed_endpoints,66598
