@@ -109,6 +109,14 @@ module mlse_map_study;
     mode50 = map.mode == 50;
     model = new();
     model.max_messages = $test$plusargs("notes") ? 30 : 0;
+
+    // The core counts the frame from the first valid word after its reset, so the model is taken
+    // through a reset before the frame's first word.
+    for (int e = 0; e < 4 + RELEASE_EDGES; e++) begin
+      dec_word_t none;
+      none = '0;
+      model.clock(e >= 4, 0, 0, '0, 0, 0, 0, '0, 0, none, 0, 0);
+    end
     for (int p = 0; p < 4; p++)
       model.pattern[p] = PATTERNS[p];
     model.tolerance = {4{4'(TOLERANCE)}};
