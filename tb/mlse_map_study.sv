@@ -8,6 +8,17 @@ module mlse_map_study;
   bit clean;
   bit ideal;
   int seed;
+  bit timing_only;
+
+  // lane and distributor resources, release 1.0 unless given
+  int windows_in_flight;
+  int sets;
+  int slots;
+  int entries;
+  int order_places;
+  bit idle_write_back;
+  bit slow_merge;
+
   int ideal_rows[256][8];
   bit ideal_known[256];
 
@@ -23,6 +34,11 @@ module mlse_map_study;
   int later_errors;
   int first_windows;
   int ideal_errors;
+  int total_moved;
+  int peak_in_flight;
+  int peak_sets;
+  int peak_entries;
+  int peak_records;
 
   function automatic void fail(string text);
     $display("STUDY FAIL %s", text);
@@ -104,6 +120,7 @@ module mlse_map_study;
     int first;
     int fixed;
     int bits;
+    int moved;
     bit seen[string];
 
     mode50 = map.mode == 50;
@@ -117,6 +134,14 @@ module mlse_map_study;
       none = '0;
       model.clock(e >= 4, 0, 0, '0, 0, 0, 0, '0, 0, none, 0, 0);
     end
+    model.windows_in_flight = windows_in_flight;
+    model.sets = sets;
+    model.slots = slots;
+    model.entries = entries;
+    model.order_places = order_places;
+    model.idle_write_back = idle_write_back;
+    model.slow_merge = slow_merge;
+    model.decide = !timing_only;
     for (int p = 0; p < 4; p++)
       model.pattern[p] = PATTERNS[p];
     model.tolerance = {4{4'(TOLERANCE)}};
@@ -137,7 +162,8 @@ module mlse_map_study;
       reference_c sent;
       plan = new();
       plan.onu = 8'(map.onus[i]);
-      plan.start = map.starts[i];
+      plan.start = map.starts[i] + (map.frames[i] > 0 ? 48 * map.frame_words[map.frames[i] - 1] : 0);
+      plan.shift = map.shifts[i];
       plan.length = map.lengths[i];
       plan.first_line = pick.below(2);
       plan.data = new[plan.length];
@@ -151,18 +177,29 @@ module mlse_map_study;
       model.reference_queue.push_back(sent);
     end
 
-    // the port's clock edges: every entry is offered from the first cycle
+    // The port's clock edges. Every entry is offered from the first cycle, and those of a later frame
+    // from the cycle after its frame sync.
     entry = 0;
     for (int m = 0; m < map.words;) begin
       bit valid;
       bit [52:0] data;
       bit offered;
+      bit sync;
+      int frame_now;
       dec_word_t none;
       valid = mode50 || model.cycle % 2 == 1;
-      offered = entry < map.onus.size();
+      frame_now = 0;
+      sync = m == 0;
+      foreach (map.frame_words[f]) begin
+        if (m == map.frame_words[f])
+          sync = 1;
+        if (m > map.frame_words[f])
+          frame_now = f + 1;
+      end
+      offered = entry < map.onus.size() && map.frames[entry] <= frame_now;
       data = offered ? {20'(map.lengths[entry]), 23'(map.starts[entry]), 2'd0, 8'(map.onus[entry])} : '0;
       none = '0;
-      model.clock(1, 0, valid, valid ? frame.word(m) : '0, valid && m == 0, offered, 1, data, 0, none, mode50,
+      model.clock(1, 0, valid, valid ? frame.word(m) : '0, valid && sync, offered, 1, data, 0, none, mode50,
                   mode50);
       if (offered)
         entry++;
@@ -178,6 +215,7 @@ module mlse_map_study;
     first = 0;
     fixed = 0;
     bits = 0;
+    moved = 0;
     foreach (model.history[h]) begin
       burst_c b;
       bit previous_fixed;
@@ -187,6 +225,8 @@ module mlse_map_study;
         fail($sformatf("map %0d: %s not decoded (kind %0d)", map.number, b.describe(), b.kind));
         continue;
       end
+      if (b.payload_start != b.start + map.shifts[h] + DELIMITER)
+        moved++;
       previous_valid = 0;
       foreach (b.windows[k]) begin
         window_c w;
@@ -194,7 +234,7 @@ module mlse_map_study;
         int window_errors;
         w = b.windows[k];
         windows++;
-        if (w.lost || w.dropped) begin
+        if (w.lost || w.dropped || timing_only) begin
           previous_valid = 0;
           continue;
         end
@@ -229,9 +269,12 @@ module mlse_map_study;
 `endif
       end
     end
-    $display("STUDY map %0d mode %0d payloads %0d windows %0d lost %0d dropped %0d bits %0d errors %0d later %0d fixed %0d records %0d %0d doubts %0d",
-             map.number, map.mode, map.onus.size(), windows, model.windows_lost, model.windows_dropped, bits, errors,
-             later, fixed, model.order_peak[0], model.order_peak[1], model.condition5_doubts);
+    $write("STUDY map %0d mode %0d payloads %0d windows %0d lost %0d dropped %0d bits %0d errors %0d later %0d",
+           map.number, map.mode, map.onus.size(), windows, model.windows_lost, model.windows_dropped, bits, errors,
+           later);
+    $display(" fixed %0d records %0d %0d doubts %0d in_flight %0d sets %0d entries %0d moved %0d", fixed,
+             model.order_peak[0], model.order_peak[1], model.condition5_doubts, model.peak_in_flight, model.peak_sets,
+             model.peak_entries, moved);
     maps++;
     if (model.windows_lost + model.windows_dropped > 0)
       maps_with_loss++;
@@ -244,6 +287,15 @@ module mlse_map_study;
     later_errors += later;
     first_windows += first;
     ideal_errors += fixed;
+    total_moved += moved;
+    if (model.peak_in_flight > peak_in_flight)
+      peak_in_flight = model.peak_in_flight;
+    if (model.peak_sets > peak_sets)
+      peak_sets = model.peak_sets;
+    if (model.peak_entries > peak_entries)
+      peak_entries = model.peak_entries;
+    if (model.order_peak[slow_merge] > peak_records)
+      peak_records = model.order_peak[slow_merge];
   endtask
 
   // One lane offered full windows of one ONU at a word offset, each at the first cycle that
@@ -293,6 +345,25 @@ module mlse_map_study;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     clean = $test$plusargs("clean");
+    timing_only = $test$plusargs("timing");
+    if (!$value$plusargs("windows=%d", windows_in_flight))
+      windows_in_flight = WINDOWS_IN_FLIGHT;
+    if (!$value$plusargs("sets=%d", sets))
+      sets = SETS;
+    if (!$value$plusargs("slots=%d", slots))
+      slots = SLOTS;
+    if (!$value$plusargs("entries=%d", entries))
+      entries = DECISION_ENTRIES;
+    if (!$value$plusargs("places=%d", order_places))
+      order_places = ORDER_LIMIT + 4;
+    idle_write_back = $test$plusargs("write_back");
+    slow_merge = $test$plusargs("slow_merge");
+    if (windows_in_flight < 2 || windows_in_flight > 16 || sets < 1 || sets > SETS_MAX || slots < 13 ||
+        entries < 8 || order_places < 5) begin
+      fail($sformatf("resources out of range: windows %0d sets %0d slots %0d entries %0d places %0d",
+                     windows_in_flight, sets, slots, entries, order_places));
+      $finish;
+    end
     ideal = $value$plusargs("ideal=%s", rows);
     if (ideal && !read_rows(rows)) begin
       fail($sformatf("coefficient rows %s cannot be read", rows));
@@ -325,6 +396,10 @@ module mlse_map_study;
              total_windows, total_lost, total_dropped, total_doubts);
     $display("STUDY total bits %0d errors %0d first_lane_onu_windows %0d errors_after_first %0d fixed_errors %0d",
              total_bits, total_errors, first_windows, later_errors, ideal_errors);
+    $write("STUDY resources windows %0d sets %0d slots %0d entries %0d places %0d write_back %0b slow_merge %0b",
+           windows_in_flight, sets, slots, entries, order_places, idle_write_back, slow_merge);
+    $display(" peaks in_flight %0d sets %0d entries %0d records %0d moved %0d", peak_in_flight, peak_sets,
+             peak_entries, peak_records, total_moved);
     $finish;
   end
 

@@ -7,7 +7,9 @@ package mlse_model_pkg;
   localparam int WINDOW = 512;
   localparam int SLOTS = 26;
   localparam int LANES = 8;
+  localparam int WINDOWS_IN_FLIGHT = 3;
   localparam int SETS = 2;
+  localparam int SETS_MAX = 8;
   localparam int DECISION_ENTRIES = 24;
   localparam int ORDER_LIMIT = 48;
   localparam int DELIMITER = 32;
@@ -447,17 +449,15 @@ package mlse_model_pkg;
   class lane_c;
     int number;
     bit usable;
-    window_c newest;
-    window_c second;
-    window_c third;
+    window_c recent[$];
     int detector_free[4];
     int coef_ready;
     int done_last;
     window_c holding[$];
-    int set_onu[SETS];
-    bit set_row[SETS];
-    int set_assigned[SETS];
-    window_c set_last[SETS];
+    int set_onu[SETS_MAX];
+    bit set_row[SETS_MAX];
+    int set_assigned[SETS_MAX];
+    window_c set_last[SETS_MAX];
     bit [127:0] fill_value;
     int fill_cycle;
     row_event_c events[256][$];
@@ -468,15 +468,13 @@ package mlse_model_pkg;
     endfunction
 
     function void clear_schedule();
-      newest = null;
-      second = null;
-      third = null;
+      recent.delete();
       for (int r = 0; r < 4; r++)
         detector_free[r] = NEVER;
       coef_ready = NEVER;
       done_last = NEVER;
       holding.delete();
-      for (int s = 0; s < SETS; s++) begin
+      for (int s = 0; s < SETS_MAX; s++) begin
         set_onu[s] = -1;
         set_row[s] = 0;
         set_assigned[s] = NEVER;
@@ -498,6 +496,28 @@ package mlse_model_pkg;
       if (w == null)
         return 1;
       return w.last_start() <= cycle && w.finish[0] + 1 <= cycle;
+    endfunction
+
+    // With the write-back of idle sets, a set is written back in the cycle after every window on it has
+    // loaded its working copies and the last result is in, one cycle being left for an SRAM conflict.
+    function int write_back_cycle(int s);
+      window_c w;
+      int release_cycle;
+      w = set_last[s];
+      if (w == null)
+        return NEVER;
+      release_cycle = w.last_start();
+      if (w.finish[0] + 1 > release_cycle)
+        release_cycle = w.finish[0] + 1;
+      return release_cycle + 1;
+    endfunction
+
+    function bit set_holds(int s, int onu, int cycle);
+      return set_row[s] && set_onu[s] == onu && write_back_cycle(s) >= cycle;
+    endfunction
+
+    function bit set_empty(int s, int cycle);
+      return !set_row[s] || write_back_cycle(s) <= cycle + 1;
     endfunction
   endclass
 
@@ -579,6 +599,20 @@ package mlse_model_pkg;
     int windows_lost;
     int lane_windows[LANES];
 
+    // Resources of a lane and of the distributor. The constants above are those of release 1.0. The
+    // write-back of idle sets and larger values are the rules of release 1.1.
+    int windows_in_flight;
+    int sets;
+    int slots;
+    int entries;
+    int order_places;
+    bit idle_write_back;
+    bit slow_merge;
+    bit decide;
+    int peak_in_flight;
+    int peak_sets;
+    int peak_entries;
+
     function new();
       for (int i = 0; i < LANES; i++)
         lanes[i] = new(i);
@@ -605,6 +639,17 @@ package mlse_model_pkg;
       coef_doubts = 0;
       foreach (lane_windows[i])
         lane_windows[i] = 0;
+      windows_in_flight = WINDOWS_IN_FLIGHT;
+      sets = SETS;
+      slots = SLOTS;
+      entries = DECISION_ENTRIES;
+      order_places = ORDER_LIMIT + 4;
+      idle_write_back = 0;
+      slow_merge = 0;
+      decide = 1;
+      peak_in_flight = 0;
+      peak_sets = 0;
+      peak_entries = 0;
       stream.delete();
       stream_cycle.delete();
       last_vdd_sw_good = 0;
@@ -874,6 +919,7 @@ package mlse_model_pkg;
       int ta;
       int q;
       int held;
+      int behind;
       bit set_ok;
       ta = t + (lane.number % 4) + 2;
       q = w.mode50 ? 1 : 2;
@@ -882,42 +928,62 @@ package mlse_model_pkg;
         reason = " not usable";
         return 0;
       end
-      if (lane.newest != null && ta < lane.newest.ta + 3)
+      if (lane.recent.size() > 0 && ta < lane.recent[0].ta + 3)
         reason = {reason, " command spacing"};
-      if (lane.third != null && lane.third.last_finish() > ta)
-        reason = {reason, $sformatf(" third newest window running %0d", lane.third.last_finish() - ta)};
-      if (lane.second != null)
-        reason = {reason, slot_conflicts(lane.second, lane.newest.words, w, ta, q)};
+      if (lane.recent.size() >= windows_in_flight && lane.recent[windows_in_flight - 1].last_finish() > ta)
+        reason = {reason, $sformatf(" %s newest window running %0d", ordinal(windows_in_flight),
+                                    lane.recent[windows_in_flight - 1].last_finish() - ta)};
+
+      // slots of every window in flight, the newest first
+      behind = 0;
+      for (int k = 0; k < windows_in_flight - 1 && k < lane.recent.size(); k++) begin
+        reason = {reason, slot_conflicts(lane.recent[k], behind, w, ta, q)};
+        behind += lane.recent[k].words;
+      end
+
       held = 0;
       foreach (lane.holding[h])
         held += entries_held(lane.holding[h], t, pessimistic);
-      if (held + w.entries > DECISION_ENTRIES)
+      if (held + w.entries > entries)
         reason = {reason, $sformatf(" decision buffer %0d held", held)};
+
       set_ok = 0;
-      for (int s = 0; s < SETS; s++)
-        if (lane.set_row[s] && lane.set_onu[s] == w.onu)
-          set_ok = 1;
-      for (int s = 0; s < SETS; s++)
-        if (lane.set_free(s, ta + 1))
+      for (int s = 0; s < sets; s++)
+        if (idle_write_back ? lane.set_holds(s, w.onu, ta) || lane.set_empty(s, ta) :
+            (lane.set_row[s] && lane.set_onu[s] == w.onu) || lane.set_free(s, ta + 1))
           set_ok = 1;
       if (!set_ok)
         reason = {reason, " no free set"};
       return reason == "";
     endfunction
 
-    // slots of the second newest window that the new window's words reach
+    function string ordinal(int n);
+      string names[9];
+      names = '{"first", "first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth"};
+      return n < 9 ? names[n] : $sformatf("%0dth", n);
+    endfunction
+
+    // Slots of a held window that the new window's words reach. A new word overwrites the word one
+    // lap of the ring before it, so where the held window lies more than a lap back, the new window
+    // starts inside its slots or beyond them.
     function string slot_conflicts(window_c held, int behind, window_c w, int ta, int q);
       string text;
+      int reach;
       text = "";
+      reach = slots - held.words - behind;
       for (int r = 0; r < 4; r++)
-        if (held.active[r]) begin
+        if (held.active[r] && held.last_word[r] + reach >= 0) begin
           int first;
           int last_two;
-          first = held.first_word[r] + SLOTS - held.words - behind;
+          first = held.first_word[r] + reach;
           last_two = held.last_word[r] - 1;
           if (last_two < held.first_word[r])
             last_two = held.first_word[r];
-          last_two += SLOTS - held.words - behind;
+          last_two += reach;
+          if (first < 0)
+            first = 0;
+          if (last_two < 0)
+            last_two = 0;
           if (last_two < w.words && ta + last_two * q < held.finish[r])
             text = {text, $sformatf(" last slots of detector %0d %0d", r, held.finish[r] - ta - last_two * q)};
           if (first < w.words && ta + first * q < held.finish[r] - READ_LEAD)
@@ -948,11 +1014,11 @@ package mlse_model_pkg;
         order_peak[0] = occupancy;
       if (occupancy_pessimistic > order_peak[1])
         order_peak[1] = occupancy_pessimistic;
-      if ((occupancy >= ORDER_LIMIT) != (occupancy_pessimistic >= ORDER_LIMIT)) begin
+      if ((occupancy >= order_places - 4) != (occupancy_pessimistic >= order_places - 4)) begin
         order_doubts++;
         note($sformatf("order queue full only with the slower merge for %s", w.describe()));
       end
-      if (occupancy >= ORDER_LIMIT) begin
+      if ((slow_merge ? occupancy_pessimistic : occupancy) >= order_places - 4) begin
         w.dropped = 1;
         count_lost++;
         windows_dropped++;
@@ -980,7 +1046,7 @@ package mlse_model_pkg;
           w.doubtful = 1;
           note($sformatf("decision buffer freed decides lane %0d for %s", candidate, w.describe()));
         end
-        if (ready)
+        if (slow_merge ? ready_pessimistic : ready)
           chosen = candidate;
         else
           reasons = {reasons, $sformatf(" lane %0d:%s;", candidate, reason)};
@@ -995,14 +1061,18 @@ package mlse_model_pkg;
           note($sformatf("no lane for %s:%s", w.describe(), reasons));
         if (verbose)
           foreach (lanes[i])
-            if (lanes[i].newest != null)
-              $display("MODEL   lane %0d newest t %0d ta %0d n %0d E %0d %0d %0d %0d%s%s", i, lanes[i].newest.t,
-                       lanes[i].newest.ta, lanes[i].newest.words, lanes[i].newest.finish[0],
-                       lanes[i].newest.finish[1], lanes[i].newest.finish[2], lanes[i].newest.finish[3],
-                       lanes[i].second == null ? "" : $sformatf(", second t %0d ends %0d", lanes[i].second.t,
-                                                                lanes[i].second.last_finish()),
-                       lanes[i].third == null ? "" : $sformatf(", third t %0d ends %0d", lanes[i].third.t,
-                                                               lanes[i].third.last_finish()));
+            if (lanes[i].recent.size() > 0) begin
+              window_c newest;
+              string older;
+              newest = lanes[i].recent[0];
+              older = "";
+              for (int k = 1; k < windows_in_flight && k < lanes[i].recent.size(); k++)
+                older = {older, $sformatf(", %s t %0d ends %0d", ordinal(k + 1), lanes[i].recent[k].t,
+                                          lanes[i].recent[k].last_finish())};
+              $display("MODEL   lane %0d newest t %0d ta %0d n %0d E %0d %0d %0d %0d%s", i, newest.t, newest.ta,
+                       newest.words, newest.finish[0], newest.finish[1], newest.finish[2], newest.finish[3],
+                       older);
+            end
       end else
         schedule(lanes[chosen], w);
       compute_queue.push_back(w);
@@ -1013,6 +1083,9 @@ package mlse_model_pkg;
       int q;
       int set;
       int complete;
+      int in_flight;
+      int sets_held;
+      int entries_used;
       q = w.mode50 ? 1 : 2;
       w.assigned = 1;
       w.lane = lane.number;
@@ -1023,28 +1096,29 @@ package mlse_model_pkg;
 
       // coefficient set
       set = -1;
-      for (int s = 0; s < SETS; s++)
+      if (idle_write_back)
+        retire_sets(lane, w.ta);
+      for (int s = 0; s < sets; s++)
         if (lane.set_row[s] && lane.set_onu[s] == w.onu)
           set = s;
       if (set >= 0)
         w.set_previous = lane.set_last[set];
       else begin
-        for (int s = 0; s < SETS && set < 0; s++)
+        if (idle_write_back)
+          for (int s = 0; s < sets && set < 0; s++)
+            if (lane.set_empty(s, w.ta))
+              set = s;
+        for (int s = 0; s < sets && set < 0; s++)
           if (!lane.set_row[s] && lane.set_free(s, w.ta + 1))
             set = s;
         if (set < 0)
-          for (int s = 0; s < SETS; s++)
+          for (int s = 0; s < sets; s++)
             if (lane.set_free(s, w.ta + 1) && (set < 0 || lane.set_assigned[s] < lane.set_assigned[set]))
               set = s;
-        if (lane.set_row[set]) begin
-          row_event_c event_;
-          event_ = new();
-          event_.cycle = w.ta + 1;
-          event_.halves = 2'b11;
-          event_.source = lane.set_last[set];
-          event_.software = 0;
-          lane.events[lane.set_onu[set]].push_back(event_);
-        end
+        if (lane.set_row[set] && idle_write_back)
+          write_back(lane, set);
+        else if (lane.set_row[set])
+          row_written(lane, set, w.ta + 1);
         w.set_previous = null;
         w.load_cycle = w.ta + 2;
         lane.set_onu[set] = w.onu;
@@ -1080,12 +1154,55 @@ package mlse_model_pkg;
         w.done = lane.done_last + 1;
       lane.done_last = w.done;
 
-      lane.third = lane.second;
-      lane.second = lane.newest;
-      lane.newest = w;
+      // peaks for the study, before the window joins its lane
+      in_flight = 1;
+      foreach (lane.recent[k])
+        if (lane.recent[k].last_finish() > w.ta)
+          in_flight++;
+      sets_held = 0;
+      for (int s = 0; s < sets; s++)
+        if (lane.set_row[s] && (!idle_write_back || lane.write_back_cycle(s) >= w.ta))
+          sets_held++;
+      entries_used = w.entries;
+      foreach (lane.holding[h])
+        entries_used += entries_held(lane.holding[h], w.t, slow_merge);
+      if (in_flight > peak_in_flight)
+        peak_in_flight = in_flight;
+      if (sets_held > peak_sets)
+        peak_sets = sets_held;
+      if (entries_used > peak_entries)
+        peak_entries = entries_used;
+
+      lane.recent.push_front(w);
+      if (lane.recent.size() > 16)
+        void'(lane.recent.pop_back());
       while (lane.holding.size() > 0 && lane.holding[0].merge_pessimistic < w.t - 1000)
         void'(lane.holding.pop_front());
       lane.holding.push_back(w);
+    endfunction
+
+    // the old row of a set, written back to the SRAM in the given cycle
+    function void row_written(lane_c lane, int set, int at);
+      row_event_c event_;
+      event_ = new();
+      event_.cycle = at;
+      event_.halves = 2'b11;
+      event_.source = lane.set_last[set];
+      event_.software = 0;
+      lane.events[lane.set_onu[set]].push_back(event_);
+    endfunction
+
+    function void write_back(lane_c lane, int set);
+      row_written(lane, set, lane.write_back_cycle(set));
+      lane.set_row[set] = 0;
+      lane.set_onu[set] = -1;
+    endfunction
+
+    // sets whose write-back came before the given cycle are empty by then
+    function void retire_sets(lane_c lane, int at);
+      for (int s = 0; s < sets; s++)
+        if (lane.set_row[s] && lane.write_back_cycle(s) < at)
+          write_back(lane, s);
     endfunction
 
     // Merge pace, only used to judge whether the decision buffer or the order queue limits.
@@ -1199,7 +1316,7 @@ package mlse_model_pkg;
       bit doubtful;
       w.line = new[w.length];
       w.computed = 1;
-      if (w.lost || w.dropped)
+      if (w.lost || w.dropped || !decide)
         return;
       lane = lanes[w.lane];
       if (w.set_previous != null)
@@ -1408,6 +1525,8 @@ package mlse_model_pkg;
       bit doubtful;
       bit [127:0] row;
       lane = lanes[lane_number];
+      if (idle_write_back)
+        retire_sets(lane, cycle);
       if (write) begin
         event_ = new();
         event_.cycle = cycle;

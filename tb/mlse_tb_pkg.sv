@@ -109,7 +109,9 @@ package mlse_tb_pkg;
     endfunction
   endclass
 
-  // one map of a map file written by tests/legal_maps.py
+  // One map of a map file written by tests/legal_maps.py or tests/study_maps.py. A burst line may add
+  // the found delimiter's distance from its nominal place, and a frame line gives the word at which
+  // the next frame starts, its bursts' starts counting from there.
   class map_file_c;
     int number;
     int mode;
@@ -117,6 +119,9 @@ package mlse_tb_pkg;
     int onus[$];
     int starts[$];
     int lengths[$];
+    int shifts[$];
+    int frames[$];
+    int frame_words[$];
     string problem;
 
     // the next map of an open file; 0 at the end of the file or on a line that does not parse
@@ -126,10 +131,15 @@ package mlse_tb_pkg;
       int onu;
       int start;
       int length;
+      int shift;
+      int frame_word;
       bit in_map;
       onus.delete();
       starts.delete();
       lengths.delete();
+      shifts.delete();
+      frames.delete();
+      frame_words.delete();
       problem = "";
       in_map = 0;
       while ($fgets(text, fd) > 0) begin
@@ -148,9 +158,19 @@ package mlse_tb_pkg;
             problem = {"bad burst line: ", text};
             return 0;
           end
+          if ($sscanf(text, "burst %d %d %d %d", onu, start, length, shift) != 4)
+            shift = 0;
           onus.push_back(onu);
           starts.push_back(start);
           lengths.push_back(length);
+          shifts.push_back(shift);
+          frames.push_back(frame_words.size());
+        end else if (in_map && keyword == "frame") begin
+          if ($sscanf(text, "frame %d", frame_word) != 1) begin
+            problem = {"bad frame line: ", text};
+            return 0;
+          end
+          frame_words.push_back(frame_word);
         end else if (in_map && keyword == "end")
           return onus.size() > 0;
         else begin
@@ -909,6 +929,11 @@ package mlse_tb_pkg;
         return 0;
       end
       $fclose(fd);
+      foreach (map.shifts[i])
+        if (map.shifts[i] != 0 || map.frames[i] != 0) begin
+          fail($sformatf("map %s moves its delimiters or crosses a frame, which only the map study plays", name));
+          return 0;
+        end
       return 1;
     endfunction
 
