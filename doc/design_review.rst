@@ -7,8 +7,10 @@ the specification (or the reason for none) and the test or run that covers
 it. Test names are runs of the top testbench (``+test=NAME``) or of the extra
 bench (``extra:NAME``), described in the verification plan
 (doc/verification.rst). A second review of the plan found the cases RC-1 to
-RC-6, and a review of the changed sections for the sample buffer of 26 slots
-and the LMS working copies found RV-1 to RV-9, at the end of the table.
+RC-6, a review of the changed sections for the sample buffer of 26 slots
+and the LMS working copies found RV-1 to RV-9, and a review of the plan for
+release 1.1 found R11-1 to R11-4, at the end of the table. A test marked not
+yet run belongs to the RTL of release 1.1, which is not yet written.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +256,62 @@ and the LMS working copies found RV-1 to RV-9, at the end of the table.
      - The raw samples of a pair travel with it from S0, as the
        specification now states.
      - ``workload``, ``extra:clean50``
+   * - R11-1
+     - The plan for release 1.1 let only the newest coefficient set adapt. In
+       50G a lane takes a 512-symbol window of ONU 3 into set 0 and, about 22
+       cycles later, a window of ONU 9 into set 1. The result of ONU 3 lands
+       in set 0 at about 80 cycles, so it is either lost or loaded a cycle
+       late, from old or (after a reset) unknown contents.
+     - serious
+     - Every window's result is written into its own set, newest or not, as
+       in release 1.0. Each detector loads its working copy from its window's
+       set in its start cycle through the set selection, which stays outside
+       the LMS loop.
+     - The reference model follows the rule, and decides the 7,200 random
+       maps of the run record maps-03 with it. A lane bench run (windows of
+       ONU A, then ONU B before A's result lands, then A again) and the LMS
+       latency run on the new RTL: not yet run.
+   * - R11-2
+     - A map with no more ONUs than a lane has sets (the workload's three
+       ONUs) never replaces a set, so no row is written back. A coefficient
+       read returns the default row, and a write made while the map holds no
+       burst for the ONU is never used. The same holds after a change from 50G
+       to 25G. Release 1.0 has the fault with two sets.
+     - serious
+     - A set with no window in flight and its last result in is written back
+       in an SRAM cycle that the swap does not use and emptied, and counts as
+       holding its ONU until then. Release 1.0 lists the fault as a known
+       weakness.
+     - The write-back is in the reference model (study option
+       ``+write_back``), and the run record maps-03 sizes the sets with it. A
+       bench run that writes a row after the ONU's last window and then sends
+       it another, also across a change from 50G to 25G: not yet run.
+   * - R11-3
+     - The study for release 1.1 placed every delimiter at its nominal start
+       and drew no map across a frame boundary. The search accepts a
+       delimiter up to 8 symbols early or late, so two payloads may start 112
+       symbols apart instead of 128, and a full order queue drops a window
+       without a record.
+     - serious
+     - The study moves every found delimiter alternately late and early by up
+       to 8 symbols, and every study map crosses a frame boundary at the gap
+       of RV-6. The windows in flight, sets, slots, decision entries and order
+       queue places are chosen against those maps.
+     - Run record maps-03 (``tests/study.sh``). Bench runs of a map with
+       moved delimiters and of one across a frame boundary, in both modes:
+       not yet run.
+   * - R11-4
+     - The size budget of release 1.1 counted only the lane's sets. The
+       decision buffer, the distributor's copy of every lane's schedule, the
+       overlap check over every window in flight and the order queue grow
+       too, and the top may reach about 55,000 cells against a spine sized by
+       its tracks alone.
+     - minor
+     - The plan counts the top's growth and derives the spine's height from
+       both its track count and its cell area before the outline is locked
+       again.
+     - The first synthesis counts of both levels and the placed top's density
+       and congestion: not yet run.
 
 RC-2 after the first full pass
 ------------------------------
