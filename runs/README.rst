@@ -631,3 +631,13 @@ count.
      -
      - SIGNOFF OPEN, 28 checks; mutants 23 of 30
      - signoff-top-03.rst
+   * - maps-03
+     - model
+     - model
+     -
+     -
+     -
+     -
+     -
+     - 0 of 1,867,123 windows lost on 19,164 maps with 4 windows in flight, 3 sets, 26 slots, 25 entries, 44 places
+     - maps-03.rst
