@@ -121,6 +121,9 @@ module mlse_map_study;
     int fixed;
     int bits;
     int moved;
+    int map_in_flight;
+    int map_sets;
+    int map_entries;
     bit seen[string];
 
     mode50 = map.mode == 50;
@@ -128,12 +131,14 @@ module mlse_map_study;
     model.max_messages = $test$plusargs("notes") ? 30 : 0;
 
     // The core counts the frame from the first valid word after its reset, so the model is taken
-    // through a reset before the frame's first word.
-    for (int e = 0; e < 4 + RELEASE_EDGES; e++) begin
+    // through a reset before the frame's first word: four edges in reset and the three that the
+    // core takes to leave it (RELEASE_EDGES, spelt out for the models of older revisions).
+    for (int e = 0; e < 7; e++) begin
       dec_word_t none;
       none = '0;
       model.clock(e >= 4, 0, 0, '0, 0, 0, 0, '0, 0, none, 0, 0);
     end
+`ifndef RULE_ONLY
     model.windows_in_flight = windows_in_flight;
     model.sets = sets;
     model.slots = slots;
@@ -142,6 +147,7 @@ module mlse_map_study;
     model.idle_write_back = idle_write_back;
     model.slow_merge = slow_merge;
     model.decide = !timing_only;
+`endif
     for (int p = 0; p < 4; p++)
       model.pattern[p] = PATTERNS[p];
     model.tolerance = {4{4'(TOLERANCE)}};
@@ -269,12 +275,20 @@ module mlse_map_study;
 `endif
       end
     end
+    map_in_flight = 0;
+    map_sets = 0;
+    map_entries = 0;
+`ifndef RULE_ONLY
+    map_in_flight = model.peak_in_flight;
+    map_sets = model.peak_sets;
+    map_entries = model.peak_entries;
+`endif
     $write("STUDY map %0d mode %0d payloads %0d windows %0d lost %0d dropped %0d bits %0d errors %0d later %0d",
            map.number, map.mode, map.onus.size(), windows, model.windows_lost, model.windows_dropped, bits, errors,
            later);
     $display(" fixed %0d records %0d %0d doubts %0d in_flight %0d sets %0d entries %0d moved %0d", fixed,
-             model.order_peak[0], model.order_peak[1], model.condition5_doubts, model.peak_in_flight, model.peak_sets,
-             model.peak_entries, moved);
+             model.order_peak[0], model.order_peak[1], model.condition5_doubts, map_in_flight, map_sets, map_entries,
+             moved);
     maps++;
     if (model.windows_lost + model.windows_dropped > 0)
       maps_with_loss++;
@@ -288,12 +302,12 @@ module mlse_map_study;
     first_windows += first;
     ideal_errors += fixed;
     total_moved += moved;
-    if (model.peak_in_flight > peak_in_flight)
-      peak_in_flight = model.peak_in_flight;
-    if (model.peak_sets > peak_sets)
-      peak_sets = model.peak_sets;
-    if (model.peak_entries > peak_entries)
-      peak_entries = model.peak_entries;
+    if (map_in_flight > peak_in_flight)
+      peak_in_flight = map_in_flight;
+    if (map_sets > peak_sets)
+      peak_sets = map_sets;
+    if (map_entries > peak_entries)
+      peak_entries = map_entries;
     if (model.order_peak[slow_merge] > peak_records)
       peak_records = model.order_peak[slow_merge];
   endtask
@@ -346,6 +360,7 @@ module mlse_map_study;
       seed = 1;
     clean = $test$plusargs("clean");
     timing_only = $test$plusargs("timing");
+`ifndef RULE_ONLY
     if (!$value$plusargs("windows=%d", windows_in_flight))
       windows_in_flight = WINDOWS_IN_FLIGHT;
     if (!$value$plusargs("sets=%d", sets))
@@ -364,6 +379,7 @@ module mlse_map_study;
                      windows_in_flight, sets, slots, entries, order_places));
       $finish;
     end
+`endif
     ideal = $value$plusargs("ideal=%s", rows);
     if (ideal && !read_rows(rows)) begin
       fail($sformatf("coefficient rows %s cannot be read", rows));
@@ -396,10 +412,12 @@ module mlse_map_study;
              total_windows, total_lost, total_dropped, total_doubts);
     $display("STUDY total bits %0d errors %0d first_lane_onu_windows %0d errors_after_first %0d fixed_errors %0d",
              total_bits, total_errors, first_windows, later_errors, ideal_errors);
+`ifndef RULE_ONLY
     $write("STUDY resources windows %0d sets %0d slots %0d entries %0d places %0d write_back %0b slow_merge %0b",
            windows_in_flight, sets, slots, entries, order_places, idle_write_back, slow_merge);
     $display(" peaks in_flight %0d sets %0d entries %0d records %0d moved %0d", peak_in_flight, peak_sets,
              peak_entries, peak_records, total_moved);
+`endif
     $finish;
   end
 
