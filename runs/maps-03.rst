@@ -316,8 +316,9 @@ frame.
 The lane pool is never short. A payload of ``P`` symbols with the gap after
 it brings 14 cycles of work in 113 to 129 symbols at ``P = 1`` (0.65 to 0.74
 of the pool), 91 in 641 at 513 (0.85), 245 in 1,665 at 1,537 (0.88) and 77 in
-512 for long payloads (0.90). A window is lost only where it lands: every
-lane has run out of one of its own resources at that moment.
+512 for long payloads (0.90). A window is lost only where it lands, when
+every lane has run out of one of its own resources at that moment or the
+order queue is full.
 
 Sample slots. A lane that runs a full window must be able to take the next
 full window that the rotation brings, or the pool loses that lane for up to 77
@@ -368,19 +369,18 @@ The repeated patterns ask more, and runs of 513 symbols ask more the longer
 they run, the overload of every other lane that DR-02 found. No lane can
 hold that, so the values rest on the rotation passing a lane that refuses to
 the next, whose work lies further back. The draft does not bound what that
-costs. It agrees with the study that 3 windows in flight are too few and
-that 26 slots are needed, but it gives no upper value for the windows in
-flight or the sets. The study's 4 windows and 3 sets therefore rest on the
+costs. Its first case asks 4 windows in flight, and the study loses RV-1 with
+3, but the draft gives no upper value for the windows in flight or the
+sets. The study's 4 windows and 3 sets therefore rest on the
 maps drawn. The plan takes the smallest values that the derivation and the
 study both allow, so they are not fixed until a derivation that counts the
 rotation allows them. The planned 5 windows and 4 sets also lost no window
 on the random and built maps of this study (with 40 entries and 104 places,
 faster merge).
 
-Decision entries and order records. These were not derived. A lane holds at
-most two full windows in flight (the slots) and up to two short ones, 18
-entries, plus the windows that it has finished and the merge has not read.
-The study needs 25, three full windows and one entry. The order queue holds
+Decision entries and order records. These were not derived. A lane holds the
+entries of its windows in flight and of those that it has finished and the
+merge has not read. The study needs 25, three full windows and one more. The order queue holds
 every record from the oldest one not yet read, at most one a payload start,
 113 symbols (2.35 cycles in 50G, 4.7 in 25G) apart. The longest wait of the
 oldest record is not bounded from the map rules alone, and the study's 40
@@ -425,7 +425,8 @@ each run of 513-symbol payloads).
 Time
 ----
 
-``tests/study.sh`` took 483 s at 3 jobs, each run of the model under 0.5 GB.
+``tests/study.sh`` took 423 to 483 s at 3 jobs, each run of the model under
+0.5 GB.
 The simulator never frees a model, so a run of 3,600 maps grew to about
 10 GB; the script therefore gives each run at most 200 maps. The search for
 the values took eleven whole runs of about 8 minutes.
