@@ -672,3 +672,13 @@ count.
      -
      - 7, 17, 23 and 24 proved to change no output; 6 and 29 undecided
      - proofs-01.rst
+   * - maps-03
+     - model
+     - model
+     -
+     -
+     -
+     -
+     -
+     - 0 of 1,867,123 windows lost on 19,164 maps with 4 windows in flight, 3 sets, 26 slots, 25 entries, 44 places
+     - maps-03.rst
