@@ -199,6 +199,11 @@ MUTANT_FOLDER ?= build/signoff/mlse_top/mutants
 mutant-proofs:
 	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1
 
+# the resources of release 1.1 in the reference model (maps-03), about 8 minutes
+.PHONY: study
+study:
+	STUDY_BUILD=build/study STUDY_JOBS=3 tests/study.sh
+
 # the reset and crossing runs from a random initial state, five seeds
 .PHONY: random-start
 random-start:
@@ -215,13 +220,14 @@ SIGNOFF_JOBS_mlse_top ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_mlse_lane ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_mlse_top ?= $(SIGNOFF_FLAGS)
-SIGNOFF_WHOLE = $(SIGNOFF) run --record
+# a release run compares its figures with the record, so it writes none
+SIGNOFF_WHOLE = $(SIGNOFF) run $(if $(findstring --release,$(1)),,--record) $(1)
 
 signoff-mlse_lane: lane
-	$(SIGNOFF_WHOLE) $(SIGNOFF_FLAGS_mlse_lane) -j $(SIGNOFF_JOBS_mlse_lane) signoff/mlse_lane.toml --out build/signoff/mlse_lane
+	$(call SIGNOFF_WHOLE,$(SIGNOFF_FLAGS_mlse_lane)) -j $(SIGNOFF_JOBS_mlse_lane) signoff/mlse_lane.toml --out build/signoff/mlse_lane
 
 signoff-mlse_top: top signoff-mlse_lane
-	$(SIGNOFF_WHOLE) $(SIGNOFF_FLAGS_mlse_top) -j $(SIGNOFF_JOBS_mlse_top) signoff/mlse_top.toml --out build/signoff/mlse_top
+	$(call SIGNOFF_WHOLE,$(SIGNOFF_FLAGS_mlse_top)) -j $(SIGNOFF_JOBS_mlse_top) signoff/mlse_top.toml --out build/signoff/mlse_top
 
 # the project's own scripts, on the signed-off netlists and parasitics
 PROJECT_SCRIPTS := check-final-mlse_lane check-final-mlse_top scan-shift-mlse_lane scan-shift-mlse_top \
