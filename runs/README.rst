@@ -682,3 +682,23 @@ count.
      -
      - 0 of 1,867,123 windows lost on 19,164 maps with 4 windows in flight, 3 sets, 26 slots, 25 entries, 44 places
      - maps-03.rst
+   * - scripts-04
+     - lane, top
+     - project scripts on the release layouts
+     - +32.2
+     -
+     - +5.2
+     -
+     -
+     - every script passes; flat timing, SLVT 6.62%, idle 4.74%, drop 1.282%
+     - scripts-04.rst
+   * - signoff-lane-05
+     - lane
+     - whole sign-off, every mode, lane bench as own bench
+     - +32.2
+     -
+     - +9.6
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks; 30.84 mW, drop 0.244%
+     - signoff-lane-05.rst
