@@ -799,7 +799,7 @@ record proofs-01).
    * - 6
      - the distributor's choice of a free set ignores which set is pending
      - spine, lanes cut
-     - undecided after 1,200 s; a listed miss
+     - proved to change no output (induction, 2,378 s)
    * - 7
      - lane 4's fill flag held at 1 in the statement that ends the fill
      - lane 4, SRAMs cut

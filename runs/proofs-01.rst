@@ -88,8 +88,10 @@ Results
 -------
 
 The runs below were made on the mutant folder that signoff-top-03 left, at
-commit ce1655f and the driver changes after it. ``dprove`` was given 900 s
-(1,200 s for 6 and 93) instead of the driver's 3,600 s. Preparing
+commit ce1655f and the driver changes after it. ``dprove`` was first given
+900 s (1,200 s for 6 and 93); 23 was then run with ``-T 2400``, and 6 and 29
+again with ``-T 3000``, which the driver now uses under its limit of
+3,600 s. Preparing
 ``mutated.v`` took 32 s, the shared design 3.5 min and 3.4 GB, each scope
 about 10 s. Each miter then took about 1 min, the tie-off about 1 min, and the
 AIGER step 4 to 5 min at 4 to 4.6 GB. The proofs were run one by one through
@@ -105,7 +107,7 @@ spine flip-flop and so was just as free.
    * - mutant
      - scope
      - miter (inputs, flip-flops, AND nodes)
-     - result line of ``dprove -v -r -T 600``
+     - result line of ``dprove -v -r``
      - time
    * - 7
      - lane 4
@@ -122,10 +124,12 @@ spine flip-flop and so was just as free.
    * - 6
      - spine
      - 129,165, 24,293, 312,477
-     - none: BMC ``No output failed in 19 frames``, then stopped by the
-       1,200 s limit. Beside it, ``&scorr`` removed 396 of 24,293 flip-flops
-       and ``pdr -T 400`` gave ``Property UNDECIDED.``
-     - over 1,200 s
+     - first with ``-T 1200``: BMC ``No output failed in 19 frames``, then
+       stopped by the limit; beside it, ``&scorr`` removed 396 of 24,293
+       flip-flops and ``pdr -T 400`` gave ``Property UNDECIDED.`` Then with
+       ``dprove -v -r -T 3000``: ``K-step (K= 2,I= 41): Latches = 0. Nodes
+       = 0.`` and ``Networks are equivalent.``
+     - 2,378 s
    * - 17
      - spine
      - 129,165, 24,293, 312,478
@@ -145,7 +149,9 @@ spine flip-flop and so was just as free.
        equivalent.`` (``dprove -v -r -T 2400``, run after the others)
      - 11 s
 
-Mutant 23 is proved in the same way as 7: latch correspondence finds every
+Mutant 6 is proved by induction of depth 2 once the limit was raised to
+3,000 s: the distributor's choice of a free set never differs in a way that
+reaches a compared signal. Mutant 23 is proved in the same way as 7: latch correspondence finds every
 flip-flop of the mutated spine equal to its twin, so the held state bit in
 the compare of the reset step never changes the power controller's next
 state. Mutant 7 is proved. Latch correspondence found every flip-flop of the
@@ -209,13 +215,13 @@ BMC in ``dprove``, and 93 and 21 gave no difference in them.
 What failed or was not checked
 ------------------------------
 
-- Mutants 6 and 29 are not proved. They stay listed as misses with the
-  reasons given in Mutants, fourth round, which are not proofs. For 6 the
-  latch correspondence keeps almost every flip-flop of the spine apart from
-  its twin, because the mutation reaches most of the spine's state (the
-  distributor drives the column registers, the merge's records and the lanes'
-  commands), and property directed reachability did not close in 400 s. The
-  next attempt should cut the spine further, to the distributor alone.
+- Mutant 29 is not proved. It stays listed as a miss with the
+  reasons given in Mutants, fourth round, which are not proofs. Its run
+  with ``dprove -v -r -T 3000`` reached BMC and the first induction steps
+  and gave no result. As for 6, the latch correspondence keeps most
+  flip-flops of the spine apart from their twins, because the distributor
+  drives the column registers, the merge's records and the lanes' commands.
+  The next attempt should cut the spine further, to the distributor alone.
   That needs the module boundaries that ``mutated.v`` no longer has, for
   example by matching its flip-flops to the named ones in ``rtl.json`` of
   the same folder.

@@ -32,7 +32,7 @@ prove() {
     return
   fi
   local start=$(date +%s)
-  timeout 3600 yosys-abc -c "read $out/$number/miter.aig; print_stats; dprove -v -r -T 600" > $out/$number/dprove.log 2>&1
+  timeout 3600 yosys-abc -c "read $out/$number/miter.aig; print_stats; dprove -v -r -T 3000" > $out/$number/dprove.log 2>&1
   local seconds=$(( $(date +%s) - start ))
   local line=$(grep -E "^Networks are" $out/$number/dprove.log | tail -n 1)
   echo "${line:-no result} ($seconds s)" > $out/$number/result
