@@ -820,7 +820,7 @@ record proofs-01).
    * - 29
      - bit 3 of the previous set-free time inverted in the distributor
      - spine, lanes cut
-     - undecided after 900 s; a listed miss
+     - undecided after 3,300 s; a listed miss
 
 The command's own analysis of survivors does not finish on the top, so
 these miters stand in for it. A survivor that is neither caught nor proved

@@ -670,7 +670,7 @@ count.
      -
      -
      -
-     - 7, 17, 23 and 24 proved to change no output; 6 and 29 undecided
+     - 6, 7, 17, 23 and 24 proved to change no output; 29 undecided
      - proofs-01.rst
    * - maps-03
      - model
