@@ -140,8 +140,9 @@ spine flip-flop and so was just as free.
      - spine
      - 129,165, 24,293, 312,477
      - none: BMC ``No output failed in 19 frames``, then stopped by the
-       900 s limit
-     - over 900 s
+       900 s limit; again with ``-T 3000``: ``Reached limit on the number of
+       timeframes (20).`` and no result before the limit of 3,300 s
+     - over 3,300 s
    * - 23
      - spine
      - 129,165, 24,293, 312,478
