@@ -444,9 +444,11 @@ names the span of windows that breaks it most.
 Open items and known weaknesses
 -------------------------------
 
-The lane is signed off (signoff-lane-04). The top passes every check of its
-whole run but the mutant check (signoff-top-03), which catches 23 of 30
-against 85% and stands in ``signoff/pending``. The GDS leaves the SRAM's
+The lane is signed off in release 1.0 by a release run (release-1.0). The
+top passes every check of its whole run but the mutant check
+(signoff-top-04), which catches 24 of 30 against 85% and stands in
+``signoff/pending``. Of its six survivors, five are proved to change no
+output (proofs-01); the proof of the sixth (29) did not end. The GDS leaves the SRAM's
 cell empty, as a black box for the SRAM's own layout at the merge, because
 its abstract puts 35 signal pins 24 nm from the end of its own M4 supply
 rails (drc-sram-01). The MAC side ignores the MAC outputs from the first
@@ -461,10 +463,10 @@ coefficient sets. ``make review-misses`` runs them and fails. Runs of forty
 both modes, and runs of 1,537-symbol payloads in 25G, in the model and in the
 design (maps-02). Every such map breaks the bandwidth map condition above.
 
-The top's own bench catches 23 of 30 mutants (signoff-top-03) and the lane's
-own bench 25 of 30 (signoff-lane-04), against 26 at a release, so release
-1.0 is not made. A later phase of the own bench catches top survivor 5 in a
-replay of that draw (mutants-06), which would give 24 of 30, still short.
+The lane's own bench is the lane bench, which compares every lane output
+with the model in every cycle. In the laid-out lane ``scan_out`` shows the
+last flip-flop of its chain outside scan shift, so it must be ignored there
+(interface, lane output timing).
 
 In release 1.0 a coefficient set keeps its ONU until a window of another ONU
 takes the set, so a write through ``COEF_CTRL`` to an ONU that a lane holds
