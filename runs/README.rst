@@ -702,3 +702,23 @@ count.
      - 0
      - SIGNOFF PASS, 28 checks; 30.84 mW, drop 0.244%
      - signoff-lane-05.rst
+   * - signoff-top-04
+     - top
+     - whole sign-off, every mode
+     - +44.0
+     -
+     - +5.2
+     -
+     - 0
+     - SIGNOFF OPEN, 28 checks; mutants 24 of 30; 273.0 mW
+     - signoff-top-04.rst
+   * - release-1.0
+     - lane, top
+     - lane release run, hand-off
+     - +32.2
+     -
+     - +5.2
+     -
+     - 0
+     - lane SIGNOFF PASS as a release run; top open on mutant 29
+     - release-1.0.rst

@@ -35,13 +35,13 @@ difference between the GDS files.
    * - signoff-top-04
      - d53df62
      - ``signoff run --record -j 6 signoff/mlse_top.toml``
-     - TOP_VERDICT
-     - TOP_TIME
+     - SIGNOFF OPEN, 28 checks passed, open on mutants alone
+     - 75 min
    * - hand-off
      - d53df62
      - ``make handoff``, on the layouts and whole runs above
-     - HANDOFF_RESULT
-     - HANDOFF_TIME
+     - every view written, no error
+     - see below
    * - scripts-04
      - 5c8fa69
      - the project's scripts (``project-scripts`` of ``make signoff``)
@@ -79,7 +79,10 @@ Lines from the lane's release run::
 
 Lines from the top's record run::
 
-TOP_LINES
+   OPEN  mutants      1 of 2 items passed, 3376 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 4498 s
+   SIGNOFF OPEN mlse_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
 
 Figures
 -------
@@ -92,28 +95,53 @@ Figures
      - top
    * - setup at SS, every mode
      - +32.2 ps
-     - TOP_SETUP
+     - +44.0 ps
    * - hold at FF, every mode
      - +9.6 ps
-     - TOP_HOLD
+     - +5.2 ps
    * - flat timing (scripts-04)
      - setup +32.2 ps, hold +5.2 ps over both levels
      -
    * - power at the workload
      - 30.84 mW (lane bench ``workload``)
-     - TOP_POWER
+     - 273.0 mW (eight lanes and the spine)
    * - static drop
      - 0.244% against the lane's 0.3%
-     - TOP_IR
+     - 1.036% on ``VDD_SW`` against the top's 2.1%; both levels at 1.25
+       times the peak 1.600%, against 3%
    * - die area (goal)
      - 22,519.45 um2 (22,520)
-     - TOP_DIE
+     - 223,960.46 um2 (223,961)
    * - mutants, own bench alone
      - 28 of 30 (93.3%); control 18 of 20 (90%)
-     - TOP_MUTANTS
+     - 24 of 30 (80.0%); control 16 of 20 (80%)
    * - coverage, own bench alone
      - 99.0% of lines, 96.5% of branches
-     - TOP_COVERAGE
+     - 98.1% of lines, 95.7% of branches
+
+Hand-off
+--------
+
+``make handoff`` in the top's record checkout wrote every view that the
+integration notes list into ``build/handoff``. Its views, netlists, SPEF,
+constraints and timing were written at the start of that checkout (a first
+``make handoff`` that stopped at the missing whole runs), and the power,
+idle power and drop maps once signoff-lane-05 and signoff-top-04 were in;
+make reruns a view only when its inputs' content changes. The GDS is the
+layout with the SRAM cells left empty, as sign-off judged it. From its
+summaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - result
+   * - lane timing, ``func``
+     - +24.0 ps setup at SS, +9.6 ps hold at FF (the router's extraction)
+   * - power at the workload and at idle, TT
+     - 271.5 mW and 12.9 mW of standard cells (4.73%), SRAMs left out
+   * - drop at 1.25 times the peak, both levels
+     - 1.557% (``VDD``), 1.599% (``VDD_SW``), 1.500% (``VSS``), against 3%
 
 What stays open at the top
 --------------------------

@@ -26,7 +26,7 @@ mlse_top,exceptions,21
 mlse_top,hold_slack_ns,0.005205
 mlse_top,max_delays_ns,0.9645
 mlse_top,period_ns,0.9645
-mlse_top,power_mw,222.868
+mlse_top,power_mw,273.013
 mlse_top,setup_slack_ns,0.04402
 mlse_top,synth_cells,41002
 mlse_top,timed_endpoints,90821
