@@ -143,6 +143,15 @@ summaries:
    * - drop at 1.25 times the peak, both levels
      - 1.557% (``VDD``), 1.599% (``VDD_SW``), 1.500% (``VSS``), against 3%
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit d9761ff, with an empty home folder,
+passed in 38 min 11 s (``real 38m11.389s``). The top's mutant check in it
+reads ``OPEN mutants 1 of 2 items passed`` with the pending row, as in the
+whole run. The commits after d9761ff add run records, the signed-off
+figures and documents only.
+
 What stays open at the top
 --------------------------
 
