@@ -371,7 +371,7 @@ module mlse_map_study;
       entries = DECISION_ENTRIES;
     if (!$value$plusargs("places=%d", order_places))
       order_places = ORDER_LIMIT + 4;
-    idle_write_back = $test$plusargs("write_back");
+    idle_write_back = IDLE_WRITE_BACK ? !$test$plusargs("no_write_back") : $test$plusargs("write_back");
     slow_merge = $test$plusargs("slow_merge");
     if (windows_in_flight < 2 || windows_in_flight > 16 || sets < 1 || sets > SETS_MAX || slots < 13 ||
         entries < 8 || order_places < 5) begin

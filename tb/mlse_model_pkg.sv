@@ -7,11 +7,12 @@ package mlse_model_pkg;
   localparam int WINDOW = 512;
   localparam int SLOTS = 26;
   localparam int LANES = 8;
-  localparam int WINDOWS_IN_FLIGHT = 3;
-  localparam int SETS = 2;
+  localparam int WINDOWS_IN_FLIGHT = 4;
+  localparam int SETS = 3;
   localparam int SETS_MAX = 8;
-  localparam int DECISION_ENTRIES = 24;
-  localparam int ORDER_LIMIT = 48;
+  localparam int DECISION_ENTRIES = 25;
+  localparam int ORDER_LIMIT = 40;
+  localparam bit IDLE_WRITE_BACK = 1;
   localparam int DELIMITER = 32;
   localparam int GAP_MIN = 128;
   localparam int LEAD_MIN = 96;
@@ -599,8 +600,7 @@ package mlse_model_pkg;
     int windows_lost;
     int lane_windows[LANES];
 
-    // Resources of a lane and of the distributor. The constants above are those of release 1.0. The
-    // write-back of idle sets and larger values are the rules of release 1.1.
+    // resources of a lane and of the distributor, release 1.1 by default
     int windows_in_flight;
     int sets;
     int slots;
@@ -644,7 +644,7 @@ package mlse_model_pkg;
       slots = SLOTS;
       entries = DECISION_ENTRIES;
       order_places = ORDER_LIMIT + 4;
-      idle_write_back = 0;
+      idle_write_back = IDLE_WRITE_BACK;
       slow_merge = 0;
       decide = 1;
       peak_in_flight = 0;
