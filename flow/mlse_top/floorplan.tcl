@@ -26,10 +26,20 @@ set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
 # die from the lanes, the channels and the spine
 lassign $edge_margin margin_x margin_y
 set lane_pitch [expr {round(($lane_width + $lane_channel) / $lane_step) * $lane_step}]
-set spine_height [expr {ceil($spine_bus_bits / ($spine_tracks_per_um * $spine_track_share) / $row_step) * $row_step}]
+set die_width [expr {2 * $margin_x + 3 * $lane_pitch + $lane_width}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set spine_cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {$master ne $lane_master} {
+    set spine_cell_area [expr {$spine_cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set spine_track_height [expr {$spine_bus_bits / ($spine_tracks_per_um * $spine_track_share)}]
+set spine_area_height [expr {$spine_cell_area / ($spine_cell_share * $core_width) + $row_step}]
+set spine_height [expr {ceil(max($spine_track_height, $spine_area_height) / $row_step) * $row_step}]
 set south_top [expr {$margin_y + ceil($lane_height / $row_step) * $row_step}]
 set north_bottom [expr {$south_top + $spine_height}]
-set die_width [expr {2 * $margin_x + 3 * $lane_pitch + $lane_width}]
 set die_height [expr {$north_bottom + $lane_height + $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -37,6 +47,7 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, lane pitch $lane_pitch um, spine $spine_height um"
+puts "floorplan: spine cells [format %.0f $spine_cell_area] um2, height [format %.2f $spine_track_height] um by tracks and [format %.2f $spine_area_height] um by area"
 
 # column c holds lane c to the south and lane c+4, mirrored, to the north
 dict for {number lane} $lanes {

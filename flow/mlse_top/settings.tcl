@@ -14,6 +14,11 @@ set tap_distance 25
 set spine_bus_bits [expr {289 + 8 * 64}]
 set spine_tracks_per_um [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
 set spine_track_share [expr {1.0 / 3}]
+# The synthesized cells of release 1.0 took 28% of the spine's rows (6,729 of
+# 24,066 um2), which placed at the density below without overflow. The spine
+# is as high as its tracks or that share of its cells asks, whichever is more.
+# The area figure adds one row, since 71 of release 1.0's 72 rows took cells.
+set spine_cell_share 0.28
 set clamp_rows 4
 
 # pins
