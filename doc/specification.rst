@@ -91,8 +91,14 @@ payload starts right after the 32-symbol delimiter.
 
 The scheduler keeps the frame symbol count from the valid words at the port
 (reset to 0 by ``mac_frame_sync``) and a queue of four accepted entries. Each
-entry is checked on acceptance against the last entry that was accepted
-without a fault in the same frame:
+entry is checked on acceptance against the previous entry, which is the last
+entry accepted without a fault. The previous entry has an end reference,
+its start plus its length plus 128. It stays the previous entry across
+``mac_frame_sync``, and at each frame sync its end reference is lowered by
+the frame length of the mode (6,220,800 symbols in 50G, 3,110,400 in 25G).
+A payload that runs past the end of its frame is therefore kept 128 symbols
+clear of the first payloads of the next frame. A core reset clears the
+previous entry.
 
 .. list-table::
    :header-rows: 1
@@ -101,16 +107,20 @@ without a fault in the same frame:
      - condition
    * - length
      - length is at least 1
+   * - frame
+     - start is less than the frame length of the mode
    * - gap
-     - start is at least the previous start plus the previous length plus 128
+     - start is at least the end reference of the previous entry (no
+       condition without a previous entry or once the reference is at or
+       below 0)
    * - lead
      - start minus 8 is more than the frame symbol count at acceptance plus 96
 
-The gap rule keeps nominal payloads at least 128 symbols apart. An entry that
-breaks a rule is not decoded. It is counted (``CNT_REJECT``), sets
-``STATUS.MAP_REJECT`` and takes its place in the output order as one status
-word (count 0, first and last set, status 3). It does not become the previous
-entry for the next check.
+The gap rule keeps nominal payloads at least 128 symbols apart, within a
+frame and across a frame boundary. An entry that breaks a rule is not
+decoded. It is counted (``CNT_REJECT``), sets ``STATUS.MAP_REJECT`` and takes
+its place in the output order as one status word (count 0, first and last
+set, status 3). It does not become the previous entry.
 
 ``mac_bwm_ready`` is high when the queue has room, the core is out of reset
 and the power controller is in a steady mode. It is gated by the output of the
@@ -189,71 +199,66 @@ rotation starts at lane 0.
 
 The distributor decides from its own copy of each lane's schedule, which
 follows the lane timing below exactly, so no status round trip limits the
-rate. For a window assigned in cycle ``t`` (command in the distributor output
-register) to lane ``i`` in column ``c``, the command arrives in cycle ``ta = t
-+ c + 2``, word ``j`` of the window arrives in cycle ``a(j) = ta + j * q``,
-with ``q = 1`` in 50G and ``q = 2`` in 25G. Lane ``i`` can accept it when all
-of these hold:
+rate. The copy holds a record of each of the lane's ``W`` newest windows
+(``W = 4``): word count, sub-window words, detector starts and ends and
+decision entries, together with each coefficient set's ONU and write-back
+cycle and the entries that the merge has not yet asked for. For a window
+assigned in cycle ``t`` (command in the distributor output register) to lane
+``i`` in column ``c``, the command arrives in cycle ``ta = t + c + 2``, word
+``j`` of the window arrives in cycle ``a(j) = ta + j * q``, with ``q = 1`` in
+50G and ``q = 2`` in 25G. Lane ``i`` can accept it when all of these hold:
 
 1. The lane is usable: powered, out of reset, its store filled, its clamps
    released, and it belongs to the current mode.
 2. At least three cycles have passed since its previous command arrived,
    ``ta >= ta(previous) + 3``.
-3. Every detector of the third newest window of the lane has finished,
+3. Every detector of the ``W``-th newest window of the lane has finished,
    ``E(r) <= ta`` for that window.
-4. For every active detector ``r`` of the second newest window ``w2``, no
-   word of the new window overwrites a slot that the detector still reads.
-   With ``w`` the newest window, ``j0(r) = fw(r) + 26 - n(w2) - n(w)`` and
-   ``j1(r) = max(fw(r), lw(r) - 1) + 26 - n(w2) - n(w)`` are the new words
-   that land in the sub-window's first slot and in its last two slots:
+4. No word of the new window overwrites a slot that a detector of one of the
+   ``W - 1`` newest windows still reads. For such a window ``h``, let
+   ``b(h)`` be the words of the windows assigned to the lane after ``h`` and
+   ``d = 26 - n(h) - b(h)``, so that word ``j`` of the new window lands in
+   the slot of word ``j - d`` of ``h``. For every active detector ``r`` of
+   ``h`` with ``lw(r) + d >= 0``, the new words that land in the detector's
+   first slot and in its last two slots are ``j0(r) = max(0, fw(r) + d)``
+   and ``j1(r) = max(0, max(fw(r), lw(r) - 1) + d)``, and
 
    * either ``j1(r) >= n`` of the new window or ``a(j1(r)) >= E(r)``, and
    * either ``j0(r) >= n`` of the new window or ``a(j0(r)) >= E(r) - 20``.
 
-   Neither index is below ``fw(r)``, since no window spans more than 13
-   words. The newest window needs no check: its first slot lies ``26 -
-   n(w)``, at least 13, words after the new window's first word, beyond the
-   new window's last.
-5. The decision buffer has room for the window's entries.
-6. A coefficient set holds the window's ONU, or a set is free at ``ta + 1``.
-
-A window that no lane can accept is not assigned. It keeps its place in the
-output order with an error mark, the merge emits ``D`` placeholder bits for it
-with status 1, and ``CNT_LOST`` counts it. The order queue has 52 places and
-the distributor assigns a window only while fewer than 48 records are held,
-since up to three records are still on their way behind the count. If the
-queue is full, a window is dropped without a record, counted in ``CNT_LOST``
-and the burst's words are short. A 512-symbol payload in 50G keeps its lane
-busy while 32 or more short payloads at the minimum gap each leave their
-records behind it, which needs 42 records. Since a lane may now hold a full
-window that waits behind two others, that figure is no longer a bound, and
-the queue's size is not derived again for the sample buffer of 26 slots
-(review table).
+   Where ``d`` is negative, ``h`` lies more than a lap of the ring back, the
+   newer windows have already overwritten its words before word ``-d``, and
+   the check starts from the new window's first word. A detector with
+   ``lw(r) + d < 0`` has no slot left. The newest window always passes,
+   since its ``d`` is at least 13 and no window spans more than 13 words.
+5. The decision buffer has room for the window's entries: the entries
+   reserved for the lane's windows and not yet asked for by the merge by
+   cycle ``t``, plus the new window's, are at most 25.
+6. A coefficient set holds the window's ONU and has its write-back cycle
+   ``B`` at ``ta`` or later, or a set is empty by ``ta + 1``: it holds no
+   row, or its ``B`` is at most ``ta + 1`` (see Coefficient store).
 
 The rule follows the slots of the sample buffer, which a lane fills in
 rotation and which holds the words of two full windows. A detector reads its
 slots in order at two samples a cycle, so it leaves every slot but its last
 two at least 20 cycles before it finishes (``(49 - T) / 2`` cycles, rounded
-down, for ``T`` up to 7), and its last two slots when it finishes. Condition 4
-therefore holds a new word back from every slot that a detector of the second
-newest window still has to read, the newest window's slots lie beyond the new
-window's words, and condition 3 makes sure the window before those two has
-finished. A lane therefore holds up to three windows in flight: one whose
-detectors run, and up to two that wait for their detectors. A one-symbol
-window between two full windows, as a payload of ``512k + 1`` symbols leaves,
-then costs its lane only its own detector time. Including the command latency
-``c + 2`` and the word rate in the prediction is what lets a lane take its
-next full window before its detectors finish (issue found in review, see the
-review table).
+down, for ``T`` up to 7), and its last two slots when it finishes. Condition
+4 therefore holds a new word back from every slot that a detector of a window
+in flight still has to read, and condition 3 makes sure that the window
+before those has finished. A lane thus holds up to ``W`` windows in flight,
+the new one included: one whose detectors run and up to three that wait for
+theirs. Including the command latency ``c + 2`` and the word rate in the
+prediction is what lets a lane take its next full window before its
+detectors finish.
 
-With room for one window (13 slots), a full window needed 12 or 13 of the
-slots, so a lane could take one only when the detectors of its newest window
-had nearly finished, and legal maps that mix short and long payloads at the
-minimum gap lost windows (review table). With 26 slots the newest window never
-holds a new window back. Condition 3 and the two coefficient sets of a lane
-still limit it to three windows in flight, and a legal map in which every lane
-holds a long window and two one-symbol windows behind it still loses the next
-window (review table).
+A window that no lane can accept is not assigned. It keeps its place in the
+output order with an error mark, the merge emits ``D`` placeholder bits for it
+with status 1, and ``CNT_LOST`` counts it. A window is also not assigned, and
+is dropped without a record, when the order queue is full (see Merge). With
+``W = 4``, three coefficient sets, 25 decision entries and the order queue of
+44 places, no legal map loses a window in the model study (run record
+maps-03). Section "Lane resources" derives these values from the map
+rules as far as a derivation reaches.
 
 Lane timing
 -----------
@@ -488,6 +493,13 @@ window's first entry.
 
 Merge
 -----
+
+The distributor writes one record into the order queue for every burst that
+ends as a status word and for every window that it assigns or loses. The
+queue has 44 places, and the distributor assigns a window only while fewer
+than 40 records are held, since up to three records are still on their way
+behind the count. When 40 or more are held, the window is dropped without a
+record, counted in ``CNT_LOST``, and the burst's words are short.
 
 The merge takes the order queue one record at a time. A status record (missed
 delimiter, rejected entry) becomes one word of count 0. For an assigned window
