@@ -232,9 +232,15 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        a payload that runs past the end of its frame can overlap the first
        payload of the next, and a start beyond the frame length is accepted.
      - minor
-     - Not changed in this revision (the scheduler is outside it). Listed as
-       an open weakness.
-     - none yet
+     - Fixed in release 1.1. The previous entry stays across
+       ``mac_frame_sync``, and at each frame sync its end reference (start,
+       length and 128) is lowered by the frame length of the mode, which the
+       next entry's start must reach. A start at or beyond the frame length
+       is a fault, rejected and counted like the other rule faults.
+     - Bench runs of an entry that keeps and one that breaks the gap across
+       a frame boundary, and of a start beyond the frame length, in both
+       modes: not yet run. The study maps of run record maps-03 cross a frame
+       boundary at the gap of this rule.
    * - RV-7
      - The sections did not say how the rotation moves after a lost window,
        used one symbol for a pair index and the word rate, and gave 12.5
@@ -263,10 +269,12 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        in set 0 at about 80 cycles, so it is either lost or loaded a cycle
        late, from old or (after a reset) unknown contents.
      - serious
-     - Every window's result is written into its own set, newest or not, as
-       in release 1.0. Each detector loads its working copy from its window's
-       set in its start cycle through the set selection, which stays outside
-       the LMS loop.
+     - Every window's result is written into its own set when its detector
+       0 finishes, newest or not, as in release 1.0. Each detector loads its
+       working copy from its window's set in its start cycle through a 3:1
+       set selection, which feeds only that load and lies outside the
+       add-compare-select recursion and the LMS loop (8 cycles). The start
+       rule keeps a load and a result from meeting in one set.
      - The reference model follows the rule, and decides the 7,200 random
        maps of the run record maps-03 with it. A lane bench run (windows of
        ONU A, then ONU B before A's result lands, then A again) and the LMS
@@ -278,10 +286,13 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        burst for the ONU is never used. The same holds after a change from 50G
        to 25G. Release 1.0 has the fault with two sets.
      - serious
-     - A set with no window in flight and its last result in is written back
-       in an SRAM cycle that the swap does not use and emptied, and counts as
-       holding its ONU until then. Release 1.0 lists the fault as a known
-       weakness.
+     - A set is released once every detector of its newest window has
+       started and that window's result is in (cycle ``R``), written back in
+       ``R``, or in ``R + 1`` when a row read takes ``R``, and is then empty.
+       It holds its ONU up to ``R + 1``. A software write is used by the
+       ONU's next window once the set is written back, and a write to an ONU
+       that a set still holds is overwritten by the write-back. Release 1.0
+       lists the fault as a known weakness.
      - The write-back is in the reference model (study option
        ``+write_back``), and the run record maps-03 sizes the sets with it. A
        bench run that writes a row after the ONU's last window and then sends
@@ -296,10 +307,11 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
      - The study moves every found delimiter alternately late and early by up
        to 8 symbols, and every study map crosses a frame boundary at the gap
        of RV-6. The windows in flight, sets, slots, decision entries and order
-       queue places are chosen against those maps.
-     - Run record maps-03 (``tests/study.sh``). Bench runs of a map with
-       moved delimiters and of one across a frame boundary, in both modes:
-       not yet run.
+       queue places are chosen against those maps, and the specification
+       derives them with payloads 112 symbols apart (section Lane resources).
+     - Run records maps-03 (``tests/study.sh``) and maps-04. Bench runs of a
+       map with moved delimiters and of one across a frame boundary, in both
+       modes: not yet run.
    * - R11-4
      - The size budget of release 1.1 counted only the lane's sets. The
        decision buffer, the distributor's copy of every lane's schedule, the

@@ -292,9 +292,19 @@ Decisions
 
 Coefficient set load
   The set for the window is chosen when the command arrives (see Coefficient
-  store). If it must be loaded, the old contents are written back in cycle
-  ``a(0) + 1``, the new row is read in ``a(0) + 2`` and the set holds it at the
-  end of ``a(0) + 3``.
+  store). A window that takes an empty set has its ONU's row read in cycle
+  ``a(0) + 2``, and the set holds it at the end of ``a(0) + 3``. A window
+  whose ONU a set holds uses that set as it stands, with no SRAM cycle.
+
+Set write-back
+  A set is released in cycle ``R``, the later of the last detector start of
+  the newest window on the set and ``E(0) + 1`` of that window, the cycle in
+  which its result is in the set. The set is written back to its row in
+  cycle ``R``, or in ``R + 1`` when the row read of a command takes the SRAM
+  in ``R``. ``B = R + 1`` is the set's write-back cycle: the set holds its
+  ONU up to and including ``B`` and is empty after it. A command of the ONU
+  that arrives in ``B`` or earlier takes the set again, and the set's
+  release then follows from the new window.
 
 The distributor copies this schedule. A lane checks with an assertion that no
 word overwrites a slot that one of its detectors still has to read.
@@ -417,12 +427,21 @@ window's coefficient set when it starts. The window's result is the working
 copy of detector 0 with the updates of all its pairs except the last 13, in
 the stored word: ``c(i) = cw(i) >>> 4`` and ``lambda(j) = lamw(j) >>> 4``,
 which the saturation of the working copy keeps in range. It replaces
-the set's contents when detector 0 finishes (cycle ``E(0)``), and the next
-window of the lane starts from it. The result of the other detectors is not
-kept. A detector loads the set as it stands in its own start cycle, so a
-detector that starts after detector 0 of its own window has finished starts
-from that window's result. The sets, the SRAM rows and the coefficient word
-keep the stored word only.
+the contents of the window's own set when detector 0 finishes (cycle
+``E(0)``), whether or not a newer window of the lane has taken another set
+since, and the ONU's next window on that set starts from it. The result of
+the other detectors is not kept. A detector loads the set as it stands in
+its own start cycle, so a detector that starts after detector 0 of its own
+window has finished starts from that window's result. The sets, the SRAM
+rows and the coefficient word keep the stored word only.
+
+The load goes through a 3:1 selection of the window's set, which feeds only
+the working copy's load register in the detector's start cycle. It lies
+outside the add-compare-select recursion and outside the LMS loop, which
+stays 8 cycles. A set is never loaded in the cycle in which a result is
+written into it, because every detector of a later window of the lane starts
+at ``G`` or after, and the first window of an ONU after a reset loads the
+row read from the SRAM, never an empty set.
 
 Coefficient store
 -----------------
@@ -445,17 +464,30 @@ to 64.
    * - 127 : 126
      - zero
 
-Two coefficient sets hold the live rows. When a command arrives, the window
-uses the set that holds its ONU. Otherwise it takes a free set, the one
-without a row first (set 0 before set 1), else the one assigned least
-recently. A set is free when every window that uses it has started all its
-detectors and the first one's result is in. A taken set that holds a row is
-written back to that row before the new row is read. The SRAM read data are
-captured only in the cycle after a read, because the SRAM drives unknown data
-in any other cycle.
+Three coefficient sets (sets 0 to 2) hold the live rows. When a command
+arrives in cycle ``ta``, the window uses the set that holds its ONU, which is
+a set with that ONU whose write-back cycle ``B`` is ``ta`` or later.
+Otherwise it takes the lowest-numbered set that is empty by ``ta + 1``, one
+with no row or with ``B`` at most ``ta + 1``, and its row is read as in the
+lane timing. Readiness condition 6 makes sure that one of the two exists. A
+set is written back once it is idle, in the cycle that the lane timing gives
+(Set write-back), and is then empty. Since every detector runs at least 13
+cycles, ``B`` is at most two cycles after the last ``E(r)`` of the newest
+window on the set, so a set is empty at the latest three cycles after its
+ONU's last window in the lane has finished.
+
+The swap uses the SRAMs for the row read of a command and for the write-back
+of a set, and for nothing else. The row reads of a lane are at least three
+cycles apart. A window's release comes at most three cycles after its own
+``E(0)`` (its detectors start within 16 cycles of detector 0, and every
+detector runs at least 13), and the next window's ``E(0)`` comes at least 14
+cycles after it, so the write-backs of a lane are at least 12 cycles apart. A
+write-back moved to ``R + 1`` by a row read therefore meets no other use of
+the swap. The SRAM read data are captured only in the cycle after a read,
+because the SRAM drives unknown data in any other cycle.
 
 After any lane reset the store writes ``COEF_DEFAULT`` into every row of both
-SRAMs (256 cycles), both sets are emptied, and the lane reports ready
+SRAMs (256 cycles), every set is emptied, and the lane reports ready
 (``stat_ready``) only then.
 
 Indirect access
@@ -463,13 +495,14 @@ Indirect access
 
 Software reads and writes one half-row (64 bits) at a time through the
 ``COEF_*`` registers. The access uses the SRAM in the first cycle that the swap
-does not use; a swap takes two SRAM cycles at most once every three cycles, so
-an access waits at most two cycles in the lane. An access always addresses
-the SRAM row. A set that holds the ONU is not changed, and a live set is
-written back over the row when it is replaced. A read of a live ONU therefore
-returns the values from before its set was loaded, and a write to a live ONU
-is lost when the set is written back. Software writes an ONU's coefficients
-while the map holds no burst for it.
+does not use. In any three consecutive cycles the swap uses at most one row
+read and one write-back, so an access waits at most two cycles in the lane.
+An access always addresses the SRAM row and never a set. Once a set has been
+written back, the row is current, so a read returns the ONU's latest result
+and a write is used by the ONU's next window in that lane. While a set holds
+the ONU, a read returns the row from before the set was loaded, and a write
+is overwritten by the set's write-back. Software therefore writes an ONU's
+coefficients while the map holds no burst for it.
 
 An access to a lane that is isolated, in reset or filling is answered at once
 with an error response and changes nothing.
@@ -477,16 +510,15 @@ with an error response and changes nothing.
 Decision buffer
 ---------------
 
-Each lane holds 24 entries of 64 bits, used as a ring in window order. A
+Each lane holds 25 entries of 64 bits, used as a ring in window order. A
 window stores sub-window ``r`` at window bit ``r * S``, where the stride ``S``
 is 16, 32, 64 or 128 for ``L`` up to 16, 32, 64 or 128. It takes
 ``ceil(R * S / 64)`` entries, with ``R`` its number of active sub-windows, so
-a full window takes 8 entries and a window of up to 64 symbols one. The ring
-holds three full windows, or two and the one-symbol window that a payload of
-``512k + 1`` symbols leaves between them, which a lane can hold at once while
-the merge reads in order. The entries
-are reserved when the window is assigned and freed when the merge asks for
-them, so the distributor keeps the count itself.
+a full window takes 8 entries and a window of up to 64 symbols one. The
+entries are reserved when the window is assigned and freed when the merge asks
+for them, so the distributor keeps the count itself (readiness condition 5).
+The 25 entries hold three full windows and one window of up to 64 symbols
+(section Lane resources).
 
 The head bit of each window is kept beside its entries and returned with the
 window's first entry.
@@ -539,20 +571,193 @@ minimum gap of 128 symbols needs ``48 (P/8 + 12n) / (P + 128)`` lanes in 50G:
 5.7 at ``P = 512``, 6.6 at ``P = 513`` and 7.1 for long bursts, against 8. In
 25G a window arrives every 21.3 cycles at most and needs 3.6 of 4 lanes.
 
-With the readiness rule above and 26 slots, a lane that takes every full
-window it can takes its second full window 3 cycles after the first, its
-third 72 to 76 cycles later, and then one every 77 cycles, at every offset and
-in both modes, against 85.3 cycles that the rate allows for eight and four
-lanes. The testbench shows this with runs of three to sixteen payloads of
-``512k + 1`` symbols, long bursts at the minimum gap and random legal maps,
-in both modes. Longer runs of 513-symbol payloads at the minimum gap, in both
-modes, and of 1,537-symbol payloads in 25G lose a window at some word
-offsets, because a lane holds at most three windows in flight; the
-integration notes give the map condition under which no window is lost.
+With 26 slots a lane that takes every full window it can takes its second
+full window 3 cycles after the first, its third 72 to 76 cycles later, and
+then one every 77 cycles, at every offset and in both modes, against 85.3
+cycles that the rate allows for eight and four lanes. The slots alone set
+these figures, which the run record maps-01 gives for three windows in
+flight, so a fourth window in flight leaves them as they are.
 
 The throughput figure counts decided payload bits against the payload's own
 cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
 ``payload symbols / 24`` in 25G. A design that keeps up gives exactly 48 (24).
+
+Lane resources
+--------------
+
+A lane holds ``W = 4`` windows in flight, three coefficient sets, 26 sample
+slots and 25 decision entries, and the order queue 44 places (40 records).
+These are the smallest values with which no map of the model study loses a
+window (run record maps-03). This section derives what the map rules ask of
+each resource, gives the closed bound where the lane timing yields one, and
+names the map of the study that loses a window with one less.
+
+Map rules and work
+~~~~~~~~~~~~~~~~~~
+
+The gap rule keeps nominal payloads at least 128 symbols apart, within a frame
+and across a frame boundary, and the words run on across the boundary, so a
+payload that crosses it counts as any other. The search finds a delimiter from
+8 symbols before to 8 after its nominal place. Two payloads can therefore
+start 112 symbols apart, the first found late and the second early, but over
+any run of payloads the found starts lie at most 16 symbols closer together
+than the nominal ones, a third of a cycle in 50G and two thirds in 25G. Both
+modes give a lane the same share of the stream, 6 symbols a cycle (48 over
+eight lanes, 24 over four). They differ in the word rate ``q``.
+
+A window holds detector 0 for ``N0/2`` cycles, and detector 0 of the lane's
+next window starts one cycle after it at the earliest (``G``), so a window
+costs its lane ``N0/2 + 1`` cycles: 77 for a full window and 14 for a window
+of up to 8 symbols. The last words of the sub-windows of a full window lie 8
+words apart, and a detector held back by the window before is held back by
+less than in that window, so the detectors of a window start within ``8q``
+cycles of detector 0 and have all finished at most 16 cycles after ``E(0)``.
+
+A window that is not the last of its payload brings 77 lane cycles in 512
+symbols of stream, 0.150 a symbol, and the last window of a payload with the
+112 symbols that follow it at most 0.125 a symbol. The pool of lanes gives
+1/6 of a lane cycle a symbol in both modes. Over any stretch of a map the work
+is therefore at most 90.2% of the pool's time, plus the window at the
+stretch's start and 16 symbols of compression:
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload (symbols)
+     - lane cycles
+     - share of the pool, 128 symbols apart
+     - share of the pool, 112 symbols apart
+   * - 1
+     - 14
+     - 0.651
+     - 0.743
+   * - 512
+     - 77
+     - 0.722
+     - 0.740
+   * - 513
+     - 91
+     - 0.852
+     - 0.874
+   * - 1,537
+     - 245
+     - 0.883
+     - 0.891
+   * - 4,097
+     - 630
+     - 0.895
+     - 0.898
+   * - long
+     - 77 a window
+     - 0.902
+     - 0.902
+
+The pool is never short over a stretch of a map. A window is lost only when,
+in the cycle in which it comes, every lane of the mode is held by one of its
+own conditions, or the order queue is full.
+
+Sample slots
+~~~~~~~~~~~~
+
+A full window spans 12 words, or 13 when its first sample lies at offset 39
+or later, so two full windows need 26 slots. A lane whose slots hold one full
+window takes the next only when the detectors of the one before have nearly
+finished, and the pool then loses that lane for most of 77 cycles (the
+sample buffer of 13 slots lost windows on nearly every random map, review
+table RC-2). With 25 slots the map ``study/slots25`` (1,537-symbol payloads
+of one ONU, 25G, offset 3) loses a window. The derivation gives no bound
+above two full windows, and the study loses no window with 26.
+
+Windows in flight
+~~~~~~~~~~~~~~~~~
+
+Take a long payload followed by one-symbol payloads at the minimum distance.
+The lane that takes the payload's last full window gets one of the one-symbol
+windows at least every 21.2 cycles in 50G (eight payloads span at least 8 x
+129 - 16 symbols) and every 20.8 cycles in 25G, the first about 32 (50G) or
+43 (25G) cycles after the full window. Each waits for detector 0 of the full
+window (``G``) and the one before it. The third arrives before the full
+window's last detector finishes, 89 to 90 cycles after its command in 50G and
+101 to 103 in 25G, so the lane holds four windows in flight with it. A lane
+with ``W = 3`` refuses it, and where every lane of the mode holds such a late
+full window, as in ``review25_three_in_flight`` (RV-1, 25G), the window is
+lost. ``W`` is therefore at least 4.
+
+Above that the lane timing gives no bound: condition 3 refuses a fifth
+window, and under a strict rotation, in which every lane takes every eighth
+(fourth) window, the repeated patterns of the study ask for up to 6 windows
+and runs of 513-symbol payloads for more the longer they run (9 in 50G and 16 in 25G
+after 96 payloads, run record maps-03). That step is loose, because a lane
+that refuses passes the window to the next lane, whose newest windows lie
+further back, and no bound that counts the rotation is written out. With
+eight windows in flight and the other resources as large, the rotation gave
+no lane more than 5 windows in flight on the random and built maps of the
+study (run record maps-04). With ``W = 4`` the lane that would hold a fifth refuses, and on
+every map of the study another lane takes the window. The value 4 therefore
+rests on the maps drawn.
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+A set holds its ONU up to ``B = R + 1``, and ``R`` comes at most three
+cycles after ``E(0)`` of the set's newest window. Since the ends of detector 0
+in a lane lie at least 14 cycles apart, a lane that takes a window holds a
+set for it, one for each of its three newest windows whose detector 0 has not
+finished, and one for at most one window whose detector 0 finished in the
+last four cycles. With a new ONU in every window the closed bound is ``W + 1
+= 5``. In the
+worked case above, in 50G, the full window's set is written back only about
+82 cycles after its command, after the third one-symbol window has come, so
+under a strict rotation that lane needs 4 sets. Both figures are above the
+study's 3, and the step that is loose is again the rotation: the lane that
+would need a fourth set refuses (condition 6), and the next lane, which holds
+only windows of a few symbols that end within 14 cycles of their start, takes
+the window. With eight sets the random and built maps of the study reach 5 sets held
+on one lane (run record maps-04), the closed bound. With two sets ``review50_new_onus`` (RV-3, 50G) loses
+the window of its 23rd new ONU. The value 3 rests on the maps drawn.
+
+Decision entries
+~~~~~~~~~~~~~~~~
+
+A full window takes 8 entries, and a lane can hold four windows of 8 entries
+in flight: condition 4 keeps a third full window out while the oldest full
+window has more than about 20 cycles to run, but two windows of 257 symbols
+(6 or 7 words, 8 entries each) fit behind two full windows. The closed bound
+for the windows in flight is therefore 32 entries, which the study's maps
+reach with 64 entries (run record maps-04). The finished windows that the
+merge has not read add to it, and the lane timing alone does not bound them,
+since they wait for windows of other lanes. Condition 5 makes a lane refuse
+at 25, and on every map of the study another lane takes the window. With 24
+entries ``study/entries24`` (random map 3275, 50G) loses a window: every odd
+lane holds 17 entries, two full windows and a window of one entry, when a
+full window comes, and every even lane holds all three sets. The value 25,
+three full windows and one of up to 64 symbols, rests on the maps drawn.
+
+Order records
+~~~~~~~~~~~~~
+
+The order queue holds every record from the oldest one that the merge has not
+finished. Take a full window whose detectors start as its words arrive. Its
+command arrives at most 5 cycles after it is assigned, its last detector
+starts after word 12, at ``ta + 12q + 1``, and runs 76 cycles. The merge,
+which asks one entry a cycle from the second cycle after ``stat_done``, has
+asked for the window's 8 entries 18 cycles after that detector finishes. Its record is held ``100 + 12q`` cycles: 112 in
+50G and 124 in 25G. The next payload starts at least 624 symbols after the
+full window's payload, and the ``k``-th one-symbol payload at least ``495 +
+129k`` symbols after it, so 37 (50G) or 19 (25G) one-symbol payloads can
+follow while the full window's record is held. The built maps of the study reach
+37 and 20 with the faster merge and 39 and 22 with the slower one, which keeps
+to the output rate and frees a window's entries at its end.
+
+The count is not a bound. A window that waits behind up to three others in
+its lane holds its record up to 231 cycles longer, and the lane timing alone
+does not keep that wait from meeting a run of one-symbol payloads, which
+would give about 125 records in 50G. The distributor assigns a window only
+while fewer than 40 records are held, and with 43 places (39 records)
+``study/places43`` (512 symbols and seven one-symbol payloads of new ONUs,
+50G, offset 0) drops a window with the slower merge, which holds 39 records
+there. The 40 records rest on the maps drawn, and the 4 places above them
+take the records still on their way.
 
 Power and modes
 ---------------
@@ -714,6 +919,28 @@ Numbers the testbench checks
      - at most 24 ``hclk`` cycles
    * - ``mac_bwm_ready`` after ``rst_n`` falls
      - low in the same cycle
+   * - frame length, for the frame rule and the lowering of the end reference
+     - 6,220,800 symbols (50G), 3,110,400 (25G)
+   * - gap, end reference of the previous entry
+     - start + length + 128
+   * - windows in flight a lane (``W``)
+     - 4, the fourth newest window finished
+   * - sample slots a lane
+     - 26
+   * - first-slot lead of a detector (condition 4)
+     - 20 cycles
+   * - command spacing in a lane
+     - at least 3 cycles
+   * - decision entries a lane
+     - 25
+   * - coefficient sets a lane
+     - 3, lowest-numbered empty set first
+   * - write-back cycle of a set
+     - ``B = R + 1``, the write-back itself in ``R`` or ``R + 1``
+   * - row read of a window that takes an empty set
+     - cycle ``a(0) + 2``
+   * - order queue
+     - 44 places, a window assigned while fewer than 40 records are held
 
 Sizes and margins
 -----------------
