@@ -287,9 +287,9 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        to 25G. Release 1.0 has the fault with two sets.
      - serious
      - A set is released once every detector of its newest window has
-       started and that window's result is in (cycle ``R``), written back in
-       ``R``, or in ``R + 1`` when a row read takes ``R``, and is then empty.
-       It holds its ONU up to ``R + 1``. A software write is used by the
+       started and that window's result is in (cycle ``X``), written back in
+       ``X``, or in ``X + 1`` when a row read takes ``X``, and is then empty.
+       It holds its ONU up to ``X + 1``. A software write is used by the
        ONU's next window once the set is written back, and a write to an ONU
        that a set still holds is overwritten by the write-back. Release 1.0
        lists the fault as a known weakness.

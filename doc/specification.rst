@@ -256,7 +256,7 @@ output order with an error mark, the merge emits ``D`` placeholder bits for it
 with status 1, and ``CNT_LOST`` counts it. A window is also not assigned, and
 is dropped without a record, when the order queue is full (see Merge). With
 ``W = 4``, three coefficient sets, 25 decision entries and the order queue of
-44 places, no legal map loses a window in the model study (run record
+44 places, no map of the model study loses a window (run record
 maps-03). Section "Lane resources" derives these values from the map
 rules as far as a derivation reaches.
 
@@ -275,8 +275,8 @@ Detector start
   Detector ``r`` of a window starts in cycle ``s(r) = max(a(lw(r)) + 1, F(r),
   G, a(0) + 4)``, where ``F(r)`` is the cycle in which detector ``r``
   finished its previous sub-window and ``G`` is the cycle after the previous
-  window's first sub-window finished (the cycle in which its coefficient
-  result is in the set).
+  window of the lane finished its first sub-window (the cycle in which that
+  window's coefficient result is in its set).
 
 Detector run
   In cycle ``s(r) + p`` the detector reads the samples of pair ``p`` (pipeline
@@ -297,11 +297,11 @@ Coefficient set load
   whose ONU a set holds uses that set as it stands, with no SRAM cycle.
 
 Set write-back
-  A set is released in cycle ``R``, the later of the last detector start of
+  A set is released in cycle ``X``, the later of the last detector start of
   the newest window on the set and ``E(0) + 1`` of that window, the cycle in
   which its result is in the set. The set is written back to its row in
-  cycle ``R``, or in ``R + 1`` when the row read of a command takes the SRAM
-  in ``R``. ``B = R + 1`` is the set's write-back cycle: the set holds its
+  cycle ``X``, or in ``X + 1`` when the row read of a command takes the SRAM
+  in ``X``. ``B = X + 1`` is the set's write-back cycle: the set holds its
   ONU up to and including ``B`` and is empty after it. A command of the ONU
   that arrives in ``B`` or earlier takes the set again, and the set's
   release then follows from the new window.
@@ -482,7 +482,7 @@ cycles apart. A window's release comes at most three cycles after its own
 ``E(0)`` (its detectors start within 16 cycles of detector 0, and every
 detector runs at least 13), and the next window's ``E(0)`` comes at least 14
 cycles after it, so the write-backs of a lane are at least 12 cycles apart. A
-write-back moved to ``R + 1`` by a row read therefore meets no other use of
+write-back moved to ``X + 1`` by a row read therefore meets no other use of
 the swap. The SRAM read data are captured only in the cycle after a read,
 because the SRAM drives unknown data in any other cycle.
 
@@ -683,38 +683,37 @@ with ``W = 3`` refuses it, and where every lane of the mode holds such a late
 full window, as in ``review25_three_in_flight`` (RV-1, 25G), the window is
 lost. ``W`` is therefore at least 4.
 
-Above that the lane timing gives no bound: condition 3 refuses a fifth
-window, and under a strict rotation, in which every lane takes every eighth
-(fourth) window, the repeated patterns of the study ask for up to 6 windows
-and runs of 513-symbol payloads for more the longer they run (9 in 50G and 16 in 25G
-after 96 payloads, run record maps-03). That step is loose, because a lane
-that refuses passes the window to the next lane, whose newest windows lie
-further back, and no bound that counts the rotation is written out. With
-eight windows in flight and the other resources as large, the rotation gave
-no lane more than 5 windows in flight on the random and built maps of the
-study (run record maps-04). With ``W = 4`` the lane that would hold a fifth refuses, and on
-every map of the study another lane takes the window. The value 4 therefore
-rests on the maps drawn.
+Above that the lane timing gives no bound: condition 3 refuses a fifth window,
+and under a strict rotation, in which every lane takes every eighth (fourth)
+window, the repeated patterns of the study ask for up to 6 windows and runs of
+513-symbol payloads for more the longer they run (9 in 50G and 16 in 25G after
+96 payloads, run record maps-03). That step is loose, because a lane that
+refuses passes the window to the next lane, whose newest windows lie further
+back, and no bound that counts the rotation is written out. With eight windows
+in flight and the other resources as large, the rotation gave no lane more than
+5 windows in flight on the random and built maps of the study (run record
+maps-04). With ``W = 4`` the lane that would hold a fifth refuses, and on every
+map of the study another lane takes the window. The value 4 therefore rests on
+the maps drawn.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
 
-A set holds its ONU up to ``B = R + 1``, and ``R`` comes at most three
-cycles after ``E(0)`` of the set's newest window. Since the ends of detector 0
-in a lane lie at least 14 cycles apart, a lane that takes a window holds a
-set for it, one for each of its three newest windows whose detector 0 has not
-finished, and one for at most one window whose detector 0 finished in the
-last four cycles. With a new ONU in every window the closed bound is ``W + 1
-= 5``. In the
-worked case above, in 50G, the full window's set is written back only about
+A set holds its ONU up to ``B = X + 1``, and ``X`` comes at most three cycles
+after ``E(0)`` of the set's newest window. Since the ends of detector 0 in a
+lane lie at least 14 cycles apart, a lane that takes a window holds a set for
+it, one for each of its three newest windows whose detector 0 has not finished,
+and one for at most one window whose detector 0 finished in the last four
+cycles. With a new ONU in every window the closed bound is ``W + 1 = 5``. In
+the worked case above, in 50G, the full window's set is written back only about
 82 cycles after its command, after the third one-symbol window has come, so
 under a strict rotation that lane needs 4 sets. Both figures are above the
 study's 3, and the step that is loose is again the rotation: the lane that
-would need a fourth set refuses (condition 6), and the next lane, which holds
-only windows of a few symbols that end within 14 cycles of their start, takes
-the window. With eight sets the random and built maps of the study reach 5 sets held
-on one lane (run record maps-04), the closed bound. With two sets ``review50_new_onus`` (RV-3, 50G) loses
-the window of its 23rd new ONU. The value 3 rests on the maps drawn.
+would need a fourth set refuses (condition 6), and on every map of the study
+another lane takes the window. With eight sets the random and built maps of the
+study reach 5 sets held on one lane (run record maps-04), the closed bound.
+With two sets ``review50_new_onus`` (RV-3, 50G) loses the window of its 23rd
+new ONU. The value 3 rests on the maps drawn.
 
 Decision entries
 ~~~~~~~~~~~~~~~~
@@ -738,16 +737,17 @@ Order records
 
 The order queue holds every record from the oldest one that the merge has not
 finished. Take a full window whose detectors start as its words arrive. Its
-command arrives at most 5 cycles after it is assigned, its last detector
-starts after word 12, at ``ta + 12q + 1``, and runs 76 cycles. The merge,
-which asks one entry a cycle from the second cycle after ``stat_done``, has
-asked for the window's 8 entries 18 cycles after that detector finishes. Its record is held ``100 + 12q`` cycles: 112 in
-50G and 124 in 25G. The next payload starts at least 624 symbols after the
-full window's payload, and the ``k``-th one-symbol payload at least ``495 +
-129k`` symbols after it, so 37 (50G) or 19 (25G) one-symbol payloads can
-follow while the full window's record is held. The built maps of the study reach
-37 and 20 with the faster merge and 39 and 22 with the slower one, which keeps
-to the output rate and frees a window's entries at its end.
+command arrives at most 5 cycles after it is assigned, its last detector starts
+at ``ta + 12q + 1`` at the latest, after word 12, and runs 76 cycles. The
+merge, which asks one entry a cycle from the second cycle after ``stat_done``,
+has asked for the window's 8 entries 18 cycles after that detector finishes.
+Its record is held ``100 + 12q`` cycles: 112 in 50G and 124 in 25G. The next
+payload starts at least 624 symbols after the full window's payload, and the
+``k``-th one-symbol payload at least ``495 + 129k`` symbols after it, so 37
+(50G) or 19 (25G) one-symbol payloads can follow while the full window's record
+is held. The built maps of the study reach 37 and 20 with the faster merge and
+39 and 22 with the slower one, which keeps to the output rate and frees a
+window's entries at its end.
 
 The count is not a bound. A window that waits behind up to three others in
 its lane holds its record up to 231 cycles longer, and the lane timing alone
@@ -936,7 +936,7 @@ Numbers the testbench checks
    * - coefficient sets a lane
      - 3, lowest-numbered empty set first
    * - write-back cycle of a set
-     - ``B = R + 1``, the write-back itself in ``R`` or ``R + 1``
+     - ``B = X + 1``, the write-back itself in ``X`` or ``X + 1``
    * - row read of a window that takes an empty set
      - cycle ``a(0) + 2``
    * - order queue

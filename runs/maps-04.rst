@@ -72,9 +72,9 @@ peak at 1, 1,652 at 2, 1,930 at 3, 1,170 at 4 and 48 at 5.
 Steps of the write-back
 -----------------------
 
-The specification places a set's write-back in cycle ``R`` or ``R + 1`` and
+The specification places a set's write-back in cycle ``X`` or ``X + 1`` and
 states that no SRAM use of the swap then collides with another, because the
-detectors of a window start within 16 cycles of its detector 0, ``R`` comes
+detectors of a window start within 16 cycles of its detector 0, ``X`` comes
 at most three cycles after ``E(0)``, and the releases of a lane lie at least
 12 cycles apart. A copy of the model (kept in the build folder, not in the
 repository) printed a ``PROBE`` line for every window that broke one of these,
