@@ -722,10 +722,11 @@ A full window takes 8 entries, and a lane can hold four windows of 8 entries
 in flight: condition 4 keeps a third full window out while the oldest full
 window has more than about 20 cycles to run, but two windows of 257 symbols
 (6 or 7 words, 8 entries each) fit behind two full windows. The closed bound
-for the windows in flight is therefore 32 entries, which the study's maps
-reach with 64 entries (run record maps-04). The finished windows that the
-merge has not read add to it, and the lane timing alone does not bound them,
-since they wait for windows of other lanes. Condition 5 makes a lane refuse
+for the windows in flight is therefore 32 entries. The finished windows that
+the merge has not read add to it, and the lane timing alone does not bound
+them, since they wait for windows of other lanes. With 64 entries a lane of
+the study's maps held at most 32 when it took a window (run record
+maps-04). Condition 5 makes a lane refuse
 at 25, and on every map of the study another lane takes the window. With 24
 entries ``study/entries24`` (random map 3275, 50G) loses a window: every odd
 lane holds 17 entries, two full windows and a window of one entry, when a

@@ -69,6 +69,18 @@ figures of maps-03 within two, so the order queue's need does not come from
 the limits of the lane. Windows in flight by map, 50G built maps: 384 maps
 peak at 1, 1,652 at 2, 1,930 at 3, 1,170 at 4 and 48 at 5.
 
+The two review maps that set the lower bounds ask for the same with the
+large resources as with the chosen ones: ``review25_three_in_flight`` (RV-1)
+peaks at 4 windows in flight and ``review50_new_onus`` (RV-3) at 3 sets, and
+neither loses a window.
+
+::
+
+   review25_three_in_flight.map, large: STUDY total maps 1 with_loss 0 windows 21 lost 0 dropped 0 doubts 0
+     peaks in_flight 4 sets 1 entries 23 records 12
+   review50_new_onus.map, large: STUDY total maps 1 with_loss 0 windows 32 lost 0 dropped 0 doubts 0
+     peaks in_flight 3 sets 3 entries 17 records 23
+
 Steps of the write-back
 -----------------------
 
