@@ -246,8 +246,8 @@ down, for ``T`` up to 7), and its last two slots when it finishes. Condition
 4 therefore holds a new word back from every slot that a detector of a window
 in flight still has to read, and condition 3 makes sure that the window
 before those has finished. A lane thus holds up to ``W`` windows in flight,
-the new one included: one whose detectors run and up to three that wait for
-theirs. Including the command latency ``c + 2`` and the word rate in the
+the new one included, and the newer ones wait for their detectors behind the
+older ones. Including the command latency ``c + 2`` and the word rate in the
 prediction is what lets a lane take its next full window before its
 detectors finish.
 
