@@ -18,6 +18,8 @@ package mlse_model_pkg;
   localparam int LEAD_MIN = 96;
   localparam int SEARCH_SPAN = 8;
   localparam int READ_LEAD = 20;
+  localparam int FRAME_SYMBOLS_50 = 6220800;
+  localparam int FRAME_SYMBOLS_25 = 3110400;
   localparam int NEVER = -1000000000;
 
   // The core's control registers leave reset on the third clk edge after rst_n rises: two
@@ -567,8 +569,7 @@ package mlse_model_pkg;
     // scheduler and windows
     int accepted;
     bit previous_valid;
-    int previous_start;
-    int previous_length;
+    int previous_end;
     burst_c search_queue[$];
     burst_c order[$];
     burst_c history[$];
@@ -784,9 +785,12 @@ package mlse_model_pkg;
       if (smp_valid) begin
         stream.push_back(smp_data);
         stream_cycle.push_back(cycle);
+        // The previous entry stays across the frame sync, its end reference lowered by a frame.
         if (frame_sync && !starting) begin
           frame_base = stream.size() - 1;
-          previous_valid = 0;
+          previous_end -= frame_symbols();
+          if (previous_end <= 0)
+            previous_valid = 0;
         end
       end
       if (starting)
@@ -838,7 +842,9 @@ package mlse_model_pkg;
       b.loose = cycle < loose_until;
       count = 48 * (stream.size() - frame_base);
       good = b.length >= 1;
-      if (good && previous_valid && b.start < previous_start + previous_length + GAP_MIN)
+      if (good && b.start >= frame_symbols())
+        good = 0;
+      if (good && previous_valid && b.start < previous_end)
         good = 0;
       if (good && !(b.start - SEARCH_SPAN > count + LEAD_MIN))
         good = 0;
@@ -851,14 +857,17 @@ package mlse_model_pkg;
         sticky[ST_MAP_REJECT] = 1;
       end else begin
         previous_valid = 1;
-        previous_start = b.start;
-        previous_length = b.length;
+        previous_end = b.start + b.length + GAP_MIN;
         search_queue.push_back(b);
       end
       order.push_back(b);
       history.push_back(b);
       if (b.kind != 0)
         time_status();
+    endfunction
+
+    function int frame_symbols();
+      return mode50 ? FRAME_SYMBOLS_50 : FRAME_SYMBOLS_25;
     endfunction
 
     function int symbol(burst_c b, int frame_symbol);
