@@ -121,10 +121,10 @@ package mlse_lane_model_pkg;
     int          fill_row;
     bit          fill_done;
     bit          ready;
-    bit          set_valid[2];
-    bit [7:0]    set_onu[2];
-    bit   [127:0] set_row[2];
-    int          recent_set;
+    bit          set_valid[SETS];
+    bit [7:0]    set_onu[SETS];
+    bit   [127:0] set_row[SETS];
+    lane_window_c set_last[SETS];
     bit          swap_read;
     bit          take_pipe[2];
     int          capture_set;
@@ -135,7 +135,15 @@ package mlse_lane_model_pkg;
     int          operation;
     int          operation_row;
     int          operation_set;
+    lane_window_c operation_window;
     bit   [127:0] read_data;
+
+    // write-backs that wait for an sram cycle
+    int          back_set[$];
+    int          back_onu[$];
+    int          back_due[$];
+    int          back_taken[$];
+    lane_window_c back_window[$];
 
     // indirect access
     bit          access_pending;
@@ -189,29 +197,71 @@ package mlse_lane_model_pkg;
       return 0;
     endfunction
 
-    // a set is free when every window on it has started all its detectors (or starts them in
-    // the next cycle) and its first detector has finished
-    function bit set_free(int s, int at);
-      foreach (windows[i]) begin
-        lane_window_c w;
-        w = windows[i];
-        if (w.set != s)
-          continue;
-        if (!w.started[0] || w.finish[0] > at)
-          return 0;
-        for (int r = 0; r < 4; r++)
-          if (w.shape.active[r] && (!w.started[r] || w.start[r] > at + 1))
-            return 0;
-      end
-      return 1;
-    endfunction
-
     function int finish_of(lane_window_c w, int r);
       return w.started[r] ? w.finish[r] : w.predicted_finish[r];
     endfunction
 
     function int start_of(lane_window_c w, int r);
       return w.started[r] ? w.start[r] : w.predicted_start[r];
+    endfunction
+
+    // A set goes back to the sram in the cycle after its last window has started every detector and
+    // has its result in. Until then it holds its onu.
+    function int write_back_due(int s);
+      lane_window_c w;
+      int release_at;
+      w = set_last[s];
+      if (w == null)
+        return NEVER;
+      release_at = finish_of(w, 0) + 1;
+      for (int r = 0; r < 4; r++)
+        if (w.shape.active[r] && start_of(w, r) > release_at)
+          release_at = start_of(w, r);
+      return release_at + 1;
+    endfunction
+
+    function bit set_holds(int s, bit [7:0] onu, int at);
+      return set_valid[s] && set_onu[s] == onu && write_back_due(s) >= at;
+    endfunction
+
+    function bit set_empty(int s, int at);
+      return !set_valid[s] || write_back_due(s) <= at + 1;
+    endfunction
+
+    function bit back_waiting(int s);
+      foreach (back_set[i])
+        if (back_set[i] == s)
+          return 1;
+      return 0;
+    endfunction
+
+    function void queue_back(int s, int taken);
+      back_set.push_back(s);
+      back_onu.push_back(int'(set_onu[s]));
+      back_due.push_back(write_back_due(s));
+      back_taken.push_back(taken);
+      back_window.push_back(set_last[s]);
+    endfunction
+
+    // windows with a detector that has not finished by cycle at
+    function int running(int at);
+      int value;
+      value = 0;
+      foreach (windows[i])
+        for (int r = 0; r < 4; r++)
+          if (windows[i].shape.active[r] && finish_of(windows[i], r) > at) begin
+            value++;
+            break;
+          end
+      return value;
+    endfunction
+
+    // the set that holds an onu in cycle at, or -1
+    function int holder(bit [7:0] onu, int at);
+      for (int s = 0; s < SETS; s++)
+        if (set_holds(s, onu, at))
+          return s;
+      return -1;
     endfunction
 
     // the specification's schedule for a window whose command arrives in cycle at
@@ -247,42 +297,53 @@ package mlse_lane_model_pkg;
     function bit accepts(int length, int offset, bit [7:0] onu, int at, output string reason);
       lane_window_c w;
       lane_window_c newest;
-      lane_window_c second;
-      lane_window_c third;
       int held;
+      int behind;
       bit set_ok;
       int n;
       w = new(length, offset, onu, q, windows_seen, at);
       predict(w, at);
       n = windows.size();
       newest = n > 0 ? windows[n - 1] : null;
-      second = n > 1 ? windows[n - 2] : null;
-      third = n > 2 ? windows[n - 3] : null;
       reason = "";
       if (!ready || !reset_seen || !rst_known || !rst_q)
         reason = {reason, " not ready"};
       if (newest != null && at < newest.command + 3)
         reason = {reason, " command spacing"};
-      if (third != null)
+      if (n >= WINDOWS_IN_FLIGHT)
         for (int r = 0; r < 4; r++)
-          if (third.shape.active[r] && finish_of(third, r) > at)
-            reason = {reason, " third newest running"};
-      if (second != null)
+          if (windows[n - WINDOWS_IN_FLIGHT].shape.active[r] && finish_of(windows[n - WINDOWS_IN_FLIGHT], r) > at)
+            reason = {reason, " oldest in flight running"};
+
+      // slots of every window in flight, the newest first; a window more than a lap of the ring
+      // back is checked from the slot that the new window's first word reaches
+      behind = 0;
+      for (int k = 0; k < WINDOWS_IN_FLIGHT - 1 && k < n; k++) begin
+        lane_window_c other;
+        int reach;
+        other = windows[n - 1 - k];
+        reach = SLOTS - other.shape.words - behind;
         for (int r = 0; r < 4; r++)
-          if (second.shape.active[r]) begin
-            int j0;
-            int j1;
-            int last;
-            last = second.shape.last_word[r] - 1;
-            if (last < second.shape.first_word[r])
-              last = second.shape.first_word[r];
-            j0 = second.shape.first_word[r] + SLOTS - second.shape.words - newest.shape.words;
-            j1 = last + SLOTS - second.shape.words - newest.shape.words;
-            if (j1 < w.shape.words && at + j1 * w.q < finish_of(second, r))
+          if (other.shape.active[r] && other.shape.last_word[r] + reach >= 0) begin
+            int first;
+            int last_two;
+            first = other.shape.first_word[r] + reach;
+            last_two = other.shape.last_word[r] - 1;
+            if (last_two < other.shape.first_word[r])
+              last_two = other.shape.first_word[r];
+            last_two += reach;
+            if (first < 0)
+              first = 0;
+            if (last_two < 0)
+              last_two = 0;
+            if (last_two < w.shape.words && at + last_two * w.q < finish_of(other, r))
               reason = {reason, " last slots in use"};
-            if (j0 < w.shape.words && at + j0 * w.q < finish_of(second, r) - READ_LEAD)
+            if (first < w.shape.words && at + first * w.q < finish_of(other, r) - READ_LEAD)
               reason = {reason, " first slot in use"};
           end
+        behind += other.shape.words;
+      end
+
       held = count;
       foreach (windows[i])
         if (!windows[i].allocated)
@@ -290,23 +351,9 @@ package mlse_lane_model_pkg;
       if (held + w.shape.entries > ENTRIES)
         reason = {reason, " decision buffer"};
       set_ok = 0;
-      for (int s = 0; s < 2; s++)
-        if (set_valid[s] && set_onu[s] == onu)
+      for (int s = 0; s < SETS; s++)
+        if (set_holds(s, onu, at) || set_empty(s, at))
           set_ok = 1;
-      for (int s = 0; s < 2; s++) begin
-        bit free;
-        free = 1;
-        foreach (windows[i])
-          if (windows[i].set == s) begin
-            if (finish_of(windows[i], 0) > at)
-              free = 0;
-            for (int r = 0; r < 4; r++)
-              if (windows[i].shape.active[r] && start_of(windows[i], r) > at + 1)
-                free = 0;
-          end
-        if (free)
-          set_ok = 1;
-      end
       if (!set_ok)
         reason = {reason, " no free set"};
       return reason == "";
@@ -320,9 +367,15 @@ package mlse_lane_model_pkg;
       swap_read = 0;
       take_pipe[0] = 0;
       take_pipe[1] = 0;
-      set_valid[0] = 0;
-      set_valid[1] = 0;
-      recent_set = 0;
+      for (int s = 0; s < SETS; s++) begin
+        set_valid[s] = 0;
+        set_last[s] = null;
+      end
+      back_set.delete();
+      back_onu.delete();
+      back_due.delete();
+      back_taken.delete();
+      back_window.delete();
       access_pending = 0;
       access_pipe[0] = 0;
       access_pipe[1] = 0;
@@ -368,7 +421,9 @@ package mlse_lane_model_pkg;
                         bit coef_write, bit [7:0] coef_onu, bit coef_half, bit [63:0] coef_wdata,
                         bit dec_rd, bit dec_first);
       bit command;
-      bit writeback;
+      int backing;
+      int wrote_back;
+      lane_window_c wrote_window;
       bit take;
       int chosen;
       bit issue;
@@ -425,6 +480,8 @@ package mlse_lane_model_pkg;
         // sram operation decided last cycle; its read data are seen in the next cycle
         read_now = read_data;
         read_data = '0;
+        wrote_back = -1;
+        wrote_window = null;
         case (operation)
           1: sram[operation_row] = default_q;
           2: begin
@@ -432,6 +489,8 @@ package mlse_lane_model_pkg;
             stored = set_row[operation_set];
             stored[127:126] = 2'b00;
             sram[operation_row] = stored;
+            wrote_back = operation_set;
+            wrote_window = operation_window;
           end
           3: read_data = sram[operation_row];
           4: begin
@@ -447,34 +506,31 @@ package mlse_lane_model_pkg;
         endcase
 
         // window command
+        // a window of an onu that a set holds uses that set, a new onu takes the lowest empty set
         take = 0;
-        writeback = 0;
-        chosen = 0;
+        chosen = -1;
         if (command) begin
           lane_window_c w;
           w = new(int'(win_len_q), int'(win_off_q), win_onu_q, q, windows_seen, cycle);
           windows_seen++;
-          if (set_valid[0] && set_onu[0] == win_onu_q)
-            chosen = 0;
-          else if (set_valid[1] && set_onu[1] == win_onu_q)
-            chosen = 1;
-          else begin
-            bit free0;
-            bit free1;
+          for (int s = 0; s < SETS; s++)
+            if (chosen < 0 && set_holds(s, win_onu_q, cycle))
+              chosen = s;
+          if (chosen < 0) begin
             take = 1;
-            free0 = set_free(0, cycle);
-            free1 = set_free(1, cycle);
-            if (free0 && free1)
-              chosen = !set_valid[0] ? 0 : !set_valid[1] ? 1 : 1 - recent_set;
-            else if (free0)
+            for (int s = 0; s < SETS; s++)
+              if (chosen < 0 && set_empty(s, cycle))
+                chosen = s;
+            if (chosen < 0) begin
+              errors++;
+              $display("CHECK FAIL cycle %0d: window %0d of onu %0d finds no set", cycle, w.number, win_onu_q);
               chosen = 0;
-            else if (free1)
-              chosen = 1;
-            else
-              chosen = 1 - recent_set;
-            writeback = set_valid[chosen];
+            end
+            if (set_valid[chosen] && wrote_back != chosen && !back_waiting(chosen))
+              queue_back(chosen, cycle);
           end
           w.set = chosen;
+          set_last[chosen] = w;
           predict(w, cycle);
           foreach (windows[i])
             if (windows[i].received < windows[i].shape.words && smp_valid_q)
@@ -651,20 +707,46 @@ package mlse_lane_model_pkg;
           set_row[capture_set][127:126] = 2'b00;
         end
 
+        // a written-back set is empty unless a window took it in the same cycle
+        if (wrote_back >= 0 && set_last[wrote_back] == wrote_window)
+          set_valid[wrote_back] = 0;
+
+        // write-backs due in the next cycle; one that meets the read of a new row waits a cycle
+        for (int s = 0; s < SETS; s++)
+          if (set_valid[s] && !(command && s == chosen && take) && wrote_back != s && !back_waiting(s)
+              && write_back_due(s) <= cycle + 1)
+            queue_back(s, NEVER);
+        backing = -1;
+        if (!filling && !swap_read)
+          foreach (back_set[i])
+            if (back_due[i] <= cycle + 1 && (backing < 0 || back_due[i] < back_due[backing]))
+              backing = i;
+
         // sram schedule for the next cycle, and the access
-        issue = access_pending && !filling && !writeback && !swap_read;
+        issue = access_pending && !filling && backing < 0 && !swap_read;
         accept = coef_req_q && ready && !access_busy();
         operation = 0;
         if (filling) begin
           operation = 1;
           operation_row = fill_row;
-        end else if (writeback) begin
-          operation = 2;
-          operation_row = set_onu[chosen];
-          operation_set = chosen;
         end else if (swap_read) begin
           operation = 3;
           operation_row = swap_onu;
+        end else if (backing >= 0) begin
+          operation = 2;
+          operation_row = back_onu[backing];
+          operation_set = back_set[backing];
+          operation_window = back_window[backing];
+          if (back_taken[backing] != NEVER && cycle + 1 > back_taken[backing] + 2) begin
+            errors++;
+            $display("CHECK FAIL cycle %0d: the write-back of set %0d comes after its new row, not modelled", cycle,
+                     back_set[backing]);
+          end
+          back_set.delete(backing);
+          back_onu.delete(backing);
+          back_due.delete(backing);
+          back_taken.delete(backing);
+          back_window.delete(backing);
         end else if (issue) begin
           operation = 4;
           operation_row = access_onu;
@@ -705,11 +787,10 @@ package mlse_lane_model_pkg;
           swap_set = chosen;
           set_valid[chosen] = 1;
           set_onu[chosen] = win_onu_q;
-          recent_set = chosen;
         end
 
         // retire windows that are complete and whose entries the ring no longer needs
-        while (windows.size() > 3 && windows[0].complete)
+        while (windows.size() > WINDOWS_IN_FLIGHT && windows[0].complete)
           void'(windows.pop_front());
       end else
         status_known = 0;

@@ -162,7 +162,16 @@ module mlse_lane_tb;
   bit stream_on;
   int phase;
   int held_back;
+  int held_for_set;
   int last_command;
+
+  // what the commands met, from the model's schedule
+  int peak_in_flight;
+  int peak_sets;
+  int overtaken;
+  int returned;
+  int reloaded;
+  bit seen_onu[256];
 
   // merge: entries released at stat_done, read one a cycle or slower
   int order[$];
@@ -187,9 +196,10 @@ module mlse_lane_tb;
   bit access_with_command;
   int acks;
 
-  // reset
+  // reset, and the clamps of a lost rail
   int reset_at;
   int reset_length;
+  bit clamped;
 
   always @(posedge clk)
     if (coef_ack === 1'b1)
@@ -220,6 +230,7 @@ module mlse_lane_tb;
     win_valid = 0;
     if (plan.size() > 0 && smp_valid && rst_n && cycle + 1 >= last_command + 4) begin
       if (model.accepts(plan[0].length, plan[0].offset, 8'(plan[0].onu), cycle + 1, reason)) begin
+        note_command(8'(plan[0].onu), cycle + 1);
         win_valid = 1;
         if (verbose)
           $display("BENCH cycle %0d: command D %0d o %0d onu %0d arrives %0d", cycle, plan[0].length, plan[0].offset,
@@ -240,8 +251,11 @@ module mlse_lane_tb;
             ahead_delay = 0;
         end
         void'(plan.pop_front());
-      end else
+      end else begin
         held_back++;
+        if (reason == " no free set")
+          held_for_set++;
+      end
     end
 
     // decision reads
@@ -284,7 +298,54 @@ module mlse_lane_tb;
       void'(accesses.pop_front());
       access_wait = access_gap;
     end
+
+    // a lost rail: the spine's clamps hold every input low
+    if (clamped) begin
+      rst_n = 0;
+      smp_valid = 0;
+      smp_data = '0;
+      win_valid = 0;
+      win_len = '0;
+      win_off = '0;
+      win_onu = '0;
+      coef_default = '0;
+      coef_req = 0;
+      coef_write = 0;
+      coef_onu = '0;
+      coef_half = 0;
+      coef_wdata = '0;
+      dec_rd = 0;
+      dec_first = 0;
+    end
   endtask
+
+  // windows in flight and sets held when a command arrives, and the onus that it meets
+  function automatic void note_command(bit [7:0] onu, int at);
+    int in_flight;
+    int sets;
+    int set;
+    set = model.holder(onu, at);
+    in_flight = model.running(at) + 1;
+    sets = 1;
+    for (int s = 0; s < SETS; s++)
+      if (s != set && !model.set_empty(s, at))
+        sets++;
+    if (in_flight > peak_in_flight)
+      peak_in_flight = in_flight;
+    if (sets > peak_sets)
+      peak_sets = sets;
+    if (model.windows.size() > 0) begin
+      lane_window_c newest;
+      newest = model.windows[model.windows.size() - 1];
+      if (newest.shape.onu != onu && model.finish_of(newest, 0) > at)
+        overtaken++;
+      if (newest.shape.onu != onu && set >= 0)
+        returned++;
+    end
+    if (set < 0 && seen_onu[onu])
+      reloaded++;
+    seen_onu[onu] = 1;
+  endfunction
 
   // run until the plan and the reads are done and the lane is idle
   task automatic drain(int limit = 20000);
@@ -346,6 +407,34 @@ module mlse_lane_tb;
     return coef_row(taps, 30 + random_below(5), levels);
   endfunction
 
+  // the rail lost for some cycles, then a reset of the minimum length and the fill
+  task automatic lose_rail(int cycles);
+    bit [127:0] saved;
+    saved = coef_default;
+    plan.delete();
+    accesses.delete();
+    clamped = 1;
+    repeat (cycles)
+      drive();
+    clamped = 0;
+    coef_default = saved;
+    order.delete();
+    released = 0;
+    first_pending = 1;
+    apply_reset(4);
+    wait_ready();
+  endtask
+
+  // the next window of a plan waits until the lane holds the most windows in flight
+  task automatic fill_lane();
+    int start;
+    start = cycle;
+    while (model.running(cycle + 1) < WINDOWS_IN_FLIGHT && plan.size() > 0 && cycle - start < 2000)
+      drive();
+    if (model.running(cycle + 1) < WINDOWS_IN_FLIGHT)
+      fail($sformatf("the lane never held %0d windows in flight", WINDOWS_IN_FLIGHT));
+  endtask
+
   task automatic apply_reset(int length);
     reset_at = cycle + 1;
     reset_length = length;
@@ -382,6 +471,13 @@ module mlse_lane_tb;
     stream_on = 1;
     phase = 0;
     held_back = 0;
+    held_for_set = 0;
+    peak_in_flight = 0;
+    peak_sets = 0;
+    overtaken = 0;
+    returned = 0;
+    reloaded = 0;
+    clamped = 0;
     last_command = 0;
     released = 0;
     first_pending = 1;
@@ -448,14 +544,24 @@ module mlse_lane_tb;
           add(1, (29 * k) % 48, 5);
           add(200, (17 * k) % 48, 6);
         end
+        for (int k = 0; k < 8; k++) begin
+          add(512, (11 * k + 40) % 48, 7);
+          add(1, (5 * k) % 48, 7);
+          add(1, (19 * k) % 48, 8);
+          add(512, (37 * k) % 48, 8);
+        end
         drain();
-        $display("NOTE commands held back by the readiness rule in %0d cycles", held_back);
+        $display("NOTE commands held back by the readiness rule in %0d cycles, at most %0d windows in flight",
+                 held_back, peak_in_flight);
         if (held_back == 0)
           fail("the readiness rule never held a command back");
+        if (peak_in_flight != WINDOWS_IN_FLIGHT)
+          fail($sformatf("at most %0d windows in flight, not %0d", peak_in_flight, WINDOWS_IN_FLIGHT));
       end
 
-      // both sets: two ONUs in turn, a third that replaces the older set, one ONU over
-      // many windows, with reads and writes of idle and live rows
+      // every set: two, three and four onus in turn, one onu over many windows, new onus
+      // behind a long window whose set must stay until its last detector has loaded it, with
+      // reads and writes of idle and live rows
       "sets": begin
         noise = 2;
         echo = 1;
@@ -476,17 +582,90 @@ module mlse_lane_tb;
         access(0, 11, 1, 0);
         access(1, 11, 0, random_word());
         access(0, 12, 0, 0);
-        access(0, 12, 1, 0);
+        access(1, 12, 1, near_default(8) >> 64);
         drain();
         access_gap = 0;
         access(0, 11, 0, 0);
-        access(0, 10, 1, 0);
+        access(0, 12, 1, 0);
+        for (int k = 0; k < 12; k++)
+          add(512 - 40 * (k % 4), (23 * k) % 48, 14 + k % 4);
+        drain();
         for (int k = 0; k < 8; k++)
           add(512, (23 * k) % 48, 13);
         drain();
         access(0, 13, 0, 0);
         access(0, 13, 1, 0);
         drain();
+        for (int k = 0; k < 6; k++) begin
+          add(512, (17 * k) % 48, 20 + 4 * k);
+          add(512, (29 * k) % 48, 21 + 4 * k);
+          add(1, (7 * k) % 48, 22 + 4 * k);
+          add(1, (13 * k) % 48, 23 + 4 * k);
+        end
+        access_gap = 40;
+        for (int k = 0; k < 6; k++)
+          access(k % 2, 20 + 4 * k, 0, random_word());
+        drain();
+        for (int k = 0; k < 6; k++)
+          access(0, 20 + 4 * k, 0, 0);
+        drain();
+        $display("NOTE at most %0d sets held, %0d cycles held back for a set", peak_sets, held_for_set);
+        if (peak_sets != SETS)
+          fail($sformatf("at most %0d sets held, not %0d", peak_sets, SETS));
+        if (held_for_set == 0)
+          fail("no command waited for a set");
+      end
+
+      // A window of one onu, a newer window of another taken before the first one's result is in,
+      // then the first onu again, whose window uses the set with that result. Then a row written
+      // by software after an onu's last window, which its next window must use, and a row
+      // written while the onu's set is live, which the write-back replaces.
+      "adapt": begin
+        noise = 3;
+        echo = 2;
+        for (int k = 0; k < 6; k++) begin
+          add(512, (13 * k) % 48, 30 + 2 * k);
+          add(512 - 100 * (k % 3), (31 * k) % 48, 31 + 2 * k);
+          add(512 - 50 * (k % 2), (7 * k) % 48, 30 + 2 * k);
+          drain();
+          access(0, 30 + 2 * k, 0, 0);
+          access(0, 30 + 2 * k, 1, 0);
+          access(0, 31 + 2 * k, 1, 0);
+          drain();
+        end
+        $display("NOTE %0d windows taken before the result of the newest, %0d onus back on a held set",
+                 overtaken, returned);
+        if (overtaken == 0 || returned == 0)
+          fail("no window of an onu came back to its set behind a newer window of another");
+        for (int k = 0; k < 4; k++) begin
+          bit [127:0] row;
+          add(512, (5 * k) % 48, 44);
+          add(200, (9 * k) % 48, 44);
+          drain();
+          row = near_default(6 + k);
+          access(1, 44, 0, row[63:0]);
+          access(1, 44, 1, row[127:64]);
+          access(0, 44, 0, 0);
+          access(0, 44, 1, 0);
+          drain();
+          add(300 + 50 * k, (11 * k) % 48, 44);
+          drain();
+          access(0, 44, 0, 0);
+          access(0, 44, 1, 0);
+          drain();
+        end
+        for (int k = 0; k < 3; k++) begin
+          add(512, (3 * k) % 48, 45);
+          add(512, (21 * k) % 48, 45);
+          idle(30);
+          access(1, 45, 1, near_default(4) >> 64);
+          drain();
+          access(0, 45, 1, 0);
+          drain();
+        end
+        $display("NOTE %0d windows of an onu read back from the sram", reloaded);
+        if (reloaded == 0)
+          fail("no onu came back after its write-back");
       end
 
       // indirect reads and writes of live and idle rows under traffic, also in the cycles of a swap
@@ -587,6 +766,26 @@ module mlse_lane_tb;
         wait_ready();
         for (int k = 0; k < 4; k++)
           add(30 + 50 * k, (19 * k) % 48, 91);
+        drain();
+        read_gap = 0;
+
+        // a reset and a lost rail with the most windows in flight
+        for (int k = 0; k < 6; k++) begin
+          add(512, (5 * k) % 48, 92 + k);
+          add(1, (11 * k) % 48, 98 + k);
+        end
+        fill_lane();
+        apply_reset(4);
+        wait_ready();
+        for (int k = 0; k < 6; k++) begin
+          add(512, (7 * k) % 48, 92 + k);
+          add(1, (13 * k) % 48, 98 + k);
+        end
+        fill_lane();
+        lose_rail(40);
+        for (int k = 0; k < 6; k++)
+          add(400 + 20 * k, (3 * k) % 48, 92 + k % 2);
+        access(0, 92, 0, 0);
         drain();
       end
 
