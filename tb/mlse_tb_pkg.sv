@@ -385,6 +385,8 @@ package mlse_tb_pkg;
     line_c planned;
     bit frame_request;
     int frame_word;
+    int sync_word;
+    int syncs;
     bit rate50;
     bit phase;
     real noise;
@@ -421,6 +423,8 @@ package mlse_tb_pkg;
       clean = 0;
       frame_request = 0;
       frame_word = 0;
+      sync_word = -1;
+      syncs = 0;
       line = new(1, 0.0, seed + 1);
       planned = line;
       switch_delay = 40;
@@ -484,6 +488,12 @@ package mlse_tb_pkg;
             frame_word = 0;
             frame_request = 0;
             bus.mac_frame_sync = 1;
+            sync_word = -1;
+          end else if (frame_word == sync_word) begin
+            // a frame that follows on the same line
+            bus.mac_frame_sync = 1;
+            sync_word = -1;
+            syncs++;
           end else
             bus.mac_frame_sync = 0;
           bus.smp_data = line.word(frame_word);
@@ -930,25 +940,48 @@ package mlse_tb_pkg;
         return 0;
       end
       $fclose(fd);
-      foreach (map.shifts[i])
-        if (map.shifts[i] != 0 || map.frames[i] != 0) begin
-          fail($sformatf("map %s moves its delimiters or crosses a frame, which only the map study plays", name));
-          return 0;
-        end
+      if (map.frame_words.size() > 1) begin
+        fail($sformatf("map %s crosses more than one frame boundary", name));
+        return 0;
+      end
       return 1;
     endfunction
 
-    // the bursts of a map on a drained port in its mode; fails on any window lost
+    // The bursts of a map on a drained port in its mode; fails on any window lost. The line runs on
+    // through a frame boundary, and the next frame's entries are sent after its frame sync.
     task play_map(map_file_c map, string name);
       int lost_before;
       int dropped_before;
       int marked_before;
+      int boundary;
+      plan_c later[$];
       lost_before = model.windows_lost;
       dropped_before = model.windows_dropped;
       marked_before = lost_words;
+      boundary = map.frame_words.size() > 0 ? map.frame_words[0] : 0;
       new_frame(map.words);
-      foreach (map.onus[i])
-        void'(burst(map.onus[i], map.starts[i], map.lengths[i]));
+      foreach (map.onus[i]) begin
+        plan_c plan;
+        plan = make_plan(map.onus[i], map.starts[i] + 48 * boundary * map.frames[i], map.lengths[i]);
+        plan.shift = map.shifts[i];
+        if (map.frames[i] == 0)
+          place(plan);
+        else begin
+          planned.add(plan, random);
+          plan.start = map.starts[i];
+          plan.on_line = 0;
+          later.push_back(plan);
+        end
+      end
+      if (later.size() > 0) begin
+        int seen;
+        seen = syncs;
+        sync_word = boundary;
+        while (syncs == seen)
+          @(posedge bus.clk);
+        foreach (later[i])
+          place(later[i]);
+      end
       wait_drained(rate50 ? map.words + 800 : 2 * map.words + 800);
       if (model.windows_lost > lost_before || model.windows_dropped > dropped_before)
         fail($sformatf("model: %0d windows lost and %0d dropped on legal map %0d of %s",

@@ -186,9 +186,7 @@ module mlse_top_extra_tb;
     int errors;
     int windows;
     errors = lane_errors(from, HELD_LANE, onu, windows);
-    $display("BENCH %s: lane %0d, onu %0d, %0d windows, %0d decision errors, sets hold onus %0d and %0d", what,
-             HELD_LANE, onu, windows, errors, env.model.lanes[HELD_LANE].set_onu[0],
-             env.model.lanes[HELD_LANE].set_onu[1]);
+    $display("BENCH %s: lane %0d, onu %0d, %0d windows, %0d decision errors", what, HELD_LANE, onu, windows, errors);
     if (windows == 0)
       env.fail($sformatf("%s: no window of onu %0d in lane %0d", what, onu, HELD_LANE));
     else if (written != (errors > WINDOW / 8))
@@ -196,29 +194,47 @@ module mlse_top_extra_tb;
                          written ? "was expected in use" : "was expected unused"));
   endtask
 
-  // the gain of a row as read back through COEF_RDATA, against the written 0 or the set's 32
-  task automatic expect_gain(int onu, int gain, string what);
+  // the gain of a row as read back through COEF_RDATA; the model checks the whole half-row
+  task automatic read_gain(int onu, output int gain, input string what);
     bit [63:0] data;
     int waits;
     env.coef_read(HELD_LANE, onu, 1, data, 0, waits);
-    $display("BENCH %s: row of onu %0d in lane %0d reads gain %0d, sets hold onus %0d and %0d", what, onu,
-             HELD_LANE, data[89-64:84-64], env.model.lanes[HELD_LANE].set_onu[0], env.model.lanes[HELD_LANE].set_onu[1]);
-    if (data[89-64:84-64] != 6'(gain))
-      env.fail($sformatf("%s: row of onu %0d in lane %0d reads gain %0d, expected %0d", what, onu, HELD_LANE,
-                         data[89-64:84-64], gain));
+    gain = int'(data[89-64:84-64]);
+    $display("BENCH %s: row of onu %0d in lane %0d reads gain %0d", what, onu, HELD_LANE, gain);
   endtask
 
-  // A software write of a row with a gain of 0 to an ONU that the lane holds in a set, and to one
-  // that it does not. On a clean line the default row decides without error and the written row
-  // decides about half the bits wrongly, so the decisions show which row a window used. The held
-  // write is read back at once, is not used by the next window, and is overwritten by the set's
-  // write-back when another ONU takes the set. The same follows in 25G on the sets that lane 0
-  // kept through the change.
+  // A long burst of one ONU keeps its set in every lane busy while software writes a row with a
+  // gain of 0 to it; the set's write-back must replace the written row.
+  task automatic write_while_held(int onu, bit [63:0] high, string what);
+    int at;
+    int start;
+    int waits;
+    int gain;
+    env.new_frame(env.rate50 ? 900 : 450);
+    start = env.first_start();
+    at = env.pack(start, '{(env.rate50 ? 32 : 16) * WINDOW}, '{onu});
+    env.wait_symbol(start + 4 * WINDOW);
+    if (env.model.lanes[HELD_LANE].set_onu[0] != onu && env.model.lanes[HELD_LANE].set_onu[1] != onu
+        && env.model.lanes[HELD_LANE].set_onu[2] != onu)
+      env.fail($sformatf("%s: lane %0d holds no set of onu %0d at the write", what, HELD_LANE, onu));
+    env.coef_write(HELD_LANE, onu, 1, high, 0, waits);
+    env.wait_drained(env.rate50 ? at / 48 + 800 : at / 24 + 800);
+    read_gain(onu, gain, what);
+    if (gain == 0)
+      env.fail($sformatf("%s: the written row of onu %0d survived the set's write-back", what, onu));
+  endtask
+
+  // Software writes with a gain of 0, on a clean line, where the default row decides without error
+  // and the written row about half the bits wrongly. A row written after the ONU's last window is
+  // read back as written and used by its next window, in 50G and again in 25G on lanes 0 to 3 that
+  // kept their stores through the change. A row written while a window of the ONU is in flight is
+  // replaced by the set's write-back.
   task automatic run_held_write();
     bit [127:0] row;
     int waits;
     int from;
     int ignored;
+    int gain;
     row = coef_reset_value();
     row[89:84] = 6'd0;
     env.noise = 0.0;
@@ -227,33 +243,25 @@ module mlse_top_extra_tb;
     env.configure();
     env.enter50();
 
-    // sets of lane 0: 90, then 90 and 91
     lane_round(90, ignored);
     env.coef_write(HELD_LANE, 90, 1, row[127:64], 0, waits);
-    env.coef_write(HELD_LANE, 91, 1, row[127:64], 0, waits);
-    expect_gain(90, 0, "50G write to a held onu");
+    read_gain(90, gain, "50G write after the last window of an onu");
+    if (gain != 0)
+      env.fail("50G write after the last window of an onu: not read back as written");
     lane_round(90, from);
-    expect_row(from, 90, 0, "50G window after a write to its held onu");
+    expect_row(from, 90, 1, "50G window after the write");
     lane_round(91, from);
-    expect_row(from, 91, 1, "50G window after a write to its onu, not held");
+    expect_row(from, 91, 0, "50G window of an onu without a write");
+    write_while_held(92, row[127:64], "50G write while the onu's set is live");
 
-    // 92 takes the set of 90, the least recently assigned, and writes 90 back
-    lane_round(92, ignored);
-    expect_gain(90, 32, "50G write-back of the held onu");
-    lane_round(90, from);
-    expect_row(from, 90, 0, "50G window after the write-back");
-
-    // lane 0 keeps its sets through the change to 25G
+    // the same after the change to 25G, on the rows that lane 0 kept
     env.enter25();
-    env.coef_write(HELD_LANE, 90, 1, row[127:64], 0, waits);
-    env.coef_write(HELD_LANE, 93, 1, row[127:64], 0, waits);
-    expect_gain(90, 0, "25G write to a held onu");
-    lane_round(90, from);
-    expect_row(from, 90, 0, "25G window after a write to its held onu");
-    lane_round(93, from);
-    expect_row(from, 93, 1, "25G window after a write to its onu, not held");
-    lane_round(94, ignored);
-    expect_gain(90, 32, "25G write-back of the held onu");
+    env.coef_write(HELD_LANE, 91, 1, row[127:64], 0, waits);
+    lane_round(91, from);
+    expect_row(from, 91, 1, "25G window after a write made in 25G");
+    lane_round(94, from);
+    expect_row(from, 94, 0, "25G window of an onu without a write");
+    write_while_held(93, row[127:64], "25G write while the onu's set is live");
     env.check_plans();
     env.check_quiet();
   endtask

@@ -395,12 +395,13 @@ module mlse_top_tb;
     env.place(plan);
     env.wait_drained(400);
 
-    // a new frame forgets the previous entry
+    // a new frame keeps the previous entry, whose end lies a frame length back
     env.new_frame(1500);
     plan = env.burst(59, env.first_start(), 400, 2);
     env.wait_drained(800);
     env.check_plans();
     env.check_quiet();
+    frame_rules();
 
     // core reset at, before and after the acceptance edge of an entry
     for (int phase = 0; phase < 4; phase++) begin
@@ -427,6 +428,54 @@ module mlse_top_tb;
     env.wait_drained(900);
     env.check_plans();
     env.check_quiet();
+  endtask
+
+  // An entry near the end of a frame, whose payload would run into the next one: after the frame
+  // sync an entry that starts before its end, lowered by the frame length, is rejected and one at
+  // that end accepted. Then a start at the frame length is rejected and one a symbol before it
+  // accepted. Each outcome is read from CNT_REJECT. The bench's frames are short, so the accepted
+  // entries are never searched. The specification does not say what becomes of an entry whose
+  // search has not begun at a frame sync, so the words behind them are not compared and the core
+  // reset that follows drops them.
+  task automatic frame_rules();
+    plan_c plan;
+    int first;
+    int lowered;
+    bit [31:0] value;
+    int outcomes[$];
+    int starts[$];
+    int lengths[$];
+    first = env.model.history.size();
+    env.new_frame(2000);
+    plan = env.make_plan(65, FRAME_SYMBOLS_50 - 800, 1192);
+    plan.on_line = 0;
+    env.place(plan);
+    while (env.model.history.size() <= first)
+      @(posedge clk);
+    lowered = FRAME_SYMBOLS_50 - 800 + 1192 + GAP_MIN - FRAME_SYMBOLS_50;
+    env.new_frame(2000);
+    starts = '{lowered - 1, lowered, FRAME_SYMBOLS_50, FRAME_SYMBOLS_50 - 1};
+    lengths = '{100, 100, 1, 1};
+    outcomes = '{STATUS_REJECT, 0, STATUS_REJECT, 0};
+    foreach (starts[i]) begin
+      plan = env.make_plan(66 + i, starts[i], lengths[i]);
+      plan.on_line = 0;
+      env.place(plan);
+      for (int c = 0; c < 100 && env.model.history.size() < first + 2 + i; c++)
+        @(posedge clk);
+      env.cycles(4);
+      env.model.quiet = 1;
+      env.ahb.read(REG_CNT_REJECT, value);
+      env.model.quiet = 0;
+      if (env.model.history.size() < first + 2 + i)
+        env.fail($sformatf("entry with start %0d after the frame sync not taken at the port", starts[i]));
+      else if (env.model.history[first + 1 + i].kind != outcomes[i])
+        env.fail($sformatf("entry with start %0d after the frame sync: kind %0d in the model, planned %0d",
+                           starts[i], env.model.history[first + 1 + i].kind, outcomes[i]));
+    end
+    env.model.dut_words.delete();
+    env.model.dut_word_cycles.delete();
+    env.forget();
   endtask
 
   // payload starts at every offset of a word, a one-symbol last window and head bits
