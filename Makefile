@@ -174,18 +174,9 @@ ci: function-mlse_lane function-mlse_top random-start place-mlse_lane check-mlse
 bench:
 	tests/bench.sh
 
-# The legal maps that still lose a window: the design review's RV-1 and
-# RV-3, and runs of 513-symbol payloads at the minimum gap (maps-02). They
-# are listed misses, so this target fails until the design holds more
-# windows in flight.
-.PHONY: review-misses
-review-misses:
-	BENCH_BUILD=build/review_misses tests/bench.sh review25_three_in_flight review50_new_onus \
-	  dense50_513_offset0 dense25_513_offset5
-
-# The map condition of the integration notes in the reference model: 300
-# random maps a mode that keep it lose no window, and every map that loses one
-# breaks it. Under a minute.
+# Legal maps in the reference model: 300 random and 300 stress maps a mode
+# and the map cases, none of which may lose a window with either merge.
+# About a minute.
 .PHONY: map-condition
 map-condition:
 	MAP_CONDITION_BUILD=build/map_condition tests/map_condition.sh

@@ -1,9 +1,10 @@
 #!/bin/bash
 # Usage: tests/map_condition.sh [-r REVISION]
-# The map condition of the integration notes against the reference model: random legal maps that
-# keep it must lose no window, every map that loses a window must break it, and the review's two
-# failing maps and a long run of 513-symbol payloads must break it. MAP_CONDITION_BUILD sets the
-# build folder, MAP_CONDITION_MAPS the maps a mode (300), and -r takes the model from a revision.
+# Legal maps against the reference model, each of which must lose no window and drop none, with the
+# faster and with the slower merge: random and stress maps of tests/legal_maps.py in each mode, and
+# the map cases of tests/cases and tests/cases/study. MAP_CONDITION_BUILD sets the build folder,
+# MAP_CONDITION_MAPS the maps a mode (300), and -r takes the model from a revision (569cb3f for
+# release 1.0, which loses windows on the cases).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,59 +16,42 @@ build=${MAP_CONDITION_BUILD:-build/map_condition}
 count=${MAP_CONDITION_MAPS:-300}
 mkdir -p "$build"
 started=$(date +%s)
-status=0
+. tests/check.sh
 
-check() {
-  if [ "$1" = 0 ]; then
-    echo "PASS $2"
-  else
-    echo "FAIL $2"
-    status=1
-  fi
-}
-
-# maps that keep the condition, maps at the minimum gap without it, and 40 payloads of 513 symbols
+# random maps, maps at the minimum gap from the stress families, and the cases
 for mode in 50 25; do
-  tests/legal_maps.py --mode "$mode" --maps "$count" --stress --condition --out "$build/condition$mode.txt"
+  tests/legal_maps.py --mode "$mode" --maps "$count" --out "$build/random$mode.txt"
   tests/legal_maps.py --mode "$mode" --maps "$count" --stress --out "$build/stress$mode.txt"
-  tests/legal_maps.py --mode "$mode" --dense 1 --payloads 40 --out "$build/dense$mode.txt"
 done
+cat tests/cases/*.map tests/cases/study/*.map | grep -v "^#" > "$build/cases.txt"
 
-# the checker alone
-result=0
-tests/map_condition.py --quiet "$build/condition50.txt" "$build/condition25.txt" || result=$?
-check "$result" "every generated map keeps the condition"
-for file in tests/cases/review25_three_in_flight.map tests/cases/review50_new_onus.map \
-  "$build/dense50.txt" "$build/dense25.txt"; do
-  result=0
-  tests/map_condition.py "$file" || result=$?
-  [ "$result" = 1 ] && result=0 || result=1
-  check "$result" "$file breaks the condition"
-done
-
-# the model, built once, then on the generated maps side by side
+# the model, built once, then every file with both merges side by side
 export STUDY_BUILD=$build/study
-for file in tests/cases/review25_three_in_flight.map tests/cases/review50_new_onus.map \
-  "$build/dense50.txt" "$build/dense25.txt"; do
-  tests/map_study.sh "${revision[@]}" "$file" | grep "^STUDY total maps" | sed "s|^|$(basename "$file") |"
-done
+tests/map_study.sh "${revision[@]}" "$build/cases.txt" > "$build/build.log" 2>&1 || true
 study=$STUDY_BUILD/${revision[1]:-work}/mlse_map_study
-for name in condition50 condition25 stress50 stress25; do
-  "$study" "+maps=$build/$name.txt" > "$build/$name.log" &
-done
-wait
-
-for name in condition50 condition25 stress50 stress25; do
-  echo "$name $(grep '^STUDY total maps' "$build/$name.log")"
-  result=0
-  tests/map_condition.py --study "$build/$name.log" "$build/$name.txt" || result=$?
-  check "$result" "no map of $name that keeps the condition loses a window"
-done
-for name in condition50 condition25; do
-  lost=$(awk '/^STUDY total maps/ { print $10 + $12 }' "$build/$name.log")
-  [ "${lost:-1}" = 0 ] && result=0 || result=1
-  check "$result" "$name loses no window"
+if ! test -x "$study"; then
+  tail -n 20 "$build/build.log"
+  exit 1
+fi
+names="random50 random25 stress50 stress25 cases"
+for name in $names; do
+  "$study" "+maps=$build/$name.txt" +timing > "$build/$name.fast.log" &
+  "$study" "+maps=$build/$name.txt" +timing +slow_merge > "$build/$name.slow.log" &
+  wait
 done
 
-echo "map condition took $(($(date +%s) - started)) s"
+for name in $names; do
+  for merge in fast slow; do
+    totals=$(grep "^STUDY total maps" "$build/$name.$merge.log" || echo "no totals")
+    echo "$name $merge $totals"
+    set -- $totals
+    [ "${4:-0}" -gt 0 ] && [ "${10:-1}" = 0 ] && [ "${12:-1}" = 0 ] && result=0 || result=1
+    check "$result" "$name loses no window with the $merge merge"
+  done
+done
+for map in $(grep "^STUDY map .* lost [1-9]\|^STUDY map .* dropped [1-9]" "$build"/cases.*.log | awk '{print $3}' | sort -u); do
+  echo "cases: map $map loses a window"
+done
+
+echo "legal maps took $(($(date +%s) - started)) s"
 exit $status

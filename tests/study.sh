@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 build=${STUDY_BUILD:-build/study}
 jobs=${STUDY_JOBS:-3}
 started=$(date +%s)
-status=0
+. tests/check.sh
 
 # the chosen values
 overrides=$#
@@ -23,15 +23,6 @@ for option in "$@"; do
     *) chosen="$chosen $option" ;;
   esac
 done
-
-check() {
-  if [ "$1" = 0 ]; then
-    echo "PASS $2"
-  else
-    echo "FAIL $2"
-    status=1
-  fi
-}
 
 # maps of release 1.0 and of this study
 rm -rf "$build/maps" "$build/chunks" "$build/logs"
