@@ -711,15 +711,16 @@ package mlse_lane_model_pkg;
         if (wrote_back >= 0 && set_last[wrote_back] == wrote_window)
           set_valid[wrote_back] = 0;
 
-        // write-backs due in the next cycle; one that meets the read of a new row waits a cycle
+        // write-backs due in the next cycle; one due in the cycle of a new row's read goes a cycle early
         for (int s = 0; s < SETS; s++)
           if (set_valid[s] && !(command && s == chosen && take) && wrote_back != s && !back_waiting(s)
-              && write_back_due(s) <= cycle + 1)
+              && (write_back_due(s) <= cycle + 1 || (take && write_back_due(s) == cycle + 2)))
             queue_back(s, NEVER);
         backing = -1;
         if (!filling && !swap_read)
           foreach (back_set[i])
-            if (back_due[i] <= cycle + 1 && (backing < 0 || back_due[i] < back_due[backing]))
+            if ((back_due[i] <= cycle + 1 || (take && back_due[i] == cycle + 2))
+                && (backing < 0 || back_due[i] < back_due[backing]))
               backing = i;
 
         // sram schedule for the next cycle, and the access
