@@ -1,5 +1,7 @@
 module mlse_coef_store #(
-  parameter int TAPS = mlse_pkg::TAPS
+  parameter int TAPS = mlse_pkg::TAPS,
+  parameter int SETS = mlse_pkg::SETS,
+  parameter int SET_BITS = $clog2(SETS)
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -7,15 +9,16 @@ module mlse_coef_store #(
   input  logic [127:0]                default_row,
   input  logic                        command,
   input  logic [7:0]                  command_onu,
-  input  logic [1:0]                  set_free,
-  output logic                        command_set,
+  input  logic [SETS-1:0]             set_release_now,
+  input  logic [SETS-1:0]             set_release_next,
+  output logic [SET_BITS-1:0]         command_set,
   input  logic                        result,
-  input  logic                        result_set,
+  input  logic [SET_BITS-1:0]         result_set,
   input  logic [TAPS-1:0][11:0]       result_tap,
   input  logic [3:0][8:0]             result_level,
-  output logic [1:0][TAPS-1:0][11:0]  set_tap,
-  output logic [1:0][5:0]             set_gain,
-  output logic [1:0][3:0][8:0]        set_level,
+  output logic [SETS-1:0][TAPS-1:0][11:0] set_tap,
+  output logic [SETS-1:0][5:0]        set_gain,
+  output logic [SETS-1:0][3:0][8:0]   set_level,
   input  logic                        access_request,
   input  logic                        access_write,
   input  logic [7:0]                  access_onu,
@@ -32,43 +35,32 @@ module mlse_coef_store #(
   localparam logic [1:0] FROM_SET = 2'd1;
   localparam logic [1:0] FROM_ACCESS = 2'd2;
 
-  // the two live sets
-  logic [1:0]                 set_valid;
-  logic [1:0][7:0]            set_onu;
-  logic [1:0][6:0][11:0]      set_row_tap;
-  logic [1:0][5:0]            row_gain;
-  logic [1:0][3:0][8:0]       row_level;
-  logic                       recent_set;
+  // Live sets. A set holds its ONU (valid) until the end of its write-back
+  // cycle, and owes a write-back (pending) from its command until that cycle
+  // is chosen.
+  logic [SETS-1:0]              set_valid;
+  logic [SETS-1:0]              set_pending;
+  logic [SETS-1:0]              set_writing;
+  logic [SETS-1:0][7:0]         set_onu;
+  logic [SETS-1:0][6:0][11:0]   set_row_tap;
+  logic [SETS-1:0][5:0]         row_gain;
+  logic [SETS-1:0][3:0][8:0]    row_level;
 
-  // set choice for a new window
-  logic [1:0] holds;
-  logic       take;
+  // set choice: the set that holds the ONU, else the lowest empty one
+  logic [SETS-1:0] holds;
+  logic [SETS-1:0] empty;
+  logic            take;
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < SETS; k++) begin
       holds[k] = set_valid[k] & (set_onu[k] == command_onu);
+      empty[k] = ~set_valid[k] | ~set_pending[k] | set_release_now[k];
     end
-    take = 1'b0;
-    if (holds[0]) begin
-      command_set = 1'b0;
-    end else if (holds[1]) begin
-      command_set = 1'b1;
-    end else begin
-      take = 1'b1;
-      if (set_free[0] & set_free[1]) begin
-        if (!set_valid[0]) begin
-          command_set = 1'b0;
-        end else if (!set_valid[1]) begin
-          command_set = 1'b1;
-        end else begin
-          command_set = ~recent_set;
-        end
-      end else if (set_free[0]) begin
-        command_set = 1'b0;
-      end else if (set_free[1]) begin
-        command_set = 1'b1;
-      end else begin
-        command_set = ~recent_set;
+    take = ~|holds;
+    command_set = '0;
+    for (int k = SETS - 1; k >= 0; k--) begin
+      if (take ? empty[k] : holds[k]) begin
+        command_set = SET_BITS'(k);
       end
     end
   end
@@ -78,9 +70,9 @@ module mlse_coef_store #(
   logic [7:0]  fill_row;
   logic        swap_read;
   logic [7:0]  swap_onu;
-  logic        swap_set;
+  logic [SET_BITS-1:0] swap_set;
   logic [1:0]  capture_pipe;
-  logic        capture_set;
+  logic [SET_BITS-1:0] capture_set;
   logic        access_pending;
   logic        access_write_q;
   logic [7:0]  access_onu_q;
@@ -91,12 +83,44 @@ module mlse_coef_store #(
   logic        sram_write;
   logic [7:0]  sram_address;
   logic [1:0]  sram_source;
-  logic        sram_set;
+  logic [SET_BITS-1:0] sram_set;
+  logic [SETS-1:0] write_due;
+  logic [SETS-1:0] write_chosen;
+  logic [SET_BITS-1:0] write_set;
   logic        writeback;
   logic        access_issue;
 
-  assign writeback = command & take & set_valid[command_set];
+  // A released set is written back in the cycle after its release, or in
+  // the release cycle itself when the swap read of a new row takes the cycle
+  // after. A set that its next window takes again is not written back.
+  always_comb begin
+    for (int k = 0; k < SETS; k++) begin
+      write_due[k] = set_pending[k] & ~(command & holds[k])
+                   & (set_release_now[k] | (command & take & set_release_next[k]));
+    end
+    write_chosen = '0;
+    write_set = '0;
+    for (int k = SETS - 1; k >= 0; k--) begin
+      if (write_due[k]) begin
+        write_chosen = SETS'(1) << k;
+        write_set = SET_BITS'(k);
+      end
+    end
+  end
+
+  assign writeback = (|write_due) & ~filling & ~swap_read;
   assign access_issue = access_pending & ~filling & ~writeback & ~swap_read;
+
+  // the distributor's schedule gives every new ONU an empty set and every
+  // write-back its cycle
+  always_ff @(posedge clk) begin
+    if (rst_n && !filling) begin
+      assert (!(command & take) || (|empty))
+        else $error("window of onu %0d finds no empty coefficient set", command_onu);
+      assert ((write_due & ~(writeback ? write_chosen : '0)) == '0)
+        else $error("coefficient set written back later than the cycle after its release");
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,11 +148,11 @@ module mlse_coef_store #(
         if (fill_row == 8'd255) begin
           filling <= 1'b0;
         end
+      end else if (swap_read) begin
+        sram_select <= 2'b11;
       end else if (writeback) begin
         sram_select <= 2'b11;
         sram_write <= 1'b1;
-      end else if (swap_read) begin
-        sram_select <= 2'b11;
       end else if (access_issue) begin
         sram_select <= access_half_q ? 2'b10 : 2'b01;
         sram_write <= access_write_q;
@@ -147,12 +171,12 @@ module mlse_coef_store #(
     if (filling) begin
       sram_address <= fill_row;
       sram_source <= FROM_DEFAULT;
-    end else if (writeback) begin
-      sram_address <= set_onu[command_set];
-      sram_source <= FROM_SET;
-      sram_set <= command_set;
     end else if (swap_read) begin
       sram_address <= swap_onu;
+    end else if (writeback) begin
+      sram_address <= set_onu[write_set];
+      sram_source <= FROM_SET;
+      sram_set <= write_set;
     end else if (access_issue) begin
       sram_address <= access_onu_q;
       sram_source <= FROM_ACCESS;
@@ -206,10 +230,25 @@ module mlse_coef_store #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_valid <= '0;
-      recent_set <= 1'b0;
-    end else if (command) begin
-      set_valid[command_set] <= 1'b1;
-      recent_set <= command_set;
+      set_pending <= '0;
+      set_writing <= '0;
+    end else begin
+      for (int k = 0; k < SETS; k++) begin
+        logic taken;
+        taken = command & (command_set == SET_BITS'(k));
+        set_writing[k] <= writeback & write_chosen[k] & ~taken;
+        if (taken) begin
+          set_valid[k] <= 1'b1;
+          set_pending[k] <= 1'b1;
+        end else begin
+          if (set_writing[k]) begin
+            set_valid[k] <= 1'b0;
+          end
+          if (writeback & write_chosen[k]) begin
+            set_pending[k] <= 1'b0;
+          end
+        end
+      end
     end
   end
 
@@ -219,14 +258,14 @@ module mlse_coef_store #(
     end
   end
 
-  for (genvar k = 0; k < 2; k++) begin : g_set
+  for (genvar k = 0; k < SETS; k++) begin : g_set
     logic row_clk;
     logic adapted_clk;
     logic capture;
     logic update;
 
-    assign capture = capture_pipe[1] & (capture_set == 1'(k));
-    assign update = result & (result_set == 1'(k));
+    assign capture = capture_pipe[1] & (capture_set == SET_BITS'(k));
+    assign update = result & (result_set == SET_BITS'(k));
 
     mlse_clock_gate u_row_gate (
       .clk       (clk),

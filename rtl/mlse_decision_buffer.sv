@@ -19,7 +19,7 @@ module mlse_decision_buffer (
   output logic                  occupied
 );
 
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = mlse_pkg::DECISION_ENTRIES;
   localparam logic [1:0] STRIDE_128 = 2'd3;
 
   function automatic logic [4:0] ring_add(logic [4:0] entry, logic [3:0] distance);

@@ -1,5 +1,7 @@
 module mlse_lane #(
-  parameter int TAPS = mlse_pkg::TAPS
+  parameter int TAPS = mlse_pkg::TAPS,
+  parameter int SETS = mlse_pkg::SETS,
+  parameter int SET_BITS = $clog2(SETS)
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -106,9 +108,10 @@ module mlse_lane #(
   end
 
   // lane control
-  logic                        command_set;
-  logic [1:0]                  set_free;
-  logic [25:0]                 slot_write;
+  logic [SET_BITS-1:0]         command_set;
+  logic [SETS-1:0]             set_release_now;
+  logic [SETS-1:0]             set_release_next;
+  logic [mlse_pkg::SLOTS-1:0]  slot_write;
   logic [3:0]                  port_load;
   logic [3:0][4:0]             port_load_slot;
   logic [3:0][5:0]             port_load_offset;
@@ -118,10 +121,10 @@ module mlse_lane #(
   logic [3:0]                  pair_first;
   logic [3:0]                  pair_last;
   logic [3:0][7:0]             run_length;
-  logic [3:0]                  run_set;
+  logic [3:0][SET_BITS-1:0]    run_set;
   logic [3:0]                  detector_enable;
   logic                        result;
-  logic                        result_set;
+  logic [SET_BITS-1:0]         result_set;
   logic                        allocate;
   logic [3:0]                  allocate_count;
   logic [4:0]                  allocate_entry;
@@ -132,7 +135,8 @@ module mlse_lane #(
   logic                        windows_busy;
 
   mlse_lane_ctrl #(
-    .TAPS (TAPS)
+    .TAPS (TAPS),
+    .SETS (SETS)
   ) u_ctrl (
     .clk              (clk),
     .rst_n            (rst_n_q),
@@ -141,7 +145,8 @@ module mlse_lane #(
     .command_length   (win_len_q),
     .command_offset   (win_off_q),
     .command_set      (command_set),
-    .set_free         (set_free),
+    .set_release_now  (set_release_now),
+    .set_release_next (set_release_next),
     .slot_write       (slot_write),
     .words_expected   (words_expected),
     .port_load        (port_load),
@@ -187,15 +192,16 @@ module mlse_lane #(
   );
 
   // coefficient store
-  logic [1:0][TAPS-1:0][11:0]  set_tap;
-  logic [1:0][5:0]             set_gain;
-  logic [1:0][3:0][8:0]        set_level;
+  logic [SETS-1:0][TAPS-1:0][11:0] set_tap;
+  logic [SETS-1:0][5:0]        set_gain;
+  logic [SETS-1:0][3:0][8:0]   set_level;
   logic [3:0][TAPS-1:0][11:0]  tap;
   logic [3:0][3:0][8:0]        level;
   logic                        access_busy;
 
   mlse_coef_store #(
-    .TAPS (TAPS)
+    .TAPS (TAPS),
+    .SETS (SETS)
   ) u_store (
     .clk              (clk),
     .rst_n            (rst_n_q),
@@ -203,7 +209,8 @@ module mlse_lane #(
     .default_row      (coef_default_q),
     .command          (win_valid_q),
     .command_onu      (win_onu_q),
-    .set_free         (set_free),
+    .set_release_now  (set_release_now),
+    .set_release_next (set_release_next),
     .command_set      (command_set),
     .result           (result),
     .result_set       (result_set),

@@ -1,5 +1,7 @@
 module mlse_lane_ctrl #(
-  parameter int TAPS = mlse_pkg::TAPS
+  parameter int TAPS = mlse_pkg::TAPS,
+  parameter int SETS = mlse_pkg::SETS,
+  parameter int SET_BITS = $clog2(SETS)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -7,9 +9,10 @@ module mlse_lane_ctrl #(
   input  logic                  command,
   input  logic [9:0]            command_length,
   input  logic [5:0]            command_offset,
-  input  logic                  command_set,
-  output logic [1:0]            set_free,
-  output logic [25:0]           slot_write,
+  input  logic [SET_BITS-1:0]   command_set,
+  output logic [SETS-1:0]       set_release_now,
+  output logic [SETS-1:0]       set_release_next,
+  output logic [mlse_pkg::SLOTS-1:0] slot_write,
   output logic                  words_expected,
   output logic [3:0]            port_load,
   output logic [3:0][4:0]       port_load_slot,
@@ -20,10 +23,10 @@ module mlse_lane_ctrl #(
   output logic [3:0]            pair_first,
   output logic [3:0]            pair_last,
   output logic [3:0][7:0]       run_length,
-  output logic [3:0]            run_set,
+  output logic [3:0][SET_BITS-1:0] run_set,
   output logic [3:0]            detector_enable,
   output logic                  result,
-  output logic                  result_set,
+  output logic [SET_BITS-1:0]   result_set,
   output logic                  allocate,
   output logic [3:0]            allocate_count,
   input  logic [4:0]            allocate_entry,
@@ -34,16 +37,16 @@ module mlse_lane_ctrl #(
   output logic                  busy
 );
 
-  localparam int SLOTS = 26;
+  localparam int SLOTS = mlse_pkg::SLOTS;
   localparam int WINDOW_WORDS = 13;
   localparam int WORD = 48;
   localparam int WARM_UP = 12;
   localparam int DRAIN = 14;
-  localparam int RECORDS = 3;
+  localparam int RECORDS = mlse_pkg::WINDOWS_IN_FLIGHT;
 
   typedef struct packed {
-    logic [4:0] base;
-    logic       set;
+    logic [4:0]          base;
+    logic [SET_BITS-1:0] set;
     logic [1:0] stride;
     logic [3:0] words;
     logic [4:0] entry;
@@ -91,10 +94,10 @@ module mlse_lane_ctrl #(
     end
   end
 
-  // three window records in rotation, one-hot by age: the newest, the one
-  // before it and the oldest, which the next command replaces
+  // window records in rotation; rank i is the i-th newest, one-hot, and the
+  // oldest is the one that the next command replaces
   logic [RECORDS-1:0]               newest;
-  logic [RECORDS-1:0]               middle;
+  logic [RECORDS-1:0][RECORDS-1:0]  rank;
   logic [RECORDS-1:0]               oldest;
   logic [RECORDS-1:0]               valid;
   logic [RECORDS-1:0][3:0]          received;
@@ -110,8 +113,15 @@ module mlse_lane_ctrl #(
   logic [RECORDS-1:0][3:0]          received_next;
   logic [RECORDS-1:0]               shaping;
 
-  assign middle = {newest[0], newest[2:1]};
-  assign oldest = {newest[1:0], newest[2]};
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        rank[i][k] = newest[(k + i) % RECORDS];
+      end
+    end
+  end
+
+  assign oldest = rank[RECORDS-1];
 
   always_comb begin
     for (int k = 0; k < RECORDS; k++) begin
@@ -144,15 +154,15 @@ module mlse_lane_ctrl #(
   logic [3:0]                      last_pair;
   logic [3:0][RECORDS-1:0]         run_record;
   logic [RECORDS-1:0]              first_finished;
-  logic                            oldest_result;
-  logic                            middle_result;
+  logic [RECORDS-1:0]              rank_result;
 
   always_comb begin
     for (int k = 0; k < RECORDS; k++) begin
       first_finished[k] = ~valid[k] | finished[k][0];
     end
-    oldest_result = |(first_finished & oldest);
-    middle_result = |(first_finished & middle);
+    for (int i = 0; i < RECORDS; i++) begin
+      rank_result[i] = |(first_finished & rank[i]);
+    end
   end
 
   always_comb begin
@@ -160,9 +170,7 @@ module mlse_lane_ctrl #(
       logic [RECORDS-1:0] waiting;
       logic [RECORDS-1:0] words_in;
       logic [RECORDS-1:0] old_enough;
-      logic               from_oldest;
-      logic               from_middle;
-      logic               from_newest;
+      logic               found;
       logic               detector_free;
       logic               previous_result;
       for (int k = 0; k < RECORDS; k++) begin
@@ -170,22 +178,18 @@ module mlse_lane_ctrl #(
         words_in[k] = received_next[k] > sub_window[k][r].last_word;
         old_enough[k] = age[k] == 2'd3;
       end
-      from_oldest = |(waiting & oldest);
-      from_middle = |(waiting & middle);
-      from_newest = |(waiting & newest);
-      if (from_oldest) begin
-        pick[r] = oldest;
-        previous_result = 1'b1;
-      end else if (from_middle) begin
-        pick[r] = middle;
-        previous_result = oldest_result;
-      end else begin
-        pick[r] = newest;
-        previous_result = middle_result;
+      found = 1'b0;
+      pick[r] = newest;
+      previous_result = rank_result[1];
+      for (int i = RECORDS - 1; i >= 0; i--) begin
+        if (!found && (|(waiting & rank[i]))) begin
+          found = 1'b1;
+          pick[r] = rank[i];
+          previous_result = (i == RECORDS - 1) ? 1'b1 : rank_result[i + 1];
+        end
       end
       detector_free = ~running[r] | last_pair[r];
-      start[r] = (from_oldest | from_middle | from_newest) & detector_free & (|(pick[r] & words_in))
-               & previous_result & (|(pick[r] & old_enough));
+      start[r] = found & detector_free & (|(pick[r] & words_in)) & previous_result & (|(pick[r] & old_enough));
     end
   end
 
@@ -194,7 +198,7 @@ module mlse_lane_ctrl #(
   logic [3:0][7:0]  pick_length;
   logic [3:0][4:0]  pick_slot;
   logic [3:0][5:0]  pick_offset;
-  logic [3:0]       pick_set;
+  logic [3:0][SET_BITS-1:0] pick_set;
   logic [3:0][4:0]  pick_entry;
   logic [3:0][1:0]  pick_stride;
 
@@ -204,7 +208,7 @@ module mlse_lane_ctrl #(
       pick_length[r] = '0;
       pick_slot[r] = '0;
       pick_offset[r] = '0;
-      pick_set[r] = 1'b0;
+      pick_set[r] = '0;
       pick_entry[r] = '0;
       pick_stride[r] = '0;
       for (int k = 0; k < RECORDS; k++) begin
@@ -221,18 +225,53 @@ module mlse_lane_ctrl #(
     end
   end
 
-  // a set is free once every window on it has started all its detectors
-  // and the result of its first one is in
+  // A set is released once the last window on it has started all its
+  // detectors and its result is in the set. The record of that window can be
+  // replaced a cycle before the result lands, so each set keeps both facts
+  // in flags of its own.
+  logic [RECORDS-1:0]               all_started;
+  logic [RECORDS-1:0]               all_starting;
+  logic [RECORDS-1:0]               result_record;
+  logic [SETS-1:0][RECORDS-1:0]     set_record;
+  logic [SETS-1:0]                  set_started;
+  logic [SETS-1:0]                  set_result;
+  logic [SETS-1:0]                  record_started;
+  logic [SETS-1:0]                  record_starting;
+  logic [SETS-1:0]                  result_arrives;
+
   always_comb begin
-    set_free = 2'b11;
     for (int k = 0; k < RECORDS; k++) begin
-      logic released;
-      released = finished[k][0];
+      all_started[k] = 1'b1;
+      all_starting[k] = 1'b1;
       for (int r = 0; r < 4; r++) begin
-        released = released & (~active[k][r] | started[k][r] | (start[r] & pick[r][k]));
+        all_started[k] = all_started[k] & (~active[k][r] | started[k][r]);
+        all_starting[k] = all_starting[k] & (~active[k][r] | started[k][r] | (start[r] & pick[r][k]));
       end
-      if (valid[k] & ~released) begin
-        set_free[window[k].set] = 1'b0;
+    end
+    for (int s = 0; s < SETS; s++) begin
+      record_started[s] = |(set_record[s] & all_started);
+      record_starting[s] = |(set_record[s] & all_starting);
+      result_arrives[s] = result & (|(set_record[s] & result_record));
+      set_release_now[s] = (set_started[s] | record_started[s]) & set_result[s];
+      set_release_next[s] = (set_started[s] | record_starting[s]) & (set_result[s] | result_arrives[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_record <= '0;
+      set_started <= '0;
+      set_result <= '0;
+    end else begin
+      for (int s = 0; s < SETS; s++) begin
+        if (command & (command_set == SET_BITS'(s))) begin
+          set_record[s] <= oldest;
+          set_started[s] <= 1'b0;
+          set_result[s] <= 1'b0;
+        end else begin
+          set_started[s] <= set_started[s] | record_started[s];
+          set_result[s] <= set_result[s] | result_arrives[s];
+        end
       end
     end
   end
@@ -266,7 +305,7 @@ module mlse_lane_ctrl #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      newest <= 3'b100;
+      newest <= RECORDS'(1) << (RECORDS - 1);
       valid <= '0;
       received <= '0;
       write_slot <= '0;
@@ -467,6 +506,7 @@ module mlse_lane_ctrl #(
   always_ff @(posedge clk) begin
     if (running[0] & last_pair[0]) begin
       result_set <= run_set[0];
+      result_record <= run_record[0];
     end
   end
 
@@ -560,9 +600,11 @@ module mlse_lane_ctrl #(
       for (int k = 0; k < RECORDS; k++) begin
         if (command & oldest[k]) begin
           assert (!valid[k] || ((finished[k] & active[k]) == active[k]))
-            else $error("window command before the detectors of the window three back have finished");
+            else $error("window command before the detectors of the window %0d back have finished", RECORDS);
         end
       end
+      assert (!allocate || complete || queue_used != 4'(QUEUE))
+        else $error("more than %0d windows wait for completion", QUEUE);
     end
   end
 

@@ -4,7 +4,7 @@ module mlse_sample_buffer #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
-  input  logic [25:0]               write_enable,
+  input  logic [mlse_pkg::SLOTS-1:0] write_enable,
   input  logic [287:0]              word,
   input  logic [3:0]                port_load,
   input  logic [3:0][4:0]           port_load_slot,
@@ -14,7 +14,7 @@ module mlse_sample_buffer #(
   output logic [3:0][4:0]           read_slot
 );
 
-  localparam int SLOTS = 26;
+  localparam int SLOTS = mlse_pkg::SLOTS;
   localparam int BANKS = 8;
   localparam int ROWS = 6;
 
