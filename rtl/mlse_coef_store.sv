@@ -3,26 +3,26 @@ module mlse_coef_store #(
   parameter int SETS = mlse_pkg::SETS,
   parameter int SET_BITS = $clog2(SETS)
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [127:0]                default_row,
-  input  logic                        command,
+  input  logic                  command,
   input  logic [7:0]                  command_onu,
   input  logic [SETS-1:0]             set_release_now,
   input  logic [SETS-1:0]             set_release_next,
   output logic [SET_BITS-1:0]         command_set,
-  input  logic                        result,
+  input  logic                  result,
   input  logic [SET_BITS-1:0]         result_set,
   input  logic [TAPS-1:0][11:0]       result_tap,
   input  logic [3:0][8:0]             result_level,
   output logic [SETS-1:0][TAPS-1:0][11:0] set_tap,
   output logic [SETS-1:0][5:0]        set_gain,
   output logic [SETS-1:0][3:0][8:0]   set_level,
-  input  logic                        access_request,
-  input  logic                        access_write,
+  input  logic                  access_request,
+  input  logic                  access_write,
   input  logic [7:0]                  access_onu,
-  input  logic                        access_half,
+  input  logic                  access_half,
   input  logic [63:0]                 access_data,
   output logic                        access_done,
   output logic [63:0]                 access_read_data,
@@ -66,29 +66,29 @@ module mlse_coef_store #(
   end
 
   // sram schedule, decided one cycle ahead
-  logic        fill_done;
-  logic [7:0]  fill_row;
-  logic        swap_read;
-  logic [7:0]  swap_onu;
-  logic [SET_BITS-1:0] swap_set;
-  logic [1:0]  capture_pipe;
-  logic [SET_BITS-1:0] capture_set;
-  logic        access_pending;
-  logic        access_write_q;
-  logic [7:0]  access_onu_q;
-  logic        access_half_q;
-  logic [63:0] access_data_q;
-  logic [1:0]  access_pipe;
-  logic [1:0]  sram_select;
-  logic        sram_write;
-  logic [7:0]  sram_address;
-  logic [1:0]  sram_source;
-  logic [SET_BITS-1:0] sram_set;
-  logic [SETS-1:0] write_due;
-  logic [SETS-1:0] write_chosen;
-  logic [SET_BITS-1:0] write_set;
-  logic        writeback;
-  logic        access_issue;
+  logic                      fill_done;
+  logic [7:0]                fill_row;
+  logic                      swap_read;
+  logic [7:0]                swap_onu;
+  logic [SET_BITS-1:0]       swap_set;
+  logic [1:0]                capture_pipe;
+  logic [SET_BITS-1:0]       capture_set;
+  logic                      access_pending;
+  logic                      access_write_q;
+  logic [7:0]                access_onu_q;
+  logic                      access_half_q;
+  logic [63:0]               access_data_q;
+  logic [1:0]                access_pipe;
+  logic [1:0]                sram_select;
+  logic                      sram_write;
+  logic [7:0]                sram_address;
+  logic [1:0]                sram_source;
+  logic [SET_BITS-1:0]       sram_set;
+  logic [SETS-1:0]           write_due;
+  logic [SETS-1:0]           write_chosen;
+  logic [SET_BITS-1:0]       write_set;
+  logic                      writeback;
+  logic                      access_issue;
 
   // A released set is written back in the cycle after its release, or in
   // the release cycle itself when the swap read of a new row takes the cycle
@@ -190,12 +190,16 @@ module mlse_coef_store #(
 
   always_comb begin
     stored_row = '0;
-    for (int i = 0; i < 7; i++) begin
-      stored_row[12 * i +: 12] = set_row_tap[sram_set][i];
-    end
-    stored_row[89:84] = row_gain[sram_set];
-    for (int j = 0; j < 4; j++) begin
-      stored_row[90 + 9 * j +: 9] = row_level[sram_set][j];
+    for (int k = 0; k < SETS; k++) begin
+      if (sram_set == SET_BITS'(k)) begin
+        for (int i = 0; i < 7; i++) begin
+          stored_row[12 * i +: 12] = set_row_tap[k][i];
+        end
+        stored_row[89:84] = row_gain[k];
+        for (int j = 0; j < 4; j++) begin
+          stored_row[90 + 9 * j +: 9] = row_level[k][j];
+        end
+      end
     end
     case (sram_source)
       FROM_SET: begin

@@ -247,6 +247,23 @@ module mlse_lane #(
     logic                  decision_first;
     logic [1:0]            decision_level_first;
     logic [1:0]            decision_level_second;
+    logic [TAPS-1:0][11:0] load_tap;
+    logic [5:0]            load_gain;
+    logic [3:0][8:0]       load_level;
+
+    // set of the detector's window, only for the load in its start cycle
+    always_comb begin
+      load_tap = '0;
+      load_gain = '0;
+      load_level = '0;
+      for (int k = 0; k < SETS; k++) begin
+        if (run_set[r] == SET_BITS'(k)) begin
+          load_tap = set_tap[k];
+          load_gain = set_gain[k];
+          load_level = set_level[k];
+        end
+      end
+    end
 
     mlse_clock_gate u_gate (
       .clk       (clk),
@@ -301,9 +318,9 @@ module mlse_lane #(
       .clk                   (detector_clk),
       .rst_n                 (rst_n_q),
       .start                 (pair_first[r]),
-      .load_tap              (set_tap[run_set[r]]),
-      .load_gain             (set_gain[run_set[r]]),
-      .load_level            (set_level[run_set[r]]),
+      .load_tap              (load_tap),
+      .load_gain             (load_gain),
+      .load_level            (load_level),
       .sample                (sample),
       .error_sign            (error_sign),
       .decision_valid        (decision_valid),
