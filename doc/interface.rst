@@ -375,10 +375,20 @@ access is in progress, that is, not in the cycles from the one after a taken
 request to the one before its ``coef_ack``. A request that is not taken is
 ignored and gets no ``coef_ack``. A taken request uses the SRAM three cycles
 after ``coef_req``, so ``coef_ack`` follows five cycles after it, unless the
-fill or a window command needs that SRAM cycle: a write-back takes ``a(0) +
-1`` and the read of a new row ``a(0) + 2``, and the access then takes the
-next free cycle. ``coef_rdata`` is not reset. It is unknown until the first
-read after power-up, and a write leaves it unchanged.
+fill, the read of a new row or the write-back of a set needs that SRAM cycle,
+and the access then takes the next free cycle. ``coef_rdata`` is not reset.
+It is unknown until the first read after power-up, and a write leaves it
+unchanged.
+
+A window whose ONU no set holds reads its row in cycle ``a(0) + 2``. A set is
+written back when the last window that took it has started every active
+detector and its result is in the set, in cycle ``B = max(s(r), E(0) + 1) +
+1`` of that window, or in ``B - 1`` when the read of a new row takes cycle
+``B``, and holds no row after that cycle. A window of the same ONU
+whose command arrives in ``B - 1`` or earlier becomes the set's last window
+instead, and the set is not written back for the one before. One whose
+command arrives in ``B`` also uses the set, which is written back in ``B``
+all the same.
 
 ``dec_data`` and ``dec_head`` are registered and change only as the table
 says. A reset of four or more cycles leaves both at 0 until the first read.
@@ -529,13 +539,18 @@ Requests that meet
 
    * - requests
      - outcome
-   * - a coefficient access and a set swap on one SRAM
-     - the swap goes first; the access takes the next SRAM cycle that no swap
-       uses, at most two cycles later
-   * - a coefficient access to an ONU whose set is live
-     - the access addresses the SRAM row only; a read returns the row from
-       before the set was loaded, a write is overwritten when the set is
-       written back
+   * - a coefficient access and the read of a new row or a set's write-back
+       on one SRAM
+     - the read and the write-back go first; the access takes the next SRAM
+       cycle that neither uses, at most five cycles later, since reads are at
+       least three cycles apart and a set is written back at most once in
+       twelve cycles
+   * - a coefficient access to an ONU that a set holds
+     - the access addresses the SRAM row only; a read returns the row as the
+       set's last write-back or the fill left it, without the adaptation of
+       the windows that use the set, and a write is overwritten by the set's
+       write-back. A write made while no set holds the ONU is used by the
+       ONU's next window
    * - a coefficient access to a lane that is isolated, in reset or filling
      - error response at once, nothing changes
    * - a map entry and a core reset
@@ -569,7 +584,7 @@ Requests that meet
    * - ``COEF_CTRL`` written during an access still in progress
      - cannot happen, the bus is held until the access ends
    * - windows for one lane
-     - at least three cycles apart at the lane, at most three in flight, by
+     - at least three cycles apart at the lane, at most four in flight, by
        the readiness rule
    * - ``vdd_sw_good`` falling during the 50G entry sequence
      - the wait for power good or the settle time times out, or the loss is
