@@ -56,6 +56,18 @@ module mlse_distributor #(
   localparam int SPLIT = 11 + CENTRE;
   localparam int DELAY = 5;
 
+  // lane resources that the schedule copies follow
+  localparam int WINDOWS = mlse_pkg::WINDOWS_IN_FLIGHT;
+  localparam int SETS = mlse_pkg::SETS;
+  localparam int ENTRIES = mlse_pkg::DECISION_ENTRIES;
+  localparam int SET_BITS = $clog2(SETS);
+
+  // A new window can finish up to WINDOWS full windows of 77 cycles after its
+  // command, so the schedule times need nine bits.
+  localparam int TIME_BITS = 9;
+
+  typedef logic [TIME_BITS-1:0] time_t;
+
   typedef struct packed {
     logic [9:0]      length;
     logic [4:0]      entries;
@@ -163,11 +175,11 @@ module mlse_distributor #(
     return params;
   endfunction
 
-  function automatic logic [7:0] count_down(input logic [7:0] value);
-    return (value == 8'd0) ? 8'd0 : value - 8'd1;
+  function automatic time_t count_down(input time_t value);
+    return (value == '0) ? '0 : value - TIME_BITS'(1);
   endfunction
 
-  function automatic logic [7:0] larger(input logic [7:0] a, input logic [7:0] b);
+  function automatic time_t larger(input time_t a, input time_t b);
     return (a > b) ? a : b;
   endfunction
 
@@ -371,8 +383,8 @@ module mlse_distributor #(
   logic [7:0]      ready_base;
   logic [7:0]      ready_short;
   logic [7:0]      ready_long;
-  logic [7:0][1:0] ready_hold;
-  logic [7:0][1:0] choice_free;
+  logic [7:0][SETS-1:0] ready_hold;
+  logic [7:0][SETS-1:0] ready_empty;
   logic [7:0]      assigned_1;
   logic [7:0]      assigned_2;
   logic [7:0]      lane_in_mode;
@@ -634,25 +646,25 @@ module mlse_distributor #(
   end
 
   // Lane schedule copies, as times that count down to the cycle in which
-  // the readiness is judged. A slot is kept as the word of the next window
-  // that lands on it.
-  logic [3:0]      newest_active [8];
-  logic [3:0][4:0] newest_slot_n [8];
-  logic [3:0][4:0] newest_tail_slot_n [8];
-  logic [3:0][7:0] detector_free [8];
-  logic [7:0]      older_finish [8];
-  logic [7:0]      oldest_finish [8];
-  logic [7:0]      newest_finish [8];
-  logic [3:0][7:0] older_lead [8];
-  logic [3:0][4:0] older_slot_n [8];
-  logic [3:0][4:0] older_tail_slot_n [8];
-  logic [4:0]      occupancy [8];
-  logic [1:0]      set_valid [8];
-  logic [1:0][7:0] set_onu_n [8];
-  logic [1:0][7:0] set_free_time [8];
-  logic            set_recent [8];
-  logic            set_pending [8];
-  logic            pending_set [8];
+  // the readiness is judged. Record 0 is a lane's newest window. Records 1
+  // to WINDOWS-2 keep the slots that a new window may overwrite, and record
+  // WINDOWS-1 only its finish. A slot is kept as the word of the next
+  // window that lands on it.
+  localparam int ENTRY_BITS = $clog2(ENTRIES + 1);
+
+  logic [3:0]                   newest_active [8];
+  logic [3:0][4:0]              newest_slot_n [8];
+  logic [3:0][4:0]              newest_tail_slot_n [8];
+  logic [3:0][TIME_BITS-1:0]    detector_free [8];
+  logic [WINDOWS-1:0][TIME_BITS-1:0] window_finish [8];
+  logic [WINDOWS-2:1][3:0][TIME_BITS-1:0] held_lead [8];
+  logic [WINDOWS-2:1][3:0][4:0] held_slot_n [8];
+  logic [WINDOWS-2:1][3:0][4:0] held_tail_slot_n [8];
+  logic [ENTRY_BITS-1:0]        occupancy [8];
+  logic [SETS-1:0][7:0]         set_onu_n [8];
+  logic [SETS-1:0][TIME_BITS-1:0] set_free_time [8];
+  logic                         set_pending [8];
+  logic [SET_BITS-1:0]          pending_set [8];
 
   // window geometry, a cycle after the decision
   logic           stage1_valid;
@@ -663,27 +675,27 @@ module mlse_distributor #(
   logic [1:0]     stage1_column;
   logic [5:0]     stage1_offset;
   window_params_t stage1_params;
-  logic [1:0]     stage1_hold;
-  logic [1:0]     stage1_free;
+  logic [SETS-1:0] stage1_hold;
+  logic [SETS-1:0] stage1_empty;
 
-  logic [1:0] hold_short;
-  logic [1:0] hold_long;
-  logic [1:0] free_short;
-  logic [1:0] free_long;
+  logic [SETS-1:0] hold_short;
+  logic [SETS-1:0] hold_long;
+  logic [SETS-1:0] empty_short;
+  logic [SETS-1:0] empty_long;
 
   always_comb begin
     hold_short = '0;
     hold_long = '0;
-    free_short = '0;
-    free_long = '0;
+    empty_short = '0;
+    empty_long = '0;
     for (int i = 0; i < 8; i++) begin
       if (pick_short[i]) begin
         hold_short = ready_hold[i];
-        free_short = choice_free[i];
+        empty_short = ready_empty[i];
       end
       if (pick_long[i]) begin
         hold_long = ready_hold[i];
-        free_long = choice_free[i];
+        empty_long = ready_empty[i];
       end
     end
   end
@@ -707,7 +719,7 @@ module mlse_distributor #(
     stage1_offset <= decide_offset;
     stage1_params <= decide_params;
     stage1_hold <= decide_carry ? hold_long : hold_short;
-    stage1_free <= decide_carry ? free_long : free_short;
+    stage1_empty <= decide_carry ? empty_long : empty_short;
   end
 
   logic [3:0][3:0] stage1_first_word;
@@ -731,97 +743,93 @@ module mlse_distributor #(
   end
 
   // the chosen lane's schedule, a cycle after the decision
-  logic [3:0][7:0] chosen_free;
-  logic            chosen_recent;
-  logic [1:0]      chosen_set_valid;
+  logic [3:0][TIME_BITS-1:0]    chosen_free;
+  logic [3:0]                   chosen_active;
+  logic [3:0][4:0]              chosen_slot_n;
+  logic [3:0][4:0]              chosen_tail_slot_n;
+  logic [WINDOWS-2:1][3:0][4:0] chosen_held_slot_n;
+  logic [WINDOWS-2:1][3:0][4:0] chosen_held_tail_slot_n;
 
   always_comb begin
     chosen_free = '0;
-    chosen_recent = 1'b0;
-    chosen_set_valid = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (stage1_select[i]) begin
-        chosen_free = chosen_free | detector_free[i];
-        chosen_recent = set_recent[i];
-        chosen_set_valid = set_valid[i];
-      end
-    end
-  end
-
-  // The chosen lane's newest window becomes its older one. Its slots move
-  // back by the new window's words and never fall below the sub-window's
-  // first word. The lead counts down to the cycle from which word 0 of a new
-  // window would arrive no earlier than the detector's finish.
-  logic [3:0]      chosen_active;
-  logic [3:0][4:0] chosen_slot_n;
-  logic [3:0][4:0] chosen_tail_slot_n;
-  logic [3:0][7:0] older_lead_next;
-  logic [3:0][4:0] older_slot_next;
-  logic [3:0][4:0] older_tail_slot_next;
-
-  always_comb begin
     chosen_active = '0;
     chosen_slot_n = '0;
     chosen_tail_slot_n = '0;
+    chosen_held_slot_n = '0;
+    chosen_held_tail_slot_n = '0;
     for (int i = 0; i < 8; i++) begin
       if (stage1_select[i]) begin
+        chosen_free = chosen_free | detector_free[i];
         chosen_active = newest_active[i];
         chosen_slot_n = newest_slot_n[i];
         chosen_tail_slot_n = newest_tail_slot_n[i];
+        chosen_held_slot_n = held_slot_n[i];
+        chosen_held_tail_slot_n = held_tail_slot_n[i];
       end
     end
   end
 
+  // Every window of the chosen lane moves one record back, and its slots
+  // move back by the new window's words. Slots more than a lap back stop at
+  // 0, since a new window that starts inside a sub-window is held to the
+  // same finish as one that reaches its first slot. The lead of the second
+  // newest counts down to the cycle from which word 0 of a new window would
+  // arrive no earlier than the detector's finish.
+  logic [WINDOWS-2:1][3:0][4:0] held_slot_next;
+  logic [WINDOWS-2:1][3:0][4:0] held_tail_slot_next;
+  logic [3:0][TIME_BITS-1:0]    second_lead_next;
+
+  function automatic logic [4:0] slot_back(input logic [4:0] slot, input logic [3:0] count);
+    return (slot > 5'(count)) ? slot - 5'(count) : 5'd0;
+  endfunction
+
   always_comb begin
-    logic [8:0] lead;
+    logic [TIME_BITS:0] lead;
     for (int r = 0; r < 4; r++) begin
-      older_slot_next[r] = ~chosen_slot_n[r] - 5'(stage1_count);
-      older_tail_slot_next[r] = ~chosen_tail_slot_n[r] - 5'(stage1_count);
-      lead = {1'b0, chosen_free[r]} - 9'(stage1_column) - 9'd5;
-      if (!chosen_active[r] || lead[8]) begin
-        older_lead_next[r] = '0;
+      held_slot_next[1][r] = ~chosen_slot_n[r] - 5'(stage1_count);
+      held_tail_slot_next[1][r] = ~chosen_tail_slot_n[r] - 5'(stage1_count);
+      for (int k = 2; k <= WINDOWS - 2; k++) begin
+        held_slot_next[k][r] = slot_back(~chosen_held_slot_n[k-1][r], stage1_count);
+        held_tail_slot_next[k][r] = slot_back(~chosen_held_tail_slot_n[k-1][r], stage1_count);
+      end
+      lead = {1'b0, chosen_free[r]} - (TIME_BITS+1)'(stage1_column) - (TIME_BITS+1)'(5);
+      if (!chosen_active[r] || lead[TIME_BITS]) begin
+        second_lead_next[r] = '0;
       end else begin
-        older_lead_next[r] = lead[7:0];
+        second_lead_next[r] = lead[TIME_BITS-1:0];
       end
     end
   end
 
-  // set taken by the window, as the lane chooses it
-  logic stage1_set;
+  // The set taken by the window, as the lane chooses it: the set that
+  // holds its ONU, else the lowest empty one.
+  logic [SET_BITS-1:0] stage1_set;
 
   always_comb begin
-    if (stage1_hold[0]) begin
-      stage1_set = 1'b0;
-    end else if (stage1_hold[1]) begin
-      stage1_set = 1'b1;
-    end else if (stage1_free == 2'b11) begin
-      if (!chosen_set_valid[0]) begin
-        stage1_set = 1'b0;
-      end else if (!chosen_set_valid[1]) begin
-        stage1_set = 1'b1;
-      end else begin
-        stage1_set = ~chosen_recent;
+    stage1_set = '0;
+    for (int k = SETS - 1; k >= 0; k--) begin
+      if (stage1_empty[k]) begin
+        stage1_set = SET_BITS'(k);
       end
-    end else if (stage1_free == 2'b01) begin
-      stage1_set = 1'b0;
-    end else if (stage1_free == 2'b10) begin
-      stage1_set = 1'b1;
-    end else begin
-      stage1_set = ~chosen_recent;
+    end
+    for (int k = 0; k < SETS; k++) begin
+      if (stage1_hold[k]) begin
+        stage1_set = SET_BITS'(k);
+      end
     end
   end
 
   // Detector start and finish times, two cycles after the decision, as
   // times relative to the cycle after it. Everything that does not need
   // the start itself is prepared here, a stage earlier.
-  logic            stage2_valid;
-  logic [7:0]      stage2_select;
-  logic [3:0]      stage2_active;
-  logic [3:0][7:0] stage2_arrival;
-  logic [3:0][7:0] stage2_previous;
-  logic [7:0]      stage2_floor;
-  logic [3:0][6:0] stage2_steps;
-  logic            stage2_set;
+  logic                      stage2_valid;
+  logic [7:0]                stage2_select;
+  logic [3:0]                stage2_active;
+  logic [3:0][TIME_BITS-1:0] stage2_arrival;
+  logic [3:0][TIME_BITS-1:0] stage2_previous;
+  time_t                     stage2_floor;
+  logic [3:0][6:0]           stage2_steps;
+  logic [SET_BITS-1:0]       stage2_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -834,46 +842,47 @@ module mlse_distributor #(
   end
 
   always_ff @(posedge clk) begin
-    logic [7:0] base;
-    logic [7:0] reach;
-    base = 8'(stage1_column);
+    time_t base;
+    time_t reach;
+    base = time_t'(stage1_column);
     stage2_active <= stage1_params.active;
     stage2_steps <= stage1_params.steps;
     stage2_set <= stage1_set;
-    stage2_floor <= larger(count_down(chosen_free[0]), base + 8'd4);
+    stage2_floor <= larger(count_down(chosen_free[0]), base + time_t'(4));
     for (int r = 0; r < 4; r++) begin
-      reach = full_rate ? 8'(stage1_last_word[r]) : 8'({stage1_last_word[r], 1'b0});
-      stage2_arrival[r] <= base + reach + 8'd1;
-      stage2_previous[r] <= (chosen_free[r] > 8'd2) ? chosen_free[r] - 8'd2 : 8'd0;
+      reach = full_rate ? time_t'(stage1_last_word[r]) : time_t'({stage1_last_word[r], 1'b0});
+      stage2_arrival[r] <= base + reach + time_t'(1);
+      stage2_previous[r] <= (chosen_free[r] > time_t'(2)) ? chosen_free[r] - time_t'(2) : '0;
     end
   end
 
-  logic [3:0][7:0] stage2_ready;
-  logic [3:0][7:0] stage2_start;
-  logic [3:0][7:0] stage2_finish;
+  logic [3:0][TIME_BITS-1:0] stage2_ready;
+  logic [3:0][TIME_BITS-1:0] stage2_start;
+  logic [3:0][TIME_BITS-1:0] stage2_finish;
 
   always_comb begin
-    logic [8:0] sum;
+    logic [TIME_BITS:0] sum;
     for (int r = 0; r < 4; r++) begin
       stage2_ready[r] = larger(stage2_arrival[r], stage2_previous[r]);
       stage2_start[r] = larger(stage2_ready[r], stage2_floor);
-      sum = {1'b0, stage2_start[r]} + {2'b00, stage2_steps[r]};
-      stage2_finish[r] = sum[8] ? 8'd255 : sum[7:0];
+      sum = {1'b0, stage2_start[r]} + (TIME_BITS+1)'(stage2_steps[r]);
+      stage2_finish[r] = sum[TIME_BITS] ? '1 : sum[TIME_BITS-1:0];
     end
   end
 
-  // the set stays busy until every detector has started and the first result is in
-  logic            stage3_valid;
-  logic [7:0]      stage3_select;
-  logic            stage3_set;
-  logic [3:0]      stage3_active;
-  logic [3:0][7:0] stage3_ready;
-  logic [3:0][7:0] stage3_finish;
-  logic [7:0]      stage3_result;
-  logic [7:0]      stage3_late_start;
-  logic [7:0]      stage3_latest;
-  logic [7:0]      stage3_set_free;
-  logic [7:0]      stage3_previous_free;
+  // the set is written back in the cycle after every detector of its last
+  // window has started and the first result is in
+  logic                      stage3_valid;
+  logic [7:0]                stage3_select;
+  logic [SET_BITS-1:0]       stage3_set;
+  logic [3:0]                stage3_active;
+  logic [3:0][TIME_BITS-1:0] stage3_ready;
+  logic [3:0][TIME_BITS-1:0] stage3_finish;
+  time_t                     stage3_result;
+  time_t                     stage3_late_start;
+  time_t                     stage3_latest;
+  time_t                     stage3_set_free;
+  time_t                     stage3_previous_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -892,7 +901,7 @@ module mlse_distributor #(
       stage3_ready[r] <= count_down(stage2_ready[r]);
       stage3_finish[r] <= count_down(stage2_finish[r]);
     end
-    stage3_result <= (stage2_finish[0] == 8'd255) ? 8'd254 : stage2_finish[0];
+    stage3_result <= stage2_finish[0];
   end
 
   always_comb begin
@@ -914,6 +923,9 @@ module mlse_distributor #(
     end
   end
 
+  // A window of the ONU that the set already holds can leave a detector of
+  // the window before it to start after its own result; the set then waits
+  // for that start too.
   assign stage3_set_free = larger(larger(stage3_result, stage3_late_start), count_down(stage3_previous_free));
 
   // Plan of the next window to be decided, in registers from the state that
@@ -960,50 +972,62 @@ module mlse_distributor #(
     end
   end
 
-  logic [7:0]      next_ready_base;
-  logic [7:0]      next_ready_short;
-  logic [7:0]      next_ready_long;
-  logic [7:0][1:0] next_ready_hold;
-  logic [7:0][1:0] next_choice_free;
+  logic [7:0]           next_ready_base;
+  logic [7:0]           next_ready_short;
+  logic [7:0]           next_ready_long;
+  logic [7:0][SETS-1:0] next_ready_hold;
+  logic [7:0][SETS-1:0] next_ready_empty;
 
   always_comb begin
-    logic [7:0] arrival;
-    logic       oldest_done;
-    logic [4:0] older_slot;
-    logic [4:0] older_tail_slot;
-    logic [4:0] older_bound;
-    logic       room;
-    logic [5:0] used;
-    logic [1:0] ready_free;
+    time_t                 arrival;
+    logic                  window_done;
+    logic [4:0]            slot;
+    logic [4:0]            tail_slot;
+    logic [4:0]            bound;
+    logic                  short_clear;
+    logic                  long_clear;
+    logic                  room;
+    logic [ENTRY_BITS:0]   used;
+    logic                  pending_here;
     for (int i = 0; i < 8; i++) begin
-      arrival = 8'(4 + (i % 4));
-      oldest_done = oldest_finish[i] <= arrival;
-      used = 6'(occupancy[i]) - 6'(entry_read[i]) + 6'(plan_entries);
-      room = used <= 6'd24;
+      arrival = time_t'(4 + (i % 4));
+      window_done = window_finish[i][WINDOWS-1] <= arrival;
+      used = (ENTRY_BITS+1)'(occupancy[i]) - (ENTRY_BITS+1)'(entry_read[i]) + (ENTRY_BITS+1)'(plan_entries);
+      room = used <= (ENTRY_BITS+1)'(ENTRIES);
 
-      // Only the second newest window can hold a new window back. Its slots
-      // rise from each sub-window's first slot to its last two and on to the
-      // next sub-window, so the first busy check in that order holds the
-      // lowest slot, and one compare with the plan serves them all.
-      older_bound = 5'd31;
-      for (int r = 3; r >= 0; r--) begin
-        older_slot = ~older_slot_n[i][r];
-        older_tail_slot = ~older_tail_slot_n[i][r];
-        if (older_lead[i][r] > (full_rate ? 8'(older_tail_slot) : 8'({older_tail_slot, 1'b0}))) begin
-          older_bound = older_tail_slot;
+      // Each held window's slots rise from each sub-window's first slot to
+      // its last two and on to the next sub-window, so the first busy check
+      // in that order holds the lowest slot, and one compare with the plan
+      // serves the window. The newest window's slots lie beyond any new
+      // window's words.
+      short_clear = 1'b1;
+      long_clear = 1'b1;
+      for (int k = 1; k <= WINDOWS - 2; k++) begin
+        bound = 5'd31;
+        for (int r = 3; r >= 0; r--) begin
+          slot = ~held_slot_n[i][k][r];
+          tail_slot = ~held_tail_slot_n[i][k][r];
+          if (held_lead[i][k][r] > (full_rate ? time_t'(tail_slot) : time_t'({tail_slot, 1'b0}))) begin
+            bound = tail_slot;
+          end
+          if (held_lead[i][k][r] > (full_rate ? time_t'(slot) : time_t'({slot, 1'b0})) + time_t'(20)) begin
+            bound = slot;
+          end
         end
-        if (older_lead[i][r] > (full_rate ? 8'(older_slot) : 8'({older_slot, 1'b0})) + 8'd20) begin
-          older_bound = older_slot;
-        end
+        short_clear = short_clear & (bound >= 5'(plan_short));
+        long_clear = long_clear & (bound >= 5'(plan_long));
       end
-      next_ready_short[i] = older_bound >= 5'(plan_short);
-      next_ready_long[i] = older_bound >= 5'(plan_long);
-      for (int k = 0; k < 2; k++) begin
-        next_ready_hold[i][k] = set_valid[i][k] & (~set_onu_n[i][k] == plan_onu);
-        ready_free[k] = ~(set_pending[i] & (pending_set[i] == 1'(k))) & (set_free_time[i][k] <= arrival + 8'd1);
-        next_choice_free[i][k] = ~(set_pending[i] & (pending_set[i] == 1'(k))) & (set_free_time[i][k] <= arrival);
+      next_ready_short[i] = short_clear;
+      next_ready_long[i] = long_clear;
+
+      // A set holds the ONU up to its write-back and is empty from the cycle
+      // before it, so both can be true for one set.
+      for (int k = 0; k < SETS; k++) begin
+        pending_here = set_pending[i] & (pending_set[i] == SET_BITS'(k));
+        next_ready_hold[i][k] = (~set_onu_n[i][k] == plan_onu) & (pending_here | (set_free_time[i][k] >= arrival - time_t'(1)));
+        next_ready_empty[i][k] = ~pending_here & (set_free_time[i][k] <= arrival);
       end
-      next_ready_base[i] = lane_usable[i] & ~lane_clear[i] & oldest_done & room & ((|next_ready_hold[i]) | (|ready_free));
+      next_ready_base[i] = lane_usable[i] & ~lane_clear[i] & window_done & room & ((|next_ready_hold[i]) | (|next_ready_empty[i]));
     end
   end
 
@@ -1023,22 +1047,21 @@ module mlse_distributor #(
     ready_short <= next_ready_short;
     ready_long <= next_ready_long;
     ready_hold <= next_ready_hold;
-    choice_free <= next_choice_free;
+    ready_empty <= next_ready_empty;
   end
 
-  // Shape of each lane's newest window and its sets, which change only
-  // when the lane takes a window, on a clock gate for each lane and set.
+  // Shape of each lane's windows and the ONUs of its sets, which change
+  // only when the lane takes a window, on a clock gate for each lane and set.
   for (genvar i = 0; i < 8; i++) begin : g_lane_state
-    logic            window_clk;
-    logic            window_load;
-    logic            clear_state;
-    logic [3:0]      active;
-    logic [3:0][4:0] slot_n;
-    logic [3:0][4:0] tail_slot_n;
-    logic [3:0][4:0] older_first_n;
-    logic [3:0][4:0] older_last_n;
-    logic            taken_set;
-    logic            recent;
+    logic                         window_clk;
+    logic                         window_load;
+    logic                         clear_state;
+    logic [3:0]                   active;
+    logic [3:0][4:0]              slot_n;
+    logic [3:0][4:0]              tail_slot_n;
+    logic [WINDOWS-2:1][3:0][4:0] held_first_n;
+    logic [WINDOWS-2:1][3:0][4:0] held_last_n;
+    logic [SET_BITS-1:0]          taken_set;
 
     assign clear_state = ~rst_n | lane_clear[i];
     assign window_load = clear_state | stage1_select[i];
@@ -1055,52 +1078,45 @@ module mlse_distributor #(
         active <= '0;
         slot_n <= '1;
         tail_slot_n <= '1;
-        older_first_n <= '1;
-        older_last_n <= '1;
-        taken_set <= 1'b0;
-        recent <= 1'b0;
+        held_first_n <= '1;
+        held_last_n <= '1;
+        taken_set <= '0;
       end else begin
         active <= stage1_params.active;
         slot_n <= ~stage1_slot;
         tail_slot_n <= ~stage1_tail_slot;
-        older_first_n <= ~older_slot_next;
-        older_last_n <= ~older_tail_slot_next;
+        held_first_n <= ~held_slot_next;
+        held_last_n <= ~held_tail_slot_next;
         taken_set <= stage1_set;
-        recent <= stage1_set;
       end
     end
 
     assign newest_active[i] = active;
     assign newest_slot_n[i] = slot_n;
     assign newest_tail_slot_n[i] = tail_slot_n;
-    assign older_slot_n[i] = older_first_n;
-    assign older_tail_slot_n[i] = older_last_n;
+    assign held_slot_n[i] = held_first_n;
+    assign held_tail_slot_n[i] = held_last_n;
     assign pending_set[i] = taken_set;
-    assign set_recent[i] = recent;
 
-    for (genvar k = 0; k < 2; k++) begin : g_set
+    for (genvar k = 0; k < SETS; k++) begin : g_set
       logic       set_clk;
-      logic       held;
       logic [7:0] onu_n;
 
       mlse_clock_gate u_set_gate (
         .clk      (clk),
-        .enable   (clear_state | (stage1_select[i] & (stage1_set == 1'(k)))),
+        .enable   (clear_state | (stage1_select[i] & (stage1_set == SET_BITS'(k)))),
         .scan_en  (scan_en),
         .gated_clk(set_clk)
       );
 
       always_ff @(posedge set_clk) begin
         if (clear_state) begin
-          held <= 1'b0;
           onu_n <= '1;
         end else begin
-          held <= 1'b1;
           onu_n <= ~stage1_onu;
         end
       end
 
-      assign set_valid[i][k] = held;
       assign set_onu_n[i][k] = onu_n;
     end
   end
@@ -1110,25 +1126,32 @@ module mlse_distributor #(
     for (int i = 0; i < 8; i++) begin
       if (!rst_n || lane_clear[i]) begin
         detector_free[i] <= '0;
-        older_finish[i] <= '0;
-        oldest_finish[i] <= '0;
-        newest_finish[i] <= '0;
-        older_lead[i] <= '0;
+        window_finish[i] <= '0;
+        held_lead[i] <= '0;
         occupancy[i] <= '0;
         set_free_time[i] <= '0;
         set_pending[i] <= 1'b0;
       end else begin
-        occupancy[i] <= occupancy[i] - 5'(entry_read[i]) + (stage1_select[i] ? stage1_params.entries : 5'd0);
+        occupancy[i] <= occupancy[i] - ENTRY_BITS'(entry_read[i]) + (stage1_select[i] ? ENTRY_BITS'(stage1_params.entries) : '0);
         if (stage1_select[i]) begin
-          older_finish[i] <= count_down(newest_finish[i]);
-          oldest_finish[i] <= count_down(older_finish[i]);
-          older_lead[i] <= older_lead_next;
+          for (int k = 1; k < WINDOWS; k++) begin
+            window_finish[i][k] <= count_down(window_finish[i][k-1]);
+          end
+          held_lead[i][1] <= second_lead_next;
+          for (int k = 2; k <= WINDOWS - 2; k++) begin
+            for (int r = 0; r < 4; r++) begin
+              held_lead[i][k][r] <= count_down(held_lead[i][k-1][r]);
+            end
+          end
           set_pending[i] <= 1'b1;
         end else begin
-          older_finish[i] <= count_down(older_finish[i]);
-          oldest_finish[i] <= count_down(oldest_finish[i]);
-          for (int r = 0; r < 4; r++) begin
-            older_lead[i][r] <= count_down(older_lead[i][r]);
+          for (int k = 1; k < WINDOWS; k++) begin
+            window_finish[i][k] <= count_down(window_finish[i][k]);
+          end
+          for (int k = 1; k <= WINDOWS - 2; k++) begin
+            for (int r = 0; r < 4; r++) begin
+              held_lead[i][k][r] <= count_down(held_lead[i][k][r]);
+            end
           end
         end
         if (stage2_select[i]) begin
@@ -1141,14 +1164,14 @@ module mlse_distributor #(
           end
         end
         if (stage3_select[i]) begin
-          newest_finish[i] <= stage3_latest;
+          window_finish[i][0] <= stage3_latest;
           set_pending[i] <= 1'b0;
-          for (int k = 0; k < 2; k++) begin
-            set_free_time[i][k] <= (stage3_set == 1'(k)) ? stage3_set_free : count_down(set_free_time[i][k]);
+          for (int k = 0; k < SETS; k++) begin
+            set_free_time[i][k] <= (stage3_set == SET_BITS'(k)) ? stage3_set_free : count_down(set_free_time[i][k]);
           end
         end else begin
-          newest_finish[i] <= count_down(newest_finish[i]);
-          for (int k = 0; k < 2; k++) begin
+          window_finish[i][0] <= count_down(window_finish[i][0]);
+          for (int k = 0; k < SETS; k++) begin
             set_free_time[i][k] <= count_down(set_free_time[i][k]);
           end
         end

@@ -46,8 +46,8 @@ module mlse_merge (
   // The distributor assigns a window only while fewer than ORDER_LIMIT
   // records are held, and up to three records are on their way behind the
   // count, so the places above the limit keep every assigned window's record.
-  localparam int ORDER_DEPTH = 52;
-  localparam int ORDER_LIMIT = 48;
+  localparam int ORDER_DEPTH = mlse_pkg::ORDER_PLACES;
+  localparam int ORDER_LIMIT = ORDER_DEPTH - 4;
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
   localparam int STATUS_DEPTH = 8;
   localparam int SEGMENTS = 8;
