@@ -3,6 +3,7 @@ module mlse_scheduler (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        map_open,
+  input  logic        mode_50g,
 
   input  logic        mac_frame_sync,
   input  logic        mac_bwm_accept,
@@ -40,6 +41,10 @@ module mlse_scheduler (
 
   localparam int DEPTH = 4;
   localparam int STATUS_SLOTS = 8;
+
+  // frame length in symbols, 125 us
+  localparam logic [22:0] FRAME_50G = 23'd6220800;
+  localparam logic [22:0] FRAME_25G = 23'd3110400;
 
   // map entry and frame sync at the MAC pins
   logic        entry_valid;
@@ -95,19 +100,26 @@ module mlse_scheduler (
 
   assign frame_valid = valid_late;
 
-  // map rules against the last entry accepted without a fault in this frame
+  // Map rules against the last entry accepted without a fault. Its end
+  // reference is kept in the frame of the entry being checked, lowered by a
+  // frame at each frame sync, and 0 once nothing is left to compare.
   logic        check_valid;
   logic [7:0]  check_onu;
   logic [1:0]  check_profile;
   logic [22:0] check_start;
+  logic [23:0] check_start_before;
+  logic        check_beyond;
   logic [19:0] check_length;
   logic [5:0]  check_entry;
   logic [5:0]  entry_number;
   logic [23:0] check_lead;
   logic        check_parity;
-  logic        previous_valid;
+  logic [22:0] frame_length;
   logic [23:0] previous_limit;
+  logic        gap_kept;
   logic        entry_good;
+
+  assign frame_length = mode_50g ? FRAME_50G : FRAME_25G;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,6 +137,8 @@ module mlse_scheduler (
     check_onu <= entry_data[7:0];
     check_profile <= entry_data[9:8];
     check_start <= entry_data[32:10];
+    check_start_before <= {1'b0, entry_data[32:10]} + {1'b0, frame_length};
+    check_beyond <= entry_data[32:10] >= frame_length;
     check_length <= entry_data[52:33];
     check_entry <= entry_number;
   end
@@ -168,22 +182,18 @@ module mlse_scheduler (
   assign frame_symbol = symbol_now;
   assign frame_parity = parity_now;
 
-  // an entry accepted together with a frame sync starts the new frame
-  assign entry_good = (check_length != 20'd0) & (sync_late | ~previous_valid | ({1'b0, check_start} >= previous_limit)) & ({1'b0, check_start} > check_lead);
+  // An entry accepted together with a frame sync starts the new frame, so
+  // its start is compared as a start in the frame before.
+  assign gap_kept = sync_late ? (check_start_before >= previous_limit) : ({1'b0, check_start} >= previous_limit);
+  assign entry_good = (check_length != 20'd0) & ~check_beyond & gap_kept & ({1'b0, check_start} > check_lead);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_valid <= 1'b0;
+      previous_limit <= '0;
     end else if (check_valid && entry_good) begin
-      previous_valid <= 1'b1;
-    end else if (sync_late) begin
-      previous_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (check_valid && entry_good) begin
       previous_limit <= {1'b0, check_start} + 24'(check_length) + 24'd128;
+    end else if (sync_late) begin
+      previous_limit <= (previous_limit > {1'b0, frame_length}) ? previous_limit - {1'b0, frame_length} : '0;
     end
   end
 

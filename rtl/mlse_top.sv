@@ -276,6 +276,7 @@ module mlse_top (
     .rst_n         (scheduler_rst_n),
     .scan_en       (scan_en),
     .map_open      (map_open),
+    .mode_50g      (mode_50g),
     .mac_frame_sync(mac_frame_sync),
     .mac_bwm_accept(bwm_accept),
     .mac_bwm_data  (mac_bwm_data),
