@@ -66,8 +66,8 @@ Ports of mlse_top
      - in
      - 53
      - ``clk``
-     - map entry: [7:0] ONU, [9:8] profile, [32:10] start symbol, [52:33]
-       payload length
+     - map entry: [7:0] ONU, [9:8] profile, [32:10] start symbol within
+       the frame, [52:33] payload length
    * - ``mac_dec_valid``
      - out
      - 1
@@ -556,7 +556,11 @@ Requests that meet
        that time.
    * - a map entry that breaks a rule
      - rejected with a status word in order; the previous entry for the next
-       check stays the last good one
+       check stays the last good one, also across frame syncs
+   * - a map entry and ``mac_frame_sync`` in one cycle
+     - the entry belongs to the new frame and is checked against the last
+       good entry of the frame before, whose end the frame sync has moved
+       back by one frame length
    * - a mode request during a sequence
      - waits until the sequence ends, then starts
    * - a mode request and traffic
@@ -569,7 +573,7 @@ Requests that meet
    * - ``COEF_CTRL`` written during an access still in progress
      - cannot happen, the bus is held until the access ends
    * - windows for one lane
-     - at least three cycles apart at the lane, at most three in flight, by
+     - at least three cycles apart at the lane, at most four in flight, by
        the readiness rule
    * - ``vdd_sw_good`` falling during the 50G entry sequence
      - the wait for power good or the settle time times out, or the loss is
