@@ -47,9 +47,9 @@ module mlse_lane_ctrl #(
   typedef struct packed {
     logic [4:0]          base;
     logic [SET_BITS-1:0] set;
-    logic [1:0] stride;
-    logic [3:0] words;
-    logic [4:0] entry;
+    logic [1:0]          stride;
+    logic [3:0]          words;
+    logic [4:0]          entry;
   } window_t;
 
   typedef struct packed {
