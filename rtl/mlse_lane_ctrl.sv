@@ -605,6 +605,10 @@ module mlse_lane_ctrl #(
       end
       assert (!allocate || complete || queue_used != 4'(QUEUE))
         else $error("more than %0d windows wait for completion", QUEUE);
+      for (int r = 0; r < 4; r++) begin
+        assert (!(first[r] & result & (run_set[r] == result_set) & (run_record[r] != result_record)))
+          else $error("detector %0d loads set %0d as another window's result is written into it", r, result_set);
+      end
     end
   end
 
