@@ -770,9 +770,9 @@ module mlse_distributor #(
   end
 
   // Every window of the chosen lane moves one record back, and its slots
-  // move back by the new window's words. Slots more than a lap back stop at
-  // 0, since a new window that starts inside a sub-window is held to the
-  // same finish as one that reaches its first slot. The lead of the second
+  // move back by the new window's words. A slot more than a lap back stops
+  // at 0: a new window then starts inside the sub-window, or beyond it once
+  // its detector has finished and its lead is 0. The lead of the second
   // newest counts down to the cycle from which word 0 of a new window would
   // arrive no earlier than the detector's finish.
   logic [WINDOWS-2:1][3:0][4:0] held_slot_next;
