@@ -47,9 +47,9 @@ module mlse_lane_ctrl #(
   typedef struct packed {
     logic [4:0]          base;
     logic [SET_BITS-1:0] set;
-    logic [1:0] stride;
-    logic [3:0] words;
-    logic [4:0] entry;
+    logic [1:0]          stride;
+    logic [3:0]          words;
+    logic [4:0]          entry;
   } window_t;
 
   typedef struct packed {
@@ -605,6 +605,10 @@ module mlse_lane_ctrl #(
       end
       assert (!allocate || complete || queue_used != 4'(QUEUE))
         else $error("more than %0d windows wait for completion", QUEUE);
+      for (int r = 0; r < 4; r++) begin
+        assert (!(first[r] & result & (run_set[r] == result_set) & (run_record[r] != result_record)))
+          else $error("detector %0d loads set %0d as another window's result is written into it", r, result_set);
+      end
     end
   end
 
