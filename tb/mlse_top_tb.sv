@@ -430,9 +430,10 @@ module mlse_top_tb;
     env.check_quiet();
   endtask
 
-  // An entry near the end of a frame, whose payload would run into the next one: after the frame
-  // sync an entry that starts before its end, lowered by the frame length, is rejected and one at
-  // that end accepted. Then a start at the frame length is rejected and one a symbol before it
+  // An entry near the end of a frame, whose payload would run 40,000 symbols into the next one:
+  // after the frame sync an entry that starts before its end, lowered by the frame length, is
+  // rejected and one at that end accepted. The end lies far enough into the frame to keep the lead
+  // rule while each outcome is read. Then a start at the frame length is rejected and one a symbol before it
   // accepted. Each outcome is read from CNT_REJECT. The bench's frames are short, so the accepted
   // entries are never searched. The specification does not say what becomes of an entry whose
   // search has not begun at a frame sync, so the words behind them are not compared and the core
@@ -447,12 +448,12 @@ module mlse_top_tb;
     int lengths[$];
     first = env.model.history.size();
     env.new_frame(2000);
-    plan = env.make_plan(65, FRAME_SYMBOLS_50 - 800, 1192);
+    plan = env.make_plan(65, FRAME_SYMBOLS_50 - 800, 40672);
     plan.on_line = 0;
     env.place(plan);
     while (env.model.history.size() <= first)
       @(posedge clk);
-    lowered = FRAME_SYMBOLS_50 - 800 + 1192 + GAP_MIN - FRAME_SYMBOLS_50;
+    lowered = FRAME_SYMBOLS_50 - 800 + 40672 + GAP_MIN - FRAME_SYMBOLS_50;
     env.new_frame(2000);
     starts = '{lowered - 1, lowered, FRAME_SYMBOLS_50, FRAME_SYMBOLS_50 - 1};
     lengths = '{100, 100, 1, 1};
