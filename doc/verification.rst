@@ -28,11 +28,12 @@ Testbench
    * - ``tb/mlse_top_tb.sv``
      - main bench, top ``mlse_top_tb``, twelve runs
    * - ``tb/mlse_top_extra_tb.sv``
-     - extra bench, top ``mlse_top_extra_tb``, eight runs
+     - extra bench, top ``mlse_top_extra_tb``, seven runs and a
+       ``map_file`` run for each map case
    * - ``tb/mlse_lane_model_pkg.sv``
      - the lane as its ports show it, cycle by cycle, for the lane bench
    * - ``tb/mlse_lane_tb.sv``
-     - lane bench, top ``mlse_lane_tb``, eleven runs, one lane alone; the own
+     - lane bench, top ``mlse_lane_tb``, twelve runs, one lane alone; the own
        bench of the lane's sign-off
    * - ``tb/mlse_map_study.sv``
      - the reference model alone on a file of bandwidth maps
@@ -48,6 +49,19 @@ Testbench
      - map files for the ``map_file`` run and for ``rate25`` and
        ``offsets``, written by ``tests/legal_maps.py`` or, for the review
        cases, from the review table
+   * - ``tests/cases/study/*.map``
+     - maps of ``tests/study_maps.py`` with every delimiter moved 8 symbols
+       late or early and a frame boundary, each of which loses a window in
+       the model with one of the resources of release 1.1 one smaller
+   * - ``tests/map_condition.sh``
+     - the reference model alone on random and stress maps of each mode and
+       on the map cases, failing on any window lost or dropped
+       (``make map-condition``)
+   * - ``tests/study.sh``, ``tests/study_maps.py``
+     - the study of a lane's resources in the model (``make study``, run
+       record maps-03)
+   * - ``tests/check.sh``
+     - the pass and fail lines that the test scripts share
    * - ``tests/map_study.sh``
      - builds ``tb/mlse_map_study.sv`` with the model of the working tree or
        of a git revision and runs it on a map file
@@ -67,8 +81,9 @@ bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
 ``BENCH_RTL`` names a changed copy, reads the model from
 ``tb/mlse_model_pkg.sv`` unless ``BENCH_MODEL`` names another, prints each
 run's result, time and figures, and exits with an error when a run does not
-pass. A run named after a map file in ``tests/cases`` (for example
-``map50_s1_034``) is ``map_file`` on that file. The twelve main runs must
+pass. A run named after a map file in ``tests/cases`` or
+``tests/cases/study`` (for example ``map50_s1_034``) is ``map_file`` on that
+file. The twelve main runs must
 take less than 40 s together.
 
 Every run starts with both port resets at their minimum length, asserted
@@ -106,10 +121,10 @@ and indirect reads with the predicted SRAM row.
 
 When the model finds no lane for a window, it prints ``MODEL NOTE`` with the
 window and, for every lane of the mode, each readiness condition that fails
-and by how many cycles (``third newest window running`` for condition 3,
-``first slot`` and ``last slots`` of a detector of the second newest window
-for the two checks of condition 4, ``decision buffer`` and ``no free set``
-for conditions 5 and 6).
+and by how many cycles (``fourth newest window running`` for condition 3,
+``first slot`` and ``last slots`` of a detector of a window in flight for the
+two checks of condition 4, ``decision buffer`` and ``no free set`` for
+conditions 5 and 6).
 Every log ends with the number of windows assigned, lost and dropped, the
 windows per lane and the largest occupancy of the order queue.
 
@@ -133,15 +148,23 @@ The model takes these readings where the documents leave a choice.
      - reading
    * - ``G`` in the detector start
      - ``E(0) + 1`` of the previous window of the lane, any ONU
-   * - set free at a cycle ``X``
-     - every detector of the last window using the set has ``s(r) <= X``,
-       and ``E(0) + 1 <= X``
+   * - set empty for a command in cycle ``X``
+     - its write-back, in cycle ``max(s(r), E(0) + 1) + 1`` of its last
+       window, comes at or before ``X + 1``; until that cycle it holds its
+       ONU
    * - rotation after a change from 50G to 25G
      - the lanes after the last taker in increasing order, lanes 4 to 7
        skipped, so lane 0 follows any of lanes 4 to 7
    * - frame symbol count at acceptance
      - 48 times the valid words of the frame up to and including the
        acceptance cycle; tests keep four words of margin on the lead rule
+   * - frame length in the map rules
+     - that of the mode that the model last read from ``STATUS`` at the
+       frame sync or the acceptance
+   * - an entry whose search has not begun at a frame sync
+     - not read; the model keeps searching it in its own frame, and the
+       ``map`` run drops such entries with a core reset and compares no
+       word behind them
    * - records in the order queue
      - one for each status word, from the cycle in which its status is
        known, and one for each window that is not dropped, assigned or not,
@@ -260,9 +283,13 @@ Runs
        full window while the one before still runs, and a later one once
        that window's slots are free); delimiter errors at the tolerance and
        beyond it, length 0, a gap of 127 and of exactly 128, a late entry, a
-       new frame, profile 2, and a core reset at, before and after the
-       acceptance edge of an entry
-     - scheduler rules, lane choice, DR-10
+       new frame, profile 2; then an entry whose start plus length plus 128
+       lies 40,000 symbols into the next frame, and after the frame sync
+       entries that start at 39,999 (rejected) and 40,000 (accepted), at
+       the frame length (rejected) and one symbol before it (accepted), each
+       outcome read from ``CNT_REJECT``; then a core reset at, before and
+       after the acceptance edge of an entry
+     - scheduler rules, RV-6, lane choice, DR-10
    * - ``offsets``
      - main
      - payload starts at all 48 offsets of a word, delimiters 1 to 8 symbols
@@ -311,7 +338,7 @@ Runs
        followed by 48 one-symbol payloads of nine ONUs in turn, all at the
        minimum gap, 50G; fails if the order queue holds fewer than 36
        records with the faster merge, or if a window is lost or dropped
-     - decision buffer, order queue of 48 records, coefficient sets
+     - decision buffer, order queue of 40 records, coefficient sets
    * - ``scan``
      - main
      - test mode in 50G with the rail on: a 4,097-symbol burst decoded and
@@ -353,20 +380,21 @@ Runs
        prints ``noisy_decision_errors``
      - equalizer, metrics and LMS of every detector
    * - ``held_write``
-     - extra
-     - a row with a gain of 0 written to an ONU that lane 0 holds in a set
-       and to one that it does not, on a clean line, in 50G and again in 25G
-       on the sets kept through the change; the held row reads back as
-       written, its next window decides without error, and after the set's
-       write-back it reads a gain of 32; the other row is used by its next
-       window, which decides more than 64 bits wrongly
-     - coefficient access against the sets, release 1.0 weakness
+     - rows with a gain of 0 written to lane 0 on a clean line: one after
+       the ONU's last window, read back as written and used by its next
+       window (more than 64 decision errors), and one while a long burst of
+       the ONU holds its set, replaced by the set's write-back; in 50G, and
+       again in 25G on an ONU that lane 0 last decoded in 50G
+     - R11-2, coefficient access against the sets
    * - ``map_file``
      - extra
-     - the map of ``+map=FILE``, a file of ``tests/cases``; fails if the model
-       loses or drops a window or the design marks a word lost
-     - legal maps that mix short and long payloads, the sample buffer of 26
-       slots, review cases RV-1 to RV-3
+     - the map of ``+map=FILE``, a file of ``tests/cases`` or
+       ``tests/cases/study``, with its delimiters moved and its frame
+       boundary where the file gives them; fails if the model loses or
+       drops a window or the design marks a word lost
+     - legal maps that mix short and long payloads, the review cases RV-1
+       to RV-3, the runs of 513 and 1,537 symbols that lost a window in
+       release 1.0, R11-3
 
 Lane bench
 ----------
@@ -376,8 +404,9 @@ coefficient registers of the top would, and compares every output of the lane
 with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The model
 follows the specification's lane timing and the lane output timing of the
 interface document. It keeps the input registers, the window records with
-their detector starts and ends, both coefficient sets, the SRAM rows, the
-decision ring with its head bits, the indirect access and the store fill. It
+their detector starts and ends, the three coefficient sets with their
+write-backs, the SRAM rows, the decision ring of 25 entries with its head
+bits, the indirect access and the store fill. It
 runs the detectors of ``tb/mlse_model_pkg.sv`` on the words that each window
 received, from the set as it stands in the detector's start cycle, and fails
 a run when a detector starts in another cycle than the specification's
@@ -387,6 +416,23 @@ before the first read, are not compared. Nothing is compared before the first
 reset has been sampled, so the runs also hold from a random start. Built with
 random initial values, every run passes from three random starts and from all
 ones (run record mutants-05).
+
+The model takes the resources of release 1.1 from the reference model and
+schedules a lane exactly as its ``schedule`` does. A lane holds up to four
+windows in flight. A window of an ONU that a set holds uses that set, and a
+new ONU takes the lowest empty set, whose row the SRAM returns at ``a(0) +
+2``. A set is written back in the cycle after its last window has started
+every detector and its detector 0 has finished, ``max(last s(r), E(0) + 1) +
+1``, and is empty from then on. Until then it holds its ONU. The readiness
+rule asks for the fourth newest window to have finished, checks the slots of
+the three newest, and asks for a set that holds the ONU or is empty by the
+cycle after the command.
+
+The SRAM cycles follow the interface document: the fill first, then the read
+of a new row, then a write-back, which goes a cycle early when the read of a
+new row takes its cycle, then an indirect access. A write-back due in the
+cycle in which a window of its ONU arrives still writes the row, and the set
+keeps the ONU.
 
 The bench issues each window in the first cycle in which the readiness rule
 (conditions 2 to 6) lets it in, and reads a window's entries one a cycle, or
@@ -413,14 +459,27 @@ commands and the detector starts.
      - the word rate of 25G, one set over many windows
    * - ``in_flight``
      - full windows with a one-symbol window behind each, then full,
-       one-symbol and 200-symbol windows of three ONUs; fails unless the rule
-       held a command back
-     - three windows in flight, conditions 3, 4 and 6
+       one-symbol and 200-symbol windows of three ONUs, then a full window
+       and two one-symbol windows ahead of the next full one; fails unless
+       the rule held a command back and four windows were in flight at once
+     - four windows in flight, conditions 3, 4 and 6
    * - ``sets``
-     - two ONUs in turn, three ONUs in turn, one ONU over eight full
-       windows, with reads and writes of idle rows and reads of live rows
-       before and between them
-     - set choice, prefetch, write-back, reads of live rows
+     - two, three and four ONUs in turn, one ONU over eight full windows,
+       then two full windows and two one-symbol windows of new ONUs, six
+       times, so that the fourth ONU waits for the set of the first until its
+       last detector has loaded it; reads and writes of idle and live rows
+       before, between and during them; fails unless three sets were held at
+       once and a command waited for a set
+     - set choice, write-back of idle sets, a set kept while a window uses
+       it, accesses to live sets
+   * - ``adapt``
+     - a full window of one ONU, a window of another taken before the first
+       one's result is in, and the first ONU again, six times, with both rows
+       read back after their write-back; then a row written after an ONU's
+       last window, read back and used by its next window, four times; then
+       a row written while the ONU's set is live, which the write-back
+       replaces; fails unless each case occurred
+     - R11-1, R11-2
    * - ``access``
      - 60 accesses two cycles apart during traffic, twelve in the cycle of a
        window command, and sixteen back to back, of which those made during
@@ -440,7 +499,10 @@ commands and the detector starts.
      - entries read ahead, parts written after the read
    * - ``resets``
      - resets of four and five cycles in traffic, in the fill and after an
-       access, with a new ``COEF_DEFAULT``, and a slower merge
+       access, with a new ``COEF_DEFAULT``, and a slower merge; then a reset
+       and a lost rail, each with four windows in flight (the lost rail holds
+       every input low for 40 cycles, as the spine's clamps do, before the
+       reset that follows it)
      - the fill, resets in traffic, the first cycles after a reset
    * - ``noisy``
      - 48 windows of random length, offset and ONU (four ONUs, two above
@@ -473,29 +535,32 @@ catches the top's mutant of bit 2 of sample 44 of slot 3 at detector 3 in
 lane 7 (run record mutants-06). Whether every slot and read port meets such
 a sample was not worked out.
 
-Coefficient writes to a held ONU
---------------------------------
+Coefficient writes and the sets
+-------------------------------
 
-In release 1.0 a coefficient set keeps its ONU until a window of another ONU
-takes it, and a software access addresses only the SRAM row. A write to an
-ONU that the lane holds in a set is read back as written but is not used by
-the ONU's next window in that lane, and the set's write-back overwrites it
-when another ONU takes the set. A write to an ONU that neither set holds is
-used by its next window. The ``held_write`` run shows both in 50G and in 25G
-on the sets that lane 0 keeps through the change, and the model predicts the
-same (run record coef-write-01). The run checks the words against the model,
-the gain read back, and the decision errors of lane 0's window in the
-model, which tell the written row (a gain of 0, more than 64 errors) from the
-set's row (none on a clean line).
+A set is written back once no window in flight uses it, and is then empty,
+so the SRAM row is current whenever the ONU has no window in flight. A
+software write made then is used by the ONU's next window, and one made
+while a set holds the ONU is replaced by that set's write-back. In release
+1.0 a set kept its ONU until another ONU took it, so a write to an ONU that
+a set held was not used (run record coef-write-01). The ``held_write`` run
+writes a row with a gain of 0 on a clean line, where the default row decides
+without error and the written row about half the bits wrongly, so the
+decision errors of lane 0's window in the model tell the rows apart. It also
+checks the words against the model and the rows read back. The lane runs
+``adapt`` and ``sets`` make the same cases at the lane's ports.
 
 Windows lost by the readiness rule
 ----------------------------------
 
-The model applies the readiness rule as the specification states it, so a
-run in which the rule itself finds no lane for a window fails its own check
-whatever the DUT does. With the stimulus of the benches the rule loses no
-window, except in ``rail``, where the 50G bursts after the loss of
-``vdd_sw_good`` have only lanes 0 to 3, and in the review cases RV-1 and RV-3:
+The model applies the readiness rule of release 1.1, so a run in which the
+rule itself finds no lane for a window fails its own check whatever the DUT
+does. With the stimulus of the benches the rule loses no window, except in
+``rail``, where the 50G bursts after the loss of ``vdd_sw_good`` have only
+lanes 0 to 3, and the short bursts of new ONUs behind a long one find no
+free set. The figures below are the model's, from ``tests/bench.sh`` on the RTL of
+commit 3a76489. The model gave the same figures with the RTL of release 1.0
+as the DUT.
 
 .. list-table::
    :header-rows: 1
@@ -503,103 +568,161 @@ window, except in ``rail``, where the 50G bursts after the loss of
    * - run
      - windows
      - lost by the rule
+     - order queue, faster and slower merge
    * - ``workload``
      - 432
      - 0
-   * - ``rate25``
-     - 72
+     - 12, 12
+   * - ``rate25`` (with ``map25_s1_295``)
+     - 195
      - 0
+     - 10, 11
+   * - ``capacity``
+     - 131
+     - 0
+     - 37, 42
+   * - ``rail``
+     - 95
+     - 8
+     - 19, 19
    * - ``odd50``
      - 134
      - 0
+     - 20, 22
    * - ``odd25``
      - 50
      - 0
-   * - ``long25``
-     - 48
-     - 0
+     - 10, 10
    * - ``clean50``
      - 162
      - 0
-   * - ``resets``
-     - 16
-     - 0
-   * - ``rail``
-     - 95
-     - 12
-   * - ``map50_long4097_s1_044``
-     - 44
-     - 0
-   * - ``map50_s1_034``
-     - 94
-     - 0
-   * - ``map25_s1_295``
-     - 123
-     - 0
-   * - ``review25_three_in_flight``
+     - 12, 12
+   * - ``review25_three_in_flight`` (RV-1)
      - 21
-     - 1
-   * - ``review50_new_onus``
+     - 0
+     - 12, 12
+   * - ``review50_order_queue`` (RV-2)
+     - 180
+     - 0
+     - 30, 33
+   * - ``review50_new_onus`` (RV-3)
      - 32
-     - 1
+     - 0
+     - 23, 24
    * - ``dense50_513_offset0``
      - 80
-     - 1
+     - 0
+     - 26, 28
    * - ``dense25_513_offset5``
      - 80
-     - 1
+     - 0
+     - 14, 14
+   * - ``dense25_1537_offset5``
+     - 160
+     - 0
+     - 11, 11
+   * - ``entries24`` (50G, moved delimiters, frame boundary)
+     - 80
+     - 0
+     - 26, 28
+   * - ``places43`` (50G, moved delimiters, frame boundary)
+     - 48
+     - 0
+     - 36, 39
+   * - ``slots25`` (25G, moved delimiters, frame boundary)
+     - 80
+     - 0
+     - 11, 11
 
-The three map cases of the sign-off's extra bench also run inside
-``rate25`` and ``offsets``, and the ``clean50`` map inside ``coefficients``,
-with the same windows, because a release counts the main bench alone.
+The review cases RV-1 and RV-3, the runs of 40 payloads of 513 symbols at
+the minimum gap (one ONU, first start at word offset 0 in 50G and 5 in 25G)
+and a run of 40 payloads of 1,537 symbols in 25G (word offset 5) lost a
+window in release 1.0, in the model and in the design. They are now
+``map_file`` runs of the extra bench, and each fails on the RTL of release
+1.0 with the lost-window check (for example ``design: 1 words marked lost on
+legal map 1 of tests/cases/review25_three_in_flight.map``).
 
-The two review cases and the two runs of 40 payloads of 513 symbols at the
-minimum gap (one ONU, first start at word offset 0 in 50G and 5 in 25G) lose
-a window. They run in ``make review-misses``, which fails, and are listed
-misses; they stay out of the sign-off's bench, whose mutant check stops on a
-run that fails with no mutant on. All four break the map condition of the
-integration notes. At word offsets 3 and 4 in 25G the design loses a window
-of the same run where the model, whose prediction of the decision buffer is
-marked doubtful there, loses none.
+The three maps of ``tests/cases/study`` are the study's maps that lose a
+window in the model with one resource one smaller (run record maps-03).
+Every delimiter in them is found 8 symbols late or early, alternately, and
+each crosses a frame boundary. The line runs on through the boundary, the
+frame sync comes with the word that the map names, and the entries of the
+next frame are sent after it.
 
-The sample buffer holds 26 word slots, the words of two full windows, so
-condition 4 checks only the second newest window, and no word index of that
-check can fall below the detector's first word. The earlier reading of an
-index below 0 (checked as word 0, with the windows that a skipped check would
-place differently counted by the model) therefore no longer exists.
+The order queue holds 40 records (44 places). The slower merge reaches 42
+records in ``capacity`` and marks five windows as doubtful, where the faster
+merge reaches 37 and the run passes. Which of the two the design's merge
+follows there decides whether a window is dropped.
 
 The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
 short (1 to 192 symbols) and half long (193 to 4,608), with ONUs drawn from
-16. Each case lost windows with 13 slots and loses none with 26. On the
-design of 13 slots they fail with the model and the design in agreement word
-for word, for example ``model: 6 windows lost`` and ``design: 67 words
-marked lost`` on ``map50_s1_034``. ``map50_long4097_s1_044`` holds four
-payloads of 4,097 symbols among short ones and lost three windows, two of
-them of the long payloads. ``tests/map_study.sh`` runs the model alone on
-300 such maps in each mode. With 26 slots no map loses a window, with the
-13 slots of revision ae01398 nearly every map does. The figures are in the
-run record maps-01.
+16. Each case lost windows with 13 slots and loses none with 26 (run record
+maps-01). ``make map-condition`` runs the model alone on 300 random and 300
+stress maps of each mode and on every map case, with the faster and the
+slower merge, and fails on any window lost or dropped. It passes with the
+model of release 1.1 (74,011 random windows, 78,831 stress windows and
+1,497 case windows, none lost) and fails with that of release 1.0
+(``tests/map_condition.sh -r 569cb3f``: 6 windows lost on 4 stress maps in
+50G, 36 on 20 in 25G and 5 on the cases).
 
-A payload of ``512k + 1`` symbols leaves a one-symbol window between two
-full windows. The lane that takes it can then hold three windows: the full
-window whose detectors run, the one-symbol window and the next full window.
-Condition 3 still limits a lane to three windows in flight, and with two
-coefficient sets a lane cannot hold three windows of three ONUs. The review
-cases RV-1 (25G, every lane holding a late full window and two one-symbol
-windows) and RV-3 (50G, a new ONU in every burst) lose one window each in
-the model and in the design, and their ``map_file`` runs fail as listed
-misses. RV-2 (50G, one 512-symbol payload and fourteen one-symbol payloads,
-twelve times) loses none and holds at most the records given below.
+Runs on the RTL of release 1.1
+------------------------------
 
-With the faster merge the order queue holds at most 44 records (in
-``review50_order_queue``, where the slower merge reaches 45), 38 in
-``capacity`` (42 with the slower merge) and at most 23 in every other run.
-The specification's limit of 48 records covers this. On a copy
-of the RTL with the earlier queue (36 places, limit 32), ``capacity``
-fails: six one-symbol windows behind the full window come out with status 1,
-``STATUS.WINDOW_LOST`` is set and ``CNT_LOST`` reads 6, where the model
-expects none lost.
+On the RTL of commit 3a76489 every run of both benches of the top passes
+(``tests/bench.sh``: 28.3 s for the twelve main runs, 30.5 s for the 23 runs
+of the extra bench), and so do the twelve runs of the lane bench (11.0 s in
+all, built without optimization).
+
+Checks seen to fail
+-------------------
+
+Each check added for release 1.1 was run once where it must fail: on the RTL
+of release 1.0 (the ``rtl`` folder of commit 65e2a65, which is that of
+683c804 with the package's new constants unused) or on a copy of it with a
+fault made by hand. The model was that of release 1.1 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failed on
+     - first failure
+   * - lane bench with four windows in flight and three sets (all runs)
+     - release 1.0 lane; every run but ``workload`` and ``rate25`` fails
+     - ``in_flight``: the lane's assertion ``window command before the
+       detectors of the window three back have finished``; ``sets``,
+       ``adapt``, ``saturation``: ``coef_rdata`` against the model's row
+   * - ``map``, RV-6 part
+     - release 1.0
+     - ``register 0x088 reads 0x00000003, expected 0x00000004`` after the
+       entry that starts one symbol before the lowered end
+   * - ``held_write``
+     - release 1.0
+     - the window after a write made after the ONU's last window decides
+       with the set's row, not the written one (``word 0 of burst 8 onu 90``)
+   * - ``map_file`` on RV-1, RV-3 and the runs of 513 and 1,537 symbols
+     - release 1.0
+     - ``design: 1 words marked lost``
+   * - ``map_file`` on the three maps of ``tests/cases/study``
+     - release 1.0 with the delimiter search cut to positions ``start - 8``
+       to ``start + 7``
+     - the first delimiter found 8 symbols late is missed (status 2)
+   * - ``map_file`` on the three maps of ``tests/cases/study``
+     - release 1.0 with every other frame sync ignored by the frame count
+     - the first burst of the next frame misses its delimiter (status 2)
+       and the entries after it are rejected (status 3)
+   * - ``make map-condition``
+     - the model of release 1.0 (``tests/map_condition.sh -r 569cb3f``)
+     - windows lost on stress maps and on five cases
+
+The run of the 1.0 RTL passes ``entries24``, ``places43`` and ``slots25``,
+since release 1.0 loses no window on them. ``coefficients`` and ``scan`` fail
+on it as well, on rows read back before a set has been replaced. The lane
+bench's counts of what the stimulus reached (four windows in flight, three
+sets held, a command held back for a set, a window taken before the result of
+the newest, an ONU back on a held set or read back from the SRAM) were not
+seen to fail.
 
 Resets from a random start
 --------------------------
@@ -842,6 +965,12 @@ run and the power-off behaviour of lanes 4 to 7 are covered by their own
 simulations, not by this bench. Back pressure at ``mac_dec_*`` does not
 exist and is not tested.
 
-Legal maps are drawn at random only by ``tests/legal_maps.py``, 300 in each
-mode for the model alone and 100 in each mode on the design (run record
-maps-01). Maps that cross a frame boundary are not drawn.
+Legal maps are drawn at random by ``tests/legal_maps.py`` (300 in each mode
+for the model alone, 100 in each mode on the design of release 1.0, run
+record maps-01) and ``tests/study_maps.py`` (the model alone, run record
+maps-03). On the design, three maps cross a frame boundary with moved
+delimiters. A frame of the bench is far shorter than the specification's, so
+a payload that runs into the next frame is only reached through the map
+rules, and the search of an entry whose payload lies beyond the bench's frame
+is never made. The lane bench models a lost rail as inputs held low, not as
+a lane without power.
