@@ -425,7 +425,7 @@ module mlse_lane_tb;
     wait_ready();
   endtask
 
-  // the next window of a plan waits until the lane holds the most windows in flight
+  // the plan runs until the lane holds the most windows in flight
   task automatic fill_lane();
     int start;
     start = cycle;
