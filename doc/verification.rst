@@ -794,6 +794,14 @@ branches of the power controller, the rail cut in the merge, and register
 reads that no run makes (``SEQ_RESET``, ``COEF_DEFAULT``). Each run's
 ``coverage/uncovered.txt`` lists them.
 
+On the lane of release 1.1 (commit 3a76489, the eleven runs of
+``designs/mlse_lane.json``, which do not yet name ``adapt``, and the extra
+benches), ``signoff run signoff/mlse_lane.toml --only
+lock,design,bench,coverage`` passed with 100% of the lines (830 of 830) and
+97.8% of the branches (310 of 317), and 99.8% and 97.5% with the own bench
+alone. The branches not reached are six level steps of the LMS and one case
+of the entry count in the lane control.
+
 Mutant survivors
 ----------------
 
