@@ -679,8 +679,9 @@ Checks seen to fail
 
 Each check added for release 1.1 was run once where it must fail: on the RTL
 of release 1.0 (the ``rtl`` folder of commit 65e2a65, which is that of
-683c804 with the package's new constants unused) or on a copy of it with a
-fault made by hand. The model was that of release 1.1 throughout.
+683c804 with the package's new constants unused), or on a copy of it or of
+the RTL of release 1.1 with a fault made by hand. The model was that of
+release 1.1 throughout.
 
 .. list-table::
    :header-rows: 1
@@ -693,6 +694,16 @@ fault made by hand. The model was that of release 1.1 throughout.
      - ``in_flight``: the lane's assertion ``window command before the
        detectors of the window three back have finished``; ``sets``,
        ``adapt``, ``saturation``: ``coef_rdata`` against the model's row
+   * - ``adapt``, R11-1
+     - release 1.1 (commit 3a76489) with each result written into the
+       newest set instead of its window's own
+     - ``coef_rdata`` of the first ONU's row after its write-back; ``sets``
+       and ``access`` fail as well
+   * - ``adapt``, R11-2
+     - release 1.1 with a written-back set still taken by its ONU's next
+       window, whose row the SRAM then does not give
+     - ``coef_rdata`` of the row read after the window that must use the
+       written row; ``sets`` and ``resets`` fail as well
    * - ``map``, RV-6 part
      - release 1.0
      - ``register 0x088 reads 0x00000003, expected 0x00000004`` after the
