@@ -672,7 +672,9 @@ Runs on the RTL of release 1.1
 On the RTL of commit 3a76489 every run of both benches of the top passes
 (``tests/bench.sh``: 28.3 s for the twelve main runs, 30.5 s for the 23 runs
 of the extra bench), and so do the twelve runs of the lane bench (11.0 s in
-all, built without optimization).
+all, built without optimization). ``make lms-latency`` passes on it too, with
+a loop latency of 8 cycles to taps and levels over 100 runs on 32 detectors,
+so a set that a detector loads from stays outside the loop (R11-1).
 
 Checks seen to fail
 -------------------
