@@ -81,10 +81,9 @@ bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
 ``BENCH_RTL`` names a changed copy, reads the model from
 ``tb/mlse_model_pkg.sv`` unless ``BENCH_MODEL`` names another, prints each
 run's result, time and figures, and exits with an error when a run does not
-pass. A run named after a map file in ``tests/cases`` or
-``tests/cases/study`` (for example ``map50_s1_034``) is ``map_file`` on that
-file. The twelve main runs must
-take less than 40 s together.
+pass. A run named after a map file in ``tests/cases`` or ``tests/cases/study``
+(for example ``map50_s1_034``) is ``map_file`` on that file. The twelve main
+runs must take less than 40 s together.
 
 Every run starts with both port resets at their minimum length, asserted
 together at time zero. The model judges no output until ``rst_n`` has been
@@ -557,10 +556,10 @@ The model applies the readiness rule of release 1.1, so a run in which the
 rule itself finds no lane for a window fails its own check whatever the DUT
 does. With the stimulus of the benches the rule loses no window, except in
 ``rail``, where the 50G bursts after the loss of ``vdd_sw_good`` have only
-lanes 0 to 3, and the short bursts of new ONUs behind a long one find no
-free set. The figures below are the model's, from ``tests/bench.sh`` on the RTL of
-commit 3a76489. The model gave the same figures with the RTL of release 1.0
-as the DUT.
+lanes 0 to 3, and the short bursts of new ONUs behind a long one find no free
+set. The figures below are the model's, from ``tests/bench.sh`` on the RTL of
+commit 3a76489. The model gave the same figures with the RTL of release 1.0 as
+the DUT.
 
 .. list-table::
    :header-rows: 1
@@ -762,13 +761,13 @@ leaves reset.
 Coverage
 --------
 
-The sign-off command's coverage check counts the lines and branches of the
-RTL reached by all runs of both benches. At the top it counts every module,
-and at the lane only the lane's modules. The lane's own bench is the lane
-bench, and the top's two benches are its extra benches. A release counts the
-own bench alone, which reaches 99.0% of the lane's lines and 96.5% of its
-branches, against 100% and 97.7% with the extra benches (run record
-mutants-05). Both levels were above the 90% bar before the tests of this round, and the
+The sign-off command's coverage check counts the lines and branches of the RTL
+reached by all runs of both benches. At the top it counts every module, and at
+the lane only the lane's modules. The lane's own bench is the lane bench, and
+the top's two benches are its extra benches. A release counts the own bench
+alone, which reaches 99.0% of the lane's lines and 96.5% of its branches,
+against 100% and 97.7% with the extra benches (run record mutants-05). Both
+levels were above the 90% bar before the tests of this round, and the
 saturation part of ``coefficients`` adds the equalizer's saturation and the
 level saturation branches.
 
