@@ -812,7 +812,11 @@ benches), ``signoff run signoff/mlse_lane.toml --only
 lock,design,bench,coverage`` passed with 100% of the lines (830 of 830) and
 97.8% of the branches (310 of 317), and 99.8% and 97.5% with the own bench
 alone. The branches not reached are six level steps of the LMS and one case
-of the entry count in the lane control.
+of the entry count in the lane control. At the top, ``signoff run
+signoff/mlse_top.toml --only lock,design,bench,coverage`` on the same RTL,
+with the extra bench runs that ``signoff/mlse_top.toml`` lists, passed with
+98.3% of the lines (2,449 of 2,492) and 95.9% of the branches (903 of 942),
+all reached by the main bench.
 
 Mutant survivors
 ----------------
