@@ -658,6 +658,8 @@ module mlse_lane_tb;
           add(512, (3 * k) % 48, 45);
           add(512, (21 * k) % 48, 45);
           idle(30);
+          if (model.holder(8'd45, cycle + 6) < 0)
+            fail("the write to onu 45 comes after its set's write-back");
           access(1, 45, 1, near_default(4) >> 64);
           drain();
           access(0, 45, 1, 0);
