@@ -214,15 +214,16 @@ Densest legal maps
 ------------------
 
 By the lane demand of the specification, ``48 (P/8 + 12n) / (P + 128)`` lanes
-for payloads of ``P`` symbols in ``n`` windows at the minimum gap, the
-densest legal map has payloads of ``512k + 1`` symbols at the minimum gap,
-and the demand grows with ``k`` (6.6, 6.8, 6.9 and 7.05 lanes for ``k`` = 1,
-2, 3 and 8, towards 7.1). The one-symbol window at the end of such a
-payload is also the case in which a lane holds three windows (see below). The
-``workload`` run offers 48 payloads of 4,097 symbols (``k`` = 8) in 50G, and
-``rate25`` 8 of them in 25G. Each payload and its gap span 88 words and one
-symbol, so the payload start visits a new offset of a word with each burst.
-Both runs print their figure and fail below 48 (24) decided bits a cycle.
+for payloads of ``P`` symbols in ``n`` windows at the minimum gap, the densest
+legal map has payloads of ``512k + 1`` symbols at the minimum gap, and the
+demand grows with ``k`` (6.6, 6.8, 6.9 and 7.05 lanes for ``k`` = 1, 2, 3 and
+8, towards 7.1). The one-symbol window at the end of such a payload lets a
+lane hold more windows in flight than full windows alone, which the lane run
+``in_flight`` and the review case RV-1 make. The ``workload`` run offers 48
+payloads of 4,097 symbols (``k`` = 8) in 50G, and ``rate25`` 8 of them in 25G.
+Each payload and its gap span 88 words and one symbol, so the payload start
+visits a new offset of a word with each burst. Both runs print their figure
+and fail below 48 (24) decided bits a cycle.
 
 Runs
 ----
