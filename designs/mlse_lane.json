@@ -48,7 +48,8 @@
       "+test=resets",
       "+test=noisy",
       "+test=clean",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=adapt"
     ],
     "timescale": "1ns/1ps"
   },

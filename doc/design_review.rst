@@ -187,11 +187,10 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        flight (bursts (969, 512), (1609, 1), (1738, 513), (2379, 1025),
        (3532, 1), (3661, 2049) and eight one-symbol bursts at the minimum gap).
      - serious
-     - Not fixed. A lane would have to hold up to five windows, with more
-       coefficient sets, decision entries and schedule records in the
-       distributor. Listed as an open weakness.
-     - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``
-       (``make review-misses``); fails, listed as a miss
+     - Fixed in release 1.1: a lane holds four windows in flight and three
+       coefficient sets, chosen in the reference model (maps-03).
+     - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``,
+       no window lost; the same run lost one on the RTL of release 1.0
    * - RV-2
      - The bound of 42 order records was derived for a window that starts at
        once; with 26 slots a full window can wait behind two others in its
@@ -207,9 +206,10 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        coefficient sets, and a lane has two (lengths 2049, 1, 1, 1536, 1025,
        513 and seventeen one-symbol payloads in 50G).
      - serious
-     - Not fixed, for the reason of RV-1. Listed as an open weakness.
-     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map``
-       (``make review-misses``); fails, listed as a miss
+     - Fixed in release 1.1 with the change of RV-1: three sets a lane, each
+       written back and emptied once no window uses it.
+     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map``, no window
+       lost; the same run lost one on the RTL of release 1.0
    * - RV-4
      - Condition 5 may bind before a lane holds three full windows if the
        decision buffer is sized for fewer entries than they need.
@@ -354,9 +354,10 @@ Two review cases of the 26-slot rule still lose a window in the model and in
 the design, where 13 slots lost none: RV-1 in 25G, when every lane holds a
 late full window and two one-symbol windows (condition 3), and RV-3 in 50G,
 when a new ONU in every burst needs a third coefficient set. Their
-``map_file`` runs fail and stay listed as misses in ``make review-misses``,
-outside the sign-off's bench, because a bench run that fails with no mutant
-on stops the sign-off's mutant check (mutants-12).
+``map_file`` runs failed in release 1.0 and were kept outside the sign-off's
+bench, because a bench run that fails with no mutant on stops the sign-off's
+mutant check (mutants-12). Release 1.1 holds four windows and three sets a
+lane, and both runs pass among the top's extra bench runs.
 
 The order queue holds 48 records (52 places). The review case RV-2 reaches 44
 records with the faster merge and 45 with the slower one, above the 42 that
