@@ -198,9 +198,12 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        repeated 12 times in 50G).
      - minor
      - The specification no longer calls 42 a bound. The reference model
-       loses no window on the case, so the 52 places are kept.
+       loses no window on the case, so release 1.0 kept 52 places. With the
+       resources of release 1.1 the release 1.0 cases hold at most 30 records
+       with the faster merge and 33 with the slower one (maps-03), and the
+       queue has 44 places (40 records).
      - ``extra:map_file`` on ``tests/cases/review50_order_queue.map`` (44
-       records held at most, against 48)
+       records held at most in release 1.0, against 48)
    * - RV-3
      - With a new ONU in every burst, three windows in flight need three
        coefficient sets, and a lane has two (lengths 2049, 1, 1, 1536, 1025,
