@@ -299,9 +299,9 @@ Coefficient set load
 Set write-back
   A set is released in cycle ``X``, the later of the last detector start of
   the newest window on the set and ``E(0) + 1`` of that window, the cycle in
-  which its result is in the set. The set is written back to its row in
-  cycle ``X``, or in ``X + 1`` when the row read of a command takes the SRAM
-  in ``X``. ``B = X + 1`` is the set's write-back cycle: the set holds its
+  which its result is in the set. ``B = X + 1`` is the set's write-back
+  cycle. The set is written back to its row in ``B``, or in ``X`` when the
+  row read of a command takes the SRAM in ``B``. The set holds its
   ONU up to and including ``B`` and is empty after it. A command of the ONU
   that arrives in ``B`` or earlier takes the set again, and the set's
   release then follows from the new window.
@@ -482,7 +482,7 @@ cycles apart. A window's release comes at most three cycles after its own
 ``E(0)`` (its detectors start within 16 cycles of detector 0, and every
 detector runs at least 13), and the next window's ``E(0)`` comes at least 14
 cycles after it, so the write-backs of a lane are at least 12 cycles apart. A
-write-back moved to ``X + 1`` by a row read therefore meets no other use of
+write-back moved to ``X`` by a row read therefore meets no other use of
 the swap. The SRAM read data are captured only in the cycle after a read,
 because the SRAM drives unknown data in any other cycle.
 
@@ -495,8 +495,8 @@ Indirect access
 
 Software reads and writes one half-row (64 bits) at a time through the
 ``COEF_*`` registers. The access uses the SRAM in the first cycle that the swap
-does not use. In any three consecutive cycles the swap uses at most one row
-read and one write-back, so an access waits at most two cycles in the lane.
+does not use. The row reads of a lane are at least three cycles apart and its
+write-backs at least 12, so an access waits at most five cycles in the lane.
 An access always addresses the SRAM row and never a set. Once a set has been
 written back, the row is current, so a read returns the ONU's latest result
 and a write is used by the ONU's next window in that lane. While a set holds
@@ -915,7 +915,7 @@ Numbers the testbench checks
    * - store fill after a lane reset
      - 256 cycles
    * - coefficient access wait in a busy lane
-     - at most 2 core cycles in the lane
+     - at most 5 core cycles in the lane
    * - wait states of a coefficient access, lane to bus
      - at most 24 ``hclk`` cycles
    * - ``mac_bwm_ready`` after ``rst_n`` falls
@@ -937,7 +937,8 @@ Numbers the testbench checks
    * - coefficient sets a lane
      - 3, lowest-numbered empty set first
    * - write-back cycle of a set
-     - ``B = X + 1``, the write-back itself in ``X`` or ``X + 1``
+     - ``B = X + 1``, the write-back itself in ``B``, or in ``X`` when a row
+       read takes ``B``
    * - row read of a window that takes an empty set
      - cycle ``a(0) + 2``
    * - order queue
