@@ -62,8 +62,8 @@ module mlse_distributor #(
   localparam int ENTRIES = mlse_pkg::DECISION_ENTRIES;
   localparam int SET_BITS = $clog2(SETS);
 
-  // A new window can finish up to WINDOWS full windows of 77 cycles after its
-  // command, so the schedule times need nine bits.
+  // A new window finishes at most WINDOWS full windows of 77 cycles after
+  // its command, so nine bits hold every schedule time without a wrap.
   localparam int TIME_BITS = 9;
 
   typedef logic [TIME_BITS-1:0] time_t;
@@ -413,14 +413,21 @@ module mlse_distributor #(
   logic       chosen_found;
   logic       assign_now;
 
-  // the port mode changes only with the map drained, so a local copy a cycle late serves
-  logic full_rate;
+  // The port mode changes only with the map drained, so a local copy a cycle
+  // late serves. Each lane's readiness takes a copy of its own, to keep the
+  // fanout off that path. It is the mode only while the lane is usable,
+  // which keeps the copies apart in synthesis and changes nothing, since an
+  // unusable lane is never ready and holds no window when it becomes usable.
+  logic       full_rate;
+  logic [7:0] lane_full_rate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_rate <= 1'b0;
+      lane_full_rate <= '0;
     end else begin
       full_rate <= mode_50g;
+      lane_full_rate <= {8{mode_50g}} & lane_usable;
     end
   end
 
@@ -861,12 +868,10 @@ module mlse_distributor #(
   logic [3:0][TIME_BITS-1:0] stage2_finish;
 
   always_comb begin
-    logic [TIME_BITS:0] sum;
     for (int r = 0; r < 4; r++) begin
       stage2_ready[r] = larger(stage2_arrival[r], stage2_previous[r]);
       stage2_start[r] = larger(stage2_ready[r], stage2_floor);
-      sum = {1'b0, stage2_start[r]} + (TIME_BITS+1)'(stage2_steps[r]);
-      stage2_finish[r] = sum[TIME_BITS] ? '1 : sum[TIME_BITS-1:0];
+      stage2_finish[r] = stage2_start[r] + time_t'(stage2_steps[r]);
     end
   end
 
@@ -1007,10 +1012,10 @@ module mlse_distributor #(
         for (int r = 3; r >= 0; r--) begin
           slot = ~held_slot_n[i][k][r];
           tail_slot = ~held_tail_slot_n[i][k][r];
-          if (held_lead[i][k][r] > (full_rate ? time_t'(tail_slot) : time_t'({tail_slot, 1'b0}))) begin
+          if (held_lead[i][k][r] > (lane_full_rate[i] ? time_t'(tail_slot) : time_t'({tail_slot, 1'b0}))) begin
             bound = tail_slot;
           end
-          if (held_lead[i][k][r] > (full_rate ? time_t'(slot) : time_t'({slot, 1'b0})) + time_t'(20)) begin
+          if (held_lead[i][k][r] > (lane_full_rate[i] ? time_t'(slot) : time_t'({slot, 1'b0})) + time_t'(20)) begin
             bound = slot;
           end
         end
