@@ -395,7 +395,7 @@ package mlse_lane_model_pkg;
       end
     endfunction
 
-    // decisions of one detector from the set as it stands in its start cycle
+    // data bits of one detector from the set as it stands in its start cycle
     function void run(lane_window_c w, int r);
       int part[];
       bit decided[];
@@ -408,7 +408,7 @@ package mlse_lane_model_pkg;
       run_detector(part, w.shape.steps[r], set_row[w.set], decided, result);
       w.chunk[r] = '0;
       for (int i = 0; i < w.shape.sub_len[r]; i++)
-        w.chunk[r][i] = decided[WARMUP + i];
+        w.chunk[r][i] = decided[WARMUP + i] ^ decided[WARMUP + i - 1];
       if (r == 0) begin
         w.head = decided[WARMUP - 1];
         w.result = result;

@@ -81,9 +81,9 @@ module mlse_map_study;
   endfunction
 
 `ifndef RULE_ONLY
-  // the decisions of one window with fixed coefficients, as the model's compute takes its samples
-  function automatic void decide_fixed(mlse_model model, window_c w, bit [127:0] row, ref bit line[], output bit head);
-    line = new[w.length];
+  // the data bits of one window with fixed coefficients, as the model's compute takes its samples
+  function automatic void decide_fixed(mlse_model model, window_c w, bit [127:0] row, ref bit data[]);
+    data = new[w.length];
     for (int r = 0; r < 4; r++)
       if (w.active[r]) begin
         int samples[];
@@ -101,9 +101,7 @@ module mlse_map_study;
         end
         run_detector(samples, w.steps[r], row, decided, unused, 0);
         for (int i = 0; i < w.sub_len[r]; i++)
-          line[r * w.sub_length + i] = decided[WARMUP + i];
-        if (r == 0)
-          head = decided[WARMUP - 1];
+          data[r * w.sub_length + i] = decided[WARMUP + i] ^ decided[WARMUP + i - 1];
       end
   endfunction
 `endif
@@ -224,8 +222,6 @@ module mlse_map_study;
     moved = 0;
     foreach (model.history[h]) begin
       burst_c b;
-      bit previous_fixed;
-      bit previous_valid;
       b = model.history[h];
       if (b.kind != 0) begin
         fail($sformatf("map %0d: %s not decoded (kind %0d)", map.number, b.describe(), b.kind));
@@ -233,17 +229,14 @@ module mlse_map_study;
       end
       if (b.payload_start != b.start + map.shifts[h] + DELIMITER)
         moved++;
-      previous_valid = 0;
       foreach (b.windows[k]) begin
         window_c w;
         string key;
         int window_errors;
         w = b.windows[k];
         windows++;
-        if (w.lost || w.dropped || timing_only) begin
-          previous_valid = 0;
+        if (w.lost || w.dropped || timing_only)
           continue;
-        end
         window_errors = 0;
         for (int i = 0; i < w.length; i++)
           if (b.bits[WINDOW * k + i] != b.reference[WINDOW * k + i])
@@ -260,17 +253,11 @@ module mlse_map_study;
         seen[key] = 1;
 `ifndef RULE_ONLY
         if (ideal && ideal_known[w.onu]) begin
-          bit line[];
-          bit head;
-          decide_fixed(model, w, ideal_row(w.onu), line, head);
-          if (!previous_valid)
-            previous_fixed = head;
-          for (int i = 0; i < w.length; i++) begin
-            if ((line[i] ^ previous_fixed) != b.reference[WINDOW * k + i])
+          bit data[];
+          decide_fixed(model, w, ideal_row(w.onu), data);
+          for (int i = 0; i < w.length; i++)
+            if (data[i] != b.reference[WINDOW * k + i])
               fixed++;
-            previous_fixed = line[i];
-          end
-          previous_valid = 1;
         end
 `endif
       end

@@ -315,8 +315,7 @@ package mlse_model_pkg;
     int load_cycle;
 
     bit computed;
-    bit line[];
-    bit head;
+    bit data[];
     bit [127:0] result;
     bit [127:0] start_coef[4];
 
@@ -408,8 +407,6 @@ package mlse_model_pkg;
 
     bit bits[$];
     bit lost_bits[$];
-    bit previous_line;
-    bit previous_valid;
     int emitted;
     int words_seen;
     int decided_seen;
@@ -1323,7 +1320,7 @@ package mlse_model_pkg;
       bit [127:0] base;
       bit known;
       bit doubtful;
-      w.line = new[w.length];
+      w.data = new[w.length];
       w.computed = 1;
       if (w.lost || w.dropped || !decide)
         return;
@@ -1360,37 +1357,26 @@ package mlse_model_pkg;
             samples[i] = int'($signed(raw));
           end
           run_detector(samples, w.steps[r], w.start_coef[r], line, result);
+
+          // Each sub-window undoes the precoding along its own decisions, from its own head bit, so
+          // that a sub-window decided with the line inverted still gives the right data.
           for (int i = 0; i < w.sub_len[r]; i++)
-            w.line[r * w.sub_length + i] = line[WARMUP + i];
-          if (r == 0) begin
-            w.head = line[WARMUP - 1];
+            w.data[r * w.sub_length + i] = line[WARMUP + i] ^ line[WARMUP + i - 1];
+          if (r == 0)
             w.result = result;
-          end
         end
     endfunction
 
     function void collect(window_c w);
       burst_c b;
-      bit previous;
       b = w.burst;
       if (w.dropped)
         b.shortened = 1;
-      else if (w.lost) begin
+      else
         for (int i = 0; i < w.length; i++) begin
-          b.bits.push_back(0);
-          b.lost_bits.push_back(1);
+          b.bits.push_back(w.lost ? 1'b0 : w.data[i]);
+          b.lost_bits.push_back(w.lost);
         end
-        b.previous_valid = 0;
-      end else begin
-        previous = b.previous_valid ? b.previous_line : w.head;
-        for (int i = 0; i < w.length; i++) begin
-          b.bits.push_back(w.line[i] ^ previous);
-          b.lost_bits.push_back(0);
-          previous = w.line[i];
-        end
-        b.previous_line = previous;
-        b.previous_valid = 1;
-      end
       b.windows_computed++;
       if (b.windows_computed == b.windows.size() && b.records == 0)
         b.closed = 1;
