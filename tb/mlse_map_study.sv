@@ -173,6 +173,9 @@ module mlse_map_study;
       plan.data = new[plan.length];
       foreach (plan.data[k])
         plan.data[k] = pick.below(2);
+      for (int k = plan.length - map.ones[i]; k < plan.length; k++)
+        if (k >= 0)
+          plan.data[k] = 1;
       plan.channel = onu_channel(map.onus[i], clean);
       frame.add(plan, pick);
       sent = new();

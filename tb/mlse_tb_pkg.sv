@@ -111,8 +111,9 @@ package mlse_tb_pkg;
   endclass
 
   // One map of a map file written by tests/legal_maps.py or tests/study_maps.py. A burst line may add
-  // the found delimiter's distance from its nominal place, and a frame line gives the word at which
-  // the next frame starts, its bursts' starts counting from there.
+  // the found delimiter's distance from its nominal place and then the number of data ones that end
+  // the payload, and a frame line gives the word at which the next frame starts, its bursts' starts
+  // counting from there.
   class map_file_c;
     int number;
     int mode;
@@ -121,6 +122,7 @@ package mlse_tb_pkg;
     int starts[$];
     int lengths[$];
     int shifts[$];
+    int ones[$];
     int frames[$];
     int frame_words[$];
     string problem;
@@ -133,12 +135,14 @@ package mlse_tb_pkg;
       int start;
       int length;
       int shift;
+      int tail;
       int frame_word;
       bit in_map;
       onus.delete();
       starts.delete();
       lengths.delete();
       shifts.delete();
+      ones.delete();
       frames.delete();
       frame_words.delete();
       problem = "";
@@ -161,10 +165,13 @@ package mlse_tb_pkg;
           end
           if ($sscanf(text, "burst %d %d %d %d", onu, start, length, shift) != 4)
             shift = 0;
+          if ($sscanf(text, "burst %d %d %d %d %d", onu, start, length, shift, tail) != 5)
+            tail = 0;
           onus.push_back(onu);
           starts.push_back(start);
           lengths.push_back(length);
           shifts.push_back(shift);
+          ones.push_back(tail);
           frames.push_back(frame_words.size());
         end else if (in_map && keyword == "frame") begin
           if ($sscanf(text, "frame %d", frame_word) != 1) begin
@@ -964,6 +971,9 @@ package mlse_tb_pkg;
         plan_c plan;
         plan = make_plan(map.onus[i], map.starts[i] + 48 * boundary * map.frames[i], map.lengths[i]);
         plan.shift = map.shifts[i];
+        for (int k = map.lengths[i] - map.ones[i]; k < map.lengths[i]; k++)
+          if (k >= 0)
+            plan.data[k] = 1;
         if (map.frames[i] == 0)
           place(plan);
         else begin

@@ -266,10 +266,12 @@ module mlse_top_extra_tb;
     env.check_quiet();
   endtask
 
-  // a map file of tests/legal_maps.py, +map=FILE; fails on any window lost
+  // A map file of tests/legal_maps.py, +map=FILE; fails on any window lost. Where the map ends
+  // payloads in data ones, it also fails on any bit decided wrongly.
   task automatic run_map_file();
     string name;
     map_file_c map;
+    int ones;
     if (!$value$plusargs("map=%s", name)) begin
       env.fail("no map file given, +map=FILE");
       return;
@@ -285,6 +287,14 @@ module mlse_top_extra_tb;
     $display("BENCH map %0d of %s, %0d payloads in %0dG: %0d windows, %0d lost by the model, %0d words marked lost",
              map.number, name, map.onus.size(), map.mode, env.model.windows_assigned + env.model.windows_lost,
              env.model.windows_lost, env.lost_words);
+
+    // payloads that end in ones
+    ones = 0;
+    foreach (map.ones[i])
+      ones += map.ones[i];
+    if (ones > 0 && env.model.bit_errors > 0)
+      env.fail($sformatf("%0d decision errors against the sent data on a map whose payloads end in data ones",
+                         env.model.bit_errors));
   endtask
 
   initial begin
