@@ -48,7 +48,8 @@ Testbench
    * - ``tests/cases/*.map``
      - map files for the ``map_file`` run and for ``rate25`` and
        ``offsets``, written by ``tests/legal_maps.py`` or, for the review
-       cases, from the review table
+       cases, from the review table. A burst line may give, after the
+       delimiter's distance, a number of data ones that end the payload
    * - ``tests/cases/study/*.map``
      - maps of ``tests/study_maps.py`` with every delimiter moved 8 symbols
        late or early and a frame boundary, each of which loses a window in
@@ -110,8 +111,10 @@ three taps, gain, saturation, branch metrics, modulo add-compare-select,
 traceback, head bit) with the sign-error LMS of the specification, on
 working copies with four fraction bits, and it
 keeps each lane's coefficient sets and SRAM rows, so that the coefficients of
-every window and every indirect read are predicted. The merge is modelled by
-its output: precoding undo, lost windows as zero bits, and packing into words.
+every window and every indirect read are predicted. Each detector undoes the
+precoding along its own decisions, the first from its own head bit, so the
+entries hold data bits. The merge is modelled by its output: those bits as
+they are, lost windows as zero bits, and packing into words.
 
 Output words are compared in order, field by field, but not at an exact
 cycle. Register reads are compared with the values written, counters and
@@ -391,10 +394,11 @@ Runs
      - the map of ``+map=FILE``, a file of ``tests/cases`` or
        ``tests/cases/study``, with its delimiters moved and its frame
        boundary where the file gives them; fails if the model loses or
-       drops a window or the design marks a word lost
+       drops a window or the design marks a word lost, and, where the file
+       ends payloads in data ones, on any bit decided wrongly
      - legal maps that mix short and long payloads, the review cases RV-1
        to RV-3, the runs of 513 and 1,537 symbols that lost a window in
-       release 1.0, R11-3
+       release 1.0, R11-3, sub-windows without polarity
 
 Lane bench
 ----------
@@ -406,7 +410,8 @@ follows the specification's lane timing and the lane output timing of the
 interface document. It keeps the input registers, the window records with
 their detector starts and ends, the three coefficient sets with their
 write-backs, the SRAM rows, the decision ring of 25 entries with its head
-bits, the indirect access and the store fill. It
+bits, the indirect access and the store fill. The entries hold each
+detector's data bits, as in the reference model. It
 runs the detectors of ``tb/mlse_model_pkg.sv`` on the words that each window
 received, from the set as it stands in the detector's start cycle, and fails
 a run when a detector starts in another cycle than the specification's
@@ -535,6 +540,32 @@ catches the top's mutant of bit 2 of sample 44 of slot 3 at detector 3 in
 lane 7 (run record mutants-06). Whether every slot and read port meets such
 a sample was not worked out.
 
+Sub-windows without polarity
+----------------------------
+
+A detector takes the line's polarity from the outer levels in its own span
+of samples. A sub-window whose span, from its first warm-up symbol to the
+payload end, lies in a run of data ones sees only middle levels and may be
+decided with every line symbol inverted (run record lms-02). Its data bits
+are still right, because each detector undoes the precoding from its own
+head bit. The map case ``map25_s1_141_ones24`` is map 141 of the 25G maps of
+``tests/legal_maps.py`` (seed 1), on which lms-01 found such an error, with
+the last 24 data bits of every payload set to one. The extra bench's
+``map_file`` run on it compares every word with the model and also fails on
+any bit that differs from the sent data.
+
+On the RTL of commit 669c990, whose merge joins the sub-windows by their line
+symbols, the run fails on four words of four bursts, each with one or two
+bits wrong at the start of an inverted sub-window:
+
+::
+
+   CHECK FAIL cycle 683: word 32 of burst 5 onu 2 start 4904 length 1556 at output cycle 683:
+     got ... data 0000000f7bff, expected ... data 0000000fffff (payload bit 1546, detector 2 of window 3 ...)
+
+With the model of that commit as well, the RTL and the model agree and the
+run fails on 6 decision errors against the sent data.
+
 Coefficient writes and the sets
 -------------------------------
 
@@ -658,7 +689,8 @@ The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
 short (1 to 192 symbols) and half long (193 to 4,608), with ONUs drawn from
 16. Each case lost windows with 13 slots and loses none with 26 (run record
-maps-01). ``make map-condition`` runs the model alone on 300 random and 300
+maps-01), except ``map25_s1_141_ones24``, which is kept for its payload
+ends. ``make map-condition`` runs the model alone on 300 random and 300
 stress maps of each mode and on every map case, with the faster and the
 slower merge, and fails on any window lost or dropped. It passes with the
 model of release 1.1 (74,011 random windows, 78,831 stress windows and
@@ -728,6 +760,11 @@ release 1.1 throughout.
    * - ``make map-condition``
      - the model of release 1.0 (``tests/map_condition.sh -r 569cb3f``)
      - windows lost on stress maps and on five cases
+   * - ``map_file`` on ``map25_s1_141_ones24``
+     - release 1.1 before the polarity fix (commit 669c990), with the
+       model of that commit and with the model that gives data bits
+     - ``6 decision errors against the sent data``, and with the newer
+       model word 32 of burst 5
 
 The run of the 1.0 RTL passes ``entries24``, ``places43`` and ``slots25``,
 since release 1.0 loses no window on them. ``coefficients`` and ``scan`` fail
