@@ -564,7 +564,11 @@ bits wrong at the start of an inverted sub-window:
      got ... data 0000000f7bff, expected ... data 0000000fffff (payload bit 1546, detector 2 of window 3 ...)
 
 With the model of that commit as well, the RTL and the model agree and the
-run fails on 6 decision errors against the sent data.
+run fails on 6 decision errors against the sent data. With the newer model
+the main bench's ``map`` and ``coefficients`` runs fail on that RTL too, on
+windows decided with a gain of 0 or with levels at saturation, whose
+sub-windows disagree on the polarity. Every other run of both benches passes
+there.
 
 Coefficient writes and the sets
 -------------------------------

@@ -360,3 +360,73 @@ draws other data than the map study, so the eleven errors themselves were not
 run on the RTL. The noise runs cover the first 600 random maps of each mode at
 seed 1 only, and the payload end in the tail was not tried with a guard that
 is not silent.
+
+Data bits in the committed model
+--------------------------------
+
+Release 1.1 takes the equivalent form of the own head bits. From commit
+9b07314 the reference model's ``compute`` gives the data bits of each
+sub-window along its own decisions, the first from its own head bit, and
+``collect`` passes them out as they are. The lane model puts the same data
+bits into the decision entries, and the map study decides its fixed rows the
+same way. The runs, with the map study built from the model of 669c990 (the
+line symbols joined in the merge) and from that of 9b07314:
+
+.. code-block:: sh
+
+   tests/legal_maps.py --mode 25 --maps 300 --out maps25.txt
+   tests/map_study.sh maps25.txt
+   STUDY_JOBS=3 tests/study.sh
+   build/study/work/mlse_map_study +maps=build/study/chunks/random50.000.txt +noise=2 \
+     +write_back +windows=4 +sets=3 +slots=26 +entries=25 +places=44
+
+The last command stands for the first three chunks of the study's random maps
+of each mode at noise 2 and 3 LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - maps
+     - bits
+     - model of 669c990
+     - model of 9b07314
+   * - lms-01, 300 in 25G, noise 0
+     - 15,053,840
+     - 2 (maps 106 and 141)
+     - 0
+   * - maps-03, 3,600 in 25G, noise 0
+     - 183,050,955
+     - 4 (maps-03)
+     - 0
+   * - maps-03, 3,600 in 50G, noise 0
+     - 178,629,839
+     - 5 (maps-03)
+     - 0
+   * - maps-03, first 600 in 50G, noise 2 and 3 LSB
+     - 29,840,959 and 29,820,081
+     - 270 and 46,360
+     - 251 and 46,225
+   * - maps-03, first 600 in 25G, noise 2 and 3 LSB
+     - 31,136,629 and 31,115,002
+     - 198 and 48,168
+     - 194 and 48,021
+   * - ``tests/cases/map25_s1_141_ones24.map``, noise 0
+     - 39,275
+     - 11
+     - 0
+
+The noise figures equal those of the local copy with its own head bits above.
+``tests/study.sh`` passes every check with the committed model: no window is
+lost or dropped on any map of the study with either merge (472,285 random
+windows in 25G and 463,267 in 50G), and each kept map still loses one with
+its resource one below.
+
+The last map of the table is map 141 with the last 24 data bits of every
+payload set to one. As the extra bench's ``map_file`` run it fails on the RTL
+of 669c990: with that commit's model on 6 decision errors against the sent
+data, and with the model of 9b07314 on four output words, the first
+
+::
+
+   CHECK FAIL cycle 683: word 32 of burst 5 onu 2 start 4904 length 1556 at output cycle 683:
+     got ... data 0000000f7bff, expected ... data 0000000fffff (payload bit 1546, detector 2 of window 3 ...)
