@@ -66,7 +66,6 @@ module mlse_merge (
     logic [2:0]      lane;
     logic            reserve;
     logic            window_start;
-    logic            head_needed;
     logic            burst_start;
     logic            burst_end;
     logic [6:0]      bits;
@@ -564,7 +563,6 @@ module mlse_merge (
       ask.lane = window_lane;
       ask.reserve = 1'b1;
       ask.window_start = window_index == 4'd0;
-      ask.head_needed = window_first;
       ask.burst_start = window_first & (window_index == 4'd0);
       ask.burst_end = window_last & ask_last_item;
       ask.onu = window_onu;
@@ -745,17 +743,14 @@ module mlse_merge (
   item_t       select_item;
   logic        select_valid;
   logic [63:0] select_data;
-  logic        select_head;
 
   always_ff @(posedge clk) begin
     select_item <= item_pipe[4];
     select_valid <= valid_pipe[4];
     if (item_pipe[4].kind == ITEM_ENTRY && !(item_pipe[4].lane[2] && upper_cut)) begin
       select_data <= lane_data[item_pipe[4].lane[1:0]];
-      select_head <= lane_head[item_pipe[4].lane[1:0]];
     end else begin
       select_data <= '0;
-      select_head <= 1'b0;
     end
     if (item_pipe[4].kind == ITEM_ENTRY && item_pipe[4].lane[2] && upper_cut) begin
       select_item.kind <= ITEM_LOST;
@@ -766,7 +761,6 @@ module mlse_merge (
   item_t       packed_item;
   logic        packed_valid;
   logic [63:0] packed_data;
-  logic        packed_head;
 
   function automatic logic [63:0] keep_low(input logic [63:0] value, input logic [6:0] count);
     logic [63:0] mask;
@@ -779,7 +773,6 @@ module mlse_merge (
     logic [63:0] high;
     packed_item <= select_item;
     packed_valid <= select_valid;
-    packed_head <= select_head;
     case (select_item.mode)
       MODE_QUAD: begin
         low = keep_low({48'd0, select_data[15:0]}, select_item.part[0]) | (keep_low({48'd0, select_data[31:16]}, select_item.part[1]) << select_item.part[0]);
@@ -795,39 +788,16 @@ module mlse_merge (
     endcase
   end
 
-  // precoding undone
+  // The entries hold data bits, so a stage with nothing to do is kept to
+  // leave the words' timing as it was.
   item_t       plain_item;
   logic        plain_valid;
   logic [63:0] plain_data;
-  logic        last_line_bit;
-  logic        chain_broken;
 
   always_ff @(posedge clk) begin
-    logic previous;
-    logic [63:0] shifted;
     plain_item <= packed_item;
     plain_valid <= packed_valid;
-    previous = (packed_item.window_start && (packed_item.head_needed || chain_broken)) ? packed_head : last_line_bit;
-    shifted = {packed_data[62:0], previous};
-    if (packed_item.kind == ITEM_ENTRY) begin
-      plain_data <= keep_low(packed_data ^ shifted, packed_item.bits);
-    end else begin
-      plain_data <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_line_bit <= 1'b0;
-      chain_broken <= 1'b0;
-    end else if (packed_valid && packed_item.kind == ITEM_ENTRY) begin
-      if (packed_item.bits != 7'd0) begin
-        last_line_bit <= packed_data[6'(packed_item.bits - 7'd1)];
-      end
-      chain_broken <= 1'b0;
-    end else if (packed_valid && packed_item.kind == ITEM_LOST) begin
-      chain_broken <= 1'b1;
-    end
+    plain_data <= packed_data;
   end
 
   // output buffer of 48-bit granules, each burst starting on a new one

@@ -128,7 +128,9 @@ module mlse_viterbi (
   assign decision_level_first = {from_state_q[best_state], middle_q[best_state]};
   assign decision_level_second = {middle_q[best_state], best_state};
 
-  // survivors by register exchange; index 0 is the last warm-up symbol
+  // survivors by register exchange of data bits, each the xor of a line
+  // symbol with the one before it on the same path; index 0 keeps the last
+  // warm-up symbol itself, the head bit
   // each exchange runs a cycle after its add-compare-select, from the
   // registered choices and a write mask decoded ahead, so the compare never
   // drives the survivor flops; the last pair still lands before write-out
@@ -178,7 +180,13 @@ module mlse_viterbi (
     for (int e = 0; e < 2; e++) begin
       for (int i = 0; i < SURVIVOR_BITS; i++) begin
         if (exchange_write[i]) begin
-          survivor[e][i] <= (i % 2 == 0) ? e[0] : middle_q[e];
+          if (i == 0) begin
+            survivor[e][i] <= e[0];
+          end else if (i % 2 == 0) begin
+            survivor[e][i] <= middle_q[e] ^ e[0];
+          end else begin
+            survivor[e][i] <= middle_q[e] ^ from_state_q[e];
+          end
         end else if (exchange_clear) begin
           survivor[e][i] <= 1'b0;
         end else begin
