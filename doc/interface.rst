@@ -289,11 +289,11 @@ register.
    * - ``dec_data``
      - out
      - 64
-     - decision entry, two cycles after ``dec_rd``
+     - decision entry of data bits, two cycles after ``dec_rd``
    * - ``dec_head``
      - out
      - 1
-     - head bit of the window, with its first entry
+     - head bit of the window, with its first entry (not used by the merge)
    * - ``stat_ready``
      - out
      - 1
@@ -393,9 +393,14 @@ all the same.
 ``dec_data`` and ``dec_head`` are registered and change only as the table
 says. A reset of four or more cycles leaves both at 0 until the first read.
 The entries of a window hold sub-window ``r`` at window bit ``r * S`` (see
-the specification's decision buffer). Every other bit of the window's entries
-is 0: the bits of a sub-window beyond its ``Lr`` decisions, the parts of
-inactive sub-windows, and ``dec_head`` with every entry but a window's first.
+the specification's decision buffer). Bit ``k`` of the part is the data bit
+``b(k) xor b(k-1)`` of the line symbols that detector ``r`` decided, and
+``b(-1)`` is that detector's own head bit, its decision for the symbol before
+its first position. A sub-window that a detector decides inverted therefore
+gives the right data bits. Every other bit of the window's entries is 0: the
+bits of a sub-window beyond its ``Lr`` decisions, the parts of inactive
+sub-windows, and ``dec_head`` with every entry but a window's first.
+``dec_head`` is detector 0's head bit, a line symbol and not a data bit.
 The low 64 bits of a sub-window's part are in the entry from cycle ``E(r) +
 7`` and the high 64 bits of a 128-bit part from ``E(r) + 8``. A read frees
 its entry and clears it, except for a part that is written in the same cycle,
