@@ -712,6 +712,13 @@ all, built without optimization). ``make lms-latency`` passes on it too, with
 a loop latency of 8 cycles to taps and levels over 100 runs on 32 detectors,
 so a set that a detector loads from stays outside the loop (R11-1).
 
+On the RTL of commit 8819b8b, which holds the polarity fix, every run of
+both benches of the top passes (``tests/bench.sh``: 32.2 s for the main runs,
+28.1 s for the 24 runs of the extra bench, ``map25_s1_141_ones24``
+included). The sign-off command's bench check passes the twelve runs of the
+lane bench, and its coverage check passes with 100% of the lines and 97.8%
+of the branches over all runs (99.8% and 97.5% by the lane bench alone).
+
 Checks seen to fail
 -------------------
 
@@ -769,6 +776,11 @@ release 1.1 throughout.
        model of that commit and with the model that gives data bits
      - ``6 decision errors against the sent data``, and with the newer
        model word 32 of burst 5
+   * - lane bench with data bits in the entries (``workload`` and
+       ``clean`` run)
+     - the lane of commit 669c990, which stores line symbols
+     - ``dec_data is 5dfaf25cce2a0c5e, model e60f16e5527e14e3`` at the
+       first entry read
 
 The run of the 1.0 RTL passes ``entries24``, ``places43`` and ``slots25``,
 since release 1.0 loses no window on them. ``coefficients`` and ``scan`` fail
