@@ -430,3 +430,8 @@ data, and with the model of 9b07314 on four output words, the first
 
    CHECK FAIL cycle 683: word 32 of burst 5 onu 2 start 4904 length 1556 at output cycle 683:
      got ... data 0000000f7bff, expected ... data 0000000fffff (payload bit 1546, detector 2 of window 3 ...)
+
+On the RTL of 8819b8b, whose detectors give data bits and whose merge passes
+them out, the run passes, as does every other run of ``tests/bench.sh`` and
+the lane bench in the sign-off command's bench check. The LMS latency test
+and ``make map-condition`` were not repeated with the committed model.
