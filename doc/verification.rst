@@ -698,9 +698,9 @@ ends. ``make map-condition`` runs the model alone on 300 random and 300
 stress maps of each mode and on every map case, with the faster and the
 slower merge, and fails on any window lost or dropped. It passes with the
 model of release 1.1 (74,011 random windows, 78,831 stress windows and
-1,602 case windows with ``map25_s1_141_ones24``, none lost) and fails with that of release 1.0
-(``tests/map_condition.sh -r 569cb3f``: 6 windows lost on 4 stress maps in
-50G, 36 on 20 in 25G and 5 on the cases).
+1,602 case windows with ``map25_s1_141_ones24``, none lost) and fails with
+that of release 1.0 (``tests/map_condition.sh -r 569cb3f``: 6 windows lost
+on 4 stress maps in 50G, 36 on 20 in 25G and 5 on the cases).
 
 Runs on the RTL of release 1.1
 ------------------------------
