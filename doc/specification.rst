@@ -28,8 +28,8 @@ b(k-1)``, and sends the line symbols ``b`` as NRZ. The channel and the
 feed-forward equalizer shape the received signal to the duobinary target 1+D,
 so that an equalized sample has one of four nominal levels, one for each pair
 ``(b(k-1), b(k))``: low for 00, middle for 01 and 10, high for 11. The
-two-state Viterbi detector decides the line symbols ``b``; the merge recovers
-the data as ``d(k) = b(k) xor b(k-1)``. A middle level therefore carries a data
+two-state Viterbi detector decides the line symbols ``b`` and delivers the
+data ``d(k) = b(k) xor b(k-1)``. A middle level therefore carries a data
 one and an outer level a data zero, which the delimiter search uses directly on
 the raw samples.
 
@@ -60,8 +60,8 @@ window command east through one column register per lane column. Column ``c``
 (0 to 3, west to east) drives lane ``c`` below the spine and lane ``c+4``
 above it. Each lane captures the words of its own windows, equalizes and
 detects them, and holds the decisions until the merge at the east end reads
-them. The merge reads windows in the order in which they were given out,
-undoes the precoding and sends 48-bit words to the MAC.
+them. The merge reads windows in the order in which they were given out and
+sends 48-bit words to the MAC.
 
 Pipeline latencies between the top and a lane are fixed and equal for all
 lanes in one column:
@@ -374,8 +374,11 @@ indices ``j1 = 2s + m`` for symbol ``k`` and ``j2 = 2m + e*`` for symbol
 
 After the last pair the final state is the one with the smaller metric (state
 0 on a tie), and the detector traces its survivor path back. It delivers the
-line symbols ``b`` of its ``Lr`` decided positions, and detector 0 also the
-symbol at position -1 (the last warm-up symbol, the head bit).
+data bits ``d(k) = b(k) xor b(k-1)`` of its ``Lr`` decided positions, each
+taken along its own path. For its first position ``b(k-1)`` is its own
+decision for position -1 (the last warm-up symbol, the head bit), so a
+sub-window decided with the line inverted still gives the right data bits
+(run record lms-02). Detector 0 also delivers the head bit itself.
 
 Sign-error LMS
 ~~~~~~~~~~~~~~
@@ -520,8 +523,8 @@ for them, so the distributor keeps the count itself (readiness condition 5).
 The 25 entries hold three full windows and one window of up to 64 symbols
 (section Lane resources).
 
-The head bit of each window is kept beside its entries and returned with the
-window's first entry.
+The entries hold data bits. The head bit of each window is kept beside its
+entries and returned with the window's first entry; the merge does not use it.
 
 Merge
 -----
@@ -537,16 +540,9 @@ The merge takes the order queue one record at a time. A status record (missed
 delimiter, rejected entry) becomes one word of count 0. For an assigned window
 it waits until the lane's ``stat_done`` for that window has been seen, then
 asks for one entry a cycle. It asks only while its output buffer (256 bits)
-has room for every entry asked and not yet returned. It extracts the decided
-bits of each entry, undoes the precoding and packs 48-bit words. For an
+has room for every entry asked and not yet returned. It extracts the data
+bits of each entry and packs 48-bit words. For an
 unassigned or lost window it adds ``D`` zero bits marked lost.
-
-Precoding undo
-  ``d(k) = b(k) xor b(k-1)``. For the first window of a burst ``b(-1)`` is the
-  window's head bit, which is the decision for the last delimiter symbol, since
-  the ONU's precoder runs on through the delimiter into the payload. Later
-  windows continue from the last bit of the window before. After a lost window
-  the next window starts from its own head bit.
 
 Output words
   A word holds at most 48 bits of one burst, bit 0 first. Every word but the
