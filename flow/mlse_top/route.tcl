@@ -64,6 +64,23 @@ estimate_parasitics -global_routing
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 puts "route: global route slack $setup_slack ps setup, $hold_slack ps hold, $overflow overfull gcell edges"
+
+# The hold buffers of the first repair move cells, and the new global route
+# can leave paths a few picoseconds short (route-top-15). A second repair on
+# those routes mends them.
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  set overflow [overfull_edges $block $congestion]
+  estimate_parasitics -global_routing
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  puts "route: after a second repair, global route slack $setup_slack ps setup, $hold_slack ps hold, $overflow overfull gcell edges"
+}
 if {$overflow > $route_overflow_allowance || $setup_slack < -$route_setup_allowance || $hold_slack < -$route_hold_allowance} {
   write_db $::env(OUT)/route_global.odb
   write_def $::env(OUT)/route_global.def
