@@ -372,78 +372,33 @@ and the level's share by that ratio. When a level has no whole sign-off run
 in ``build/signoff``, ``make handoff-ir`` makes one first, the lane's before
 the top's.
 
-Bandwidth map condition
------------------------
+Bandwidth maps
+--------------
 
-A lane of release 1.0 holds at most three windows in flight and two
-coefficient sets (specification, lane readiness and assignment). A legal map
-that brings windows faster than the lanes finish them can leave a window
-without a ready lane, and that window is lost. The design review's maps RV-1
-and RV-3 do so, and so do long runs of ``512k + 1``-symbol payloads at the
-minimum gap (run record maps-02). Until a lane holds up to five windows in
-flight, the MAC's scheduler must keep the bandwidth map to the condition
-below, under which no window is lost.
+A lane of release 1.1 holds up to four windows in flight and three
+coefficient sets, and writes a set back once no window uses it
+(specification, lane readiness and assignment, and lane resources). The
+reference model loses no window on any map of its study (maps-03), which
+moves every found delimiter up to 8 symbols off its nominal place and crosses
+a frame boundary, and the benches' map runs lose none, among them the design
+review's RV-1 and RV-3 and the long runs of 513- and 1,537-symbol payloads
+that lost a window in release 1.0. The MAC's scheduler therefore needs to keep
+only the map rules of the specification, which the block's own scheduler
+checks. Release 1.0 also needed the bandwidth map condition of its
+integration notes (commit 569cb3f); that condition is withdrawn.
+``make map-condition`` now runs the reference model on random, stress and
+case maps and fails on any lost window.
 
-Window ``k`` of a payload of ``P`` symbols (``k`` from 0 to ``ceil(P/512) -
-1``) starts at symbol ``S + 32 + 512k``, where ``S`` is the start symbol of
-the map entry. Of any ``n + j`` windows in order of start, with ``j`` at
-least 1, the last must start at least ``462 j`` symbols after the first:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode
-     - ``n``
-     - windows that may start within ``X`` symbols
-   * - 50G
-     - 8
-     - ``8 + floor(X / 462)``
-   * - 25G
-     - 4
-     - ``4 + floor(X / 462)``
-
-With the windows numbered in order of start and ``s(i)`` the start of window
-``i``, the scheduler keeps one running figure ``R``, the largest ``s(a) -
-462 a`` over the windows ``a`` up to ``i - n``, and window ``i`` may start at
-``s(i) >= R + 462 (i + 1 - n)``. The count runs on across frame boundaries,
-and every accepted entry counts, whatever its ONU. The block's own scheduler
-does not check the condition.
-
-The rate comes from the lanes. A lane finishes at most one full window every
-77 cycles, since detector 0 runs 76 cycles and the next window's detectors
-start in the cycle after it. The lanes of a mode therefore take one full
-window every 77 x 48 / 8 = 77 x 24 / 4 = 462 symbols. While no lane turns a
-window away, the rotation gives every ``n``-th window to the same lane. That
-lane passes conditions 3, 4 and 6 for window ``m`` if the first sub-window of
-its window ``m - 2n`` has finished when window ``m`` arrives, because the
-third newest window has then finished, the second newest has left all but
-its last slots, and the set of window ``m - 2n`` is free. Counting every
-window as a full one, this holds when window ``m`` starts, for every ``k``
-of at least 1, at least 77k cycles after window ``m - (k+1) n``, plus the
-cycles that a first sub-window waits for its words and its set (5 in 50G, 9
-in 25G), the lag of the last detector in 25G and the 8 symbols that the
-delimiter search may move a payload either way. The condition gives 77k
-cycles plus 462 symbols. Condition 2 holds because a lane's previous command
-came ``n`` windows, and so at least ``2n`` cycles, earlier. The argument
-carries from each window to the next, so no lane turns a window away.
-Condition 5 depends on the merge's read order and is left to the reference
-model, in which no lane choice on the maps that keep the condition depended
-on when the merge frees the decision buffer.
-
-The condition counts every window as a full one, so it is strict for short
-payloads. It allows payloads of a multiple of 512 symbols and payloads of
-4,097 symbols at the minimum gap, and ten one-symbol payloads at the minimum
-gap in 50G (five in 25G) before the next must wait. It rules out long runs of
-513-, 1,025- and 1,537-symbol payloads at the minimum gap, of which those of
-1,025 symbols lose no window in the model. ``make map-condition`` checks the
-condition against the reference model on random maps that keep it and on
-maps at the minimum gap that do not (run record maps-02).
-``tests/map_condition.py`` tells whether a map file keeps the condition and
-names the span of windows that breaks it most.
+The map rules also hold across a frame boundary (design review RV-6): the
+last accepted entry stays the previous entry across ``mac_frame_sync``, its
+end reference lowered by the frame length of the mode, and a start at or
+beyond the frame length is rejected.
 
 Open items and known weaknesses
 -------------------------------
 
+Release 1.1 is not yet signed off, and the figures of this section and the
+ones above are those of release 1.0 unless a run of release 1.1 is named.
 The lane is signed off in release 1.0 by a release run (release-1.0). The
 top passes every check of its whole run but the mutant check
 (signoff-top-04), which catches 24 of 30 against 85% and stands in
@@ -456,47 +411,23 @@ shift cycle until the second edge of the core reset that follows scan, and
 drops a word presented at the first edge of any core reset (interface,
 requests that meet).
 
-Two legal maps of the design review still lose one window each (RV-1 in
-25G and RV-3 in 50G): a lane holds at most three windows in flight and two
-coefficient sets. ``make review-misses`` runs them and fails. Runs of forty
-513-symbol payloads at the minimum gap lose a window at many word offsets in
-both modes, and runs of 1,537-symbol payloads in 25G, in the model and in the
-design (maps-02). Every such map breaks the bandwidth map condition above.
-
 The lane's own bench is the lane bench, which compares every lane output
 with the model in every cycle. In the laid-out lane ``scan_out`` shows the
 last flip-flop of its chain outside scan shift, so it must be ignored there
 (interface, lane output timing).
 
-In release 1.0 a coefficient set keeps its ONU until a window of another ONU
-takes the set, so a write through ``COEF_CTRL`` to an ONU that a lane holds
-is never used. A write changes only the row of that ONU in the SRAM of the
-lane that ``COEF_CTRL`` names, and it takes effect in that lane under these
-conditions:
-
-* If neither of the lane's two sets holds the ONU when its next window's
-  command arrives, the lane reads the row at ``a(0) + 2`` and uses it, the
-  write included if it reached the SRAM before that read.
-* If a set holds the ONU, the window uses the set and the row is not read.
-  When a window of an ONU that neither set holds later takes that set, the
-  set is written back over the row at ``a(0) + 1`` of that window, and the
-  write is lost.
-* A window whose ONU neither set holds takes the free set without a row
-  (set 0 first), else the free set assigned least recently. No other event
-  releases a set, neither the end of the ONU's bursts nor a change from 50G
-  to 25G. Only a lane reset empties both sets: a core reset for every lane,
-  and a 50G entry or a rail loss for lanes 4 to 7.
-* A read returns the SRAM row, the last of the store fill, a software write
-  and a write-back, and never the live set. A held ONU therefore reads back
-  a write that its windows do not use.
-
-No register shows which ONUs a lane holds. The interface's rule that software
-writes an ONU's coefficients while the map holds no burst for it is
-therefore not enough in release 1.0: for an ONU that a lane has decided
-since its last reset, a write is used only if it follows the write-back of
-the set that held the ONU, that is, once a window of another ONU has taken
-that set. The extra bench's ``held_write`` run shows both cases in 50G and
-in 25G (coef-write-01).
+Coefficient writes through ``COEF_CTRL`` address the SRAM row of the named
+lane, never a set. In release 1.1 a set is written back and emptied once no
+window in flight uses it and its last result is in, a few cycles after the
+ONU's last window in that lane has finished (specification, coefficient
+store). A write made after that is used by the ONU's next window in the lane.
+A write made while a set still holds the ONU is overwritten by the set's
+write-back, so software writes an ONU's coefficients while the map holds no
+burst for it, as the interface says. The extra bench's ``held_write`` run
+writes a row after the ONU's last window and checks that its next window
+uses it, in 50G and in 25G. In release 1.0 a set kept its ONU until another
+ONU took it, and a write to a held ONU was never used; its integration notes
+give the exact condition (coef-write-01).
 
 Flat timing reads a setup slack of +32.2 ps at SS, 6.1 ps less than the top
 timed with the lanes' views, and a hold slack of +5.2 ps at FF (scripts-03).
