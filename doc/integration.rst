@@ -403,7 +403,8 @@ The lane is signed off in release 1.0 by a release run (release-1.0). The
 top passes every check of its whole run but the mutant check
 (signoff-top-04), which catches 24 of 30 against 85% and stands in
 ``signoff/pending``. Of its six survivors, five are proved to change no
-output (proofs-01); the proof of the sixth (29) did not end. The GDS leaves the SRAM's
+output (proofs-01); the proof of the sixth (29) did not end in the spine or
+in the distributor alone (proofs-02). The GDS leaves the SRAM's
 cell empty, as a black box for the SRAM's own layout at the merge, because
 its abstract puts 35 signal pins 24 nm from the end of its own M4 supply
 rails (drc-sram-01). The MAC side ignores the MAC outputs from the first

@@ -988,7 +988,7 @@ survivors once ``offsets`` catches mutant 5. Each was tried by a miter of the
 command's mutated netlist with and without that one mutation, in the
 smallest scope that the netlist's flip-flops allow, from a reset of the
 minimum length and with every other input free (``make mutant-proofs``, run
-record proofs-01).
+records proofs-01 and proofs-02).
 
 .. list-table::
    :header-rows: 1
@@ -1020,8 +1020,10 @@ record proofs-01).
      - proved to change no output
    * - 29
      - bit 3 of the previous set-free time inverted in the distributor
-     - spine, lanes cut
-     - undecided after 3,300 s; a listed miss
+     - spine, lanes cut; then the distributor alone, cut at its ports
+     - undecided after 3,300 s in the spine and after 3,232 s in the
+       distributor, where the mutation is seen to change a set's free time
+       (proofs-02); a listed miss
 
 The command's own analysis of survivors does not finish on the top, so
 these miters stand in for it. A survivor that is neither caught nor proved

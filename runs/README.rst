@@ -722,3 +722,35 @@ count.
      - 0
      - lane SIGNOFF PASS as a release run; top open on mutant 29
      - release-1.0.rst
+   * - proofs-02
+     - top
+     - mutant 29 in the distributor alone
+     -
+     -
+     -
+     -
+     -
+     - undecided after 3,232 s; the mutation changes a set's free time there
+     - proofs-02.rst
+   * - maps-04
+     - model
+     - model, large resources
+     -
+     -
+     -
+     -
+     -
+     - 0 lost on 17,568 maps with 8 windows, 8 sets, 64 entries, 204 places;
+       peaks 5, 5 and 32
+     - maps-04.rst
+   * - lms-02
+     - model, top
+     - cause of the single-bit errors, data bits from each detector
+     -
+     -
+     -
+     -
+     -
+     - 11 errors traced to sub-windows without polarity; 0 with the fix on
+       the lms-01 and maps-03 maps
+     - lms-02.rst
