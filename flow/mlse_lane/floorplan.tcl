@@ -100,7 +100,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -region $pin_edge:* -pin_names $signal_ports
-place_pins -hor_layers M4 -ver_layers $pin_layers
+place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance $pin_min_tracks -min_distance_in_tracks
 
 write_db $::env(OUT)/floorplan.odb
 write_def $::env(OUT)/floorplan.def

@@ -12,6 +12,11 @@ set sram_pin_keepout 2.16
 # pins
 set pin_edge top
 set pin_layers {M3 M5}
+# Pins two tracks apart, the pin placer's default, left the top's router
+# knots of M4 stubs at the lane's edge that it could not open (route-top-15).
+# Every fourth track of M3 and M5 still holds the lane's 659 signal pins
+# almost three times over.
+set pin_min_tracks 4
 
 # power grid
 set grid_pin_layer M6
