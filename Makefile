@@ -133,6 +133,12 @@ runs/pictures/lane-%.png: $(PNR_BUILD)/mlse_lane/%.def flow/common/picture.tcl
 	  $(OPENROAD) -exit -no_splash -no_init flow/common/picture.tcl > $(PNR_BUILD)/mlse_lane/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_BUILD)/mlse_lane/picture.log; exit 1; }
 
+# the routed top's picture, with the lanes' abstracts
+runs/pictures/top-%.png: $(PNR_BUILD)/mlse_top/%.def flow/common/picture.tcl $(LANE_VIEWS)/mlse_lane.lef
+	QT_QPA_PLATFORM=offscreen DEF=$< PNG=$@ LANE_VIEWS=$(LANE_VIEWS) PICTURE_WIDTH=640 \
+	  $(OPENROAD) -exit -no_splash -no_init flow/common/picture.tcl > $(PNR_BUILD)/mlse_top/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_BUILD)/mlse_top/picture.log; exit 1; }
+
 # each mode's constraints as written, on the placed level: no unconstrained
 # endpoint, no empty query, legal macros, every supply pin connected
 MODES_mlse_lane := func shift
