@@ -1,17 +1,17 @@
 name,figure,value
 mlse_lane,bench_cycles,3988
-mlse_lane,cell_area_um2,12206.1
-mlse_lane,core_area_um2,21716.7
-mlse_lane,die_area_um2,22519.5
+mlse_lane,cell_area_um2,12686.4
+mlse_lane,core_area_um2,22358
+mlse_lane,die_area_um2,23172.4
 mlse_lane,excepted_endpoints,0
 mlse_lane,exceptions,3
-mlse_lane,hold_slack_ns,0.009551
+mlse_lane,hold_slack_ns,0.008447
 mlse_lane,period_ns,0.9645
-mlse_lane,power_mw,30.8388
-mlse_lane,setup_slack_ns,0.032194
-mlse_lane,synth_cells,63152
-mlse_lane,timed_endpoints,66598
-mlse_lane,wire_length_um,580341
+mlse_lane,power_mw,31.5757
+mlse_lane,setup_slack_ns,0.035029
+mlse_lane,synth_cells,65327
+mlse_lane,timed_endpoints,68350
+mlse_lane,wire_length_um,585515
 mlse_top,bench_clean_decision_errors,0
 mlse_top,bench_clean_errors_after_first_window,0
 mlse_top,bench_cycles,5545
