@@ -62,9 +62,8 @@ Lines from the report::
    FAIL  goals        0 of 1 items passed, 0 s
            fail die_area_um2: 23172 (at most 22520)
 
-The power is 2.4% above release 1.0's on the same bench run, about what the
-third set, the fourth window record and the larger distributor of sets add
-to a lane that is fully busy.
+The power is 2.4% above release 1.0's on the same bench run, against 3.4%
+more cells at synthesis. The parts were not compared one by one.
 
 The mutant draw is new, since the RTL changed. Its survivors are 2 and 97,
 which release 1.0 left too and which the verification plan explains, and
