@@ -9,8 +9,9 @@ bench (``extra:NAME``), described in the verification plan
 (doc/verification.rst). A second review of the plan found the cases RC-1 to
 RC-6, a review of the changed sections for the sample buffer of 26 slots
 and the LMS working copies found RV-1 to RV-9, and a review of the plan for
-release 1.1 found R11-1 to R11-4, at the end of the table. A test marked not
-yet run belongs to the RTL of release 1.1, which is not yet written.
+release 1.1 found R11-1 to R11-4, at the end of the table. Their tests ran
+on the RTL of release 1.1 and were each seen to fail on the RTL of release
+1.0 or on a hand-made fault (verification plan).
 
 .. list-table::
    :header-rows: 1
@@ -240,10 +241,11 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        length and 128) is lowered by the frame length of the mode, which the
        next entry's start must reach. A start at or beyond the frame length
        is a fault, rejected and counted like the other rule faults.
-     - Bench runs of an entry that keeps and one that breaks the gap across
-       a frame boundary, and of a start beyond the frame length, in both
-       modes: not yet run. The study maps of run record maps-03 cross a frame
-       boundary at the gap of this rule.
+     - The RV-6 part of ``map``: an entry that overlaps the last payload of
+       the frame before and a start at or beyond the frame length are
+       rejected, their legal neighbours accepted. The study maps of run
+       record maps-03 cross a frame boundary at the gap of this rule, and
+       three of them are ``extra:map_file`` runs.
    * - RV-7
      - The sections did not say how the rotation moves after a lost window,
        used one symbol for a pair index and the word rate, and gave 12.5
@@ -279,9 +281,9 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        add-compare-select recursion and the LMS loop (8 cycles). The start
        rule keeps a load and a result from meeting in one set.
      - The reference model follows the rule, and decides the 7,200 random
-       maps of the run record maps-03 with it. A lane bench run (windows of
-       ONU A, then ONU B before A's result lands, then A again) and the LMS
-       latency run on the new RTL: not yet run.
+       maps of the run record maps-03 with it. The lane bench's ``adapt``
+       (windows of ONU A, then ONU B before A's result lands, then A again,
+       rows read back) and ``make lms-latency`` (8 cycles) on the new RTL.
    * - R11-2
      - A map with no more ONUs than a lane has sets (the workload's three
        ONUs) never replaces a set, so no row is written back. A coefficient
@@ -291,15 +293,15 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
      - serious
      - A set is released once every detector of its newest window has
        started and that window's result is in (cycle ``X``), written back in
-       ``X``, or in ``X + 1`` when a row read takes ``X``, and is then empty.
-       It holds its ONU up to ``X + 1``. A software write is used by the
+       ``X + 1``, or in ``X`` when a row read takes ``X + 1``, and is then
+       empty. It holds its ONU up to ``X + 1``. A software write is used by the
        ONU's next window once the set is written back, and a write to an ONU
        that a set still holds is overwritten by the write-back. Release 1.0
        lists the fault as a known weakness.
-     - The write-back is in the reference model (study option
-       ``+write_back``), and the run record maps-03 sizes the sets with it. A
-       bench run that writes a row after the ONU's last window and then sends
-       it another, also across a change from 50G to 25G: not yet run.
+     - The write-back is in the reference model, and the run record maps-03
+       sizes the sets with it. ``extra:held_write`` writes a row after the
+       ONU's last window and sends it another, in 50G and in 25G, and the
+       lane bench's ``adapt`` does the same at the lane's ports.
    * - R11-3
      - The study for release 1.1 placed every delimiter at its nominal start
        and drew no map across a frame boundary. The search accepts a
@@ -312,9 +314,10 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
        of RV-6. The windows in flight, sets, slots, decision entries and order
        queue places are chosen against those maps, and the specification
        derives them with payloads 112 symbols apart (section Lane resources).
-     - Run records maps-03 (``tests/study.sh``) and maps-04. Bench runs of a
-       map with moved delimiters and of one across a frame boundary, in both
-       modes: not yet run.
+     - Run records maps-03 (``tests/study.sh``) and maps-04. The
+       ``extra:map_file`` runs of ``tests/cases/study`` (two in 50G, one in
+       25G), whose delimiters are found 8 symbols late and early and which
+       cross a frame boundary.
    * - R11-4
      - The size budget of release 1.1 counted only the lane's sets. The
        decision buffer, the distributor's copy of every lane's schedule, the
@@ -325,8 +328,9 @@ yet run belongs to the RTL of release 1.1, which is not yet written.
      - The plan counts the top's growth and derives the spine's height from
        both its track count and its cell area before the outline is locked
        again.
-     - The first synthesis counts of both levels and the placed top's density
-       and congestion: not yet run.
+     - Run record synth-02: 65,329 cells a lane and 46,530 at the top, the
+       spine 42.66 um high by its cell area, its placed cells 34.3% of its
+       rows, and no gcell edge over capacity.
 
 RC-2 after the first full pass
 ------------------------------
