@@ -754,3 +754,34 @@ count.
      - 11 errors traced to sub-windows without polarity; 0 with the fix on
        the lms-01 and maps-03 maps
      - lms-02.rst
+   * - synth-02
+     - lane, top
+     - synthesis, floorplan, placement
+     - -139.4 (top, placed)
+     - -1,560 (top)
+     - +9.8 (top)
+     - 0
+     -
+     - 65,329 and 46,530 cells; dies 23,172 and 232,231 um2
+     - synth-02-release-1.1.rst
+   * - route-top-15
+     - top
+     - GDS
+     - +61.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - second repair on the final global routes; lane pins four tracks apart
+     - route-top-15.rst
+   * - signoff-lane-06
+     - lane
+     - whole sign-off, every mode, release 1.1
+     - +35.0
+     -
+     - +8.4
+     -
+     - 0
+     - SIGNOFF FAIL on the outline goal alone (pending added after the run
+       read the list); 31.58 mW, drop 0.247%
+     - signoff-lane-06.rst
