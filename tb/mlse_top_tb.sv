@@ -23,8 +23,14 @@ module mlse_top_tb;
   localparam int NOISY_BURSTS = 24;
   localparam int THRESHOLD_BURSTS = 48;
   localparam real NOISY_LEVEL = 5.0;
-  localparam int SHORT_LOST = 16;
+  localparam int SHORT_LOST = 24;
   localparam int MARK_ONU = 61;
+  localparam int CUT_ONU = 99;
+  localparam int CUT_LENGTH = 488;
+  localparam int CUT_BURSTS = 16;
+  localparam int CUT_TRIES = 4;
+  localparam int CUT_LEAD = 6600;
+  localparam int CUT_STEP = 300;
 
   mlse_top_if bus (
     .clk (clk),
@@ -640,7 +646,6 @@ module mlse_top_tb;
   task automatic run_rail();
     bit [31:0] status;
     int at;
-    int polls;
     int lengths[$];
     int onus[$];
     env.clean = 1;
@@ -666,7 +671,8 @@ module mlse_top_tb;
 
     // A long burst takes a coefficient set in each of lanes 0 to 3, and short bursts of new ONUs
     // behind it find no free set and are lost. The merge asks their bits at once while it waits
-    // for the long burst, so that lost bits fill its output buffer.
+    // for the long burst, so that lost bits fill its output buffer. With 24 of them a lost word
+    // reaches the seventh word of that buffer, where 16 reached only the sixth.
     lengths = '{2048};
     onus = '{200};
     for (int k = 0; k < SHORT_LOST; k++) begin
@@ -679,18 +685,10 @@ module mlse_top_tb;
     read_lost_status();
 
     // a 50G request in this state brings lanes 4 to 7 back once the rail is good
-    env.rail_fault = 0;
-    env.ahb.write(REG_CTRL, 1);
-    polls = 0;
-    do begin
-      env.hcycles(8);
-      env.read_status(status);
-      polls++;
-    end while ((status[15:8] != 8'hFF || status[ST_SEQ_BUSY]) && polls < 200);
-    if (status[15:8] != 8'hFF || !status[ST_MODE] || !status[ST_VDD_SW_REQ])
-      env.fail($sformatf("50G request after the rail loss: STATUS 0x%08h", status));
+    rail_back();
     at = env.pack(env.first_start(), '{1025, 2049}, '{97, 98});
     env.wait_drained(at / 48 + 800);
+    cut_in_window();
 
     // 25G, then a 50G request on a rail that never comes good
     env.enter25();
@@ -708,6 +706,82 @@ module mlse_top_tb;
     env.wait_drained(at / 24 + 600);
     env.check_plans();
     env.check_quiet();
+  endtask
+
+  task automatic rail_back();
+    bit [31:0] status;
+    int polls;
+    env.rail_fault = 0;
+    env.ahb.write(REG_CTRL, 1);
+    polls = 0;
+    do begin
+      env.hcycles(8);
+      env.read_status(status);
+      polls++;
+    end while ((status[15:8] != 8'hFF || status[ST_SEQ_BUSY]) && polls < 200);
+    if (status[15:8] != 8'hFF || !status[ST_MODE] || !status[ST_VDD_SW_REQ])
+      env.fail($sformatf("50G request after the rail loss: STATUS 0x%08h", status));
+  endtask
+
+  // A rail loss while the merge reads a window of lanes 4 to 7, after its first item. A burst of
+  // CUT_LENGTH symbols is one window, read in items of 64 and 58 bits, so its last word then holds
+  // only lost bits, and as its sent bits are ones the loose check needs it marked lost. The loss
+  // is tried at later points until a burst is seen cut.
+  task automatic cut_in_window();
+    bit cut_seen;
+    bit watching;
+    int at;
+    int start;
+    cut_seen = 0;
+    for (int attempt = 0; attempt < CUT_TRIES && !cut_seen; attempt++) begin
+      env.new_frame(2500);
+      start = env.first_start();
+      at = start;
+      for (int k = 0; k < CUT_BURSTS; k++) begin
+        plan_c plan;
+        plan = env.make_plan(CUT_ONU, at, CUT_LENGTH);
+        for (int i = CUT_LENGTH - 8; i < CUT_LENGTH; i++)
+          plan.data[i] = 1;
+        env.place(plan);
+        at += CUT_LENGTH + GAP_MIN;
+      end
+
+      // a burst with both good and lost words was cut inside its window
+      watching = 1;
+      fork
+        begin
+          bit good;
+          bit lost;
+          good = 0;
+          lost = 0;
+          while (watching) begin
+            @(posedge clk);
+            if (bus.seen_dec_valid === 1'b1 && bus.seen_dec_onu == CUT_ONU) begin
+              if (bus.seen_dec_first) begin
+                good = 0;
+                lost = 0;
+              end
+              if (bus.seen_dec_status == 2'(STATUS_LOST))
+                lost = 1;
+              else
+                good = 1;
+              if (bus.seen_dec_last && good && lost)
+                cut_seen = 1;
+            end
+          end
+        end
+      join_none
+
+      env.wait_symbol(start + CUT_LEAD + CUT_STEP * attempt);
+      env.rail_fault = 1;
+      env.step("rail lost inside a window");
+      env.wait_drained(at / 48 + 800);
+      watching = 0;
+      env.cycles(2);
+      rail_back();
+    end
+    if (!cut_seen)
+      env.fail($sformatf("no rail loss in %0d tries fell inside a window of lanes 4 to 7", CUT_TRIES));
   endtask
 
   task automatic read_lost_status();
