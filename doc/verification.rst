@@ -327,12 +327,16 @@ Runs
      - main
      - ``vdd_sw_good`` lost in 50G traffic while partial last windows are in
        flight, 50G bursts on lanes 0 to 3 with lost windows marked and later
-       windows in their places, a 2,048-symbol burst followed by 16 bursts of
+       windows in their places, a 2,048-symbol burst followed by 24 bursts of
        49 symbols of new ONUs that find no free coefficient set and are lost
        while the merge waits for the long burst, so that lost bits fill its
        output buffer, a 50G request that brings lanes 4 to 7 back
-       once the rail is good, with traffic, 25G traffic, a 50G request on a
-       rail that never comes good (timeout, SEQ_ERROR)
+       once the rail is good, with traffic; then 16 one-window bursts of
+       488 symbols ending in eight ones, with the rail lost at up to four
+       points until one loss falls while the merge reads a window of lanes
+       4 to 7 after its first item (below), the rail brought back after each;
+       25G traffic, a 50G request on a rail that never comes good (timeout,
+       SEQ_ERROR)
      - DR-06
    * - ``capacity``
      - main
@@ -595,7 +599,8 @@ does. With the stimulus of the benches the rule loses no window, except in
 lanes 0 to 3, and the short bursts of new ONUs behind a long one find no free
 set. The figures below are the model's, from ``tests/bench.sh`` on the RTL of
 commit 3a76489. The model gave the same figures with the RTL of release 1.0 as
-the DUT.
+the DUT. The ``rail`` row is from the run with 24 short bursts and the window
+cut, on the RTL of commit 88aa40b.
 
 .. list-table::
    :header-rows: 1
@@ -617,9 +622,9 @@ the DUT.
      - 0
      - 37, 42
    * - ``rail``
-     - 95
-     - 8
-     - 19, 19
+     - 108
+     - 11
+     - 25, 26
    * - ``odd50``
      - 134
      - 0
@@ -719,6 +724,12 @@ included). The sign-off command's bench check passes the twelve runs of the
 lane bench, and its coverage check passes with 100% of the lines and 97.8%
 of the branches over all runs (99.8% and 97.5% by the lane bench alone).
 
+With ``rail`` losing 24 short bursts and cutting a window in mid-read, every
+run of both benches of the top passes on the RTL of commit 88aa40b
+(``tests/bench.sh``: 28.9 s for the twelve main runs, ``rail`` 2.9 s of
+them, and 28.8 s for the 24 runs of the extra bench, on a shared machine).
+Coverage was not run again.
+
 Checks seen to fail
 -------------------
 
@@ -781,6 +792,15 @@ release 1.1 throughout.
      - the lane of commit 669c990, which stores line symbols
      - ``dec_data is 5dfaf25cce2a0c5e, model e60f16e5527e14e3`` at the
        first entry read
+   * - ``rail`` with 24 lost bursts of 49 symbols
+     - mutant 1 of the top's release 1.1 draw, on the check's mutated
+       netlist
+     - ``word 1 of burst 27 onu 218``, status 0 where the model expects 1
+   * - ``rail``, the count of bursts cut inside a window
+     - a draft of the run with the first loss 4,000 symbols after the first
+       burst and 250 between tries, before any window of lanes 4 to 7 is
+       read
+     - ``no rail loss in 4 tries fell inside a window of lanes 4 to 7``
 
 The run of the 1.0 RTL passes ``entries24``, ``places43`` and ``slots25``,
 since release 1.0 loses no window on them. ``coefficients`` and ``scan`` fail
@@ -788,7 +808,8 @@ on it as well, on rows read back before a set has been replaced. The lane
 bench's counts of what the stimulus reached (four windows in flight, three
 sets held, a command held back for a set, a window taken before the result of
 the newest, an ONU back on a held set or read back from the SRAM) were not
-seen to fail.
+seen to fail, nor was the check of the last word of a window that the rail
+loss cuts in mid-read.
 
 Resets from a random start
 --------------------------
@@ -936,12 +957,11 @@ read port in lane 7) is caught by the near-tie phase of ``offsets``
        differ only in lanes 0 and 4 over all twelve runs.
    * - top 1
      - the lost flag of the third granule that an item reaches
-     - A lost window is cut into 64-bit items, and every window before the
-       last of a burst holds 512 bits, so a lost item starts at bit 0, 16 or
-       32 of a word and never reaches the third granule. Only an item that
-       the rail loss cuts while the merge reads a partial window of lanes 4
-       to 7 can reach it. The ``rail`` run cuts partial windows, but its
-       loss has not fallen on such an item.
+     - Mutant 1 of the release 1.1 draw changes the same statement. Its
+       mutated netlist shows the change clearing the lost flag of the
+       seventh granule in every cycle in which no item reaches that granule
+       as its third, which the reason given here did not describe. The
+       ``rail`` run of release 1.1 reaches it (below).
    * - top 16
      - the reset term of the lane clock-gate enables held on
      - Every lane clock then runs in every cycle. This saves no power but
@@ -1028,6 +1048,78 @@ records proofs-01 and proofs-02).
 The command's own analysis of survivors does not finish on the top, so
 these miters stand in for it. A survivor that is neither caught nor proved
 stays a listed miss in the pending list.
+
+Release 1.1 draw
+~~~~~~~~~~~~~~~~
+
+On the RTL of release 1.1 the top's check (``make ci`` at commit 88aa40b)
+caught 24 of the 30 mutants drawn over all modules and 18 of the 20 drawn in
+control logic, against bars of 26 and 14. Mutants 6, 7, 16 and 23 of this
+draw make the same changes as mutants 24, 7, 17 and 23 of signoff-top-03,
+which the miters of proofs-01 proved to change no output. Those proofs were
+made on the netlist of release 1.0, not yet on that of release 1.1, so the
+four stay survivors of this draw until the miters are run again.
+
+Each new check was run once on its mutant. The top bench was built on the
+check's mutated netlist, with its cell models and its unmutated copy of the
+top, as the check's own compile command builds it, and only the affected run
+was made, with ``+signoff_mutant=N`` and with no mutant selected (number
+150). With mutant 1 caught, this draw would count 25 of 30, one short of the
+bar. The whole check was not run again with this bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 1
+     - the lost flag of the seventh granule of the merge's output buffer
+       kept only in a cycle in which an item reaches it as its third
+       granule, and cleared in every other
+     - Caught by ``rail``, whose 24 lost bursts of 49 symbols bring a
+       lost word to the seventh granule. With mutant 1 selected the run
+       fails on the second word of a lost burst (``word 1 of burst 27 onu
+       218 start 73305 length 49 ...: got count 1 ... status 0 ..., expected
+       count 1 ... status 1``), and with no mutant selected it passes. With
+       16 such bursts, as before, the run passed on the mutant, and so did
+       the cut of a window in mid-read, which does not fill that buffer.
+   * - 28
+     - the set that the distributor's copy gives a window of lane 5 on the
+       shorter of its two lane choices: set 0 in place of the lowest empty
+       set, when no set holds the window's ONU
+     - Open, no test. The lane itself takes its lowest empty set, so only
+       the copy's record of the sets changes. A copy of the RTL with the
+       change and a print where it acts showed the copy's choice differing
+       in ``workload`` (28 windows), ``coefficients`` (12) and ``offsets``
+       (5), none in ``capacity``, ``map`` and ``rail``, and every one of
+       these runs passing. The copy then counts one set fewer as held than the lane
+       does until the first ONU's set is written back, so an output can
+       change only if lane 5 takes windows of four ONUs that it does not
+       hold, on short choices, before that write-back. The lane then finds
+       no empty set, which the coefficient store's assertion reports on the
+       RTL. No run makes that case. On the mutant, 94 random and crowded 50G
+       maps of up to 25 ONUs, run with the extra bench's ``map_file`` run and
+       not kept, did not catch it.
+   * - 91 (control)
+     - lane 5's detector drain counter never counts down
+     - No test. As for lanes 14 and 96 above, the detector clock gate then
+       stays open, which costs power only.
+   * - 99 (control)
+     - lane 3's sub-window placement made at every age of the newest
+       record, not only at age 2
+     - No test. A detector starts a window only at age 3, after the
+       placement of age 2 has landed, so a placement at age 1 is overwritten
+       before it is read. A placement at age 3 or later repeats that of age
+       2, because its inputs are written only by the command and at age 1.
+   * - 6, 7, 16, 23
+     - the changes of release 1.0's mutants 24, 7, 17 and 23 (the early
+       test of the delimiter search inverted, lane 4's fill flag held in the
+       statement that ends the fill, bit 6 of the reset value of the
+       coefficient acknowledge, the power controller's state bit 3 in the
+       compare of its reset step)
+     - Proved to change no output on the netlist of release 1.0
+       (proofs-01), not yet on that of release 1.1.
 
 Not covered
 -----------
