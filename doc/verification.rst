@@ -464,8 +464,14 @@ commands and the detector starts.
        detector runs and adapts; prints ``cycles``
      - activity for power, sets replaced at every window
    * - ``rate25``
-     - full windows at 25G, ten of one ONU, then eight of two ONUs in turn
-     - the word rate of 25G, one set over many windows
+     - full windows at 25G, ten of one ONU, then eight of two ONUs in turn;
+       then nine times a full window, a full window whose detector 0 starts
+       just after the first one's, a four-symbol window on the third set
+       and a one-symbol window of a new ONU, whose command arrives after
+       the short window's result and before its last detector starts, with
+       accesses to the short window's row back to back around it
+     - the word rate of 25G, one set over many windows, the write-back of
+       a set whose window has not started every detector
    * - ``in_flight``
      - full windows with a one-symbol window behind each, then full,
        one-symbol and 200-symbol windows of three ONUs, then a full window
@@ -911,6 +917,35 @@ survivor 5 of signoff-top-03 (bit 2 of sample 44 of slot 3 at detector 3's
 read port in lane 7) is caught by the near-tie phase of ``offsets``
 (mutants-06).
 
+On the RTL of release 1.1 (commit 891927f), the lane's function check with
+mutants (``signoff run signoff/mlse_lane.toml -j 4 --only
+lock,design,bench,coverage,mutants``, folder ``build/fn-lane``, bench of
+commit dcd734a) passes with 86.7% of the 30 mutants drawn over all modules
+and 90.0% of the 20 in control logic caught by the lane bench alone. Its
+survivors are lane 2, 15, 30, 95 and 97. Lane 15 (``drain[8]``, bit 3 of
+detector 1's drain counter, stuck at 1) and lane 95 (the drain counter's
+reset value 4) are the changes of lanes 14 and 96 of release 1.0 under the
+numbers of the new draw, and the reason below holds for them. The
+``resets`` run, which resets the lane during drains and with four windows
+in flight, does not catch them. No proof was made for them.
+
+Lane 30 (``record_starting[2]`` stuck at 1) lets the third set count as
+released in the cycle of a new ONU's command once its window's result is
+in, before the window's last detector has started, so the set is written
+back early and not at its due cycle. The last part of ``rate25`` aims at
+this case. In the run above it never reached it (the bench's note gives 0
+commands in that interval), because it took each window's timing from the
+model before the model had taken the command. With that corrected, the
+part reaches the case in all nine rounds, and ``rate25`` passes on a copy
+of the RTL of 891927f built without optimization. It also passes on a copy
+with ``record_starting[2]`` tied to 1, so lane 30 is not caught and stays
+a listed miss. A display added to that copy shows the mutant writing the
+third set back in the new ONU's command cycle and then skipping the due
+write-back, two cycles later. No access of the part was waiting for the
+SRAM in either cycle, and no write of the part landed between them, so no
+port differed. The lane check with mutants was not run again on the
+corrected part.
+
 .. list-table::
    :header-rows: 1
 
@@ -923,7 +958,7 @@ read port in lane 7) is caught by the near-tie phase of ``offsets``
        never read. The index still drives the survivor write mask while the
        reset clocks the survivors, but every run clears all survivor bits at
        its sixth pair, before any decision leaves.
-   * - lane 14, lane 96
+   * - lane 14, lane 96 (15 and 95 in the draw of release 1.1)
      - detector 1's drain counter held above 0, or reset to 4
      - The detector's clock gate then stays open longer. Each register
        behind it has its own enable or is a pipeline stage that every run
