@@ -785,3 +785,13 @@ count.
      - SIGNOFF FAIL on the outline goal alone (pending added after the run
        read the list); 31.58 mW, drop 0.247%
      - signoff-lane-06.rst
+   * - signoff-top-05
+     - top
+     - sign-off without mutants, release 1.1, stopped in drc
+     -
+     -
+     -
+     -
+     -
+     - 21 checks passed, none failed; drc and ten others not reached
+     - signoff-top-05.rst
