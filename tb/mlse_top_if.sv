@@ -92,10 +92,20 @@ interface mlse_top_if (
     end
   end
 
-  always @(posedge clk)
-    if (!rst_n && mac_bwm_ready !== 1'b0) begin
+  // A random start can hold rst_n low from time 0 with no falling edge, and the reset then acts
+  // only at the first clock edge, so that edge is not judged.
+  bit reset_acted = 0;
+
+  always @(negedge rst_n)
+    reset_acted = 1;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_acted && mac_bwm_ready !== 1'b0) begin
       reset_failures++;
       $display("CHECK FAIL at %0t: mac_bwm_ready high at a clock edge with rst_n low", $realtime);
     end
+    if (!rst_n)
+      reset_acted = 1;
+  end
 
 endinterface
