@@ -18,6 +18,18 @@ for match in gate_pattern.finditer(text):
     gates[pins["GCLK"].strip()] = (match.group(1), pins["CLK"].strip(), pins["ENA"].strip(), pins["SE"].strip())
 text = gate_pattern.sub("", text)
 
+# A mutation that holds a gate's clock pin at 1 or 0 stops its clock, so
+# the gate's enable is dropped while that mutant is on.
+select_net = re.search(r"signoff_select signoff_select \(\s*\.on\((\w+)\)", text).group(1)
+held_clocks = {}
+for _, clock, _, _ in list(gates.values()):
+    if clock == "clk" or clock in gates:
+        continue
+    found = re.search(r"  assign " + re.escape(clock) + r" = (\S+) (?:\| " + select_net + r"\[(\d+)\]|& ~\(" + select_net + r"\[(\d+)\]\));\n", text)
+    if not found:
+        sys.exit(f"clock {clock} is neither clk, a gate nor a held clock")
+    held_clocks[clock] = (found.group(1), f"~{select_net}[{found.group(2) or found.group(3)}]")
+
 
 # The root gate of each lane takes its enable from the input port
 # lane_enable_in_N, and the spine's enable leaves on the output port
@@ -26,6 +38,10 @@ lane_enables = {}
 
 
 def resolve(clock):
+    if clock in held_clocks:
+        parent, term = held_clocks[clock]
+        root, lane, terms = resolve(parent)
+        return root, lane, terms + [term]
     if clock not in gates:
         return clock, None, []
     name, parent, enable, test = gates[clock]
