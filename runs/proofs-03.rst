@@ -104,8 +104,12 @@ line against the draw's ``mutants.csv``: a survivor must be listed as
 draw whose numbers mean other changes. Only the scopes that the list names
 are built, which leaves out the distributor scope for this draw.
 
-Release 1.0's list passes the check against ``mutants.csv`` of the record
-run's folder, but its proofs were not run again with the new driver.
+The check was seen to fail on a wrong pair: this draw's list on release
+1.0's folder (``build/signoff/mlse_top/mutants`` of the main tree) stops at
+once with ``FAIL mutant 16 is 'caught' in .../mutants.csv,
+checks/mutant_proofs/release-1.1/proofs.txt expects it proved`` and exit
+status 1. Release 1.0's own list passes the check on that folder, but its
+proofs were not run again with the new driver.
 
 Results
 -------
