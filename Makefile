@@ -188,13 +188,16 @@ map-condition:
 	MAP_CONDITION_BUILD=build/map_condition tests/map_condition.sh
 
 # Miters of the top's surviving mutants against the design without them,
-# from the mutant folder of the top's whole run (proofs-01). It fails until
+# from the mutant folder of the top's whole run, with the list of proofs of
+# that draw (proofs-01; release 1.1's list is
+# checks/mutant_proofs/release-1.1/proofs.txt, proofs-03). It fails until
 # every listed survivor is proved and every listed caught mutant shows a
 # difference. Each proof takes up to 5 GB.
 MUTANT_FOLDER ?= build/signoff/mlse_top/mutants
+MUTANT_PROOFS ?= checks/mutant_proofs/proofs.txt
 .PHONY: mutant-proofs
 mutant-proofs:
-	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1
+	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1 $(MUTANT_PROOFS)
 
 # the resources of release 1.1 in the reference model (maps-03), about 8 minutes
 .PHONY: study
