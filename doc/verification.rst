@@ -1084,6 +1084,17 @@ The command's own analysis of survivors does not finish on the top, so
 these miters stand in for it. A survivor that is neither caught nor proved
 stays a listed miss in the pending list.
 
+The release 1.1 RTL (``make ci`` at commit 88aa40b) draws 30 mutants afresh.
+Its survivors 6, 7, 16 and 23 make the changes of 24, 7, 17 and 23 above,
+and each is proved again on the new netlist in the same scope and by the same
+method (run record proofs-03, ``make mutant-proofs
+MUTANT_PROOFS=checks/mutant_proofs/release-1.1/proofs.txt``). Mutants 6 and
+16 are proved by induction in 790 s and 777 s, and 7 and 23 by latch
+correspondence in 34 s and 12 s. The draw's other survivors, 28, 91 and 99,
+have no proof, and 1 is caught by ``rail``. Each scope is seen to fail on a
+caught mutant of the same draw (13 in the spine, 8 in lane 6, and 104 in
+lane 4, the last by random simulation with lane 4 held out of reset).
+
 Release 1.1 draw
 ~~~~~~~~~~~~~~~~
 

@@ -795,3 +795,13 @@ count.
      -
      - 21 checks passed, none failed; drc and ten others not reached
      - signoff-top-05.rst
+   * - proofs-03
+     - top
+     - release 1.1 miters of the four carried-over survivors
+     -
+     -
+     -
+     -
+     -
+     - 6, 7, 16 and 23 proved again on the release 1.1 netlist
+     - proofs-03.rst
