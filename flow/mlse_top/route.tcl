@@ -47,22 +47,27 @@ if {[file exists $congestion]} {
 # keeps every buffer here: with removal allowed it took out 963, hold
 # repair then added 4,909 on the scan paths of the spine, and the new global
 # route left one gcell edge over (route-top-06).
+# Timing repair inside an incremental global route, then a whole new global
+# route; gives its overflow and its setup and hold slack.
+proc repair_and_route {block congestion} {
+  repair_timing -setup -setup_margin $::setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $::hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  set overflow [overfull_edges $block $congestion]
+  estimate_parasitics -global_routing
+  return [list $overflow [worst_slack -max] [worst_slack -min]]
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-set overflow [overfull_edges $block $congestion]
+lassign [repair_and_route $block $congestion] overflow setup_slack hold_slack
 
 # Detailed routing only starts on a design that nearly meets timing, since
 # repair after it costs a reroute of every touched net, and whose global
 # routes leave at most a few gcell edges one track over.
-estimate_parasitics -global_routing
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
 puts "route: global route slack $setup_slack ps setup, $hold_slack ps hold, $overflow overfull gcell edges"
 
 # The hold buffers of the first repair move cells, and the new global route
@@ -70,15 +75,7 @@ puts "route: global route slack $setup_slack ps setup, $hold_slack ps hold, $ove
 # those routes mends them.
 if {$setup_slack < 0 || $hold_slack < 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental
-  check_placement -verbose
-  set overflow [overfull_edges $block $congestion]
-  estimate_parasitics -global_routing
-  set setup_slack [worst_slack -max]
-  set hold_slack [worst_slack -min]
+  lassign [repair_and_route $block $congestion] overflow setup_slack hold_slack
   puts "route: after a second repair, global route slack $setup_slack ps setup, $hold_slack ps hold, $overflow overfull gcell edges"
 }
 if {$overflow > $route_overflow_allowance || $setup_slack < -$route_setup_allowance || $hold_slack < -$route_hold_allowance} {
