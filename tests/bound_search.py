@@ -4,11 +4,13 @@
 Each map is a genome of payloads (length, gap above the minimum, new or held ONU,
 delimiter shift), a word offset of the first start and a frame boundary. Every
 candidate runs in tests/bound_study.sv with the faster and the slower merge, which
-asks every lane of the mode before each window is distributed. Two populations
+asks every lane of the mode before each window is distributed. Four populations
 climb side by side on the same candidates: one toward every lane refusing a window
 (the mean over lanes of 1 - slack/16, where a lane that refuses counts 1 and one
 that accepts counts by how many cycles earlier it would have refused), one toward
-a full order queue with the faster merge. The search stops at the first map that
+a full order queue with the faster merge, and one each toward the most windows in
+flight and the most decision entries that the emptiest lane would hold with the
+window. The search stops at the first map that
 loses a window with either merge or drops one with the faster merge, and writes it
 to OUT/loss.map. Drops with the slower merge are counted and kept in OUT, since the
 slower merge drops on the top bench's capacity run already.
@@ -30,7 +32,7 @@ FIRST_START = 960
 SHIFT_MOST = 8
 FRAME_START_MIN = study_maps.FRAME_START_MIN
 LANES = {50: 8, 25: 4}
-CHOSEN = {"windows": 4, "sets": 3, "slots": 26, "entries": 25, "places": 44}
+CHOSEN = {"windows": 4, "sets": 5, "slots": 26, "entries": 25, "places": 44}
 
 LENGTHS = [1, 1, 1, 1, 2, 3, 4, 8, 9, 16, 17, 32, 33, 64, 65, 128, 129, 192, 256, 257, 384, 511, 512, 512, 513,
            513, 1024, 1025, 1536, 1537, 2048, 2049, 2560, 2561, 3072, 3073, 4096, 4097, 4608, 4609]
@@ -277,6 +279,10 @@ def evaluate(binary, genomes, folder, options, slow):
                 "by_spacing": int(named[named.index("spacing") + 1]),
                 "closeness": float(named[named.index("closeness") + 1]),
                 "top": float(named[named.index("top") + 1]),
+                "flight_most": int(named[named.index("asked") + 2]),
+                "flight_least": int(named[named.index("asked") + 3]),
+                "entries_most": int(named[named.index("asked") + 5]),
+                "entries_least": int(named[named.index("asked") + 6]),
             }
     missing = [n for n in range(len(genomes)) if n not in results]
     if missing:
@@ -376,6 +382,8 @@ def main():
 
     lanes = []       # (score, genome, fast, slow)
     queues = []      # (records with the faster merge, tie-break, genome, fast, slow)
+    flights = []     # (windows in flight on the emptiest lane, with closeness as tie-break, ...)
+    holds = []       # (entries held on the emptiest lane, ...)
     best = {}
     seen = set()
     evaluated = 0
@@ -398,7 +406,8 @@ def main():
                     continue
                 for merge, r in (("fast", f), ("slow", s)):
                     for name in ("refused", "by_flight", "by_sets", "by_entries", "by_slots", "in_flight", "sets",
-                                 "entries", "records"):
+                                 "entries", "records", "flight_most", "flight_least", "entries_most",
+                                 "entries_least"):
                         if r[name] > best.get((merge, name), -1):
                             best[(merge, name)] = r[name]
                     if r["closeness"] > best.get((merge, "closeness"), -1):
@@ -422,10 +431,11 @@ def main():
                     return 2
                 lanes.append((max(lane_score(f), lane_score(s)), g, f, s))
                 queues.append((f["records"] + 0.001 * s["records"] + 0.0001 * pick.random(), g, f, s))
-            lanes.sort(key=lambda item: -item[0])
-            queues.sort(key=lambda item: -item[0])
-            del lanes[args.keep:]
-            del queues[args.keep:]
+                flights.append((max(r["flight_least"] + r["closeness"] for r in (f, s)), g, f, s))
+                holds.append((max(r["entries_least"] + r["closeness"] for r in (f, s)), g, f, s))
+            for pool in (lanes, queues, flights, holds):
+                pool.sort(key=lambda item: -item[0])
+                del pool[args.keep:]
 
         elapsed = time.time() - began
         if generation % 10 == 0 or elapsed > 60 * args.minutes:
@@ -440,10 +450,10 @@ def main():
         generation += 1
         candidates = []
         for index in range(args.children):
-            pool = lanes if index % 3 != 2 else queues
+            pool = [lanes, lanes, queues, lanes, flights, holds][index % 6]
             parent = min(pick.sample(range(len(pool)), min(3, len(pool))))
             if pick.random() < 0.15:
-                other = pick.choice(lanes + queues)[1]
+                other = pick.choice(lanes + queues + flights + holds)[1]
                 child = cross(pool[parent][1], other, pick)
                 candidates.append(mutate(child, pick) if pick.random() < 0.5 else child)
             else:
@@ -459,6 +469,10 @@ def main():
     with open(os.path.join(args.out, "best_records.map"), "w") as handle:
         for number, (score, g, f, s) in enumerate(queues[:5]):
             handle.write(g.text(number, f"generated by {command}, records {f['records']} and {s['records']}"))
+    for name, pool, field in (("flight", flights, "flight_least"), ("entries", holds, "entries_least")):
+        with open(os.path.join(args.out, f"best_{name}.map"), "w") as handle:
+            for number, (score, g, f, s) in enumerate(pool[:5]):
+                handle.write(g.text(number, f"generated by {command}, {field} {f[field]} and {s[field]}"))
     return 0
 
 

@@ -25,6 +25,10 @@ module mlse_bound_study;
   int refused_entries;
   int refused_slots;
   int refused_spacing;
+  int flight_most;
+  int flight_least;
+  int entries_most;
+  int entries_least;
   int worst_window;
   int window_count;
   string worst_text;
@@ -46,6 +50,8 @@ module mlse_bound_study;
     int by_entries;
     int by_slots;
     int by_spacing;
+    int flight_window;
+    int entries_window;
     real closeness;
     string text;
     t = model.stream_cycle[w.word0];
@@ -62,8 +68,32 @@ module mlse_bound_study;
     by_spacing = 0;
     closeness = 0.0;
     text = "";
+    flight_window = 1 << 20;
+    entries_window = 1 << 20;
     for (int i = 0; i < lanes_in_mode; i++) begin
       string reason;
+      int ta;
+      int flight;
+      int held;
+
+      // windows in flight and entries the lane would hold with this window
+      ta = t + (i % 4) + 2;
+      flight = 1;
+      foreach (model.lanes[i].recent[k])
+        if (model.lanes[i].recent[k].last_finish() > ta)
+          flight++;
+      held = w.entries;
+      foreach (model.lanes[i].holding[h])
+        held += model.entries_held(model.lanes[i].holding[h], t, slow_merge);
+      if (flight > flight_most)
+        flight_most = flight;
+      if (held > entries_most)
+        entries_most = held;
+      if (flight < flight_window)
+        flight_window = flight;
+      if (held < entries_window)
+        entries_window = held;
+
       if (!model.lane_ready(model.lanes[i], w, t, slow_merge, reason)) begin
         refused++;
         closeness += 1.0;
@@ -87,6 +117,10 @@ module mlse_bound_study;
       end
     end
     closeness /= real'(lanes_in_mode);
+    if (flight_window > flight_least)
+      flight_least = flight_window;
+    if (entries_window > entries_least)
+      entries_least = entries_window;
 
     closeness_top.push_back(closeness);
     closeness_top.rsort();
@@ -204,6 +238,10 @@ module mlse_bound_study;
     refused_entries = 0;
     refused_slots = 0;
     refused_spacing = 0;
+    flight_most = 0;
+    flight_least = 0;
+    entries_most = 0;
+    entries_least = 0;
     worst_window = -1;
     window_count = 0;
     worst_text = "";
@@ -269,9 +307,10 @@ module mlse_bound_study;
            moved);
     $write(" records %0d %0d in_flight %0d sets %0d entries %0d", model.order_peak[0], model.order_peak[1],
            model.peak_in_flight, model.peak_sets, model.peak_entries);
-    $display(" refused %0d flight %0d sets %0d entries %0d slots %0d spacing %0d closeness %0.4f top %0.4f worst %0d",
-             refused_best, refused_flight, refused_sets, refused_entries, refused_slots, refused_spacing,
-             closeness_best, top_sum, worst_window);
+    $write(" refused %0d flight %0d sets %0d entries %0d slots %0d spacing %0d closeness %0.4f top %0.4f worst %0d",
+           refused_best, refused_flight, refused_sets, refused_entries, refused_slots, refused_spacing,
+           closeness_best, top_sum, worst_window);
+    $display(" asked flight %0d %0d entries %0d %0d", flight_most, flight_least, entries_most, entries_least);
     if (reasons_shown)
       $display("BOUND worst %s", worst_text);
   endtask
