@@ -5,7 +5,7 @@ package mlse_pkg;
 
   // lane resources
   localparam int WINDOWS_IN_FLIGHT = 4;
-  localparam int SETS = 3;
+  localparam int SETS = 5;
   localparam int SLOTS = 26;
   localparam int DECISION_ENTRIES = 25;
 

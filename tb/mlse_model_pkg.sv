@@ -8,7 +8,7 @@ package mlse_model_pkg;
   localparam int SLOTS = 26;
   localparam int LANES = 8;
   localparam int WINDOWS_IN_FLIGHT = 4;
-  localparam int SETS = 3;
+  localparam int SETS = 5;
   localparam int SETS_MAX = 8;
   localparam int DECISION_ENTRIES = 25;
   localparam int ORDER_LIMIT = 40;
