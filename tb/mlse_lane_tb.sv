@@ -662,8 +662,9 @@ module mlse_lane_tb;
         $display("NOTE at most %0d sets held, %0d cycles held back for a set", peak_sets, held_for_set);
         if (peak_sets != SETS)
           fail($sformatf("at most %0d sets held, not %0d", peak_sets, SETS));
-        if (held_for_set == 0)
-          fail("no command waited for a set");
+        // a set for the new window, the three newest and one still writing back: no command waits for one
+        if (held_for_set != 0)
+          fail($sformatf("commands held back %0d cycles for want of a set", held_for_set));
       end
 
       // A window of one onu, a newer window of another taken before the first one's result is in,
