@@ -1,8 +1,8 @@
 #!/bin/bash
 # Usage: tests/study.sh [+OPTION=VALUE ...]
 # The resources of release 1.1 in the reference model. Every map of the study must lose no window at
-# the chosen values, with the faster and the slower merge, and each map in tests/cases/study must lose
-# one with its resource one below. Options such as +windows=3 replace a chosen value and skip the maps
+# the chosen values, with the faster and the slower merge, and each map of tests/cases/study/smaller.txt
+# must lose one with the smaller value that its line gives. Options such as +windows=3 replace a chosen value and skip the maps
 # of tests/cases/study. STUDY_BUILD sets the build folder (build/study), STUDY_JOBS the runs side by
 # side (3). About 10 minutes at 3 jobs, under 1 GB a job.
 set -euo pipefail
@@ -15,7 +15,7 @@ started=$(date +%s)
 
 # the chosen values
 overrides=$#
-chosen="+write_back +windows=4 +sets=3 +slots=26 +entries=25 +places=44"
+chosen="+write_back +windows=4 +sets=5 +slots=26 +entries=25 +places=44"
 for option in "$@"; do
   name=${option%%=*}
   case " $chosen " in
@@ -93,19 +93,19 @@ for file in "$build"/maps/*.txt; do
   done
 done
 
-# Each kept map loses a window with its resource one below the chosen value.
+# Each kept map loses a window with the smaller value of its line.
 if [ "$overrides" = 0 ]; then
-  while read -r map option merge; do
-    value=$(echo "$chosen" | sed -n "s/.*$option=\([0-9]*\).*/\1/p")
-    smaller=$(echo "$chosen" | sed "s/$option=[0-9]*/$option=$((value - 1))/")
+  while read -r map setting merge; do
+    option=${setting%%=*}
+    smaller=$(echo "$chosen" | sed "s/$option=[0-9]*/$setting/")
     [ "$merge" = slow ] && smaller="$smaller +slow_merge"
     log=$build/logs/smaller_$(basename "$map" .map).log
     "$study" "+maps=$map" +timing $smaller > "$log"
     totals=$(grep "^STUDY total maps" "$log" || echo "no totals")
-    echo "$(basename "$map") with $option=$((value - 1)), $merge merge: $totals"
+    echo "$(basename "$map") with $setting, $merge merge: $totals"
     set -- $totals
     [ "${10:-0}" -gt 0 ] || [ "${12:-0}" -gt 0 ] && result=0 || result=1
-    check "$result" "$(basename "$map") loses a window with $option=$((value - 1))"
+    check "$result" "$(basename "$map") loses a window with $setting"
   done < tests/cases/study/smaller.txt
 fi
 
