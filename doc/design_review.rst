@@ -210,10 +210,14 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        coefficient sets, and a lane has two (lengths 2049, 1, 1, 1536, 1025,
        513 and seventeen one-symbol payloads in 50G).
      - serious
-     - Fixed in release 1.1 with the change of RV-1: three sets a lane, each
-       written back and emptied once no window uses it.
-     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map``, no window
-       lost; the same run lost one on the RTL of release 1.0
+     - Fixed in release 1.1 with the change of RV-1: five sets a lane, each
+       written back and emptied once no window uses it. Three sets, the
+       study's first choice, still lost a window on a legal 25G map that a
+       directed search found (``study/sets3_loses``, maps-05); five is the
+       most that a lane can hold, so no window waits for a set.
+     - ``extra:map_file`` on ``tests/cases/review50_new_onus.map`` and
+       ``tests/cases/study/sets3_loses.map``, no window lost; the first lost
+       one on the RTL of release 1.0, the second on the RTL with three sets
    * - RV-4
      - Condition 5 may bind before a lane holds three full windows if the
        decision buffer is sized for fewer entries than they need.
@@ -363,7 +367,7 @@ late full window and two one-symbol windows (condition 3), and RV-3 in 50G,
 when a new ONU in every burst needs a third coefficient set. Their
 ``map_file`` runs failed in release 1.0 and were kept outside the sign-off's
 bench, because a bench run that fails with no mutant on stops the sign-off's
-mutant check (mutants-12). Release 1.1 holds four windows and three sets a
+mutant check (mutants-12). Release 1.1 holds four windows and five sets a
 lane, and both runs pass among the top's extra bench runs.
 
 The order queue holds 48 records (52 places). The review case RV-2 reaches 44

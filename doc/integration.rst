@@ -375,10 +375,10 @@ the top's.
 Bandwidth maps
 --------------
 
-A lane of release 1.1 holds up to four windows in flight and three
+A lane of release 1.1 holds up to four windows in flight and five
 coefficient sets, and writes a set back once no window uses it
 (specification, lane readiness and assignment, and lane resources). The
-reference model loses no window on any map of its study (maps-03), which
+reference model loses no window on any map of its study (maps-03, maps-05), which
 moves every found delimiter up to 8 symbols off its nominal place and crosses
 a frame boundary, and the benches' map runs lose none, among them the design
 review's RV-1 and RV-3 and the long runs of 513- and 1,537-symbol payloads

@@ -255,10 +255,11 @@ A window that no lane can accept is not assigned. It keeps its place in the
 output order with an error mark, the merge emits ``D`` placeholder bits for it
 with status 1, and ``CNT_LOST`` counts it. A window is also not assigned, and
 is dropped without a record, when the order queue is full (see Merge). With
-``W = 4``, three coefficient sets, 25 decision entries and the order queue of
-44 places, no map of the model study loses a window (run record
-maps-03). Section "Lane resources" derives these values from the map
-rules as far as a derivation reaches.
+``W = 4``, five coefficient sets, 25 decision entries and the order queue of
+44 places, no map of the model study loses a window (run records maps-03 and
+maps-05). Section "Lane resources" derives these values from the map rules
+as far as a derivation reaches. Five sets are the most that a lane can hold,
+so condition 6 never holds a window back.
 
 Lane timing
 -----------
@@ -467,12 +468,13 @@ to 64.
    * - 127 : 126
      - zero
 
-Three coefficient sets (sets 0 to 2) hold the live rows. When a command
+Five coefficient sets (sets 0 to 4) hold the live rows. When a command
 arrives in cycle ``ta``, the window uses the set that holds its ONU, which is
 a set with that ONU whose write-back cycle ``B`` is ``ta`` or later.
 Otherwise it takes the lowest-numbered set that is empty by ``ta + 1``, one
 with no row or with ``B`` at most ``ta + 1``, and its row is read as in the
-lane timing. Readiness condition 6 makes sure that one of the two exists. A
+lane timing. Readiness condition 6 makes sure that one of the two exists, and
+with five sets one always does (section Lane resources). A
 set is written back once it is idle, in the cycle that the lane timing gives
 (Set write-back), and is then empty. Since every detector runs at least 13
 cycles, ``B`` is at most two cycles after the last ``E(r)`` of the newest
@@ -581,12 +583,13 @@ cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
 Lane resources
 --------------
 
-A lane holds ``W = 4`` windows in flight, three coefficient sets, 26 sample
+A lane holds ``W = 4`` windows in flight, five coefficient sets, 26 sample
 slots and 25 decision entries, and the order queue 44 places (40 records).
-These are the smallest values with which no map of the model study loses a
-window (run record maps-03). This section derives what the map rules ask of
-each resource, gives the closed bound where the lane timing yields one, and
-names the map of the study that loses a window with one less.
+The sets take the closed bound of the lane timing. The other values are the
+smallest with which no map of the model study loses a window (run records
+maps-03 and maps-05). This section derives what the map rules ask of each
+resource, gives the closed bound where the lane timing yields one, and names
+a map of the study that loses a window with fewer.
 
 Map rules and work
 ~~~~~~~~~~~~~~~~~~
@@ -700,16 +703,20 @@ after ``E(0)`` of the set's newest window. Since the ends of detector 0 in a
 lane lie at least 14 cycles apart, a lane that takes a window holds a set for
 it, one for each of its three newest windows whose detector 0 has not finished,
 and one for at most one window whose detector 0 finished in the last four
-cycles. With a new ONU in every window the closed bound is ``W + 1 = 5``. In
-the worked case above, in 50G, the full window's set is written back only about
-82 cycles after its command, after the third one-symbol window has come, so
-under a strict rotation that lane needs 4 sets. Both figures are above the
-study's 3, and the step that is loose is again the rotation: the lane that
-would need a fourth set refuses (condition 6), and on every map of the study
-another lane takes the window. With eight sets the random and built maps of the
-study reach 5 sets held on one lane (run record maps-04), the closed bound.
-With two sets ``review50_new_onus`` (RV-3, 50G) loses the window of its 23rd
-new ONU. The value 3 rests on the maps drawn.
+cycles. With a new ONU in every window the closed bound is ``W + 1 = 5``, and
+the lane holds five sets, so condition 6 never refuses a window. The lane
+bench's ``sets`` run holds all five, and the random and built maps of the
+study reach 5 sets held on one lane with eight sets (run record maps-04).
+
+Fewer sets rest on the rotation. In the worked case above, in 50G, the full
+window's set is written back only about 82 cycles after its command, after
+the third one-symbol window has come, so under a strict rotation that lane
+needs 4 sets, and a lane that would need more refuses and passes the window
+on. With three sets ``study/sets3_loses`` (25G, 513-symbol payloads of three
+ONUs in turn, then one-symbol payloads and a 1,024-symbol payload of new
+ONUs at the minimum gap) finds every set of every lane held and loses a
+window, in the model and in the design (run record maps-05). With two sets
+``review50_new_onus`` (RV-3, 50G) loses the window of its 23rd new ONU.
 
 Decision entries
 ~~~~~~~~~~~~~~~~
@@ -724,10 +731,12 @@ them, since they wait for windows of other lanes. With 64 entries a lane of
 the study's maps held at most 32 when it took a window (run record
 maps-04). Condition 5 makes a lane refuse
 at 25, and on every map of the study another lane takes the window. With 24
-entries ``study/entries24`` (random map 3275, 50G) loses a window: every odd
-lane holds 17 entries, two full windows and a window of one entry, when a
-full window comes, and every even lane holds all three sets. The value 25,
-three full windows and one of up to 64 symbols, rests on the maps drawn.
+entries and the slower merge ``study/entries24_slow`` (random map 2, 50G)
+loses a window, as do 209 of the study's random and built maps of both modes
+(run record maps-06). With three sets ``study/entries24`` (random map 3275,
+50G) lost one with the faster merge too, since its even lanes then held all
+three sets; with five it loses none. The value 25, three full windows and
+one of up to 64 symbols, rests on the maps drawn.
 
 Order records
 ~~~~~~~~~~~~~

@@ -412,7 +412,7 @@ coefficient registers of the top would, and compares every output of the lane
 with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The model
 follows the specification's lane timing and the lane output timing of the
 interface document. It keeps the input registers, the window records with
-their detector starts and ends, the three coefficient sets with their
+their detector starts and ends, the five coefficient sets with their
 write-backs, the SRAM rows, the decision ring of 25 entries with its head
 bits, the indirect access and the store fill. The entries hold each
 detector's data bits, as in the reference model. It
@@ -481,10 +481,10 @@ commands and the detector starts.
    * - ``sets``
      - two, three and four ONUs in turn, one ONU over eight full windows,
        then two full windows and two one-symbol windows of new ONUs, six
-       times, so that the fourth ONU waits for the set of the first until its
-       last detector has loaded it; reads and writes of idle and live rows
-       before, between and during them; fails unless three sets were held at
-       once and a command waited for a set
+       times, so that the set of the first ONU stays until its last detector
+       has loaded it; reads and writes of idle and live rows before, between
+       and during them; fails unless five sets were held at once, and if a
+       command waited for a set (it waited 460 cycles with three sets)
      - set choice, write-back of idle sets, a set kept while a window uses
        it, accesses to live sets
    * - ``adapt``
@@ -688,10 +688,14 @@ window in release 1.0, in the model and in the design. They are now
 1.0 with the lost-window check (for example ``design: 1 words marked lost on
 legal map 1 of tests/cases/review25_three_in_flight.map``).
 
-The three maps of ``tests/cases/study`` are the study's maps that lose a
-window in the model with one resource one smaller (run record maps-03).
-Every delimiter in them is found 8 symbols late or early, alternately, and
-each crosses a frame boundary. The line runs on through the boundary, the
+The maps ``entries24``, ``places43`` and ``slots25`` of ``tests/cases/study``
+are the study's maps that lose a window in the model with one resource one
+smaller (run record maps-03). Every delimiter in them is found 8 symbols late
+or early, alternately, and each crosses a frame boundary. The map
+``sets3_loses``, found by the directed search of run record maps-05, loses a
+window with three coefficient sets; on the RTL with three sets its run failed
+with ``design: 1 words marked lost on legal map 1 of
+tests/cases/study/sets3_loses.map``, and it passes with five. The line runs on through the boundary, the
 frame sync comes with the word that the map names, and the entries of the
 next frame are sent after it.
 
@@ -751,7 +755,8 @@ release 1.1 throughout.
    * - check
      - failed on
      - first failure
-   * - lane bench with four windows in flight and three sets (all runs)
+   * - lane bench with four windows in flight and three sets (all runs;
+       five sets since the change for ``study/sets3_loses``)
      - release 1.0 lane; every run but ``workload`` and ``rate25`` fails
      - ``in_flight``: the lane's assertion ``window command before the
        detectors of the window three back have finished``; ``sets``,

@@ -805,3 +805,25 @@ count.
      -
      - 6, 7, 16 and 23 proved again on the release 1.1 netlist
      - proofs-03.rst
+   * - maps-05
+     - model, top
+     - directed search for maps that lose a window
+     -
+     -
+     -
+     -
+     -
+     - ``study/sets3_loses`` (25G) loses a window with three sets in the
+       model and in the RTL; none with four or five
+     - maps-05.rst
+   * - maps-06
+     - model
+     - the study again at five sets
+     -
+     -
+     -
+     -
+     -
+     - 0 lost on 19,166 maps; 24 entries lose windows on 209 with the slower
+       merge (``study/entries24_slow``)
+     - maps-06.rst
