@@ -97,6 +97,36 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 buffer_ports
 source flow/common/keep_port_buffers.tcl
 
+# Timing-driven placement can leave a port's one buffer far inside the
+# spine, and the kept port net can then never be split. The buffers of the
+# east and west ports are moved beside their pins, and repair buffers the
+# nets behind them.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set moved_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set pin [$bterm getBBox]
+  if {$net eq "NULL" || ![$net isDoNotTouch]} {
+    continue
+  }
+  if {[$pin xMin] > [$die xMin] && [$pin xMax] < [$die xMax]} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set x [expr {[$pin xMin] > [$die xMin] ? [$core xMax] - [$master getWidth] : [$core xMin]}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + ((([$pin yMin] + [$pin yMax]) / 2 - [$core yMin]) / $row_height) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_port_buffers
+}
+puts "place: $moved_port_buffers port buffers beside their pins"
+
 # Timing repair would merge a clamp into the logic behind it, so the
 # clamps are kept as they are once their outputs have port buffers.
 set kept_clamps 0
