@@ -532,19 +532,20 @@ module mlse_lane_tb;
           add(512 - k, (11 * k) % 48, 41 + k % 2);
         drain();
 
-        // A short window on the third set, whose last detector waits for a full window that
-        // started late, then a new onu whose command arrives after the short window's result
-        // and before its last start. The third set must not be written back before that start.
-        // The full window's data reach its detector 0 just after the window ahead of it ends
-        // there, so its detector 3 starts 16 cycles after its detector 0. Accesses to the short
-        // window's row run back to back around the new command, so that a write-back in another
-        // cycle moves an acknowledge or leaves a write in place.
+        // A short window on the third set, whose last detector waits for a window of 504 symbols
+        // that started late, then a new onu whose command arrives in the cycle in which the short
+        // window's result comes in, two cycles before its last start. At offset 47 the long
+        // window's data reach its detector 0 just after the window ahead of it ends there, so its
+        // detector 3 starts 16 cycles after its detector 0, and its 75 pairs put the short
+        // window's result on a word of 25G. Accesses to the short window's row run back to back
+        // before it. A write to that row then takes the SRAM in the cycle after the command, so
+        // its acknowledge does not wait, and the set's write-back two cycles later replaces it.
         access_gap = 0;
         for (int k = 0; k < 9; k++) begin
           lane_window_c ahead;
           lane_window_c short_window;
           int start;
-          int target;
+          int finish;
           int last;
           start = cycle;
           add(512, (7 * k) % 48, 60);
@@ -554,31 +555,37 @@ module mlse_lane_tb;
           ahead = model.windows[model.windows.size() - 1];
           while (!(cycle + 2 >= model.finish_of(ahead, 0) - 8 && phase % 2 == 1) && cycle - start < 400)
             drive();
-          add(512, 39 + k, 61);
+          add(504, 47, 61);
           add(4, (5 * k) % 48, 62);
           while (model.windows[model.windows.size() - 1].shape.onu != 62 && cycle - start < 400)
             drive();
           short_window = model.windows[model.windows.size() - 1];
-          target = model.finish_of(short_window, 0) + k % 2;
+          finish = model.finish_of(short_window, 0);
           last = 0;
           for (int r = 0; r < 4; r++)
             if (short_window.shape.active[r] && model.start_of(short_window, r) > last)
               last = model.start_of(short_window, r);
-          while (cycle + 2 < target - 20 - k && cycle - start < 600)
+          while (cycle + 2 < finish - 20 - k && cycle - start < 600)
             drive();
           for (int j = 0; j < 12; j++)
             access(j % 3 == 1, 62, j % 2, random_word());
-          while (!(cycle + 2 >= target && phase % 2 == 1) && cycle - start < 600)
+          while (cycle + 3 < finish && cycle - start < 600)
             drive();
-          if (short_window.set == 2 && cycle + 2 < last)
-            between++;
+          access(1, 62, k % 2, random_word());
+          drive();
           add(1, (11 * k) % 48, 63 + k);
+          drive();
+          if (short_window.set == 2 && last_command + 1 == finish && last >= finish + 2)
+            between++;
           drain();
           access(0, 62, 0, 0);
           access(0, 62, 1, 0);
           drain();
         end
-        $display("NOTE %0d new onus arrived after a result on the third set and before its last start", between);
+        $display("NOTE %0d new onus arrived with the result of the third set, two cycles before its last start",
+                 between);
+        if (between == 0)
+          fail("no new onu arrived with the result of the third set before its last start");
       end
 
       // a one-symbol window between full ones, as 512k + 1 payloads leave them, keeps three
