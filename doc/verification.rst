@@ -465,11 +465,12 @@ commands and the detector starts.
      - activity for power, sets replaced at every window
    * - ``rate25``
      - full windows at 25G, ten of one ONU, then eight of two ONUs in turn;
-       then nine times a full window, a full window whose detector 0 starts
-       just after the first one's, a four-symbol window on the third set
-       and a one-symbol window of a new ONU, whose command arrives after
-       the short window's result and before its last detector starts, with
-       accesses to the short window's row back to back around it
+       then nine times a full window, a window of 504 symbols whose detector
+       0 starts just after the first one's, a four-symbol window on the
+       third set and a one-symbol window of a new ONU, whose command arrives
+       with the short window's result, two cycles before its last detector
+       starts, and a write to the short window's row whose SRAM cycle is the
+       cycle after that command; fails unless the case occurred
      - the word rate of 25G, one set over many windows, the write-back of
        a set whose window has not started every detector
    * - ``in_flight``
@@ -736,6 +737,12 @@ run of both benches of the top passes on the RTL of commit 88aa40b
 them, and 28.8 s for the 24 runs of the extra bench, on a shared machine).
 Coverage was not run again.
 
+With the last part of ``rate25`` timed for lane mutant 30 (commit 479b30a,
+the RTL of commit ff471ed), the twelve runs of the lane bench pass in 13.8 s
+in all, built without optimization (``rate25`` 1.2 s of them), and ``signoff
+run signoff/mlse_lane.toml -j 2 --only design,bench`` passes them with
+``rtl_simulation_s`` 2.4 s on its own build. Coverage was not run again.
+
 Checks seen to fail
 -------------------
 
@@ -802,6 +809,17 @@ release 1.1 throughout.
      - mutant 1 of the top's release 1.1 draw, on the check's mutated
        netlist
      - ``word 1 of burst 27 onu 218``, status 0 where the model expects 1
+   * - ``rate25``, a new ONU with the third set's result before its last
+       start
+     - lane mutant 30 of the release 1.1 draw, on the check's mutated
+       netlist
+     - ``coef_ack is 0, model 1`` for the write made in the cycle after
+       the command, then ``coef_rdata`` of the written half read back
+   * - ``rate25``, the count of rounds that reach that case
+     - a draft of the part with the earlier window of 512 symbols at
+       offsets 39 to 47
+     - ``no new onu arrived with the result of the third set before its
+       last start``
    * - ``rail``, the count of bursts cut inside a window
      - a draft of the run with the first loss 4,000 symbols after the first
        burst and 250 between tries, before any window of lanes 4 to 7 is
@@ -922,7 +940,8 @@ mutants (``signoff run signoff/mlse_lane.toml -j 4 --only
 lock,design,bench,coverage,mutants``, folder ``build/fn-lane``, bench of
 commit dcd734a) passes with 86.7% of the 30 mutants drawn over all modules
 and 90.0% of the 20 in control logic caught by the lane bench alone. Its
-survivors are lane 2, 15, 30, 95 and 97. Lane 15 (``drain[8]``, bit 3 of
+survivors are lane 2, 15, 30, 95 and 97, and ``rate25`` now catches lane
+30 (below). Lane 15 (``drain[8]``, bit 3 of
 detector 1's drain counter, stuck at 1) and lane 95 (the drain counter's
 reset value 4) are the changes of lanes 14 and 96 of release 1.0 under the
 numbers of the new draw, and the reason below holds for them. The
@@ -931,20 +950,48 @@ in flight, does not catch them. No proof was made for them.
 
 Lane 30 (``record_starting[2]`` stuck at 1) lets the third set count as
 released in the cycle of a new ONU's command once its window's result is
-in, before the window's last detector has started, so the set is written
-back early and not at its due cycle. The last part of ``rate25`` aims at
-this case. In the run above it never reached it (the bench's note gives 0
-commands in that interval), because it took each window's timing from the
-model before the model had taken the command. With that corrected, the
-part reaches the case in all nine rounds, and ``rate25`` passes on a copy
-of the RTL of 891927f built without optimization. It also passes on a copy
-with ``record_starting[2]`` tied to 1, so lane 30 is not caught and stays
-a listed miss. A display added to that copy shows the mutant writing the
-third set back in the new ONU's command cycle and then skipping the due
-write-back, two cycles later. No access of the part was waiting for the
-SRAM in either cycle, and no write of the part landed between them, so no
-port differed. The lane check with mutants was not run again on the
-corrected part.
+in, before the window's last detector has started. The set is then written
+back in the cycle after that command instead of at its write-back cycle
+``B``, two cycles later, which the mutant skips. The last part of
+``rate25`` makes this case in each of its nine rounds. The short window's
+detector 3 waits for detector 3 of a window of 504 symbols at offset 47,
+which starts 16 cycles after that window's detector 0, so the short window's
+result comes in two cycles before its last start, and with 75 pairs in
+that window the result lands on a cycle with a 25G word. The new ONU's
+command arrives in that cycle. A write to the short window's row is
+requested two cycles before, so it takes the SRAM in the cycle after the
+command. The specification gives it that cycle without a wait and has the
+set's write-back replace it, and the row read back at the end of the round
+is the set's. On the mutant the write waits for the early write-back and
+the row read of the new ONU, and then stays in the row. A draft of the part
+that kept the earlier window of 512 symbols at offsets 39 to 47 brought the
+command a cycle after the result in every round, when the last detector
+starts in the next cycle and the mutant changes nothing, and it failed on
+the part's own count (``no new onu arrived with the result of the third
+set before its last start``).
+
+The bench was built on the check's mutated netlist of commit 891927f (the
+lane's RTL has not changed since), with its cell models and its unmutated
+copy of the lane, as the check's compile command builds it but without C++
+optimization, and ``rate25`` was run with ``+verilator+rand+reset+1``:
+
+::
+
+   +signoff_mutant=30:
+   CHECK FAIL cycle 1862: coef_ack is 0, model 1
+   CHECK FAIL cycle 1864: coef_ack is 1, model 0
+   CHECK FAIL cycle 1898: coef_rdata is 514e479aae1423c4, model 400000
+   BENCH FAIL
+
+   +signoff_mutant=150 (none):
+   NOTE 9 new onus arrived with the result of the third set, two cycles before its last start
+   BENCH PASS
+
+All twelve runs pass on the same build with no mutant selected. Lane 30 is
+therefore caught by ``rate25``, which would make 27 of the 30 mutants drawn
+over all modules caught by the lane bench alone (the check gives lane 23
+to the top's ``coefficients``). The lane check with mutants was not run again
+on this bench, and no other mutant was run on it.
 
 .. list-table::
    :header-rows: 1
@@ -962,8 +1009,10 @@ corrected part.
      - detector 1's drain counter held above 0, or reset to 4
      - The detector's clock gate then stays open longer. Each register
        behind it has its own enable or is a pipeline stage that every run
-       fills before it is read. The specification does not state when a
-       detector's clock stops, so this costs power only.
+       fills before it is read. The specification states clock gating only
+       at each lane's root and gives no port an effect of a detector's
+       clock gate, so no test can be written from it and this costs power
+       only.
    * - lane 97
      - the reset term of the clock gate of sample slot 25
      - The slot's words carry no reset and every word is written before a
