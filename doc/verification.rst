@@ -973,7 +973,9 @@ set before its last start``).
 The bench was built on the check's mutated netlist of commit 891927f (the
 lane's RTL has not changed since), with its cell models and its unmutated
 copy of the lane, as the check's compile command builds it but without C++
-optimization, and ``rate25`` was run with ``+verilator+rand+reset+1``:
+optimization, and ``rate25`` was run with ``+verilator+rand+reset+1`` and
+``+verilator+seed+1`` (seeds 2 and 3 fail on the same first line and pass
+with no mutant):
 
 ::
 
