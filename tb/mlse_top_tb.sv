@@ -17,6 +17,10 @@ module mlse_top_tb;
   localparam int RATE25_BURSTS = 8;
   localparam int CAPACITY_SHORT = 48;
   localparam int CAPACITY_RECORDS = 36;
+  localparam int HELD_LANE = 5;
+  localparam int HELD_ONU = 160;
+  localparam int HELD_SHORT = 30;
+  localparam int HELD_OFFSET = 16;
   localparam int SATURATION_BURSTS = 12;
   localparam int SATURATION_LENGTH = 1025;
   localparam int CLEAN_BURSTS = 18;
@@ -822,6 +826,46 @@ module mlse_top_tb;
     if (env.model.order_peak[0] < CAPACITY_RECORDS)
       env.fail($sformatf("order queue reached only %0d records, the run needs %0d", env.model.order_peak[0],
                          CAPACITY_RECORDS));
+    if (env.model.windows_lost + env.model.windows_dropped > 0)
+      env.fail($sformatf("%0d windows lost and %0d dropped on a legal map", env.model.windows_lost,
+                         env.model.windows_dropped));
+    held_sets();
+  endtask
+
+  // Lane 5 takes the last full window of a long payload, and one-symbol payloads of new ONUs at the
+  // minimum gap then reach it while that window still holds its first set, some of them on their
+  // shorter lane choice. Once its three sets are held, the next new ONU must pass lane 5 by. Only
+  // the rows that lane 5 writes back would show a wrong choice, so its rows of these ONUs are read.
+  task automatic held_sets();
+    int lengths[$];
+    int onus[$];
+    int at;
+    bit [63:0] data;
+    int waits;
+    env.new_frame(700);
+    at = env.first_start();
+
+    // rotation brought to the lane before the long payload's first window
+    for (int k = (LANES + HELD_LANE - env.model.last_lane) % LANES; k > 0; k--)
+      at = env.pack(at, '{1}, '{HELD_ONU + k}, 600);
+    at = env.pack(at, '{DENSE_LENGTH}, '{HELD_ONU});
+
+    // one-symbol payloads, each of a new ONU
+    repeat (HELD_SHORT) begin
+      lengths.push_back(1);
+      onus.push_back(HELD_ONU + 8 + onus.size());
+    end
+    at = env.pack(env.start_at_offset(at, HELD_OFFSET), lengths, onus);
+    env.wait_drained(at / 48 + 600);
+    env.check_plans();
+    env.check_quiet();
+
+    // lane 5's rows of these ONUs
+    for (int half = 0; half < 2; half++) begin
+      env.coef_read(HELD_LANE, HELD_ONU, half, data, 0, waits);
+      foreach (onus[i])
+        env.coef_read(HELD_LANE, onus[i], half, data, 0, waits);
+    end
     if (env.model.windows_lost + env.model.windows_dropped > 0)
       env.fail($sformatf("%0d windows lost and %0d dropped on a legal map", env.model.windows_lost,
                          env.model.windows_dropped));
