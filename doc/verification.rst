@@ -1090,10 +1090,11 @@ and each is proved again on the new netlist in the same scope and by the same
 method (run record proofs-03, ``make mutant-proofs
 MUTANT_PROOFS=checks/mutant_proofs/release-1.1/proofs.txt``). Mutants 6 and
 16 are proved by induction in 790 s and 777 s, and 7 and 23 by latch
-correspondence in 34 s and 12 s. The draw's other survivors, 28, 91 and 99,
-have no proof, and 1 is caught by ``rail``. Each scope is seen to fail on a
-caught mutant of the same draw (13 in the spine, 8 in lane 6, and 104 in
-lane 4, the last by random simulation with lane 4 held out of reset).
+correspondence in 34 s and 12 s. The draw's other survivors, 91 and 99,
+have no proof, 1 is caught by ``rail`` and 28 by ``capacity``. Each scope
+is seen to fail on a caught mutant of the same draw (13 in the spine, 8 in
+lane 6, and 104 in lane 4, the last by random simulation with lane 4 held
+out of reset).
 
 Release 1.1 draw
 ~~~~~~~~~~~~~~~~
@@ -1110,8 +1111,8 @@ Each new check was run once on its mutant. The top bench was built on the
 check's mutated netlist, with its cell models and its unmutated copy of the
 top, as the check's own compile command builds it, and only the affected run
 was made, with ``+signoff_mutant=N`` and with no mutant selected (number
-150). With mutant 1 caught, this draw would count 25 of 30, one short of the
-bar. The whole check was not run again with this bench.
+150). With mutants 1 and 28 caught, this draw would count 26 of 30, which
+meets the bar. The whole check was not run again with this bench.
 
 .. list-table::
    :header-rows: 1
@@ -1134,19 +1135,36 @@ bar. The whole check was not run again with this bench.
      - the set that the distributor's copy gives a window of lane 5 on the
        shorter of its two lane choices: set 0 in place of the lowest empty
        set, when no set holds the window's ONU
-     - Open, no test. The lane itself takes its lowest empty set, so only
-       the copy's record of the sets changes. A copy of the RTL with the
-       change and a print where it acts showed the copy's choice differing
-       in ``workload`` (28 windows), ``coefficients`` (12) and ``offsets``
-       (5), none in ``capacity``, ``map`` and ``rail``, and every one of
-       these runs passing. The copy then counts one set fewer as held than the lane
-       does until the first ONU's set is written back, so an output can
-       change only if lane 5 takes windows of four ONUs that it does not
-       hold, on short choices, before that write-back. The lane then finds
-       no empty set, which the coefficient store's assertion reports on the
-       RTL. No run makes that case. On the mutant, 94 random and crowded 50G
-       maps of up to 25 ONUs, run with the extra bench's ``map_file`` run and
-       not kept, did not catch it.
+     - Caught by the last part of ``capacity``. The mutated netlist changes
+       only the choice among empty sets, so a window of an ONU that a set
+       holds still takes that set. A new ONU on a short choice of lane 5 is
+       recorded in set 0 of the copy, which then loses the ONU that set 0
+       holds until that set is written back. Once two new ONUs, at least one
+       of them on a short choice, have filled the lane's other two sets, the
+       copy still sees an empty set and sends the next new ONU to lane 5, on
+       either choice, when lane 5 comes first in the rotation. The lane puts
+       that window in set 0, and the result of the window that set 0 held is
+       written back to the new ONU's row. The decided bits did not change in
+       any case tried, so only a read of the row shows it. Random maps seldom
+       reach the case, because lane 5 must take three new ONUs while one
+       window holds a set, and the rotation gives it one window in eight.
+
+       The part first sends as many one-symbol payloads as the model's
+       rotation needs for lane 5 to take the last full window of a
+       4,097-symbol payload of ONU 160. It then sends 30 one-symbol payloads
+       of new ONUs at the minimum gap from offset 16 of a word, and reads
+       both halves of lane 5's rows of all 31 ONUs. With mutant 28 selected
+       the run fails on the first read, lane 5's row of ONU 160 (``register
+       0x04c reads 0x00400000, expected 0xdf400fdf``), and on the row of ONU
+       190, which took its place. With no mutant selected it passes. Before
+       the mutated netlist was built, a copy of the RTL with the change was
+       run at payload offsets 0, 4, ..., 44. The case was reached and the run
+       failed at 10 of them. With the short payloads 144 symbols apart, as
+       first tried, the lane found no empty set at 5 offsets and the run
+       still passed. Read from the RTL, the likely reason is that set 0 was
+       released in the cycle after the command, and the coefficient store
+       writes such a set back in the command cycle itself. This was not
+       traced.
    * - 91 (control)
      - lane 5's detector drain counter never counts down
      - No test. As for lanes 14 and 96 above, the detector clock gate then
@@ -1158,6 +1176,10 @@ bar. The whole check was not run again with this bench.
        placement of age 2 has landed, so a placement at age 1 is overwritten
        before it is read. A placement at age 3 or later repeats that of age
        2, because its inputs are written only by the command and at age 1.
+       Every reader of the placed fields in the lane control needs age 3:
+       the detector start, the read port, which loads its slot and offset
+       only at a start, and the check of unread slots. This was read from
+       the RTL, not proved.
    * - 6, 7, 16, 23
      - the changes of release 1.0's mutants 24, 7, 17 and 23 (the early
        test of the delimiter search inverted, lane 4's fill flag held in the
