@@ -343,8 +343,11 @@ Runs
      - a 512-symbol payload followed by 48 one-symbol payloads, then one
        followed by 24 payloads of 16 symbols, then a 4,097-symbol payload
        followed by 48 one-symbol payloads of nine ONUs in turn, all at the
-       minimum gap, 50G; fails if the order queue holds fewer than 36
-       records with the faster merge, or if a window is lost or dropped
+       minimum gap, 50G; then, once the rotation gives lane 5 the last full
+       window of a 4,097-symbol payload, 30 one-symbol payloads of new ONUs
+       at the minimum gap, with lane 5's rows of all 31 ONUs read back;
+       fails if the order queue holds fewer than 36 records with the faster
+       merge, or if a window is lost or dropped
      - decision buffer, order queue of 40 records, coefficient sets
    * - ``scan``
      - main
@@ -603,11 +606,8 @@ The model applies the readiness rule of release 1.1, so a run in which the
 rule itself finds no lane for a window fails its own check whatever the DUT
 does. With the stimulus of the benches the rule loses no window, except in
 ``rail``, where the 50G bursts after the loss of ``vdd_sw_good`` have only
-lanes 0 to 3, and the short bursts of new ONUs behind a long one find no free
-set. The figures below are the model's, from ``tests/bench.sh`` on the RTL of
-commit 3a76489. The model gave the same figures with the RTL of release 1.0 as
-the DUT. The ``rail`` row is from the run with 24 short bursts and the window
-cut, on the RTL of commit 88aa40b.
+lanes 0 to 3. The figures below are the model's, from ``tests/bench.sh`` on
+the RTL of commit f8a4792, with five coefficient sets.
 
 .. list-table::
    :header-rows: 1
@@ -625,12 +625,12 @@ cut, on the RTL of commit 88aa40b.
      - 0
      - 10, 11
    * - ``capacity``
-     - 131
+     - 173
      - 0
      - 37, 42
    * - ``rail``
-     - 108
-     - 11
+     - 112
+     - 7
      - 25, 26
    * - ``odd50``
      - 134
@@ -680,6 +680,14 @@ cut, on the RTL of commit 88aa40b.
      - 80
      - 0
      - 11, 11
+   * - ``sets3_loses`` (25G)
+     - 39
+     - 0
+     - 20, 20
+   * - ``entries24_slow`` (50G)
+     - 160
+     - 0
+     - 20, 22
 
 The review cases RV-1 and RV-3, the runs of 40 payloads of 513 symbols at
 the minimum gap (one ONU, first start at word offset 0 in 50G and 5 in 25G)
