@@ -827,3 +827,24 @@ count.
      - 0 lost on 19,166 maps; 24 entries lose windows on 209 with the slower
        merge (``study/entries24_slow``)
      - maps-06.rst
+   * - synth-03
+     - lane, top
+     - synthesis to GDS, five coefficient sets
+     - +38.0 (lane), +8.6 (top)
+     - 0
+     - +9.6 (lane), +5.8 (top)
+     - 0
+     - 0
+     - 66,605 and 48,327 cells; dies 23,536 and 235,853 um2
+     - synth-03-five-sets.rst
+   * - route-top-16
+     - top
+     - GDS
+     - -12.5, then +8.6
+     - -29.3, then 0
+     - +7.1, then +5.8
+     - 0
+     - 0
+     - each east and west port's buffer moved beside its pin; 39 slew
+       misses to none
+     - route-top-16.rst
