@@ -848,3 +848,14 @@ count.
      - each east and west port's buffer moved beside its pin; 39 slew
        misses to none
      - route-top-16.rst
+   * - signoff-lane-07
+     - lane
+     - whole sign-off, every mode, release 1.1 with five sets
+     - +49.4
+     -
+     - +9.4
+     -
+     - 0
+     - SIGNOFF OPEN on the outline goal alone (pending); 31.70 mW, drop
+       0.242%, mutants 27 of 30 and 18 of 20 by the own bench
+     - signoff-lane-07.rst

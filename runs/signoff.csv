@@ -1,17 +1,17 @@
 name,figure,value
 mlse_lane,bench_cycles,3988
-mlse_lane,cell_area_um2,12686.4
-mlse_lane,core_area_um2,22358
-mlse_lane,die_area_um2,23172.4
+mlse_lane,cell_area_um2,12850.4
+mlse_lane,core_area_um2,22714.7
+mlse_lane,die_area_um2,23535.6
 mlse_lane,excepted_endpoints,0
 mlse_lane,exceptions,3
-mlse_lane,hold_slack_ns,0.008447
+mlse_lane,hold_slack_ns,0.009354
 mlse_lane,period_ns,0.9645
-mlse_lane,power_mw,31.5757
-mlse_lane,setup_slack_ns,0.035029
-mlse_lane,synth_cells,65327
-mlse_lane,timed_endpoints,68350
-mlse_lane,wire_length_um,585515
+mlse_lane,power_mw,31.7008
+mlse_lane,setup_slack_ns,0.049386
+mlse_lane,synth_cells,66603
+mlse_lane,timed_endpoints,69550
+mlse_lane,wire_length_um,607036
 mlse_top,bench_clean_decision_errors,0
 mlse_top,bench_clean_errors_after_first_window,0
 mlse_top,bench_cycles,5545
