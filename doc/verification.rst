@@ -948,7 +948,18 @@ survivor 5 of signoff-top-03 (bit 2 of sample 44 of slot 3 at detector 3's
 read port in lane 7) is caught by the near-tie phase of ``offsets``
 (mutants-06).
 
-On the RTL of release 1.1 (commit 891927f), the lane's function check with
+On the RTL with five coefficient sets (commit a69e0a6), the lane's whole
+run signoff-lane-07 draws 30 mutants afresh. Its lane bench alone catches 27
+of them (90.0%) and 18 of the 20 in control logic (90.0%). The survivors are
+lane 2 and 15, with the reasons below; lane 23 (a case match of detector 1's
+level adaptation) is caught only by the top's ``coefficients`` run, and lane
+20 was proved equivalent by the command and replaced. The control survivors
+96 (bit 2 of the drain counter's reset value) and 98 (the reset term of
+sample slot 25's clock gate) are the changes of lane 95 and 97 of the draw
+with three sets, and the reasons of lanes 14, 96 and 97 below hold for them.
+Lane 30 of the draw with three sets is not in this draw.
+
+On the RTL of release 1.1 with three sets (commit 891927f), the lane's function check with
 mutants (``signoff run signoff/mlse_lane.toml -j 4 --only
 lock,design,bench,coverage,mutants``, folder ``build/fn-lane``, bench of
 commit dcd734a) passes with 86.7% of the 30 mutants drawn over all modules
