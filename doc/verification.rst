@@ -343,8 +343,11 @@ Runs
      - a 512-symbol payload followed by 48 one-symbol payloads, then one
        followed by 24 payloads of 16 symbols, then a 4,097-symbol payload
        followed by 48 one-symbol payloads of nine ONUs in turn, all at the
-       minimum gap, 50G; fails if the order queue holds fewer than 36
-       records with the faster merge, or if a window is lost or dropped
+       minimum gap, 50G; then, once the rotation gives lane 5 the last full
+       window of a 4,097-symbol payload, 30 one-symbol payloads of new ONUs
+       at the minimum gap, with lane 5's rows of all 31 ONUs read back;
+       fails if the order queue holds fewer than 36 records with the faster
+       merge, or if a window is lost or dropped
      - decision buffer, order queue of 40 records, coefficient sets
    * - ``scan``
      - main
@@ -412,7 +415,7 @@ coefficient registers of the top would, and compares every output of the lane
 with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The model
 follows the specification's lane timing and the lane output timing of the
 interface document. It keeps the input registers, the window records with
-their detector starts and ends, the three coefficient sets with their
+their detector starts and ends, the five coefficient sets with their
 write-backs, the SRAM rows, the decision ring of 25 entries with its head
 bits, the indirect access and the store fill. The entries hold each
 detector's data bits, as in the reference model. It
@@ -465,11 +468,12 @@ commands and the detector starts.
      - activity for power, sets replaced at every window
    * - ``rate25``
      - full windows at 25G, ten of one ONU, then eight of two ONUs in turn;
-       then nine times a full window, a full window whose detector 0 starts
-       just after the first one's, a four-symbol window on the third set
-       and a one-symbol window of a new ONU, whose command arrives after
-       the short window's result and before its last detector starts, with
-       accesses to the short window's row back to back around it
+       then nine times a full window, a window of 504 symbols whose detector
+       0 starts just after the first one's, a four-symbol window on the
+       third set and a one-symbol window of a new ONU, whose command arrives
+       with the short window's result, two cycles before its last detector
+       starts, and a write to the short window's row whose SRAM cycle is the
+       cycle after that command; fails unless the case occurred
      - the word rate of 25G, one set over many windows, the write-back of
        a set whose window has not started every detector
    * - ``in_flight``
@@ -481,10 +485,10 @@ commands and the detector starts.
    * - ``sets``
      - two, three and four ONUs in turn, one ONU over eight full windows,
        then two full windows and two one-symbol windows of new ONUs, six
-       times, so that the fourth ONU waits for the set of the first until its
-       last detector has loaded it; reads and writes of idle and live rows
-       before, between and during them; fails unless three sets were held at
-       once and a command waited for a set
+       times, so that the set of the first ONU stays until its last detector
+       has loaded it; reads and writes of idle and live rows before, between
+       and during them; fails unless five sets were held at once, and if a
+       command waited for a set (it waited 460 cycles with three sets)
      - set choice, write-back of idle sets, a set kept while a window uses
        it, accesses to live sets
    * - ``adapt``
@@ -602,11 +606,8 @@ The model applies the readiness rule of release 1.1, so a run in which the
 rule itself finds no lane for a window fails its own check whatever the DUT
 does. With the stimulus of the benches the rule loses no window, except in
 ``rail``, where the 50G bursts after the loss of ``vdd_sw_good`` have only
-lanes 0 to 3, and the short bursts of new ONUs behind a long one find no free
-set. The figures below are the model's, from ``tests/bench.sh`` on the RTL of
-commit 3a76489. The model gave the same figures with the RTL of release 1.0 as
-the DUT. The ``rail`` row is from the run with 24 short bursts and the window
-cut, on the RTL of commit 88aa40b.
+lanes 0 to 3. The figures below are the model's, from ``tests/bench.sh`` on
+the RTL of commit f8a4792, with five coefficient sets.
 
 .. list-table::
    :header-rows: 1
@@ -624,12 +625,12 @@ cut, on the RTL of commit 88aa40b.
      - 0
      - 10, 11
    * - ``capacity``
-     - 131
+     - 173
      - 0
      - 37, 42
    * - ``rail``
-     - 108
-     - 11
+     - 112
+     - 7
      - 25, 26
    * - ``odd50``
      - 134
@@ -679,6 +680,14 @@ cut, on the RTL of commit 88aa40b.
      - 80
      - 0
      - 11, 11
+   * - ``sets3_loses`` (25G)
+     - 39
+     - 0
+     - 20, 20
+   * - ``entries24_slow`` (50G)
+     - 160
+     - 0
+     - 20, 22
 
 The review cases RV-1 and RV-3, the runs of 40 payloads of 513 symbols at
 the minimum gap (one ONU, first start at word offset 0 in 50G and 5 in 25G)
@@ -688,10 +697,14 @@ window in release 1.0, in the model and in the design. They are now
 1.0 with the lost-window check (for example ``design: 1 words marked lost on
 legal map 1 of tests/cases/review25_three_in_flight.map``).
 
-The three maps of ``tests/cases/study`` are the study's maps that lose a
-window in the model with one resource one smaller (run record maps-03).
-Every delimiter in them is found 8 symbols late or early, alternately, and
-each crosses a frame boundary. The line runs on through the boundary, the
+The maps ``entries24``, ``places43`` and ``slots25`` of ``tests/cases/study``
+are the study's maps that lose a window in the model with one resource one
+smaller (run record maps-03). Every delimiter in them is found 8 symbols late
+or early, alternately, and each crosses a frame boundary. The map
+``sets3_loses``, found by the directed search of run record maps-05, loses a
+window with three coefficient sets; on the RTL with three sets its run failed
+with ``design: 1 words marked lost on legal map 1 of
+tests/cases/study/sets3_loses.map``, and it passes with five. The line runs on through the boundary, the
 frame sync comes with the word that the map names, and the entries of the
 next frame are sent after it.
 
@@ -736,6 +749,12 @@ run of both benches of the top passes on the RTL of commit 88aa40b
 them, and 28.8 s for the 24 runs of the extra bench, on a shared machine).
 Coverage was not run again.
 
+With the last part of ``rate25`` timed for lane mutant 30 (commit 479b30a,
+the RTL of commit ff471ed), the twelve runs of the lane bench pass in 13.8 s
+in all, built without optimization (``rate25`` 1.2 s of them), and ``signoff
+run signoff/mlse_lane.toml -j 2 --only design,bench`` passes them with
+``rtl_simulation_s`` 2.4 s on its own build. Coverage was not run again.
+
 Checks seen to fail
 -------------------
 
@@ -751,7 +770,8 @@ release 1.1 throughout.
    * - check
      - failed on
      - first failure
-   * - lane bench with four windows in flight and three sets (all runs)
+   * - lane bench with four windows in flight and three sets (all runs;
+       five sets since the change for ``study/sets3_loses``)
      - release 1.0 lane; every run but ``workload`` and ``rate25`` fails
      - ``in_flight``: the lane's assertion ``window command before the
        detectors of the window three back have finished``; ``sets``,
@@ -802,6 +822,17 @@ release 1.1 throughout.
      - mutant 1 of the top's release 1.1 draw, on the check's mutated
        netlist
      - ``word 1 of burst 27 onu 218``, status 0 where the model expects 1
+   * - ``rate25``, a new ONU with the third set's result before its last
+       start
+     - lane mutant 30 of the release 1.1 draw, on the check's mutated
+       netlist
+     - ``coef_ack is 0, model 1`` for the write made in the cycle after
+       the command, then ``coef_rdata`` of the written half read back
+   * - ``rate25``, the count of rounds that reach that case
+     - a draft of the part with the earlier window of 512 symbols at
+       offsets 39 to 47
+     - ``no new onu arrived with the result of the third set before its
+       last start``
    * - ``rail``, the count of bursts cut inside a window
      - a draft of the run with the first loss 4,000 symbols after the first
        burst and 250 between tries, before any window of lanes 4 to 7 is
@@ -922,7 +953,8 @@ mutants (``signoff run signoff/mlse_lane.toml -j 4 --only
 lock,design,bench,coverage,mutants``, folder ``build/fn-lane``, bench of
 commit dcd734a) passes with 86.7% of the 30 mutants drawn over all modules
 and 90.0% of the 20 in control logic caught by the lane bench alone. Its
-survivors are lane 2, 15, 30, 95 and 97. Lane 15 (``drain[8]``, bit 3 of
+survivors are lane 2, 15, 30, 95 and 97, and ``rate25`` now catches lane
+30 (below). Lane 15 (``drain[8]``, bit 3 of
 detector 1's drain counter, stuck at 1) and lane 95 (the drain counter's
 reset value 4) are the changes of lanes 14 and 96 of release 1.0 under the
 numbers of the new draw, and the reason below holds for them. The
@@ -931,20 +963,50 @@ in flight, does not catch them. No proof was made for them.
 
 Lane 30 (``record_starting[2]`` stuck at 1) lets the third set count as
 released in the cycle of a new ONU's command once its window's result is
-in, before the window's last detector has started, so the set is written
-back early and not at its due cycle. The last part of ``rate25`` aims at
-this case. In the run above it never reached it (the bench's note gives 0
-commands in that interval), because it took each window's timing from the
-model before the model had taken the command. With that corrected, the
-part reaches the case in all nine rounds, and ``rate25`` passes on a copy
-of the RTL of 891927f built without optimization. It also passes on a copy
-with ``record_starting[2]`` tied to 1, so lane 30 is not caught and stays
-a listed miss. A display added to that copy shows the mutant writing the
-third set back in the new ONU's command cycle and then skipping the due
-write-back, two cycles later. No access of the part was waiting for the
-SRAM in either cycle, and no write of the part landed between them, so no
-port differed. The lane check with mutants was not run again on the
-corrected part.
+in, before the window's last detector has started. The set is then written
+back in the cycle after that command instead of at its write-back cycle
+``B``, two cycles later, which the mutant skips. The last part of
+``rate25`` makes this case in each of its nine rounds. The short window's
+detector 3 waits for detector 3 of a window of 504 symbols at offset 47,
+which starts 16 cycles after that window's detector 0, so the short window's
+result comes in two cycles before its last start, and with 75 pairs in
+that window the result lands on a cycle with a 25G word. The new ONU's
+command arrives in that cycle. A write to the short window's row is
+requested two cycles before, so it takes the SRAM in the cycle after the
+command. The specification gives it that cycle without a wait and has the
+set's write-back replace it, and the row read back at the end of the round
+is the set's. On the mutant the write waits for the early write-back and
+the row read of the new ONU, and then stays in the row. A draft of the part
+that kept the earlier window of 512 symbols at offsets 39 to 47 brought the
+command a cycle after the result in every round, when the last detector
+starts in the next cycle and the mutant changes nothing, and it failed on
+the part's own count (``no new onu arrived with the result of the third
+set before its last start``).
+
+The bench was built on the check's mutated netlist of commit 891927f (the
+lane's RTL has not changed since), with its cell models and its unmutated
+copy of the lane, as the check's compile command builds it but without C++
+optimization, and ``rate25`` was run with ``+verilator+rand+reset+1`` and
+``+verilator+seed+1`` (seeds 2 and 3 fail on the same first line and pass
+with no mutant):
+
+::
+
+   +signoff_mutant=30:
+   CHECK FAIL cycle 1862: coef_ack is 0, model 1
+   CHECK FAIL cycle 1864: coef_ack is 1, model 0
+   CHECK FAIL cycle 1898: coef_rdata is 514e479aae1423c4, model 400000
+   BENCH FAIL
+
+   +signoff_mutant=150 (none):
+   NOTE 9 new onus arrived with the result of the third set, two cycles before its last start
+   BENCH PASS
+
+All twelve runs pass on the same build with no mutant selected. Lane 30 is
+therefore caught by ``rate25``, which would make 27 of the 30 mutants drawn
+over all modules caught by the lane bench alone (the check gives lane 23
+to the top's ``coefficients``). The lane check with mutants was not run again
+on this bench, and no other mutant was run on it.
 
 .. list-table::
    :header-rows: 1
@@ -962,8 +1024,10 @@ corrected part.
      - detector 1's drain counter held above 0, or reset to 4
      - The detector's clock gate then stays open longer. Each register
        behind it has its own enable or is a pipeline stage that every run
-       fills before it is read. The specification does not state when a
-       detector's clock stops, so this costs power only.
+       fills before it is read. The specification states clock gating only
+       at each lane's root and gives no port an effect of a detector's
+       clock gate, so no test can be written from it and this costs power
+       only.
    * - lane 97
      - the reset term of the clock gate of sample slot 25
      - The slot's words carry no reset and every word is written before a
@@ -1090,10 +1154,11 @@ and each is proved again on the new netlist in the same scope and by the same
 method (run record proofs-03, ``make mutant-proofs
 MUTANT_PROOFS=checks/mutant_proofs/release-1.1/proofs.txt``). Mutants 6 and
 16 are proved by induction in 790 s and 777 s, and 7 and 23 by latch
-correspondence in 34 s and 12 s. The draw's other survivors, 28, 91 and 99,
-have no proof, and 1 is caught by ``rail``. Each scope is seen to fail on a
-caught mutant of the same draw (13 in the spine, 8 in lane 6, and 104 in
-lane 4, the last by random simulation with lane 4 held out of reset).
+correspondence in 34 s and 12 s. The draw's other survivors, 91 and 99,
+have no proof, 1 is caught by ``rail`` and 28 by ``capacity``. Each scope
+is seen to fail on a caught mutant of the same draw (13 in the spine, 8 in
+lane 6, and 104 in lane 4, the last by random simulation with lane 4 held
+out of reset).
 
 Release 1.1 draw
 ~~~~~~~~~~~~~~~~
@@ -1110,8 +1175,8 @@ Each new check was run once on its mutant. The top bench was built on the
 check's mutated netlist, with its cell models and its unmutated copy of the
 top, as the check's own compile command builds it, and only the affected run
 was made, with ``+signoff_mutant=N`` and with no mutant selected (number
-150). With mutant 1 caught, this draw would count 25 of 30, one short of the
-bar. The whole check was not run again with this bench.
+150). With mutants 1 and 28 caught, this draw would count 26 of 30, which
+meets the bar. The whole check was not run again with this bench.
 
 .. list-table::
    :header-rows: 1
@@ -1134,19 +1199,36 @@ bar. The whole check was not run again with this bench.
      - the set that the distributor's copy gives a window of lane 5 on the
        shorter of its two lane choices: set 0 in place of the lowest empty
        set, when no set holds the window's ONU
-     - Open, no test. The lane itself takes its lowest empty set, so only
-       the copy's record of the sets changes. A copy of the RTL with the
-       change and a print where it acts showed the copy's choice differing
-       in ``workload`` (28 windows), ``coefficients`` (12) and ``offsets``
-       (5), none in ``capacity``, ``map`` and ``rail``, and every one of
-       these runs passing. The copy then counts one set fewer as held than the lane
-       does until the first ONU's set is written back, so an output can
-       change only if lane 5 takes windows of four ONUs that it does not
-       hold, on short choices, before that write-back. The lane then finds
-       no empty set, which the coefficient store's assertion reports on the
-       RTL. No run makes that case. On the mutant, 94 random and crowded 50G
-       maps of up to 25 ONUs, run with the extra bench's ``map_file`` run and
-       not kept, did not catch it.
+     - Caught by the last part of ``capacity``. The mutated netlist changes
+       only the choice among empty sets, so a window of an ONU that a set
+       holds still takes that set. A new ONU on a short choice of lane 5 is
+       recorded in set 0 of the copy, which then loses the ONU that set 0
+       holds until that set is written back. Once two new ONUs, at least one
+       of them on a short choice, have filled the lane's other two sets, the
+       copy still sees an empty set and sends the next new ONU to lane 5, on
+       either choice, when lane 5 comes first in the rotation. The lane puts
+       that window in set 0, and the result of the window that set 0 held is
+       written back to the new ONU's row. The decided bits did not change in
+       any case tried, so only a read of the row shows it. Random maps seldom
+       reach the case, because lane 5 must take three new ONUs while one
+       window holds a set, and the rotation gives it one window in eight.
+
+       The part first sends as many one-symbol payloads as the model's
+       rotation needs for lane 5 to take the last full window of a
+       4,097-symbol payload of ONU 160. It then sends 30 one-symbol payloads
+       of new ONUs at the minimum gap from offset 16 of a word, and reads
+       both halves of lane 5's rows of all 31 ONUs. With mutant 28 selected
+       the run fails on the first read, lane 5's row of ONU 160 (``register
+       0x04c reads 0x00400000, expected 0xdf400fdf``), and on the row of ONU
+       190, which took its place. With no mutant selected it passes. Before
+       the mutated netlist was built, a copy of the RTL with the change was
+       run at payload offsets 0, 4, ..., 44. The case was reached and the run
+       failed at 10 of them. With the short payloads 144 symbols apart, as
+       first tried, the lane found no empty set at 5 offsets and the run
+       still passed. Read from the RTL, the likely reason is that set 0 was
+       released in the cycle after the command, and the coefficient store
+       writes such a set back in the command cycle itself. This was not
+       traced.
    * - 91 (control)
      - lane 5's detector drain counter never counts down
      - No test. As for lanes 14 and 96 above, the detector clock gate then
@@ -1158,6 +1240,10 @@ bar. The whole check was not run again with this bench.
        placement of age 2 has landed, so a placement at age 1 is overwritten
        before it is read. A placement at age 3 or later repeats that of age
        2, because its inputs are written only by the command and at age 1.
+       Every reader of the placed fields in the lane control needs age 3:
+       the detector start, the read port, which loads its slot and offset
+       only at a start, and the check of unread slots. This was read from
+       the RTL, not proved.
    * - 6, 7, 16, 23
      - the changes of release 1.0's mutants 24, 7, 17 and 23 (the early
        test of the delimiter search inverted, lane 4's fill flag held in the

@@ -805,3 +805,46 @@ count.
      -
      - 6, 7, 16 and 23 proved again on the release 1.1 netlist
      - proofs-03.rst
+   * - maps-05
+     - model, top
+     - directed search for maps that lose a window
+     -
+     -
+     -
+     -
+     -
+     - ``study/sets3_loses`` (25G) loses a window with three sets in the
+       model and in the RTL; none with four or five
+     - maps-05.rst
+   * - maps-06
+     - model
+     - the study again at five sets
+     -
+     -
+     -
+     -
+     -
+     - 0 lost on 19,166 maps; 24 entries lose windows on 209 with the slower
+       merge (``study/entries24_slow``)
+     - maps-06.rst
+   * - synth-03
+     - lane, top
+     - synthesis to GDS, five coefficient sets
+     - +38.0 (lane), +8.6 (top)
+     - 0
+     - +9.6 (lane), +5.8 (top)
+     - 0
+     - 0
+     - 66,605 and 48,327 cells; dies 23,536 and 235,853 um2
+     - synth-03-five-sets.rst
+   * - route-top-16
+     - top
+     - GDS
+     - -12.5, then +8.6
+     - -29.3, then 0
+     - +7.1, then +5.8
+     - 0
+     - 0
+     - each east and west port's buffer moved beside its pin; 39 slew
+       misses to none
+     - route-top-16.rst
