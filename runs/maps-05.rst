@@ -1,16 +1,36 @@
-A legal map that three coefficient sets do not hold
-===================================================
+Legal maps that the release 1.1 lane resources do not hold
+==========================================================
 
 The specification derives lower bounds for the lane resources of release 1.1,
 but for the windows in flight, the coefficient sets, the decision entries and
-the order records the chosen values rest on the maps that the model study drew
-(run records maps-03 and maps-04). These runs search the reference model for
-a legal map that loses a window at the chosen values instead of drawing more
-maps at random. The search found one in its second generation: a 25G map on
-which every lane holds three sets when a one-symbol window of a new ONU comes.
-The window is lost with the faster and with the slower merge, in the model and
-in the RTL of release 1.1. Three sets a lane therefore do not hold every legal
-map. The search stopped there.
+the order records the chosen values rested on the maps that the model study
+drew (run records maps-03 and maps-04). These runs search the reference model
+for legal maps that lose or drop a window at the chosen values instead of
+drawing more maps at random.
+
+The first search found ``study/sets3_loses``, a 25G map that loses a window
+with three coefficient sets, and the lane now holds five (run record
+maps-06). With five sets no lane refused a window for a set in any run at
+four windows in flight, but within an hour the search found legal maps that
+defeat every other resource at the chosen values:
+
+- four windows in flight, in both modes with both merges
+  (``study/windows4_loses50``, ``study/windows4_loses25``),
+- 25 decision entries with 26 slots, in 25G with both merges
+  (``study/entries25_slots26_loses``), and with the slower merge alone
+  (``study/entries25_slow_loses``),
+- the order queue of 44 places, in 50G (``study/places44_drops``,
+  ``study/places44_overflows``).
+
+The RTL loses the same window as the model on ``windows4_loses50``,
+``windows4_loses25`` and ``entries25_slots26_loses``, and follows the faster
+merge on ``entries25_slow_loses``. On
+``places44_overflows`` the design decides 13 windows without order room, the
+records of those windows fill all 44 places, and one payload's record is lost,
+so that payload gets no word and the port does not drain. The chosen values
+therefore do not hold every legal map, and neither does the order queue's
+reserve of four places. With four sets ``study/sets4`` loses a window that
+five sets take.
 
 Method
 ------
@@ -23,113 +43,399 @@ A lane that refuses counts 1. A lane that accepts counts ``1 - d/16``, where
 have refused. The mean over the lanes of the mode is the window's closeness, and
 a closeness of 1 is a lost window. For each map it prints the highest
 closeness, the sum of the five highest, the most lanes that refused one window
-(in all and by resource) and the peaks and records of the map study.
+(in all and by resource), the most windows in flight and decision entries that
+a lane, and that the emptiest lane, would hold with the window, and the peaks
+and records of the map study.
 
 ``tests/bound_search.py`` keeps each map as a list of payloads (length, gap
 above the minimum, a new ONU or the ONU of a payload 1 to 9 places before,
 delimiter shift from -8 to 8), the word offset of the first start and the
 frame boundary, placed as ``tests/study_maps.py`` places it or left out. It
-starts from the built patterns of ``tests/study_maps.py --worst`` (long
-payloads followed by one-symbol payloads of new ONUs, runs of ``512k + 1`` and
-``1536k + 1`` symbols, runs of tiny payloads) with shifts of 8 alternately late
-and early. Every generation makes 80 children by changing lengths, gaps,
-ONUs, shifts, the offset or the boundary, by the same change on every
-``p``-th payload, by copying a stretch of payloads over another, and by
-crossing two maps. Each child runs with both merges. Two populations of 30
-keep the children with the highest closeness and the most records with the
-faster merge. The search stops at the first map that loses a window with
-either merge or drops one with the faster merge. ``--reduce`` then drops
-payloads and zeroes shifts one at a time while the map still loses.
+starts from the maps of ``tests/cases`` and ``tests/cases/study`` and from the
+built patterns of ``tests/study_maps.py --worst`` (long payloads followed by
+one-symbol payloads of new ONUs, runs of ``512k + 1`` and ``1536k + 1``
+symbols, runs of tiny payloads) with shifts of 8 alternately late and early.
+Every generation makes 80 children by changing lengths, gaps, ONUs, shifts,
+the offset or the boundary, by the same change on every ``p``-th payload, by
+copying a stretch of payloads over another, and by crossing two maps. Each
+child runs with both merges. Four populations of 30 keep the children with the
+highest closeness, the most records with the faster merge, and the most
+windows in flight and decision entries on the emptiest lane. The search stops
+at the first map that loses a window with either merge or drops one with the
+faster merge, unless told otherwise:
 
-On the first 200 built 50G maps (``tests/study_maps.py --mode 50 --worst``)
-the study top gave the same windows, losses, drops, record peaks and peaks
-of windows in flight, sets and entries as ``tb/mlse_map_study.sv``, map for
-map. It runs a map in about 18 ms, against 7.5 ms for the map study.
+.. list-table::
+   :header-rows: 1
 
-Result
-------
+   * - option
+     - effect
+   * - ``--places 204``
+     - no window is dropped, so the search climbs past the order queue
+   * - ``--faster-only``
+     - a map that loses a window only with the slower merge is kept aside
+   * - ``--attribute NAME``
+     - a loss counts only if one more of the resource removes it
+   * - ``--go-on``
+     - losing maps are counted and left out, and the search runs its time
+   * - ``--reduce MAP``
+     - drops payloads and zeroes shifts while the map still loses (under the
+       same options)
+
+On the first 200 built 50G maps the study top gave the same windows, losses,
+drops and peaks as ``tb/mlse_map_study.sv``, map for map. A map runs in about
+18 ms. Every run below used one process, at most two side by side, built
+once:
 
 .. code-block:: sh
 
-   tests/bound_search.py --mode 25 --out build/bound/search25
-   tests/bound_search.py --mode 25 --reduce build/bound/search25/loss.map --out build/bound/search25
+   tests/bound_search.py --mode 50 --out build/bound/s5/search50 ...
 
-::
+The figures of losing maps come from the map study model that
+``tests/map_study.sh`` builds (``build/bound/work/mlse_map_study +maps=MAP
++timing +write_back +windows=4 +sets=5 +slots=26 +entries=25 +places=44
+[+slow_merge]``).
 
-   gen 0 evaluated 60 minutes 0.1 best lanes 0.9444 records 20 slow drops 0 | ... fast.closeness 0.9688 ... fast.refused 3 ...
-   LOSS gen 1 evaluated 130: fast {'windows': 76, 'lost': 1, ... 'by_sets': 4, ... 'closeness': 1.0, ...} slow {... 'lost': 1, ...}
-   reduced to 27 payloads: lost 1 and 1
+Three coefficient sets
+----------------------
 
-The map found, 59 payloads, is eleven 513-symbol payloads of three ONUs in
-turn followed by a 1,024-symbol payload and eight one-symbol payloads of new
-ONUs, repeated, all at the minimum gap with shifts of 8 alternately late and
-early. The reduced map, ``tests/cases/study/sets3_loses.map``, keeps the
-eleven 513-symbol payloads, five one-symbol payloads, one of 1,024 symbols and
-ten one-symbol payloads of new ONUs, with two shifts (one early, one late).
-It has no frame boundary. The tenth one-symbol window after the long payload
-finds no free set on any of the four lanes:
+At three sets the search stopped in its second generation, after 130 maps:
+
+.. code-block:: sh
+
+   tests/bound_search.py --mode 25 --sets 3 --out build/bound/search25
+   tests/bound_search.py --mode 25 --sets 3 --reduce build/bound/search25/loss.map --out build/bound/search25
+
+``study/sets3_loses`` keeps eleven 513-symbol payloads of three ONUs in turn,
+five one-symbol payloads, one of 1,024 symbols and ten one-symbol payloads of
+new ONUs, at the minimum gap. The tenth one-symbol window after the long
+payload finds no free set on any of the four lanes:
 
 ::
 
    MODEL NOTE cycle 468: no lane for window 0 of onu 18 start 11009 (D 1, o 36, n 2, lane -1, t 466): lane 1: no free set;
      lane 2: no free set; lane 3: fourth newest window running 3 no free set; lane 0: no free set;
 
+It loses one window with both merges and in the RTL of ff471ed (``tests/bench.sh
+sets3_loses``), and none with four sets.
+
+Five coefficient sets
+---------------------
+
+All runs used four windows in flight, five sets, 26 slots and 25 entries, and
+44 places unless the table says otherwise. The first two runs stopped at a
+drop and at a loss with the slower merge. The next two went past the order
+queue and past losses of the slower merge alone, and stopped at losses with
+the faster merge. The last two asked whether five windows in flight hold.
+
+.. code-block:: sh
+
+   tests/bound_search.py --mode 50 --seed 5 --out build/bound/s5/search50 --seeds tests/cases/*.map tests/cases/study/*.map
+   tests/bound_search.py --mode 25 --seed 5 --out build/bound/s5/search25 --seeds ...
+   tests/bound_search.py --mode 50 --seed 6 --places 204 --faster-only --out build/bound/s5/lanes50 --seeds ...
+   tests/bound_search.py --mode 25 --seed 6 --places 204 --faster-only --out build/bound/s5/lanes25 --seeds ...
+   tests/bound_search.py --mode 50 --seed 7 --places 204 --windows 5 --faster-only --minutes 40 --out build/bound/s5/lanes50w5 --seeds ...
+   tests/bound_search.py --mode 25 --seed 7 --places 204 --windows 5 --faster-only --minutes 40 --out build/bound/s5/lanes25w5 --seeds ...
+
 .. list-table::
    :header-rows: 1
 
-   * - ``sets3_loses.map``, 25G, 39 windows
+   * - run
+     - maps
+     - stopped at
+     - kept as
+   * - search50
+     - 131
+     - 7 windows dropped, both merges
+     - ``places44_overflows`` (as found), ``places44_drops`` (reduced)
+   * - search25
+     - 797
+     - 1 lost, slower merge
+     - ``entries25_slow_loses``
+   * - lanes50, 204 places
+     - 568
+     - 1 lost, both merges
+     - ``windows4_loses50``
+   * - lanes25, 204 places
+     - 944
+     - 1 lost, both merges
+     - ``windows4_loses25``
+   * - lanes50w5, 5 windows, 204 places
+     - 12,794
+     - none in 40 minutes
+     -
+   * - lanes25w5, 5 windows, 204 places
+     - 5,296
+     - 1 lost, both merges
+     - ``entries25_slots26_loses``
+
+Each kept map was reduced with ``--reduce`` under the options of its run
+(``--attribute entries`` for ``entries25_slots26_loses``, which was then run
+at four windows in flight), except ``places44_overflows``. The table gives
+each at the chosen values and the smallest change tried that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map (mode, payloads)
      - faster merge
      - slower merge
-   * - chosen values (4 windows, 3 sets, 25 entries, 44 places)
+     - refusing lanes
+     - holds it
+   * - ``windows4_loses50`` (50G, 51)
+     - 1 lost
+     - 1 dropped
+     - seven with the fourth newest window running, one by command spacing
+     - 5 windows in flight; not 26 entries, not 27 slots
+   * - ``windows4_loses25`` (25G, 42)
      - 1 lost
      - 1 lost
-   * - 4 sets, the others chosen
-     - 0 lost (1 doubt)
-     - 0 lost (1 doubt)
-   * - 3 sets, 5 or 8 windows in flight, 64 entries, 204 places (the map as
-       found, 76 windows)
+     - four with the fourth newest window running
+     - 5 windows in flight, or 26 entries
+   * - ``entries25_slots26_loses`` (25G, 16)
      - 1 lost
-     - not run
+     - 1 lost
+     - three by their slots, one holding 18 entries
+     - 26 entries, or 27 slots; not 5 windows in flight
+   * - ``entries25_slow_loses`` (25G, 16)
+     - none (1 doubt)
+     - 1 lost
+     - two by their slots, two holding 18 entries
+     - 26 entries, or 27 slots
+   * - ``places44_drops`` (50G, 53)
+     - 1 dropped (40 records)
+     - 2 dropped
+     - order queue
+     - 48 places
+   * - ``places44_overflows`` (50G, 97)
+     - 7 dropped (40 records)
+     - 13 dropped
+     - order queue
+     - 52 places with the faster merge, 60 with the slower
 
-The figures come from the map study:
-
-.. code-block:: sh
-
-   build/bound/work/mlse_map_study +maps=tests/cases/study/sets3_loses.map +timing +write_back +windows=4 +sets=3 +slots=26 +entries=25 +places=44 [+slow_merge]
-
-where the model was built by ``tests/map_study.sh`` at commit ff471ed. The
-extra bench runs the map on the RTL of the same commit:
-
-.. code-block:: sh
-
-   tests/bench.sh sets3_loses
+``windows4_loses50`` is twenty 1,537-symbol payloads of one ONU, some a few
+symbols above the minimum gap, then one-symbol payloads and a 384-symbol
+payload at the minimum gap. The last one-symbol window finds
 
 ::
 
-   CHECK FAIL cycle 920: model: 1 windows lost and 0 dropped on legal map 1 of tests/cases/study/sets3_loses.map
-   CHECK FAIL cycle 920: design: 1 words marked lost on legal map 1 of tests/cases/study/sets3_loses.map
-   BENCH map 1 of tests/cases/study/sets3_loses.map, 27 payloads in 25G: 39 windows, 1 lost by the model, 1 words marked lost
+   MODEL NOTE cycle 812: no lane for window 0 of onu 1 start 38568 (D 1, o 43, n 2, lane -1, t 811): lane 0: fourth newest
+     window running 5; lane 1: fourth newest window running 1; lane 2: fourth newest window running 12; ... lane 7: command spacing;
 
-The design marks the same window lost as the model, and every word agrees
-with the model.
+``entries25_slots26_loses`` is nine 1,537-symbol payloads of one ONU, two of a
+second, a 513-symbol payload, three one-symbol payloads and a 2,049-symbol
+payload, whose second window is lost:
+
+::
+
+   BOUND worst window 1 of onu 5 start 20305 (D 512, o 44, n 13, lane -1, t 0): lane 0: last slots of detector 0 3;
+     lane 1: first slot of detector 0 5; lane 2: first slot of detector 0 27; lane 3: decision buffer 18 held;
+
+Without a limit on the order queue (204 places) the search reached 67
+records with the faster merge and 70 with the slower in 50G, and 32 and 34 in
+25G, against the 40 that the distributor allows. At five windows in flight
+the search in 50G found no loss in 12,794 maps, with at most seven of the
+eight lanes refusing one window. In 25G it found ``entries25_slots26_loses``,
+which five windows in flight do not hold. In the 25G run at five windows in
+flight three maps lost a window with the slower merge alone.
+
+Four coefficient sets
+---------------------
+
+One run at four sets, the other values chosen, stopped only at a loss that a
+fifth set removes:
+
+.. code-block:: sh
+
+   tests/bound_search.py --mode 25 --sets 4 --attribute sets --minutes 25 --seed 8 --out build/bound/s4/search25 --seeds tests/cases/*.map tests/cases/study/*.map
+   tests/bound_search.py --mode 25 --sets 4 --attribute sets --reduce build/bound/s4/search25/loss.map --out build/bound/s4/reduce25
+
+It stopped in generation 6, after 494 maps. ``study/sets4`` keeps nine
+1,537-symbol payloads of one ONU and then twenty short payloads (1, 16 and 17
+symbols) of new ONUs at the minimum gap. Its last window finds one lane with
+no free set and three with their fourth newest window running:
+
+::
+
+   BOUND worst window 0 of onu 20 start 18449 (D 1, o 36, n 2, lane -1, t 0): lane 0: no free set;
+     lane 1: fourth newest window running 1; lane 2: fourth newest window running 23 no free set;
+     lane 3: fourth newest window running 1 no free set;
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sets4.map``, 25G, 56 windows
+     - faster merge
+     - slower merge
+   * - 3 sets
+     - 3 lost
+     - 3 lost
+   * - 4 sets
+     - 1 lost
+     - 1 lost
+   * - 5 sets
+     - 0 lost
+     - 0 lost
+
+``sets4`` is therefore the map that loses a window with one set fewer than
+the chosen five. Its run of the extra bench passes on the RTL with five sets.
+
+A check with three windows in flight
+------------------------------------
+
+At three windows in flight and five sets, stopping only at a loss that a
+fourth window in flight removes, the search found one in its second
+generation after 123 maps (2 windows lost with both merges, every lane
+refusing by its windows in flight):
+
+.. code-block:: sh
+
+   tests/bound_search.py --mode 25 --windows 3 --attribute windows --minutes 5 --seed 9 --out build/bound/w3/search25
+
+Order records in the design
+---------------------------
+
+``tests/order_probe.sv`` binds a module into ``mlse_top`` that only counts.
+It reads the merge's order queue count (``order_count``), the records on
+their way and in the merge's own registers, and, at each window that the
+distributor decides, whether it had order room and a lane. The benches were
+built with the RTL and the probe, from links in one folder, and run at
+0ee6dc2 (main at 2beacbc merged, five sets in the RTL and the model):
+
+.. code-block:: sh
+
+   mkdir -p build/bound/rtl_probe
+   ln -sf $PWD/rtl/*.sv $PWD/tests/order_probe.sv build/bound/rtl_probe/
+   BENCH_BUILD=build/bound/probe5 BENCH_JOBS=1 BENCH_RTL=build/bound/rtl_probe tests/bench.sh capacity capacity25 MAPS...
+
+where ``MAPS`` are the names of every map of ``tests/cases`` and
+``tests/cases/study``. The bench's model uses the faster merge. The model
+columns are its peaks of records held when a window came, the design columns
+the most records in the order queue when a window was decided, and in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - model, faster
+     - model, slower
+     - design, at a decision
+     - design, queue
+     - design, without room
+     - bench
+   * - ``capacity``
+     - 37
+     - 42
+     - 37
+     - 37
+     - 0
+     - pass (5 doubts)
+   * - ``capacity25``
+     - 16
+     - 17
+     - 14
+     - 15
+     - 0
+     - pass
+   * - ``review50_order_queue``
+     - 30
+     - 33
+     - 28
+     - 29
+     - 0
+     - pass
+   * - ``places43``
+     - 36
+     - 39
+     - 35
+     - 35
+     - 0
+     - pass
+   * - ``windows4_loses50``
+     - 38
+     - 40
+     - 36
+     - 37
+     - 0
+     - fail, 1 lost by both
+   * - ``places44_drops``
+     - 40
+     - 41
+     - 38
+     - 39
+     - 0
+     - fail, dropped by the model only
+   * - ``places44_overflows``
+     - 40
+     - 45
+     - 44
+     - 44
+     - 13
+     - fail, record lost
+   * - the other 21 map runs
+     - 7 to 26
+     - 8 to 28
+     - 6 to 24
+     - 6 to 25
+     - 0
+     - pass, except ``windows4_loses25`` and ``entries25_slots26_loses``
+       (1 lost by both)
+
+In ``capacity`` the design's merge follows the faster merge. Its queue held at
+most 37 records when a window was decided, as the faster merge predicts,
+against 42 with the slower merge, which would have dropped the five windows
+that the model marks doubtful:
+
+::
+
+   MODEL order queue at most 37 records (42 with the slower merge)
+   MODEL doubtful predictions: decision buffer 0, order queue 5, coefficient rows 0
+   PROBE order records queued at most 37, 37 when a window was decided, 40 with the merge's own
+   PROBE windows decided 173, late 0, without order room 0, without a lane 0
+
+The design dropped no window there and assigned all 173. On the map runs the
+design's queue held up to two records fewer at a decision than the faster
+merge predicts, and one or two more once the records in the merge's own
+registers are counted. On ``places44_drops`` this is the difference between
+the model's drop (40 records) and the design's assignment (38), so the bench
+fails on a word without a record and on the lost-window counters, not on a
+drop by the design.
+
+On ``places44_overflows`` the design decides 13 windows without order room.
+Each of them still puts a record into the queue, which is what lets the merge
+mark its words lost, but the four places above the limit take only the
+records on their way. The queue filled all 44 places, a record was not taken,
+and the last payload got no word:
+
+::
+
+   CHECK FAIL cycle 2132: port not drained after 1295 cycles: 0 entries unsent, 1 records open
+   CHECK FAIL cycle 2196: design: 5 words marked lost on legal map 1 of tests/cases/study/places44_overflows.map
+   CHECK FAIL cycle 2285: no output for burst 96 onu 47 start 13495 length 1 (kind 0, 0 of 1 bits seen)
+   PROBE order records queued at most 44, 44 when a window was decided, 47 with the merge's own
+   PROBE windows decided 113, late 0, without order room 13, without a lane 0
+
+The same runs at ff471ed (three sets) gave the same order figures on every
+map that both had, 131 windows in ``capacity``.
 
 Consequences
 ------------
 
-Since every map of ``tests/cases/study`` must lose no window in ``make
-map-condition`` and passes as a ``map_file`` run of the extra bench,
-both now fail on ``sets3_loses`` until the coefficient sets change. The
-closed bound of the specification, ``W + 1 = 5`` sets, is not reached on this
-map, which four sets hold.
+Every map of ``tests/cases/study`` must lose no window in ``make
+map-condition`` and passes as a ``map_file`` run of the extra bench, so both
+fail on ``windows4_loses50``, ``windows4_loses25``,
+``entries25_slots26_loses``, ``places44_drops`` and ``places44_overflows``,
+and ``make map-condition`` on ``entries25_slow_loses`` with the slower merge,
+until the resources change. ``sets4`` loses a window only with four sets and
+passes at five.
 
 Not run
 -------
 
-The search ran in 25G only, for two generations, and stopped at the loss. It
-did not run in 50G, with more sets, or long enough to give margins for the
-windows in flight, the decision entries or the order records. It was not
-shown to find a loss with one resource smaller, since it found one at the
-chosen values. The order records held by the RTL in the top bench's
-``capacity`` run and in the map runs of the extra bench were not measured, so
-which of the model's two merges the design's merge follows there is still
-open.
+The searches ran for minutes, not hours, and most stopped at their first
+loss. No search ran with values above the chosen ones except five windows in
+flight, so which values hold every legal map is not known. ``places44_overflows``
+was not reduced, and no map was reduced against the design. The probe was
+not run on the top bench's other runs or on the extra bench's runs without a
+map file other than ``capacity25``. The design's behaviour when records of
+windows without room meet a full queue was read from its output and from the
+probe, not traced in the RTL beyond ``order_push``.
