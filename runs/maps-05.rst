@@ -83,14 +83,9 @@ faster merge, unless told otherwise:
 
 On the first 200 built 50G maps the study top gave the same windows, losses,
 drops and peaks as ``tb/mlse_map_study.sv``, map for map. A map runs in about
-18 ms. Every run below used one process, at most two side by side, built
-once:
-
-.. code-block:: sh
-
-   tests/bound_search.py --mode 50 --out build/bound/s5/search50 ...
-
-The figures of losing maps come from the map study model that
+18 ms. Each search is one process, and at most two ran side by side. The first
+run builds the study top into its ``--out`` folder, and the later ones took
+it with ``--binary``. The figures of losing maps come from the map study model that
 ``tests/map_study.sh`` builds (``build/bound/work/mlse_map_study +maps=MAP
 +timing +write_back +windows=4 +sets=5 +slots=26 +entries=25 +places=44
 [+slow_merge]``).
@@ -98,7 +93,8 @@ The figures of losing maps come from the map study model that
 Three coefficient sets
 ----------------------
 
-At three sets the search stopped in its second generation, after 130 maps:
+At three sets the search of commit 7fef22e, with two populations, stopped in
+its second generation after 130 maps:
 
 .. code-block:: sh
 
@@ -168,9 +164,10 @@ the faster merge. The last two asked whether five windows in flight hold.
      - 1 lost, both merges
      - ``entries25_slots26_loses``
 
-Each kept map was reduced with ``--reduce`` under the options of its run
-(``--attribute entries`` for ``entries25_slots26_loses``, which was then run
-at four windows in flight), except ``places44_overflows``. The table gives
+Each kept map was reduced with ``--reduce`` under the options of its run,
+except ``places44_overflows``, which is kept as found, and
+``entries25_slots26_loses``, which was found at five windows in flight and
+reduced at four with ``--attribute entries``. The table gives
 each at the chosen values and the smallest change tried that holds it.
 
 .. list-table::
@@ -185,7 +182,8 @@ each at the chosen values and the smallest change tried that holds it.
      - 1 lost
      - 1 dropped
      - seven with the fourth newest window running, one by command spacing
-     - 5 windows in flight; not 26 entries, not 27 slots
+     - 5 windows in flight (the slower merge still drops one at 44 places);
+       not 26 entries, not 27 slots
    * - ``windows4_loses25`` (25G, 42)
      - 1 lost
      - 1 lost
@@ -414,19 +412,20 @@ and the last payload got no word:
    PROBE order records queued at most 44, 44 when a window was decided, 47 with the merge's own
    PROBE windows decided 113, late 0, without order room 13, without a lane 0
 
-The same runs at ff471ed (three sets) gave the same order figures on every
-map that both had, 131 windows in ``capacity``.
+At ff471ed, with three sets and the earlier ``capacity`` run of 131 windows,
+the order figures were the same on every run that both builds had.
 
 Consequences
 ------------
 
-Every map of ``tests/cases/study`` must lose no window in ``make
-map-condition`` and passes as a ``map_file`` run of the extra bench, so both
-fail on ``windows4_loses50``, ``windows4_loses25``,
+Every map of ``tests/cases/study`` must lose no window with either merge in
+``make map-condition`` and pass as a ``map_file`` run of the extra bench.
+``make map-condition`` therefore fails on the six new maps other than
+``sets4``, and the extra bench on ``windows4_loses50``, ``windows4_loses25``,
 ``entries25_slots26_loses``, ``places44_drops`` and ``places44_overflows``,
-and ``make map-condition`` on ``entries25_slow_loses`` with the slower merge,
 until the resources change. ``sets4`` loses a window only with four sets and
-passes at five.
+passes at five, and belongs in ``tests/cases/study/smaller.txt`` with
+``+sets=4``.
 
 Not run
 -------
