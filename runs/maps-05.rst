@@ -11,7 +11,7 @@ drawing more maps at random.
 The first search found ``study/sets3_loses``, a 25G map that loses a window
 with three coefficient sets, and the lane now holds five (run record
 maps-06). With five sets no lane refused a window for a set in any run at
-four windows in flight, but within an hour the search found legal maps that
+four windows in flight, but within minutes the search found legal maps that
 defeat every other resource at the chosen values:
 
 - four windows in flight, in both modes with both merges
@@ -24,10 +24,10 @@ defeat every other resource at the chosen values:
 
 The RTL loses the same window as the model on ``windows4_loses50``,
 ``windows4_loses25`` and ``entries25_slots26_loses``, and follows the faster
-merge on ``entries25_slow_loses``. On
-``places44_overflows`` the design decides 13 windows without order room, the
-records of those windows fill all 44 places, and one payload's record is lost,
-so that payload gets no word and the port does not drain. The chosen values
+merge on ``entries25_slow_loses``. On ``places44_overflows`` the design
+decides 13 windows without order room, the records of those windows fill all
+44 places, and one payload's record is lost, so that payload gets no word and
+the port does not drain. The chosen values
 therefore do not hold every legal map, and neither does the order queue's
 reserve of four places. With four sets ``study/sets4`` loses a window that
 five sets take.
@@ -167,8 +167,8 @@ the faster merge. The last two asked whether five windows in flight hold.
 Each kept map was reduced with ``--reduce`` under the options of its run,
 except ``places44_overflows``, which is kept as found, and
 ``entries25_slots26_loses``, which was found at five windows in flight and
-reduced at four with ``--attribute entries``. The table gives
-each at the chosen values and the smallest change tried that holds it.
+reduced at four with ``--attribute entries``. The table gives each at the
+chosen values and the smallest change tried that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ each at the chosen values and the smallest change tried that holds it.
 
 ``windows4_loses50`` is twenty 1,537-symbol payloads of one ONU, some a few
 symbols above the minimum gap, then one-symbol payloads and a 384-symbol
-payload at the minimum gap. The last one-symbol window finds
+payload at the minimum gap. The last one-symbol window finds no lane:
 
 ::
 
@@ -234,7 +234,76 @@ records with the faster merge and 70 with the slower in 50G, and 32 and 34 in
 the search in 50G found no loss in 12,794 maps, with at most seven of the
 eight lanes refusing one window. In 25G it found ``entries25_slots26_loses``,
 which five windows in flight do not hold. In the 25G run at five windows in
-flight three maps lost a window with the slower merge alone.
+flight three maps lost a window with the slower merge alone. At five windows
+in flight lanes did refuse for a set (up to six of eight in one window in
+50G), as the closed bound of ``W + 1`` sets leads one to expect.
+
+Margins at the chosen values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two last runs at the chosen values went on past every losing map for 48
+minutes, counting them and leaving them out of the populations:
+
+.. code-block:: sh
+
+   tests/bound_search.py --mode 50 --go-on --minutes 48 --seed 10 --out build/bound/margins/search50 --seeds tests/cases/*.map tests/cases/study/*.map
+   tests/bound_search.py --mode 25 --go-on --minutes 48 --seed 10 --out build/bound/margins/search25 --seeds ...
+
+::
+
+   end: evaluated 15354, 500 maps lost a window with either merge or dropped one with the faster merge | fast.dropped 496 fast.mixed 1 slow.mixed 3
+   end: evaluated 28106, 2761 maps lost a window with either merge or dropped one with the faster merge | fast.by_flight 2707 fast.mixed 1 slow.by_flight 2670 slow.mixed 6
+
+A loss is counted under a resource when some window of the map had every lane
+of the mode refusing by it, and as mixed otherwise. In 50G the losses are
+almost all drops by the order queue, and the slower merge dropped a window on
+8,467 of the 15,354 maps. In 25G they are almost all losses by the windows in
+flight. The best figures over all maps of each run, the losing ones included,
+were these (faster merge, then slower where it differs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - chosen value
+     - 50G
+     - 25G
+   * - most lanes refusing one window
+     - all lanes is a loss
+     - 8 of 8
+     - 4 of 4
+   * - most lanes refusing one window by the windows in flight
+     - 4 windows
+     - 7
+     - 4
+   * - windows in flight on the emptiest lane, with the window
+     - at most 4
+     - 4
+     - 5
+   * - most lanes refusing one window for a set
+     - 5 sets
+     - 0
+     - 0
+   * - most sets held on a lane that took a window
+     - 5
+     - 5
+     - 5
+   * - most lanes refusing one window by the decision entries
+     - 25 entries
+     - 5, 6
+     - 3
+   * - entries on the emptiest lane, with the window
+     - at most 25
+     - 22, 24
+     - 24, 25
+   * - most lanes refusing one window by the slots
+     - 26 slots
+     - 6
+     - 3
+   * - most records held when a window came
+     - fewer than 40
+     - 40
+     - 32, 34
 
 Four coefficient sets
 ---------------------
@@ -423,16 +492,26 @@ Every map of ``tests/cases/study`` must lose no window with either merge in
 ``make map-condition`` therefore fails on the six new maps other than
 ``sets4``, and the extra bench on ``windows4_loses50``, ``windows4_loses25``,
 ``entries25_slots26_loses``, ``places44_drops`` and ``places44_overflows``,
-until the resources change. ``sets4`` loses a window only with four sets and
+until the resources change. The check was run once at 0ee6dc2
+(``MAP_CONDITION_BUILD=build/bound/map_condition tests/map_condition.sh``,
+62 s). It passed the random and stress maps and failed the cases:
+
+::
+
+   cases fast STUDY total maps 26 with_loss 5 windows 2329 lost 3 dropped 8 doubts 7
+   cases slow STUDY total maps 26 with_loss 6 windows 2329 lost 3 dropped 16 doubts 10
+
+``sets4`` loses a window only with four sets and
 passes at five, and belongs in ``tests/cases/study/smaller.txt`` with
 ``+sets=4``.
 
 Not run
 -------
 
-The searches ran for minutes, not hours, and most stopped at their first
-loss. No search ran with values above the chosen ones except five windows in
-flight, so which values hold every legal map is not known. ``places44_overflows``
+The searches ran for at most 48 minutes each, and most stopped at their first
+loss. The run at four sets was made in 25G only. No search ran with values
+above the chosen ones except five windows in flight, so which values hold
+every legal map is not known. ``places44_overflows``
 was not reduced, and no map was reduced against the design. The probe was
 not run on the top bench's other runs or on the extra bench's runs without a
 map file other than ``capacity25``. The design's behaviour when records of
