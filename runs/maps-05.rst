@@ -501,9 +501,8 @@ until the resources change. The check was run once at 0ee6dc2
    cases fast STUDY total maps 26 with_loss 5 windows 2329 lost 3 dropped 8 doubts 7
    cases slow STUDY total maps 26 with_loss 6 windows 2329 lost 3 dropped 16 doubts 10
 
-``sets4`` loses a window only with four sets and
-passes at five, and belongs in ``tests/cases/study/smaller.txt`` with
-``+sets=4``.
+``sets4`` loses a window only with four sets and passes at five, and belongs
+in ``tests/cases/study/smaller.txt`` with ``+sets=4``.
 
 Not run
 -------
@@ -511,8 +510,8 @@ Not run
 The searches ran for at most 48 minutes each, and most stopped at their first
 loss. The run at four sets was made in 25G only. No search ran with values
 above the chosen ones except five windows in flight, so which values hold
-every legal map is not known. ``places44_overflows``
-was not reduced, and no map was reduced against the design. The probe was
+every legal map is not known. ``places44_overflows`` was not reduced, and no
+map was reduced against the design. The probe was
 not run on the top bench's other runs or on the extra bench's runs without a
 map file other than ``capacity25``. The design's behaviour when records of
 windows without room meet a full queue was read from its output and from the
