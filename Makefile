@@ -199,6 +199,16 @@ MUTANT_PROOFS ?= checks/mutant_proofs/proofs.txt
 mutant-proofs:
 	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1 $(MUTANT_PROOFS)
 
+# Legal maps that the directed search found losing or dropping a window at
+# the lane resources of release 1.1 (maps-05), run in the extra bench on the
+# RTL. They stay outside the sign-off's bench, since a run that fails with no
+# mutant on stops its mutant check, and this target fails until the
+# resources change.
+MAP_MISSES := windows4_loses50 windows4_loses25 entries25_slots26_loses places44_drops places44_overflows
+.PHONY: map-misses
+map-misses:
+	BENCH_BUILD=build/map_misses tests/bench.sh $(MAP_MISSES)
+
 # the resources of release 1.1 in the reference model (maps-03), about 8 minutes
 .PHONY: study
 study:
@@ -212,11 +222,12 @@ random-start:
 # The whole sign-off of each level, every mode, the lane first, since the
 # top's run reads the lane's verdict from build/signoff.
 .PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
-# The top's run holds about 14 GB and two synthesis sessions of 11 GB each,
-# so it takes six cores. SIGNOFF_FLAGS=--release makes both release runs, and
+# The top's run holds about 15 GB and two synthesis sessions of 14 GB each.
+# At six cores its bench builds came on top of them and the run was stopped
+# for want of memory twice (47.5 GB), so it takes four. SIGNOFF_FLAGS=--release makes both release runs, and
 # SIGNOFF_FLAGS_mlse_lane=--release the lane's alone.
 SIGNOFF_JOBS_mlse_lane ?= 8
-SIGNOFF_JOBS_mlse_top ?= 6
+SIGNOFF_JOBS_mlse_top ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_mlse_lane ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_mlse_top ?= $(SIGNOFF_FLAGS)

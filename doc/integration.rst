@@ -375,19 +375,23 @@ the top's.
 Bandwidth maps
 --------------
 
-A lane of release 1.1 holds up to four windows in flight and five
-coefficient sets, and writes a set back once no window uses it
-(specification, lane readiness and assignment, and lane resources). The
-reference model loses no window on any map of its study (maps-03, maps-05), which
-moves every found delimiter up to 8 symbols off its nominal place and crosses
-a frame boundary, and the benches' map runs lose none, among them the design
+A lane of this tree holds up to four windows in flight and five coefficient
+sets, and writes a set back once no window uses it (specification, lane
+readiness and assignment, and lane resources). The reference model loses no
+window on any map of its study (maps-03, maps-06), which moves every found
+delimiter up to 8 symbols off its nominal place and crosses a frame
+boundary, and the benches' map runs lose none, among them the design
 review's RV-1 and RV-3 and the long runs of 513- and 1,537-symbol payloads
-that lost a window in release 1.0. The MAC's scheduler therefore needs to keep
-only the map rules of the specification, which the block's own scheduler
-checks. Release 1.0 also needed the bandwidth map condition of its
-integration notes (commit 569cb3f); that condition is withdrawn.
-``make map-condition`` now runs the reference model on random, stress and
-case maps and fails on any lost window.
+that lost a window in release 1.0. A directed search of the model (maps-05)
+then built legal maps on which this tree still loses a window through the
+windows in flight, the decision entries or the order queue, and one on which
+the order queue overflows, so that a payload gets no word and the port does
+not drain (``make map-misses``). No condition on the MAC's maps that avoids
+them is stated, and the resources are to change again before release 1.1.
+Release 1.0 needs the bandwidth map condition of its integration notes
+(commit 569cb3f). ``make map-condition`` runs the reference model on random,
+stress and case maps and fails on any lost window; it fails on the maps of
+maps-05.
 
 The map rules also hold across a frame boundary (design review RV-6): the
 last accepted entry stays the previous entry across ``mac_frame_sync``, its

@@ -257,6 +257,7 @@ with status 1, and ``CNT_LOST`` counts it. A window is also not assigned, and
 is dropped without a record, when the order queue is full (see Merge). With
 ``W = 4``, five coefficient sets, 25 decision entries and the order queue of
 44 places, no map of the model study loses a window (run records maps-03 and
+maps-06), but legal maps that a directed search built do (run record
 maps-05). Section "Lane resources" derives these values from the map rules
 as far as a derivation reaches. Five sets are the most that a lane can hold,
 so condition 6 never holds a window back.
@@ -587,7 +588,10 @@ A lane holds ``W = 4`` windows in flight, five coefficient sets, 26 sample
 slots and 25 decision entries, and the order queue 44 places (40 records).
 The sets take the closed bound of the lane timing. The other values are the
 smallest with which no map of the model study loses a window (run records
-maps-03 and maps-05). This section derives what the map rules ask of each
+maps-03 and maps-06), but the directed search of run record maps-05 found
+legal maps that defeat the windows in flight, the decision entries and the
+order queue at these values, so they do not yet meet the goal of no lost
+window. This section derives what the map rules ask of each
 resource, gives the closed bound where the lane timing yields one, and names
 a map of the study that loses a window with fewer.
 
@@ -692,8 +696,16 @@ back, and no bound that counts the rotation is written out. With eight windows
 in flight and the other resources as large, the rotation gave no lane more than
 5 windows in flight on the random and built maps of the study (run record
 maps-04). With ``W = 4`` the lane that would hold a fifth refuses, and on every
-map of the study another lane takes the window. The value 4 therefore rests on
-the maps drawn.
+map of the study another lane takes the window.
+
+The rotation does not save every map. On ``study/windows4_loses50`` (50G)
+seven lanes have their fourth newest window running when a one-symbol window
+comes and the eighth took the window before, and on ``study/windows4_loses25``
+all four lanes do, so the window is lost with both merges, in the model and
+in the design (run record maps-05). ``W = 4`` therefore does not hold every
+legal map. Five windows in flight hold both maps, and a search of 12,794 50G
+maps found none that loses a window through them; in 25G the search found
+``study/entries25_slots26_loses`` at five.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
@@ -716,7 +728,10 @@ on. With three sets ``study/sets3_loses`` (25G, 513-symbol payloads of three
 ONUs in turn, then one-symbol payloads and a 1,024-symbol payload of new
 ONUs at the minimum gap) finds every set of every lane held and loses a
 window, in the model and in the design (run record maps-05). With two sets
-``review50_new_onus`` (RV-3, 50G) loses the window of its 23rd new ONU.
+``review50_new_onus`` (RV-3, 50G) loses the window of its 23rd new ONU, and
+with four ``study/sets4`` (25G) loses one that five sets take. No lane
+refused a window for want of a set on the 43,460 maps that the directed
+search of maps-05 tried at five sets. The bound rises with ``W``.
 
 Decision entries
 ~~~~~~~~~~~~~~~~
@@ -736,7 +751,12 @@ loses a window, as do 209 of the study's random and built maps of both modes
 (run record maps-06). With three sets ``study/entries24`` (random map 3275,
 50G) lost one with the faster merge too, since its even lanes then held all
 three sets; with five it loses none. The value 25, three full windows and
-one of up to 64 symbols, rests on the maps drawn.
+one of up to 64 symbols, does not hold every legal map: on
+``study/entries25_slots26_loses`` (25G) the second window of a 2,049-symbol
+payload finds three lanes with their slots taken and the fourth holding 18
+entries, and is lost with both merges, in the model and in the design (run
+record maps-05). 26 entries or 27 slots hold that map, and five windows in
+flight do not.
 
 Order records
 ~~~~~~~~~~~~~
@@ -764,6 +784,19 @@ while fewer than 40 records are held, and with 43 places (39 records)
 50G, offset 0) drops a window with the slower merge, which holds 39 records
 there. The 40 records rest on the maps drawn, and the 4 places above them
 take the records still on their way.
+
+Neither holds every legal map. On ``study/places44_drops`` (50G, two
+2,049-symbol payloads each followed by one-symbol payloads) the model drops a
+window at 40 records, and without a limit the directed search reached 67
+records with the faster merge and 70 with the slower in 50G (run record
+maps-05). The design's merge frees records as the faster merge does (37
+records in ``capacity``, against 42 with the slower), and its count at a
+decision lies up to two records below the model's. The design also writes a
+record for a window that it decides while the queue holds 40 or more, which
+this section's rule drops without one: on ``study/places44_overflows`` (50G)
+13 such records fill all 44 places, one payload's record is lost, that
+payload gets no word, and the port does not drain. That is a fault of the
+design against this specification.
 
 Power and modes
 ---------------

@@ -713,6 +713,21 @@ records in ``capacity`` and marks five windows as doubtful, where the faster
 merge reaches 37 and the run passes. Which of the two the design's merge
 follows there decides whether a window is dropped.
 
+The maps that the directed search of run record maps-05 built to defeat the
+release 1.1 resources are kept in ``tests/cases/study`` and fail on the RTL
+of commit a69e0a6, so they stay outside the sign-off's bench (a run that
+fails with no mutant on stops its mutant check) and ``make map-misses`` runs
+them in the extra bench. It fails on ``windows4_loses50`` and
+``windows4_loses25`` (``design: 1 words marked lost`` and ``11 words marked
+lost``), ``entries25_slots26_loses`` (``12 words marked lost``),
+``places44_drops`` (``port not drained after 1091 cycles``, the model
+dropping a window that the design takes) and ``places44_overflows`` (words
+of later bursts that do not match the model, once the queue has lost a
+record). They are listed misses until the resources and the order queue
+change. ``entries25_slow_loses`` loses a window with the slower merge only,
+and its run passes on the RTL, which frees records as the faster merge does.
+``sets4`` loses a window with four sets and passes with five.
+
 The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
 short (1 to 192 symbols) and half long (193 to 4,608), with ONUs drawn from

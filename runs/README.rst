@@ -813,8 +813,10 @@ count.
      -
      -
      -
-     - ``study/sets3_loses`` (25G) loses a window with three sets in the
-       model and in the RTL; none with four or five
+     - at five sets, legal maps lose a window through four windows in
+       flight, 25 entries and the order queue, in the model and in the RTL;
+       the queue overflows on ``places44_overflows``; ``sets3_loses`` and
+       ``sets4`` lose one with three and four sets
      - maps-05.rst
    * - maps-06
      - model
