@@ -861,3 +861,26 @@ count.
      - SIGNOFF OPEN on the outline goal alone (pending); 31.70 mW, drop
        0.242%, mutants 27 of 30 and 18 of 20 by the own bench
      - signoff-lane-07.rst
+   * - signoff-top-06
+     - top
+     - whole sign-off, every mode, five sets
+     - +26.5
+     -
+     - +6.7
+     -
+     - 0
+     - SIGNOFF OPEN on mutants (24 of 30), the outline goal and the lane's
+       verdict; drc passes; 281.8 mW, drop 1.197%; two starts at six cores
+       stopped for memory
+     - signoff-top-06.rst
+   * - scripts-05
+     - lane, top
+     - project scripts on the layouts with five sets
+     - +26.1 (flat)
+     -
+     - +6.7 (flat)
+     -
+     -
+     - every script passes: SLVT 8.39%, idle 4.87%, drop at 1.25 x peak
+       1.798%, scan shift through every chain, LMS 8 cycles
+     - scripts-05.rst

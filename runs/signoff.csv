@@ -18,16 +18,16 @@ mlse_top,bench_cycles,5545
 mlse_top,bench_decided_bits_per_cycle,48
 mlse_top,bench_decided_bits_per_cycle_25g,24
 mlse_top,bench_noisy_decision_errors,2092
-mlse_top,cell_area_um2,9502.33
-mlse_top,core_area_um2,24065.9
-mlse_top,die_area_um2,223960
+mlse_top,cell_area_um2,10953.5
+mlse_top,core_area_um2,27367.2
+mlse_top,die_area_um2,235853
 mlse_top,excepted_endpoints,3310
 mlse_top,exceptions,21
-mlse_top,hold_slack_ns,0.005205
+mlse_top,hold_slack_ns,0.006659
 mlse_top,max_delays_ns,0.9645
 mlse_top,period_ns,0.9645
-mlse_top,power_mw,273.013
-mlse_top,setup_slack_ns,0.04402
-mlse_top,synth_cells,41002
-mlse_top,timed_endpoints,90821
-mlse_top,wire_length_um,820312
+mlse_top,power_mw,281.772
+mlse_top,setup_slack_ns,0.02645
+mlse_top,synth_cells,48319
+mlse_top,timed_endpoints,97014
+mlse_top,wire_length_um,925903
