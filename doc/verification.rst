@@ -1181,7 +1181,8 @@ method (run record proofs-03, ``make mutant-proofs
 MUTANT_PROOFS=checks/mutant_proofs/release-1.1/proofs.txt``). Mutants 6 and
 16 are proved by induction in 790 s and 777 s, and 7 and 23 by latch
 correspondence in 34 s and 12 s. The draw's other survivors, 91 and 99,
-have no proof, 1 is caught by ``rail`` and 28 by ``capacity``. Each scope
+have no proof, and 1 and 28 were caught by ``rail`` and ``capacity`` with
+three sets but not with five (below). Each scope
 is seen to fail on a caught mutant of the same draw (13 in the spine, 8 in
 lane 6, and 104 in lane 4, the last by random simulation with lane 4 held
 out of reset).
@@ -1202,7 +1203,16 @@ check's mutated netlist, with its cell models and its unmutated copy of the
 top, as the check's own compile command builds it, and only the affected run
 was made, with ``+signoff_mutant=N`` and with no mutant selected (number
 150). With mutants 1 and 28 caught, this draw would count 26 of 30, which
-meets the bar. The whole check was not run again with this bench.
+meets the bar. Both were shown on the netlist with three coefficient sets.
+
+With five sets (signoff-top-06, commit 2beacbc) the same draw catches 24 of
+30 and 17 of 20 in control logic, and neither new part catches its mutant
+any more. The lane then always finds an empty set, so the wrong set record
+of mutant 28 in the distributor's copy changes no port in ``capacity``. The
+``rail`` run loses 7 windows in place of 11, and none of its lost words
+reaches the seventh granule that mutant 1 changes. Both are survivors again,
+with no test, and control survivor 109 (bit 7 of the distributor's stage-2
+select inverted in the loop that finds a free detector) is new.
 
 .. list-table::
    :header-rows: 1
