@@ -188,10 +188,14 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        flight (bursts (969, 512), (1609, 1), (1738, 513), (2379, 1025),
        (3532, 1), (3661, 2049) and eight one-symbol bursts at the minimum gap).
      - serious
-     - Fixed in release 1.1: a lane holds four windows in flight and three
-       coefficient sets, chosen in the reference model (maps-03).
+     - Fixed for this map: a lane holds four windows in flight, chosen in the
+       reference model (maps-03). Open in general: the directed search of
+       maps-05 built legal maps that four windows in flight lose a window on
+       in both modes, which five hold.
      - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``,
-       no window lost; the same run lost one on the RTL of release 1.0
+       no window lost; the same run lost one on the RTL of release 1.0;
+       ``make map-misses`` on ``windows4_loses50`` and ``windows4_loses25``
+       fails
    * - RV-2
      - The bound of 42 order records was derived for a window that starts at
        once; with 26 slots a full window can wait behind two others in its
@@ -202,9 +206,13 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        loses no window on the case, so release 1.0 kept 52 places. With the
        resources of release 1.1 the release 1.0 cases hold at most 30 records
        with the faster merge and 33 with the slower one (maps-03), and the
-       queue has 44 places (40 records).
+       queue has 44 places (40 records). Open: the directed search of
+       maps-05 built a legal map that drops a window at 40 records, and one
+       on which the design keeps records of windows decided without room,
+       overflows the queue and loses a payload's words.
      - ``extra:map_file`` on ``tests/cases/review50_order_queue.map`` (44
-       records held at most in release 1.0, against 48)
+       records held at most in release 1.0, against 48); ``make
+       map-misses`` on ``places44_drops`` and ``places44_overflows`` fails
    * - RV-3
      - With a new ONU in every burst, three windows in flight need three
        coefficient sets, and a lane has two (lengths 2049, 1, 1, 1536, 1025,
@@ -224,8 +232,11 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
      - note
      - None needed: 24 entries of 64 bits hold three full windows of eight
        entries each, the most that condition 3 lets a lane hold; the
-       reviewed sections lacked the decision buffer's section.
-     - ``capacity``, ``capacity25``
+       reviewed sections lacked the decision buffer's section. Release 1.1
+       has 25 entries, and the directed search of maps-05 built a legal 25G
+       map that loses a window through them and the slots together.
+     - ``capacity``, ``capacity25``; ``make map-misses`` on
+       ``entries25_slots26_loses`` fails
    * - RV-5
      - The datapath truncated the working copy while the result rounded it,
        so the handed-on coefficients stood half an LSB above the values
