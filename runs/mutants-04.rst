@@ -233,8 +233,8 @@ one after the other, with the main bench built by ``tests/bench.sh``, they
 took 28.7 s of processor time against 22.1 s before, on a machine with a load
 of 11 to 16. The added phases take about 1.4 s of that in ``rate25``, 2.2 s
 in ``offsets`` and 3.2 s in ``coefficients``. ``rate25``, ``offsets`` and
-``coefficients`` also pass in the simulator (``poppy sim`` with the kit's
-cell models, ``POPPY_OFF=link``), and so do the other nine runs, with the
+``coefficients`` also pass in the team's simulator, with the kit's cell
+models (its command line is in tools/), and so do the other nine runs, with the
 same figures (``noisy_decision_errors 2092``, ``clean_decision_errors 0``).
 The extra bench still builds and passes ``noisy50``, ``clean50`` and
 ``map50_s1_034``. Gate-level runs of the new phases were not made.
