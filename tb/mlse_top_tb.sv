@@ -834,7 +834,7 @@ module mlse_top_tb;
 
   // Lane 5 takes the last full window of a long payload, and one-symbol payloads of new ONUs at the
   // minimum gap then reach it while that window still holds its first set, some of them on their
-  // shorter lane choice. Once its three sets are held, the next new ONU must pass lane 5 by. Only
+  // shorter lane choice. Once all its sets are held, the next new ONU must pass lane 5 by. Only
   // the rows that lane 5 writes back would show a wrong choice, so its rows of these ONUs are read.
   task automatic held_sets();
     int lengths[$];
