@@ -390,6 +390,7 @@ Runs
        prints ``noisy_decision_errors``
      - equalizer, metrics and LMS of every detector
    * - ``held_write``
+     - extra
      - rows with a gain of 0 written to lane 0 on a clean line: one after
        the ONU's last window, read back as written and used by its next
        window (more than 64 decision errors), and one while a long burst of

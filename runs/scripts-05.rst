@@ -1,5 +1,5 @@
 Project scripts on the layouts with five coefficient sets (scripts-05)
-=====================================================================
+======================================================================
 
 The project's own checks in the clean clone of the whole runs
 (signoff-lane-07 at commit f8a4792, signoff-top-06 at 2beacbc), on the

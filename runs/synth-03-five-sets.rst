@@ -1,5 +1,5 @@
 Release 1.1 with five coefficient sets: counts and outlines
-==========================================================
+===========================================================
 
 Run: ``make lane top`` at commit a69e0a6, the release 1.1 RTL with five
 coefficient sets a lane in place of three (run records maps-05 and maps-06),
