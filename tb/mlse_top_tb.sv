@@ -822,14 +822,15 @@ module mlse_top_tb;
     env.check_quiet();
 
     // The one-symbol payloads behind a full window hold the most records that a legal map can
-    // put in the order queue. Fail if the stimulus no longer reaches that, or if any window is lost.
+    // put in the order queue. Fail if the stimulus no longer reaches that, or if any window of
+    // either part is lost (the model counts over the whole run).
     if (env.model.order_peak[0] < CAPACITY_RECORDS)
       env.fail($sformatf("order queue reached only %0d records, the run needs %0d", env.model.order_peak[0],
                          CAPACITY_RECORDS));
+    held_sets();
     if (env.model.windows_lost + env.model.windows_dropped > 0)
       env.fail($sformatf("%0d windows lost and %0d dropped on a legal map", env.model.windows_lost,
                          env.model.windows_dropped));
-    held_sets();
   endtask
 
   // Lane 5 takes the last full window of a long payload, and one-symbol payloads of new ONUs at the
@@ -866,9 +867,6 @@ module mlse_top_tb;
       foreach (onus[i])
         env.coef_read(HELD_LANE, onus[i], half, data, 0, waits);
     end
-    if (env.model.windows_lost + env.model.windows_dropped > 0)
-      env.fail($sformatf("%0d windows lost and %0d dropped on a legal map", env.model.windows_lost,
-                         env.model.windows_dropped));
   endtask
 
   // scan with VDD_SW on: test mode leaves the rail request and the clamps as software set them,
