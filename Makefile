@@ -224,7 +224,8 @@ random-start:
 .PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
 # The top's run holds about 15 GB and two synthesis sessions of 14 GB each.
 # At six cores its bench builds came on top of them and the run was stopped
-# for want of memory twice (47.5 GB), so it takes four. SIGNOFF_FLAGS=--release makes both release runs, and
+# for want of memory twice (47.5 GB), so it takes four.
+# SIGNOFF_FLAGS=--release makes both release runs, and
 # SIGNOFF_FLAGS_mlse_lane=--release the lane's alone.
 SIGNOFF_JOBS_mlse_lane ?= 8
 SIGNOFF_JOBS_mlse_top ?= 4
