@@ -58,3 +58,7 @@ die's south edge.
 
 The lane was not laid out again. The sign-off run of the top judges the
 routed result (signoff-top-06).
+
+.. image:: pictures/top-final.png
+   :width: 640
+   :alt: routed top with the port buffers beside their pins
