@@ -41,6 +41,7 @@ module mlse_distributor #(
   output logic             record_assigned,
   output logic             record_first,
   output logic             record_last,
+  output logic             drop_event,
 
   output logic [3:0][287:0] column_data,
   output logic [3:0]       column_valid,
@@ -420,14 +421,19 @@ module mlse_distributor #(
   // unusable lane is never ready and holds no window when it becomes usable.
   logic       full_rate;
   logic [7:0] lane_full_rate;
+  logic [7:0][WINDOWS-2:1][3:0] held_full_rate;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full_rate <= 1'b0;
       lane_full_rate <= '0;
+      held_full_rate <= '0;
     end else begin
       full_rate <= mode_50g;
       lane_full_rate <= {8{mode_50g}} & lane_usable;
+      for (int i = 0; i < 8; i++) begin
+        held_full_rate[i] <= {(WINDOWS-2)*4{mode_50g & lane_usable[i]}};
+      end
     end
   end
 
@@ -449,7 +455,29 @@ module mlse_distributor #(
     end
   end
 
-  assign assign_now = decide & ~(current_valid & current_passed) & order_room & chosen_found;
+  // Order room is judged at a burst's first window. A burst that finds none
+  // is dropped whole, without a record. A burst that finds room keeps it to
+  // its end, except that a later window that finds the queue full is dropped
+  // without a record, and its last window then still takes a record as an
+  // unassigned window, so that the merge ends the burst. Above the limit the
+  // queue thus holds at most the records still on their way and one last
+  // record.
+  logic burst_room;
+  logic window_room;
+  logic window_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_room <= 1'b0;
+    end else if (decide & decide_first) begin
+      burst_room <= order_room;
+    end
+  end
+
+  assign window_room = decide_first ? order_room : burst_room & order_room;
+  assign window_record = decide_first ? order_room : burst_room & (order_room | decide_last);
+
+  assign assign_now = decide & ~(current_valid & current_passed) & window_room & chosen_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -563,7 +591,16 @@ module mlse_distributor #(
     if (!rst_n) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= decide;
+      record_valid <= decide & window_record;
+    end
+  end
+
+  // a window dropped without a record, for the lost count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_event <= 1'b0;
+    end else begin
+      drop_event <= decide & ~window_record;
     end
   end
 
@@ -736,14 +773,14 @@ module mlse_distributor #(
   logic [3:0][4:0] stage1_tail_slot;
 
   // the next window's word that lands on a sub-window's first slot is
-  // fw + 26 - n, at most 25 because fw < n
+  // fw + SLOTS - n, at most SLOTS - 1 because fw < n
   always_comb begin
     logic [3:0] spread;
     stage1_count = stage1_params.count_base + 4'(stage1_offset >= stage1_params.count_threshold);
     for (int r = 0; r < 4; r++) begin
       stage1_first_word[r] = stage1_params.first_base[r] + 4'(stage1_offset >= stage1_params.first_threshold[r]);
       stage1_last_word[r] = stage1_params.last_base[r] + 4'(stage1_offset >= stage1_params.last_threshold[r]);
-      stage1_slot[r] = 5'(stage1_first_word[r]) + 5'd26 - 5'(stage1_count);
+      stage1_slot[r] = 5'(stage1_first_word[r]) + 5'(mlse_pkg::SLOTS) - 5'(stage1_count);
       spread = (stage1_last_word[r] > stage1_first_word[r]) ? stage1_last_word[r] - stage1_first_word[r] - 4'd1 : 4'd0;
       stage1_tail_slot[r] = stage1_slot[r] + 5'(spread);
     end
@@ -879,15 +916,15 @@ module mlse_distributor #(
   // window has started and the first result is in
   logic                      stage3_valid;
   logic [7:0]                stage3_select;
-  logic [SET_BITS-1:0]       stage3_set;
+  logic [7:0][SET_BITS-1:0]  stage3_set;
   logic [3:0]                stage3_active;
   logic [3:0][TIME_BITS-1:0] stage3_ready;
   logic [3:0][TIME_BITS-1:0] stage3_finish;
   time_t                     stage3_result;
   time_t                     stage3_late_start;
   time_t                     stage3_latest;
-  time_t                     stage3_set_free;
-  time_t                     stage3_previous_free;
+  time_t                     stage3_free_floor;
+  time_t [7:0]               stage3_set_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -900,7 +937,7 @@ module mlse_distributor #(
   end
 
   always_ff @(posedge clk) begin
-    stage3_set <= stage2_set;
+    stage3_set <= {8{stage2_set}};
     stage3_active <= stage2_active;
     for (int r = 0; r < 4; r++) begin
       stage3_ready[r] <= count_down(stage2_ready[r]);
@@ -912,7 +949,6 @@ module mlse_distributor #(
   always_comb begin
     stage3_late_start = '0;
     stage3_latest = '0;
-    stage3_previous_free = '0;
     for (int r = 0; r < 4; r++) begin
       if (stage3_active[r]) begin
         stage3_latest = larger(stage3_latest, stage3_finish[r]);
@@ -921,17 +957,19 @@ module mlse_distributor #(
         end
       end
     end
-    for (int i = 0; i < 8; i++) begin
-      if (stage3_select[i]) begin
-        stage3_previous_free = set_free_time[i][stage3_set];
-      end
-    end
   end
 
   // A window of the ONU that the set already holds can leave a detector of
   // the window before it to start after its own result; the set then waits
-  // for that start too.
-  assign stage3_set_free = larger(larger(stage3_result, stage3_late_start), count_down(stage3_previous_free));
+  // for that start too. Each lane reads its own set with its own copy of the
+  // set number, to keep the fanout of one copy off this path.
+  assign stage3_free_floor = larger(stage3_result, stage3_late_start);
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stage3_set_free[i] = larger(stage3_free_floor, count_down(set_free_time[i][stage3_set[i]]));
+    end
+  end
 
   // Plan of the next window to be decided, in registers from the state that
   // the burst registers take in this cycle.
@@ -1012,10 +1050,10 @@ module mlse_distributor #(
         for (int r = 3; r >= 0; r--) begin
           slot = ~held_slot_n[i][k][r];
           tail_slot = ~held_tail_slot_n[i][k][r];
-          if (held_lead[i][k][r] > (lane_full_rate[i] ? time_t'(tail_slot) : time_t'({tail_slot, 1'b0}))) begin
+          if (held_lead[i][k][r] > (held_full_rate[i][k][r] ? time_t'(tail_slot) : time_t'({tail_slot, 1'b0}))) begin
             bound = tail_slot;
           end
-          if (held_lead[i][k][r] > (lane_full_rate[i] ? time_t'(slot) : time_t'({slot, 1'b0})) + time_t'(20)) begin
+          if (held_lead[i][k][r] > (held_full_rate[i][k][r] ? time_t'(slot) : time_t'({slot, 1'b0})) + time_t'(20)) begin
             bound = slot;
           end
         end
@@ -1172,7 +1210,7 @@ module mlse_distributor #(
           window_finish[i][0] <= stage3_latest;
           set_pending[i] <= 1'b0;
           for (int k = 0; k < SETS; k++) begin
-            set_free_time[i][k] <= (stage3_set == SET_BITS'(k)) ? stage3_set_free : count_down(set_free_time[i][k]);
+            set_free_time[i][k] <= (stage3_set[i] == SET_BITS'(k)) ? stage3_set_free[i] : count_down(set_free_time[i][k]);
           end
         end else begin
           window_finish[i][0] <= count_down(window_finish[i][0]);

@@ -43,9 +43,11 @@ module mlse_merge (
   output logic            idle
 );
 
-  // The distributor assigns a window only while fewer than ORDER_LIMIT
-  // records are held, and up to three records are on their way behind the
-  // count, so the places above the limit keep every assigned window's record.
+  // The distributor admits a burst, and assigns a window, only while fewer
+  // than ORDER_LIMIT records are held. Up to three records are on their way
+  // behind the count, and an admitted burst that meets a full queue still
+  // writes the record of its last window, so the four places above the limit
+  // keep every record that the distributor writes.
   localparam int ORDER_DEPTH = mlse_pkg::ORDER_PLACES;
   localparam int ORDER_LIMIT = ORDER_DEPTH - 4;
   localparam int ORDER_BITS = $clog2(ORDER_DEPTH + 1);
@@ -120,6 +122,14 @@ module mlse_merge (
   end
 
   assign order_push = in_valid & (order_count < ORDER_BITS'(ORDER_DEPTH));
+
+  // a record that finds no place is lost, and its burst with it
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      assert (order_count < ORDER_BITS'(ORDER_DEPTH))
+        else $error("order queue full: a record of entry %0d is lost", in_entry);
+    end
+  end
 
   // room for a record, from the count of the next cycle so that it leaves a register
   logic [ORDER_BITS-1:0] order_count_next;

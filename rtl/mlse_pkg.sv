@@ -4,12 +4,12 @@ package mlse_pkg;
   localparam int TAPS = 3;
 
   // lane resources
-  localparam int WINDOWS_IN_FLIGHT = 4;
-  localparam int SETS = 5;
-  localparam int SLOTS = 26;
-  localparam int DECISION_ENTRIES = 25;
+  localparam int WINDOWS_IN_FLIGHT = 5;
+  localparam int SETS = 6;
+  localparam int SLOTS = 27;
+  localparam int DECISION_ENTRIES = 26;
 
   // merge order queue, four places kept for records on their way
-  localparam int ORDER_PLACES = 44;
+  localparam int ORDER_PLACES = 100;
 
 endpackage

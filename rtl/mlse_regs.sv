@@ -34,6 +34,7 @@ module mlse_regs #(
   input  logic             reject_event,
   input  logic             miss_event,
   input  logic             lost_event,
+  input  logic             drop_event,
   input  logic             burst_event,
 
   input  logic [7:0]       lane_open,
@@ -316,12 +317,20 @@ module mlse_regs #(
       sticky_rail <= rail_lost_event | (sticky_rail & ~clear_now);
       sticky_reject <= reject_event | (sticky_reject & ~clear_now);
       sticky_miss <= miss_event | (sticky_miss & ~clear_now);
-      sticky_lost <= lost_event | (sticky_lost & ~clear_now);
+      sticky_lost <= lost_event | drop_event | (sticky_lost & ~clear_now);
     end
   end
 
   function automatic logic [15:0] count_up(input logic [15:0] value, input logic event_seen);
     return (event_seen && value != 16'hFFFF) ? value + 16'd1 : value;
+  endfunction
+
+  // a window lost in the merge and one dropped by the distributor can meet in one cycle
+  function automatic logic [15:0] count_up2(input logic [15:0] value, input logic first_seen,
+                                            input logic second_seen);
+    logic [16:0] sum;
+    sum = 17'(value) + 17'(first_seen) + 17'(second_seen);
+    return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -334,7 +343,7 @@ module mlse_regs #(
       count_bursts <= count_up(count_bursts, burst_event);
       count_misses <= count_up(count_misses, miss_event);
       count_rejects <= count_up(count_rejects, reject_event);
-      count_lost <= count_up(count_lost, lost_event);
+      count_lost <= count_up2(count_lost, lost_event, drop_event);
     end
   end
 

@@ -231,6 +231,7 @@ module mlse_top (
 
   logic             burst_event;
   logic             lost_event;
+  logic             drop_event;
   logic             return_active;
   logic             merge_idle;
 
@@ -394,6 +395,7 @@ module mlse_top (
     .record_assigned(record_assigned),
     .record_first   (record_first),
     .record_last    (record_last),
+    .drop_event     (drop_event),
     .column_data    (column_data),
     .column_valid   (column_valid),
     .column_length  (column_length),
@@ -505,6 +507,7 @@ module mlse_top (
     .reject_event     (reject_event),
     .miss_event       (miss_event),
     .lost_event       (lost_event),
+    .drop_event       (drop_event),
     .burst_event      (burst_event),
     .lane_open        (lane_open),
     .coef_request     (lane_coef_request),

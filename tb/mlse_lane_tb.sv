@@ -654,22 +654,23 @@ module mlse_lane_tb;
         access(0, 13, 1, 0);
         drain();
         for (int k = 0; k < 6; k++) begin
-          add(512, (17 * k) % 48, 20 + 4 * k);
-          add(512, (29 * k) % 48, 21 + 4 * k);
-          add(1, (7 * k) % 48, 22 + 4 * k);
-          add(1, (13 * k) % 48, 23 + 4 * k);
+          add(512, (17 * k) % 48, 20 + 5 * k);
+          add(512, (29 * k) % 48, 21 + 5 * k);
+          add(1, (7 * k) % 48, 22 + 5 * k);
+          add(1, (13 * k) % 48, 23 + 5 * k);
+          add(1, (31 * k) % 48, 24 + 5 * k);
         end
         access_gap = 40;
         for (int k = 0; k < 6; k++)
-          access(k % 2, 20 + 4 * k, 0, random_word());
+          access(k % 2, 20 + 5 * k, 0, random_word());
         drain();
         for (int k = 0; k < 6; k++)
-          access(0, 20 + 4 * k, 0, 0);
+          access(0, 20 + 5 * k, 0, 0);
         drain();
         $display("NOTE at most %0d sets held, %0d cycles held back for a set", peak_sets, held_for_set);
         if (peak_sets != SETS)
           fail($sformatf("at most %0d sets held, not %0d", peak_sets, SETS));
-        // a set for the new window, the three newest and one still writing back: no command waits for one
+        // a set for the new window, the four newest and one still writing back: no command waits for one
         if (held_for_set != 0)
           fail($sformatf("commands held back %0d cycles for want of a set", held_for_set));
       end

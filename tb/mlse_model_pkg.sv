@@ -5,13 +5,13 @@ package mlse_model_pkg;
   localparam int CENTRE = (TAPS - 1) / 2;
   localparam int WARMUP = 12;
   localparam int WINDOW = 512;
-  localparam int SLOTS = 26;
+  localparam int SLOTS = 27;
   localparam int LANES = 8;
-  localparam int WINDOWS_IN_FLIGHT = 4;
-  localparam int SETS = 5;
+  localparam int WINDOWS_IN_FLIGHT = 5;
+  localparam int SETS = 6;
   localparam int SETS_MAX = 8;
-  localparam int DECISION_ENTRIES = 25;
-  localparam int ORDER_LIMIT = 40;
+  localparam int DECISION_ENTRIES = 26;
+  localparam int ORDER_LIMIT = 96;
   localparam bit IDLE_WRITE_BACK = 1;
   localparam int DELIMITER = 32;
   localparam int GAP_MIN = 128;
@@ -399,6 +399,7 @@ package mlse_model_pkg;
     int windows_computed;
     bit loose;
     bit shortened;
+    bit admitted;
     bit closed;
     int records;
     bit measured;
@@ -1005,6 +1006,8 @@ package mlse_model_pkg;
       int lanes_in_mode;
       int occupancy;
       int occupancy_pessimistic;
+      bit room;
+      bit last;
       string reason;
       string reasons;
       t = stream_cycle[w.word0];
@@ -1024,7 +1027,15 @@ package mlse_model_pkg;
         order_doubts++;
         note($sformatf("order queue full only with the slower merge for %s", w.describe()));
       end
-      if ((slow_merge ? occupancy_pessimistic : occupancy) >= order_places - 4) begin
+      // A burst is admitted at its first window if the queue has room; a burst
+      // that is not is dropped whole, without records. In an admitted burst a
+      // later window that finds the queue full is dropped without a record,
+      // but the last one still takes a record, unassigned, to end the burst.
+      room = (slow_merge ? occupancy_pessimistic : occupancy) < order_places - 4;
+      last = w.index == w.burst.windows.size() - 1;
+      if (w.index == 0)
+        w.burst.admitted = room;
+      if (w.index == 0 ? !room : !w.burst.admitted || (!room && !last)) begin
         w.dropped = 1;
         count_lost++;
         windows_dropped++;
@@ -1035,8 +1046,22 @@ package mlse_model_pkg;
         return;
       end
 
-      // lanes in rotation
       w.burst.records++;
+      if (!room) begin
+        // the last window of an admitted burst, recorded but not assigned
+        w.lost = 1;
+        w.assigned = 0;
+        count_lost++;
+        windows_dropped++;
+        sticky[ST_WINDOW_LOST] = 1;
+        if (!w.burst.loose)
+          note($sformatf("order queue full, %s recorded as lost to end its burst", w.describe()));
+        compute_queue.push_back(w);
+        time_window(w);
+        return;
+      end
+
+      // lanes in rotation
       for (int i = 1; i <= LANES && chosen < 0; i++) begin
         int candidate;
         bit ready;
