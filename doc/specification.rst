@@ -200,7 +200,7 @@ rotation starts at lane 0.
 The distributor decides from its own copy of each lane's schedule, which
 follows the lane timing below exactly, so no status round trip limits the
 rate. The copy holds a record of each of the lane's ``W`` newest windows
-(``W = 4``): word count, sub-window words, detector starts and ends and
+(``W = 5``): word count, sub-window words, detector starts and ends and
 decision entries, together with each coefficient set's ONU and write-back
 cycle and the entries that the merge has not yet asked for. For a window
 assigned in cycle ``t`` (command in the distributor output register) to lane
@@ -217,7 +217,7 @@ assigned in cycle ``t`` (command in the distributor output register) to lane
 4. No word of the new window overwrites a slot that a detector of one of the
    ``W - 1`` newest windows still reads. For such a window ``h``, let
    ``b(h)`` be the words of the windows assigned to the lane after ``h`` and
-   ``d = 26 - n(h) - b(h)``, so that word ``j`` of the new window lands in
+   ``d = 27 - n(h) - b(h)``, so that word ``j`` of the new window lands in
    the slot of word ``j - d`` of ``h``. For every active detector ``r`` of
    ``h`` with ``lw(r) + d >= 0``, the new words that land in the detector's
    first slot and in its last two slots are ``j0(r) = max(0, fw(r) + d)``
@@ -230,37 +230,39 @@ assigned in cycle ``t`` (command in the distributor output register) to lane
    newer windows have already overwritten its words before word ``-d``, and
    the check starts from the new window's first word. A detector with
    ``lw(r) + d < 0`` has no slot left. The newest window always passes,
-   since its ``d`` is at least 13 and no window spans more than 13 words.
+   since its ``d`` is at least 14 and no window spans more than 13 words.
 5. The decision buffer has room for the window's entries: the entries
    reserved for the lane's windows and not yet asked for by the merge by
-   cycle ``t``, plus the new window's, are at most 25.
+   cycle ``t``, plus the new window's, are at most 26.
 6. A coefficient set holds the window's ONU and has its write-back cycle
    ``B`` at ``ta`` or later, or a set is empty by ``ta + 1``: it holds no
    row, or its ``B`` is at most ``ta + 1`` (see Coefficient store).
 
 The rule follows the slots of the sample buffer, which a lane fills in
-rotation and which holds the words of two full windows. A detector reads its
-slots in order at two samples a cycle, so it leaves every slot but its last
-two at least 20 cycles before it finishes (``(49 - T) / 2`` cycles, rounded
-down, for ``T`` up to 7), and its last two slots when it finishes. Condition
-4 therefore holds a new word back from every slot that a detector of a window
-in flight still has to read, and condition 3 makes sure that the window
-before those has finished. A lane thus holds up to ``W`` windows in flight,
-the new one included, and the newer ones wait for their detectors behind the
-older ones. Including the command latency ``c + 2`` and the word rate in the
-prediction is what lets a lane take its next full window before its
-detectors finish.
+rotation and which holds the words of two full windows and one word more. A
+detector reads its slots in order at two samples a cycle, so it leaves every
+slot but its last two at least 20 cycles before it finishes (``(49 - T) / 2``
+cycles, rounded down, for ``T`` up to 7), and its last two slots when it
+finishes. Condition 4 therefore holds a new word back from every slot that a
+detector of a window in flight still has to read, and condition 3 makes sure
+that the window before those has finished. A lane thus holds up to ``W``
+windows in flight, the new one included, and the newer ones wait for their
+detectors behind the older ones. Including the command latency ``c + 2`` and
+the word rate in the prediction is what lets a lane take its next full window
+before its detectors finish.
 
 A window that no lane can accept is not assigned. It keeps its place in the
 output order with an error mark, the merge emits ``D`` placeholder bits for it
 with status 1, and ``CNT_LOST`` counts it. A window is also not assigned, and
-is dropped without a record, when the order queue is full (see Merge). With
-``W = 4``, five coefficient sets, 25 decision entries and the order queue of
-44 places, no map of the model study loses a window (run records maps-03 and
-maps-06), but legal maps that a directed search built do (run record
-maps-05). Section "Lane resources" derives these values from the map rules
-as far as a derivation reaches. Five sets are the most that a lane can hold,
-so condition 6 never holds a window back.
+is dropped without a record, when the order queue has no room for it or for
+its burst (see Merge). A lane holds ``W = 5`` windows in flight, six
+coefficient sets, 27 sample slots and 26 decision entries, and the order queue
+has 100 places. Section "Lane resources" derives these values from the map
+rules as far as a derivation reaches. The maps on which the directed search of
+run record maps-05 lost or dropped a window at the earlier values lose none at
+these, in the model and in the design, and run record maps-07 repeats the
+search at these values. Six sets are the most that a lane can hold, so
+condition 6 never holds a window back.
 
 Lane timing
 -----------
@@ -268,10 +270,10 @@ Lane timing
 All lane cycles are counted at the lane's input register.
 
 Sample buffer
-  26 word slots, the words of two full windows. Word ``j`` of a window is
-  written at the end of cycle ``a(j)`` into slot ``(base + j) mod 26``. The
-  next window's ``base`` is ``(base + n) mod 26``. After a lane reset
-  ``base`` is 0.
+  27 word slots, the words of two full windows and one word more. Word ``j``
+  of a window is written at the end of cycle ``a(j)`` into slot ``(base + j)
+  mod 27``. The next window's ``base`` is ``(base + n) mod 27``. After a lane
+  reset ``base`` is 0.
 
 Detector start
   Detector ``r`` of a window starts in cycle ``s(r) = max(a(lw(r)) + 1, F(r),
@@ -440,7 +442,7 @@ its own start cycle, so a detector that starts after detector 0 of its own
 window has finished starts from that window's result. The sets, the SRAM
 rows and the coefficient word keep the stored word only.
 
-The load goes through a 3:1 selection of the window's set, which feeds only
+The load goes through a 6:1 selection of the window's set, which feeds only
 the working copy's load register in the detector's start cycle. It lies
 outside the add-compare-select recursion and outside the LMS loop, which
 stays 8 cycles. A set is never loaded in the cycle in which a result is
@@ -469,13 +471,13 @@ to 64.
    * - 127 : 126
      - zero
 
-Five coefficient sets (sets 0 to 4) hold the live rows. When a command
+Six coefficient sets (sets 0 to 5) hold the live rows. When a command
 arrives in cycle ``ta``, the window uses the set that holds its ONU, which is
 a set with that ONU whose write-back cycle ``B`` is ``ta`` or later.
 Otherwise it takes the lowest-numbered set that is empty by ``ta + 1``, one
 with no row or with ``B`` at most ``ta + 1``, and its row is read as in the
 lane timing. Readiness condition 6 makes sure that one of the two exists, and
-with five sets one always does (section Lane resources). A
+with six sets one always does (section Lane resources). A
 set is written back once it is idle, in the cycle that the lane timing gives
 (Set write-back), and is then empty. Since every detector runs at least 13
 cycles, ``B`` is at most two cycles after the last ``E(r)`` of the newest
@@ -516,15 +518,15 @@ with an error response and changes nothing.
 Decision buffer
 ---------------
 
-Each lane holds 25 entries of 64 bits, used as a ring in window order. A
+Each lane holds 26 entries of 64 bits, used as a ring in window order. A
 window stores sub-window ``r`` at window bit ``r * S``, where the stride ``S``
-is 16, 32, 64 or 128 for ``L`` up to 16, 32, 64 or 128. It takes
-``ceil(R * S / 64)`` entries, with ``R`` its number of active sub-windows, so
-a full window takes 8 entries and a window of up to 64 symbols one. The
-entries are reserved when the window is assigned and freed when the merge asks
-for them, so the distributor keeps the count itself (readiness condition 5).
-The 25 entries hold three full windows and one window of up to 64 symbols
-(section Lane resources).
+is 16, 32, 64 or 128 for ``L`` up to 16, 32, 64 or 128. It takes ``ceil(R * S
+/ 64)`` entries, with ``R`` its number of active sub-windows, so a full window
+takes 8 entries, a window of up to 128 symbols two and one of up to 64 symbols
+one. The entries are reserved when the window is assigned and freed when the
+merge asks for them, so the distributor keeps the count itself (readiness
+condition 5). The 26 entries hold three full windows and one window of up to
+128 symbols (section Lane resources).
 
 The entries hold data bits. The head bit of each window is kept beside its
 entries and returned with the window's first entry; the merge does not use it.
@@ -534,10 +536,8 @@ Merge
 
 The distributor writes one record into the order queue for every burst that
 ends as a status word and for every window that it assigns or loses. The
-queue has 44 places, and the distributor assigns a window only while fewer
-than 40 records are held, since up to three records are still on their way
-behind the count. When 40 or more are held, the window is dropped without a
-record, counted in ``CNT_LOST``, and the burst's words are short.
+queue has 100 places, and the distributor has order room while fewer than 96
+records are held.
 
 The merge takes the order queue one record at a time. A status record (missed
 delimiter, rejected entry) becomes one word of count 0. For an assigned window
@@ -554,6 +554,23 @@ Output words
   lost window, 0 otherwise. A word leaves when 48 bits are ready or the burst's
   remaining bits are all in. The MAC takes every word; there is no back
   pressure.
+
+Full order queue
+  Order room is judged at a burst's first window. A burst whose first window
+  finds no room is dropped whole: none of its windows takes a record or a
+  lane, and the MAC gets no word of it. A burst whose first window finds room
+  keeps it to its end, except that a later window that finds no room is
+  dropped without a record, and the burst's words are short by that window's
+  bits. The last window of such a burst still takes a record, as an unassigned
+  window when it finds no room, so that the merge ends the burst with ``D``
+  bits marked lost (status 1). Every dropped window is counted in
+  ``CNT_LOST`` and sets ``STATUS.WINDOW_LOST``.
+
+  The count that the distributor reads lags the queue by up to three records
+  on their way, and above the limit only the last window of the burst in
+  progress writes a record, so the four places above 96 keep every record
+  that the distributor writes. An assertion in the merge fails when a record
+  finds all 100 places taken.
 
 When ``vdd_sw_good`` falls in 50G mode, every window that is assigned to lanes
 4 to 7 and not yet read is treated as lost, and the distributor's copies of
@@ -573,9 +590,13 @@ minimum gap of 128 symbols needs ``48 (P/8 + 12n) / (P + 128)`` lanes in 50G:
 With 26 slots a lane that takes every full window it can takes its second
 full window 3 cycles after the first, its third 72 to 76 cycles later, and
 then one every 77 cycles, at every offset and in both modes, against 85.3
-cycles that the rate allows for eight and four lanes. The slots alone set
-these figures, which the run record maps-01 gives for three windows in
-flight, so a fourth window in flight leaves them as they are.
+cycles that the rate allows for eight and four lanes (run record maps-01,
+three windows in flight). These are the figures of 26 slots and were not
+measured again with 27. The steady rate of one full window every 77 cycles
+is that of detector 0 under the start rule ``G`` (``N0/2 + 1`` cycles a
+window), and the second window's 3 cycles are the command spacing of
+condition 2. Neither depends on the slots, but the time of the third window
+rests on condition 4 and may differ with 27.
 
 The throughput figure counts decided payload bits against the payload's own
 cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
@@ -963,24 +984,25 @@ Numbers the testbench checks
    * - gap, end reference of the previous entry
      - start + length + 128
    * - windows in flight a lane (``W``)
-     - 4, the fourth newest window finished
+     - 5, the fifth newest window finished
    * - sample slots a lane
-     - 26
+     - 27
    * - first-slot lead of a detector (condition 4)
      - 20 cycles
    * - command spacing in a lane
      - at least 3 cycles
    * - decision entries a lane
-     - 25
+     - 26
    * - coefficient sets a lane
-     - 3, lowest-numbered empty set first
+     - 6, lowest-numbered empty set first
    * - write-back cycle of a set
      - ``B = X + 1``, the write-back itself in ``B``, or in ``X`` when a row
        read takes ``B``
    * - row read of a window that takes an empty set
      - cycle ``a(0) + 2``
    * - order queue
-     - 44 places, a window assigned while fewer than 40 records are held
+     - 100 places, order room while fewer than 96 records are held, judged
+       at a burst's first window
 
 Sizes and margins
 -----------------
