@@ -530,11 +530,16 @@ An access to an address that is not listed gets an error response.
      - ``CNT_LOST``
      - RO
      - 0
-     - [15:0] lost windows, saturating
+     - [15:0] lost and dropped windows, saturating
 
 The reset value of ``COEF_DEFAULT`` holds the centre tap at 1.0 (1024 in tap
 ``M``), the other taps at 0, the gain at 1.0 (32) and the levels -32, 0, 0 and
 32. Every register keeps its value through a fabric reset.
+
+``CNT_LOST`` counts every window whose bits leave marked lost (status 1) and
+every window that the distributor drops without a record for a full order
+queue, whether alone or with its whole burst (specification, Merge). A window
+of each kind in one cycle adds two. ``STATUS.WINDOW_LOST`` is set by both.
 
 Requests that meet
 ------------------
@@ -593,8 +598,16 @@ Requests that meet
    * - ``COEF_CTRL`` written during an access still in progress
      - cannot happen, the bus is held until the access ends
    * - windows for one lane
-     - at least three cycles apart at the lane, at most four in flight, by
+     - at least three cycles apart at the lane, at most five in flight, by
        the readiness rule
+   * - a burst and a full order queue
+     - A burst whose first window finds 96 or more records held gives no
+       word at ``mac_dec_*``, and each of its windows counts in
+       ``CNT_LOST``. In a burst whose first window found room, a later
+       window that finds the queue full gives no bits, so the burst carries
+       fewer bits than its payload. Its last window gives its bits marked
+       lost (status 1) if it too finds the queue full, and the burst still
+       ends with ``mac_dec_last``
    * - ``vdd_sw_good`` falling during the 50G entry sequence
      - the wait for power good or the settle time times out, or the loss is
        handled as a rail loss once lanes 4 to 7 are in use
