@@ -375,23 +375,29 @@ the top's.
 Bandwidth maps
 --------------
 
-A lane of this tree holds up to four windows in flight and five coefficient
-sets, and writes a set back once no window uses it (specification, lane
-readiness and assignment, and lane resources). The reference model loses no
-window on any map of its study (maps-03, maps-06), which moves every found
-delimiter up to 8 symbols off its nominal place and crosses a frame
-boundary, and the benches' map runs lose none, among them the design
-review's RV-1 and RV-3 and the long runs of 513- and 1,537-symbol payloads
-that lost a window in release 1.0. A directed search of the model (maps-05)
-then built legal maps on which this tree still loses a window through the
-windows in flight, the decision entries or the order queue, and one on which
-the order queue overflows, so that a payload gets no word and the port does
-not drain (``make map-misses``). No condition on the MAC's maps that avoids
-them is stated, and the resources are to change again before release 1.1.
-Release 1.0 needs the bandwidth map condition of its integration notes
-(commit 569cb3f). ``make map-condition`` runs the reference model on random,
-stress and case maps and fails on any lost window; it fails on the maps of
-maps-05.
+A lane of this tree holds up to five windows in flight, six coefficient sets,
+27 sample slots and 26 decision entries, and writes a set back once no window
+uses it. The order queue has 100 places and admits a burst while fewer than
+96 records are held (specification, lane readiness and assignment, merge, and
+lane resources). The benches' map runs lose no window, among them the design
+review's RV-1 and RV-3, the long runs of 513- and 1,537-symbol payloads that
+lost a window in release 1.0, and the five maps on which a directed search of
+the model (maps-05) lost or dropped a window at the earlier values of four
+windows, 26 slots, 25 entries and 44 places. ``make map-misses`` runs those
+five maps, and each of them passes in the extra bench on this tree. Run record
+maps-07 repeats the search at the values of this tree.
+
+The sets take a closed bound of the lane timing. The windows in flight, the
+slots, the decision entries and the order queue's limit rest on the study and
+the searches, not on a closed bound. A map that fills the order queue loses
+words: a burst whose first window finds no room gives no word at all, and a
+later window of a burst that found room gives no bits, while the burst's last
+window still ends it (interface, requests that meet). Every such window counts
+in ``CNT_LOST``. No condition on the MAC's maps is stated for this tree.
+Release 1.0 needs the bandwidth map condition of its integration notes (commit
+569cb3f). ``make map-condition`` runs the reference model on random, stress
+and case maps and fails on any lost window. The figures of it in the
+verification plan are those of the model at the earlier values.
 
 The map rules also hold across a frame boundary (design review RV-6): the
 last accepted entry stays the previous entry across ``mac_frame_sync``, its
