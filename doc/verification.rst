@@ -51,9 +51,10 @@ Testbench
        cases, from the review table. A burst line may give, after the
        delimiter's distance, a number of data ones that end the payload
    * - ``tests/cases/study/*.map``
-     - maps of ``tests/study_maps.py`` with every delimiter moved 8 symbols
-       late or early and a frame boundary, each of which loses a window in
-       the model with one of the resources of release 1.1 one smaller
+     - maps of ``tests/study_maps.py`` and of the directed search, with
+       delimiters moved up to 8 symbols late or early and frame boundaries,
+       each of which loses or drops a window in the model with one lane
+       resource or the order queue below its value in the RTL
    * - ``tests/map_condition.sh``
      - the reference model alone on random and stress maps of each mode and
        on the map cases, failing on any window lost or dropped
@@ -123,7 +124,7 @@ and indirect reads with the predicted SRAM row.
 
 When the model finds no lane for a window, it prints ``MODEL NOTE`` with the
 window and, for every lane of the mode, each readiness condition that fails
-and by how many cycles (``fourth newest window running`` for condition 3,
+and by how many cycles (``fifth newest window running`` for condition 3,
 ``first slot`` and ``last slots`` of a detector of a window in flight for the
 two checks of condition 4, ``decision buffer`` and ``no free set`` for
 conditions 5 and 6).
@@ -172,10 +173,10 @@ The model takes these readings where the documents leave a choice.
        known, and one for each window that is not dropped, assigned or not,
        from the cycle in which it is given out
    * - a window dropped for a full order queue
-     - the rotation does not move; the burst's later words are checked for
-       their shape only (ONU, first flag, status 0 or 1, no more bits than
-       the payload), and the burst ends at its last word or at the next word
-       with ``mac_dec_first``, since the merge may never see its last window
+     - the rotation does not move; a burst dropped whole is expected to give
+       no word, and the later words of a burst that lost a window this way
+       are checked for their shape only (ONU, first flag, status 0 or 1, no
+       more bits than the payload) up to its last word
    * - status word of a rejected entry or a missed delimiter
      - in the order of the map entries, after the words of the bursts before
        it
@@ -251,7 +252,7 @@ Runs
        gap, two ONUs in turn; prints ``decided_bits_per_cycle_25g``, fails
        below 24; then the map ``map25_s1_295``, which fails as ``map_file``
        does
-     - DR-02, DR-12, the sample buffer of 26 slots
+     - DR-02, DR-12, the sample buffer
    * - ``idle``
      - main
      - port up in 50G, four frames of noise and no entries; no word, counters
@@ -306,7 +307,7 @@ Runs
        line without noise, in which sample 44 of every word decides a bit by
        a margin of 1 LSB (below)
      - DR-01, DR-03, equalizer, metrics and LMS of every detector, the
-       sample buffer of 26 slots and its read ports
+       sample buffer and its read ports
    * - ``coefficients``
      - main
      - reads and writes of rows in all eight busy lanes, at most 24 wait
@@ -348,7 +349,7 @@ Runs
        at the minimum gap, with lane 5's rows of all 31 ONUs read back;
        fails if the order queue holds fewer than 36 records with the faster
        merge, or if a window is lost or dropped
-     - decision buffer, order queue of 40 records, coefficient sets
+     - decision buffer, order queue, coefficient sets
    * - ``scan``
      - main
      - test mode in 50G with the rail on: a 4,097-symbol burst decoded and
@@ -416,8 +417,8 @@ coefficient registers of the top would, and compares every output of the lane
 with the lane model (``tb/mlse_lane_model_pkg.sv``) in every cycle. The model
 follows the specification's lane timing and the lane output timing of the
 interface document. It keeps the input registers, the window records with
-their detector starts and ends, the five coefficient sets with their
-write-backs, the SRAM rows, the decision ring of 25 entries with its head
+their detector starts and ends, the six coefficient sets with their
+write-backs, the SRAM rows, the decision ring of 26 entries with its head
 bits, the indirect access and the store fill. The entries hold each
 detector's data bits, as in the reference model. It
 runs the detectors of ``tb/mlse_model_pkg.sv`` on the words that each window
@@ -431,14 +432,14 @@ random initial values, every run passes from three random starts and from all
 ones (run record mutants-05).
 
 The model takes the resources of release 1.1 from the reference model and
-schedules a lane exactly as its ``schedule`` does. A lane holds up to four
+schedules a lane exactly as its ``schedule`` does. A lane holds up to five
 windows in flight. A window of an ONU that a set holds uses that set, and a
 new ONU takes the lowest empty set, whose row the SRAM returns at ``a(0) +
 2``. A set is written back in the cycle after its last window has started
 every detector and its detector 0 has finished, ``max(last s(r), E(0) + 1) +
 1``, and is empty from then on. Until then it holds its ONU. The readiness
-rule asks for the fourth newest window to have finished, checks the slots of
-the three newest, and asks for a set that holds the ONU or is empty by the
+rule asks for the fifth newest window to have finished, checks the slots of
+the four newest, and asks for a set that holds the ONU or is empty by the
 cycle after the command.
 
 The SRAM cycles follow the interface document: the fill first, then the read
@@ -481,14 +482,14 @@ commands and the detector starts.
      - full windows with a one-symbol window behind each, then full,
        one-symbol and 200-symbol windows of three ONUs, then a full window
        and two one-symbol windows ahead of the next full one; fails unless
-       the rule held a command back and four windows were in flight at once
-     - four windows in flight, conditions 3, 4 and 6
+       the rule held a command back and five windows were in flight at once
+     - five windows in flight, conditions 3, 4 and 6
    * - ``sets``
      - two, three and four ONUs in turn, one ONU over eight full windows,
-       then two full windows and two one-symbol windows of new ONUs, six
+       then two full windows and three one-symbol windows of new ONUs, six
        times, so that the set of the first ONU stays until its last detector
        has loaded it; reads and writes of idle and live rows before, between
-       and during them; fails unless five sets were held at once, and if a
+       and during them; fails unless six sets were held at once, and if a
        command waited for a set (it waited 460 cycles with three sets)
      - set choice, write-back of idle sets, a set kept while a window uses
        it, accesses to live sets
@@ -520,7 +521,7 @@ commands and the detector starts.
    * - ``resets``
      - resets of four and five cycles in traffic, in the fill and after an
        access, with a new ``COEF_DEFAULT``, and a slower merge; then a reset
-       and a lost rail, each with four windows in flight (the lost rail holds
+       and a lost rail, each with five windows in flight (the lost rail holds
        every input low for 40 cycles, as the spine's clamps do, before the
        reset that follows it)
      - the fill, resets in traffic, the first cycles after a reset
@@ -608,7 +609,9 @@ rule itself finds no lane for a window fails its own check whatever the DUT
 does. With the stimulus of the benches the rule loses no window, except in
 ``rail``, where the 50G bursts after the loss of ``vdd_sw_good`` have only
 lanes 0 to 3. The figures below are the model's, from ``tests/bench.sh`` on
-the RTL of commit f8a4792, with five coefficient sets.
+the RTL of commit f8a4792, with four windows in flight, five coefficient sets
+and the order queue of 44 places. They were not tabulated again for the
+resources of commit 83373b0.
 
 .. list-table::
    :header-rows: 1
@@ -709,25 +712,29 @@ tests/cases/study/sets3_loses.map``, and it passes with five. The line runs on t
 frame sync comes with the word that the map names, and the entries of the
 next frame are sent after it.
 
-The order queue holds 40 records (44 places). The slower merge reaches 42
-records in ``capacity`` and marks five windows as doubtful, where the faster
-merge reaches 37 and the run passes. Which of the two the design's merge
-follows there decides whether a window is dropped.
+With 44 places (40 records) the slower merge reached 42 records in
+``capacity`` and marked five windows as doubtful, where the faster merge
+reached 37, so the choice between the two merges decided whether a window
+was dropped. The order queue now admits a burst while fewer than 96 records
+are held, far above every figure of the table, and the model's logs of the
+runs on commit 83373b0 hold no note of a full order queue.
 
 The maps that the directed search of run record maps-05 built to defeat the
-release 1.1 resources are kept in ``tests/cases/study`` and fail on the RTL
-of commit a69e0a6, so they stay outside the sign-off's bench (a run that
-fails with no mutant on stops its mutant check) and ``make map-misses`` runs
-them in the extra bench. It fails on ``windows4_loses50`` and
-``windows4_loses25`` (``design: 1 words marked lost`` and ``11 words marked
-lost``), ``entries25_slots26_loses`` (``12 words marked lost``),
-``places44_drops`` (``port not drained after 1091 cycles``, the model
-dropping a window that the design takes) and ``places44_overflows`` (words
-of later bursts that do not match the model, once the queue has lost a
-record). They are listed misses until the resources and the order queue
-change. ``entries25_slow_loses`` loses a window with the slower merge only,
-and its run passes on the RTL, which frees records as the faster merge does.
-``sets4`` loses a window with four sets and passes with five.
+release 1.1 resources of that time are kept in ``tests/cases/study``, and
+``make map-misses`` runs the five that failed in the extra bench. On the RTL
+of commit a69e0a6 (four windows in flight, 26 slots, 25 entries, 44 places)
+it failed on ``windows4_loses50`` and ``windows4_loses25`` (``design: 1 words
+marked lost`` and ``11 words marked lost``), ``entries25_slots26_loses``
+(``12 words marked lost``), ``places44_drops`` (``port not drained after
+1091 cycles``, the model dropping a window that the design takes) and
+``places44_overflows`` (words of later bursts that do not match the model,
+once the queue has lost a record). They stayed outside the sign-off's bench,
+since a run that fails with no mutant on stops its mutant check. On the RTL
+of commit 83373b0 all five pass. ``entries25_slow_loses`` loses a window with
+the slower merge only, and its run passes on the RTL, which frees records as
+the faster merge does. ``sets4`` loses a window with four sets and passes
+with five and with six. The search at the resources of commit 83373b0 is in
+run record maps-07.
 
 The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
@@ -740,7 +747,9 @@ slower merge, and fails on any window lost or dropped. It passes with the
 model of release 1.1 (74,011 random windows, 78,831 stress windows and
 1,602 case windows with ``map25_s1_141_ones24``, none lost) and fails with
 that of release 1.0 (``tests/map_condition.sh -r 569cb3f``: 6 windows lost
-on 4 stress maps in 50G, 36 on 20 in 25G and 5 on the cases).
+on 4 stress maps in 50G, 36 on 20 in 25G and 5 on the cases). These figures
+are those of the model before commit 83373b0, and no figures of the target
+on the model of that commit are recorded.
 
 Runs on the RTL of release 1.1
 ------------------------------
@@ -771,6 +780,16 @@ in all, built without optimization (``rate25`` 1.2 s of them), and ``signoff
 run signoff/mlse_lane.toml -j 2 --only design,bench`` passes them with
 ``rtl_simulation_s`` 2.4 s on its own build. Coverage was not run again.
 
+On the RTL of commit 83373b0, with five windows in flight, six coefficient
+sets, 27 slots, 26 entries and the order queue of 100 places, every run of
+both benches of the top passes (``tests/bench.sh``: 32.4 s for the twelve main
+runs and 44.9 s for the 33 runs of the extra bench, the five maps of ``make
+map-misses`` among them). The sign-off command's bench check of the lane
+passes with 15 of 15 items, the twelve runs of the lane bench among them.
+``sets`` held six sets at once and no command waited for a set, and
+``in_flight`` held five windows in flight. Coverage, the mutant checks and
+``make lms-latency`` were not run on this RTL.
+
 Checks seen to fail
 -------------------
 
@@ -787,7 +806,9 @@ release 1.1 throughout.
      - failed on
      - first failure
    * - lane bench with four windows in flight and three sets (all runs;
-       five sets since the change for ``study/sets3_loses``)
+       five sets since the change for ``study/sets3_loses``, five windows
+       and six sets since commit 83373b0, not run again on the release 1.0
+       lane)
      - release 1.0 lane; every run but ``workload`` and ``rate25`` fails
      - ``in_flight``: the lane's assertion ``window command before the
        detectors of the window three back have finished``; ``sets``,
@@ -849,6 +870,16 @@ release 1.1 throughout.
        offsets 39 to 47
      - ``no new onu arrived with the result of the third set before its
        last start``
+   * - the merge's assertion that every order record finds a place
+     - a copy of the RTL of commit eee9220 with the merge of commit 83373b0,
+       whose distributor writes a record for every window that it decides,
+       on ``study/places44_overflows`` with the model of commit eee9220
+     - ``Assertion failed in mlse_top_extra_tb.dut.u_merge: order queue
+       full: a record of entry 25 is lost``, and the run stops
+   * - ``sets``, the count of sets held
+     - the lane bench of commit eee9220, with two one-symbol windows a
+       round, on a lane of six sets
+     - ``at most 5 sets held, not 6``
    * - ``rail``, the count of bursts cut inside a window
      - a draft of the run with the first loss 4,000 symbols after the first
        burst and 250 between tries, before any window of lanes 4 to 7 is
@@ -858,11 +889,10 @@ release 1.1 throughout.
 The run of the 1.0 RTL passes ``entries24``, ``places43`` and ``slots25``,
 since release 1.0 loses no window on them. ``coefficients`` and ``scan`` fail
 on it as well, on rows read back before a set has been replaced. The lane
-bench's counts of what the stimulus reached (four windows in flight, three
-sets held, a command held back for a set, a window taken before the result of
-the newest, an ONU back on a held set or read back from the SRAM) were not
-seen to fail, nor was the check of the last word of a window that the rail
-loss cuts in mid-read.
+bench's other counts of what the stimulus reached (the most windows in
+flight, a window taken before the result of the newest, an ONU back on a
+held set or read back from the SRAM) were not seen to fail, nor was the
+check of the last word of a window that the rail loss cuts in mid-read.
 
 Resets from a random start
 --------------------------
@@ -985,8 +1015,8 @@ survivors are lane 2, 15, 30, 95 and 97, and ``rate25`` now catches lane
 detector 1's drain counter, stuck at 1) and lane 95 (the drain counter's
 reset value 4) are the changes of lanes 14 and 96 of release 1.0 under the
 numbers of the new draw, and the reason below holds for them. The
-``resets`` run, which resets the lane during drains and with four windows
-in flight, does not catch them. No proof was made for them.
+``resets`` run, which resets the lane during drains and with the most
+windows in flight, does not catch them. No proof was made for them.
 
 Lane 30 (``record_starting[2]`` stuck at 1) lets the third set count as
 released in the cycle of a new ONU's command once its window's result is
@@ -1293,18 +1323,24 @@ select inverted in the loop that finds a free detector) is new.
 Not covered
 -----------
 
-A burst inside the store fill after a lane start cannot be made at the
-ports, because the map is closed during every start sequence. A window
-without a ready lane is covered by the rail run instead. The exact cycle of
-a rail loss, of a mode sequence and of output words is not checked. This
-bench checks the LMS loop latency only through its effect on the decided bits
-and on the adapted rows. The LMS latency test (``make lms-latency``) measures
-it on every detector, following the working copies of four fraction bits from
-their load half an LSB up (run record lms-01). A full order queue is not reached on purpose by any run,
-because the model cannot place it to the cycle. Scan shift, the four-state
-run and the power-off behaviour of lanes 4 to 7 are covered by their own
-simulations, not by this bench. Back pressure at ``mac_dec_*`` does not
-exist and is not tested.
+A burst inside the store fill after a lane start cannot be made at the ports,
+because the map is closed during every start sequence. A window without a
+ready lane is covered by the rail run instead. The exact cycle of a rail loss,
+of a mode sequence and of output words is not checked. This bench checks the
+LMS loop latency only through its effect on the decided bits and on the
+adapted rows. The LMS latency test (``make lms-latency``) measures it on every
+detector, following the working copies of four fraction bits from their load
+half an LSB up (run record lms-01). A full order queue is not reached on
+purpose by any run, because the model cannot place it to the cycle. With 100
+places no run of the top's benches on commit 83373b0 fills it, so a burst
+dropped whole, a window dropped inside an admitted burst, the last window
+recorded as unassigned and the count of dropped windows in ``CNT_LOST`` (two
+in one cycle with a lost window) are reached by no run at the ports. The
+merge's assertion on a full queue was seen to fail on the earlier distributor
+only (section "Checks seen to fail"). Scan shift, the four-state run and the
+power-off behaviour of lanes 4 to 7 are covered by their own simulations, not
+by this bench. Back pressure at ``mac_dec_*`` does not exist and is not
+tested.
 
 Legal maps are drawn at random by ``tests/legal_maps.py`` (300 in each mode
 for the model alone, 100 in each mode on the design of release 1.0, run
