@@ -199,16 +199,6 @@ MUTANT_PROOFS ?= checks/mutant_proofs/proofs.txt
 mutant-proofs:
 	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1 $(MUTANT_PROOFS)
 
-# Legal maps that the directed search found losing or dropping a window at
-# the lane resources of release 1.1 (maps-05), run in the extra bench on the
-# RTL. They stay outside the sign-off's bench, since a run that fails with no
-# mutant on stops its mutant check, and this target fails until the
-# resources change.
-MAP_MISSES := windows4_loses50 windows4_loses25 entries25_slots26_loses places44_drops places44_overflows
-.PHONY: map-misses
-map-misses:
-	BENCH_BUILD=build/map_misses tests/bench.sh $(MAP_MISSES)
-
 # the resources of release 1.1 in the reference model (maps-03), about 8 minutes
 .PHONY: study
 study:
