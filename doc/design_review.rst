@@ -149,7 +149,7 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        in flight; the budget is checked at peak occupancy by the model.
      - ``rate25``, ``extra:odd25``, ``extra:odd50``, ``extra:map_file`` on
        the map cases of ``tests/cases``; closed by the sample buffer of 26
-       slots, see the note below
+       slots (27 in release 1.1), see the note below
    * - RC-3
      - Scan shift through the ``vdd_sw_req`` and isolation-enable registers
        would switch the rail and the clamps during a test.
@@ -188,14 +188,16 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        flight (bursts (969, 512), (1609, 1), (1738, 513), (2379, 1025),
        (3532, 1), (3661, 2049) and eight one-symbol bursts at the minimum gap).
      - serious
-     - Fixed for this map: a lane holds four windows in flight, chosen in the
-       reference model (maps-03). Open in general: the directed search of
-       maps-05 built legal maps that four windows in flight lose a window on
-       in both modes, which five hold.
+     - A lane holds five windows in flight. Four, chosen in the reference
+       model (maps-03), held this map, but the directed search of maps-05
+       built legal maps in both modes that four lose a window on and five
+       hold. No closed bound gives five, which rests on the searches of
+       maps-05 and maps-07.
      - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``,
-       no window lost; the same run lost one on the RTL of release 1.0;
-       ``make map-misses`` on ``windows4_loses50`` and ``windows4_loses25``
-       fails
+       no window lost; the same run lost one on the RTL of release 1.0.
+       ``extra:map_file`` on ``study/windows4_loses50`` and
+       ``study/windows4_loses25`` failed with four windows and passes on the
+       RTL of commit 83373b0
    * - RV-2
      - The bound of 42 order records was derived for a window that starts at
        once; with 26 slots a full window can wait behind two others in its
@@ -205,38 +207,57 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
      - The specification no longer calls 42 a bound. The reference model
        loses no window on the case, so release 1.0 kept 52 places. With the
        resources of release 1.1 the release 1.0 cases hold at most 30 records
-       with the faster merge and 33 with the slower one (maps-03), and the
-       queue has 44 places (40 records). Open: the directed search of
-       maps-05 built a legal map that drops a window at 40 records, and one
-       on which the design keeps records of windows decided without room,
-       overflows the queue and loses a payload's words.
+       with the faster merge and 33 with the slower one (maps-03). The
+       directed search of maps-05 then built a legal map that drops a window
+       at 40 records (44 places), and one on which the design wrote records
+       for windows decided without room, overflowed the queue and lost a
+       payload's words. The queue now has 100 places and admits a burst at
+       its first window while fewer than 96 records are held. A burst that
+       finds no room is dropped whole, and a later window of an admitted
+       burst that finds the queue full is dropped, while the burst's last
+       window still takes a record to end it. The three records on their
+       way and that last record fit in the four places above the limit, and
+       the merge asserts that every record finds a place. Open: the limit
+       of 96 rests on the directed search (maps-07), not on a closed bound,
+       and a map that holds more records loses words, counted in
+       ``CNT_LOST``.
      - ``extra:map_file`` on ``tests/cases/review50_order_queue.map`` (44
-       records held at most in release 1.0, against 48); ``make
-       map-misses`` on ``places44_drops`` and ``places44_overflows`` fails
+       records held at most in release 1.0, against 48). ``extra:map_file``
+       on ``study/places44_drops`` and ``study/places44_overflows`` failed
+       with 44 places and passes on the RTL of commit 83373b0. The merge's
+       assertion fired on ``places44_overflows`` with the earlier
+       distributor. No run fills the queue at 100 places, so the admission
+       rule is reached by no run
    * - RV-3
      - With a new ONU in every burst, three windows in flight need three
        coefficient sets, and a lane has two (lengths 2049, 1, 1, 1536, 1025,
        513 and seventeen one-symbol payloads in 50G).
      - serious
-     - Fixed in release 1.1 with the change of RV-1: five sets a lane, each
+     - Fixed in release 1.1 with the change of RV-1: six sets a lane, each
        written back and emptied once no window uses it. Three sets, the
        study's first choice, still lost a window on a legal 25G map that a
-       directed search found (``study/sets3_loses``, maps-05); five is the
-       most that a lane can hold, so no window waits for a set.
+       directed search found (``study/sets3_loses``, maps-05). The closed
+       bound is ``W + 1``, six with five windows in flight, so no window
+       waits for a set.
      - ``extra:map_file`` on ``tests/cases/review50_new_onus.map`` and
        ``tests/cases/study/sets3_loses.map``, no window lost; the first lost
-       one on the RTL of release 1.0, the second on the RTL with three sets
+       one on the RTL of release 1.0, the second on the RTL with three sets.
+       The lane bench's ``sets`` holds six sets at once with no command
+       waiting for one
    * - RV-4
      - Condition 5 may bind before a lane holds three full windows if the
        decision buffer is sized for fewer entries than they need.
      - note
      - None needed: 24 entries of 64 bits hold three full windows of eight
        entries each, the most that condition 3 lets a lane hold; the
-       reviewed sections lacked the decision buffer's section. Release 1.1
-       has 25 entries, and the directed search of maps-05 built a legal 25G
-       map that loses a window through them and the slots together.
-     - ``capacity``, ``capacity25``; ``make map-misses`` on
-       ``entries25_slots26_loses`` fails
+       reviewed sections lacked the decision buffer's section. With 25
+       entries and 26 slots the directed search of maps-05 built a legal 25G
+       map that loses a window through them together. Release 1.1 has 26
+       entries and 27 slots, which rest on the searches of maps-05 and
+       maps-07, not on a closed bound.
+     - ``capacity``, ``capacity25``. ``extra:map_file`` on
+       ``study/entries25_slots26_loses`` failed with 25 entries and 26 slots
+       and passes on the RTL of commit 83373b0
    * - RV-5
      - The datapath truncated the working copy while the result rounded it,
        so the handed-on coefficients stood half an LSB above the values
@@ -291,10 +312,11 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
      - serious
      - Every window's result is written into its own set when its detector
        0 finishes, newest or not, as in release 1.0. Each detector loads its
-       working copy from its window's set in its start cycle through a 3:1
-       set selection, which feeds only that load and lies outside the
-       add-compare-select recursion and the LMS loop (8 cycles). The start
-       rule keeps a load and a result from meeting in one set.
+       working copy from its window's set in its start cycle through an
+       ``S``:1 set selection (6:1 with six sets), which feeds only that
+       load and lies outside the add-compare-select recursion and the LMS
+       loop (8 cycles). The start rule keeps a load and a result from
+       meeting in one set.
      - The reference model follows the rule, and decides the 7,200 random
        maps of the run record maps-03 with it. The lane bench's ``adapt``
        (windows of ONU A, then ONU B before A's result lands, then A again,
@@ -345,7 +367,10 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        again.
      - Run record synth-02: 65,329 cells a lane and 46,530 at the top, the
        spine 42.66 um high by its cell area, its placed cells 34.3% of its
-       rows, and no gcell edge over capacity.
+       rows, and no gcell edge over capacity. With five windows in flight,
+       six sets and the order queue of 100 places, run record synth-04:
+       68,881 cells a lane and 56,645 at the top, within the allowances of
+       91,500 and 66,000, and the spine 50.22 um high by its cell area.
 
 RC-2 after the first full pass
 ------------------------------
@@ -378,12 +403,13 @@ late full window and two one-symbol windows (condition 3), and RV-3 in 50G,
 when a new ONU in every burst needs a third coefficient set. Their
 ``map_file`` runs failed in release 1.0 and were kept outside the sign-off's
 bench, because a bench run that fails with no mutant on stops the sign-off's
-mutant check (mutants-12). Release 1.1 holds four windows and five sets a
+mutant check (mutants-12). Release 1.1 holds five windows and six sets a
 lane, and both runs pass among the top's extra bench runs.
 
-The order queue holds 48 records (52 places). The review case RV-2 reaches 44
-records with the faster merge and 45 with the slower one, above the 42 that
-the specification derived for a window that starts at once.
+In release 1.0 the order queue holds 48 records (52 places). The review case
+RV-2 reaches 44 records with the faster merge and 45 with the slower one,
+above the 42 that the specification derived for a window that starts at
+once.
 
 Other weaknesses found
 ----------------------

@@ -383,9 +383,9 @@ lane resources). The benches' map runs lose no window, among them the design
 review's RV-1 and RV-3, the long runs of 513- and 1,537-symbol payloads that
 lost a window in release 1.0, and the five maps on which a directed search of
 the model (maps-05) lost or dropped a window at the earlier values of four
-windows, 26 slots, 25 entries and 44 places. ``make map-misses`` runs those
-five maps, and each of them passes in the extra bench on this tree. Run record
-maps-07 repeats the search at the values of this tree.
+windows, 26 slots, 25 entries and 44 places. Those five maps now run in the
+sign-off's extra bench of the top. Run record maps-07 repeats the search at
+the values of this tree.
 
 The sets take a closed bound of the lane timing. The windows in flight, the
 slots, the decision entries and the order queue's limit rest on the study and

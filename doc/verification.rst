@@ -720,21 +720,22 @@ are held, far above every figure of the table, and the model's logs of the
 runs on commit 83373b0 hold no note of a full order queue.
 
 The maps that the directed search of run record maps-05 built to defeat the
-release 1.1 resources of that time are kept in ``tests/cases/study``, and
-``make map-misses`` runs the five that failed in the extra bench. On the RTL
-of commit a69e0a6 (four windows in flight, 26 slots, 25 entries, 44 places)
-it failed on ``windows4_loses50`` and ``windows4_loses25`` (``design: 1 words
-marked lost`` and ``11 words marked lost``), ``entries25_slots26_loses``
-(``12 words marked lost``), ``places44_drops`` (``port not drained after
-1091 cycles``, the model dropping a window that the design takes) and
-``places44_overflows`` (words of later bursts that do not match the model,
-once the queue has lost a record). They stayed outside the sign-off's bench,
-since a run that fails with no mutant on stops its mutant check. On the RTL
-of commit 83373b0 all five pass. ``entries25_slow_loses`` loses a window with
-the slower merge only, and its run passes on the RTL, which frees records as
-the faster merge does. ``sets4`` loses a window with four sets and passes
-with five and with six. The search at the resources of commit 83373b0 is in
-run record maps-07.
+release 1.1 resources of that time are kept in ``tests/cases/study``. The make
+target ``map-misses`` ran the five that failed in the extra bench, and on the
+RTL of commit a69e0a6 (four windows in flight, 26 slots, 25 entries, 44
+places) it failed on ``windows4_loses50`` and ``windows4_loses25`` (``design:
+1 words marked lost`` and ``11 words marked lost``),
+``entries25_slots26_loses`` (``12 words marked lost``), ``places44_drops``
+(``port not drained after 1091 cycles``, the model dropping a window that the
+design takes) and ``places44_overflows`` (words of later bursts that do not
+match the model, once the queue has lost a record). They stayed outside the
+sign-off's bench, since a run that fails with no mutant on stops its mutant
+check. On the RTL of commit 83373b0 all five pass, and they are now among the
+extra bench runs of the top's sign-off in place of that target.
+``entries25_slow_loses`` loses a window with the slower merge only, and its
+run passes on the RTL, which frees records as the faster merge does. ``sets4``
+loses a window with four sets and passes with five and with six. The search at
+the resources of commit 83373b0 is in run record maps-07.
 
 The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
@@ -783,12 +784,12 @@ run signoff/mlse_lane.toml -j 2 --only design,bench`` passes them with
 On the RTL of commit 83373b0, with five windows in flight, six coefficient
 sets, 27 slots, 26 entries and the order queue of 100 places, every run of
 both benches of the top passes (``tests/bench.sh``: 32.4 s for the twelve main
-runs and 44.9 s for the 33 runs of the extra bench, the five maps of ``make
-map-misses`` among them). The sign-off command's bench check of the lane
-passes with 15 of 15 items, the twelve runs of the lane bench among them.
-``sets`` held six sets at once and no command waited for a set, and
-``in_flight`` held five windows in flight. Coverage, the mutant checks and
-``make lms-latency`` were not run on this RTL.
+runs and 44.9 s for the 33 runs of the extra bench, the five maps of maps-05
+among them). The sign-off command's bench check of the lane passes with 15 of
+15 items, the twelve runs of the lane bench among them. ``sets`` held six sets
+at once and no command waited for a set, and ``in_flight`` held five windows
+in flight. Coverage, the mutant checks and ``make lms-latency`` were not run
+on this RTL.
 
 Checks seen to fail
 -------------------
