@@ -384,27 +384,28 @@ window of a payload behind short ones. A full window needed 12 or 13 of the 13
 slots of a lane's sample buffer, so a lane could take one only when the
 detectors of its newest window had nearly finished.
 
-The sample buffer now holds 26 slots, the words of two full windows, and
-condition 4 checks only the second newest window. On 300 random legal maps of
-40 payloads in each mode, the model alone lost 804 windows on 286 maps in 50G
-and 1,384 windows on 297 maps in 25G with 13 slots, and none with 26 slots.
-The testbench ran the first 100 maps of each mode on the design of 26 slots
-without a lost window, and the first 50 failed on the design of 13 slots
-(48 in 50G, all 50 in 25G), with the design and the model in agreement. Seven
-of these maps, one of them with 4,097-symbol payloads, are ``map_file`` cases
-of the extra bench. With 26 slots a lane takes a second full window three
-cycles after the first and settles at one every 77 cycles when fed without a
-break, in both modes and at every offset. The figures are in the run record
-maps-01. RC-2 is closed for the maps that the study draws.
+The sample buffer of release 1.0 holds 26 slots, the words of two full
+windows, and condition 4 checks only the second newest window. On 300 random
+legal maps of 40 payloads in each mode, the model alone lost 804 windows on
+286 maps in 50G and 1,384 windows on 297 maps in 25G with 13 slots, and none
+with 26 slots. The testbench ran the first 100 maps of each mode on the design
+of 26 slots without a lost window, and the first 50 failed on the design of 13
+slots (48 in 50G, all 50 in 25G), with the design and the model in agreement.
+Seven of these maps, one of them with 4,097-symbol payloads, are ``map_file``
+cases of the extra bench. With 26 slots a lane takes a second full window
+three cycles after the first and settles at one every 77 cycles when fed
+without a break, in both modes and at every offset. The figures are in the run
+record maps-01. RC-2 is closed for the maps that the study draws. Release 1.1
+has 27 slots, and condition 4 checks the four newest windows.
 
-Two review cases of the 26-slot rule still lose a window in the model and in
-the design, where 13 slots lost none: RV-1 in 25G, when every lane holds a
-late full window and two one-symbol windows (condition 3), and RV-3 in 50G,
-when a new ONU in every burst needs a third coefficient set. Their
-``map_file`` runs failed in release 1.0 and were kept outside the sign-off's
-bench, because a bench run that fails with no mutant on stops the sign-off's
-mutant check (mutants-12). Release 1.1 holds five windows and six sets a
-lane, and both runs pass among the top's extra bench runs.
+Two review cases of the 26-slot rule lose a window in the model and in the
+design, where 13 slots lost none: RV-1 in 25G, when every lane holds a late
+full window and two one-symbol windows (condition 3), and RV-3 in 50G, when a
+new ONU in every burst needs a third coefficient set. Their ``map_file`` runs
+failed in release 1.0 and were kept outside the sign-off's bench, because a
+bench run that fails with no mutant on stops the sign-off's mutant check
+(mutants-12). Release 1.1 holds five windows and six sets a lane, and both
+runs pass among the top's extra bench runs.
 
 In release 1.0 the order queue holds 48 records (52 places). The review case
 RV-2 reaches 44 records with the faster merge and 45 with the slower one,
