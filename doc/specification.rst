@@ -559,12 +559,12 @@ Full order queue
   Order room is judged at a burst's first window. A burst whose first window
   finds no room is dropped whole: none of its windows takes a record or a
   lane, and the MAC gets no word of it. A burst whose first window finds room
-  keeps it to its end, except that a later window that finds no room is
-  dropped without a record, and the burst's words are short by that window's
-  bits. The last window of such a burst still takes a record, as an unassigned
-  window when it finds no room, so that the merge ends the burst with ``D``
-  bits marked lost (status 1). Every dropped window is counted in
-  ``CNT_LOST`` and sets ``STATUS.WINDOW_LOST``.
+  is admitted and keeps its room to its end, except that a later window that
+  finds no room is dropped without a record, and the burst's words are short
+  by that window's bits. The last window of an admitted burst always takes a
+  record, as an unassigned window when it finds no room, so that the merge
+  ends the burst with its ``D`` bits marked lost (status 1). Every dropped
+  window is counted in ``CNT_LOST`` and sets ``STATUS.WINDOW_LOST``.
 
   The count that the distributor reads lags the queue by up to three records
   on their way, and above the limit only the last window of the burst in
