@@ -52,8 +52,8 @@ Testbench
        delimiter's distance, a number of data ones that end the payload
    * - ``tests/cases/study/*.map``
      - maps of ``tests/study_maps.py`` and of the directed search, with
-       delimiters moved up to 8 symbols late or early and frame boundaries,
-       each of which loses or drops a window in the model with one lane
+       delimiters moved up to 8 symbols late or early, some across a frame
+       boundary, each of which loses or drops a window in the model with one lane
        resource or the order queue below its value in the RTL
    * - ``tests/map_condition.sh``
      - the reference model alone on random and stress maps of each mode and
