@@ -884,3 +884,26 @@ count.
      - every script passes: SLVT 8.39%, idle 4.87%, drop at 1.25 x peak
        1.798%, scan shift through every chain, LMS 8 cycles
      - scripts-05.rst
+   * - synth-04
+     - lane, top
+     - synthesis to GDS, five windows in flight, order queue of 100 places
+     - +38.0 (lane), +35.9 (top)
+     - 0
+     - +9.5 (lane), +9.0 (top)
+     - 0 (lane: 19 gcell edges over adjusted capacity at global route)
+     - 0
+     - 68,881 and 56,645 cells; dies 24,354 and 247,830 um2; the top's
+       first placement at -180.2 ps, on the distributor's mode and set
+       fanouts, which now take copies
+     - synth-04-five-windows.rst
+   * - signoff-lane-08
+     - lane
+     - whole sign-off, every mode, five windows in flight
+     - +47.1
+     -
+     - +9.2
+     -
+     - 0
+     - SIGNOFF OPEN on the outline goal alone (pending); 32.21 mW, drop
+       0.259%, mutants 26 of 30 and 18 of 20 by the own bench
+     - signoff-lane-08.rst
