@@ -584,16 +584,48 @@ cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
 Lane resources
 --------------
 
-A lane holds ``W = 4`` windows in flight, five coefficient sets, 26 sample
-slots and 25 decision entries, and the order queue 44 places (40 records).
-The sets take the closed bound of the lane timing. The other values are the
-smallest with which no map of the model study loses a window (run records
-maps-03 and maps-06), but the directed search of run record maps-05 found
-legal maps that defeat the windows in flight, the decision entries and the
-order queue at these values, so they do not yet meet the goal of no lost
-window. This section derives what the map rules ask of each
-resource, gives the closed bound where the lane timing yields one, and names
-a map of the study that loses a window with fewer.
+A lane holds ``W = 5`` windows in flight, six coefficient sets, 27 sample
+slots and 26 decision entries. The order queue has 100 places, and the
+distributor takes a record while fewer than 96 are held. Only the sets have a
+closed bound from the lane timing. For the other resources the map rules give
+a lower bound at most, and the values rest on the model study and on the
+directed search of legal maps (run records maps-05 and maps-07).
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - value
+     - rests on
+     - loses a window with one fewer
+   * - windows in flight
+     - 5
+     - search, above the lower bound of 4
+     - ``study/windows4_loses50`` (both merges), ``study/windows4_loses25``
+       (slower merge)
+   * - coefficient sets
+     - 6
+     - closed bound ``W + 1``
+     - none known
+   * - sample slots
+     - 27
+     - search, above the lower bound of 26
+     - ``study/slots26_loses50`` (both merges)
+   * - decision entries
+     - 26
+     - search
+     - ``study/entries25_slow_loses25`` (slower merge)
+   * - order records
+     - 96
+     - search and estimate
+     - none known
+
+At these values no map of the model study loses a window (run record
+maps-07). The search found legal 50G maps that do, all of which 28 slots hold
+(section Sample slots), so the values do not yet meet the goal of no lost
+window. This section derives what the map rules ask of each resource, gives
+the closed bound where the lane timing yields one, and names a map that loses
+a window with one fewer.
 
 Map rules and work
 ~~~~~~~~~~~~~~~~~~
@@ -669,7 +701,23 @@ finished, and the pool then loses that lane for most of 77 cycles (the
 sample buffer of 13 slots lost windows on nearly every random map, review
 table RC-2). With 25 slots the map ``study/slots25`` (1,537-symbol payloads
 of one ONU, 25G, offset 3) loses a window. The derivation gives no bound
-above two full windows, and the study loses no window with 26.
+above two full windows.
+
+Five windows in flight ask for more. On ``study/slots26_loses50`` (50G, 22
+1,537-symbol payloads of one ONU, then one-symbol payloads, a 384-symbol and
+two 513-symbol payloads at the minimum gap) the first window of the last
+payload finds four lanes held by their slots, three with their fifth newest
+window running and one held by command spacing, and is lost with 26 slots
+and both merges. 27 slots hold it, and the study loses no window with 27.
+
+27 slots do not hold every legal map either. The search found 15 legal 50G
+maps that lose a window at the values of this section (run record maps-07).
+The six that were kept each begin with 22 1,537-symbol payloads, followed by
+short payloads and payloads of about 513 symbols. On
+``study/slots27_loses50`` the first window of a 513-symbol payload, found 8
+symbols late, finds seven lanes held by their slots and the eighth by command
+spacing, and is lost with both merges. 28 slots hold each
+of the six maps that were kept, and six windows in flight hold five of them.
 
 Windows in flight
 ~~~~~~~~~~~~~~~~~
@@ -686,26 +734,27 @@ with ``W = 3`` refuses it, and where every lane of the mode holds such a late
 full window, as in ``review25_three_in_flight`` (RV-1, 25G), the window is
 lost. ``W`` is therefore at least 4.
 
-Above that the lane timing gives no bound: condition 3 refuses a fifth window,
-and under a strict rotation, in which every lane takes every eighth (fourth)
-window, the repeated patterns of the study ask for up to 6 windows and runs of
-513-symbol payloads for more the longer they run (9 in 50G and 16 in 25G after
-96 payloads, run record maps-03). That step is loose, because a lane that
-refuses passes the window to the next lane, whose newest windows lie further
-back, and no bound that counts the rotation is written out. With eight windows
-in flight and the other resources as large, the rotation gave no lane more than
-5 windows in flight on the random and built maps of the study (run record
-maps-04). With ``W = 4`` the lane that would hold a fifth refuses, and on every
-map of the study another lane takes the window.
+Above that the lane timing gives no bound: condition 3 refuses a window
+beyond ``W``, and under a strict rotation, in which every lane takes every
+eighth (fourth) window, the repeated patterns of the study ask for up to 6
+windows and runs of 513-symbol payloads for more the longer they run (9 in
+50G and 16 in 25G after 96 payloads, run record maps-03). That step is loose,
+because a lane that refuses passes the window to the next lane, whose newest
+windows lie further back, and no bound that counts the rotation is written
+out. With eight windows in flight and the other resources as large, the
+rotation gave no lane more than 5 windows in flight on the random and built
+maps of the study (run record maps-04).
 
-The rotation does not save every map. On ``study/windows4_loses50`` (50G)
-seven lanes have their fourth newest window running when a one-symbol window
-comes and the eighth took the window before, and on ``study/windows4_loses25``
-all four lanes do, so the window is lost with both merges, in the model and
-in the design (run record maps-05). ``W = 4`` therefore does not hold every
-legal map. Five windows in flight hold both maps, and a search of 12,794 50G
-maps found none that loses a window through them; in 25G the search found
-``study/entries25_slots26_loses`` at five.
+The rotation does not save every map at four. On ``study/windows4_loses50``
+(50G) seven lanes have their fourth newest window running when a one-symbol
+window comes and the eighth took the window before, and on
+``study/windows4_loses25`` all four lanes do (run record maps-05). With four
+windows in flight and the other values of this section the first map loses
+the window with both merges and the second with the slower merge. Five hold
+both, and on the maps of the study lanes then hold up to five windows in
+flight with no window lost. Five do not hold every legal map: on the 50G
+maps of section Sample slots three lanes can have their fifth newest window
+running when the lost window comes (run record maps-07).
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
@@ -713,25 +762,25 @@ Coefficient sets
 A set holds its ONU up to ``B = X + 1``, and ``X`` comes at most three cycles
 after ``E(0)`` of the set's newest window. Since the ends of detector 0 in a
 lane lie at least 14 cycles apart, a lane that takes a window holds a set for
-it, one for each of its three newest windows whose detector 0 has not finished,
-and one for at most one window whose detector 0 finished in the last four
-cycles. With a new ONU in every window the closed bound is ``W + 1 = 5``, and
-the lane holds five sets, so condition 6 never refuses a window. The lane
-bench's ``sets`` run holds all five, and the random and built maps of the
-study reach 5 sets held on one lane with eight sets (run record maps-04).
+it, one for each of its ``W - 1`` other windows in flight whose detector 0
+has not finished, and one for at most one window whose detector 0 finished in
+the last four cycles. With a new ONU in every window the closed bound is
+``W + 1 = 6``, and the lane holds six sets, so condition 6 never refuses a
+window. The lane bench's ``sets`` run holds all six.
 
 Fewer sets rest on the rotation. In the worked case above, in 50G, the full
 window's set is written back only about 82 cycles after its command, after
 the third one-symbol window has come, so under a strict rotation that lane
 needs 4 sets, and a lane that would need more refuses and passes the window
-on. With three sets ``study/sets3_loses`` (25G, 513-symbol payloads of three
-ONUs in turn, then one-symbol payloads and a 1,024-symbol payload of new
-ONUs at the minimum gap) finds every set of every lane held and loses a
-window, in the model and in the design (run record maps-05). With two sets
-``review50_new_onus`` (RV-3, 50G) loses the window of its 23rd new ONU, and
-with four ``study/sets4`` (25G) loses one that five sets take. No lane
-refused a window for want of a set on the 43,460 maps that the directed
-search of maps-05 tried at five sets. The bound rises with ``W``.
+on. With two sets ``review50_new_onus`` (RV-3, 50G) loses the window of its
+23rd new ONU. At four windows in flight ``study/sets3_loses`` lost a window
+with three sets and ``study/sets4`` one with four (run record maps-05), but at
+the other values of this section neither loses one. With five sets the search
+found no legal map that loses a window for want of a set in 6,959 50G maps and
+10,245 25G maps, although up to six of the eight lanes (three of the four in
+25G) refused one window for a set, and the study's maps held at most five
+sets on a lane (run record maps-07). Six sets therefore rest on the bound and
+not on a map.
 
 Decision entries
 ~~~~~~~~~~~~~~~~
@@ -739,24 +788,25 @@ Decision entries
 A full window takes 8 entries, and a lane can hold four windows of 8 entries
 in flight: condition 4 keeps a third full window out while the oldest full
 window has more than about 20 cycles to run, but two windows of 257 symbols
-(6 or 7 words, 8 entries each) fit behind two full windows. The closed bound
-for the windows in flight is therefore 32 entries. The finished windows that
-the merge has not read add to it, and the lane timing alone does not bound
-them, since they wait for windows of other lanes. With 64 entries a lane of
-the study's maps held at most 32 when it took a window (run record
-maps-04). Condition 5 makes a lane refuse
-at 25, and on every map of the study another lane takes the window. With 24
-entries and the slower merge ``study/entries24_slow`` (random map 2, 50G)
-loses a window, as do 209 of the study's random and built maps of both modes
-(run record maps-06). With three sets ``study/entries24`` (random map 3275,
-50G) lost one with the faster merge too, since its even lanes then held all
-three sets; with five it loses none. The value 25, three full windows and
-one of up to 64 symbols, does not hold every legal map: on
-``study/entries25_slots26_loses`` (25G) the second window of a 2,049-symbol
-payload finds three lanes with their slots taken and the fourth holding 18
-entries, and is lost with both merges, in the model and in the design (run
-record maps-05). 26 entries or 27 slots hold that map, and five windows in
-flight do not.
+(6 or 7 words, 8 entries each) fit behind two full windows. A fifth window in
+flight adds at most 8, so the windows in flight hold at most 40 entries. The
+finished windows that the merge has not read add to it, and the lane timing
+alone does not bound them, since they wait for windows of other lanes. With
+64 entries a lane of the study's maps held at most 32 when it took a window
+(run record maps-04), and in the search a lane would have held at most 34
+with the window (run record maps-07). Condition 5 makes a lane refuse a
+window that would take it above 26, and on every map of the study another
+lane takes the window.
+
+With 25 entries and the slower merge ``study/entries25_slow_loses25`` (25G,
+thirteen 1,537-symbol payloads and a one-symbol payload of one ONU, then a
+4-symbol and a 1,537-symbol payload of a second ONU) loses the second window
+of its last payload, which finds two lanes held by their slots and two holding
+18 entries. 26 entries or 28 slots hold it, and six windows in flight do not.
+A search that stopped only at a loss with the faster merge found none in
+10,361 25G maps at 25 entries (run record maps-07), so 26 rests on the slower
+merge. With 24 entries ``study/entries24_slow`` (random map 2, 50G) loses a
+window with the slower merge too.
 
 Order records
 ~~~~~~~~~~~~~
@@ -771,32 +821,37 @@ Its record is held ``100 + 12q`` cycles: 112 in 50G and 124 in 25G. The next
 payload starts at least 624 symbols after the full window's payload, and the
 ``k``-th one-symbol payload at least ``495 + 129k`` symbols after it, so 37
 (50G) or 19 (25G) one-symbol payloads can follow while the full window's record
-is held. The built maps of the study reach 37 and 20 with the faster merge and
-39 and 22 with the slower one, which keeps to the output rate and frees a
-window's entries at its end.
+is held. The built maps of the study reach 37 and 22 records with the faster
+merge and 39 and 23 with the slower one, which keeps to the output rate and
+frees a window's entries at its end (run record maps-07).
 
-The count is not a bound. A window that waits behind up to three others in
-its lane holds its record up to 231 cycles longer, and the lane timing alone
+The count is not a bound. A window that waits behind up to four others in
+its lane holds its record up to 308 cycles longer, and the lane timing alone
 does not keep that wait from meeting a run of one-symbol payloads, which
-would give about 125 records in 50G. The distributor assigns a window only
-while fewer than 40 records are held, and with 43 places (39 records)
-``study/places43`` (512 symbols and seven one-symbol payloads of new ONUs,
-50G, offset 0) drops a window with the slower merge, which holds 39 records
-there. The 40 records rest on the maps drawn, and the 4 places above them
-take the records still on their way.
+would give about 150 records in 50G (about 125 with three others).
 
-Neither holds every legal map. On ``study/places44_drops`` (50G, two
-2,049-symbol payloads each followed by one-symbol payloads) the model drops a
-window at 40 records, and without a limit the directed search reached 67
-records with the faster merge and 70 with the slower in 50G (run record
-maps-05). The design's merge frees records as the faster merge does (37
-records in ``capacity``, against 42 with the slower), and its count at a
-decision lies up to two records below the model's. The design also writes a
-record for a window that it decides while the queue holds 40 or more, which
-this section's rule drops without one: on ``study/places44_overflows`` (50G)
-13 such records fill all 44 places, one payload's record is lost, that
-payload gets no word, and the port does not drain. That is a fault of the
-design against this specification.
+The distributor judges order room at a burst's first window. A burst whose
+first window finds fewer than 96 records held is admitted, and one that finds
+96 or more is dropped whole, without a record.
+In an admitted burst a later window that finds 96 or more held is dropped
+without a record, but the burst's last window still takes one, as an
+unassigned window, so that the merge ends the burst. Every dropped window is
+counted in ``CNT_LOST``.
+
+The 96 records rest on the search and on the estimate above. With no limit on
+the order queue the search reached at most 73 records with the faster merge
+and 77 with the slower in 50G, and 35 and 37 in 25G. At 95 records a search of
+6,699 50G maps dropped no window and reached 69 and 72 (run record maps-07).
+No legal map is known that drops a window at 95 or 96 records, so 96 is not
+shown to be the least, and as the estimate of 150 lies above it, it is not a
+bound either.
+
+The 4 places above the limit take the records on their way, up to three, and
+the record of an admitted burst's last window. The merge asserts that every
+record finds a place. On ``study/places44_overflows`` (50G) the assertion
+fired on the earlier distributor, which wrote a record for every window that
+it decided even with the queue full, so that a record was lost, its payload
+got no word and the port did not drain.
 
 Power and modes
 ---------------
