@@ -620,12 +620,12 @@ directed search of legal maps (run records maps-05 and maps-07).
      - search and estimate
      - none known
 
-At these values no map of the model study loses a window (run record
-maps-07). The search found legal 50G maps that do, all of which 28 slots hold
-(section Sample slots), so the values do not yet meet the goal of no lost
-window. This section derives what the map rules ask of each resource, gives
-the closed bound where the lane timing yields one, and names a map that loses
-a window with one fewer.
+At these values no map of the model study loses a window (run record maps-07).
+The search found legal 50G maps that do, and 28 slots hold each of the six
+that were kept (section Sample slots), so the values do not yet meet the goal
+of no lost window. This section derives what the map rules ask of each
+resource, gives the closed bound where the lane timing yields one, and names a
+map that loses a window with one fewer.
 
 Map rules and work
 ~~~~~~~~~~~~~~~~~~
@@ -713,11 +713,12 @@ and both merges. 27 slots hold it, and the study loses no window with 27.
 27 slots do not hold every legal map either. The search found 15 legal 50G
 maps that lose a window at the values of this section (run record maps-07).
 The six that were kept each begin with 22 1,537-symbol payloads, followed by
-short payloads and payloads of about 513 symbols. On
-``study/slots27_loses50`` the first window of a 513-symbol payload, found 8
-symbols late, finds seven lanes held by their slots and the eighth by command
-spacing, and is lost with both merges. 28 slots hold each
-of the six maps that were kept, and six windows in flight hold five of them.
+short payloads and payloads of about 513 symbols. On ``study/slots27_loses50``
+the first window of a 513-symbol payload, found 8 symbols late, finds seven
+lanes held by their slots and the eighth by command spacing, and is lost with
+both merges. 28 slots hold each of the six maps that were kept, and six
+windows in flight hold five of them. At 28 slots two searches of 6,140 and
+5,988 50G maps that started from the six found none that loses a window.
 
 Windows in flight
 ~~~~~~~~~~~~~~~~~
@@ -752,9 +753,12 @@ window comes and the eighth took the window before, and on
 windows in flight and the other values of this section the first map loses
 the window with both merges and the second with the slower merge. Five hold
 both, and on the maps of the study lanes then hold up to five windows in
-flight with no window lost. Five do not hold every legal map: on the 50G
-maps of section Sample slots three lanes can have their fifth newest window
-running when the lost window comes (run record maps-07).
+flight with no window lost. Five do not hold every legal map. On
+``study/windows5_loses50`` (50G), one of the maps of section Sample slots,
+the first window of a 512-symbol payload finds three lanes with their fifth
+newest window running, four held by their slots and one by command spacing,
+and is lost with both merges. Six windows in flight or 28 slots hold it (run
+record maps-07).
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
