@@ -476,8 +476,20 @@ the search's model on both maps (``mlse_map_study +maps=MAP +timing
      - 0
      - 0
 
-Both lose a window at the chosen values, so ``make map-condition`` and their
-runs of the extra bench fail on them until the resources change.
+Both lose a window at the chosen values, so the map condition and their runs
+of the extra bench fail on them until the resources change. The map condition
+was run once at c00698d (``BENCH_JOBS=2
+MAP_CONDITION_BUILD=build/map_condition tests/map_condition.sh``, 89 s). It
+passed the random and stress maps and failed the cases:
+
+::
+
+   cases fast STUDY total maps 30 with_loss 2 windows 2733 lost 2 dropped 0 doubts 6
+   cases slow STUDY total maps 30 with_loss 2 windows 2733 lost 2 dropped 0 doubts 15
+   cases: map 0 loses a window
+
+Every map of the cases file is numbered 0, so its last line does not name the
+two maps.
 
 Searches at 28 slots
 ~~~~~~~~~~~~~~~~~~~~
@@ -498,7 +510,8 @@ records with the faster merge and 73 with the slower.
 Not run
 -------
 
-The losing maps were run in the model only, not on the RTL. The searches at
+The losing maps were run in the model only, not on the RTL, and the extra
+bench was not run. The searches at
 five sets, at 25 entries and at 28 slots ran for 20 minutes each, and the one
 at 99 places in 50G only. The nine losing maps of t50_32 that the search did
 not keep, and the sixth of s50_21, were not looked at. ``slots27_loses50``
