@@ -411,21 +411,21 @@ every resource in turn:
    * - t50_31 loss_1
      - 73
      - seven by their slots, one by command spacing
-     - 28 slots; not 6 windows in flight, 7 sets or 27 entries
+     - 28 slots, but not 6 windows in flight, 7 sets or 27 entries
    * - t50_32 loss_1 to loss_3
      - 118, 119
      - three with their fifth newest window running, four by their slots,
        one by command spacing
-     - 28 slots, or 6 windows in flight; not 7 sets or 27 entries
+     - 28 slots or 6 windows in flight, but not 7 sets or 27 entries
    * - t50_32 loss_4
      - 120
      - three with their fifth newest window running, three by their slots,
        one holding 19 entries, one by command spacing
-     - 28 slots, 6 windows in flight, or 27 entries; not 7 sets
+     - 28 slots, 6 windows in flight or 27 entries, but not 7 sets
    * - t50_32 loss_5
      - 119
      - as loss_1
-     - 28 slots, or 6 windows in flight; not 7 sets or 27 entries
+     - 28 slots or 6 windows in flight, but not 7 sets or 27 entries
 
 t50_31 loss_1 was reduced to 41 payloads and kept as ``study/slots27_loses50``:
 
