@@ -192,7 +192,10 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        model (maps-03), held this map, but the directed search of maps-05
        built legal maps in both modes that four lose a window on and five
        hold. No closed bound gives five, which rests on the searches of
-       maps-05 and maps-07.
+       maps-05 and maps-07. Open: maps-07 found legal 50G maps that lose a
+       window at five (``study/windows5_loses50``, held by six windows in
+       flight or 28 slots, and ``study/slots27_loses50``, held by 28 slots);
+       both are listed misses (``make map-misses``).
      - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``,
        no window lost; the same run lost one on the RTL of release 1.0.
        ``extra:map_file`` on ``study/windows4_loses50`` and
@@ -254,7 +257,8 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        entries and 26 slots the directed search of maps-05 built a legal 25G
        map that loses a window through them together. Release 1.1 has 26
        entries and 27 slots, which rest on the searches of maps-05 and
-       maps-07, not on a closed bound.
+       maps-07, not on a closed bound, and maps-07 found legal maps that
+       27 slots lose a window on (``make map-misses``).
      - ``capacity``, ``capacity25``. ``extra:map_file`` on
        ``study/entries25_slots26_loses`` failed with 25 entries and 26 slots
        and passes on the RTL of commit 83373b0

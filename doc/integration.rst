@@ -385,7 +385,11 @@ lost a window in release 1.0, and the five maps on which a directed search of
 the model (maps-05) lost or dropped a window at the earlier values of four
 windows, 26 slots, 25 entries and 44 places. Those five maps now run in the
 sign-off's extra bench of the top. Run record maps-07 repeats the search at
-the values of this tree.
+the values of this tree, and it found legal 50G maps that still lose a
+window: ``study/slots27_loses50`` (28 slots hold it) and
+``study/windows5_loses50`` (six windows in flight or 28 slots hold it) lose
+one in the model and in the design, and ``make map-misses`` runs them and
+fails. These are listed misses of this tree.
 
 The sets take a closed bound of the lane timing. The windows in flight, the
 slots, the decision entries and the order queue's limit rest on the study and
@@ -393,7 +397,9 @@ the searches, not on a closed bound. A map that fills the order queue loses
 words: a burst whose first window finds no room gives no word at all, and a
 later window of a burst that found room gives no bits, while the burst's last
 window still ends it (interface, requests that meet). Every such window counts
-in ``CNT_LOST``. No condition on the MAC's maps is stated for this tree.
+in ``CNT_LOST``. No condition on the MAC's maps is stated for this tree, and
+none is known that excludes the maps of ``make map-misses`` without excluding
+legal maps.
 Release 1.0 needs the bandwidth map condition of its integration notes (commit
 569cb3f). ``make map-condition`` runs the reference model on random, stress
 and case maps and fails on any lost window. The figures of it in the

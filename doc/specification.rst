@@ -260,9 +260,10 @@ coefficient sets, 27 sample slots and 26 decision entries, and the order queue
 has 100 places. Section "Lane resources" derives these values from the map
 rules as far as a derivation reaches. The maps on which the directed search of
 run record maps-05 lost or dropped a window at the earlier values lose none at
-these, in the model and in the design, and run record maps-07 repeats the
-search at these values. Six sets are the most that a lane can hold, so
-condition 6 never holds a window back.
+these, in the model and in the design. Run record maps-07 repeats the search
+at these values and finds legal 50G maps that still lose a window, which 28
+slots hold (section "Lane resources"). Six sets are the most that a lane can
+hold, so condition 6 never holds a window back.
 
 Lane timing
 -----------

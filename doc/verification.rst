@@ -735,7 +735,15 @@ extra bench runs of the top's sign-off in place of that target.
 ``entries25_slow_loses`` loses a window with the slower merge only, and its
 run passes on the RTL, which frees records as the faster merge does. ``sets4``
 loses a window with four sets and passes with five and with six. The search at
-the resources of commit 83373b0 is in run record maps-07.
+the resources of commit 83373b0 is in run record maps-07. It found legal 50G
+maps that lose a window at those resources. Two are kept in
+``tests/cases/study`` and run by ``make map-misses``, which fails on both in
+the extra bench on that RTL: ``slots27_loses50`` (``model: 1 windows lost``,
+``design: 11 words marked lost``, 28 slots hold it in the model) and
+``windows5_loses50`` (the same messages, six windows in flight or 28 slots
+hold it). They are listed misses, kept outside the sign-off's bench for the
+reason above, and ``make bench`` and ``make map-condition`` fail on them
+too.
 
 The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them

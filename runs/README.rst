@@ -896,6 +896,18 @@ count.
        first placement at -180.2 ps, on the distributor's mode and set
        fanouts, which now take copies
      - synth-04-five-windows.rst
+   * - maps-07
+     - model, top
+     - the study and the directed search at five windows in flight
+     -
+     -
+     -
+     -
+     -
+     - 0 lost on the study's maps; the search built legal 50G maps that lose
+       a window at 27 slots, which 28 slots hold (``study/slots27_loses50``,
+       ``study/windows5_loses50``); both fail in the extra bench on the RTL
+     - maps-07.rst
    * - signoff-lane-08
      - lane
      - whole sign-off, every mode, five windows in flight
