@@ -919,3 +919,25 @@ count.
      - SIGNOFF OPEN on the outline goal alone (pending); 32.21 mW, drop
        0.259%, mutants 26 of 30 and 18 of 20 by the own bench
      - signoff-lane-08.rst
+   * - signoff-top-07
+     - top
+     - whole sign-off, every mode, five windows in flight
+     - +31.4
+     -
+     - +8.7
+     -
+     - 0
+     - SIGNOFF OPEN on mutants (23 of 30), the outline goal and the lane's
+       verdict; drc passes; 288.5 mW, drop 1.192%; 138 min at four cores
+     - signoff-top-07.rst
+   * - scripts-06
+     - lane, top
+     - project scripts on the layouts with five windows in flight
+     - +16.9 (flat), +31.4 (views)
+     -
+     - +8.7 (flat)
+     -
+     -
+     - every script passes: SLVT 8.69%, idle 5.43%, drop at 1.25 x peak
+       1.814%, scan shift through every chain, LMS 8 cycles
+     - scripts-06.rst
