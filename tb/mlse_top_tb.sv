@@ -29,6 +29,10 @@ module mlse_top_tb;
   localparam real NOISY_LEVEL = 5.0;
   localparam int SHORT_LOST = 24;
   localparam int MARK_ONU = 61;
+  localparam int TIE_ONU = 230;
+  localparam int TIE_LENGTH = 64;
+  localparam int TIE_OFFSET = 29;
+  localparam int TIE_SYMBOL = 55;
   localparam int CUT_ONU = 99;
   localparam int CUT_LENGTH = 488;
   localparam int CUT_BURSTS = 16;
@@ -544,6 +548,53 @@ module mlse_top_tb;
     env.map_phase("tests/cases/map50_long4097_s1_044.map");
     env.map_phase("tests/cases/map50_s1_034.map");
     env.threshold_phase(THRESHOLD_BURSTS);
+    slot_tie();
+  endtask
+
+  // After a port reset, one-symbol bursts take lanes 0 to 6, and the first window of lane 7 is a
+  // 64-symbol payload at offset 29 of a word. Its fourth detector then decides word 1, which lane 7
+  // writes into slot 1, and payload symbol 55 is sample 36 of that word. That symbol is 1 on the
+  // line, and the sample and the next sit 4 and 11 LSB below their levels, as in the threshold
+  // bursts, so a loss of 4 LSB in the sample flips a decided bit.
+  task automatic slot_tie();
+    plan_c plan;
+    bit line;
+    int at;
+    int earlier;
+    int symbol;
+    burst_c decided;
+    env.reset_port();
+    env.rate50 = 0;
+    env.forget();
+    env.configure();
+    env.enter50();
+    env.noise = 0.0;
+    env.clean = 1;
+    earlier = env.model.lane_windows[7];
+    env.new_frame(300);
+    at = env.pack(env.first_start(), '{1, 1, 1, 1, 1, 1, 1}, '{TIE_ONU});
+
+    plan = env.make_plan(TIE_ONU + 1, env.start_at_offset(at, TIE_OFFSET), TIE_LENGTH);
+    line = plan.first_line;
+    for (int k = 0; k < DELIMITER; k++)
+      line ^= PATTERNS[plan.profile][k];
+    for (int i = 0; i < TIE_SYMBOL; i++)
+      line ^= plan.data[i];
+    plan.data[TIE_SYMBOL] = !line;
+    env.place(plan);
+    symbol = plan.payload_start() + TIE_SYMBOL;
+    env.planned.signal[symbol] -= 4.0;
+    env.planned.signal[symbol + 1] -= 11.0;
+    env.clean = 0;
+    env.wait_drained(400);
+    env.check_plans();
+    env.check_quiet();
+    env.noise = 1.0;
+
+    decided = env.model.history[env.model.history.size() - 1];
+    if (symbol % 48 != 36 || decided.windows[0].lane != 7 || env.model.lane_windows[7] != earlier + 1)
+      env.fail($sformatf("tie at sample %0d of a word, window on lane %0d, %0d windows on lane 7 in this part",
+                         symbol % 48, decided.windows[0].lane, env.model.lane_windows[7] - earlier));
   endtask
 
   // indirect coefficient access to busy lanes, and to lane 5 in 25G
