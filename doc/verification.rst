@@ -1329,6 +1329,79 @@ select inverted in the loop that finds a free detector) is new.
      - Proved to change no output on the netlist of release 1.0
        (proofs-01), not yet on that of release 1.1.
 
+The draw of signoff-top-07 (commit 2837100, whose RTL and benches are those
+of release 1.1 so far) caught 23 of the 30 mutants and 17 of the 20 in
+control logic. Its survivors are 1, 5, 6, 7, 17, 24 and 29, and 91, 98 and
+109 in control logic. The part for mutant 5 was run as for the draw above,
+with the top bench of the commit that adds it built on that draw's mutated
+netlist. With mutant 5 caught the draw counts 24 of 30, still below the bar
+of 26, and 17 of 20 in control logic. The other survivors of this draw,
+mutant 1 among them, were not taken up here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 5
+     - bit 2 of sample 36 of slot 1 held at 0 in the read of lane 7's fourth
+       detector (bank 4 of row 4 of read port 3)
+     - Caught by the last part of ``offsets``. Lane 7 writes word ``j`` of
+       a window into slot ``(base + j) mod 27``, and the fourth detector of
+       a full window reads words 8 to 12, so slot 1 reaches it only at a
+       base of 16 to 20. There a loss of 4 LSB in one sample moves ``y`` by
+       8, which changes a decision only near a tie. The threshold bursts
+       place their ties on sample 44 alone, and a clean channel without
+       noise gives only the samples 16, 0 and -16, whose bit 2 is 0. This
+       was read from the RTL and the bench, not traced.
+
+       The part starts from a port reset, so that every lane's base is 0.
+       Seven one-symbol bursts take lanes 0 to 6, and the first window of
+       lane 7 is a 64-symbol payload whose window starts at offset 16 of a
+       word. Its fourth detector then decides word 1, which is in slot 1,
+       and payload symbol 55 is sample 36 of that word. That symbol is 1 on
+       a clean line, and the sample and the next sit 4 and 11 LSB below
+       their levels, as in the threshold bursts. The part fails if the
+       window is not lane 7's only window of the part or the tie is not on
+       sample 36, a check that was not seen to fail. With mutant 5 selected
+       the run fails on that symbol (``word 1 of burst 7 onu 231 start 1341
+       length 64 ...: got ... data
+       000000005df2, expected ... data 000000005c72 (payload bit 55,
+       detector 3 of window 0 ..., lane 7 ...)``), and with no mutant
+       selected it passes.
+   * - 109 (control)
+     - the enable of the count-down of lane 7's first detector free time in
+       the distributor's schedule copy, with bit 7 of the stage-2 select
+       inverted
+     - No test. The mutated netlist changes that one enable, for the first
+       detector's field alone. With lane 7 selected the field then counts
+       down in place of taking the new window's finish, and with lane 7 not
+       selected it holds, so from its reset value of 0 it stays 0 and the
+       copy sees lane 7's first detector always free. The field sets the
+       earliest start of the next window's first detector, the floor
+       ``G`` of all its starts, and the lead that the first detector keeps
+       once its window is the second newest. Read from the RTL, it decides
+       a readiness condition only when lane 7's first detector finishes
+       later than its other three, that is when lane 7's windows queue
+       behind each other, and the rotation gives lane 7 only one window in
+       eight. This was not traced.
+
+       Three drafts were run on a copy of the RTL with the netlist's change
+       (the field held at 0), each with lane 7 deciding the ONU of the
+       drafted payloads with a gain of 0, and each passed on that copy: the
+       lane 6 part of ``map`` one lane on, eight full windows with lane 7
+       finishing first followed by 48 one-symbol payloads, and 48 or 96
+       full and one-symbol payloads in turn with lanes 1, 3, 5 and 7 taking
+       the full windows. The first and the last also passed on the RTL
+       without the change, and the second was not run there. In the last
+       two the lanes' counts of the run's windows differed by at most one,
+       which suggests that no lane refused one. A first copy that inverted
+       the whole select of the statement failed ``capacity`` on coefficient
+       rows read back, but it is not the netlist's mutation, and the
+       check's mutated netlist passes ``capacity`` with mutant 109
+       selected. No part was added.
+
 Not covered
 -----------
 
