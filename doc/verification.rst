@@ -1364,12 +1364,15 @@ mutant 1 among them, were not taken up here.
        a clean line, and the sample and the next sit 4 and 11 LSB below
        their levels, as in the threshold bursts. The part fails if the
        window is not lane 7's only window of the part or the tie is not on
-       sample 36, a check that was not seen to fail. With mutant 5 selected
-       the run fails on that symbol (``word 1 of burst 7 onu 231 start 1341
-       length 64 ...: got ... data
-       000000005df2, expected ... data 000000005c72 (payload bit 55,
-       detector 3 of window 0 ..., lane 7 ...)``), and with no mutant
-       selected it passes.
+       sample 36. A draft with the payload at offset 30 failed that check
+       (``tie at sample 37 of a word``). With mutant 5 selected the run
+       fails on that symbol (``word 1 of burst 7 onu 231 start 1341 length
+       64 ...: got ... data 000000005df2, expected ... data 000000005c72
+       (payload bit 55, detector 3 of window 0 ..., lane 7 ...)``), and
+       with no mutant selected it passes. The bench's runs took 38.7 s
+       together with the part (``BENCH_JOBS=2 tests/bench.sh``, beside
+       another sign-off), of which ``offsets`` took 5.5 s and 7,718 cycles
+       against 6,803 without the part.
    * - 109 (control)
      - the enable of the count-down of lane 7's first detector free time in
        the distributor's schedule copy, with bit 7 of the stage-2 select
