@@ -305,7 +305,10 @@ Runs
        maps ``map50_long4097_s1_044`` and ``map50_s1_034``; then, after a
        port reset, 48 one-window payloads of ONUs of their own on a clean
        line without noise, in which sample 44 of every word decides a bit by
-       a margin of 1 LSB (below)
+       a margin of 1 LSB (below); last, after a port reset, one-symbol
+       payloads on lanes 0 to 6 and a 64-symbol payload at offset 29 on lane
+       7, whose detector 3 reads a near tie on sample 36 of the word in slot
+       1
      - DR-01, DR-03, equalizer, metrics and LMS of every detector, the
        sample buffer and its read ports
    * - ``coefficients``
@@ -889,6 +892,13 @@ release 1.1 throughout.
      - the lane bench of commit eee9220, with two one-symbol windows a
        round, on a lane of six sets
      - ``at most 5 sets held, not 6``
+   * - ``offsets``, the near tie on lane 7's slot 1
+     - the top's mutant 5 of signoff-top-07 (bit 2 of that sample at read
+       port 3 held at 0), on that run's mutated netlist; a draft with the
+       payload at offset 30 failed the part's own check of its lane and
+       sample
+     - the word of the 64-symbol burst on lane 7 against the model (payload
+       bit 55); the draft: ``tie at sample 37 of a word``
    * - ``rail``, the count of bursts cut inside a window
      - a draft of the run with the first loss 4,000 symbols after the first
        burst and 250 between tries, before any window of lanes 4 to 7 is

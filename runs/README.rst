@@ -941,3 +941,15 @@ count.
      - every script passes: SLVT 8.69%, idle 5.43%, drop at 1.25 x peak
        1.814%, scan shift through every chain, LMS 8 cycles
      - scripts-06.rst
+   * - release-1.1
+     - lane, top
+     - release 1.1, marked at e4091ce (RTL 83373b0)
+     - +47.1 (lane), +31.4 (top)
+     -
+     - +9.2 (lane), +8.7 (top)
+     -
+     - 0
+     - the lane's release run fails on the locked outline goal alone, its
+       record check passes; the hand-off wrote every view; two legal maps
+       still lose a window
+     - release-1.1.rst
