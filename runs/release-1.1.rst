@@ -211,3 +211,14 @@ What stays open
 - Both outline goals hold release 1.0's figures in the locked limits.
 - No run fills the order queue of 100 places, so its admission rule is
   reached by no run.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 9ee38a6, with an empty home folder,
+passed in 40 min 17 s (``real 40m16.729s``). That commit adds to e4091ce
+run records, documents and the part of ``offsets`` for the top's mutant 5.
+The top's mutant check in it reads ``24 of 30 caught`` with the pending row,
+one more than the whole run, since the new part catches 5; control stays at
+17 of 20. The lane's reads 26 of 30 by its own bench and 18 of 20.
+
