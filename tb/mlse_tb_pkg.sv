@@ -1140,7 +1140,7 @@ package mlse_tb_pkg;
       for (int i = 0; i < bursts; i++) begin
         plan_c plan;
         plan = make_plan(THRESHOLD_ONU + i, at, WINDOW - 48 * (i % 3));
-        near_ties(plan);
+        near_ties(plan, 44, 1);
         at += plan.length + GAP_MIN;
       end
       clean = 0;
@@ -1150,7 +1150,8 @@ package mlse_tb_pkg;
       noise = 1.0;
     endtask
 
-    function void near_ties(plan_c plan);
+    // the payload symbols from index 'from' on that fall on 'sample' of a word
+    function void near_ties(plan_c plan, int sample, int from);
       bit line;
       int first;
       first = plan.payload_start();
@@ -1159,13 +1160,13 @@ package mlse_tb_pkg;
         if (k >= plan.preamble)
           line ^= PATTERNS[plan.profile][k - plan.preamble];
       foreach (plan.data[i]) begin
-        if ((first + i) % 48 == 44 && i > 0 && i + 1 < plan.length)
+        if ((first + i) % 48 == sample && i >= from && i + 1 < plan.length)
           plan.data[i] = !line;
         line ^= plan.data[i];
       end
       place(plan);
       foreach (plan.data[i])
-        if ((first + i) % 48 == 44 && i > 0 && i + 1 < plan.length) begin
+        if ((first + i) % 48 == sample && i >= from && i + 1 < plan.length) begin
           planned.signal[first + i] -= 4.0;
           planned.signal[first + i + 1] -= 11.0;
         end

@@ -558,7 +558,6 @@ module mlse_top_tb;
   // bursts, so a loss of 4 LSB in the sample flips a decided bit.
   task automatic slot_tie();
     plan_c plan;
-    bit line;
     int at;
     int earlier;
     int symbol;
@@ -575,16 +574,8 @@ module mlse_top_tb;
     at = env.pack(env.first_start(), '{1, 1, 1, 1, 1, 1, 1}, '{TIE_ONU});
 
     plan = env.make_plan(TIE_ONU + 1, env.start_at_offset(at, TIE_OFFSET), TIE_LENGTH);
-    line = plan.first_line;
-    for (int k = 0; k < DELIMITER; k++)
-      line ^= PATTERNS[plan.profile][k];
-    for (int i = 0; i < TIE_SYMBOL; i++)
-      line ^= plan.data[i];
-    plan.data[TIE_SYMBOL] = !line;
-    env.place(plan);
     symbol = plan.payload_start() + TIE_SYMBOL;
-    env.planned.signal[symbol] -= 4.0;
-    env.planned.signal[symbol + 1] -= 11.0;
+    env.near_ties(plan, symbol % 48, TIE_SYMBOL);
     env.clean = 0;
     env.wait_drained(400);
     env.check_plans();
