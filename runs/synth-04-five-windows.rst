@@ -103,3 +103,7 @@ the repair after global route closes it. The lane's global route left 19
 gcell edges over their adjusted capacity, each with free tracks, and its
 detailed route ended with no violation. The top's global route left none. The
 final target checks of both levels report every target met.
+
+.. image:: pictures/top-final.png
+   :width: 640
+   :alt: routed top with five windows in flight a lane, as signed off in signoff-top-07
