@@ -53,10 +53,8 @@ module mlse_ahb_bridge (
   assign link_rst_n = fabric_rst_n & core_ready_n;
   assign start = ahb_hsel & ahb_htrans[1] & ahb_hready & ((state == IDLE) | (state == DONE) | (state == FAULT_END));
 
-  // The fabric reset leaves the core side a few cycles after this side, so
-  // the bus is held off until the core side is seen out of reset too. A
-  // transfer in the first cycles after hresetn rises then waits instead of
-  // getting an answer from a bridge that never saw it.
+  // The core side leaves the fabric reset a few cycles after this side. A
+  // transfer waits in DATA, with HREADYOUT low, until the link is up.
   logic link_up;
 
   mlse_sync u_link_sync (
@@ -67,45 +65,61 @@ module mlse_ahb_bridge (
   );
   assign start_fault = ~core_ready_n | (ahb_hsize != 3'b010);
 
+  // The synchronizer releases this side at the second hclk edge after
+  // hresetn rises, the first edge at which a master reset by the same
+  // hresetn can present a transfer. An address phase is therefore taken in
+  // reset too; one that is still in DATA while the reset holds was sampled
+  // before the release and is answered with an error.
+  logic fabric_held;
+
+  always_ff @(posedge hclk) begin
+    fabric_held <= ~fabric_rst_n;
+  end
+
   always_comb begin
     state_next = state;
-    case (state)
-      DATA: begin
-        if (!core_ready_n) begin
-          state_next = FAULT;
-        end else if (link_up) begin
-          state_next = WAIT;
-        end
-      end
-      WAIT: begin
-        if (!core_ready_n) begin
-          state_next = FAULT;
-        end else if (answer_seen == request) begin
-          state_next = answer_error ? FAULT : DONE;
-        end
-      end
-      FAULT: begin
+    if (!fabric_rst_n) begin
+      if (state == DATA && fabric_held) begin
+        state_next = FAULT;
+      end else if (state == FAULT) begin
         state_next = FAULT_END;
-      end
-      default: begin
+      end else begin
         state_next = IDLE;
       end
-    endcase
+    end else begin
+      case (state)
+        DATA: begin
+          if (!core_ready_n) begin
+            state_next = FAULT;
+          end else if (link_up) begin
+            state_next = WAIT;
+          end
+        end
+        WAIT: begin
+          if (!core_ready_n) begin
+            state_next = FAULT;
+          end else if (answer_seen == request) begin
+            state_next = answer_error ? FAULT : DONE;
+          end
+        end
+        FAULT: begin
+          state_next = FAULT_END;
+        end
+        default: begin
+          state_next = IDLE;
+        end
+      endcase
+    end
     if (start) begin
       state_next = start_fault ? FAULT : DATA;
     end
   end
 
+  // HREADYOUT is low only in the data phase of a transfer of this slave
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b0;
-      ahb_hresp <= 1'b0;
-    end else begin
-      state <= state_next;
-      ahb_hreadyout <= link_up & ((state_next == IDLE) | (state_next == DONE) | (state_next == FAULT_END));
-      ahb_hresp <= (state_next == FAULT) | (state_next == FAULT_END);
-    end
+    state <= state_next;
+    ahb_hreadyout <= (state_next == IDLE) | (state_next == DONE) | (state_next == FAULT_END);
+    ahb_hresp <= (state_next == FAULT) | (state_next == FAULT_END);
   end
 
   always_ff @(posedge hclk) begin
@@ -123,8 +137,11 @@ module mlse_ahb_bridge (
     end
   end
 
-  // request toggles once the write data is held, the answer comes back the same way
-  always_ff @(posedge hclk) begin
+  // The request toggles once the write data is held, and the answer comes
+  // back the same way. Either port reset clears the request at once, since
+  // the core side can leave a short core reset before the next hclk edge and
+  // must not see a toggle from before it.
+  always_ff @(posedge hclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       request <= 1'b0;
     end else if (state == DATA && core_ready_n && link_up) begin
