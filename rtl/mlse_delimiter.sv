@@ -11,6 +11,7 @@ module mlse_delimiter #(
   input  logic [22:0]     frame_symbol,
   input  logic            frame_parity,
   input  logic            frame_valid,
+  input  logic [22:0]     frame_length,
 
   input  logic            entry_checked,
   input  logic            offer_valid,
@@ -69,6 +70,7 @@ module mlse_delimiter #(
   // slot is free at the start of the cycle.
   logic [1:0]       slot_valid;
   logic [1:0][23:0] slot_first;
+  logic [1:0][24:0] slot_first_after;
   logic [1:0][1:0]  slot_profile;
   logic [1:0]       slot_parity;
   logic [1:0][7:0]  slot_onu;
@@ -130,6 +132,7 @@ module mlse_delimiter #(
   for (genvar k = 0; k < 2; k++) begin : g_slot
     logic        slot_clk;
     logic [23:0] first;
+    logic [24:0] first_after;
     logic [1:0]  profile;
     logic        parity;
     logic [7:0]  onu;
@@ -146,6 +149,7 @@ module mlse_delimiter #(
 
     always_ff @(posedge slot_clk) begin
       first <= offer_first;
+      first_after <= {1'b0, offer_first} - {2'b00, frame_length};
       profile <= offer_profile;
       parity <= offer_parity;
       onu <= offer_onu;
@@ -155,6 +159,7 @@ module mlse_delimiter #(
     end
 
     assign slot_first[k] = first;
+    assign slot_first_after[k] = first_after;
     assign slot_profile[k] = profile;
     assign slot_parity[k] = parity;
     assign slot_onu[k] = onu;
@@ -318,7 +323,9 @@ module mlse_delimiter #(
 
   // Positions counted for the head entry, from start - 8 to start + 8. Both
   // slots are measured and the head pointer picks one, to keep the pointer's
-  // mux off the subtraction.
+  // mux off the subtraction. The positions of an entry that starts near the
+  // end of a frame can lie in the next one, so once the frame parity has
+  // moved on they are measured from the start less a frame.
   logic [1:0][47:0] slot_counted;
   logic [1:0]       slot_close;
 
@@ -329,7 +336,11 @@ module mlse_delimiter #(
     logic        window_passed;
     logic [6:0]  offset;
     for (int k = 0; k < 2; k++) begin
-      low = {1'b0, slot_first[k]} - {2'b00, slice_symbol};
+      if (slice_parity == slot_parity[k]) begin
+        low = {1'b0, slot_first[k]} - {2'b00, slice_symbol};
+      end else begin
+        low = slot_first_after[k] - {2'b00, slice_symbol};
+      end
       window_open = ($signed(low) <= $signed(25'd47)) & ($signed(low) >= -$signed(25'd16));
       window_closes = $signed(low) <= $signed(25'd31);
       window_passed = $signed(low) < -$signed(25'd16);
@@ -337,7 +348,7 @@ module mlse_delimiter #(
         offset = 7'(p) - low[6:0];
         slot_counted[k][p] = window_open & ~offset[6] & (offset <= 7'd16);
       end
-      slot_close[k] = (window_open & window_closes) | window_passed | (slice_parity != slot_parity[k]);
+      slot_close[k] = (window_open & window_closes) | window_passed;
     end
   end
 

@@ -14,6 +14,7 @@ module mlse_scheduler (
   output logic [22:0] frame_symbol,
   output logic        frame_parity,
   output logic        frame_valid,
+  output logic [22:0] frame_length,
 
   output logic        entry_arrived,
   output logic        entry_checked,
@@ -114,7 +115,6 @@ module mlse_scheduler (
   logic [5:0]  entry_number;
   logic [23:0] check_lead;
   logic        check_parity;
-  logic [22:0] frame_length;
   logic [23:0] previous_limit;
   logic        gap_kept;
   logic        entry_good;

@@ -166,6 +166,7 @@ module mlse_top (
   logic [22:0]      frame_symbol;
   logic             frame_parity;
   logic             frame_valid;
+  logic [22:0]      frame_length;
   logic             entry_arrived;
   logic             entry_checked;
   logic             offer_valid;
@@ -286,6 +287,7 @@ module mlse_top (
     .frame_symbol  (frame_symbol),
     .frame_parity  (frame_parity),
     .frame_valid   (frame_valid),
+    .frame_length  (frame_length),
     .entry_arrived (entry_arrived),
     .entry_checked (entry_checked),
     .offer_valid   (offer_valid),
@@ -319,6 +321,7 @@ module mlse_top (
     .frame_symbol     (frame_symbol),
     .frame_parity     (frame_parity),
     .frame_valid      (frame_valid),
+    .frame_length     (frame_length),
     .entry_checked    (entry_checked),
     .offer_valid      (offer_valid),
     .offer_first      (offer_first),
