@@ -688,15 +688,6 @@ module mlse_merge (
     end
   end
 
-  // a window is counted lost once, when it is first seen lost
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost_event <= 1'b0;
-    end else begin
-      lost_event <= (window_activate & next_lost) | window_cut;
-    end
-  end
-
   // read requests and item pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -746,6 +737,26 @@ module mlse_merge (
       leave_last_pipe[k] <= ~leave_last_pipe[k-1];
       leave_onu_pipe[k] <= ~leave_onu_pipe[k-1];
       leave_code_pipe[k] <= ~leave_code_pipe[k-1];
+    end
+  end
+
+  // A window is counted lost once, at its first lost item in the select
+  // stage. Entries of lanes 4 to 7 that were asked before a rail cut and
+  // arrive after it are lost there, though their window may have ended.
+  logic select_lost;
+  logic select_window_lost;
+
+  assign select_lost = valid_pipe[4] & ((item_pipe[4].kind == ITEM_LOST) | ((item_pipe[4].kind == ITEM_ENTRY) & item_pipe[4].lane[2] & upper_cut));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_window_lost <= 1'b0;
+      lost_event <= 1'b0;
+    end else begin
+      if (valid_pipe[4] && item_pipe[4].kind != ITEM_STATUS) begin
+        select_window_lost <= (select_window_lost & ~item_pipe[4].window_start) | select_lost;
+      end
+      lost_event <= select_lost & (item_pipe[4].window_start | ~select_window_lost);
     end
   end
 
