@@ -18,13 +18,47 @@ create_power_domain PD_AON -include_scope -supply {primary SS_AON}
 create_power_domain PD_SW -elements {u_lane_4 u_lane_5 u_lane_6 u_lane_7} -supply {primary SS_SW}
 
 # isolation
-# the clamps already stand in the RTL (g_upper[4..7].u_clamp, one kit AND gate a lane output), so these
-# strategies describe them and nothing is inserted
+# The clamps stand in the RTL, so these strategies describe them and nothing
+# is inserted. Each switched lane has four groups of kit AND gates on the
+# parent's side, each group enabled by its own spine register
+# clamp_enable[lane - 4][group], which follows the power controller's
+# isolate bit a cycle later. The lists pair each gate with the lane output
+# bit that it clamps, in the bit order of the clamp's input.
+proc clamp_bits {lane clamp bits} {
+  set pairs {}
+  set index 0
+  foreach bit $bits {
+    lappend pairs [list "g_upper\[$lane\]/$clamp/g_bit\[$index\]/u_and" "u_lane_$lane/$bit"]
+    incr index
+  }
+  return $pairs
+}
+
+proc bus_bits {name low high} {
+  set bits {}
+  for {set index $low} {$index <= $high} {incr index} {
+    lappend bits "$name\[$index\]"
+  }
+  return $bits
+}
+
 foreach lane {4 5 6 7} {
-  set enable "isolate\[[expr {$lane - 4}]\]"
-  set_isolation iso_lane_$lane -domain PD_SW -elements u_lane_$lane -applies_to outputs \
-    -isolation_supply SS_AON -location parent -clamp_value 0 \
-    -isolation_signal $enable -isolation_sense high
+  set groups [list \
+    0 u_clamp_coef [concat coef_ack [bus_bits coef_rdata 0 63]] \
+    1 u_clamp_low [bus_bits dec_data 0 31] \
+    2 u_clamp_high [concat [bus_bits dec_data 32 63] dec_head] \
+    3 u_clamp_status [concat stat_ready stat_done stat_busy [bus_bits scan_out 0 1]]]
+  foreach {group clamp bits} $groups {
+    set pairs [clamp_bits $lane $clamp $bits]
+    set elements {}
+    foreach pair $pairs {
+      lappend elements [lindex $pair 1]
+    }
+    set_isolation iso_lane_${lane}_$clamp -domain PD_SW -elements $elements -applies_to outputs \
+      -isolation_supply SS_AON -location parent -clamp_value 0 \
+      -isolation_signal "clamp_enable\[[expr {$lane - 4}]\]\[$group\]" -isolation_sense high \
+      -instance $pairs
+  }
 }
 
 # power states
