@@ -175,7 +175,11 @@ early-mlse_lane: $(PNR_BUILD)/mlse_lane/place.def
 early-mlse_top: build/mlse_top/synth/mlse_top.v
 	$(SIGNOFF) run signoff/mlse_top.toml -j 2 --early build/mlse_top/synth/mlse_top.v --out $(CI_OUT)/mlse_top.early
 
-ci: function-mlse_lane function-mlse_top random-start place-mlse_lane check-mlse_lane constraints-mlse_lane equiv-mlse_lane early-mlse_lane early-mlse_top
+ci: function-mlse_lane function-mlse_top random-start place-mlse_lane check-mlse_lane constraints-mlse_lane equiv-mlse_lane early-mlse_lane early-mlse_top upf-check-synth
+
+.PHONY: upf-check-synth
+upf-check-synth: build/mlse_top/synth/mlse_top.v
+	$(MAKE) --no-print-directory upf-check UPF_NETLIST=$<
 
 bench:
 	tests/bench.sh
@@ -242,7 +246,7 @@ signoff-mlse_top: top signoff-mlse_lane
 
 # the project's own scripts, on the signed-off netlists and parasitics
 PROJECT_SCRIPTS := check-final-mlse_lane check-final-mlse_top scan-shift-mlse_lane scan-shift-mlse_top \
-  xprop xprop25 lms-latency flat-timing slvt-share idle-power ir-maps
+  xprop xprop25 lms-latency flat-timing slvt-share idle-power ir-maps upf-check
 
 project-scripts: signoff-mlse_top
 	@status=0; for target in $(PROJECT_SCRIPTS); do \

@@ -147,3 +147,13 @@ SRAM_EDGES_OUT := $(CHECKS_OUT)/sram_edges
 sram-edges: $(LANE_GDS)
 	$(PYTHON_EXE) checks/sram_edges.py --gds $(LANE_GDS) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
 	  --out $(SRAM_EDGES_OUT) --rule M4.S.2
+
+# The power intent's isolation strategies against the clamps of the top's
+# netlist: each names the enable register that drives its gates and the gate
+# of each output bit, and every output of a switched lane passes one clamp.
+# Continuous integration reads the synthesized netlist.
+UPF_NETLIST ?= $(CHECK_TOP_NETLIST)
+.PHONY: upf-check
+upf-check:
+	$(CHECK_PYTHON) checks/upf_check.py --upf constraints/mlse_top.upf --netlist $(UPF_NETLIST) \
+	  --switched u_lane_4 u_lane_5 u_lane_6 u_lane_7
