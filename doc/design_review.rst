@@ -72,8 +72,9 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        merge waiting; a 50G request on a card whose rail never comes good
        waits for ever.
      - serious
-     - A fall clamps, gates and resets lanes 4 to 7 at once, flags the error
-       and closes their windows as lost; every wait has a timeout.
+     - A fall clamps, gates and resets lanes 4 to 7, the clamps at the sixth
+       ``clk`` edge after it, flags the error and closes their windows as
+       lost; every wait has a timeout.
      - ``rail`` (drop in 50G traffic, never rising, then a 50G request with
        ``vdd_sw_good`` low)
    * - DR-07

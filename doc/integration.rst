@@ -92,9 +92,16 @@ runs the clocks of lanes 4 to 7 in reset, releases the clamps and then the
 resets, and sets ``STATUS.MODE`` once all four lanes are ready. Each wait
 ends after ``SEQ_TIMEOUT`` cycles (4,096 after reset) with
 ``STATUS.SEQ_ERROR``, and the port stays in 25G mode. If ``vdd_sw_good``
-falls in 50G mode, lanes 4 to 7 are clamped, gated and reset at once,
-``vdd_sw_req`` drops and ``STATUS.RAIL_LOST`` is set. The board switch must
-therefore never remove ``VDD_SW`` without a fall of ``vdd_sw_good``.
+falls in 50G mode, lanes 4 to 7 are clamped, gated and reset,
+``vdd_sw_req`` drops and ``STATUS.RAIL_LOST`` is set. The merge takes the
+lanes' decisions as good until their clamps close (specification, power and
+modes). The board switch must therefore never remove ``VDD_SW`` without a
+fall of ``vdd_sw_good``, and must keep ``VDD_SW`` in its operating range for
+at least 10 ns after that fall. The clamps close within about 7 ns of the
+fall at the pin: 964.5 ps on the input path, up to one ``clk`` period until
+the synchronizer's first stage takes the fall and five periods more. The
+rest, over 3 ns, is margin for the clock tree and the clamp enables' own
+delay.
 
 Every net that leaves a switched lane passes a clamp, an AND gate of the
 kit in the always-on spine next to the lane's edge, which holds it at 0 while
@@ -185,10 +192,15 @@ At 100 MHz a pattern takes 8,220 shift cycles, 82.2 us, set by the lanes'
 chains.
 Chains 8 to 15 can be left out in 25G mode, and ``VDD_SW`` must be up for a
 test that includes them. ``test_mode`` is high during scan. The registers of
-``vdd_sw_req`` and of the isolation enables are not scanned and hold their
-value while ``test_mode`` is high, so software sets the mode before scan and
-a shift never switches the rail or a clamp. Every other register holds what
-the shift left, so a core reset must follow scan before traffic.
+``vdd_sw_req`` and of the clamp enables are not scanned and hold their value
+while ``test_mode`` is high, so software sets the mode before scan and a
+shift never switches the rail or a clamp. Every other register holds what
+the shift left, so a core reset must follow scan before traffic. After scan,
+``rst_n`` is held low for at least two ``clk`` cycles with ``scan_en`` low
+before ``test_mode`` falls. The power controller's request and isolation
+registers and the registered copies of the core reset hold shifted data, and
+if ``test_mode`` fell first they would reach ``vdd_sw_req`` and the clamps
+for a cycle or more, on a 25G card opening clamps onto the unpowered lanes.
 
 Power intent
 ------------

@@ -421,7 +421,8 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses. Reads of unused bits return 0.
-An access to an address that is not listed gets an error response.
+A write to a read-only register gets OKAY and changes nothing. An access to
+an address that is not listed gets an error response.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +442,16 @@ An access to an address that is not listed gets an error response.
      - RW
      - 0
      - [0] ``MODE_REQ`` (1 requests 50G); [1] ``CLEAR`` (write 1 clears the
-       sticky status bits, reads 0)
+       sticky status bits, reads 0). A write of ``CTRL`` starts a sequence
+       only if ``MODE_REQ`` differs from ``STATUS.MODE``, or is 1 after a
+       rail loss
    * - 0x008
      - ``STATUS``
      - RO
      - 
-     - [0] ``MODE`` (1 is 50G), [1] ``SEQ_BUSY``, [2] ``SEQ_ERROR``, [3]
+     - [0] ``MODE`` (1 is 50G), [1] ``SEQ_BUSY`` (1 while a power sequence
+       runs, from the drain of the map for a mode request and in the start
+       sequence after a core reset), [2] ``SEQ_ERROR``, [3]
        ``RAIL_LOST``, [4] ``MAP_REJECT``, [5] ``DELIM_MISS``, [6]
        ``WINDOW_LOST``, [15:8] ``LANE_READY``, [16] synchronized
        ``vdd_sw_good``, [17] ``vdd_sw_req``
@@ -464,7 +469,8 @@ An access to an address that is not listed gets an error response.
      - ``SEQ_TIMEOUT``
      - RW
      - 4096
-     - [19:0] timeout of every sequence wait, in cycles
+     - [19:0] timeout of every sequence wait, in cycles; 0 times out at
+       once, so a 50G entry ends with ``SEQ_ERROR``
    * - 0x018
      - ``SLICE_THRESHOLD``
      - RW
@@ -515,7 +521,8 @@ An access to an address that is not listed gets an error response.
      - ``CNT_BURSTS``
      - RO
      - 0
-     - [15:0] bursts delivered, saturating
+     - [15:0] bursts whose last word has left with status 0 or 1 (status
+       words do not count), saturating
    * - 0x084
      - ``CNT_DELIM_MISS``
      - RO
@@ -577,6 +584,8 @@ Requests that meet
        second rising edge of ``clk`` after ``rst_n`` falls in the core reset
        that must follow scan, ``mac_bwm_ready`` and the ``mac_dec_*`` outputs
        show what the shift and capture cycles leave in the top's registers.
+       That reset begins at least two ``clk`` cycles, with ``scan_en`` low,
+       before ``test_mode`` falls (integration notes, scan).
        The MAC side holds ``mac_bwm_valid`` low and ignores ``mac_dec_*`` over
        that time.
    * - a map entry that breaks a rule
@@ -609,5 +618,9 @@ Requests that meet
        lost (status 1) if it too finds the queue full, and the burst still
        ends with ``mac_dec_last``
    * - ``vdd_sw_good`` falling during the 50G entry sequence
-     - the wait for power good or the settle time times out, or the loss is
-       handled as a rail loss once lanes 4 to 7 are in use
+     - During the wait for power good the wait goes on. During the settle
+       time the settle count starts again, so the step times out only if
+       ``SEQ_SETTLE`` cycles of power good do not follow within
+       ``SEQ_TIMEOUT`` cycles of its start. During the lane reset, the
+       release of the clamps or the fill the sequence ends at once with
+       ``SEQ_ERROR``. Once lanes 4 to 7 are in use the fall is a rail loss

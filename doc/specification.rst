@@ -114,7 +114,8 @@ previous entry.
        condition without a previous entry or once the reference is at or
        below 0)
    * - lead
-     - start minus 8 is more than the frame symbol count at acceptance plus 96
+     - start minus 8 is more than 48 times the valid words of the frame
+       before the acceptance cycle, plus 96
 
 The gap rule keeps nominal payloads at least 128 symbols apart, within a
 frame and across a frame boundary. An entry that breaks a rule is not
@@ -192,7 +193,8 @@ Lane readiness and assignment
 
 The distributor gives each window to the next lane in rotation that can accept
 it: it tries the lanes after the one that took the previous window, in
-increasing order with wrap-around (lanes 0 to 7 in 50G, 0 to 3 in 25G), and
+increasing order with wrap-around (lanes 0 to 7 in 50G, 0 to 3 in 25G, so
+after a change to 25G from one of lanes 4 to 7 it goes on at lane 0), and
 the first that passes every condition below takes the window. A window that
 no lane takes leaves the rotation where it was. After a core reset the
 rotation starts at lane 0.
@@ -232,8 +234,8 @@ assigned in cycle ``t`` (command in the distributor output register) to lane
    ``lw(r) + d < 0`` has no slot left. The newest window always passes,
    since its ``d`` is at least 14 and no window spans more than 13 words.
 5. The decision buffer has room for the window's entries: the entries
-   reserved for the lane's windows and not yet asked for by the merge by
-   cycle ``t``, plus the new window's, are at most 26.
+   reserved for the lane's windows and not asked for by the merge in cycle
+   ``t - 3`` or before (see Merge), plus the new window's, are at most 26.
 6. A coefficient set holds the window's ONU and has its write-back cycle
    ``B`` at ``ta`` or later, or a set is empty by ``ta + 1``: it holds no
    row, or its ``B`` is at most ``ta + 1`` (see Coefficient store).
@@ -470,7 +472,9 @@ to 64.
    * - ``90+9j+8 : 90+9j``, j = 0 .. 3
      - level ``j``
    * - 127 : 126
-     - zero
+     - not used by the datapath; stored as written (``COEF_DEFAULT[3]`` and
+       ``COEF_WDATA1`` bits 31:30) and read back, written as 0 by a set's
+       write-back
 
 Six coefficient sets (sets 0 to 5) hold the live rows. When a command
 arrives in cycle ``ta``, the window uses the set that holds its ONU, which is
@@ -540,13 +544,20 @@ ends as a status word and for every window that it assigns or loses. The
 queue has 100 places, and the distributor has order room while fewer than 96
 records are held.
 
-The merge takes the order queue one record at a time. A status record (missed
-delimiter, rejected entry) becomes one word of count 0. For an assigned window
-it waits until the lane's ``stat_done`` for that window has been seen, then
-asks for one entry a cycle. It asks only while its output buffer (256 bits)
-has room for every entry asked and not yet returned. It extracts the data
-bits of each entry and packs 48-bit words. For an
-unassigned or lost window it adds ``D`` zero bits marked lost.
+The merge takes the order queue one record at a time and asks for one item a
+cycle in output order: an entry of an assigned window, up to 64 zero bits of
+an unassigned or lost window, marked lost, or a status word. A status record
+(missed delimiter, rejected entry) becomes one word of count 0. An entry is
+asked in the first cycle ``c`` that follows the ask of the item before it,
+that is at least the second cycle after the window's ``stat_done`` at the
+lane port for the window's first entry, and in which the output buffer has
+room: the bits held at the start of ``c``, plus 64 for each entry or lost
+item asked in the three cycles before, plus 64, are at most 256. Lost bits
+wait for room in the same way. The bits held at the start of ``c`` are those
+of the items asked in cycle ``c - 5`` or before, less those of the words at
+the MAC pins by cycle ``c + 5``. The merge's read request register is high in
+the cycle after the ask. It extracts the data bits of each entry and packs
+48-bit words.
 
 Output words
   A word holds at most 48 bits of one burst, bit 0 first. Every word but the
@@ -906,26 +917,34 @@ A request that arrives during a sequence waits for it to end.
      - clamp lanes 4 to 7, gate their clocks, assert their resets, drop
        ``vdd_sw_req``, clear ``STATUS.MODE``
 
-Every wait has the timeout ``SEQ_TIMEOUT``. A timeout ends the sequence with
-``STATUS.SEQ_ERROR``, returns lanes 4 to 7 to clamped, gated, reset and
-unpowered, and leaves the port in 25G mode.
+The waits for power good, the settle time and ``stat_ready`` have the
+timeout ``SEQ_TIMEOUT``, and the lane reset step has none. A timeout ends the
+sequence with ``STATUS.SEQ_ERROR``, returns lanes 4 to 7 to clamped, gated,
+reset and unpowered, and leaves the port in 25G mode.
 
 The clamps are released while the lanes are still in reset, because the
 ready status itself passes through a clamp. The distributor does not use the
 lanes until they report ready.
 
 If the synchronized ``vdd_sw_good`` falls in 50G mode, the controller clamps,
-gates and resets lanes 4 to 7 at once, drops ``vdd_sw_req`` and sets
-``STATUS.RAIL_LOST``. The merge closes their outstanding windows as lost.
+gates and resets lanes 4 to 7, drops ``vdd_sw_req`` and sets
+``STATUS.RAIL_LOST``. The clamps close at the sixth rising edge of ``clk``
+after the fall, counting the edge at which the synchronizer's first stage
+takes it (two synchronizer stages, three registers of the controller and the
+clamp enables), and the merge stops reading those lanes at the same edge.
+Until then it takes their decisions as good, and the integration notes give
+how long ``VDD_SW`` must stay in range after the fall (switched rail). The
+merge closes their outstanding windows as lost.
 The port stays in 50G mode on lanes 0 to 3, so most windows are lost and
 marked, until software requests a mode.
 
 Scan and the rail
-  The registers of ``vdd_sw_req`` and of the isolation enables are not scan
+  The registers of ``vdd_sw_req`` and of the clamp enables are not scan
   flip-flops and hold their value while ``test_mode`` is high. Software sets
   the mode before raising ``test_mode``, so a shift never switches the rail or
   a clamp. Every other register, the lanes' included, holds whatever the
-  shift left in it, so a core reset must follow scan before traffic.
+  shift left in it, so a core reset must follow scan before traffic, begun
+  before ``test_mode`` falls (integration notes, scan).
 
 Clock gating
   Each lane's clock gate enable is registered beside the gate and computed a

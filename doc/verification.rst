@@ -160,7 +160,10 @@ The model takes these readings where the documents leave a choice.
        skipped, so lane 0 follows any of lanes 4 to 7
    * - frame symbol count at acceptance
      - 48 times the valid words of the frame up to and including the
-       acceptance cycle; tests keep four words of margin on the lead rule
+       acceptance cycle, one word more than the design counts
+       (specification, lead rule), so the model rejects an entry at the
+       limit that the design takes; tests keep four words of margin on the
+       lead rule
    * - frame length in the map rules
      - that of the mode that the model last read from ``STATUS`` at the
        frame sync or the acceptance
@@ -204,10 +207,11 @@ Merge timing
 
 The release of decision-buffer entries (condition 5 of the readiness rule)
 and the departure of a record from the order queue depend on the cycle at
-which the merge asks for an entry, which the specification does not fix.
-The model therefore runs two merges. The faster one asks one entry a cycle
-from the cycle after it sees ``stat_done``, frees each entry as it asks, and
-lets a record go with the window's last request. The slower one starts four
+which the merge asks for an entry, which rests on the room in the merge's
+output buffer (specification, merge). The model keeps no such buffer and
+runs two merges. The faster one asks one entry a cycle from the cycle after
+it sees ``stat_done``, frees each entry as it asks, and lets a record go with
+the window's last request. The slower one starts four
 cycles later, keeps to 48 bits a cycle plus one cycle at the end of each
 burst, and frees the entries and the record at the window's end. The model
 follows the faster merge. Where the two differ on a lane's readiness or on a
