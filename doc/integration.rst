@@ -105,16 +105,16 @@ delay.
 
 Every net that leaves a switched lane passes a clamp, an AND gate of the
 kit in the always-on spine next to the lane's edge, which holds it at 0 while
-the power controller's isolation enable for that lane is high. The clamps
-stand in the RTL, so the UPF describes them and nothing is inserted.
+its clamp enable is high (see Power intent).
 
 Clocks
 ------
 
 ``clk`` is the deserializer clock at the line rate over 48 (1.0368 GHz,
-964.5 ps) and enters on the west edge. ``hclk`` is the AHB fabric clock, up
-to 400 MHz (2.5 ns), with no phase relation to ``clk``, and enters on the
-south edge. Scan shift runs both at 100 MHz.
+964.5 ps) and enters on the west edge. ``hclk`` is the AHB fabric clock, at
+any frequency up to 400 MHz (2.5 ns), with no phase relation to ``clk``, and
+enters on the south edge. The testbench runs the clock crossing at 400 MHz
+and at 100 MHz, the lowest frequency tested. Scan shift runs both at 100 MHz.
 
 Each lane's clock leaves a root clock gate in the spine, one a lane. Its
 enable is registered beside the gate and computed a cycle early, and it holds
@@ -152,7 +152,10 @@ Resets
 Both resets may be asserted at any time and in any order. Each is asserted
 asynchronously and released through a two-flop synchronizer in each clock
 domain that it clears, with that domain's clock running. During scan,
-``test_mode`` is high and bypasses the synchronizers.
+``test_mode`` is high and bypasses the synchronizers. The bridge takes
+address phases from the second ``hclk`` edge after ``hresetn`` rises, the
+first at which a master released by the same reset can present one, and
+answers an earlier one with an error (specification, AHB access).
 
 After ``rst_n`` the block comes up in 25G mode on lanes 0 to 3 and opens the
 map once they have filled their coefficient stores (about 270 cycles). A
@@ -210,8 +213,15 @@ lanes 0 to 3 on ``VDD``, and ``PD_SW`` holds ``u_lane_4`` to ``u_lane_7`` on
 ``VDD_SW``. Both share ``VSS``. The block holds no power switch, since
 ``VDD_SW`` is switched on the board. The isolation strategies describe the
 clamps of the RTL: outputs of each switched lane, clamp value 0, on the
-parent's side, enabled high by the power controller's ``isolate`` bit of
-that lane.
+parent's side. The clamps of lane ``i`` (4 to 7) are four groups of kit AND
+gates, the ``mlse_clamp`` instances ``g_upper[i].u_clamp_coef``
+(``coef_rdata`` and ``coef_ack``), ``u_clamp_low`` (``dec_data[31:0]``),
+``u_clamp_high`` (``dec_data[63:32]`` and ``dec_head``) and
+``u_clamp_status`` (``stat_ready``, ``stat_done``, ``stat_busy`` and
+``scan_out``). Each group is enabled high by its own register,
+``clamp_enable[i-4][0]`` to ``[3]`` in the spine, which follows the power
+controller's ``isolate[i-4]`` one ``clk`` cycle later. The UPF names
+those enables and these instances, so nothing is inserted.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ Ports of mlse_top
      - in
      - 1
      -
-     - fabric clock, 2.5 ns, asynchronous to ``clk``
+     - fabric clock, 2.5 ns or slower, asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -543,10 +543,14 @@ The reset value of ``COEF_DEFAULT`` holds the centre tap at 1.0 (1024 in tap
 ``M``), the other taps at 0, the gain at 1.0 (32) and the levels -32, 0, 0 and
 32. Every register keeps its value through a fabric reset.
 
-``CNT_LOST`` counts every window whose bits leave marked lost (status 1) and
-every window that the distributor drops without a record for a full order
-queue, whether alone or with its whole burst (specification, Merge). A window
-of each kind in one cycle adds two. ``STATUS.WINDOW_LOST`` is set by both.
+``CNT_LOST`` counts every window whose bits leave marked lost (status 1) once,
+when its first lost part passes the merge's select stage: a window lost when
+the merge takes it up (unassigned, or assigned to lanes 4 to 7 while the rail
+is down), one that a rail loss cuts while it is read, and one whose entries
+were asked for and still on their way at the cut. It also counts every window
+that the distributor drops without a record for a full order queue, alone or
+with its whole burst, when it is dropped (specification, Merge). A window of
+each kind in one cycle adds two. ``STATUS.WINDOW_LOST`` is set by both.
 
 Requests that meet
 ------------------
@@ -601,9 +605,19 @@ Requests that meet
      - the map closes at once; accepted bursts finish before the sequence
    * - an AHB access and a core reset
      - error response from the first cycle of the reset until the core is out
-       of reset; a write in flight may or may not take effect
+       of reset; an access in flight is not performed after the reset
    * - an AHB access and a fabric reset
-     - the access is dropped; the core performs it at most once
+     - the access is dropped; the core performs it at most once, never after
+       the reset. After the reset the bridge takes address phases from the
+       second ``hclk`` edge after ``hresetn`` rises (specification, AHB
+       access)
+   * - a sticky status bit's event and ``CTRL.CLEAR``
+     - ``SEQ_ERROR`` is set when a sequence ends on a timeout or a fall of
+       power good, ``RAIL_LOST`` at a rail loss, ``MAP_REJECT`` when an
+       entry is checked and breaks a rule, ``DELIM_MISS`` when a search ends
+       without a match and ``WINDOW_LOST`` when ``CNT_LOST`` counts a
+       window, not when a status word leaves. An event in the cycle of a
+       clear sets its bit
    * - ``COEF_CTRL`` written during an access still in progress
      - cannot happen, the bus is held until the access ends
    * - windows for one lane

@@ -139,10 +139,14 @@ delimiter position ``p`` whose last symbol lies in that word, 48 positions from
 ``48m - 31`` to ``48m + 16``, using the word before it. A position matches when
 the number of differing bits is at most the tolerance. Only positions from
 ``start - 8`` to ``start + 8`` of the head entry count, and the lowest matching
-position wins. The payload then starts at ``p + 32``.
+position wins. The payload then starts at ``p + 32``. For an entry of the
+frame before the current one these positions are measured from its start
+minus the frame length of the mode, so a delimiter that ends in the first
+words of the next frame is found like any other.
 
 The search window of an entry opens with the first word that holds a counted
-position and closes with the last one. If no position matches, the entry is
+position and closes with the last one, and a frame sync does not close it.
+If no position matches, the entry is
 counted (``CNT_DELIM_MISS``), sets ``STATUS.DELIM_MISS`` and takes its place
 in the output order as one status word (count 0, first and last set, status
 2). The result is registered three cycles after the word was in the west
@@ -584,9 +588,16 @@ Full order queue
   that the distributor writes. An assertion in the merge fails when a record
   finds all 100 places taken.
 
-When ``vdd_sw_good`` falls in 50G mode, every window that is assigned to lanes
-4 to 7 and not yet read is treated as lost, and the distributor's copies of
-those lanes are cleared.
+When ``vdd_sw_good`` falls in 50G mode, the merge cuts lanes 4 to 7 at the
+edge at which their clamps close (see Power and modes), and the
+distributor's copies of those lanes are cleared. Every window assigned to
+those lanes and not yet read out is lost. Of a window that is being read, or
+whose entries were asked for and are still on their way, the entries that
+passed the merge's select stage before the cut leave as decisions and the
+rest as zeros marked lost, so a word can hold decided bits with status 1.
+The select stage is the fifth cycle after an entry's ask, in which the merge
+takes the entry from the return register. ``CNT_LOST`` counts each such
+window once, when its first lost part passes the select stage.
 
 Throughput
 ----------
@@ -989,7 +1000,11 @@ release. ``test_mode`` bypasses the synchronizers. Datapath registers carry no
 reset; control registers use a synchronous reset, taken from a registered
 copy of one synchronizer's output, so that no register samples a reset's
 asynchronous assertion together with other logic. The bridge's core side is
-cleared by either port reset, each through such a copy.
+cleared by either port reset, each through such a copy. The one exception is
+the request toggle of the bridge's fabric side, which is cleared
+asynchronously when either port reset is asserted, so that an access held
+from before a core or fabric reset is never performed after it, at any
+``hclk`` frequency.
 
 AHB access
 ----------
@@ -998,8 +1013,18 @@ The bridge is an AHB-Lite slave on ``hclk`` that takes single 32-bit accesses
 (``HSIZE`` word). A request passes to the core by a toggle handshake through
 ``mlse_sync``, with the address and data held stable while it crosses, and the
 core's answer returns the same way. A transfer takes about four ``hclk``
-cycles of wait states plus the register's own wait. Another size, an
-unmapped address or a core in reset gives the two-cycle error response.
+cycles of wait states plus the register's own wait. ``HREADYOUT`` is high in
+reset and whenever no transfer of the bridge is in its data phase, so an
+IDLE or BUSY transfer with ``HSEL`` high gets a zero-wait OKAY at any time.
+Another size, an unmapped address or a core in reset gives the two-cycle
+error response.
+
+The fabric reset synchronizer releases the bridge at the second ``hclk`` edge
+after ``hresetn`` rises, the first edge at which a master reset by the same
+``hresetn`` can present a transfer. An address phase sampled at that edge or
+later is performed, with wait states until the bridge's core side is out of
+reset too. One sampled at an earlier edge, the first after ``hresetn`` rises
+or one in reset, gets the two-cycle error response.
 
 Port budgets
 ------------

@@ -74,13 +74,13 @@ Testbench
 
 A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The bench reads ``+period_ns`` for the core clock, drives
-``hclk`` at 2.5 ns with an offset of 0.377 ns, and stops any run that passes
-20,000 core cycles (``+watchdog_cycles``). ``+seed`` changes the stimulus and
-``+verbose`` prints the model's map entries, window assignments and the
-bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
-``BENCH_BUILD`` names another folder, compiles with four jobs unless
-``BENCH_JOBS`` gives another number, reads the RTL from ``rtl`` unless
-``BENCH_RTL`` names a changed copy, reads the model from
+``hclk`` at 2.5 ns (``crossing`` also at 10 ns) with an offset of 0.377 ns,
+and stops any run that passes 20,000 core cycles (``+watchdog_cycles``).
+``+seed`` changes the stimulus and ``+verbose`` prints the model's map
+entries, window assignments and the bench's steps. ``tests/bench.sh`` builds
+in ``build/bench`` unless ``BENCH_BUILD`` names another folder, compiles with
+four jobs unless ``BENCH_JOBS`` gives another number, reads the RTL from
+``rtl`` unless ``BENCH_RTL`` names a changed copy, reads the model from
 ``tb/mlse_model_pkg.sv`` unless ``BENCH_MODEL`` names another, prints each
 run's result, time and figures, and exits with an error when a run does not
 pass. A run named after a map file in ``tests/cases`` or ``tests/cases/study``
@@ -168,9 +168,9 @@ The model takes these readings where the documents leave a choice.
      - that of the mode that the model last read from ``STATUS`` at the
        frame sync or the acceptance
    * - an entry whose search has not begun at a frame sync
-     - not read; the model keeps searching it in its own frame, and the
-       ``map`` run drops such entries with a core reset and compares no
-       word behind them
+     - searched at the positions of its own frame, as the design measures
+       them (specification, delimiter search); the ``map`` run drops such
+       entries with a core reset and compares no word behind them
    * - records in the order queue
      - one for each status word, from the cycle in which its status is
        known, and one for each window that is not dropped, assigned or not,
@@ -189,7 +189,8 @@ The model takes these readings where the documents leave a choice.
      - bursts whose last word has left, status words not counted
    * - ``CNT_LOST`` after a rail loss
      - between the windows the model loses and that number plus the windows
-       seen lost in property-checked words
+       seen lost in property-checked words; the design counts each window
+       with lost bits once, but the instant of the cut is open
    * - STATUS bits 2 to 6
      - sticky until ``CTRL.CLEAR``
    * - COEF_DEFAULT of lanes 0 to 3
@@ -280,9 +281,9 @@ Runs
    * - ``crossing``
      - main
      - ``hresetn``, ``rst_n`` and both at their minimum length in each of ten
-       ``hclk`` cycles of a register write, after random idle time; the first
-       access after the reset, the written register is old or new, then
-       traffic
+       ``hclk`` cycles of a register write, after random idle time, with
+       ``hclk`` at 400 MHz and at 100 MHz; the first access after the reset,
+       the written register is old or new, then traffic
      - reset lengths, the AHB crossing
    * - ``map``
      - main
