@@ -92,22 +92,29 @@ runs the clocks of lanes 4 to 7 in reset, releases the clamps and then the
 resets, and sets ``STATUS.MODE`` once all four lanes are ready. Each wait
 ends after ``SEQ_TIMEOUT`` cycles (4,096 after reset) with
 ``STATUS.SEQ_ERROR``, and the port stays in 25G mode. If ``vdd_sw_good``
-falls in 50G mode, lanes 4 to 7 are clamped, gated and reset at once,
-``vdd_sw_req`` drops and ``STATUS.RAIL_LOST`` is set. The board switch must
-therefore never remove ``VDD_SW`` without a fall of ``vdd_sw_good``.
+falls in 50G mode, lanes 4 to 7 are clamped, gated and reset,
+``vdd_sw_req`` drops and ``STATUS.RAIL_LOST`` is set. The merge takes the
+lanes' decisions as good until their clamps close (specification, power and
+modes). The board switch must therefore never remove ``VDD_SW`` without a
+fall of ``vdd_sw_good``, and must keep ``VDD_SW`` in its operating range for
+at least 10 ns after that fall. The clamps close within about 7 ns of the
+fall at the pin: 964.5 ps on the input path, up to one ``clk`` period until
+the synchronizer's first stage takes the fall and five periods more. The
+rest, over 3 ns, is margin for the clock tree and the clamp enables' own
+delay.
 
 Every net that leaves a switched lane passes a clamp, an AND gate of the
 kit in the always-on spine next to the lane's edge, which holds it at 0 while
-the power controller's isolation enable for that lane is high. The clamps
-stand in the RTL, so the UPF describes them and nothing is inserted.
+its clamp enable is high (see Power intent).
 
 Clocks
 ------
 
 ``clk`` is the deserializer clock at the line rate over 48 (1.0368 GHz,
-964.5 ps) and enters on the west edge. ``hclk`` is the AHB fabric clock, up
-to 400 MHz (2.5 ns), with no phase relation to ``clk``, and enters on the
-south edge. Scan shift runs both at 100 MHz.
+964.5 ps) and enters on the west edge. ``hclk`` is the AHB fabric clock, at
+any frequency up to 400 MHz (2.5 ns), with no phase relation to ``clk``, and
+enters on the south edge. The testbench runs the clock crossing at 400 MHz
+and at 100 MHz, the lowest frequency tested. Scan shift runs both at 100 MHz.
 
 Each lane's clock leaves a root clock gate in the spine, one a lane. Its
 enable is registered beside the gate and computed a cycle early, and it holds
@@ -145,7 +152,10 @@ Resets
 Both resets may be asserted at any time and in any order. Each is asserted
 asynchronously and released through a two-flop synchronizer in each clock
 domain that it clears, with that domain's clock running. During scan,
-``test_mode`` is high and bypasses the synchronizers.
+``test_mode`` is high and bypasses the synchronizers. The bridge takes
+address phases from the second ``hclk`` edge after ``hresetn`` rises, the
+first at which a master released by the same reset can present one, and
+answers an earlier one with an error (specification, AHB access).
 
 After ``rst_n`` the block comes up in 25G mode on lanes 0 to 3 and opens the
 map once they have filled their coefficient stores (about 270 cycles). A
@@ -185,10 +195,15 @@ At 100 MHz a pattern takes 8,220 shift cycles, 82.2 us, set by the lanes'
 chains.
 Chains 8 to 15 can be left out in 25G mode, and ``VDD_SW`` must be up for a
 test that includes them. ``test_mode`` is high during scan. The registers of
-``vdd_sw_req`` and of the isolation enables are not scanned and hold their
-value while ``test_mode`` is high, so software sets the mode before scan and
-a shift never switches the rail or a clamp. Every other register holds what
-the shift left, so a core reset must follow scan before traffic.
+``vdd_sw_req`` and of the clamp enables are not scanned and hold their value
+while ``test_mode`` is high, so software sets the mode before scan and a
+shift never switches the rail or a clamp. Every other register holds what
+the shift left, so a core reset must follow scan before traffic. After scan,
+``rst_n`` is held low for at least two ``clk`` cycles with ``scan_en`` low
+before ``test_mode`` falls. The power controller's request and isolation
+registers and the registered copies of the core reset hold shifted data, and
+if ``test_mode`` fell first they would reach ``vdd_sw_req`` and the clamps
+for a cycle or more, on a 25G card opening clamps onto the unpowered lanes.
 
 Power intent
 ------------
@@ -198,8 +213,15 @@ lanes 0 to 3 on ``VDD``, and ``PD_SW`` holds ``u_lane_4`` to ``u_lane_7`` on
 ``VDD_SW``. Both share ``VSS``. The block holds no power switch, since
 ``VDD_SW`` is switched on the board. The isolation strategies describe the
 clamps of the RTL: outputs of each switched lane, clamp value 0, on the
-parent's side, enabled high by the power controller's ``isolate`` bit of
-that lane.
+parent's side. The clamps of lane ``i`` (4 to 7) are four groups of kit AND
+gates, the ``mlse_clamp`` instances ``g_upper[i].u_clamp_coef``
+(``coef_rdata`` and ``coef_ack``), ``u_clamp_low`` (``dec_data[31:0]``),
+``u_clamp_high`` (``dec_data[63:32]`` and ``dec_head``) and
+``u_clamp_status`` (``stat_ready``, ``stat_done``, ``stat_busy`` and
+``scan_out``). Each group is enabled high by its own register,
+``clamp_enable[i-4][0]`` to ``[3]`` in the spine, which follows the power
+controller's ``isolate[i-4]`` one ``clk`` cycle later. The UPF names
+those enables and these instances, so nothing is inserted.
 
 .. list-table::
    :header-rows: 1

@@ -31,7 +31,7 @@ Ports of mlse_top
      - in
      - 1
      -
-     - fabric clock, 2.5 ns, asynchronous to ``clk``
+     - fabric clock, 2.5 ns or slower, asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -421,7 +421,8 @@ Register map
 ------------
 
 All registers are 32 bits at word addresses. Reads of unused bits return 0.
-An access to an address that is not listed gets an error response.
+A write to a read-only register gets OKAY and changes nothing. An access to
+an address that is not listed gets an error response.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +442,16 @@ An access to an address that is not listed gets an error response.
      - RW
      - 0
      - [0] ``MODE_REQ`` (1 requests 50G); [1] ``CLEAR`` (write 1 clears the
-       sticky status bits, reads 0)
+       sticky status bits, reads 0). A write of ``CTRL`` starts a sequence
+       only if ``MODE_REQ`` differs from ``STATUS.MODE``, or is 1 after a
+       rail loss
    * - 0x008
      - ``STATUS``
      - RO
      - 
-     - [0] ``MODE`` (1 is 50G), [1] ``SEQ_BUSY``, [2] ``SEQ_ERROR``, [3]
+     - [0] ``MODE`` (1 is 50G), [1] ``SEQ_BUSY`` (1 while a power sequence
+       runs, from the drain of the map for a mode request and in the start
+       sequence after a core reset), [2] ``SEQ_ERROR``, [3]
        ``RAIL_LOST``, [4] ``MAP_REJECT``, [5] ``DELIM_MISS``, [6]
        ``WINDOW_LOST``, [15:8] ``LANE_READY``, [16] synchronized
        ``vdd_sw_good``, [17] ``vdd_sw_req``
@@ -464,7 +469,8 @@ An access to an address that is not listed gets an error response.
      - ``SEQ_TIMEOUT``
      - RW
      - 4096
-     - [19:0] timeout of every sequence wait, in cycles
+     - [19:0] timeout of every sequence wait, in cycles; 0 times out at
+       once, so a 50G entry ends with ``SEQ_ERROR``
    * - 0x018
      - ``SLICE_THRESHOLD``
      - RW
@@ -515,7 +521,8 @@ An access to an address that is not listed gets an error response.
      - ``CNT_BURSTS``
      - RO
      - 0
-     - [15:0] bursts delivered, saturating
+     - [15:0] bursts whose last word has left with status 0 or 1 (status
+       words do not count), saturating
    * - 0x084
      - ``CNT_DELIM_MISS``
      - RO
@@ -536,10 +543,14 @@ The reset value of ``COEF_DEFAULT`` holds the centre tap at 1.0 (1024 in tap
 ``M``), the other taps at 0, the gain at 1.0 (32) and the levels -32, 0, 0 and
 32. Every register keeps its value through a fabric reset.
 
-``CNT_LOST`` counts every window whose bits leave marked lost (status 1) and
-every window that the distributor drops without a record for a full order
-queue, whether alone or with its whole burst (specification, Merge). A window
-of each kind in one cycle adds two. ``STATUS.WINDOW_LOST`` is set by both.
+``CNT_LOST`` counts every window whose bits leave marked lost (status 1) once,
+when its first lost part passes the merge's select stage: a window lost when
+the merge takes it up (unassigned, or assigned to lanes 4 to 7 while the rail
+is down), one that a rail loss cuts while it is read, and one whose entries
+were asked for and still on their way at the cut. It also counts every window
+that the distributor drops without a record for a full order queue, alone or
+with its whole burst, when it is dropped (specification, Merge). A window of
+each kind in one cycle adds two. ``STATUS.WINDOW_LOST`` is set by both.
 
 Requests that meet
 ------------------
@@ -577,6 +588,8 @@ Requests that meet
        second rising edge of ``clk`` after ``rst_n`` falls in the core reset
        that must follow scan, ``mac_bwm_ready`` and the ``mac_dec_*`` outputs
        show what the shift and capture cycles leave in the top's registers.
+       That reset begins at least two ``clk`` cycles, with ``scan_en`` low,
+       before ``test_mode`` falls (integration notes, scan).
        The MAC side holds ``mac_bwm_valid`` low and ignores ``mac_dec_*`` over
        that time.
    * - a map entry that breaks a rule
@@ -592,9 +605,19 @@ Requests that meet
      - the map closes at once; accepted bursts finish before the sequence
    * - an AHB access and a core reset
      - error response from the first cycle of the reset until the core is out
-       of reset; a write in flight may or may not take effect
+       of reset; an access in flight is not performed after the reset
    * - an AHB access and a fabric reset
-     - the access is dropped; the core performs it at most once
+     - the access is dropped; the core performs it at most once, never after
+       the reset. After the reset the bridge takes address phases from the
+       second ``hclk`` edge after ``hresetn`` rises (specification, AHB
+       access)
+   * - a sticky status bit's event and ``CTRL.CLEAR``
+     - ``SEQ_ERROR`` is set when a sequence ends on a timeout or a fall of
+       power good, ``RAIL_LOST`` at a rail loss, ``MAP_REJECT`` when an
+       entry is checked and breaks a rule, ``DELIM_MISS`` when a search ends
+       without a match and ``WINDOW_LOST`` when ``CNT_LOST`` counts a
+       window, not when a status word leaves. An event in the cycle of a
+       clear sets its bit
    * - ``COEF_CTRL`` written during an access still in progress
      - cannot happen, the bus is held until the access ends
    * - windows for one lane
@@ -609,5 +632,9 @@ Requests that meet
        lost (status 1) if it too finds the queue full, and the burst still
        ends with ``mac_dec_last``
    * - ``vdd_sw_good`` falling during the 50G entry sequence
-     - the wait for power good or the settle time times out, or the loss is
-       handled as a rail loss once lanes 4 to 7 are in use
+     - During the wait for power good the wait goes on. During the settle
+       time the settle count starts again, so the step times out only if
+       ``SEQ_SETTLE`` cycles of power good do not follow within
+       ``SEQ_TIMEOUT`` cycles of its start. During the lane reset, the
+       release of the clamps or the fill the sequence ends at once with
+       ``SEQ_ERROR``. Once lanes 4 to 7 are in use the fall is a rail loss

@@ -114,7 +114,8 @@ previous entry.
        condition without a previous entry or once the reference is at or
        below 0)
    * - lead
-     - start minus 8 is more than the frame symbol count at acceptance plus 96
+     - start minus 8 is more than 48 times the valid words of the frame
+       before the acceptance cycle, plus 96
 
 The gap rule keeps nominal payloads at least 128 symbols apart, within a
 frame and across a frame boundary. An entry that breaks a rule is not
@@ -138,10 +139,14 @@ delimiter position ``p`` whose last symbol lies in that word, 48 positions from
 ``48m - 31`` to ``48m + 16``, using the word before it. A position matches when
 the number of differing bits is at most the tolerance. Only positions from
 ``start - 8`` to ``start + 8`` of the head entry count, and the lowest matching
-position wins. The payload then starts at ``p + 32``.
+position wins. The payload then starts at ``p + 32``. For an entry of the
+frame before the current one these positions are measured from its start
+minus the frame length of the mode, so a delimiter that ends in the first
+words of the next frame is found like any other.
 
 The search window of an entry opens with the first word that holds a counted
-position and closes with the last one. If no position matches, the entry is
+position and closes with the last one, and a frame sync does not close it.
+If no position matches, the entry is
 counted (``CNT_DELIM_MISS``), sets ``STATUS.DELIM_MISS`` and takes its place
 in the output order as one status word (count 0, first and last set, status
 2). The result is registered three cycles after the word was in the west
@@ -192,7 +197,8 @@ Lane readiness and assignment
 
 The distributor gives each window to the next lane in rotation that can accept
 it: it tries the lanes after the one that took the previous window, in
-increasing order with wrap-around (lanes 0 to 7 in 50G, 0 to 3 in 25G), and
+increasing order with wrap-around (lanes 0 to 7 in 50G, 0 to 3 in 25G, so
+after a change to 25G from one of lanes 4 to 7 it goes on at lane 0), and
 the first that passes every condition below takes the window. A window that
 no lane takes leaves the rotation where it was. After a core reset the
 rotation starts at lane 0.
@@ -232,8 +238,8 @@ assigned in cycle ``t`` (command in the distributor output register) to lane
    ``lw(r) + d < 0`` has no slot left. The newest window always passes,
    since its ``d`` is at least 14 and no window spans more than 13 words.
 5. The decision buffer has room for the window's entries: the entries
-   reserved for the lane's windows and not yet asked for by the merge by
-   cycle ``t``, plus the new window's, are at most 26.
+   reserved for the lane's windows and not asked for by the merge in cycle
+   ``t - 3`` or before (see Merge), plus the new window's, are at most 26.
 6. A coefficient set holds the window's ONU and has its write-back cycle
    ``B`` at ``ta`` or later, or a set is empty by ``ta + 1``: it holds no
    row, or its ``B`` is at most ``ta + 1`` (see Coefficient store).
@@ -470,7 +476,9 @@ to 64.
    * - ``90+9j+8 : 90+9j``, j = 0 .. 3
      - level ``j``
    * - 127 : 126
-     - zero
+     - not used by the datapath; stored as written (``COEF_DEFAULT[3]`` and
+       ``COEF_WDATA1`` bits 31:30) and read back, written as 0 by a set's
+       write-back
 
 Six coefficient sets (sets 0 to 5) hold the live rows. When a command
 arrives in cycle ``ta``, the window uses the set that holds its ONU, which is
@@ -540,13 +548,20 @@ ends as a status word and for every window that it assigns or loses. The
 queue has 100 places, and the distributor has order room while fewer than 96
 records are held.
 
-The merge takes the order queue one record at a time. A status record (missed
-delimiter, rejected entry) becomes one word of count 0. For an assigned window
-it waits until the lane's ``stat_done`` for that window has been seen, then
-asks for one entry a cycle. It asks only while its output buffer (256 bits)
-has room for every entry asked and not yet returned. It extracts the data
-bits of each entry and packs 48-bit words. For an
-unassigned or lost window it adds ``D`` zero bits marked lost.
+The merge takes the order queue one record at a time and asks for one item a
+cycle in output order: an entry of an assigned window, up to 64 zero bits of
+an unassigned or lost window, marked lost, or a status word. A status record
+(missed delimiter, rejected entry) becomes one word of count 0. An entry is
+asked in the first cycle ``c`` that follows the ask of the item before it,
+that is at least the second cycle after the window's ``stat_done`` at the
+lane port for the window's first entry, and in which the output buffer has
+room: the bits held at the start of ``c``, plus 64 for each entry or lost
+item asked in the three cycles before, plus 64, are at most 256. Lost bits
+wait for room in the same way. The bits held at the start of ``c`` are those
+of the items asked in cycle ``c - 5`` or before, less those of the words at
+the MAC pins by cycle ``c + 5``. The merge's read request register is high in
+the cycle after the ask. It extracts the data bits of each entry and packs
+48-bit words.
 
 Output words
   A word holds at most 48 bits of one burst, bit 0 first. Every word but the
@@ -573,9 +588,16 @@ Full order queue
   that the distributor writes. An assertion in the merge fails when a record
   finds all 100 places taken.
 
-When ``vdd_sw_good`` falls in 50G mode, every window that is assigned to lanes
-4 to 7 and not yet read is treated as lost, and the distributor's copies of
-those lanes are cleared.
+When ``vdd_sw_good`` falls in 50G mode, the merge cuts lanes 4 to 7 at the
+edge at which their clamps close (see Power and modes), and the
+distributor's copies of those lanes are cleared. Every window assigned to
+those lanes and not yet read out is lost. Of a window that is being read, or
+whose entries were asked for and are still on their way, the entries that
+passed the merge's select stage before the cut leave as decisions and the
+rest as zeros marked lost, so a word can hold decided bits with status 1.
+The select stage is the fifth cycle after an entry's ask, in which the merge
+takes the entry from the return register. ``CNT_LOST`` counts each such
+window once, when its first lost part passes the select stage.
 
 Throughput
 ----------
@@ -906,26 +928,34 @@ A request that arrives during a sequence waits for it to end.
      - clamp lanes 4 to 7, gate their clocks, assert their resets, drop
        ``vdd_sw_req``, clear ``STATUS.MODE``
 
-Every wait has the timeout ``SEQ_TIMEOUT``. A timeout ends the sequence with
-``STATUS.SEQ_ERROR``, returns lanes 4 to 7 to clamped, gated, reset and
-unpowered, and leaves the port in 25G mode.
+The waits for power good, the settle time and ``stat_ready`` have the
+timeout ``SEQ_TIMEOUT``, and the lane reset step has none. A timeout ends the
+sequence with ``STATUS.SEQ_ERROR``, returns lanes 4 to 7 to clamped, gated,
+reset and unpowered, and leaves the port in 25G mode.
 
 The clamps are released while the lanes are still in reset, because the
 ready status itself passes through a clamp. The distributor does not use the
 lanes until they report ready.
 
 If the synchronized ``vdd_sw_good`` falls in 50G mode, the controller clamps,
-gates and resets lanes 4 to 7 at once, drops ``vdd_sw_req`` and sets
-``STATUS.RAIL_LOST``. The merge closes their outstanding windows as lost.
+gates and resets lanes 4 to 7, drops ``vdd_sw_req`` and sets
+``STATUS.RAIL_LOST``. The clamps close at the sixth rising edge of ``clk``
+after the fall, counting the edge at which the synchronizer's first stage
+takes it (two synchronizer stages, three registers of the controller and the
+clamp enables), and the merge stops reading those lanes at the same edge.
+Until then it takes their decisions as good, and the integration notes give
+how long ``VDD_SW`` must stay in range after the fall (switched rail). The
+merge closes their outstanding windows as lost.
 The port stays in 50G mode on lanes 0 to 3, so most windows are lost and
 marked, until software requests a mode.
 
 Scan and the rail
-  The registers of ``vdd_sw_req`` and of the isolation enables are not scan
+  The registers of ``vdd_sw_req`` and of the clamp enables are not scan
   flip-flops and hold their value while ``test_mode`` is high. Software sets
   the mode before raising ``test_mode``, so a shift never switches the rail or
   a clamp. Every other register, the lanes' included, holds whatever the
-  shift left in it, so a core reset must follow scan before traffic.
+  shift left in it, so a core reset must follow scan before traffic, begun
+  before ``test_mode`` falls (integration notes, scan).
 
 Clock gating
   Each lane's clock gate enable is registered beside the gate and computed a
@@ -970,7 +1000,11 @@ release. ``test_mode`` bypasses the synchronizers. Datapath registers carry no
 reset; control registers use a synchronous reset, taken from a registered
 copy of one synchronizer's output, so that no register samples a reset's
 asynchronous assertion together with other logic. The bridge's core side is
-cleared by either port reset, each through such a copy.
+cleared by either port reset, each through such a copy. The one exception is
+the request toggle of the bridge's fabric side, which is cleared
+asynchronously when either port reset is asserted, so that an access held
+from before a core or fabric reset is never performed after it, at any
+``hclk`` frequency.
 
 AHB access
 ----------
@@ -979,8 +1013,18 @@ The bridge is an AHB-Lite slave on ``hclk`` that takes single 32-bit accesses
 (``HSIZE`` word). A request passes to the core by a toggle handshake through
 ``mlse_sync``, with the address and data held stable while it crosses, and the
 core's answer returns the same way. A transfer takes about four ``hclk``
-cycles of wait states plus the register's own wait. Another size, an
-unmapped address or a core in reset gives the two-cycle error response.
+cycles of wait states plus the register's own wait. ``HREADYOUT`` is high in
+reset and whenever no transfer of the bridge is in its data phase, so an
+IDLE or BUSY transfer with ``HSEL`` high gets a zero-wait OKAY at any time.
+Another size, an unmapped address or a core in reset gives the two-cycle
+error response.
+
+The fabric reset synchronizer releases the bridge at the second ``hclk`` edge
+after ``hresetn`` rises, the first edge at which a master reset by the same
+``hresetn`` can present a transfer. An address phase sampled at that edge or
+later is performed, with wait states until the bridge's core side is out of
+reset too. One sampled at an earlier edge, the first after ``hresetn`` rises
+or one in reset, gets the two-cycle error response.
 
 Port budgets
 ------------

@@ -74,13 +74,13 @@ Testbench
 
 A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The bench reads ``+period_ns`` for the core clock, drives
-``hclk`` at 2.5 ns with an offset of 0.377 ns, and stops any run that passes
-20,000 core cycles (``+watchdog_cycles``). ``+seed`` changes the stimulus and
-``+verbose`` prints the model's map entries, window assignments and the
-bench's steps. ``tests/bench.sh`` builds in ``build/bench`` unless
-``BENCH_BUILD`` names another folder, compiles with four jobs unless
-``BENCH_JOBS`` gives another number, reads the RTL from ``rtl`` unless
-``BENCH_RTL`` names a changed copy, reads the model from
+``hclk`` at 2.5 ns (``crossing`` also at 10 ns) with an offset of 0.377 ns,
+and stops any run that passes 20,000 core cycles (``+watchdog_cycles``).
+``+seed`` changes the stimulus and ``+verbose`` prints the model's map
+entries, window assignments and the bench's steps. ``tests/bench.sh`` builds
+in ``build/bench`` unless ``BENCH_BUILD`` names another folder, compiles with
+four jobs unless ``BENCH_JOBS`` gives another number, reads the RTL from
+``rtl`` unless ``BENCH_RTL`` names a changed copy, reads the model from
 ``tb/mlse_model_pkg.sv`` unless ``BENCH_MODEL`` names another, prints each
 run's result, time and figures, and exits with an error when a run does not
 pass. A run named after a map file in ``tests/cases`` or ``tests/cases/study``
@@ -160,14 +160,17 @@ The model takes these readings where the documents leave a choice.
        skipped, so lane 0 follows any of lanes 4 to 7
    * - frame symbol count at acceptance
      - 48 times the valid words of the frame up to and including the
-       acceptance cycle; tests keep four words of margin on the lead rule
+       acceptance cycle, one word more than the design counts
+       (specification, lead rule), so the model rejects an entry at the
+       limit that the design takes; tests keep four words of margin on the
+       lead rule
    * - frame length in the map rules
      - that of the mode that the model last read from ``STATUS`` at the
        frame sync or the acceptance
    * - an entry whose search has not begun at a frame sync
-     - not read; the model keeps searching it in its own frame, and the
-       ``map`` run drops such entries with a core reset and compares no
-       word behind them
+     - searched at the positions of its own frame, as the design measures
+       them (specification, delimiter search); the ``map`` run drops such
+       entries with a core reset and compares no word behind them
    * - records in the order queue
      - one for each status word, from the cycle in which its status is
        known, and one for each window that is not dropped, assigned or not,
@@ -186,7 +189,8 @@ The model takes these readings where the documents leave a choice.
      - bursts whose last word has left, status words not counted
    * - ``CNT_LOST`` after a rail loss
      - between the windows the model loses and that number plus the windows
-       seen lost in property-checked words
+       seen lost in property-checked words; the design counts each window
+       with lost bits once, but the instant of the cut is open
    * - STATUS bits 2 to 6
      - sticky until ``CTRL.CLEAR``
    * - COEF_DEFAULT of lanes 0 to 3
@@ -204,10 +208,11 @@ Merge timing
 
 The release of decision-buffer entries (condition 5 of the readiness rule)
 and the departure of a record from the order queue depend on the cycle at
-which the merge asks for an entry, which the specification does not fix.
-The model therefore runs two merges. The faster one asks one entry a cycle
-from the cycle after it sees ``stat_done``, frees each entry as it asks, and
-lets a record go with the window's last request. The slower one starts four
+which the merge asks for an entry, which rests on the room in the merge's
+output buffer (specification, merge). The model keeps no such buffer and
+runs two merges. The faster one asks one entry a cycle from the cycle after
+it sees ``stat_done``, frees each entry as it asks, and lets a record go with
+the window's last request. The slower one starts four
 cycles later, keeps to 48 bits a cycle plus one cycle at the end of each
 burst, and frees the entries and the record at the window's end. The model
 follows the faster merge. Where the two differ on a lane's readiness or on a
@@ -276,9 +281,9 @@ Runs
    * - ``crossing``
      - main
      - ``hresetn``, ``rst_n`` and both at their minimum length in each of ten
-       ``hclk`` cycles of a register write, after random idle time; the first
-       access after the reset, the written register is old or new, then
-       traffic
+       ``hclk`` cycles of a register write, after random idle time, with
+       ``hclk`` at 400 MHz and at 100 MHz; the first access after the reset,
+       the written register is old or new, then traffic
      - reset lengths, the AHB crossing
    * - ``map``
      - main
