@@ -323,7 +323,7 @@ package mlse_tb_pkg;
           idle();
           return;
         end
-      end while (!bus.seen_hreadyout && cycles < limit);
+      end while (!bus.seen_hready && cycles < limit);
       @(negedge bus.hclk);
       bus.ahb_hsel = 0;
       bus.ahb_htrans = 2'b00;
@@ -336,7 +336,7 @@ package mlse_tb_pkg;
           idle();
           return;
         end
-        if (bus.seen_hreadyout)
+        if (bus.seen_hready)
           break;
         previous_error = bus.seen_hresp;
         last_waits++;
@@ -411,6 +411,7 @@ package mlse_tb_pkg;
 
     // monitors
     bit reset_seen;
+    bit reset_in_hclk_cycle;
     bit ahb_pending;
     bit [11:0] ahb_address;
     bit ahb_write;
@@ -455,7 +456,7 @@ package mlse_tb_pkg;
     endfunction
 
     function int failures();
-      return errors + model.errors + ahb.errors + bus.reset_failures;
+      return errors + model.errors + ahb.errors + bus.reset_failures + bus.ready_failures;
     endfunction
 
     // pins at rest
@@ -560,23 +561,31 @@ package mlse_tb_pkg;
       forever begin
         @(negedge bus.rst_n);
         reset_seen = 1;
+        reset_in_hclk_cycle = 1;
       end
     endtask
 
+    // A response that completes at the first hclk edge after rst_n fell was registered before the
+    // core reset, so the access was made before it. The model has already cleared its registers, so
+    // the access is left out.
     task ahb_monitor();
       forever begin
+        bit reset_before;
         @(posedge bus.hclk);
+        reset_before = reset_in_hclk_cycle;
+        reset_in_hclk_cycle = 0;
         if (!bus.hresetn) begin
           if (ahb_pending)
             model.ahb_abandoned({ahb_address[11:2], 2'b00}, ahb_write, bus.ahb_hwdata);
           ahb_pending = 0;
           continue;
         end
-        if (ahb_pending && bus.seen_hreadyout) begin
-          model.ahb_transfer(ahb_address, ahb_write, bus.ahb_hwdata, bus.seen_hrdata, bus.seen_hresp);
+        if (ahb_pending && bus.seen_hready) begin
+          if (!reset_before)
+            model.ahb_transfer(ahb_address, ahb_write, bus.ahb_hwdata, bus.seen_hrdata, bus.seen_hresp);
           ahb_pending = 0;
         end
-        if (bus.ahb_hsel && bus.ahb_htrans[1] && bus.seen_hreadyout) begin
+        if (bus.ahb_hsel && bus.ahb_htrans[1] && bus.seen_hready) begin
           ahb_pending = 1;
           ahb_address = bus.ahb_haddr;
           ahb_write = bus.ahb_hwrite;

@@ -42,8 +42,19 @@ interface mlse_top_if (
   logic [18:0] scan_in;
   logic [18:0] scan_out;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // Single slave on the bus by default. With shared_bus set, another slave answers every
+  // cycle in which this one has no data phase, so HREADY is high there whatever HREADYOUT is.
+  bit shared_bus = 0;
+  logic data_phase;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      data_phase <= 1'b0;
+    else if (ahb_hready)
+      data_phase <= ahb_hsel & ahb_htrans[1];
+  end
+
+  assign ahb_hready = (shared_bus && !data_phase) ? 1'b1 : ahb_hreadyout;
 
   // The bench classes read the DUT outputs only through these copies, taken at the falling
   // edge. Verilator does not settle when a class reads an interface member that
@@ -58,6 +69,7 @@ interface mlse_top_if (
   logic [1:0] seen_dec_status;
   logic seen_vdd_sw_req;
   logic seen_hreadyout;
+  logic seen_hready;
   logic [31:0] seen_hrdata;
   logic seen_hresp;
   int reset_failures;
@@ -76,6 +88,7 @@ interface mlse_top_if (
 
   always @(negedge hclk) begin
     seen_hreadyout <= ahb_hreadyout;
+    seen_hready <= ahb_hready;
     seen_hrdata <= ahb_hrdata;
     seen_hresp <= ahb_hresp;
   end
@@ -106,6 +119,25 @@ interface mlse_top_if (
     end
     if (!rst_n)
       reset_acted = 1;
+  end
+
+  // With check_ready set, HREADYOUT must be high with OKAY at every hclk edge without a data phase
+  // of this slave, and at every edge in a fabric reset after its first.
+  bit check_ready = 0;
+  int ready_failures = 0;
+  int fabric_reset_edges = 0;
+
+  always @(posedge hclk) begin
+    string phase;
+    phase = hresetn ? "without a data phase" : "in a fabric reset";
+    if (check_ready && (hresetn ? !data_phase : fabric_reset_edges > 0)
+        && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      ready_failures++;
+      if (ready_failures <= 20)
+        $display("CHECK FAIL at %0t: HREADYOUT %b and HRESP %b at an hclk edge %s", $realtime, ahb_hreadyout,
+                 ahb_hresp, phase);
+    end
+    fabric_reset_edges = hresetn ? 0 : fabric_reset_edges + 1;
   end
 
 endinterface
