@@ -72,6 +72,7 @@
       "+test=modes",
       "+test=resets",
       "+test=crossing",
+      "+test=crossing +hclk_period_ns=10",
       "+test=map",
       "+test=offsets",
       "+test=coefficients",

@@ -37,6 +37,9 @@ interface mlse_top_if (
   logic vdd_sw_req;
   logic vdd_sw_good;
 
+  // fabric clock period, which the bench's clock generator reads every half period
+  real hclk_period_ns = 2.5;
+
   logic scan_en;
   logic test_mode;
   logic [18:0] scan_in;

@@ -55,11 +55,14 @@ module mlse_top_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // fabric clock starts at an odd phase of the core clock
+  // fabric clock starts at an odd phase of the core clock, 400 MHz unless asked slower
   initial begin
+    real period;
     hclk = 0;
+    if ($value$plusargs("hclk_period_ns=%f", period))
+      bus.hclk_period_ns = period;
     #0.377;
-    forever #1.25 hclk = ~hclk;
+    forever #(bus.hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   // The design's assertions are held off until the first core reset has acted, because a random
