@@ -73,6 +73,7 @@
       "+test=resets",
       "+test=crossing",
       "+test=crossing +hclk_period_ns=10",
+      "+test=fabric_release",
       "+test=map",
       "+test=offsets",
       "+test=coefficients",

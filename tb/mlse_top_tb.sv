@@ -914,6 +914,70 @@ module mlse_top_tb;
     end
   endtask
 
+  // Transfers sampled at the first and the second hclk edge after hresetn rises, while another
+  // slave answers outside this slave's data phases, so that HREADY is high at those edges
+  // whatever HREADYOUT shows. The interface checks HREADYOUT and HRESP at every edge.
+  task automatic run_fabric_release();
+    real periods[$];
+    int number;
+    periods = '{2.5, 10.0};
+    env.reset_port();
+    env.configure();
+    bus.shared_bus = 1;
+    bus.check_ready = 1;
+    number = 0;
+    foreach (periods[f]) begin
+      bus.hclk_period_ns = periods[f];
+      env.hcycles(2);
+      for (int sampled = 1; sampled <= 2; sampled++)
+        for (int write = 0; write < 2; write++) begin
+          access_after_release(sampled, write, (sampled + write) % 2, 6'(20 + number));
+          number++;
+        end
+    end
+    env.check_quiet();
+  endtask
+
+  // A fabric reset of the minimum length, released just after an hclk edge, with IDLE on the bus
+  // (HSEL as given) until the access is driven. An OKAY read returns the register's value and an
+  // OKAY write takes effect.
+  task automatic access_after_release(int sampled, bit write, bit selected, bit [5:0] held);
+    bit [5:0] written;
+    bit [31:0] value;
+    bit error;
+    string what;
+    written = ~held;
+    what = $sformatf("%s of SLICE_THRESHOLD sampled at edge %0d after hresetn rose, hclk period %0.3f ns%s",
+                     choose(write, "write", "read"), sampled, bus.hclk_period_ns,
+                     choose(selected, ", IDLE with HSEL high before it", ""));
+    env.ahb.write(REG_SLICE_THRESHOLD, 32'(held));
+
+    @(negedge hclk);
+    bus.hresetn = 0;
+    bus.ahb_hsel = selected;
+    env.hcycles(5);
+    #(0.1);
+    bus.hresetn = 1;
+    repeat (sampled - 1) begin
+      @(posedge hclk);
+      #(0.1);
+    end
+    env.step(what);
+    env.ahb.transfer(REG_SLICE_THRESHOLD, write, 32'(written), value);
+    error = env.ahb.last_error;
+    $display("BENCH %s: %s after %0d wait states", what, choose(error, "ERROR", "OKAY"), env.ahb.last_waits);
+    if (env.ahb.last_aborted)
+      env.fail($sformatf("%s: no response", what));
+    else if (!error && !write && value != 32'(held))
+      env.fail($sformatf("%s: OKAY with 0x%08h, the register holds 0x%02h", what, value, held));
+
+    env.ahb.read(REG_SLICE_THRESHOLD, value);
+    if (write && !error && value != 32'(written))
+      env.fail($sformatf("%s: OKAY, but the register reads 0x%08h", what, value));
+    else if (value != 32'(held) && value != 32'(written))
+      env.fail($sformatf("%s: the register reads 0x%08h, neither 0x%02h nor 0x%02h", what, value, held, written));
+  endtask
+
   // scan with VDD_SW on: test mode leaves the rail request and the clamps as software set them,
   // and the core reset that must follow scan brings the port back to decoding
   task automatic run_scan();
@@ -1029,6 +1093,7 @@ module mlse_top_tb;
       "rail": run_rail();
       "capacity": run_capacity();
       "scan": run_scan();
+      "fabric_release": run_fabric_release();
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();

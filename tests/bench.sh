@@ -14,7 +14,7 @@ period_ns=0.9645
 jobs=${BENCH_JOBS:-4}
 rtl=${BENCH_RTL:-rtl}
 model=${BENCH_MODEL:-tb/mlse_model_pkg.sv}
-main_runs="workload rate25 idle modes resets crossing crossing100 map offsets coefficients rail capacity scan"
+main_runs="workload rate25 idle modes resets crossing crossing100 fabric_release map offsets coefficients rail capacity scan"
 map_runs=$(ls tests/cases/*.map tests/cases/study/*.map | xargs -n 1 basename | sed 's/\.map$//' | tr '\n' ' ')
 extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 held_write "$map_runs
 mkdir -p "$build"
