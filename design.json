@@ -74,6 +74,7 @@
       "+test=crossing",
       "+test=crossing +hclk_period_ns=10",
       "+test=fabric_release",
+      "+test=write_reset",
       "+test=map",
       "+test=offsets",
       "+test=coefficients",

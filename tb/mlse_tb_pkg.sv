@@ -9,6 +9,7 @@ package mlse_tb_pkg;
   localparam int NOISY_TOLERANCE = 9;
   localparam int NOISY_SEED = 3;
   localparam int THRESHOLD_ONU = 150;
+  localparam int RESET_SPAN = 300;
 
   class random_c;
     bit [31:0] state;
@@ -1191,6 +1192,53 @@ package mlse_tb_pkg;
         fail($sformatf("half %0d of the row of onu %0d in lane %0d differs from the model", half, onu, lane));
     endtask
   endclass
+
+  // Core resets of the minimum length, asserted and released between clk edges, at offsets up to
+  // 300 cycles after a write of PROFILE_TOL, with hclk at 100 MHz. Every register written before
+  // a reset must read its reset value once the map is open again. Each try makes an odd number
+  // of transfers between two resets, so that the request toggle of the crossing is 1 at each.
+  task automatic write_reset_sweep(mlse_env env, int tries);
+    bit [11:0] others[$];
+    bit [31:0] value;
+    bit [31:0] expected;
+    others = '{REG_SLICE_THRESHOLD, REG_SEQ_SETTLE, REG_SEQ_TIMEOUT, REG_PROFILE_PATTERN + 12'h8, REG_COEF_DEFAULT + 12'h4,
+               REG_COEF_WDATA1};
+    env.bus.hclk_period_ns = 10.0;
+    env.reset_port();
+    env.rate50 = 0;
+    env.forget();
+    env.configure();
+    for (int t = 0; t < tries; t++) begin
+      bit [11:0] other;
+      int offset;
+      int waited;
+      other = others[t % others.size()];
+      offset = t * RESET_SPAN / tries;
+      env.ahb.write(other, 32'h15 + 32'(t));
+      env.ahb.write(REG_PROFILE_TOL, 32'h1024);
+      env.cycles(offset);
+      env.step($sformatf("core reset %0d cycles after the write", offset));
+      env.core_restart(4);
+
+      waited = 0;
+      while (!env.bus.seen_bwm_ready && waited < 2000) begin
+        @(posedge env.bus.clk);
+        waited++;
+      end
+      if (!env.bus.seen_bwm_ready)
+        env.fail("map not open again after a core reset");
+      env.ahb.read(REG_PROFILE_TOL, value);
+      if (value != 0)
+        env.fail($sformatf("PROFILE_TOL reads 0x%08h after a core reset %0d cycles after its write", value, offset));
+      expected = env.model.shadow[other];
+      env.ahb.read(other, value);
+      if (value != expected)
+        env.fail($sformatf("register 0x%03h reads 0x%08h after a core reset %0d cycles after its write, reset value 0x%08h",
+                           other, value, offset, expected));
+      env.ahb.read(REG_ID, value);
+    end
+    env.check_quiet();
+  endtask
 
   // scan patterns at the port pins, each a load of random length and one capture cycle
   task automatic scan_patterns(mlse_env env, int patterns);

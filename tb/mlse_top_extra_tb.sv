@@ -32,11 +32,11 @@ module mlse_top_extra_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // fabric clock starts at an odd phase of the core clock
+  // fabric clock starts at an odd phase of the core clock, 400 MHz unless a run sets it slower
   initial begin
     hclk = 0;
     #0.377;
-    forever #1.25 hclk = ~hclk;
+    forever #(bus.hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
   // The design's assertions are held off until the first core reset has acted, because a random
@@ -52,7 +52,7 @@ module mlse_top_extra_tb;
   initial begin
     int limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit))
-      limit = 20000;
+      limit = $test$plusargs("test=write_reset") ? 60000 : 20000;
     #(real'(limit) * 0.9645);
     $display("CHECK FAIL watchdog: run %s still going after %0d cycles", test, limit);
     $display("BENCH FAIL");
@@ -316,6 +316,7 @@ module mlse_top_extra_tb;
       "clean50": run_clean50();
       "noisy50": run_noisy50();
       "held_write": run_held_write();
+      "write_reset_sweep": write_reset_sweep(env, 40);
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();

@@ -39,6 +39,7 @@ module mlse_top_tb;
   localparam int CUT_TRIES = 4;
   localparam int CUT_LEAD = 6600;
   localparam int CUT_STEP = 300;
+  localparam int RESET_TRIES = 10;
 
   mlse_top_if bus (
     .clk (clk),
@@ -978,6 +979,11 @@ module mlse_top_tb;
       env.fail($sformatf("%s: the register reads 0x%08h, neither 0x%02h nor 0x%02h", what, value, held, written));
   endtask
 
+  // a short sweep; the extra bench runs the whole one
+  task automatic run_write_reset();
+    write_reset_sweep(env, RESET_TRIES);
+  endtask
+
   // scan with VDD_SW on: test mode leaves the rail request and the clamps as software set them,
   // and the core reset that must follow scan brings the port back to decoding
   task automatic run_scan();
@@ -1094,6 +1100,7 @@ module mlse_top_tb;
       "capacity": run_capacity();
       "scan": run_scan();
       "fabric_release": run_fabric_release();
+      "write_reset": run_write_reset();
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();
