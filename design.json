@@ -79,6 +79,7 @@
       "+test=offsets",
       "+test=coefficients",
       "+test=rail",
+      "+test=rail_cut",
       "+test=capacity",
       "+test=scan"
     ],

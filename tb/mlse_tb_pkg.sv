@@ -10,6 +10,9 @@ package mlse_tb_pkg;
   localparam int NOISY_SEED = 3;
   localparam int THRESHOLD_ONU = 150;
   localparam int RESET_SPAN = 300;
+  localparam int RAIL_ONU = 170;
+  localparam int RAIL_LANE = 6;
+  localparam int RAIL_WINDOW = 3;
 
   class random_c;
     bit [31:0] state;
@@ -1237,6 +1240,138 @@ package mlse_tb_pkg;
                            other, value, offset, expected));
       env.ahb.read(REG_ID, value);
     end
+    env.check_quiet();
+  endtask
+
+  // A rail loss at offsets around the stat_done of the third window of lane 6, in 50G bursts of
+  // 4,096 symbols, each offset from a port reset with the same traffic. CNT_LOST must count every
+  // window whose bits leave marked lost. A first pass without a loss finds the cycle of that
+  // stat_done after the frame sync.
+  task automatic rail_cut_sweep(mlse_env env, int seed, int offsets[$]);
+    int done_cycle;
+    int seen_cycle;
+    int lost;
+    env.clean = 1;
+    env.noise = 0.0;
+    rail_try(env, seed, NEVER, done_cycle, lost);
+    if (done_cycle == NEVER) begin
+      env.fail($sformatf("no window %0d of lane %0d in the traffic", RAIL_WINDOW, RAIL_LANE));
+      return;
+    end
+    $display("BENCH stat_done of window %0d of lane %0d in cycle %0d after the frame sync", RAIL_WINDOW, RAIL_LANE,
+             done_cycle);
+    foreach (offsets[i]) begin
+      rail_try(env, seed, done_cycle + offsets[i], seen_cycle, lost);
+      if (lost == 0)
+        env.fail($sformatf("rail lost in cycle %0d after the frame sync, but no window marked lost",
+                           done_cycle + offsets[i]));
+      if (seen_cycle != NEVER && seen_cycle != done_cycle)
+        env.fail($sformatf("stat_done of window %0d of lane %0d in cycle %0d of the frame, %0d without the rail loss",
+                           RAIL_WINDOW, RAIL_LANE, seen_cycle, done_cycle));
+    end
+  endtask
+
+  // what the watchers of one try of the rail sweep have seen, an object of its own for each try
+  class rail_watch_c;
+    bit watching = 1;
+    int dones = 0;
+    int done_at = NEVER;
+    int lost = 0;
+  endclass
+
+  // One try: the traffic from a port reset, vdd_sw_good falling in the given cycle after the
+  // frame sync. Returns the cycle of the chosen stat_done and the windows left marked lost.
+  task automatic rail_try(mlse_env env, int seed, int fall, output int done_cycle, output int lost);
+    int frame_cycle;
+    int at;
+    rail_watch_c watch;
+    bit [31:0] count;
+    env.reset_port();
+    env.rate50 = 0;
+    env.rail_fault = 0;
+    env.forget();
+    env.random = new(seed);
+    env.configure();
+    env.enter50();
+    env.new_frame(1200);
+    frame_cycle = env.core_cycle;
+    at = env.pack(env.first_start(), '{4096, 4096, 4096, 4096}, '{RAIL_ONU, RAIL_ONU + 1});
+    watch = new();
+    fork
+      while (watch.watching) begin
+        @(negedge env.bus.clk);
+        if (env.bus.stat_done[RAIL_LANE] === 1'b1) begin
+          watch.dones++;
+          if (watch.dones == RAIL_WINDOW)
+            watch.done_at = env.core_cycle - frame_cycle;
+        end
+      end
+
+      // Windows with a lost word wholly inside them, counted at the end of each burst. The lost
+      // part of a window is at least one entry of 64 bits, and the word of its first bit lies
+      // inside the window. A lost word across two windows of which neither has one counts once.
+      begin
+        int position;
+        bit marked[16];
+        bit across;
+        position = 0;
+        across = 0;
+        while (watch.watching) begin
+          @(posedge env.bus.clk);
+          if (env.bus.seen_dec_valid === 1'b1) begin
+            int first;
+            int last;
+            if (env.bus.seen_dec_first) begin
+              position = 0;
+              across = 0;
+              foreach (marked[k])
+                marked[k] = 0;
+            end
+            first = position / WINDOW;
+            last = (position + int'(env.bus.seen_dec_count) - 1) / WINDOW;
+            if (env.bus.seen_dec_status == 2'(STATUS_LOST) && env.bus.seen_dec_count != 0) begin
+              if (first == last)
+                marked[first % 16] = 1;
+              else
+                across = 1;
+            end
+            position += int'(env.bus.seen_dec_count);
+            if (env.bus.seen_dec_last) begin
+              int windows;
+              windows = 0;
+              foreach (marked[k])
+                windows += int'(marked[k]);
+              if (across && windows == 0)
+                windows = 1;
+              watch.lost += windows;
+            end
+          end
+        end
+      end
+
+      if (fall != NEVER) begin
+        while (env.core_cycle < frame_cycle + fall) begin
+          @(posedge env.bus.clk);
+          #(0.1);
+        end
+        env.rail_fault = 1;
+        env.step("rail lost");
+      end
+    join_none
+
+    env.wait_drained(at / 48 + 800);
+    watch.watching = 0;
+    env.cycles(2);
+    done_cycle = watch.done_at;
+    lost = watch.lost;
+    env.ahb.read(REG_CNT_LOST, count);
+    if (fall != NEVER)
+      $display("BENCH rail lost in cycle %0d after the frame sync: %0d windows marked lost, CNT_LOST %0d", fall, lost,
+               count);
+    if (count != 32'(lost))
+      env.fail($sformatf("rail lost in cycle %0d after the frame sync: CNT_LOST reads %0d, %0d windows left marked lost",
+                         fall, count, lost));
+    env.check_plans();
     env.check_quiet();
   endtask
 

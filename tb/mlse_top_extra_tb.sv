@@ -39,6 +39,8 @@ module mlse_top_extra_tb;
     forever #(bus.hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
+  assign bus.stat_done = dut.lane_done;
+
   // The design's assertions are held off until the first core reset has acted, because a random
   // start leaves the lanes' reset registers unknown for a few cycles.
   initial begin
@@ -52,7 +54,7 @@ module mlse_top_extra_tb;
   initial begin
     int limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit))
-      limit = $test$plusargs("test=write_reset") ? 60000 : 20000;
+      limit = $test$plusargs("test=write_reset") ? 60000 : $test$plusargs("test=rail_cut") ? 50000 : 20000;
     #(real'(limit) * 0.9645);
     $display("CHECK FAIL watchdog: run %s still going after %0d cycles", test, limit);
     $display("BENCH FAIL");
@@ -317,6 +319,7 @@ module mlse_top_extra_tb;
       "noisy50": run_noisy50();
       "held_write": run_held_write();
       "write_reset_sweep": write_reset_sweep(env, 40);
+      "rail_cut_sweep": rail_cut_sweep(env, seed, '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8});
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();

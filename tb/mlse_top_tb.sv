@@ -66,6 +66,8 @@ module mlse_top_tb;
     forever #(bus.hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
+  assign bus.stat_done = dut.lane_done;
+
   // The design's assertions are held off until the first core reset has acted, because a random
   // start leaves the lanes' reset registers unknown for a few cycles.
   initial begin
@@ -979,9 +981,13 @@ module mlse_top_tb;
       env.fail($sformatf("%s: the register reads 0x%08h, neither 0x%02h nor 0x%02h", what, value, held, written));
   endtask
 
-  // a short sweep; the extra bench runs the whole one
+  // a short sweep of each; the extra bench runs the whole ones
   task automatic run_write_reset();
     write_reset_sweep(env, RESET_TRIES);
+  endtask
+
+  task automatic run_rail_cut();
+    rail_cut_sweep(env, seed, '{-8, -3, 0, 3, 8});
   endtask
 
   // scan with VDD_SW on: test mode leaves the rail request and the clamps as software set them,
@@ -1101,6 +1107,7 @@ module mlse_top_tb;
       "scan": run_scan();
       "fabric_release": run_fabric_release();
       "write_reset": run_write_reset();
+      "rail_cut": run_rail_cut();
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();
