@@ -251,9 +251,9 @@ package mlse_tb_pkg;
           signal[s - 1] += plan.channel.precursor * a;
         if (s >= 0 && s < symbols)
           signal[s] += plan.channel.amplitude * a;
-        if (s + 1 < symbols)
+        if (s + 1 >= 0 && s + 1 < symbols)
           signal[s + 1] += plan.channel.amplitude * a;
-        if (s + 2 < symbols)
+        if (s + 2 >= 0 && s + 2 < symbols)
           signal[s + 2] += plan.channel.postcursor * a;
       end
     endfunction
@@ -394,6 +394,7 @@ package mlse_tb_pkg;
     line_c line;
     line_c next_line;
     line_c planned;
+    line_c follow;
     bit frame_request;
     int frame_word;
     int sync_word;
@@ -502,10 +503,15 @@ package mlse_tb_pkg;
             bus.mac_frame_sync = 1;
             sync_word = -1;
           end else if (frame_word == sync_word) begin
-            // a frame that follows on the same line
+            // a frame that follows on the same line, or on the follow line from its first word
             bus.mac_frame_sync = 1;
             sync_word = -1;
             syncs++;
+            if (follow != null) begin
+              line = follow;
+              follow = null;
+              frame_word = 0;
+            end
           end else
             bus.mac_frame_sync = 0;
           bus.smp_data = line.word(frame_word);

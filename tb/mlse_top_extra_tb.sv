@@ -16,6 +16,8 @@ module mlse_top_extra_tb;
   localparam int NOISY_BURSTS = 12;
   localparam real NOISY_LEVEL = 4.0;
   localparam int HELD_LANE = 0;
+  localparam int FRAME_END_ONU = 180;
+  localparam int FRAME_END_LENGTH = 300;
 
   mlse_top_if bus (
     .clk (clk),
@@ -54,7 +56,8 @@ module mlse_top_extra_tb;
   initial begin
     int limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit))
-      limit = $test$plusargs("test=write_reset") ? 60000 : $test$plusargs("test=rail_cut") ? 50000 : 20000;
+      limit = $test$plusargs("test=frame_end") ? 600000 : $test$plusargs("test=write_reset") ? 60000
+            : $test$plusargs("test=rail_cut") ? 50000 : 20000;
     #(real'(limit) * 0.9645);
     $display("CHECK FAIL watchdog: run %s still going after %0d cycles", test, limit);
     $display("BENCH FAIL");
@@ -268,6 +271,56 @@ module mlse_top_extra_tb;
     env.check_quiet();
   endtask
 
+  // One map entry a frame, with its start in the last 30 symbols of the frame and its delimiter
+  // sent up to 8 symbols from it, so that the delimiter ends at or after the next frame sync,
+  // which comes exactly one frame after the one before. The burst must decode as any other. The
+  // line of the next frame starts at that sync and carries the rest of the burst.
+  task automatic run_frame_end(bit mode50);
+    int frame;
+    int words;
+    int lasts[$];
+    int shifts[$];
+    env.reset_port();
+    env.configure();
+    if (mode50)
+      env.enter50();
+    frame = mode50 ? FRAME_SYMBOLS_50 : FRAME_SYMBOLS_25;
+    words = frame / 48;
+
+    // the start's distance to the frame's last symbol, and the delimiter's shift
+    if (mode50) begin
+      lasts = '{29, 5, 29};
+      shifts = '{-2, 4, 8};
+    end else begin
+      lasts = '{29, 0, 0, 20};
+      shifts = '{-1, 8, -8, 0};
+    end
+    env.new_frame(words);
+    foreach (lasts[i]) begin
+      plan_c plan;
+      line_c next;
+      int seen;
+      plan = env.make_plan(FRAME_END_ONU + i, frame - 1 - lasts[i], FRAME_END_LENGTH);
+      plan.shift = shifts[i];
+      env.place(plan);
+      env.step($sformatf("delimiter ends %0d symbols after the next frame sync",
+                         plan.start + plan.shift + DELIMITER - 1 - frame));
+      next = new(words, env.noise, env.random.next());
+      plan.start -= frame;
+      next.add(plan, env.random);
+      plan.start += frame;
+      env.follow = next;
+      env.sync_word = words;
+      seen = env.syncs;
+      while (env.syncs == seen)
+        @(posedge clk);
+      env.planned = next;
+    end
+    env.wait_drained(mode50 ? 2000 : 3000);
+    env.check_plans();
+    env.check_quiet();
+  endtask
+
   // A map file of tests/legal_maps.py, +map=FILE; fails on any window lost. Where the map ends
   // payloads in data ones, it also fails on any bit decided wrongly.
   task automatic run_map_file();
@@ -318,6 +371,8 @@ module mlse_top_extra_tb;
       "clean50": run_clean50();
       "noisy50": run_noisy50();
       "held_write": run_held_write();
+      "frame_end25": run_frame_end(0);
+      "frame_end50": run_frame_end(1);
       "write_reset_sweep": write_reset_sweep(env, 40);
       "rail_cut_sweep": rail_cut_sweep(env, seed, '{-8, -7, -6, -5, -4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8});
       default: env.fail($sformatf("unknown run %s", test));

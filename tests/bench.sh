@@ -16,7 +16,7 @@ rtl=${BENCH_RTL:-rtl}
 model=${BENCH_MODEL:-tb/mlse_model_pkg.sv}
 main_runs="workload rate25 idle modes resets crossing crossing100 fabric_release write_reset map offsets coefficients rail rail_cut capacity scan"
 map_runs=$(ls tests/cases/*.map tests/cases/study/*.map | xargs -n 1 basename | sed 's/\.map$//' | tr '\n' ' ')
-extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 held_write write_reset_sweep rail_cut_sweep "$map_runs
+extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 held_write frame_end25 frame_end50 write_reset_sweep rail_cut_sweep "$map_runs
 mkdir -p "$build"
 
 # one Verilator build per bench top
