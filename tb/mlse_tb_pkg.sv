@@ -9,6 +9,10 @@ package mlse_tb_pkg;
   localparam int NOISY_TOLERANCE = 9;
   localparam int NOISY_SEED = 3;
   localparam int THRESHOLD_ONU = 150;
+  localparam int RESET_SPAN = 300;
+  localparam int RAIL_ONU = 170;
+  localparam int RAIL_LANE = 6;
+  localparam int RAIL_WINDOW = 3;
 
   class random_c;
     bit [31:0] state;
@@ -247,9 +251,9 @@ package mlse_tb_pkg;
           signal[s - 1] += plan.channel.precursor * a;
         if (s >= 0 && s < symbols)
           signal[s] += plan.channel.amplitude * a;
-        if (s + 1 < symbols)
+        if (s + 1 >= 0 && s + 1 < symbols)
           signal[s + 1] += plan.channel.amplitude * a;
-        if (s + 2 < symbols)
+        if (s + 2 >= 0 && s + 2 < symbols)
           signal[s + 2] += plan.channel.postcursor * a;
       end
     endfunction
@@ -323,7 +327,7 @@ package mlse_tb_pkg;
           idle();
           return;
         end
-      end while (!bus.seen_hreadyout && cycles < limit);
+      end while (!bus.seen_hready && cycles < limit);
       @(negedge bus.hclk);
       bus.ahb_hsel = 0;
       bus.ahb_htrans = 2'b00;
@@ -336,7 +340,7 @@ package mlse_tb_pkg;
           idle();
           return;
         end
-        if (bus.seen_hreadyout)
+        if (bus.seen_hready)
           break;
         previous_error = bus.seen_hresp;
         last_waits++;
@@ -390,6 +394,7 @@ package mlse_tb_pkg;
     line_c line;
     line_c next_line;
     line_c planned;
+    line_c follow;
     bit frame_request;
     int frame_word;
     int sync_word;
@@ -411,6 +416,7 @@ package mlse_tb_pkg;
 
     // monitors
     bit reset_seen;
+    bit reset_in_hclk_cycle;
     bit ahb_pending;
     bit [11:0] ahb_address;
     bit ahb_write;
@@ -455,7 +461,7 @@ package mlse_tb_pkg;
     endfunction
 
     function int failures();
-      return errors + model.errors + ahb.errors + bus.reset_failures;
+      return errors + model.errors + ahb.errors + bus.reset_failures + bus.ready_failures;
     endfunction
 
     // pins at rest
@@ -497,10 +503,15 @@ package mlse_tb_pkg;
             bus.mac_frame_sync = 1;
             sync_word = -1;
           end else if (frame_word == sync_word) begin
-            // a frame that follows on the same line
+            // a frame that follows on the same line, or on the follow line from its first word
             bus.mac_frame_sync = 1;
             sync_word = -1;
             syncs++;
+            if (follow != null) begin
+              line = follow;
+              follow = null;
+              frame_word = 0;
+            end
           end else
             bus.mac_frame_sync = 0;
           bus.smp_data = line.word(frame_word);
@@ -560,23 +571,31 @@ package mlse_tb_pkg;
       forever begin
         @(negedge bus.rst_n);
         reset_seen = 1;
+        reset_in_hclk_cycle = 1;
       end
     endtask
 
+    // A response that completes at the first hclk edge after rst_n fell was registered before the
+    // core reset, so the access was made before it. The model has already cleared its registers, so
+    // the access is left out.
     task ahb_monitor();
       forever begin
+        bit reset_before;
         @(posedge bus.hclk);
+        reset_before = reset_in_hclk_cycle;
+        reset_in_hclk_cycle = 0;
         if (!bus.hresetn) begin
           if (ahb_pending)
             model.ahb_abandoned({ahb_address[11:2], 2'b00}, ahb_write, bus.ahb_hwdata);
           ahb_pending = 0;
           continue;
         end
-        if (ahb_pending && bus.seen_hreadyout) begin
-          model.ahb_transfer(ahb_address, ahb_write, bus.ahb_hwdata, bus.seen_hrdata, bus.seen_hresp);
+        if (ahb_pending && bus.seen_hready) begin
+          if (!reset_before)
+            model.ahb_transfer(ahb_address, ahb_write, bus.ahb_hwdata, bus.seen_hrdata, bus.seen_hresp);
           ahb_pending = 0;
         end
-        if (bus.ahb_hsel && bus.ahb_htrans[1] && bus.seen_hreadyout) begin
+        if (bus.ahb_hsel && bus.ahb_htrans[1] && bus.seen_hready) begin
           ahb_pending = 1;
           ahb_address = bus.ahb_haddr;
           ahb_write = bus.ahb_hwrite;
@@ -1182,6 +1201,185 @@ package mlse_tb_pkg;
         fail($sformatf("half %0d of the row of onu %0d in lane %0d differs from the model", half, onu, lane));
     endtask
   endclass
+
+  // Core resets of the minimum length, asserted and released between clk edges, at offsets up to
+  // 300 cycles after a write of PROFILE_TOL, with hclk at 100 MHz. Every register written before
+  // a reset must read its reset value once the map is open again. Each try makes an odd number
+  // of transfers between two resets, so that the request toggle of the crossing is 1 at each.
+  task automatic write_reset_sweep(mlse_env env, int tries);
+    bit [11:0] others[$];
+    bit [31:0] value;
+    bit [31:0] expected;
+    others = '{REG_SLICE_THRESHOLD, REG_SEQ_SETTLE, REG_SEQ_TIMEOUT, REG_PROFILE_PATTERN + 12'h8, REG_COEF_DEFAULT + 12'h4,
+               REG_COEF_WDATA1};
+    env.bus.hclk_period_ns = 10.0;
+    env.reset_port();
+    env.rate50 = 0;
+    env.forget();
+    env.configure();
+    for (int t = 0; t < tries; t++) begin
+      bit [11:0] other;
+      int offset;
+      int waited;
+      other = others[t % others.size()];
+      offset = t * RESET_SPAN / tries;
+      env.ahb.write(other, 32'h15 + 32'(t));
+      env.ahb.write(REG_PROFILE_TOL, 32'h1024);
+      env.cycles(offset);
+      env.step($sformatf("core reset %0d cycles after the write", offset));
+      env.core_restart(4);
+
+      waited = 0;
+      while (!env.bus.seen_bwm_ready && waited < 2000) begin
+        @(posedge env.bus.clk);
+        waited++;
+      end
+      if (!env.bus.seen_bwm_ready)
+        env.fail("map not open again after a core reset");
+      env.ahb.read(REG_PROFILE_TOL, value);
+      if (value != 0)
+        env.fail($sformatf("PROFILE_TOL reads 0x%08h after a core reset %0d cycles after its write", value, offset));
+      expected = env.model.shadow[other];
+      env.ahb.read(other, value);
+      if (value != expected)
+        env.fail($sformatf("register 0x%03h reads 0x%08h after a core reset %0d cycles after its write, reset value 0x%08h",
+                           other, value, offset, expected));
+      env.ahb.read(REG_ID, value);
+    end
+    env.check_quiet();
+  endtask
+
+  // A rail loss at offsets around the stat_done of the third window of lane 6, in 50G bursts of
+  // 4,096 symbols, each offset from a port reset with the same traffic. CNT_LOST must count every
+  // window whose bits leave marked lost. A first pass without a loss finds the cycle of that
+  // stat_done after the frame sync.
+  task automatic rail_cut_sweep(mlse_env env, int seed, int offsets[$]);
+    int done_cycle;
+    int seen_cycle;
+    int lost;
+    env.clean = 1;
+    env.noise = 0.0;
+    rail_try(env, seed, NEVER, done_cycle, lost);
+    if (done_cycle == NEVER) begin
+      env.fail($sformatf("no window %0d of lane %0d in the traffic", RAIL_WINDOW, RAIL_LANE));
+      return;
+    end
+    $display("BENCH stat_done of window %0d of lane %0d in cycle %0d after the frame sync", RAIL_WINDOW, RAIL_LANE,
+             done_cycle);
+    foreach (offsets[i]) begin
+      rail_try(env, seed, done_cycle + offsets[i], seen_cycle, lost);
+      if (lost == 0)
+        env.fail($sformatf("rail lost in cycle %0d after the frame sync, but no window marked lost",
+                           done_cycle + offsets[i]));
+      if (seen_cycle != NEVER && seen_cycle != done_cycle)
+        env.fail($sformatf("stat_done of window %0d of lane %0d in cycle %0d of the frame, %0d without the rail loss",
+                           RAIL_WINDOW, RAIL_LANE, seen_cycle, done_cycle));
+    end
+  endtask
+
+  // what the watchers of one try of the rail sweep have seen, an object of its own for each try
+  class rail_watch_c;
+    bit watching = 1;
+    int dones = 0;
+    int done_at = NEVER;
+    int lost = 0;
+  endclass
+
+  // One try: the traffic from a port reset, vdd_sw_good falling in the given cycle after the
+  // frame sync. Returns the cycle of the chosen stat_done and the windows left marked lost.
+  task automatic rail_try(mlse_env env, int seed, int fall, output int done_cycle, output int lost);
+    int frame_cycle;
+    int at;
+    rail_watch_c watch;
+    bit [31:0] count;
+    env.reset_port();
+    env.rate50 = 0;
+    env.rail_fault = 0;
+    env.forget();
+    env.random = new(seed);
+    env.configure();
+    env.enter50();
+    env.new_frame(1200);
+    frame_cycle = env.core_cycle;
+    at = env.pack(env.first_start(), '{4096, 4096, 4096, 4096}, '{RAIL_ONU, RAIL_ONU + 1});
+    watch = new();
+    fork
+      while (watch.watching) begin
+        @(negedge env.bus.clk);
+        if (env.bus.stat_done[RAIL_LANE] === 1'b1) begin
+          watch.dones++;
+          if (watch.dones == RAIL_WINDOW)
+            watch.done_at = env.core_cycle - frame_cycle;
+        end
+      end
+
+      // Windows with a lost word wholly inside them, counted at the end of each burst. The lost
+      // part of a window is at least one entry of 64 bits, and the word of its first bit lies
+      // inside the window. A lost word across two windows of which neither has one counts once.
+      begin
+        int position;
+        bit marked[16];
+        bit across;
+        position = 0;
+        across = 0;
+        while (watch.watching) begin
+          @(posedge env.bus.clk);
+          if (env.bus.seen_dec_valid === 1'b1) begin
+            int first;
+            int last;
+            if (env.bus.seen_dec_first) begin
+              position = 0;
+              across = 0;
+              foreach (marked[k])
+                marked[k] = 0;
+            end
+            first = position / WINDOW;
+            last = (position + int'(env.bus.seen_dec_count) - 1) / WINDOW;
+            if (env.bus.seen_dec_status == 2'(STATUS_LOST) && env.bus.seen_dec_count != 0) begin
+              if (first == last)
+                marked[first % 16] = 1;
+              else
+                across = 1;
+            end
+            position += int'(env.bus.seen_dec_count);
+            if (env.bus.seen_dec_last) begin
+              int windows;
+              windows = 0;
+              foreach (marked[k])
+                windows += int'(marked[k]);
+              if (across && windows == 0)
+                windows = 1;
+              watch.lost += windows;
+            end
+          end
+        end
+      end
+
+      if (fall != NEVER) begin
+        while (env.core_cycle < frame_cycle + fall) begin
+          @(posedge env.bus.clk);
+          #(0.1);
+        end
+        env.rail_fault = 1;
+        env.step("rail lost");
+      end
+    join_none
+
+    env.wait_drained(at / 48 + 800);
+    watch.watching = 0;
+    env.cycles(2);
+    done_cycle = watch.done_at;
+    lost = watch.lost;
+    env.ahb.read(REG_CNT_LOST, count);
+    if (fall != NEVER)
+      $display("BENCH rail lost in cycle %0d after the frame sync: %0d windows marked lost, CNT_LOST %0d", fall, lost,
+               count);
+    if (count != 32'(lost))
+      env.fail($sformatf("rail lost in cycle %0d after the frame sync: CNT_LOST reads %0d, %0d windows left marked lost",
+                         fall, count, lost));
+    env.check_plans();
+    env.check_quiet();
+  endtask
 
   // scan patterns at the port pins, each a load of random length and one capture cycle
   task automatic scan_patterns(mlse_env env, int patterns);
