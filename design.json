@@ -72,14 +72,10 @@
       "+test=modes",
       "+test=resets",
       "+test=crossing",
-      "+test=crossing +hclk_period_ns=10",
-      "+test=fabric_release",
-      "+test=write_reset",
       "+test=map",
       "+test=offsets",
       "+test=coefficients",
       "+test=rail",
-      "+test=rail_cut",
       "+test=capacity",
       "+test=scan"
     ],

@@ -41,8 +41,6 @@ module mlse_top_extra_tb;
     forever #(bus.hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
-  assign bus.stat_done = dut.lane_done;
-
   // The design's assertions are held off until the first core reset has acted, because a random
   // start leaves the lanes' reset registers unknown for a few cycles.
   initial begin
@@ -276,6 +274,7 @@ module mlse_top_extra_tb;
   // which comes exactly one frame after the one before. The burst must decode as any other. The
   // line of the next frame starts at that sync and carries the rest of the burst.
   task automatic run_frame_end(bit mode50);
+    int cases;
     int frame;
     int words;
     int lasts[$];
@@ -289,12 +288,19 @@ module mlse_top_extra_tb;
 
     // the start's distance to the frame's last symbol, and the delimiter's shift
     if (mode50) begin
-      lasts = '{29, 5, 29};
-      shifts = '{-2, 4, 8};
+      lasts = '{5, 29, 29};
+      shifts = '{4, 8, -2};
     end else begin
       lasts = '{29, 0, 0, 20};
       shifts = '{-1, 8, -8, 0};
     end
+
+    // the sign-off's extra bench takes the first cases alone, since each takes a whole frame
+    if ($value$plusargs("frame_end_cases=%d", cases))
+      while (lasts.size() > cases) begin
+        void'(lasts.pop_back());
+        void'(shifts.pop_back());
+      end
     env.new_frame(words);
     foreach (lasts[i]) begin
       plan_c plan;

@@ -40,9 +40,6 @@ interface mlse_top_if (
   // fabric clock period, which the bench's clock generator reads every half period
   real hclk_period_ns = 2.5;
 
-  // stat_done of the lanes, probed inside the top
-  logic [7:0] stat_done;
-
   logic scan_en;
   logic test_mode;
   logic [18:0] scan_in;

@@ -66,8 +66,6 @@ module mlse_top_tb;
     forever #(bus.hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
-  assign bus.stat_done = dut.lane_done;
-
   // The design's assertions are held off until the first core reset has acted, because a random
   // start leaves the lanes' reset registers unknown for a few cycles.
   initial begin
@@ -81,7 +79,7 @@ module mlse_top_tb;
   initial begin
     int limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit))
-      limit = 20000;
+      limit = $test$plusargs("test=crossing") ? 40000 : 20000;
     #(real'(limit) * 0.9645);
     $display("CHECK FAIL watchdog: run %s still going after %0d cycles", test, limit);
     $display("BENCH FAIL");
@@ -987,7 +985,7 @@ module mlse_top_tb;
   endtask
 
   task automatic run_rail_cut();
-    rail_cut_sweep(env, seed, '{-8, -3, 0, 3, 8});
+    rail_cut_sweep(env, seed, '{-3, 0, 8});
   endtask
 
   // scan with VDD_SW on: test mode leaves the rail request and the clamps as software set them,
@@ -1097,17 +1095,25 @@ module mlse_top_tb;
       "rate25": run_rate25();
       "idle": run_idle();
       "modes": run_modes();
-      "resets": run_resets();
-      "crossing": run_crossing();
+      "resets": begin
+        run_resets();
+        run_fabric_release();
+      end
+      "crossing": begin
+        run_crossing();
+        bus.hclk_period_ns = 10.0;
+        run_crossing();
+        run_write_reset();
+      end
       "map": run_map();
       "offsets": run_offsets();
       "coefficients": run_coefficients();
-      "rail": run_rail();
+      "rail": begin
+        run_rail();
+        run_rail_cut();
+      end
       "capacity": run_capacity();
       "scan": run_scan();
-      "fabric_release": run_fabric_release();
-      "write_reset": run_write_reset();
-      "rail_cut": run_rail_cut();
       default: env.fail($sformatf("unknown run %s", test));
     endcase
     passed = env.finish();

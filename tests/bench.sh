@@ -1,7 +1,6 @@
 #!/bin/bash
 # Usage: tests/bench.sh [RUN ...]   (no argument runs every run of both benches)
-# A run named after a map file in tests/cases or tests/cases/study (map50_s1_034) runs map_file on it,
-# and crossing100 runs crossing with hclk at 100 MHz.
+# A run named after a map file in tests/cases or tests/cases/study (map50_s1_034) runs map_file on it.
 # BENCH_BUILD sets the build folder, build/bench by default, BENCH_JOBS the compile jobs (4),
 # BENCH_RTL the RTL folder (rtl), so that a changed copy of the RTL can be run, and BENCH_MODEL
 # the reference model (tb/mlse_model_pkg.sv).
@@ -14,7 +13,7 @@ period_ns=0.9645
 jobs=${BENCH_JOBS:-4}
 rtl=${BENCH_RTL:-rtl}
 model=${BENCH_MODEL:-tb/mlse_model_pkg.sv}
-main_runs="workload rate25 idle modes resets crossing crossing100 fabric_release write_reset map offsets coefficients rail rail_cut capacity scan"
+main_runs="workload rate25 idle modes resets crossing map offsets coefficients rail capacity scan"
 map_runs=$(ls tests/cases/*.map tests/cases/study/*.map | xargs -n 1 basename | sed 's/\.map$//' | tr '\n' ' ')
 extra_runs="odd50 odd25 long25 capacity25 clean50 noisy50 held_write frame_end25 frame_end50 write_reset_sweep rail_cut_sweep "$map_runs
 mkdir -p "$build"
@@ -51,7 +50,6 @@ for top in mlse_top_tb mlse_top_extra_tb; do
     for folder in tests/cases tests/cases/study; do
       [ -f "$folder/$run.map" ] && arguments="+test=map_file +map=$folder/$run.map"
     done
-    [ "$run" = crossing100 ] && arguments="+test=crossing +hclk_period_ns=10"
     start=$(date +%s.%N)
     "$build/$top/$top" $arguments "+period_ns=$period_ns" > "$log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
