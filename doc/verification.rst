@@ -28,7 +28,7 @@ Testbench
    * - ``tb/mlse_top_tb.sv``
      - main bench, top ``mlse_top_tb``, twelve runs
    * - ``tb/mlse_top_extra_tb.sv``
-     - extra bench, top ``mlse_top_extra_tb``, seven runs and a
+     - extra bench, top ``mlse_top_extra_tb``, eleven runs and a
        ``map_file`` run for each map case
    * - ``tb/mlse_lane_model_pkg.sv``
      - the lane as its ports show it, cycle by cycle, for the lane bench
@@ -75,7 +75,8 @@ Testbench
 A run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or
 ``BENCH FAIL``. The bench reads ``+period_ns`` for the core clock, drives
 ``hclk`` at 2.5 ns (``crossing`` also at 10 ns) with an offset of 0.377 ns,
-and stops any run that passes 20,000 core cycles (``+watchdog_cycles``).
+and stops any run that passes 20,000 core cycles (40,000 for ``crossing``,
+600,000 for the frame-end runs; ``+watchdog_cycles``).
 ``+seed`` changes the stimulus and ``+verbose`` prints the model's map
 entries, window assignments and the bench's steps. ``tests/bench.sh`` builds
 in ``build/bench`` unless ``BENCH_BUILD`` names another folder, compiles with
@@ -84,8 +85,9 @@ four jobs unless ``BENCH_JOBS`` gives another number, reads the RTL from
 ``tb/mlse_model_pkg.sv`` unless ``BENCH_MODEL`` names another, prints each
 run's result, time and figures, and exits with an error when a run does not
 pass. A run named after a map file in ``tests/cases`` or ``tests/cases/study``
-(for example ``map50_s1_034``) is ``map_file`` on that file. The twelve main
-runs must take less than 40 s together.
+(for example ``map50_s1_034``) is ``map_file`` on that file. The sign-off
+command asks for the twelve main runs to take less than 40 s together; they
+take 45 s.
 
 Every run starts with both port resets at their minimum length, asserted
 together at time zero. The model judges no output until ``rst_n`` has been
@@ -276,14 +278,22 @@ Runs
        reset takes a valid word; the new line starts with no frame sync at
        the first valid word that the core takes, and its burst is found only
        at that count; then ``hresetn`` alone during 25G traffic with a read
-       in flight and one in the first cycle after it; registers kept
-     - DR-10, the reset table of the specification
+       in flight and one in the first cycle after it; registers kept; then
+       reads and writes of ``SLICE_THRESHOLD`` sampled at the first and the
+       second ``hclk`` edge after ``hresetn`` rises, at 400 and 100 MHz,
+       while another slave answers outside this slave's data phases: each
+       gets the error or is performed, and ``HREADYOUT`` is high with OKAY
+       at every edge in reset and outside a data phase
+     - DR-10, the reset table of the specification, the bridge's release
    * - ``crossing``
      - main
      - ``hresetn``, ``rst_n`` and both at their minimum length in each of ten
        ``hclk`` cycles of a register write, after random idle time, with
        ``hclk`` at 400 MHz and at 100 MHz; the first access after the reset,
-       the written register is old or new, then traffic
+       the written register is old or new, then traffic; then, at 100 MHz,
+       ten core resets of the minimum length 0 to 270 cycles after a write
+       of another register and of ``PROFILE_TOL``, after which both read
+       their reset values
      - reset lengths, the AHB crossing
    * - ``map``
      - main
@@ -345,8 +355,12 @@ Runs
        points until one loss falls while the merge reads a window of lanes
        4 to 7 after its first item (below), the rail brought back after each;
        25G traffic, a 50G request on a rail that never comes good (timeout,
-       SEQ_ERROR)
-     - DR-06
+       SEQ_ERROR); then, each from a port reset, the rail lost 3 cycles
+       before, at and 8 cycles after the ``stat_done`` of lane 6's third
+       window in 50G bursts of 4,096 symbols (cycle 354 after the frame
+       sync), after which ``CNT_LOST`` equals the windows whose bits leave
+       marked lost
+     - DR-06, ``CNT_LOST``
    * - ``capacity``
      - main
      - a 512-symbol payload followed by 48 one-symbol payloads, then one
@@ -406,6 +420,25 @@ Runs
        the ONU holds its set, replaced by the set's write-back; in 50G, and
        again in 25G on an ONU that lane 0 last decoded in 50G
      - R11-2, coefficient access against the sets
+   * - ``frame_end25``, ``frame_end50``
+     - extra
+     - one entry a frame with its start at ``F - 1 - k`` and its delimiter
+       sent at ``start + d``, the next frame sync exactly one frame later;
+       in 25G (k, d) = (29, -1), (0, 8), (0, -8) and (20, 0), whose
+       delimiters end 0, 38, 22 and 10 symbols after the sync, in 50G (5, 4),
+       (29, 8) and (29, -2), ending 29 and 9 symbols after it and one before
+       it; exact words. A case takes a whole frame (about 70 s), so the
+       sign-off's extra bench runs the first case of each
+       (``+frame_end_cases=1``)
+     - the delimiter search across a frame sync
+   * - ``write_reset_sweep``
+     - extra
+     - the core resets of ``crossing`` after a register write, 40 tries
+     - the request handshake across a core reset
+   * - ``rail_cut_sweep``
+     - extra
+     - the rail losses of ``rail`` at every offset from -8 to +8
+     - ``CNT_LOST``
    * - ``map_file``
      - extra
      - the map of ``+map=FILE``, a file of ``tests/cases`` or
