@@ -1000,11 +1000,13 @@ release. ``test_mode`` bypasses the synchronizers. Datapath registers carry no
 reset; control registers use a synchronous reset, taken from a registered
 copy of one synchronizer's output, so that no register samples a reset's
 asynchronous assertion together with other logic. The bridge's core side is
-cleared by either port reset, each through such a copy. The one exception is
-the request toggle of the bridge's fabric side, which is cleared
-asynchronously when either port reset is asserted, so that an access held
-from before a core or fabric reset is never performed after it, at any
-``hclk`` frequency.
+cleared by either port reset, each through such a copy. A core reset can
+pass between two ``hclk`` edges, so the fabric side's request toggle cannot
+be relied on to move during it: the fabric reset alone clears the toggle,
+the core side's synchronizer of the toggle is not reset, and while in reset
+the core side takes the toggle that it sees as already answered. An access
+held from before a core or fabric reset is therefore never performed after
+it, at any ``hclk`` frequency.
 
 AHB access
 ----------

@@ -39,7 +39,6 @@ module mlse_ahb_bridge (
   // fabric side
   state_t      state;
   state_t      state_next;
-  logic        link_rst_n;
   logic        request;
   logic        answer_seen;
   logic        start;
@@ -50,7 +49,6 @@ module mlse_ahb_bridge (
   logic [31:0] answer_data;
   logic        answer_error;
 
-  assign link_rst_n = fabric_rst_n & core_ready_n;
   assign start = ahb_hsel & ahb_htrans[1] & ahb_hready & ((state == IDLE) | (state == DONE) | (state == FAULT_END));
 
   // The core side leaves the fabric reset a few cycles after this side. A
@@ -137,12 +135,9 @@ module mlse_ahb_bridge (
     end
   end
 
-  // The request toggles once the write data is held, and the answer comes
-  // back the same way. Either port reset clears the request at once, since
-  // the core side can leave a short core reset before the next hclk edge and
-  // must not see a toggle from before it.
-  always_ff @(posedge hclk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // request toggles once the write data is held, the answer comes back the same way
+  always_ff @(posedge hclk) begin
+    if (!fabric_rst_n) begin
       request <= 1'b0;
     end else if (state == DATA && core_ready_n && link_up) begin
       request <= ~request;
@@ -153,7 +148,7 @@ module mlse_ahb_bridge (
 
   mlse_sync u_answer_sync (
     .clk  (hclk),
-    .rst_n(link_rst_n),
+    .rst_n(fabric_rst_n),
     .d    (answer),
     .q    (answer_seen)
   );
@@ -168,23 +163,27 @@ module mlse_ahb_bridge (
 
   assign core_link_rst_n = core_rst_n & fabric_core_rst_n;
 
+  // A core reset can pass between two hclk edges, so the toggle may not move
+  // while the core side is in reset. The core side takes the toggle that it
+  // sees as answered instead, and its synchronizer runs on through the
+  // reset, so that no request from before a reset is performed after it.
   mlse_sync u_request_sync (
     .clk  (clk),
-    .rst_n(core_link_rst_n),
+    .rst_n(1'b1),
     .d    (request),
     .q    (request_seen)
   );
 
-  assign access_valid = (request_seen != taken) & ~busy & access_ready;
+  assign access_valid = core_link_rst_n & (request_seen != taken) & ~busy & access_ready;
   assign access_write = held_write;
   assign access_address = held_address;
   assign access_data = held_data;
 
   always_ff @(posedge clk) begin
     if (!core_link_rst_n) begin
-      taken <= 1'b0;
+      taken <= request_seen;
       busy <= 1'b0;
-      answer <= 1'b0;
+      answer <= request_seen;
     end else begin
       if (access_valid) begin
         taken <= request_seen;
