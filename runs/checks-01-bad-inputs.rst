@@ -31,3 +31,12 @@ input, in a scratch folder, to see it fail.
    * - testbench against the model
      - the RTL before the distributor followed the revised rule
      - ``rate25``, ``odd25``, ``odd50`` and ``resets`` failed on lost windows
+   * - power intent against the netlist (``make upf-check``), on the
+       synthesized top of commit 5b9a470
+     - the power intent of release 1.1; a copy that names the ``isolate``
+       bits as the enables; a copy whose strategies take the enables of
+       other clamp groups (``[3 - group]``)
+     - failed with "names no clamp instance, so a tool would insert its
+       own" on every strategy; with "is enabled by clamp_enable[0], not by
+       isolate[0][0]"; with "is enabled by clamp_enable[0], not by
+       clamp_enable[0][3]" and 496 more; exit 1 each time
