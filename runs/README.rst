@@ -953,3 +953,81 @@ count.
        record check passes; the hand-off wrote every view; two legal maps
        still lose a window
      - release-1.1.rst
+   * - faults-01
+     - top
+     - tests and mends of four faults of release 1.1's RTL, the UPF and the
+       IR feed points
+     -
+     -
+     -
+     -
+     -
+     - each new test fails on release 1.1's RTL and passes on 00d60a1; the
+       first mend of the bridge failed the top's crossing check
+     - faults-01.rst
+   * - synth-05
+     - top
+     - synthesis to GDS of release 1.2's top
+     - +36.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 57,136 cells; die 662.256 x 374.76 um, 248,187 um2
+     - synth-05-mended.rst
+   * - signoff-lane-09
+     - lane
+     - whole sign-off, every mode, the unchanged lane on a new machine
+     - +47.1
+     -
+     - +9.2
+     -
+     - 0
+     - SIGNOFF OPEN on the outline goal alone; every figure as
+       signoff-lane-08
+     - signoff-lane-09.rst
+   * - signoff-top-08
+     - top
+     - whole sign-off, every mode, release 1.2
+     - +54.0
+     -
+     - +7.1
+     -
+     - 0
+     - SIGNOFF FAIL on levels (the lane's run older than the bridge's last
+       change), open on mutants (24 of 30) and the outline goal; 288.5 mW,
+       drop 1.007% at the delivered layout's bumps
+     - signoff-top-08.rst
+   * - scripts-07
+     - lane, top
+     - project scripts on release 1.2's layouts
+     - +46.0 (flat), +30.7 (views)
+     -
+     - +7.1 (flat)
+     -
+     -
+     - every script passes: SLVT 8.81%, idle 5.32%, drop at 1.25 x peak
+       1.509%, scan shift through every chain, LMS 8 cycles, power intent
+     - scripts-07.rst
+   * - signoff-lane-10
+     - lane
+     - whole sign-off, every mode, at release 1.2's RTL and benches
+     - +47.1
+     -
+     - +9.2
+     -
+     - 0
+     - SIGNOFF OPEN on the outline goal alone; every figure as
+       signoff-lane-09; the top's levels check alone then reads OPEN
+     - signoff-lane-10.rst
+   * - release-1.2
+     - lane, top
+     - release 1.2 (RTL 00d60a1)
+     - +47.1 (lane), +54.0 (top)
+     -
+     - +9.2 (lane), +7.1 (top)
+     -
+     - 0
+     - not signed off: the outline goals at both levels and the top's
+       mutants open; the hand-off wrote every view
+     - release-1.2.rst
