@@ -60,7 +60,17 @@ cannot move during a core reset, since the fabric side needs the core ready
 to toggle and sees it so only two ``hclk`` edges after ``rst_n`` rises, after
 the core side has left its reset. The answer's synchronizer is now cleared by
 the fabric reset alone, so that it follows the core side through a core
-reset and no stale answer meets the next transfer.
+reset and no stale answer meets the next transfer. The answer path and the
+fabric reset were checked for the same cause: the fabric reset lasts at
+least four ``hclk`` edges and clears the toggle at the first, and the core
+side, held in reset until ``hresetn`` has risen, takes the cleared toggle.
+
+A first form of this mend still let the core side ask for the held access
+in the cycle in which, while held in reset by both resets, it saw the toggle
+fall, since the registers leave a core reset before the core side leaves a
+longer fabric reset. The crossing run at 100 MHz caught it (``SEQ_SETTLE``
+read the written 0x7e where its reset value 0x40 was expected), and the core
+side now asks for no access while in reset.
 
 The ``crossing`` run now runs again at 100 MHz and then makes ten core
 resets of the minimum length 0 to 270 cycles after a write of another
