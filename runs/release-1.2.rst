@@ -65,6 +65,10 @@ the record figures; they change no RTL, constraint, flow script or bench,
 and the layouts were not rebuilt. No release run was made: a release run
 allows nothing open, and both levels have open items.
 
+The test command's run (``.ci/run``) on a clean clone of commit b579dff,
+with an empty home folder, passed in 59 min 30 s (exit 0), the top's mutant
+check open on its pending row with 24 of 30.
+
 Hand-off
 --------
 
