@@ -56,7 +56,7 @@ request toggle's asynchronous clear (run record faults-01).
      - 48 and 24
    * - cells at synthesis, placed cells
      - 56,637, 84,487
-     - 57,128, 82,324
+     - 57,128 (57,136 by the synthesis log of synth-05), 82,324
    * - mutants over all modules, own bench alone
      - 23 of 30 (76.7%)
      - 24 of 30 (80.0%)
@@ -89,15 +89,15 @@ it; it now gives release 1.2's.
 Mutants
 -------
 
-The draw moved little. The part of ``offsets`` added after release 1.1
-catches mutant 5 (a bit of a sample of lane 7's slot 1, as read port 3
-reads it), and control mutant 109 is now a case match of lane 5's LMS
-level update, which ``coefficients`` catches. The survivors over all modules are 1, 6, 7, 17, 24
-and 29, the mutations of signoff-top-07 with the same numbers: 1 has no
-test, 6, 7, 17 and 24 are the mutations proved to change no output with
-three sets (proofs-03, not proved again), and 29 changes no port while a
-lane always finds an empty set (not proved). In control logic 91 (the drain
-count of lane 5's controller) and 98 (lane 3's placing stage) survive.
+The draw moved little. The part of ``offsets`` added after release 1.1 catches
+mutant 5 (a bit of a sample of lane 7's slot 1, as read port 3 reads it), and
+control mutant 109 is now a case match of lane 5's LMS level update, which
+``coefficients`` catches. The survivors over all modules are 1, 6, 7, 17, 24
+and 29, the mutations of signoff-top-07 with the same numbers: 1 has no test,
+6, 7, 17 and 24 are the mutations proved to change no output with three sets
+(proofs-03, not proved again), and 29 changes no port while a lane always
+finds an empty set (not proved). In control logic 91 (the drain count of lane
+5's controller) and 98 (lane 3's placing stage) survive.
 
 Levels after the lane's new run
 -------------------------------
