@@ -150,8 +150,9 @@ sram-edges: $(LANE_GDS)
 
 # The power intent's isolation strategies against the clamps of the top's
 # netlist: each names the enable register that drives its gates and the gate
-# of each output bit, and every output of a switched lane passes one clamp.
-# Continuous integration reads the synthesized netlist.
+# of each output bit, every gate named is in the netlist, and every output
+# of a switched lane that something reads passes one clamp. Continuous
+# integration reads the synthesized netlist.
 UPF_NETLIST ?= $(CHECK_TOP_NETLIST)
 .PHONY: upf-check
 upf-check:

@@ -193,12 +193,8 @@ def main():
             cell = cells.get(gate.replace("/", "."))
             instance, pin = element.split("/", 1)
             if cell is None:
-                # synthesis removes the clamp of an output that nothing reads
-                net = cells.get(instance, ("", {}))[1].get(pin)
-                if net is not None and loads.get(net, []) == [(instance, pin)] and net not in aliases.values():
-                    unread.append(element)
-                else:
-                    faults.append(f"{name}: no clamp {gate} in the netlist")
+                # a named instance must exist, whether or not anything reads the output
+                faults.append(f"{name}: no clamp {gate} in the netlist")
                 continue
             master, pins = cell
             if not master.startswith("AND2"):
@@ -216,7 +212,8 @@ def main():
             elif inversions % 2 == 0:
                 faults.append(f"{name}: {gate} passes its input while {register} is high")
 
-    # every output of a switched lane passes exactly one clamp
+    # every output of a switched lane that reaches always-on logic passes
+    # exactly one clamp; an output that nothing reads is named by none
     outputs = 0
     for instance in arguments.switched:
         if instance not in cells:
@@ -226,15 +223,20 @@ def main():
             port = re.sub(r"\[\d+\]$", "", net)
             if net in drivers or net in aliases or ports.get(port) == "input" or net.startswith(("1'b", "1'h")):
                 continue
-            outputs += 1
             element = f"{instance}/{pin}"
+            if loads.get(net, []) == [(instance, pin)] and net not in aliases.values() and net not in ports:
+                unread.append(element)
+                if covered.get(element, 0) != 0:
+                    faults.append(f"{element} is read by nothing, but {covered.get(element, 0)} strategies name a clamp for it")
+                continue
+            outputs += 1
             if covered.get(element, 0) != 1:
                 faults.append(f"{element} is clamped by {covered.get(element, 0)} strategies")
 
     clamps = sum(len(strategy["instances"]) for strategy in strategies.values())
     print(f"strategies {len(strategies)}, clamps {clamps}, switched outputs {outputs}")
     if unread:
-        print(f"unread outputs without a clamp in the netlist: {len(unread)} ({', '.join(unread[:8])})")
+        print(f"switched outputs that nothing reads: {len(unread)} ({', '.join(unread[:8])})")
     for fault in faults[:40]:
         print(f"FAIL {fault}")
     if len(faults) > 40:

@@ -18,12 +18,15 @@ create_power_domain PD_AON -include_scope -supply {primary SS_AON}
 create_power_domain PD_SW -elements {u_lane_4 u_lane_5 u_lane_6 u_lane_7} -supply {primary SS_SW}
 
 # isolation
-# The clamps stand in the RTL, so these strategies describe them and nothing
-# is inserted. Each switched lane has four groups of kit AND gates on the
+# The clamps stand in the design, so these strategies describe them and
+# nothing is inserted. They name the gates of the synthesized and laid-out
+# netlist: each switched lane has four groups of kit AND gates on the
 # parent's side, each group enabled by its own spine register
 # clamp_enable[lane - 4][group], which follows the power controller's
 # isolate bit a cycle later. The lists pair each gate with the lane output
-# bit that it clamps, in the bit order of the clamp's input.
+# bit that it clamps, in the bit order of the clamp's input. dec_head is
+# read by nothing at the top, so synthesis removes its gate and no strategy
+# names it.
 proc clamp_bits {lane clamp bits} {
   set pairs {}
   set index 0
@@ -46,7 +49,7 @@ foreach lane {4 5 6 7} {
   set groups [list \
     0 u_clamp_coef [concat coef_ack [bus_bits coef_rdata 0 63]] \
     1 u_clamp_low [bus_bits dec_data 0 31] \
-    2 u_clamp_high [concat [bus_bits dec_data 32 63] dec_head] \
+    2 u_clamp_high [bus_bits dec_data 32 63] \
     3 u_clamp_status [concat stat_ready stat_done stat_busy [bus_bits scan_out 0 1]]]
   foreach {group clamp bits} $groups {
     set pairs [clamp_bits $lane $clamp $bits]

@@ -212,16 +212,17 @@ Power intent
 lanes 0 to 3 on ``VDD``, and ``PD_SW`` holds ``u_lane_4`` to ``u_lane_7`` on
 ``VDD_SW``. Both share ``VSS``. The block holds no power switch, since
 ``VDD_SW`` is switched on the board. The isolation strategies describe the
-clamps of the RTL: outputs of each switched lane, clamp value 0, on the
-parent's side. The clamps of lane ``i`` (4 to 7) are four groups of kit AND
-gates, the ``mlse_clamp`` instances ``g_upper[i].u_clamp_coef``
+clamps of the delivered netlist: outputs of each switched lane, clamp value
+0, on the parent's side. The clamps of lane ``i`` (4 to 7) are four groups
+of kit AND gates, the ``mlse_clamp`` instances ``g_upper[i].u_clamp_coef``
 (``coef_rdata`` and ``coef_ack``), ``u_clamp_low`` (``dec_data[31:0]``),
-``u_clamp_high`` (``dec_data[63:32]`` and ``dec_head``) and
-``u_clamp_status`` (``stat_ready``, ``stat_done``, ``stat_busy`` and
-``scan_out``). Each group is enabled high by its own register,
-``clamp_enable[i-4][0]`` to ``[3]`` in the spine, which follows the power
-controller's ``isolate[i-4]`` one ``clk`` cycle later. The UPF names
-those enables and these instances, so nothing is inserted.
+``u_clamp_high`` (``dec_data[63:32]``) and ``u_clamp_status``
+(``stat_ready``, ``stat_done``, ``stat_busy`` and ``scan_out``). Each group
+is enabled high by its own register, ``clamp_enable[i-4][0]`` to ``[3]`` in
+the spine, which follows the power controller's ``isolate[i-4]`` one
+``clk`` cycle later. The UPF names those enables and these instances, so
+nothing is inserted. ``dec_head`` of a switched lane is read by nothing at
+the top: the netlist holds no clamp for it and the UPF names none.
 
 .. list-table::
    :header-rows: 1
