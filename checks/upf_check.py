@@ -224,7 +224,7 @@ def main():
             if net in drivers or net in aliases or ports.get(port) == "input" or net.startswith(("1'b", "1'h")):
                 continue
             element = f"{instance}/{pin}"
-            if loads.get(net, []) == [(instance, pin)] and net not in aliases.values() and net not in ports:
+            if loads.get(net, []) == [(instance, pin)] and net not in aliases.values() and port not in ports:
                 unread.append(element)
                 if covered.get(element, 0) != 0:
                     faults.append(f"{element} is read by nothing, but {covered.get(element, 0)} strategies name a clamp for it")
