@@ -12,9 +12,10 @@ rail ``VDD_SW``. Function and timing are in the specification
 Physical
 --------
 
-The block is a rectangle of 638.064 x 351.0 um and each lane 149.472 x
-150.66 um (route-top-14 and route-lane-03, see the README). The north row is mirrored (MX), so
-that every lane has its pins on the edge that faces the spine. The block
+The block is a rectangle of 662.256 x 374.76 um and each lane 155.52 x
+156.6 um (release 1.2: synth-05 and synth-04, see the README). The north row
+is mirrored (MX), so that every lane has its pins on the edge that faces the
+spine. The block
 routes signals on M2 to M7 and clocks on M4 to M7, and leaves M8 and M9 to
 the power grid. A lane uses M2 to M6 only.
 
@@ -60,21 +61,21 @@ the top, so that their sum stays below 3% at 1.25 times the peak power.
      - top
      - run
    * - ``VDD``
-     - 0.200%
-     - 0.804%
-     - signoff-lane-03, signoff-top-02
+     - 0.259%
+     - 0.919%
+     - signoff-lane-10, signoff-top-08
    * - ``VDD_SW``
-     - 0.200%
-     - 0.825%
-     - signoff-lane-03, signoff-top-02
+     - 0.259% (the lane's ``VDD``)
+     - 0.946%
+     - signoff-lane-10, signoff-top-08
    * - ``VSS``
-     - 0.180%
-     - 0.799%
-     - signoff-lane-03, signoff-top-02
+     - 0.200%
+     - 1.007%
+     - signoff-lane-10, signoff-top-08
    * - both levels at 1.25 times the peak
-     - 1.282% at most (``VDD_SW``)
+     - 1.509% at most (``VSS``)
      -
-     - scripts-03
+     - scripts-07
 
 Switched rail
 -------------
@@ -103,9 +104,10 @@ the synchronizer's first stage takes the fall and five periods more. The
 rest, over 3 ns, is margin for the clock tree and the clamp enables' own
 delay.
 
-Every net that leaves a switched lane passes a clamp, an AND gate of the
-kit in the always-on spine next to the lane's edge, which holds it at 0 while
-its clamp enable is high (see Power intent).
+Every net that leaves a switched lane and is read at the top passes a
+clamp, an AND gate of the kit in the always-on spine next to the lane's
+edge, which holds it at 0 while its clamp enable is high (see Power
+intent).
 
 Clocks
 ------
@@ -122,10 +124,11 @@ the clock on during a window, a coefficient access, a reset sequence, a store
 fill and scan shift. At idle every lane is gated at its root.
 
 The lane's Liberty views give its clock insertion as clock tree path arcs of
-``clk``. In the top's sign-off (signoff-top-02p, route-top-14) the mean
-clock arrival at the registers is 572 ps for ``clk`` and 161 ps for ``hclk``
-at SS (433 and 115 ps at TT, 353 and 91 ps at FF), with 47 ps of skew. Port
-budgets count from the mean clock arrival at the registers.
+``clk``. In the top's sign-off (signoff-top-08, mode ``func50``) the mean
+clock arrival at the top's registers is 555 ps for ``clk`` and 169 ps for
+``hclk`` at SS (419 and 121 ps at TT, 340 and 96 ps at FF), and the arrivals
+of ``clk`` spread over 41 ps at SS. Port budgets count from the mean clock
+arrival at the registers.
 
 Resets
 ------
@@ -155,7 +158,8 @@ domain that it clears, with that domain's clock running. During scan,
 ``test_mode`` is high and bypasses the synchronizers. The bridge takes
 address phases from the second ``hclk`` edge after ``hresetn`` rises, the
 first at which a master released by the same reset can present one, and
-answers an earlier one with an error (specification, AHB access).
+from the third after ``rst_n`` rises, whichever is later; it answers an
+earlier one with an error (specification, AHB access and resets).
 
 After ``rst_n`` the block comes up in 25G mode on lanes 0 to 3 and opens the
 map once they have filled their coefficient stores (about 270 cycles). A
@@ -169,8 +173,8 @@ Scan
 
 The block has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``,
 shifted while ``scan_en`` is high. Chains 0 to 17 are clocked by ``clk`` and
-chain 18 by ``hclk``. The lengths are those of scripts-03, where the scan
-shift simulation passed every chain of the final netlists.
+chain 18 by ``hclk``. The lengths are those of scripts-07, where the scan
+shift simulation passed every chain of release 1.2's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -180,18 +184,18 @@ shift simulation passed every chain of the final netlists.
      - flip-flops a chain
    * - 0 to 7
      - lanes 0 to 3, two chains a lane (lane ``i`` has ``2i`` and ``2i+1``)
-     - 8,220
+     - 8,949
    * - 8 to 15
      - lanes 4 to 7, on ``VDD_SW``
-     - 8,220
+     - 8,949
    * - 16, 17
      - top, ``clk``
-     - 6,433 and 6,434
+     - 8,291 and 8,292
    * - 18
      - top, ``hclk``
-     - 87
+     - 88
 
-At 100 MHz a pattern takes 8,220 shift cycles, 82.2 us, set by the lanes'
+At 100 MHz a pattern takes 8,949 shift cycles, 89.5 us, set by the lanes'
 chains.
 Chains 8 to 15 can be left out in 25G mode, and ``VDD_SW`` must be up for a
 test that includes them. ``test_mode`` is high during scan. The registers of
@@ -436,15 +440,19 @@ beyond the frame length is rejected.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.1 is not yet signed off, and the figures of this section and the
-ones above are those of release 1.0 unless a run of release 1.1 is named.
-The lane is signed off in release 1.0 by a release run (release-1.0). The
-top passes every check of its whole run but the mutant check
-(signoff-top-04), which catches 24 of 30 against 85% and stands in
-``signoff/pending``. Of its six survivors, five are proved to change no
-output (proofs-01); the proof of the sixth (29) did not end in the spine or
-in the distributor alone (proofs-02). The GDS leaves the SRAM's
-cell empty, as a black box for the SRAM's own layout at the merge, because
+Release 1.2 is signed off at neither level, and the figures of these notes
+are release 1.2's unless a release is named beside them. Both levels are
+open on their goals on die area, whose locked values are release 1.0's
+outlines (``signoff/pending``). The lane passes every other check of its
+whole run (signoff-lane-10). The top passes every other check of its whole
+run (signoff-top-08) but the mutant check, which catches 24 of 30 against
+85% and stands in ``signoff/pending``: 6, 7, 17 and 24 make the mutations
+proved to change no output with three sets (proofs-03), 29 changes no port
+while a lane always finds an empty set (not proved), and 1 has no test. That
+run failed its levels check on a lane run older than the bridge's last
+change; after the lane's new run (signoff-lane-10) the levels check alone
+reads open. The legal maps of ``make map-misses`` lose a window (bandwidth
+maps). The GDS leaves the SRAM's cell empty, as a black box for the SRAM's own layout at the merge, because
 its abstract puts 35 signal pins 24 nm from the end of its own M4 supply
 rails (drc-sram-01). The MAC side ignores the MAC outputs from the first
 shift cycle until the second edge of the core reset that follows scan, and
@@ -457,7 +465,7 @@ last flip-flop of its chain outside scan shift, so it must be ignored there
 (interface, lane output timing).
 
 Coefficient writes through ``COEF_CTRL`` address the SRAM row of the named
-lane, never a set. In release 1.1 a set is written back and emptied once no
+lane, never a set. From release 1.1 on, a set is written back and emptied once no
 window in flight uses it and its last result is in, a few cycles after the
 ONU's last window in that lane has finished (specification, coefficient
 store). A write made after that is used by the ONU's next window in the lane.
@@ -469,10 +477,12 @@ uses it, in 50G and in 25G. In release 1.0 a set kept its ONU until another
 ONU took it, and a write to a held ONU was never used; its integration notes
 give the exact condition (coef-write-01).
 
-Flat timing reads a setup slack of +32.2 ps at SS, 6.1 ps less than the top
-timed with the lanes' views, and a hold slack of +5.2 ps at FF (scripts-03).
-The views therefore flatter paths that cross into a lane a little, and the
-chip's own timing of the block should be flat or keep that margin.
+Flat timing reads a setup slack of +46.0 ps at SS, 15.3 ps more than the
+top timed with the lanes' views, and a hold slack of +7.1 ps at FF
+(scripts-07). In release 1.0 the flat setup slack was 6.1 ps less than the
+views' (scripts-03), so the views can flatter paths that cross into a lane a
+little, and the chip's own timing of the block should be flat or keep that
+margin.
 
 The top's Liberty leaves out the bound on ``vdd_sw_req``, because the
 timing model takes no exception with ``-to``, so its arc for that output is

@@ -604,8 +604,10 @@ Requests that meet
    * - a mode request and traffic
      - the map closes at once; accepted bursts finish before the sequence
    * - an AHB access and a core reset
-     - error response from the first cycle of the reset until the core is out
-       of reset; an access in flight is not performed after the reset
+     - error response for an address phase sampled from the first ``hclk``
+       edge after ``rst_n`` falls to the second after it rises; one sampled
+       at the third edge after the rise or later is performed. An access in
+       flight is not performed after the reset
    * - an AHB access and a fabric reset
      - the access is dropped; the core performs it at most once, never after
        the reset. After the reset the bridge takes address phases from the

@@ -978,9 +978,12 @@ Resets
      - 4 ``clk`` cycles
      - clears the core: map queue, search, distributor, merge, registers and
        power controller; lanes 0 to 3 restart, lanes 4 to 7 return to
-       unpowered. ``mac_bwm_ready`` falls at once. The bridge answers every
-       AHB access with an error until the core is out of reset. Words in
-       flight are lost without status.
+       unpowered. ``mac_bwm_ready`` falls at once. The bridge reads it
+       through a two-flop synchronizer on ``hclk``: an address phase sampled
+       from the first ``hclk`` edge after ``rst_n`` falls to the second after
+       it rises gets the error response, one sampled at the third edge after
+       the rise or later is performed. Words in flight are lost without
+       status.
    * - ``hresetn``
      - ``hclk``
      - 4 ``hclk`` cycles
@@ -1026,7 +1029,9 @@ after ``hresetn`` rises, the first edge at which a master reset by the same
 ``hresetn`` can present a transfer. An address phase sampled at that edge or
 later is performed, with wait states until the bridge's core side is out of
 reset too. One sampled at an earlier edge, the first after ``hresetn`` rises
-or one in reset, gets the two-cycle error response.
+or one in reset, gets the two-cycle error response. This holds when the core
+is out of reset by then: the core reset's bound (resets) applies as well, so
+when both resets are released together the later of the two bounds holds.
 
 Port budgets
 ------------
