@@ -489,6 +489,7 @@ timing model takes no exception with ``-to``, so its arc for that output is
 tighter than the constraint.
 
 The hand-off build's own timing and power summaries come from the router's
-extraction of the final layouts (handoff-01) and read hold at the top's fast
-corner as +1.8 ps, against +5.2 ps in sign-off's extraction; the other
-figures above come from the sign-off runs and the project's scripts.
+extraction of the final layouts (handoff-02) and read hold at the top's fast
+corner as +6.2 ps, against +7.1 ps in sign-off's extraction (signoff-top-08);
+the other figures above come from the sign-off runs and the project's
+scripts.

@@ -1031,3 +1031,14 @@ count.
      - not signed off: the outline goals at both levels and the top's
        mutants open; the hand-off wrote every view
      - release-1.2.rst
+   * - handoff-02
+     - lane, top
+     - hand-off views with the mended power intent (commit f39caaf)
+     - +36.7 (flat)
+     -
+     - +6.2 (flat)
+     -
+     -
+     - every view written, figures as release 1.2's first hand-off; the
+       power intent check passes on the delivered netlist (536 clamps)
+     - handoff-02.rst

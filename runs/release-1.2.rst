@@ -9,6 +9,8 @@ reset and its ``HREADYOUT`` in reset, a held write performed again after a
 short core reset with a slow ``hclk``, a delimiter that ends after the frame
 sync, ``CNT_LOST`` on a rail cut with entries in flight, the UPF's isolation
 enable and clamp instances, and the top's IR feed points. It adds no feature.
+Its power intent is that of commit f39caaf, which names only the clamps that
+the delivered netlist holds (handoff-02).
 Neither level is signed off: both are open on their goals on die area, whose
 locked values are release 1.0's outlines, and the top on its mutant check.
 The legal maps of ``make map-misses`` still lose a window.
@@ -58,11 +60,20 @@ Runs
        maps once the top's drop files were written
      - every view written, no error
      - 29 min, then 1 min
+   * - handoff-02
+     - f39caaf
+     - ``make handoff-views`` with the mended power intent, then ``make
+       upf-check`` on the delivered top netlist (at 1324740)
+     - every view written, every figure as before; the power intent check
+       passes
+     - 39 min 23 s
 
-All of them ran in one checkout with its build folder kept between them.
-The commits after 00d60a1 add run records, documents, the pending rows and
-the record figures; they change no RTL, constraint, flow script or bench,
-and the layouts were not rebuilt. No release run was made: a release run
+All of them ran in one checkout with its build folder kept between them,
+handoff-02 in a later checkout with the same build folder. The commits after
+00d60a1 add run records, documents, the pending rows and the record figures,
+and f39caaf and 1324740 mend the power intent and its check; they change no
+RTL, timing constraint, flow script or bench, and the layouts were not
+rebuilt. No release run was made: a release run
 allows nothing open, and both levels have open items.
 
 The test command's run (``.ci/run``) on a clean clone of commit b579dff,
@@ -91,8 +102,10 @@ power):
        at the bumps of the delivered layout
    * - UPF
      - the isolation strategies of the four clamp groups of each switched
-       lane, with their enables ``clamp_enable[lane - 4][group]`` and gates
-       (``make upf-check`` passes on the signed-off netlist)
+       lane, with their enables ``clamp_enable[lane - 4][group]`` and the
+       536 gates of the delivered netlist; ``dec_head``, which nothing at the
+       top reads, is named by none (handoff-02; ``make upf-check`` passes on
+       the delivered netlist)
 
 Figures
 -------
