@@ -15,9 +15,8 @@ Physical
 The block is a rectangle of 662.256 x 374.76 um and each lane 155.52 x
 156.6 um (release 1.2: synth-05 and synth-04, see the README). The north row
 is mirrored (MX), so that every lane has its pins on the edge that faces the
-spine. The block
-routes signals on M2 to M7 and clocks on M4 to M7, and leaves M8 and M9 to
-the power grid. A lane uses M2 to M6 only.
+spine. The block routes signals on M2 to M7 and clocks on M4 to M7, and
+leaves M8 and M9 to the power grid. A lane uses M2 to M6 only.
 
 .. list-table::
    :header-rows: 1
