@@ -78,7 +78,11 @@ allows nothing open, and both levels have open items.
 
 The test command's run (``.ci/run``) on a clean clone of commit b579dff,
 with an empty home folder, passed in 59 min 30 s (exit 0), the top's mutant
-check open on its pending row with 24 of 30.
+check open on its pending row with 24 of 30. On a clean clone of commit
+eda9780, with the mended power intent and its check, it passed in 66 min
+14 s (exit 0), with handoff-02 running beside it for its first 39 minutes;
+the power intent check on the synthesized top reads 16 strategies and 536
+clamps, and the top's mutant check is open as before.
 
 Hand-off
 --------
