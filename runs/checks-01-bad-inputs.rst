@@ -41,8 +41,8 @@ input, in a scratch folder, to see it fail.
        isolate[0][0]"; with "is enabled by clamp_enable[0], not by
        clamp_enable[0][3]" and 496 more; exit 1 each time
    * - power intent against the netlist (``make upf-check``), as mended at
-       commit f39caaf, on the delivered top netlist of release 1.2
-       (``build/handoff/netlist/mlse_top.v``)
+       commits f39caaf and 1324740 (run at 5adbcff), on the delivered top
+       netlist of release 1.2 (``build/handoff/netlist/mlse_top.v``)
      - the power intent of release 1.2 before that commit, which names the
        clamp ``g_upper[i]/u_clamp_high/g_bit[32]/u_and`` of ``dec_head``; a
        copy that leaves ``dec_data[31]`` out of ``u_clamp_low``; a copy that
@@ -52,5 +52,5 @@ input, in a scratch folder, to see it fail.
        nothing, but 1 strategies name a clamp for it" for each; with
        "u_lane_4/dec_data[31] is clamped by 0 strategies" for each lane;
        with "no clamp g_upper[4]/u_clamp_state/g_bit[0]/u_and in the
-       netlist" and the rest of those gates; exit 1 each time. The power
+       netlist" for all 20 of those gates; exit 1 each time. The power
        intent of f39caaf passes on the same netlist

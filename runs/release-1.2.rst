@@ -73,8 +73,8 @@ handoff-02 in a later checkout with the same build folder. The commits after
 00d60a1 add run records, documents, the pending rows and the record figures,
 and f39caaf and 1324740 mend the power intent and its check; they change no
 RTL, timing constraint, flow script or bench, and the layouts were not
-rebuilt. No release run was made: a release run
-allows nothing open, and both levels have open items.
+rebuilt. No release run was made: a release run allows nothing open, and
+both levels have open items.
 
 The test command's run (``.ci/run``) on a clean clone of commit b579dff,
 with an empty home folder, passed in 59 min 30 s (exit 0), the top's mutant
