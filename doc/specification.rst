@@ -262,14 +262,12 @@ output order with an error mark, the merge emits ``D`` placeholder bits for it
 with status 1, and ``CNT_LOST`` counts it. A window is also not assigned, and
 is dropped without a record, when the order queue has no room for it or for
 its burst (see Merge). A lane holds ``W = 5`` windows in flight, six
-coefficient sets, 27 sample slots and 26 decision entries, and the order queue
+coefficient sets, 28 sample slots and 26 decision entries, and the order queue
 has 100 places. Section "Lane resources" derives these values from the map
-rules as far as a derivation reaches. The maps on which the directed search of
-run record maps-05 lost or dropped a window at the earlier values lose none at
-these, in the model and in the design. Run record maps-07 repeats the search
-at these values and finds legal 50G maps that still lose a window, which 28
-slots hold (section "Lane resources"). Six sets are the most that a lane can
-hold, so condition 6 never holds a window back.
+rules as far as a derivation reaches. The maps on which the directed searches
+of run records maps-05, maps-07 and maps-08 lost or dropped a window at
+smaller values lose none at these, in the model and in the design. Six sets
+are the most that a lane can hold, so condition 6 never holds a window back.
 
 Lane timing
 -----------
@@ -615,11 +613,11 @@ full window 3 cycles after the first, its third 72 to 76 cycles later, and
 then one every 77 cycles, at every offset and in both modes, against 85.3
 cycles that the rate allows for eight and four lanes (run record maps-01,
 three windows in flight). These are the figures of 26 slots and were not
-measured again with 27. The steady rate of one full window every 77 cycles
+measured again with 28. The steady rate of one full window every 77 cycles
 is that of detector 0 under the start rule ``G`` (``N0/2 + 1`` cycles a
 window), and the second window's 3 cycles are the command spacing of
 condition 2. Neither depends on the slots, but the time of the third window
-rests on condition 4 and may differ with 27.
+rests on condition 4 and may differ with 28.
 
 The throughput figure counts decided payload bits against the payload's own
 cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
@@ -628,12 +626,12 @@ cycles: decided bits divided by ``payload symbols / 48`` in 50G and by
 Lane resources
 --------------
 
-A lane holds ``W = 5`` windows in flight, six coefficient sets, 27 sample
+A lane holds ``W = 5`` windows in flight, six coefficient sets, 28 sample
 slots and 26 decision entries. The order queue has 100 places, and the
 distributor takes a record while fewer than 96 are held. Only the sets have a
 closed bound from the lane timing. For the other resources the map rules give
 a lower bound at most, and the values rest on the model study and on the
-directed search of legal maps (run records maps-05 and maps-07).
+directed search of legal maps (run records maps-05, maps-07 and maps-08).
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +650,10 @@ directed search of legal maps (run records maps-05 and maps-07).
      - closed bound ``W + 1``
      - none known
    * - sample slots
-     - 27
+     - 28
      - search, above the lower bound of 26
-     - ``study/slots26_loses50`` (both merges)
+     - ``study/slots27_loses50``, ``study/slots27_min_gap_a`` to ``c`` and
+       ``study/windows5_loses50`` (both merges)
    * - decision entries
      - 26
      - search
@@ -664,10 +663,9 @@ directed search of legal maps (run records maps-05 and maps-07).
      - search and estimate
      - none known
 
-At these values no map of the model study loses a window (run record maps-07).
-The search found legal 50G maps that do, and 28 slots hold each of the six
-that were kept (section Sample slots), so the values do not yet meet the goal
-of no lost window. This section derives what the map rules ask of each
+At these values no map of the model study loses a window, and neither do the
+maps that the directed searches kept as losing a window at smaller values (run
+record maps-08). This section derives what the map rules ask of each
 resource, gives the closed bound where the lane timing yields one, and names a
 map that loses a window with one fewer.
 
@@ -752,17 +750,20 @@ Five windows in flight ask for more. On ``study/slots26_loses50`` (50G, 22
 two 513-symbol payloads at the minimum gap) the first window of the last
 payload finds four lanes held by their slots, three with their fifth newest
 window running and one held by command spacing, and is lost with 26 slots
-and both merges. 27 slots hold it, and the study loses no window with 27.
+and both merges.
 
-27 slots do not hold every legal map either. The search found 15 legal 50G
-maps that lose a window at the values of this section (run record maps-07).
-The six that were kept each begin with 22 1,537-symbol payloads, followed by
-short payloads and payloads of about 513 symbols. On ``study/slots27_loses50``
-the first window of a 513-symbol payload, found 8 symbols late, finds seven
-lanes held by their slots and the eighth by command spacing, and is lost with
-both merges. 28 slots hold each of the six maps that were kept, and six
-windows in flight hold five of them. At 28 slots two searches of 6,140 and
-5,988 50G maps that started from the six found none that loses a window.
+With 27 slots five legal 50G maps lose a window with both merges:
+``study/slots27_loses50``, ``study/windows5_loses50`` and
+``study/slots27_min_gap_a`` to ``c``. Each begins with 22 1,537-symbol
+payloads at the minimum gap, followed by short payloads and payloads of about
+513 symbols, and the lost window is the first of a payload of 510 to 514
+symbols, in four of them one whose delimiter is found 8 symbols early or late.
+The window spans 13 words, its first sample lying at offset 39 or later, and
+it comes while every lane of the mode is held: most by their slots, where its
+13 words would overwrite slots that a detector of an earlier window in flight
+has not yet read, the rest with their fifth newest window running, and the
+lane that took the window before by command spacing. 28 slots hold all five,
+in the model and in the design (run record maps-08).
 
 Windows in flight
 ~~~~~~~~~~~~~~~~~
@@ -797,12 +798,12 @@ window comes and the eighth took the window before, and on
 windows in flight and the other values of this section the first map loses
 the window with both merges and the second with the slower merge. Five hold
 both, and on the maps of the study lanes then hold up to five windows in
-flight with no window lost. Five do not hold every legal map. On
+flight with no window lost. With 27 slots
 ``study/windows5_loses50`` (50G), one of the maps of section Sample slots,
-the first window of a 512-symbol payload finds three lanes with their fifth
-newest window running, four held by their slots and one by command spacing,
-and is lost with both merges. Six windows in flight or 28 slots hold it (run
-record maps-07).
+loses the first window of a 512-symbol payload, which finds three lanes with
+their fifth newest window running, four held by their slots and one by
+command spacing. Six windows in flight or 28 slots hold it (run record
+maps-07).
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ package mlse_pkg;
   // lane resources
   localparam int WINDOWS_IN_FLIGHT = 5;
   localparam int SETS = 6;
-  localparam int SLOTS = 27;
+  localparam int SLOTS = 28;
   localparam int DECISION_ENTRIES = 26;
 
   // merge order queue, four places kept for records on their way

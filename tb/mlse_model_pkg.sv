@@ -5,7 +5,7 @@ package mlse_model_pkg;
   localparam int CENTRE = (TAPS - 1) / 2;
   localparam int WARMUP = 12;
   localparam int WINDOW = 512;
-  localparam int SLOTS = 27;
+  localparam int SLOTS = 28;
   localparam int LANES = 8;
   localparam int WINDOWS_IN_FLIGHT = 5;
   localparam int SETS = 6;

@@ -33,7 +33,7 @@ FIRST_START = 960
 SHIFT_MOST = 8
 FRAME_START_MIN = study_maps.FRAME_START_MIN
 LANES = {50: 8, 25: 4}
-CHOSEN = {"windows": 5, "sets": 6, "slots": 27, "entries": 26, "places": 100}
+CHOSEN = {"windows": 5, "sets": 6, "slots": 28, "entries": 26, "places": 100}
 
 LENGTHS = [1, 1, 1, 1, 2, 3, 4, 8, 9, 16, 17, 32, 33, 64, 65, 128, 129, 192, 256, 257, 384, 511, 512, 512, 513,
            513, 1024, 1025, 1536, 1537, 2048, 2049, 2560, 2561, 3072, 3073, 4096, 4097, 4608, 4609]

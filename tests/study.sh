@@ -15,7 +15,7 @@ started=$(date +%s)
 
 # the chosen values
 overrides=$#
-chosen="+write_back +windows=5 +sets=6 +slots=27 +entries=26 +places=100"
+chosen="+write_back +windows=5 +sets=6 +slots=28 +entries=26 +places=100"
 for option in "$@"; do
   name=${option%%=*}
   case " $chosen " in
