@@ -203,16 +203,7 @@ MUTANT_PROOFS ?= checks/mutant_proofs/proofs.txt
 mutant-proofs:
 	checks/mutant_proofs/run.sh $(MUTANT_FOLDER) 1 $(MUTANT_PROOFS)
 
-# Legal maps on which the directed search of maps-07 lost a window at the
-# resources of this tree, in the model and in the RTL; they fail in the extra
-# bench and stay outside the sign-off's bench, since a run that fails with no
-# mutant on stops its mutant check.
-MAP_MISSES := slots27_loses50 windows5_loses50
-.PHONY: map-misses
-map-misses:
-	BENCH_BUILD=build/map_misses tests/bench.sh $(MAP_MISSES)
-
-# the resources of release 1.1 in the reference model (maps-03), about 8 minutes
+# the lane resources in the reference model (maps-03, maps-08), about 6 minutes
 .PHONY: study
 study:
 	STUDY_BUILD=build/study STUDY_JOBS=3 tests/study.sh

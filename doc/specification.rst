@@ -657,7 +657,7 @@ directed search of legal maps (run records maps-05, maps-07 and maps-08).
    * - decision entries
      - 26
      - search
-     - ``study/entries25_slow_loses25`` (slower merge)
+     - ``study/entries25_slots28_loses25`` (slower merge)
    * - order records
      - 96
      - search and estimate
@@ -847,14 +847,16 @@ with the window (run record maps-07). Condition 5 makes a lane refuse a
 window that would take it above 26, and on every map of the study another
 lane takes the window.
 
-With 25 entries and the slower merge ``study/entries25_slow_loses25`` (25G,
-thirteen 1,537-symbol payloads and a one-symbol payload of one ONU, then a
-4-symbol and a 1,537-symbol payload of a second ONU) loses the second window
-of its last payload, which finds two lanes held by their slots and two holding
-18 entries. 26 entries or 28 slots hold it, and six windows in flight do not.
-A search that stopped only at a loss with the faster merge found none in
-10,361 25G maps at 25 entries (run record maps-07), so 26 rests on the slower
-merge. With 24 entries ``study/entries24_slow`` (random map 2, 50G) loses a
+With 25 entries and the slower merge ``study/entries25_slots28_loses25`` (25G,
+17 1,537-symbol payloads of two ONUs, short payloads of new ONUs, then
+1,537-symbol payloads of one ONU) loses the second window of its last payload,
+which finds two lanes held by their slots and two by their decision entries.
+26 entries or 29 slots hold it, and six windows in flight or seven sets do not
+(run record maps-08). A search that stopped only at a loss with the faster
+merge found none in 10,361 25G maps at 25 entries and 27 slots (run record
+maps-07), and one at 25 entries and 28 slots found no loss with either merge
+in 9,955 50G maps (run record maps-08), so 26 entries rest on the slower merge
+in 25G. With 24 entries ``study/entries24_slow`` (random map 2, 50G) loses a
 window with the slower merge too.
 
 Order records

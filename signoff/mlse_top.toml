@@ -46,6 +46,7 @@ plusargs = ["+test=map_file +map=tests/cases/review25_three_in_flight.map",
             "+test=map_file +map=tests/cases/study/windows4_loses50.map",
             "+test=map_file +map=tests/cases/study/windows4_loses25.map",
             "+test=map_file +map=tests/cases/study/entries25_slots26_loses.map",
+            "+test=map_file +map=tests/cases/study/entries25_slots28_loses25.map",
             "+test=map_file +map=tests/cases/study/places44_drops.map",
             "+test=map_file +map=tests/cases/study/places44_overflows.map",
             "+test=map_file +map=tests/cases/study/slots27_min_gap_a.map",

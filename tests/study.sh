@@ -1,10 +1,10 @@
 #!/bin/bash
 # Usage: tests/study.sh [+OPTION=VALUE ...]
-# The resources of release 1.1 in the reference model. Every map of the study must lose no window at
+# The lane resources in the reference model. Every map of the study must lose no window at
 # the chosen values, with the faster and the slower merge, and each map of
 # tests/cases/study/smaller.txt must lose one with the smaller value that its line gives. Options such
 # as +windows=3 replace a chosen value and skip the maps of tests/cases/study. STUDY_BUILD sets the build folder (build/study), STUDY_JOBS the runs side by
-# side (3). About 10 minutes at 3 jobs, under 1 GB a job.
+# side (3). About 6 minutes at 3 jobs, under 1 GB a job.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
