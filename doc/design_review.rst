@@ -150,7 +150,7 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        in flight; the budget is checked at peak occupancy by the model.
      - ``rate25``, ``extra:odd25``, ``extra:odd50``, ``extra:map_file`` on
        the map cases of ``tests/cases``; closed by the sample buffer of 26
-       slots (27 in release 1.1), see the note below
+       slots, now 28, see the note below
    * - RC-3
      - Scan shift through the ``vdd_sw_req`` and isolation-enable registers
        would switch the rail and the clamps during a test.
@@ -193,15 +193,19 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        model (maps-03), held this map, but the directed search of maps-05
        built legal maps in both modes that four lose a window on and five
        hold. No closed bound gives five, which rests on the searches of
-       maps-05 and maps-07. Open: maps-07 found legal 50G maps that lose a
-       window at five (``study/windows5_loses50``, held by six windows in
-       flight or 28 slots, and ``study/slots27_loses50``, held by 28 slots);
-       both are listed misses (``make map-misses``).
+       maps-05, maps-07 and maps-08. With 27 slots maps-07 found legal 50G
+       maps that lose a window at five, ``study/windows5_loses50`` (which six
+       windows in flight also hold) and ``study/slots27_loses50``. The 28th
+       slot holds both and closes the item. It rests on the searches of run
+       record maps-08, which found no legal map that loses a window at 28
+       slots.
      - ``extra:map_file`` on ``tests/cases/review25_three_in_flight.map``,
        no window lost; the same run lost one on the RTL of release 1.0.
        ``extra:map_file`` on ``study/windows4_loses50`` and
        ``study/windows4_loses25`` failed with four windows and passes on the
-       RTL of commit 83373b0
+       RTL of commit 83373b0. ``extra:map_file`` on
+       ``study/windows5_loses50`` and ``study/slots27_loses50`` failed with
+       27 slots and passes with 28 (run record maps-08)
    * - RV-2
      - The bound of 42 order records was derived for a window that starts at
        once; with 26 slots a full window can wait behind two others in its
@@ -222,9 +226,9 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        window still takes a record to end it. The three records on their
        way and that last record fit in the four places above the limit, and
        the merge asserts that every record finds a place. Open: the limit
-       of 96 rests on the directed search (maps-07), not on a closed bound,
-       and a map that holds more records loses words, counted in
-       ``CNT_LOST``.
+       of 96 rests on the directed searches (maps-07 and maps-08), not on a
+       closed bound, and a map that holds more records loses words, counted
+       in ``CNT_LOST``.
      - ``extra:map_file`` on ``tests/cases/review50_order_queue.map`` (44
        records held at most in release 1.0, against 48). ``extra:map_file``
        on ``study/places44_drops`` and ``study/places44_overflows`` failed
@@ -256,13 +260,16 @@ on the RTL of release 1.1 and were each seen to fail on the RTL of release
        entries each, the most that condition 3 lets a lane hold; the
        reviewed sections lacked the decision buffer's section. With 25
        entries and 26 slots the directed search of maps-05 built a legal 25G
-       map that loses a window through them together. Release 1.1 has 26
-       entries and 27 slots, which rest on the searches of maps-05 and
-       maps-07, not on a closed bound, and maps-07 found legal maps that
-       27 slots lose a window on (``make map-misses``).
+       map that loses a window through them together. A lane now has 26
+       entries and 28 slots, which rest on the searches of maps-05, maps-07
+       and maps-08, not on a closed bound. At 28 slots the search of run
+       record maps-08 found a legal 25G map that loses a window with 25
+       entries and the slower merge (``study/entries25_slots28_loses25``),
+       which 26 entries or 29 slots hold.
      - ``capacity``, ``capacity25``. ``extra:map_file`` on
        ``study/entries25_slots26_loses`` failed with 25 entries and 26 slots
-       and passes on the RTL of commit 83373b0
+       and passes on the RTL of commit 83373b0. ``extra:map_file`` on
+       ``study/entries25_slots28_loses25``, no window lost
    * - RV-5
      - The datapath truncated the working copy while the result rounded it,
        so the handed-on coefficients stood half an LSB above the values
@@ -400,8 +407,17 @@ Seven of these maps, one of them with 4,097-symbol payloads, are ``map_file``
 cases of the extra bench. With 26 slots a lane takes a second full window
 three cycles after the first and settles at one every 77 cycles when fed
 without a break, in both modes and at every offset. The figures are in the run
-record maps-01. RC-2 is closed for the maps that the study draws. Release 1.1
-has 27 slots, and condition 4 checks the four newest windows.
+record maps-01. RC-2 is closed for the maps that the study draws.
+
+A lane now has 28 slots, and condition 4 checks the four newest windows. The
+lane timing gives no bound above the 26 slots of two full windows. With 27
+slots five legal 50G maps at the minimum gap lose a window, in the model and
+in the design. In each the first window of a payload of 510 to 514 symbols
+needs 13 words and finds every lane held by its slots, its fifth newest
+window or command spacing (specification, section Sample slots). 28 slots
+hold all five, and the searches of run record maps-08 found no legal map that
+loses a window at 28 slots. The 28 slots rest on those searches, not on a
+closed bound.
 
 Two review cases of the 26-slot rule lose a window in the model and in the
 design, where 13 slots lost none: RV-1 in 25G, when every lane holds a late

@@ -402,34 +402,33 @@ Bandwidth maps
 --------------
 
 A lane of this tree holds up to five windows in flight, six coefficient sets,
-27 sample slots and 26 decision entries, and writes a set back once no window
-uses it. The order queue has 100 places and admits a burst while fewer than
-96 records are held (specification, lane readiness and assignment, merge, and
-lane resources). The benches' map runs lose no window, among them the design
+28 sample slots and 26 decision entries, and writes a set back once no window
+uses it. The order queue has 100 places and admits a burst while fewer than 96
+records are held (specification, lane readiness and assignment, merge, and
+lane resources). No window is lost on the benches' maps, among them the design
 review's RV-1 and RV-3, the long runs of 513- and 1,537-symbol payloads that
-lost a window in release 1.0, and the five maps on which a directed search of
-the model (maps-05) lost or dropped a window at the earlier values of four
-windows, 26 slots, 25 entries and 44 places. Those five maps now run in the
-sign-off's extra bench of the top. Run record maps-07 repeats the search at
-the values of this tree, and it found legal 50G maps that still lose a
-window: ``study/slots27_loses50`` (28 slots hold it) and
-``study/windows5_loses50`` (six windows in flight or 28 slots hold it) lose
-one in the model and in the design, and ``make map-misses`` runs them and
-fails. These are listed misses of this tree.
+lost a window in release 1.0, and the maps that the study and the directed
+searches built to lose or drop a window with a resource below its value. Five
+of these are legal 50G maps at the minimum gap that lose a window with 27
+slots, in the model and in the design (``study/slots27_loses50``,
+``study/windows5_loses50`` and ``study/slots27_min_gap_a`` to ``c``). 28 slots
+hold all five (run record maps-08). These maps run in the sign-off's extra
+bench of the top.
 
 The sets take a closed bound of the lane timing. The windows in flight, the
 slots, the decision entries and the order queue's limit rest on the study and
-the searches, not on a closed bound. A map that fills the order queue loses
-words: a burst whose first window finds no room gives no word at all, and a
-later window of a burst that found room gives no bits, while the burst's last
-window still ends it (interface, requests that meet). Every such window counts
-in ``CNT_LOST``. No condition on the MAC's maps is stated for this tree, and
-none is known that excludes the maps of ``make map-misses`` without excluding
-legal maps.
-Release 1.0 needs the bandwidth map condition of its integration notes (commit
-569cb3f). ``make map-condition`` runs the reference model on random, stress
-and case maps and fails on any lost window. The figures of it in the
-verification plan are those of the model at the earlier values.
+the searches, not on a closed bound. At the values of this tree the directed
+searches of run record maps-08 lost or dropped no window with either merge on
+31,286 legal 50G maps and 36,748 legal 25G maps. A map that fills the order
+queue loses words: a burst whose first window finds no room gives no word at
+all, and a later window of a burst that found room gives no bits, while the
+burst's last window still ends it (interface, requests that meet). Every such
+window counts in ``CNT_LOST``. No condition on the MAC's maps is stated for
+this tree, because no legal map is known to lose a window on it. Release 1.0
+needs the bandwidth map condition of its integration notes (commit 569cb3f).
+``make map-condition`` runs the reference model on random, stress and case
+maps and fails on any lost window. It passes with the model of this tree (run
+record maps-08).
 
 The map rules also hold across a frame boundary (design review RV-6): the
 last accepted entry stays the previous entry across ``mac_frame_sync``, its
@@ -439,23 +438,24 @@ beyond the frame length is rejected.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.2 is signed off at neither level, and the figures of these notes
-are release 1.2's unless a release is named beside them. Both levels are
-open on their goals on die area, whose locked values are release 1.0's
-outlines (``signoff/pending``). The lane passes every other check of its
-whole run (signoff-lane-10). The top passes every other check of its whole
-run (signoff-top-08) but the mutant check, which catches 24 of 30 against
-85% and stands in ``signoff/pending``: 6, 7, 17 and 24 make the mutations
-proved to change no output with three sets (proofs-03), 29 changes no port
-while a lane always finds an empty set (not proved), and 1 has no test. That
-run failed its levels check on a lane run older than the bridge's last
-change; after the lane's new run (signoff-lane-10) the levels check alone
-reads open. The legal maps of ``make map-misses`` lose a window (bandwidth
-maps). The GDS leaves the SRAM's cell empty, as a black box for the SRAM's own layout at the merge, because
-its abstract puts 35 signal pins 24 nm from the end of its own M4 supply
-rails (drc-sram-01). The MAC side ignores the MAC outputs from the first
-shift cycle until the second edge of the core reset that follows scan, and
-drops a word presented at the first edge of any core reset (interface,
+Release 1.2 is signed off at neither level, and the figures of these notes are
+release 1.2's unless a release is named beside them. Release 1.2 has 27 sample
+slots a lane. This tree has 28, and both levels are being laid out and signed
+off again with them for release 1.3. Both levels are open on their goals on
+die area, whose locked values are release 1.0's outlines
+(``signoff/pending``). The lane passes every other check of its whole run
+(signoff-lane-10). The top passes every other check of its whole run
+(signoff-top-08) but the mutant check, which catches 24 of 30 against 85% and
+stands in ``signoff/pending``: 6, 7, 17 and 24 make the mutations proved to
+change no output with three sets (proofs-03), 29 changes no port while a lane
+always finds an empty set (not proved), and 1 has no test. That run failed its
+levels check on a lane run older than the bridge's last change; after the
+lane's new run (signoff-lane-10) the levels check alone reads open. The GDS
+leaves the SRAM's cell empty, as a black box for the SRAM's own layout at the
+merge, because its abstract puts 35 signal pins 24 nm from the end of its own
+M4 supply rails (drc-sram-01). The MAC side ignores the MAC outputs from the
+first shift cycle until the second edge of the core reset that follows scan,
+and drops a word presented at the first edge of any core reset (interface,
 requests that meet).
 
 The lane's own bench is the lane bench, which compares every lane output

@@ -53,8 +53,10 @@ Testbench
    * - ``tests/cases/study/*.map``
      - maps of ``tests/study_maps.py`` and of the directed search, with
        delimiters moved up to 8 symbols late or early, some across a frame
-       boundary, each of which loses or drops a window in the model with one lane
-       resource or the order queue below its value in the RTL
+       boundary, each of which lost or dropped a window in the model with a
+       lane resource or the order queue below its value at the time. The
+       folder's ``smaller.txt`` gives the value with which each map that the
+       study checks still loses or drops one
    * - ``tests/map_condition.sh``
      - the reference model alone on random and stress maps of each mode and
        on the map cases, failing on any window lost or dropped
@@ -652,7 +654,7 @@ does. With the stimulus of the benches the rule loses no window, except in
 lanes 0 to 3. The figures below are the model's, from ``tests/bench.sh`` on
 the RTL of commit f8a4792, with four windows in flight, five coefficient sets
 and the order queue of 44 places. They were not tabulated again for the
-resources of commit 83373b0.
+resources of commit 83373b0 or for 28 slots.
 
 .. list-table::
    :header-rows: 1
@@ -749,9 +751,9 @@ or early, alternately, and each crosses a frame boundary. The map
 ``sets3_loses``, found by the directed search of run record maps-05, loses a
 window with three coefficient sets; on the RTL with three sets its run failed
 with ``design: 1 words marked lost on legal map 1 of
-tests/cases/study/sets3_loses.map``, and it passes with five. The line runs on through the boundary, the
-frame sync comes with the word that the map names, and the entries of the
-next frame are sent after it.
+tests/cases/study/sets3_loses.map``, and it passes with five. The line runs on
+through the boundary, the frame sync comes with the word that the map names,
+and the entries of the next frame are sent after it.
 
 With 44 places (40 records) the slower merge reached 42 records in
 ``capacity`` and marked five windows as doubtful, where the faster merge
@@ -761,30 +763,68 @@ are held, far above every figure of the table, and the model's logs of the
 runs on commit 83373b0 hold no note of a full order queue.
 
 The maps that the directed search of run record maps-05 built to defeat the
-release 1.1 resources of that time are kept in ``tests/cases/study``. The make
-target ``map-misses`` ran the five that failed in the extra bench, and on the
+release 1.1 resources of that time are kept in ``tests/cases/study``. On the
 RTL of commit a69e0a6 (four windows in flight, 26 slots, 25 entries, 44
-places) it failed on ``windows4_loses50`` and ``windows4_loses25`` (``design:
-1 words marked lost`` and ``11 words marked lost``),
-``entries25_slots26_loses`` (``12 words marked lost``), ``places44_drops``
-(``port not drained after 1091 cycles``, the model dropping a window that the
-design takes) and ``places44_overflows`` (words of later bursts that do not
-match the model, once the queue has lost a record). They stayed outside the
-sign-off's bench, since a run that fails with no mutant on stops its mutant
-check. On the RTL of commit 83373b0 all five pass, and they are now among the
-extra bench runs of the top's sign-off in place of that target.
-``entries25_slow_loses`` loses a window with the slower merge only, and its
-run passes on the RTL, which frees records as the faster merge does. ``sets4``
-loses a window with four sets and passes with five and with six. The search at
-the resources of commit 83373b0 is in run record maps-07. It found legal 50G
-maps that lose a window at those resources. Two are kept in
-``tests/cases/study`` and run by ``make map-misses``, which fails on both in
-the extra bench on that RTL: ``slots27_loses50`` (``model: 1 windows lost``,
-``design: 11 words marked lost``, 28 slots hold it in the model) and
-``windows5_loses50`` (the same messages, six windows in flight or 28 slots
-hold it). They are listed misses, kept outside the sign-off's bench for the
-reason above, and ``make bench`` and ``make map-condition`` fail on them
-too.
+places) five of them failed in the extra bench: ``windows4_loses50`` and
+``windows4_loses25`` (``design: 1 words marked lost`` and ``11 words marked
+lost``), ``entries25_slots26_loses`` (``12 words marked lost``),
+``places44_drops`` (``port not drained after 1091 cycles``, the model
+dropping a window that the design takes) and ``places44_overflows`` (words of
+later bursts that do not match the model, once the queue has lost a record).
+They stayed outside the sign-off's bench while they failed, since a run that
+fails with no mutant on stops its mutant check. On the RTL of commit 83373b0
+all five pass, and they are among the extra bench runs of the top's
+sign-off. ``entries25_slow_loses`` lost a window with the slower merge only,
+and its run passes on the RTL, which frees records as the faster merge does.
+``sets4`` lost a window with four sets and passes with five and with six.
+
+Five legal 50G maps at the minimum gap lose a window with 27 slots:
+``slots27_loses50`` and ``windows5_loses50``, which the search of run record
+maps-07 found at the resources of commit 83373b0, and ``slots27_min_gap_a``,
+``_b`` and ``_c``. Each holds 22 1,537-symbol payloads, then short payloads
+and payloads of about 512 symbols. In the three ``slots27_min_gap`` maps the
+first window of a 510- to 514-symbol payload, whose delimiter is found 8
+symbols early or late, needs 13 words and finds lanes 0 to 6 held by their
+slots (readiness condition 4) and lane 7 by command spacing. With 27 slots
+each of the five loses a window with both merges, in the model and on the
+RTL (``model: 1 windows lost``, ``design: 11 words marked lost``), and with
+28 slots all five pass in the model and on the RTL (run record maps-08).
+They run in the second extra bench of ``signoff/mlse_top.toml``, and
+``tests/cases/study/smaller.txt`` lists each with ``+slots=27``, so that the
+study checks that each loses a window with 27 slots.
+
+With 28 slots ``entries25_slow_loses25`` (25G), the study's map for 25
+decision entries in run record maps-07, loses no window with 25 entries. It
+stays a case of ``make map-condition`` and of ``tests/bench.sh``. Its line in
+``smaller.txt`` is taken by ``entries25_slots28_loses25`` (25G, 51
+payloads), which also runs in the top's extra bench. The second window of its
+last payload finds two lanes held by their slots and two by their decision
+entries, and is lost with 25 entries and the slower merge. 26 entries or 29
+slots hold it, and six windows in flight or seven sets do not (run record
+maps-08). At 28 slots ``tests/study.sh`` passes with every family of maps and
+every line of ``smaller.txt`` (run record maps-08).
+
+The directed searches of run record maps-08 ran with ``--go-on`` at 28 slots
+and the other values of the RTL. None of their maps lost or dropped a window
+with either merge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - maps
+     - minutes
+   * - 50G
+     - 13,700, 13,455 and 4,131
+     - 30, 30 and 8.3
+   * - 25G
+     - 17,970 and 18,778
+     - 30 each
+
+At 25 entries the 25G search found ``entries25_slots28_loses25``, and the
+50G search found no loss in 9,955 maps. No closed bound is derived for the
+slots (specification, section Lane resources), so 28 slots rest on these
+searches and on the study.
 
 The map cases of ``tests/cases`` come from the random legal maps of
 ``tests/legal_maps.py``, 40 payloads each at the minimum gap, half of them
@@ -793,13 +833,19 @@ short (1 to 192 symbols) and half long (193 to 4,608), with ONUs drawn from
 maps-01), except ``map25_s1_141_ones24``, which is kept for its payload
 ends. ``make map-condition`` runs the model alone on 300 random and 300
 stress maps of each mode and on every map case, with the faster and the
-slower merge, and fails on any window lost or dropped. It passes with the
-model of release 1.1 (74,011 random windows, 78,831 stress windows and
-1,602 case windows with ``map25_s1_141_ones24``, none lost) and fails with
-that of release 1.0 (``tests/map_condition.sh -r 569cb3f``: 6 windows lost
-on 4 stress maps in 50G, 36 on 20 in 25G and 5 on the cases). These figures
-are those of the model before commit 83373b0, and no figures of the target
-on the model of that commit are recorded.
+slower merge, and fails on any window lost or dropped. With 28 slots it
+passes, with no window lost or dropped on the random and stress maps of
+either mode or on the cases, with either merge (run record maps-08). Before
+commit 83373b0 it passed with the model of release 1.1 (74,011 random
+windows, 78,831 stress windows and 1,602 case windows with
+``map25_s1_141_ones24``, none lost) and failed with that of release 1.0
+(``tests/map_condition.sh -r 569cb3f``: 6 windows lost on 4 stress maps in
+50G, 36 on 20 in 25G and 5 on the cases).
+
+With 28 slots every run of ``tests/bench.sh`` passed, the five maps that
+lose a window with 27 slots among them (run record maps-08: 56 runs in
+767 s, the twelve main runs in 43.11 s). That record holds no run of the lane
+bench, coverage, the mutant checks or ``make lms-latency`` with 28 slots.
 
 Runs on the RTL of release 1.1
 ------------------------------
@@ -1395,14 +1441,15 @@ mutant 1 among them, were not taken up here.
    * - 5
      - bit 2 of sample 36 of slot 1 held at 0 in the read of lane 7's fourth
        detector (bank 4 of row 4 of read port 3)
-     - Caught by the last part of ``offsets``. Lane 7 writes word ``j`` of
-       a window into slot ``(base + j) mod 27``, and the fourth detector of
-       a full window reads words 8 to 12, so slot 1 reaches it only at a
-       base of 16 to 20. There a loss of 4 LSB in one sample moves ``y`` by
-       8, which changes a decision only near a tie. The threshold bursts
-       place their ties on sample 44 alone, and a clean channel without
-       noise gives only the samples 16, 0 and -16, whose bit 2 is 0. This
-       was read from the RTL and the bench, not traced.
+     - Caught by the last part of ``offsets``. Lane 7 writes word ``j`` of a
+       window into slot ``(base + j) mod 28`` (27 in the RTL of that draw),
+       and the fourth detector of a full window reads words 8 to 12, so slot 1
+       reaches it only at a base of 17 to 21 (16 to 20 with 27 slots). There a
+       loss of 4 LSB in one sample moves ``y`` by 8, which changes a decision
+       only near a tie. The threshold bursts place their ties on sample 44
+       alone, and a clean channel without noise gives only the samples 16, 0
+       and -16, whose bit 2 is 0. This was read from the RTL and the bench,
+       not traced.
 
        The part starts from a port reset, so that every lane's base is 0.
        Seven one-symbol bursts take lanes 0 to 6, and the first window of
