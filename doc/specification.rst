@@ -223,7 +223,7 @@ assigned in cycle ``t`` (command in the distributor output register) to lane
 4. No word of the new window overwrites a slot that a detector of one of the
    ``W - 1`` newest windows still reads. For such a window ``h``, let
    ``b(h)`` be the words of the windows assigned to the lane after ``h`` and
-   ``d = 27 - n(h) - b(h)``, so that word ``j`` of the new window lands in
+   ``d = 28 - n(h) - b(h)``, so that word ``j`` of the new window lands in
    the slot of word ``j - d`` of ``h``. For every active detector ``r`` of
    ``h`` with ``lw(r) + d >= 0``, the new words that land in the detector's
    first slot and in its last two slots are ``j0(r) = max(0, fw(r) + d)``
@@ -275,9 +275,9 @@ Lane timing
 All lane cycles are counted at the lane's input register.
 
 Sample buffer
-  27 word slots, the words of two full windows and one word more. Word ``j``
-  of a window is written at the end of cycle ``a(j)`` into slot ``(base + j)
-  mod 27``. The next window's ``base`` is ``(base + n) mod 27``. After a lane
+  28 word slots, the words of two full windows and two words more. Word
+  ``j`` of a window is written at the end of cycle ``a(j)`` into slot ``(base
+  + j) mod 28``. The next window's ``base`` is ``(base + n) mod 28``. After a lane
   reset ``base`` is 0.
 
 Detector start
@@ -756,7 +756,7 @@ With 27 slots five legal 50G maps lose a window with both merges:
 ``study/slots27_loses50``, ``study/windows5_loses50`` and
 ``study/slots27_min_gap_a`` to ``c``. Each begins with 22 1,537-symbol
 payloads at the minimum gap, followed by short payloads and payloads of about
-513 symbols, and the lost window is the first of a payload of 510 to 514
+512 symbols, and the lost window is the first of a payload of 510 to 514
 symbols, in four of them one whose delimiter is found 8 symbols early or late.
 The window spans 13 words, its first sample lying at offset 39 or later, and
 it comes while every lane of the mode is held: most by their slots, where its
@@ -1100,7 +1100,7 @@ Numbers the testbench checks
    * - windows in flight a lane (``W``)
      - 5, the fifth newest window finished
    * - sample slots a lane
-     - 27
+     - 28
    * - first-slot lead of a detector (condition 4)
      - 20 cycles
    * - command spacing in a lane
