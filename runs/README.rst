@@ -1042,3 +1042,37 @@ count.
      - every view written, figures as release 1.2's first hand-off; the
        power intent check passes on the delivered netlist (536 clamps)
      - handoff-02.rst
+   * - maps-08
+     - model, top
+     - 28 sample slots: the map cases, the study and the directed search
+     -
+     -
+     -
+     -
+     -
+     - five legal 50G maps that lose a window with 27 slots lose none with
+       28, in the model and on the RTL; no loss in 68,034 maps of the
+       searches at 28 slots in both modes
+     - maps-08.rst
+   * - synth-06
+     - lane, top
+     - synthesis to GDS of both levels with 28 sample slots
+     - +31.8 (lane), +58.3 (top)
+     - 0
+     - +9.5 (lane), +7.0 (top)
+     - 0 (lane), 1 (top)
+     - 0
+     - 71,672 and 57,122 cells; dies 24,811 and 251,932 um2; the top's eco
+       stage inserted 1,054 hold buffers
+     - synth-06-28-slots.rst
+   * - signoff-lane-11
+     - lane
+     - whole sign-off, every mode, 28 sample slots
+     - +40.0
+     -
+     - +9.4
+     -
+     - 0
+     - SIGNOFF OPEN on the outline goal alone; 32.25 mW, drop 0.256%,
+       mutants 26 of 30
+     - signoff-lane-11.rst

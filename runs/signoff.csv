@@ -1,17 +1,17 @@
 name,figure,value
 mlse_lane,bench_cycles,3988
-mlse_lane,cell_area_um2,13367.5
-mlse_lane,core_area_um2,23519.3
-mlse_lane,die_area_um2,24354.4
+mlse_lane,cell_area_um2,13670.2
+mlse_lane,core_area_um2,23968.6
+mlse_lane,die_area_um2,24811.4
 mlse_lane,excepted_endpoints,0
 mlse_lane,exceptions,3
-mlse_lane,hold_slack_ns,0.009222
+mlse_lane,hold_slack_ns,0.009387
 mlse_lane,period_ns,0.9645
-mlse_lane,power_mw,32.2094
-mlse_lane,setup_slack_ns,0.047121
-mlse_lane,synth_cells,68879
-mlse_lane,timed_endpoints,72464
-mlse_lane,wire_length_um,624032
+mlse_lane,power_mw,32.2474
+mlse_lane,setup_slack_ns,0.040043
+mlse_lane,synth_cells,71670
+mlse_lane,timed_endpoints,73714
+mlse_lane,wire_length_um,632576
 mlse_top,bench_clean_decision_errors,0
 mlse_top,bench_clean_errors_after_first_window,0
 mlse_top,bench_cycles,5545
