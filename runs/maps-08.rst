@@ -113,6 +113,26 @@ lose the window, nor do they on the other kept entries maps
 a map that does (below), which now takes the line for 25 entries. The old map
 stays a case of the map condition and of the bench.
 
+At commit 312499a, with the new map and its line, both were run again and
+passed: the map condition on 34 map cases (``cases fast STUDY total maps 34
+with_loss 0 windows 3223 lost 0 dropped 0``, 53 s) and the study with every
+family and every line of the smaller values (377 s)::
+
+   entries25_slots28_loses25.map with +entries=25, slow merge: STUDY total maps 1 with_loss 1 windows 144 lost 1 dropped 0 doubts 2
+   slots27_min_gap_a.map with +slots=27, fast merge: STUDY total maps 1 with_loss 1 windows 111 lost 1 dropped 0 doubts 0
+   worst50 slow maps 5184 windows 365760 losing 0 lost 0 dropped 0 doubts 48 moved 0 fails 0 peaks in_flight 5 sets 5 entries 26 records 37 39
+
+The ``rail`` and ``rail_cut_sweep`` runs cut the rail at cycles around the
+``stat_done`` of lane 6's third window, a constant of the bench
+(``RAIL_DONE_CYCLE``, 354) that was measured on release 1.2's RTL. The probe
+``tests/rail_probe.sv``, bound into the extra bench beside
+``rail_cut_sweep``, prints the cycle of each ``stat_done`` of lane 6 after
+the frame sync. It gives the same cycles with 27 and with 28 slots (180, 268
+and 356 by its own count, which starts at 1 on the frame sync's edge), so the
+constant still falls on that window::
+
+   RAIL PROBE frame 2 window 3 of lane 6 done 356 cycles after the frame sync
+
 Searches at 28 slots
 --------------------
 
