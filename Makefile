@@ -216,13 +216,15 @@ random-start:
 # The whole sign-off of each level, every mode, the lane first, since the
 # top's run reads the lane's verdict from build/signoff.
 .PHONY: signoff signoff-mlse_lane signoff-mlse_top project-scripts
-# The top's run holds about 15 GB and two synthesis sessions of 14 GB each.
-# At six cores its bench builds came on top of them and the run was stopped
-# for want of memory twice (47.5 GB), so it takes four.
+# The top's run holds about 17 GB, and its synthesis sessions up to 16 GB
+# each. With 28 slots a lane it was stopped for want of memory twice at four
+# cores, the second time with only small runs beside it, when its mutant
+# bench builds, gate-level runs and timing came together (47 GB), so it
+# takes three.
 # SIGNOFF_FLAGS=--release makes both release runs, and
 # SIGNOFF_FLAGS_mlse_lane=--release the lane's alone.
 SIGNOFF_JOBS_mlse_lane ?= 8
-SIGNOFF_JOBS_mlse_top ?= 4
+SIGNOFF_JOBS_mlse_top ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_mlse_lane ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_mlse_top ?= $(SIGNOFF_FLAGS)
