@@ -419,7 +419,7 @@ The sets take a closed bound of the lane timing. The windows in flight, the
 slots, the decision entries and the order queue's limit rest on the study and
 the searches, not on a closed bound. At the values of this tree the directed
 searches of run record maps-08 lost or dropped no window with either merge on
-31,286 legal 50G maps and 36,748 legal 25G maps. A map that fills the order
+136,882 legal 50G maps and 108,446 legal 25G maps. A map that fills the order
 queue loses words: a burst whose first window finds no room gives no word at
 all, and a later window of a burst that found room gives no bits, while the
 burst's last window still ends it (interface, requests that meet). Every such

@@ -812,14 +812,17 @@ with either merge:
    :header-rows: 1
 
    * - mode
+     - runs
      - maps
      - minutes
    * - 50G
-     - 13,700, 13,455 and 4,131
-     - 30, 30 and 8.3
+     - 7
+     - 136,882
+     - 30, 30 and 8.3 from the map cases, four of 60 from their closest maps
    * - 25G
-     - 17,970 and 18,778
-     - 30 each
+     - 4
+     - 108,446
+     - 30 and 30 from the map cases, two of 60 from their closest maps
 
 At 25 entries the 25G search found ``entries25_slots28_loses25``, and the
 50G search found no loss in 9,955 maps. No closed bound is derived for the

@@ -1051,7 +1051,7 @@ count.
      -
      -
      - five legal 50G maps that lose a window with 27 slots lose none with
-       28, in the model and on the RTL; no loss in 68,034 maps of the
+       28, in the model and on the RTL; no loss in 245,328 maps of the
        searches at 28 slots in both modes
      - maps-08.rst
    * - synth-06

@@ -145,7 +145,14 @@ fe2ed78, with the three new maps (written ``SEEDS`` below)::
    tests/bound_search.py --mode 50 --seed 81 --go-on --minutes 30 --binary build/search/model/mlse_bound_study --out build/search/s50_81 --seeds SEEDS
 
 and seeds 82 and 83 in 50G, 81 and 82 in 25G alike. s50_83 was stopped after
-8.3 minutes to free a core for the lane's sign-off run.
+8.3 minutes to free a core for the lane's sign-off run. Six more runs of 60
+minutes (t50_91 to t50_94, t25_91 and t25_92) took as further seeds the
+closest and best maps that the first runs of their mode kept
+(``best_lanes``, ``closest_fast`` and ``closest_slow`` of s50_81 and s50_82,
+or of s25_81 and s25_82, copied to ``build/search/best50`` and
+``build/search/best25``)::
+
+   tests/bound_search.py --mode 50 --seed 91 --go-on --minutes 60 --binary build/search/model/mlse_bound_study --out build/search/t50_91 --seeds SEEDS build/search/best50/*.map
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +194,48 @@ and seeds 82 and 83 in 50G, 81 and 82 in 25G alike. s50_83 was stopped after
      - 0
      - 3 of 4 (3, 3, 2)
      - 34, 36
+   * - t50_91
+     - 60.1
+     - 26,396
+     - 0
+     - 7 of 8 (7, 6, 5)
+     - 72, 77
+   * - t50_92
+     - 60.0
+     - 26,311
+     - 0
+     - 7 of 8 (6, 6, 5)
+     - 68, 72
+   * - t50_93
+     - 60.0
+     - 25,540
+     - 0
+     - 7 of 8 (6, 6, 5)
+     - 72, 76
+   * - t50_94
+     - 60.1
+     - 27,349
+     - 0
+     - 7 of 8 (6, 6, 5)
+     - 72, 76
+   * - t25_91
+     - 60.1
+     - 35,217
+     - 0
+     - 3 of 4 (3, 3, 2)
+     - 35, 37
+   * - t25_92
+     - 60.1
+     - 36,481
+     - 0
+     - 3 of 4 (3, 3, 2)
+     - 36, 38
 
-No map lost or dropped a window with either merge, and no map of either mode
-had every lane refusing a window. No lane refused one for want of a set.
+No map of the 136,882 in 50G and 108,446 in 25G lost or dropped a window
+with either merge, and no map of either mode had every lane refusing a
+window. No lane refused one for want of a set. The most records held when a
+window came, 72 and 77, lie below the 96 at which the distributor stops
+taking records.
 
 One fewer
 ---------
