@@ -12,8 +12,8 @@ rail ``VDD_SW``. Function and timing are in the specification
 Physical
 --------
 
-The block is a rectangle of 662.256 x 374.76 um and each lane 155.52 x
-156.6 um (release 1.2: synth-05 and synth-04, see the README). The north row
+The block is a rectangle of 667.44 x 377.46 um and each lane 156.816 x
+158.22 um (release 1.3: synth-06, see the README). The north row
 is mirrored (MX), so that every lane has its pins on the edge that faces the
 spine. The block routes signals on M2 to M7 and clocks on M4 to M7, and
 leaves M8 and M9 to the power grid. A lane uses M2 to M6 only.
@@ -60,21 +60,21 @@ the top, so that their sum stays below 3% at 1.25 times the peak power.
      - top
      - run
    * - ``VDD``
-     - 0.259%
-     - 0.919%
-     - signoff-lane-10, signoff-top-08
+     - 0.256%
+     - 1.022%
+     - signoff-lane-11, signoff-top-09
    * - ``VDD_SW``
-     - 0.259% (the lane's ``VDD``)
-     - 0.946%
-     - signoff-lane-10, signoff-top-08
+     - 0.256% (the lane's ``VDD``)
+     - 1.055%
+     - signoff-lane-11, signoff-top-09
    * - ``VSS``
-     - 0.200%
-     - 1.007%
-     - signoff-lane-10, signoff-top-08
+     - 0.204%
+     - 0.927%
+     - signoff-lane-11, signoff-top-09
    * - both levels at 1.25 times the peak
-     - 1.509% at most (``VSS``)
+     - 1.639% at most (``VDD_SW``)
      -
-     - scripts-07
+     - scripts-08
 
 Switched rail
 -------------
@@ -123,11 +123,11 @@ the clock on during a window, a coefficient access, a reset sequence, a store
 fill and scan shift. At idle every lane is gated at its root.
 
 The lane's Liberty views give its clock insertion as clock tree path arcs of
-``clk``. In the top's sign-off (signoff-top-08, mode ``func50``) the mean
-clock arrival at the top's registers is 555 ps for ``clk`` and 169 ps for
-``hclk`` at SS (419 and 121 ps at TT, 340 and 96 ps at FF), and the arrivals
-of ``clk`` spread over 41 ps at SS. Port budgets count from the mean clock
-arrival at the registers.
+``clk``. In the top's sign-off (signoff-top-09, mode ``func50``) the mean
+clock arrival at the registers of the top's ports is 571 ps for ``clk`` and
+159 ps for ``hclk`` at SS (430 and 114 ps at TT, 348 and 90 ps at FF), and
+every such register of ``clk`` lies within 18 ps of that mean at SS. Port
+budgets count from the mean clock arrival at the registers.
 
 Resets
 ------
@@ -172,8 +172,8 @@ Scan
 
 The block has 19 scan chains on ``scan_in[18:0]`` and ``scan_out[18:0]``,
 shifted while ``scan_en`` is high. Chains 0 to 17 are clocked by ``clk`` and
-chain 18 by ``hclk``. The lengths are those of scripts-07, where the scan
-shift simulation passed every chain of release 1.2's final netlists.
+chain 18 by ``hclk``. The lengths are those of scripts-08, where the scan
+shift simulation passed every chain of release 1.3's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -183,18 +183,18 @@ shift simulation passed every chain of release 1.2's final netlists.
      - flip-flops a chain
    * - 0 to 7
      - lanes 0 to 3, two chains a lane (lane ``i`` has ``2i`` and ``2i+1``)
-     - 8,949
+     - 9,105
    * - 8 to 15
      - lanes 4 to 7, on ``VDD_SW``
-     - 8,949
+     - 9,105
    * - 16, 17
      - top, ``clk``
-     - 8,291 and 8,292
+     - 8,290 and 8,290
    * - 18
      - top, ``hclk``
      - 88
 
-At 100 MHz a pattern takes 8,949 shift cycles, 89.5 us, set by the lanes'
+At 100 MHz a pattern takes 9,105 shift cycles, 91.1 us, set by the lanes'
 chains.
 Chains 8 to 15 can be left out in 25G mode, and ``VDD_SW`` must be up for a
 test that includes them. ``test_mode`` is high during scan. The registers of
@@ -438,19 +438,19 @@ beyond the frame length is rejected.
 Open items and known weaknesses
 -------------------------------
 
-Release 1.2 is signed off at neither level, and the figures of these notes are
-release 1.2's unless a release is named beside them. Release 1.2 has 27 sample
-slots a lane. This tree has 28, and both levels are being laid out and signed
-off again with them for release 1.3. Both levels are open on their goals on
-die area, whose locked values are release 1.0's outlines
+Release 1.3 is signed off at neither level, and the figures of these notes are
+release 1.3's unless a release is named beside them. Both levels are open on
+their goals on die area, whose locked values are release 1.0's outlines
 (``signoff/pending``). The lane passes every other check of its whole run
-(signoff-lane-10). The top passes every other check of its whole run
-(signoff-top-08) but the mutant check, which catches 24 of 30 against 85% and
-stands in ``signoff/pending``: 6, 7, 17 and 24 make the mutations proved to
-change no output with three sets (proofs-03), 29 changes no port while a lane
-always finds an empty set (not proved), and 1 has no test. That run failed its
-levels check on a lane run older than the bridge's last change; after the
-lane's new run (signoff-lane-10) the levels check alone reads open. The GDS
+(signoff-lane-11). The top passes every other check of its whole run
+(signoff-top-09) but the mutant check, which catches 23 of 30 against 85% and
+stands in ``signoff/pending``, and its levels check, which reads the lane's
+open verdict. 6, 7, 17 and 24 make the mutations proved to change no output
+with three sets (proofs-03), 29 changes no port while a lane always finds an
+empty set (not proved), and 1 and 5 have no test. 5 holds bit 2 of sample 28
+of lane 7's sample slot 1 at 0 in the read of its fourth detector; the last
+part of ``offsets`` places its tie on sample 36 of that slot, the sample that
+the draw of release 1.2 held, and no run places one on sample 28. The GDS
 leaves the SRAM's cell empty, as a black box for the SRAM's own layout at the
 merge, because its abstract puts 35 signal pins 24 nm from the end of its own
 M4 supply rails (drc-sram-01). The MAC side ignores the MAC outputs from the
@@ -464,31 +464,31 @@ last flip-flop of its chain outside scan shift, so it must be ignored there
 (interface, lane output timing).
 
 Coefficient writes through ``COEF_CTRL`` address the SRAM row of the named
-lane, never a set. From release 1.1 on, a set is written back and emptied once no
-window in flight uses it and its last result is in, a few cycles after the
+lane, never a set. From release 1.1 on, a set is written back and emptied once
+no window in flight uses it and its last result is in, a few cycles after the
 ONU's last window in that lane has finished (specification, coefficient
 store). A write made after that is used by the ONU's next window in the lane.
 A write made while a set still holds the ONU is overwritten by the set's
 write-back, so software writes an ONU's coefficients while the map holds no
 burst for it, as the interface says. The extra bench's ``held_write`` run
-writes a row after the ONU's last window and checks that its next window
-uses it, in 50G and in 25G. In release 1.0 a set kept its ONU until another
-ONU took it, and a write to a held ONU was never used; its integration notes
-give the exact condition (coef-write-01).
+writes a row after the ONU's last window and checks that its next window uses
+it, in 50G and in 25G. In release 1.0 a set kept its ONU until another ONU
+took it, and a write to a held ONU was never used; its integration notes give
+the exact condition (coef-write-01).
 
-Flat timing reads a setup slack of +46.0 ps at SS, 15.3 ps more than the
-top timed with the lanes' views, and a hold slack of +7.1 ps at FF
-(scripts-07). In release 1.0 the flat setup slack was 6.1 ps less than the
-views' (scripts-03), so the views can flatter paths that cross into a lane a
-little, and the chip's own timing of the block should be flat or keep that
-margin.
+Flat timing reads a setup slack of +39.4 ps at SS, on a path inside a lane,
+34.1 ps less than the top timed with the lanes' views, and a hold slack of
++7.0 ps at FF (scripts-08). In release 1.0 the flat setup slack was 6.1 ps
+less than the views' (scripts-03), so the views can flatter paths that cross
+into a lane a little, and the chip's own timing of the block should be flat or
+keep that margin.
 
 The top's Liberty leaves out the bound on ``vdd_sw_req``, because the
 timing model takes no exception with ``-to``, so its arc for that output is
 tighter than the constraint.
 
 The hand-off build's own timing and power summaries come from the router's
-extraction of the final layouts (handoff-02) and read hold at the top's fast
-corner as +6.2 ps, against +7.1 ps in sign-off's extraction (signoff-top-08);
+extraction of the final layouts (handoff-03) and read hold at the top's fast
+corner as +7.0 ps, as sign-off's extraction does (signoff-top-09);
 the other figures above come from the sign-off runs and the project's
 scripts.

@@ -89,7 +89,7 @@ run's result, time and figures, and exits with an error when a run does not
 pass. A run named after a map file in ``tests/cases`` or ``tests/cases/study``
 (for example ``map50_s1_034``) is ``map_file`` on that file. The sign-off
 command asks for the twelve main runs to take less than 40 s together; they
-take 45 s.
+took 43.1 s in the regression of run record maps-08.
 
 Every run starts with both port resets at their minimum length, asserted
 together at time zero. The model judges no output until ``rst_n`` has been
@@ -847,8 +847,10 @@ windows, 78,831 stress windows and 1,602 case windows with
 
 With 28 slots every run of ``tests/bench.sh`` passed, the five maps that
 lose a window with 27 slots among them (run record maps-08: 56 runs in
-767 s, the twelve main runs in 43.11 s). That record holds no run of the lane
-bench, coverage, the mutant checks or ``make lms-latency`` with 28 slots.
+767 s, the twelve main runs in 43.11 s). The whole sign-off runs of both
+levels ran the benches, coverage and mutant checks with 28 slots
+(signoff-lane-11, signoff-top-09), and ``make lms-latency`` passed with them
+(scripts-08).
 
 Runs on the RTL of release 1.1
 ------------------------------
@@ -1471,6 +1473,11 @@ mutant 1 among them, were not taken up here.
        together with the part (``BENCH_JOBS=2 tests/bench.sh``, beside
        another sign-off), of which ``offsets`` took 5.5 s and 7,718 cycles
        against 6,803 without the part.
+
+       In the draw of release 1.3 (signoff-top-09, 28 slots) mutant 5 holds
+       bit 2 of sample 28 of the same slot and port at 0 and survives: the
+       part places its tie on sample 36 only, and no run places one on
+       sample 28. It has no test yet.
    * - 109 (control)
      - the enable of the count-down of lane 7's first detector free time in
        the distributor's schedule copy, with bit 7 of the stage-2 select

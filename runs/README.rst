@@ -1076,3 +1076,49 @@ count.
      - SIGNOFF OPEN on the outline goal alone; 32.25 mW, drop 0.256%,
        mutants 26 of 30
      - signoff-lane-11.rst
+   * - signoff-top-09
+     - top
+     - whole sign-off, every mode, 28 sample slots, three cores
+     - +73.5
+     -
+     - +7.0
+     -
+     - 0
+     - SIGNOFF OPEN on mutants (23 of 30), the outline goal and levels (the
+       lane's open verdict); 288.3 mW, drop 1.055%; three earlier starts
+       stopped (stale feed points, then twice for want of memory at four
+       cores)
+     - signoff-top-09.rst
+   * - scripts-08
+     - lane, top
+     - project scripts on release 1.3's layouts
+     - +39.4 (flat), +73.5 (views)
+     -
+     - +7.0 (flat)
+     -
+     -
+     - every script passes: SLVT 9.68%, idle 5.40%, drop at 1.25 x peak
+       1.639%, scan shift through every chain (9,105 a lane chain), LMS 8
+       cycles, power intent, SRAM edges
+     - scripts-08.rst
+   * - handoff-03
+     - lane, top
+     - hand-off views of release 1.3
+     - +31.8 (flat)
+     -
+     - +7.0 (flat)
+     -
+     -
+     - every view written; 298.6 mW, idle 5.38%, drop at 1.25 x peak 1.640%
+     - handoff-03.rst
+   * - release-1.3
+     - lane, top
+     - release 1.3 (RTL aca0b10)
+     - +40.0 (lane), +73.5 (top)
+     -
+     - +9.4 (lane), +7.0 (top)
+     -
+     - 0
+     - not signed off: the outline goals at both levels and the top's
+       mutants open; no legal map known that loses a window
+     - release-1.3.rst

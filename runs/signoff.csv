@@ -18,16 +18,16 @@ mlse_top,bench_cycles,5545
 mlse_top,bench_decided_bits_per_cycle,48
 mlse_top,bench_decided_bits_per_cycle_25g,24
 mlse_top,bench_noisy_decision_errors,2092
-mlse_top,cell_area_um2,12473.3
-mlse_top,core_area_um2,32737.8
-mlse_top,die_area_um2,248187
+mlse_top,cell_area_um2,12570.4
+mlse_top,core_area_um2,32643.3
+mlse_top,die_area_um2,251932
 mlse_top,excepted_endpoints,3308
 mlse_top,exceptions,21
-mlse_top,hold_slack_ns,0.007085
+mlse_top,hold_slack_ns,0.007001
 mlse_top,max_delays_ns,0.9645
 mlse_top,period_ns,0.9645
-mlse_top,power_mw,288.462
-mlse_top,setup_slack_ns,0.054015
-mlse_top,synth_cells,57128
-mlse_top,timed_endpoints,113244
-mlse_top,wire_length_um,1.04169e+06
+mlse_top,power_mw,288.271
+mlse_top,setup_slack_ns,0.073536
+mlse_top,synth_cells,57114
+mlse_top,timed_endpoints,113235
+mlse_top,wire_length_um,980301
