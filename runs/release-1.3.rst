@@ -65,8 +65,11 @@ and the hand-off views beside it, the second with only small runs beside
 it). The top's run now takes three cores (796f660).
 
 The test command's run (``.ci/run``) on a clean clone of commit 1108e7f,
-whose code is that of 796f660, with an empty home folder, started once the
-top's run had ended.
+whose code is that of 796f660, with an empty home folder, passed in 42 min
+47 s with no other run beside it, the top's mutant check open on its pending
+row with 23 of 30 and every other part passing, the power intent check on
+the synthesized top among them. The commits after it change only run
+records, documents and the reasons of pending rows.
 
 Figures
 -------
