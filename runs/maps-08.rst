@@ -129,9 +129,17 @@ The ``rail`` and ``rail_cut_sweep`` runs cut the rail at cycles around the
 ``rail_cut_sweep``, prints the cycle of each ``stat_done`` of lane 6 after
 the frame sync. It gives the same cycles with 27 and with 28 slots (180, 268
 and 356 by its own count, which starts at 1 on the frame sync's edge), so the
-constant still falls on that window::
+constant still falls on that window. It was built and run as the extra
+bench is, with the probe added, once with the RTL of the tree and once with a
+copy whose package and model hold 27 slots::
+
+   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module mlse_top_extra_tb --Mdir build/rail_probe/obj -o sim CELLS tb/fakeram_256x64.sv rtl/*.sv tb/mlse_top_if.sv tb/mlse_model_pkg.sv tb/mlse_tb_pkg.sv tb/mlse_top_extra_tb.sv tests/rail_probe.sv
+   build/rail_probe/obj/sim +test=rail_cut_sweep +period_ns=0.9645
 
    RAIL PROBE frame 2 window 3 of lane 6 done 356 cycles after the frame sync
+
+where ``CELLS`` are the kit's two cell models that ``tests/bench.sh`` reads.
+Both runs end with ``BENCH PASS``.
 
 Searches at 28 slots
 --------------------
